@@ -1,0 +1,314 @@
+Yakima-CORR interface
+=====================
+
+The refiner (``refiner``) receives 4-bit complex samples and tracking commands
+on valid/ready ports of the main clock ``clk``, and returns one result for every
+accepted command on a third valid/ready port. A register ring on its own clock
+``ring_clk`` configures it and loads the correlation shapes. Everything that a
+testbench needs to check the ports is given here. The processing itself is
+described in the plan (Yakima-CORR plan, sections "Data flow" and "Fitter").
+
+Ports of the refiner
+--------------------
+
+All ports lie on the west edge. Inputs are sampled and outputs are driven by
+registers on the rising edge of their clock.
+
+============================ ===== ========== ===============================================
+port                         dir   clock      meaning
+============================ ===== ========== ===============================================
+``clk``                      in               main clock, 7.5 ns
+``rst_n``                    in    async      reset of the ``clk`` domain, active low
+``sample_valid``             in    ``clk``    a beat of eight samples is offered
+``sample_ready``             out   ``clk``    the beat is taken when valid and ready are 1
+``sample_data[31:0]``        in    ``clk``    eight samples, sample 0 (oldest) in bits 3:0
+``command_valid``            in    ``clk``    a tracking command is offered
+``command_ready``            out   ``clk``    the command is taken when valid and ready are 1
+``command_data[63:0]``       in    ``clk``    the command, see "Commands"
+``result_valid``             out   ``clk``    a result word is offered
+``result_ready``             in    ``clk``    the word is taken when valid and ready are 1
+``result_data[63:0]``        out   ``clk``    the result word, see "Results"
+``ring_clk``                 in               ring clock, 40 ns, asynchronous to ``clk``
+``ring_rst_n``               in    async      reset of the ``ring_clk`` domain, active low
+``ring_in_valid``            in    ring_clk   a ring byte is offered
+``ring_in_ready``            out   ring_clk   the byte is taken when valid and ready are 1
+``ring_in_data[7:0]``        in    ring_clk   the ring byte
+``ring_out_valid``           out   ring_clk   a returning ring byte; it is never held back
+``ring_out_data[7:0]``       out   ring_clk   the returning ring byte
+``scan_en``                  in    static     scan shift enable, 0 in functional mode
+``test_mode``                in    static     1 in scan modes: reset synchronizers and clock gates bypassed
+``scan_in[19:0]``            in    ``clk``    scan chain inputs (lanes 0 to 15 run through the correlators)
+``scan_out[19:0]``           out   ``clk``    scan chain outputs
+============================ ===== ========== ===============================================
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. The scan ports have no
+function until scan insertion, and the RTL drives ``scan_out`` low.
+
+Samples
+-------
+
+A sample is two 2-bit sign-magnitude values, I in bits 1:0 and Q in bits 3:2
+of its nibble. Bit 1 (bit 3) is the sign, bit 0 (bit 2) the magnitude:
+
+======= =======
+code    value
+======= =======
+``00``  +1
+``01``  +3
+``10``  -1
+``11``  -3
+======= =======
+
+Two consecutive beats make one 64-bit buffer word, the even beat in bits 31:0.
+A block is 1,024 beats (8,192 samples, 1 ms at 8.192 MS/s). The buffer holds two
+blocks. A block is complete when its 1,024th beat is taken.
+
+``sample_ready`` is 0 while the ``clk`` domain is in reset and in the first cycle
+after its synchronized reset ends. After that it is 0 only while both blocks
+hold data that is complete and not yet replayed to the end, or one is complete
+and the other is being filled and full. The beat stream has no other
+structure: beats that arrive while a block is being filled simply continue it.
+A block that completes while no job is waiting for it is released at once, and
+its samples are never replayed.
+
+Commands
+--------
+
+=========== ====== ==============================================================
+bits        field  meaning
+=========== ====== ==============================================================
+3:0         chan   tracking channel, 0 to 15
+8:4         prn    PRN number minus 1 (Gold code of GPS C/A PRN 1 to 32)
+9           boc    0: BPSK, 1: BOC(1,1) square subcarrier on the same Gold code
+12:10       passes number of passes minus 1 (1 to 8 passes)
+15:13       --     reserved, ignored
+41:16       code   code phase at the block's first sample: chip 41:32 (0 to 1,022), fraction 31:16
+61:42       dopp   carrier Doppler, two's complement, 1 LSB = 1/2.048 Hz (2^8 carrier NCO steps)
+63:62       --     reserved, ignored
+=========== ====== ==============================================================
+
+A chip field of 1,023 is taken as chip 0. Memory and Weil codes are not
+supported.
+
+A command becomes a job for the next block that completes after the command is
+taken. A command that is taken while a job of the same channel waits for that
+same future block replaces it, keeping its place in the order. A job that
+belongs to a block that has already completed is never replaced or removed by a
+later command, so each accepted command gives exactly one result, except where
+a reset discards it.
+
+The queue holds 16 jobs, waiting and not yet started, of at most two blocks.
+``command_ready`` is 0 while the ``clk`` domain is in reset, in the first cycle
+after the reset ends, and while all 16 entries are in use (a job leaves its
+entry when its first pass starts). A command that would replace a waiting job
+must therefore also wait for a free entry while the queue is full.
+
+Results
+-------
+
+Each job returns two result words, word 0 first. The two words of one job are
+consecutive on the port. Jobs return their results in the order in which they
+finish.
+
+Word 0:
+
+=========== ========== ==============================================================
+bits        field      meaning
+=========== ========== ==============================================================
+3:0         chan       channel
+4           word       0
+5           multipath  the echo was fitted and is stronger than the multipath threshold
+6           direct     the fit ran with the direct path alone (echo dropped by the pivot rule)
+7           fitted     the fitter ran on the last pass; 0 with the fitter disabled
+33:8        code       refined code phase at the block's first sample, same format as the command
+53:34       dopp       refined Doppler, same format as the command
+63:54       --         0
+=========== ========== ==============================================================
+
+Word 1:
+
+=========== ========== ==============================================================
+bits        field      meaning
+=========== ========== ==============================================================
+3:0         chan       channel
+4           word       1
+7:5         --         0
+19:8        a1_re      direct path amplitude, real part, 12-bit two's complement
+31:20       a1_im      direct path amplitude, imaginary part
+43:32       a2_re      echo amplitude, real part
+55:44       a2_im      echo amplitude, imaginary part
+63:56       delay      echo delay after the direct path, two's complement, 1 LSB = 1/8 tap
+=========== ========== ==============================================================
+
+The amplitude scale and saturation are given in the plan's section "Fitter".
+
+A job reserves the space for its two words before its first pass starts. The
+result queue holds four jobs. While no space can be reserved, the job's slot
+runs idle passes, the block stays in the buffer, and the back-pressure reaches
+``sample_ready`` once both blocks are held. A result word stays on the port until
+it is taken. ``result_valid`` is 0 while the ``clk`` domain is in reset.
+
+Ring
+----
+
+The ring carries frames of five bytes through node 0 (the top) and nodes 1 to 4
+(correlators 0 to 3), and back to ``ring_out``. Every node forwards each byte one
+``ring_clk`` cycle after it receives it, changed as below. Node 0 first collects
+the whole frame and then sends its five bytes on consecutive cycles.
+
+====== ======== ==============================================================
+byte   field    meaning
+====== ======== ==============================================================
+0      header   bit 7: write (1) or read (0); bits 2:0: node 0 to 4; bits 6:3 reserved
+1      address  register address
+2      data     data bits 15:8; a read returns the register here
+3      data     data bits 7:0
+4      status   sent as 0; bit 0: a node executed the frame; bit 1: refused, target busy;
+                bit 2: refused, target in reset; bit 3: no such register
+====== ======== ==============================================================
+
+Bytes are counted from the ring reset, in groups of five, by every node.
+``ring_in_ready`` is 0 while the ring domain is in reset, and while node 0 holds
+a frame (from the fifth byte until its frame has been sent on).
+
+Node 0 registers:
+
+======= ============== ====== ======= ==========================================================
+address name           access reset   meaning
+======= ============== ====== ======= ==========================================================
+0x00    ID             R      0x0000  node number
+0x01    CONTROL        RW     0x0000  bit 0: fitter enable; bits 15:8: multipath threshold
+0x02    STATUS         R      --      bit 0: fitter stopped; bit 1: ``clk`` domain in reset
+0x03    SHAPE_ADDR     RW     0x0000  bits 7:0: table entry; bit 8: table (0 value, 1 slope)
+0x04    SHAPE_LO       RW     0x0000  BPSK half of the next shape word
+0x05    SHAPE_HI       W      --      BOC(1,1) half; writing it stores {SHAPE_HI, SHAPE_LO}
+0x06    PIVOT          RW     0x0100  pivot threshold of the echo (see "Fitter")
+======= ============== ====== ======= ==========================================================
+
+CONTROL, PIVOT and the shape tables lie in the ``clk`` domain. A frame that writes
+them is held by node 0 while a request and acknowledge handshake carries it
+across, and the acknowledge says whether the write was done:
+
+- A write while the ``clk`` domain is in reset is refused with status bit 2.
+- A shape write is done only while the fitter is disabled and stopped, and is
+  otherwise refused with status bit 1. While a shape write is in progress the
+  fitter can't start. A done shape write increments SHAPE_ADDR bits 7:0.
+- CONTROL and PIVOT writes are always done outside reset. The fitter reads them
+  at the start of each fit, so a change takes effect at the next fit.
+- The fitter is stopped when it is disabled and no fit is running. Clearing the
+  enable lets a running fit finish.
+
+SHAPE_ADDR and SHAPE_LO lie in the ring domain. A read of SHAPE_HI returns 0.
+
+Correlator nodes 1 to 4:
+
+======= ============== ====== ======= ==========================================================
+address name           access reset   meaning
+======= ============== ====== ======= ==========================================================
+0x00    ID             R      node    node number (1 + position)
+0x01    CONTROL        RW     0x0001  bit 0: Doppler bin enable
+======= ============== ====== ======= ==========================================================
+
+The bin enable lies in the ring domain, reaches the ``clk`` domain through a
+synchronizer and is sampled at the first beat of each pass. A disabled bin
+returns its points with the enable flag clear, and the fitter leaves it out.
+Writes are done in every state. A frame addressed to a node that does not
+exist passes unchanged.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+synchronously by a two-stage synchronizer in each level.
+
+``rst_n`` alone (the ring keeps running):
+
+- The buffer, the command queue, both slots, the fitter and the result queue
+  are emptied. Beats, commands and results in flight are lost, and a job that
+  was accepted but has not returned its result gives none.
+- The shape tables keep their contents. CONTROL returns to 0 and PIVOT to
+  0x0100.
+- A ring frame that writes a ``clk`` domain register is refused with status
+  bit 2, also when the reset starts while node 0 holds it.
+- After the reset ends, ``sample_ready`` and ``command_ready`` rise in the second
+  cycle, and the first pass starts no earlier than 8 cycles after the reset
+  ends.
+
+``ring_rst_n`` alone (passes keep running):
+
+- A frame in flight is lost, bytes up to ``ring_out`` included; a partial frame
+  can appear at ``ring_out``. SHAPE_ADDR, SHAPE_LO and the correlators' CONTROL
+  return to their reset values, so all four bins are enabled again from the next
+  pass on.
+- A ``clk`` domain write that node 0 had started is either done or not, and the
+  frame that carried it is lost. The ``clk`` side takes no new request until it has
+  seen the request low once.
+- The ``clk`` domain registers keep their values.
+
+Requests that meet
+------------------
+
+- A newer command for a channel and a job of that channel waiting for the same
+  future block: the newer one replaces it. For a block that has completed: the
+  newer command waits for the next block.
+- Two commands for the same channel taken in one block: only the later one runs.
+- Fitter sweeps and surface dumps: they use fixed, separate memory cycles and
+  never meet.
+- Shape writes and the fitter: decided in the ``clk`` domain, see "Ring".
+- Result back-pressure: see "Results".
+- Both blocks full: ``sample_ready`` is 0 until the replayed block is released.
+- A ring write to a target in reset: refused (node 0) or done in the ring
+  domain (nodes 1 to 4).
+
+Correlator ports
+----------------
+
+Every port lies on the west or the east edge. An east port lies at the same y as
+the west port that it continues.
+
+============================================= ==================================== ===============================
+west edge                                     east edge                            inside
+============================================= ==================================== ===============================
+``clk``, ``ring_clk``, ``rst_n``,             same names with ``_out``             buffered, forwarded
+``ring_rst_n``, ``scan_en``, ``test_mode``
+``broadcast_in[47:0]``                        ``broadcast_out[47:0]``              input register taps the feedthrough
+``return_out[223:0]``                         ``return_in[167:0]``                 slot 0 own, slots 1 to 3 through
+``ring_in_valid``, ``ring_in_data[7:0]``      ``ring_next_valid``, ``ring_next_data[7:0]`` through this node
+``ring_back_out_valid``, ``ring_back_out_data[7:0]`` ``ring_back_in_valid``, ``ring_back_in_data[7:0]`` return lane, buffered
+``scan_in[15:0]``                             ``scan_next[15:0]``                  this instance's chain segments
+``scan_back_out[15:0]``                       ``scan_back_in[15:0]``               return lane, buffered
+``position[1:0]``                                                                  tied by the top
+============================================= ==================================== ===============================
+
+Return slot ``j`` occupies ``return_out[56*j+55:56*j]``; ``return_out`` slots 1 to 3
+are ``return_in`` slots 0 to 2 (``return_in[56*j+55:56*j]``), so each hop shifts
+one slot and the top receives correlator ``j`` on slot ``j``.
+
+Broadcast bus:
+
+=========== ============ ==============================================================
+bits        field        meaning
+=========== ============ ==============================================================
+31:0        samples      the beat's eight samples, as on ``sample_data``
+39:32       replica      replica bit of each sample (bit 32 + k for sample k): 0 is +1, 1 is -1
+40          valid        the beat counts (0 in idle passes and between frames)
+41          first        first cycle of a pass
+42          last         last cycle of a pass
+43          sweep        sweep strobe; the side field then holds the channel to sweep
+47:44       side         configuration nibbles, or the sweep channel
+=========== ============ ==============================================================
+
+Return slot:
+
+=========== ============ ==============================================================
+bits        field        meaning
+=========== ============ ==============================================================
+23:0        i            surface I of the point
+47:24       q            surface Q of the point
+52:48       tap          tap index
+53          point        the slot carries a point
+54          lastpoint    last point of the sweep
+55          enabled      the bin was enabled for the pass that made the surface
+=========== ============ ==============================================================
+
+Timing of both buses is given in the plan's section "Buses and latencies".

@@ -1,0 +1,272 @@
+Yakima-CORR plan
+================
+
+Yakima-CORR refines the code delay and Doppler of up to 16 GNSS tracking
+channels once a millisecond. The refiner stores each 1-ms block of samples,
+replays it once per pass to four copies of a correlator partition that sit at
+four Doppler offsets, and fits a direct path and one delayed echo to the
+delay-Doppler surface that they return. It is built in IHP SG13G2 at 7.5 ns in
+two levels:
+
+========== ============== ========= =================== ==============================================
+level      module         instances planned cells       macros
+========== ============== ========= =================== ==============================================
+top        ``refiner``    1         13,000 own          4 x RM_IHPSG13_1P_256x64 (samples),
+                                                        2 x RM_IHPSG13_1P_256x32 (shapes)
+partition  ``correlator`` 4         16,000 each         2 x RM_IHPSG13_1P_256x48 (surface)
+========== ============== ========= =================== ==============================================
+
+The instances are ``u_correlator_0`` to ``u_correlator_3``, nearest to the top
+first. One netlist, abstract and GDS serve all four. The ports and the
+behaviour seen at them are specified in the Yakima-CORR interface document.
+
+Frames and passes
+-----------------
+
+The top runs a free-running frame of 1,024 cycles. The first frame starts 8
+cycles after the synchronized ``clk`` reset ends, so that every correlator has
+left its own reset, and frames then follow back to back. Each frame carries one
+pass: an active pass replays one block to the correlators for one job, one beat
+of eight samples a cycle, and an idle pass sends no valid beat. Frame cycle 0 is
+the cycle in which the pass's first beat leaves the launch register.
+
+The two job slots A and B take the frames in turn (A1, B1, A2, B2, ...). During a
+pass of one slot, the fitter works on the surface of the other slot's pass that
+has just ended, and the scheduler prepares the other slot's next pass. The
+schedule within a frame, in frame cycles at the top:
+
+=============== ==============================================================
+frame cycles    activity
+=============== ==============================================================
+0 to 1023       beats of this pass
+0 to 63         correlators add the last window of the previous pass to its surface
+64 to 895       fitter sweeps and solves for the previous pass
+896             deadline for the fitter's update of the previous pass's job
+896 to 959      scheduler chooses the next pass and the code generator seeks its start
+960 to 979      configuration nibbles of the next pass on the side field
+=============== ==============================================================
+
+A 1-ms block of 16 jobs with eight passes each takes 128 frames, 131,072
+cycles, and its last fit ends 896 cycles later, within the 133,333 cycles of a
+millisecond at 7.5 ns.
+
+Sample buffer
+-------------
+
+``sample_writer`` packs two beats into one 64-bit word and writes the block being
+filled, word ``w`` (0 to 511) of block ``k`` at address ``w mod 256`` of macro
+``2k + w div 256``. Each block is in one of four states: free, filling, complete
+(waiting for replay) and replaying. A completed block with no job is set free at
+once. Beats go to the filling block, or start a free one. ``sample_ready`` falls
+when neither block is free or filling.
+
+The replay reads one word for every beat, beat ``b`` from word ``b div 2``, and
+selects its half by ``b mod 2``, so odd and even beats have the same latency.
+The block is released after the last beat of the last pass that uses it.
+
+Commands and jobs
+-----------------
+
+``command_queue`` holds 16 entries. An entry is free, waiting for the next block
+(unbound), or bound to a completed block. When a block completes, every unbound
+entry is bound to it in arrival order; that is the block's job list, at most
+one job a channel. A new command replaces the unbound entry of its channel in
+place, and otherwise takes a free entry. Bound entries are never replaced. An
+entry becomes free when its job's first pass starts.
+
+Jobs of a block are given to the slots alternately in list order: the first to
+A, the second to B, the third to A and so on. A slot starts its next job when
+the previous one has run all its passes, so neither slot runs more than 8 x 8 =
+64 passes of a block. A slot with no job runs idle passes until the other slot
+has finished too; the block is then released and the next complete block
+starts at the next frame.
+
+A job starts only when ``result_queue`` can reserve room for its result (two
+words, four jobs). Otherwise its slot runs an idle pass and tries again at the
+next frame.
+
+Code generator
+--------------
+
+Codes are the 1,023-chip Gold codes of GPS C/A: G1 = 1 + x^3 + x^10 and
+G2 = 1 + x^2 + x^3 + x^6 + x^8 + x^9 + x^10, both loaded with ones at chip 0, and
+the chip is G1 output XOR the two G2 stages that the PRN selects (the C/A
+phase-selector table, PRN 1 to 32). A chip value of 0 is +1, and a replica bit
+of 1 stands for -1.
+
+Code phases are kept in units of 2^-16 chip. A sample advances the code by
+1,023/8,192 chip, exactly 8,184 units. For a job whose code phase estimate is
+``c`` (at the block's first sample), the pass's replica starts at
+``p = c + 126,852`` (15.5 samples of code, so that the signal sits midway between
+taps 15 and 16), modulo 1,023 chips. The replica bit of sample ``n`` is the chip at
+``p + 8,184 n``. For BOC(1,1) it is XORed with bit 15 of that phase's fraction, so
+the second half of each chip is inverted.
+
+The correlators also need the 31 replica bits before sample 0, at
+``p - 8,184 j`` for ``j`` = 1 to 31. They are sent as preload bits with the
+configuration. A seek generator follows each slot's previous start six chips
+behind, so that after the fit it reaches the new start, and then the preload,
+within the 64 cycles from frame cycle 896.
+
+Carrier and Doppler
+-------------------
+
+The job's Doppler field ``d`` (20 bits, 1/2.048 Hz) becomes the carrier word
+``d x 2^8`` in the NCO's units of 2^-32 cycle a sample. At 8.192 MS/s, 125 Hz is
+exactly 2^16. Correlator ``j`` adds ``(2j - 3) x 2^16``, so the four bins sit at
+-375, -125, +125 and +375 Hz from the job's Doppler. The NCO phase of sample ``n``
+of the pass is ``n x f`` modulo 2^32, so it starts at 0 with the pass.
+
+Correlator
+----------
+
+``carrier_nco`` gives each sample the three top bits ``s`` of its phase.
+``wipeoff`` rotates the sample by ``-(2s + 1) x 22.5`` degrees with 3-bit cosine
+and sine:
+
+=== ====== ======
+s   cos    sin
+=== ====== ======
+0   2      1
+1   1      2
+2   -1     2
+3   -2     1
+4   -2     -1
+5   -1     -2
+6   1      -2
+7   2      -1
+=== ====== ======
+
+``I' = I cos + Q sin`` and ``Q' = Q cos - I sin``, each within +/-9.
+
+``tap_array`` keeps the last 8 + TAPS - 1 replica bits. Tap ``t`` (0 to
+TAPS - 1) multiplies sample ``n`` by the replica of sample ``n - t``, and adds the
+eight products of a beat into a 16-bit partial sum for I and for Q. At the first
+beat of a pass the window is loaded with the pass's preload bits, so that no tap
+sees the previous job's code.
+
+``surface_control`` closes every tap's window together after beats 63, 127, ...,
+1023 of the pass: the partial sums move into a holding bank of 2 x TAPS x 16
+bits and restart at zero. During the next 64 cycles the held sums are added into
+the 24-bit I and Q surface words by read-modify-write, in fixed memory cycles.
+The first window of a pass writes the sums without reading. Taps alternate
+between the two 256x48 macros, at address ``channel x 16 + tap div 2``, so each
+macro sees TAPS/2 reads and TAPS/2 writes in every window. The last window of a
+pass drains in the first 64 cycles of the next frame. An idle pass writes
+nothing.
+
+The surface of a pass is the sum of its 16 windows, I in bits 23:0 and Q in bits
+47:24 of the word, wrapping at 24 bits.
+
+Sweeps use the memory cycles that dumps leave free. A sweep strobe names a
+channel on the side field. The correlator starts the sweep at the next 64-cycle
+window boundary of its frame, reads taps 0 to TAPS - 1 in order within that
+window, and returns each point on its return slot. A strobe that arrives while
+a sweep runs is ignored. The bin enable flag of every point is the one sampled
+at the first beat of the current pass.
+
+Configuration of the next pass arrives as 20 nibbles at frame cycles 960 to 979,
+least significant first, and takes effect at the next first beat:
+
+======== ==============================================================
+nibbles  meaning
+======== ==============================================================
+0        channel
+1        bit 0: active pass; bits 3:1 reserved
+2 to 9   carrier word ``d x 2^8`` (32 bits)
+10 to 17 preload: bit ``j - 1`` is the replica bit of sample ``-j``
+18, 19   reserved, 0
+======== ==============================================================
+
+Fitter
+------
+
+The fitter reads the surface of the job whose pass has just ended, from all four
+bins, and fits
+
+    z(t) = a1 S(t - tau1) + a2 S(t - tau2)
+
+where ``z`` combines the bins at tap ``t``, ``S`` is the stored correlation shape of
+the job's modulation, ``a1`` and ``a2`` are the complex amplitudes of the direct
+path and the echo, and ``tau1`` and ``tau2`` their delays in taps. The amplitudes
+are complex because the carrier phase at the start of the block is arbitrary.
+Gauss-Newton runs a fixed number of iterations on the six unknowns, from
+``tau1`` at the middle of the taps and ``tau2`` at the previous pass's echo delay.
+Where the echo's pivot falls below the PIVOT threshold the echo is dropped and
+the direct path's three unknowns are solved alone within the same schedule;
+the multipath flag is then clear. The Doppler update comes from the four bins'
+power at the direct path.
+
+The next pass's code phase is ``c' = p - round(tau1 x 8,184)`` in units of
+2^-16 chip, so ``tau1`` moves the code by at most 16 taps (about two chips) a
+pass.
+
+The shape tables hold 256 entries each, at 1/8 tap steps from -16 taps (entry
+0) to +15.875 taps (entry 255); the value table in the one macro, the slope
+table in the other, BPSK in bits 15:0 and BOC(1,1) in bits 31:16.
+
+The exact arithmetic, widths, rounding and iteration schedule are in the
+Yakima-CORR fitter document, which the reference model follows bit for bit.
+
+Buses and latencies
+-------------------
+
+No feedthrough holds a register. The top launches the broadcast from registers
+at its strip's east edge, and every correlator captures it in its input register
+on the same edge:
+
+========== ========================== ======================= ================================ ========================== =======
+path       edge 0                     edge 1                  edge 2                           edge 3                     latency
+========== ========================== ======================= ================================ ========================== =======
+broadcast  sample buffer read         read register at macro  launch register, strip east edge input register of every     3
+                                                                                               correlator
+surface    surface macro read         read register at macro  return register, correlator's    fitter input register,     3
+                                                              west edge                        strip east edge
+========== ========================== ======================= ================================ ========================== =======
+
+Both are within the limit of 7 cycles, and equal at all four positions by
+construction. If flat timing shows that the far hop can't close in one cycle,
+the fallback is one register station per feedthrough in every correlator, with
+a delay of 3 - position cycles on the correlator's own broadcast input and own
+return slot. Both latencies then become 6 at every position.
+
+Clocks, resets and modes
+------------------------
+
+=============== =================== ============================== ==============================
+clock           period              source                         domain
+=============== =================== ============================== ==============================
+``clk``         7.5 ns (func),      port                           everything but the ring
+                40 ns (shift)
+``ring_clk``    40 ns               port, asynchronous to ``clk``  ring nodes
+=============== =================== ============================== ==============================
+
+Each level synchronizes ``rst_n`` and ``ring_rst_n`` with its own ``reset_sync``,
+so the raw resets are forwarded through the correlators like the clocks. In
+``shift`` mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 40 ns, and the
+reset synchronizers and clock gates are bypassed. Clock gates use the
+``clock_gate`` wrapper around sg13g2_slgcp_1.
+
+Ring writes reach the ``clk`` domain by a four-phase request and acknowledge
+handshake whose data is held stable while the request is high. The fitter's
+stopped flag and the ``clk`` domain's reset state reach the ring domain through
+synchronizers. The correlators' bin enables reach the ``clk`` domain through
+synchronizers and are sampled at the first beat of a pass.
+
+Memories
+--------
+
+=========== ===== ====== ======================================= =================================================
+macro       count level  word                                    access
+=========== ===== ====== ======================================= =================================================
+256x64      4     top    two beats                               writer one word in 260 cycles on average; replay
+                                                                 one read a cycle
+256x32      2     top    BPSK and BOC(1,1) side by side          fitter reads; ring writes while the fitter is stopped
+256x48      2     part.  24-bit I and Q                          dump read-modify-write and sweeps in fixed cycles
+=========== ===== ====== ======================================= =================================================
+
+Every macro sits behind a wrapper (``sram_256x64``, ``sram_256x32``,
+``sram_256x48``) that ties the BIST pins off and A_DLY to 1. The kit gives a
+clock-to-DOUT of up to 5.4 ns at the slow corner, so DOUT goes straight into a
+register placed at the macro's pins, and the macro's clock is scheduled about
+0.5 ns early.

@@ -1,0 +1,30 @@
+# Yakima-CORR correlator partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000                      # ceiling: twice the planned 16,000 per instance
+
+[limits]
+ir_drop_pct = 2.0                  # the partition's share of 3% per rail; the top takes 1%
+
+[routing]
+top_layer = "Metal5"               # instances route signals on Metal1 to Metal5
+top_supply_layer = "TopMetal1"
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk*"]
+modes = ["func"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = ["ring_clk*"]
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]

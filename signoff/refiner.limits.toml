@@ -1,0 +1,79 @@
+# Yakima-CORR top level: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 26000                      # ceiling: twice the top's own planned 13,000
+
+[limits]
+ir_drop_pct = 1.0                  # the top's share of 3% per rail; the correlator takes 2%
+
+[routing]
+top_layer = "Metal5"               # no top-level signal above Metal5
+top_supply_layer = "TopMetal2"
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk*"]
+modes = ["func"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = ["ring_clk*"]
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
+
+# PORTS IN FUNCTIONAL MODE
+[[timing.port]]
+name = ["sample_*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["command_*"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["result_*"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["*"]                       # any other port with a delay meets the tightest interface budget
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.75]
+
+# PORTS IN SCAN SHIFT
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# DRIVERS AND LOADS
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# THROUGHPUT
+[[goal]]
+figure = "bench_epoch_cycles"      # FIGURE epoch_cycles: 16 channels x 8 passes on one block
+max = 133333                       # 1 ms at 7.5 ns
