@@ -270,3 +270,21 @@ Every macro sits behind a wrapper (``sram_256x64``, ``sram_256x32``,
 clock-to-DOUT of up to 5.4 ns at the slow corner, so DOUT goes straight into a
 register placed at the macro's pins, and the macro's clock is scheduled about
 0.5 ns early.
+
+Scan
+----
+
+Scan flops are swapped in after the floorplan and stitched by location after
+global placement, by scripts of the flow. Sixteen lanes run through the
+correlators: each lane passes one segment of about 230 flops in every
+correlator on its way east, and returns through the buffered return lanes.
+The top has four chains of about 750 flops. No chain exceeds 1,000 flops, and
+none ends on a synchronizer's first stage.
+
+The flops of each segment and each top chain are grouped by clock, and a lockup
+latch sits at every change of clock and at the end of each segment, because the
+two clocks enter by separate ports and cross the correlators on separate
+buffers. Each of the 16 returning lanes is captured in a rising-edge ``clk`` flop
+near the top's west edge, which drives ``scan_out``. The far correlator's lockup
+latch opens on the falling edge and would otherwise leave too little of the
+40 ns shift cycle for the return through four correlators.

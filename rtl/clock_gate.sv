@@ -5,4 +5,12 @@ module clock_gate (
   input  logic test_mode,
   output logic clk_gated
 );
+
+  sg13g2_slgcp_1 gate_cell (
+    .GCLK (clk_gated),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (test_mode)
+  );
+
 endmodule
