@@ -85,6 +85,12 @@ A job starts only when ``result_queue`` can reserve room for its result (two
 words, four jobs). Otherwise its slot runs an idle pass and tries again at the
 next frame.
 
+A job also waits while the frame before it carries a pass of the same channel
+in the other slot, because the fitter sweeps that channel's surface during the
+frame in which the new job would overwrite it. This happens only at a block
+boundary, where a channel's last pass of one block can meet its first of the
+next. The slot runs an idle pass instead.
+
 Code generator
 --------------
 

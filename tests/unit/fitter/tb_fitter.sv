@@ -1,0 +1,226 @@
+// Unit testbench of the fitter against the reference vectors.
+module tb_fitter;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [9:0]   frame_cycle = '0;
+  logic         fit_start = 1'b0;
+  logic [3:0]   job_chan;
+  logic         job_boc;
+  logic [25:0]  job_start;
+  logic [19:0]  job_dopp;
+  logic [7:0]   job_delay;
+  logic         job_echo;
+  logic         sweep_req;
+  logic [3:0]   sweep_chan;
+  logic [223:0] points = '0;
+  logic         enable = 1'b0;
+  logic [7:0]   mp_threshold = '0;
+  logic [15:0]  pivot = 16'h0100;
+  logic         stopped;
+  logic         shape_write = 1'b0;
+  logic         shape_table = 1'b0;
+  logic [7:0]   shape_addr = '0;
+  logic [31:0]  shape_data = '0;
+  logic         fit_done;
+  logic [25:0]  fit_code;
+  logic [19:0]  fit_dopp;
+  logic [11:0]  fit_a1_re;
+  logic [11:0]  fit_a1_im;
+  logic [11:0]  fit_a2_re;
+  logic [11:0]  fit_a2_im;
+  logic [7:0]   fit_delay;
+  logic         fit_echo;
+  logic         fit_multipath;
+  logic         fit_direct;
+  logic         fit_fitted;
+
+  fitter dut (.*);
+
+  always #5 clk = ~clk;
+
+  // FRAME COUNTER
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      frame_cycle <= frame_cycle + 10'd1;
+    end
+  end
+
+  // CASE DATA
+  logic [31:0] values [256];
+  logic [31:0] slopes [256];
+  logic [23:0] point_i [4][32];
+  logic [23:0] point_q [4][32];
+  logic        point_enabled [4][32];
+
+  // SWEEP RESPONSE
+  // A request seen in window w sweeps in window w + 1, two taps in every
+  // four cycles and a few cycles after the boundary, as the correlators do.
+  logic       sweep_pending = 1'b0;
+  logic       sweeping = 1'b0;
+  logic [5:0] sweep_cycle;
+  int         sweeps = 0;
+
+  always_ff @(posedge clk) begin
+    points <= '0;
+    if (sweep_req && !sweeping) begin
+      sweep_pending <= 1'b1;
+      assert (frame_cycle >= 10'd64 && frame_cycle < 10'd896)
+        else $error("sweep requested at frame cycle %0d", frame_cycle);
+    end
+    if (frame_cycle[5:0] == 6'd63 && sweep_pending) begin
+      sweep_pending <= 1'b0;
+      sweeping <= 1'b1;
+      sweep_cycle <= '0;
+      sweeps <= sweeps + 1;
+    end
+    if (sweeping) begin
+      sweep_cycle <= sweep_cycle + 6'd1;
+      if (sweep_cycle >= 6'd3 && sweep_cycle[1:0] != 2'd1 && sweep_cycle[1:0] != 2'd2) begin
+        int tap;
+        tap = 2 * ((int'(sweep_cycle) - 3) / 4) + (sweep_cycle[1:0] == 2'd0 ? 1 : 0);
+        if (tap < 32) begin
+          for (int j = 0; j < 4; j++) begin
+            points[56 * j +: 56] <= {point_enabled[j][tap], tap == 31, 1'b1, 5'(tap),
+                                     point_q[j][tap], point_i[j][tap]};
+          end
+        end
+        if (tap == 31) begin
+          sweeping <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // STIMULUS AND CHECK
+  int file;
+  int passed = 0;
+  int failed = 0;
+  string line;
+  string keyword;
+  string name;
+
+  task automatic load_tables();
+    int tables;
+    int entry = 0;
+    tables = $fopen("tests/cases/fitter/tables.txt", "r");
+    if (tables == 0) $fatal(1, "tables.txt not found");
+    while ($fgets(line, tables)) begin
+      if (line.substr(0, 0) == "#") continue;
+      if ($sscanf(line, "%h %h", values[entry], slopes[entry]) != 2) $fatal(1, "bad table line");
+      entry++;
+    end
+    $fclose(tables);
+    if (entry != 256) $fatal(1, "%0d table entries", entry);
+  endtask
+
+  task automatic write_shapes();
+    for (int table_index = 0; table_index < 2; table_index++) begin
+      for (int entry = 0; entry < 256; entry++) begin
+        @(posedge clk);
+        assert (stopped) else $error("shape write while the fitter runs");
+        shape_write <= 1'b1;
+        shape_table <= table_index[0];
+        shape_addr <= 8'(entry);
+        shape_data <= table_index == 0 ? values[entry] : slopes[entry];
+      end
+    end
+    @(posedge clk);
+    shape_write <= 1'b0;
+  endtask
+
+  task automatic run_case(input logic [25:0] code, input logic [19:0] dopp,
+                          input logic [11:0] a1_re, input logic [11:0] a1_im,
+                          input logic [11:0] a2_re, input logic [11:0] a2_im,
+                          input logic [7:0] delay, input logic echo, input logic multipath,
+                          input logic direct, input logic fitted);
+    int done_cycle;
+    while (frame_cycle != 10'd1023) @(posedge clk);
+    fit_start <= 1'b1;
+    @(posedge clk);
+    fit_start <= 1'b0;
+    done_cycle = -1;
+    for (int cycle = 1; cycle < 1024 && done_cycle < 0; cycle++) begin
+      @(posedge clk);
+      if (fit_done) done_cycle = int'(frame_cycle);
+    end
+    if (done_cycle < 0 || done_cycle > 896) begin
+      $error("%s: fit_done at frame cycle %0d", name, done_cycle);
+      failed++;
+      return;
+    end
+    if ({fit_code, fit_dopp, fit_a1_re, fit_a1_im, fit_a2_re, fit_a2_im, fit_delay,
+         fit_echo, fit_multipath, fit_direct, fit_fitted} !==
+        {code, dopp, a1_re, a1_im, a2_re, a2_im, delay, echo, multipath, direct, fitted}) begin
+      $display("MISMATCH %s: got %h %h %h %h %h %h %h %b%b%b%b", name, fit_code, fit_dopp,
+               fit_a1_re, fit_a1_im, fit_a2_re, fit_a2_im, fit_delay,
+               fit_echo, fit_multipath, fit_direct, fit_fitted);
+      $display("         %s: exp %h %h %h %h %h %h %h %b%b%b%b", name, code, dopp,
+               a1_re, a1_im, a2_re, a2_im, delay, echo, multipath, direct, fitted);
+      failed++;
+    end else begin
+      $display("ok %s (fit_done at %0d)", name, done_cycle);
+      passed++;
+    end
+  endtask
+
+  initial begin
+    int point = 0;
+    load_tables();
+    repeat (4) @(posedge clk);
+    rst_n <= 1'b1;
+    write_shapes();
+    file = $fopen("tests/cases/fitter/vectors.txt", "r");
+    if (file == 0) $fatal(1, "vectors.txt not found");
+    while ($fgets(line, file)) begin
+      logic [31:0] f [11];
+      logic [31:0] f0, f1, f2, f3, f4, f5, f6, f7, f8, f9, f10;
+      int fields;
+      if (line.substr(0, 0) == "#") begin
+        name = line.substr(2, line.len() - 2);
+        continue;
+      end
+      void'($sscanf(line, "%s", keyword));
+      if (keyword == "case") begin
+        fields = $sscanf(line, "%s %h %h %h %h %h %h %h %h %h", keyword, f0, f1, f2, f3, f4, f5,
+                         f6, f7, f8);
+      end else if (keyword == "point") begin
+        fields = $sscanf(line, "%s %h %h %h", keyword, f0, f1, f2);
+      end else if (keyword == "expect") begin
+        fields = $sscanf(line, "%s %h %h %h %h %h %h %h %h %h %h %h", keyword, f0, f1, f2, f3, f4,
+                         f5, f6, f7, f8, f9, f10);
+      end
+      f = '{f0, f1, f2, f3, f4, f5, f6, f7, f8, f9, f10};
+      if (keyword == "case" && fields == 10) begin
+        job_chan <= f[0][3:0];
+        job_boc <= f[1][0];
+        job_start <= f[2][25:0];
+        job_dopp <= f[3][19:0];
+        job_delay <= f[4][7:0];
+        job_echo <= f[5][0];
+        enable <= f[6][0];
+        mp_threshold <= f[7][7:0];
+        pivot <= f[8][15:0];
+        point = 0;
+      end else if (keyword == "point" && fields == 4) begin
+        point_i[point / 32][point % 32] = f[0][23:0];
+        point_q[point / 32][point % 32] = f[1][23:0];
+        point_enabled[point / 32][point % 32] = f[2][0];
+        point++;
+      end else if (keyword == "expect" && fields == 12) begin
+        if (point != 128) $fatal(1, "%s: %0d points", name, point);
+        run_case(f[0][25:0], f[1][19:0], f[2][11:0], f[3][11:0], f[4][11:0], f[5][11:0],
+                 f[6][7:0], f[7][0], f[8][0], f[9][0], f[10][0]);
+      end else if (keyword == "end") begin
+        break;
+      end else begin
+        $fatal(1, "unparsed line (%0d fields): %s", fields, line);
+      end
+    end
+    $fclose(file);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed < 20) $fatal(1, "fitter unit test failed");
+    $finish;
+  end
+
+endmodule
