@@ -1,0 +1,43 @@
+export PLATFORM = ihp-sg13g2
+export PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_HOME)/flow/scripts
+export SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(macro)_slow_1p08V_125C.lib) \
+                        $(BLOCK_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(macro)_fast_1p32V_m55C.lib) \
+                        $(BLOCK_FAST_LIBS)
+export ADDITIONAL_LEFS += $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lef/$(macro).lef)
+export ADDITIONAL_GDS += $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/gds/$(macro).gds)
+
+# FLOORPLAN
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# The pin scripts place every pin, so the flow's own pin placer is skipped.
+export LOAD_ADDITIONAL_FILES = 0
+
+# Scan flops must be in before the grid: the kit's scan swap crashes once the grid exists.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export SCAN_LANES ?= 16
+
+# PLACE
+export PLACE_DENSITY ?= 0.62
+
+# CTS
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# ROUTE AND FINISH
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS ?= 0

@@ -1,0 +1,410 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+PROJECT = Path(__file__).resolve().parent.parent
+LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+PLACED = {"PLACED", "FIXED", "COVER"}
+
+
+class CheckError(Exception):
+    pass
+
+
+# SETTINGS
+
+def read_settings(config):
+    settings = {}
+    pattern = re.compile(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$")
+    for path in [config.parent.parent / "common.mk", config]:
+        if not path.exists():
+            raise CheckError(f"missing settings file {path}")
+        for line in path.read_text().splitlines():
+            line = line.split("#", 1)[0]
+            match = pattern.match(line)
+            if match and "$(" not in match.group(2):
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+# LEF
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": None, "class": "", "pins": {}}
+            elif name is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                masters[name]["class"] = words[1]
+            elif words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                masters[name]["pins"][pin] = {"use": "SIGNAL", "rects": []}
+            elif words[0] == "USE" and pin is not None:
+                masters[name]["pins"][pin]["use"] = words[1]
+            elif words[0] == "RECT" and pin is not None:
+                masters[name]["pins"][pin]["rects"].append(tuple(float(v) for v in words[1:5]))
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == name:
+                    name = None
+    return masters
+
+
+# DEF
+
+def read_def(path):
+    text = Path(path).read_text()
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "special_layers": set()}
+    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(v) for v in die.groups())
+
+    for body in section(text, "COMPONENTS"):
+        words = body.split()
+        place = re.search(r"\+ (PLACED|FIXED|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\w+))?", body)
+        status = place.group(1) if place else "UNPLACED"
+        location = (int(place.group(2)), int(place.group(3))) if place and place.group(2) else None
+        orient = place.group(4) if place else None
+        design["components"][words[0]] = {"master": words[1], "status": status, "location": location, "orient": orient}
+
+    for body in section(text, "PINS"):
+        name = body.split()[0]
+        use = re.search(r"\+ USE (\w+)", body)
+        layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", body)
+        design["pins"][name] = {
+            "use": use.group(1) if use else "SIGNAL",
+            "layer": layer.group(1) if layer else None,
+            "rect": tuple(int(v) for v in layer.groups()[1:]) if layer else None,
+            "location": (int(place.group(2)), int(place.group(3))) if place else None,
+        }
+
+    for body in section(text, "BLOCKAGES"):
+        rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+        kind = "routing" if body.startswith("LAYER") else "placement"
+        layer = re.match(r"LAYER (\w+)", body)
+        design["blockages"].append({
+            "kind": kind,
+            "layer": layer.group(1) if layer else None,
+            "soft": "+ SOFT" in body,
+            "partial": "+ PARTIAL" in body,
+            "rect": tuple(int(v) for v in rect.groups()),
+        })
+
+    for body in section(text, "NETS"):
+        name = body.split()[0]
+        connections = re.findall(r"\( (\S+) (\S+) \)", body.split("+", 1)[0])
+        layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", body))
+        design["nets"][name] = {"connections": connections, "layers": layers}
+
+    for body in section(text, "SPECIALNETS"):
+        design["special_layers"] |= set(re.findall(r"(?:ROUTED|NEW) (\w+)", body))
+    return design
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}", text, re.M | re.S)
+    if not match:
+        return []
+    return [item.strip().rstrip(";") for item in re.split(r"^\s*- ", match.group(1), flags=re.M) if item.strip()]
+
+
+# GEOMETRY
+
+def placed_box(component, master, units):
+    x, y = component["location"]
+    width, height = master["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + round(width * units), y + round(height * units))
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def pin_side(component, master):
+    # Mean signal pin position in the master, turned by the orientation.
+    width, height = master["size"]
+    points = []
+    for pin in master["pins"].values():
+        if pin["use"] in ("POWER", "GROUND") or not pin["rects"]:
+            continue
+        for x1, y1, x2, y2 in pin["rects"]:
+            points.append(((x1 + x2) / 2 - width / 2, (y1 + y2) / 2 - height / 2))
+    if not points:
+        return None
+    dx = sum(p[0] for p in points) / len(points)
+    dy = sum(p[1] for p in points) / len(points)
+    orient = component["orient"]
+    if orient in ("S", "FS", "MX"):
+        dy = -dy
+    if orient in ("S", "FN", "MY"):
+        dx = -dx
+    if abs(dx) / width > abs(dy) / height:
+        return "west" if dx < 0 else "east"
+    return "south" if dy < 0 else "north"
+
+
+# CHECKS
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+        self.passes = 0
+
+    def check(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passes += 1
+        else:
+            self.failures += 1
+
+
+def check_placement(design, masters, settings, report, limits):
+    units = design["units"]
+    core = tuple(round(float(v) * units) for v in settings["CORE_AREA"].split())
+    unknown = sorted({c["master"] for c in design["components"].values() if c["master"] not in masters})
+    if unknown:
+        raise CheckError(f"no LEF for {', '.join(unknown[:5])}")
+    unplaced = [n for n, c in design["components"].items() if c["status"] not in PLACED]
+    report.check("placed", not unplaced, f"{len(unplaced)} of {len(design['components'])} instances unplaced {unplaced[:3]}")
+
+    blocks = {n: c for n, c in design["components"].items() if masters[c["master"]]["class"] == "BLOCK"}
+    cell_area = 0.0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        if master["class"] == "CORE" and not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
+            cell_area += master["size"][0] * master["size"][1]
+    # Hardened instances count as neither cells nor core: the top is judged on its own strip and channels.
+    block_area = 0.0
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / units**2
+    for component in blocks.values():
+        area = masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1]
+        if component["master"] == "correlator":
+            core_area -= area
+        else:
+            block_area += area
+    utilization = 100 * (cell_area + block_area) / core_area
+    low, high = limits
+    report.check("utilization", low <= utilization <= high,
+                 f"{utilization:.1f}% (cells {cell_area:,.0f} um2, blocks {block_area:,.0f} um2, core {core_area:,.0f} um2, "
+                 f"allowed {low:g} to {high:g}%)")
+    return blocks, core
+
+
+def check_halos(design, masters, settings, blocks, core, report):
+    units = design["units"]
+    pin_halo = round(float(settings["MACRO_HALO_PINS"]) * units)
+    back_halo = round(float(settings["MACRO_HALO_BACK"]) * units)
+    keepouts = []
+    for name, component in blocks.items():
+        box = placed_box(component, masters[component["master"]], units)
+        side = pin_side(component, masters[component["master"]])
+        margin = {s: back_halo for s in ("west", "east", "south", "north")}
+        if side:
+            margin[side] = pin_halo
+        keepouts.append((name, (max(core[0], box[0] - margin["west"]), max(core[1], box[1] - margin["south"]),
+                                min(core[2], box[2] + margin["east"]), min(core[3], box[3] + margin["north"]))))
+    intruders = []
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"] != "CORE" or component["location"] is None:
+            continue
+        box = placed_box(component, master, units)
+        for block, keepout in keepouts:
+            if overlap(box, keepout):
+                intruders.append(f"{name} in {block}")
+    report.check("halos", not intruders, f"{len(intruders)} cells inside a keep-out {intruders[:3]}")
+
+    for index, (name, box) in enumerate(keepouts):
+        for other, other_box in keepouts[index + 1:]:
+            report.check(f"keep-outs {name} {other}", not overlap(box, other_box), "keep-outs apart" if not overlap(box, other_box) else "keep-outs overlap")
+
+
+def check_layers(design, settings, report, forbidden_supply):
+    top = LAYER_ORDER.index(settings["MAX_ROUTING_LAYER"])
+    high_pins = [n for n, p in design["pins"].items()
+                 if p["use"] not in ("POWER", "GROUND") and (p["layer"] not in LAYER_ORDER or LAYER_ORDER.index(p["layer"]) > top)]
+    report.check("pin layers", not high_pins, f"{len(high_pins)} signal pins above {settings['MAX_ROUTING_LAYER']} {high_pins[:3]}")
+    high_nets = [n for n, net in design["nets"].items() if any(LAYER_ORDER.index(l) > top for l in net["layers"] if l in LAYER_ORDER)]
+    report.check("net layers", not high_nets, f"{len(high_nets)} signal nets routed above {settings['MAX_ROUTING_LAYER']} {high_nets[:3]}")
+    if forbidden_supply:
+        report.check("supply layers", forbidden_supply not in design["special_layers"],
+                     f"supply layers {sorted(design['special_layers'])}, none on {forbidden_supply}")
+
+
+def partner_of(east):
+    match = re.fullmatch(r"(\w+?)(?:\[(\d+)\])?", east)
+    base, bit = match.group(1), match.group(2)
+    index = f"[{bit}]" if bit is not None else ""
+    if base in ("clk_out", "ring_clk_out", "rst_n_out", "ring_rst_n_out", "scan_en_out", "test_mode_out"):
+        return base[:-4]
+    if base == "return_in":
+        return f"return_out[{int(bit) + 56}]"
+    simple = {"broadcast_out": "broadcast_in", "ring_next_valid": "ring_in_valid", "ring_next_data": "ring_in_data",
+              "ring_back_in_valid": "ring_back_out_valid", "ring_back_in_data": "ring_back_out_data",
+              "scan_next": "scan_in", "scan_back_in": "scan_back_out"}
+    if base not in simple:
+        return None
+    return simple[base] + index
+
+
+def check_correlator_pins(design, masters, blocks, report):
+    units = design["units"]
+    die = design["die"]
+    signals = {n: p for n, p in design["pins"].items() if p["use"] not in ("POWER", "GROUND")}
+    unplaced = [n for n, p in signals.items() if p["location"] is None]
+    report.check("pins placed", not unplaced, f"{len(unplaced)} of {len(signals)} unplaced {unplaced[:3]}")
+    sides = {}
+    for name, pin in signals.items():
+        if pin["location"] is None:
+            continue
+        x = pin["location"][0]
+        sides[name] = "west" if abs(x - die[0]) < 2 * units else "east" if abs(x - die[2]) < 2 * units else "other"
+    stray = [n for n, s in sides.items() if s == "other"]
+    report.check("pin edges", not stray, f"{len(stray)} pins off the west and east edges {stray[:3]}")
+
+    boxes = sorted(placed_box(c, masters[c["master"]], units) for c in blocks.values())
+    boxes.sort(key=lambda box: box[1])
+    if len(boxes) >= 2:
+        low, high = boxes[0][3], boxes[-1][1]
+        outside = [n for n, p in signals.items() if p["location"] and not low < p["location"][1] < high]
+        report.check("pin band", not outside,
+                     f"{len(outside)} pins outside {low / units:.2f} to {high / units:.2f} um {outside[:3]}")
+
+    misaligned = []
+    missing = []
+    pairs = 0
+    for name, side in sides.items():
+        if side != "east":
+            continue
+        partner = partner_of(name)
+        if partner is None or partner not in signals or sides.get(partner) != "west":
+            missing.append(name)
+            continue
+        pairs += 1
+        east, west = signals[name], signals[partner]
+        if east["location"][1] != west["location"][1] or east["layer"] != west["layer"]:
+            misaligned.append(f"{name} at {east['location'][1] / units} {east['layer']}, "
+                              f"{partner} at {west['location'][1] / units} {west['layer']}")
+    report.check("east pins continue a west pin", not missing, f"{len(missing)} without a partner {missing[:3]}")
+    report.check("east-west alignment", not misaligned and pairs > 0, f"{pairs} pairs, {len(misaligned)} misaligned {misaligned[:2]}")
+    west_only = [n for n, s in sides.items() if s == "west" and n.startswith("position")]
+    report.check("position pins", len(west_only) == 2, f"{len(west_only)} position pins on the west edge")
+
+
+def check_correlator_macros(design, masters, blocks, report):
+    units = design["units"]
+    ordered = sorted(blocks.items(), key=lambda item: item[1]["location"][1])
+    orients = [component["orient"] for _, component in ordered]
+    report.check("macro count", len(ordered) == 2, f"{len(ordered)} macros")
+    report.check("macro orientation", orients == ["FS", "N"],
+                 f"south to north {orients} (DEF FS is MX, N is R0)")
+    centre = (design["die"][1] + design["die"][3]) / 2
+    facing = []
+    for name, component in ordered:
+        side = pin_side(component, masters[component["master"]])
+        box = placed_box(component, masters[component["master"]], units)
+        inward = "north" if (box[1] + box[3]) / 2 < centre else "south"
+        if side != inward:
+            facing.append(f"{name} pins {side}")
+    report.check("macro pins face the logic", not facing, f"{len(facing)} facing out {facing}")
+
+
+def check_refiner(design, masters, settings, blocks, report):
+    units = design["units"]
+    instances = sorted((n, c) for n, c in blocks.items() if c["master"] == "correlator")
+    names = [n for n, _ in instances]
+    report.check("correlator instances", names == [f"u_correlator_{i}" for i in range(4)], f"{names}")
+    if len(instances) != 4:
+        return
+    orients = {c["orient"] for _, c in instances}
+    report.check("one orientation", len(orients) == 1, f"{sorted(orients)}")
+    boxes = [placed_box(c, masters[c["master"]], units) for _, c in instances]
+    order = all(boxes[i][2] <= boxes[i + 1][0] for i in range(3))
+    report.check("instance order", order, "u_correlator_0 nearest the strip, then eastwards")
+    channel = float(settings.get("INSTANCE_CHANNEL", "30"))
+    gaps = [(boxes[i + 1][0] - boxes[i][2]) / units for i in range(3)]
+    report.check("channels", all(abs(g - channel) < 0.5 for g in gaps), f"{gaps} um, planned {channel:g}")
+    rows = {box[1] for box in boxes}
+    report.check("one row", len(rows) == 1, f"bottom edges {sorted(r / units for r in rows)}")
+
+    uncovered = []
+    for (name, _), box in zip(instances, boxes):
+        for layer in LAYER_ORDER[:LAYER_ORDER.index(settings["MAX_ROUTING_LAYER"]) + 1]:
+            if not any(b["kind"] == "routing" and b["layer"] == layer and b["rect"][0] <= box[0] and b["rect"][1] <= box[1]
+                       and b["rect"][2] >= box[2] and b["rect"][3] >= box[3] for b in design["blockages"]):
+                uncovered.append(f"{name} {layer}")
+    report.check("routing blockages over instances", not uncovered, f"{len(uncovered)} uncovered {uncovered[:3]}")
+
+    die = design["die"]
+    stray = [n for n, p in design["pins"].items() if p["use"] not in ("POWER", "GROUND") and
+             (p["location"] is None or abs(p["location"][0] - die[0]) > 2 * units)]
+    report.check("pins on the west edge", not stray, f"{len(stray)} elsewhere {stray[:3]}")
+
+    macros = sorted(((n, c) for n, c in blocks.items() if c["master"] != "correlator"), key=lambda item: -item[1]["location"][1])
+    wrong = []
+    for name, component in macros:
+        box = placed_box(component, masters[component["master"]], units)
+        if box[2] > boxes[0][0]:
+            wrong.append(f"{name} outside the strip")
+        if component["orient"] not in ("N", "FS"):
+            wrong.append(f"{name} {component['orient']}")
+    report.check("strip macros", len(macros) == 6 and not wrong, f"{len(macros)} macros, {wrong[:3]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check a placed level against its floorplan.")
+    parser.add_argument("level", choices=["correlator", "refiner"])
+    parser.add_argument("--def", dest="def_file", type=Path, help="placed DEF (default: the level's 3_place.def)")
+    parser.add_argument("--lef", type=Path, action="append", default=[], help="further LEF, such as the correlator's abstract")
+    parser.add_argument("--utilization", type=float, nargs=2, default=[40.0, 70.0], metavar=("LOW", "HIGH"))
+    args = parser.parse_args()
+
+    config = PROJECT / "flow" / args.level / "config.mk"
+    def_file = args.def_file or PROJECT / "build" / args.level / "results" / "ihp-sg13g2" / args.level / "base" / "3_place.def"
+    report = Report()
+    try:
+        settings = read_settings(config)
+        platform = Path("/opt/orfs/flow/platforms/ihp-sg13g2/lef")
+        sram = Path("/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lef")
+        lefs = [platform / "sg13g2_stdcell.lef", *sorted(sram.glob("RM_IHPSG13_1P_256x*_c2_bm_bist.lef")), *args.lef]
+        for path in [def_file, *lefs]:
+            if not Path(path).exists():
+                raise CheckError(f"missing {path}")
+        masters = read_lef(lefs)
+        design = read_def(def_file)
+        print(f"{args.level}: {def_file}")
+        blocks, core = check_placement(design, masters, settings, report, args.utilization)
+        check_halos(design, masters, settings, {n: c for n, c in blocks.items() if c["master"] != "correlator"}, core, report)
+        if args.level == "correlator":
+            check_layers(design, settings, report, "TopMetal2")
+            check_correlator_pins(design, masters, blocks, report)
+            check_correlator_macros(design, masters, blocks, report)
+        else:
+            check_layers(design, settings, report, None)
+            check_refiner(design, masters, settings, blocks, report)
+    except (CheckError, OSError, KeyError, ValueError, AttributeError, IndexError) as error:
+        print(f"FAIL check could not run: {type(error).__name__}: {error}")
+        report.failures += 1
+    print(f"{report.passes} passed, {report.failures} failed")
+    return 1 if report.failures or not report.passes else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
