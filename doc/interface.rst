@@ -163,11 +163,13 @@ byte   field    meaning
 1      address  register address
 2      data     data bits 15:8; a read returns the register here
 3      data     data bits 7:0
-4      status   sent as 0; bit 0: a node executed the frame; bit 1: refused, target busy;
-                bit 2: refused, target in reset; bit 3: no such register
+4      status   sent as 0; bit 0: the addressed node took the frame; bit 1: refused,
+                target busy; bit 2: refused, target in reset; bit 3: no such register
+                (with bit 0; a read then returns 0)
 ====== ======== ==============================================================
 
-Bytes are counted from the ring reset, in groups of five, by every node.
+Bytes are counted from the ring reset, in groups of five, by every node. A
+refused frame returns with bit 0 clear and its data bytes as sent.
 ``ring_in_ready`` is 0 while the ring domain is in reset, and while node 0 holds
 a frame (from the fifth byte until its frame has been sent on).
 

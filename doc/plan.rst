@@ -75,7 +75,8 @@ place, and otherwise takes a free entry. Bound entries are never replaced. An
 entry becomes free when its job's first pass starts.
 
 Jobs of a block are given to the slots alternately in list order: the first to
-A, the second to B, the third to A and so on. A slot starts its next job when
+A, the second to B, the third to A and so on. A block therefore starts in a frame
+of slot A. A new job starts with no echo (delay 0). A slot starts its next job when
 the previous one has run all its passes, so neither slot runs more than 8 x 8 =
 64 passes of a block. A slot with no job runs idle passes until the other slot
 has finished too; the block is then released and the next complete block

@@ -1,0 +1,152 @@
+Yakima-CORR reference model
+===========================
+
+The reference model predicts every result word and every returned ring frame
+of the refiner, bit for bit, from the beats, commands and ring frames that the
+testbench applies. It is written in Python 3.11 with NumPy and lives in
+``model/``. The fitter's arithmetic is imported from the fitter's own bit-exact
+model (Yakima-CORR fitter), so the refiner model covers everything around it:
+sample buffer, command queue, slots, code generator, carrier NCO, wipe-off,
+taps, surface words and the ring registers.
+
+=================== ==============================================================
+module              contents
+=================== ==============================================================
+``codes``           Gold codes, replica start ``p = c + 126,852`` and preload bits
+``correlator``      sample decoding, bin NCO, wipe-off table, taps and surfaces
+``signal``          synthetic 2-bit I/Q blocks from a list of satellites
+``ring``            frame encoding and the register map of nodes 0 to 4
+``refiner``         cycle estimate of the ports, scheduler, fits and results
+``cases``           the testbench runs, the case writer and ``--check``
+=================== ==============================================================
+
+Surfaces
+--------
+
+A pass's surface is computed in one matrix product per pass. The replica of
+samples -31 to 8,191 is laid out as a 32 x 8,192 sign matrix, the rotated
+samples of the four bins as eight columns, and the product is taken per 64-beat
+window. Each window sum is wrapped to 16 bits, as the holding bank does, and the
+16 windows are added and wrapped to 24 bits. No wrap occurs with 2-bit samples
+(a window sum stays within 4,608), but the model applies both so that it follows
+the hardware. A pass takes about 16 ms, so the 132 passes of the workload
+model in about two seconds.
+
+The preload needs no special case: the replica bits before sample 0 are the
+same code continued backwards, which is what the configuration sends.
+``correlator.reference_surface`` recomputes single points with a plain loop,
+and ``--check`` compares four points of every case against it.
+
+Scheduler and timing
+--------------------
+
+The model steps through the run in clk cycles counted from the end of the
+first synchronized reset. It follows the bench's own rules for beats, pace,
+stalls, waits and events, and the design's rules from the Yakima-CORR
+interface and plan: frames of 1,024 cycles from cycle 8, slots A and B in
+turn, jobs given to the slots alternately in list order, a reservation of
+result space before a job's first pass, idle passes, and block release. The
+fit of a pass starts at the first beat of the next frame and takes the bin
+enables, CONTROL, PIVOT and shape tables in force at that moment. Its update is
+used by the decision for the job's next pass.
+
+The exact cycle of many steps is the design's choice, so the model only
+estimates them. We therefore run every case under four timing variants and
+require identical expected files from all of them:
+
+======================== ================== ==========================================
+quantity                 range              why it varies
+======================== ================== ==========================================
+first beat taken         cycle 10 to 25     bench start and reset synchronizers
+ring frame at node 0     87 to 190 cycles   bridge and handshake latency
+bin enable to clk domain 40 to 160 cycles   ring hops and synchronizer
+block ready to start     20 to 650 cycles   code seek for a new job
+scheduler decision       frame cycle 896 to 959
+slot of a block's start  any slot, or A first
+job order in slots       fixed alternation, or next free slot
+next block               frame after the last pass, or one frame later
+======================== ================== ==========================================
+
+The model also rejects a case in which a command is taken within 500 cycles of
+a block completion, a bin enable, CONTROL or PIVOT changes within 100 cycles of
+a fit start, a beat-gated event starts late, a STATUS read falls near a change
+of the fitter state, or a clk-domain register is read during a reset.
+
+Cases
+-----
+
+Every run starts the same way. Beats are offered at pace 220 while both shape
+tables are loaded through the ring (SHAPE_ADDR, then 256 SHAPE_LO and SHAPE_HI
+pairs per table) with the fitter disabled, and CONTROL is then set to 0x4001
+(fitter on, multipath threshold 1/4). The first block's commands follow. At a
+beat chosen by the model the pace drops to 1, so that the first block
+completes at about cycle 150 of a slot B frame. Slot A then starts the block's
+first job in the next frame, under every variant above. The slow start keeps
+the table load well ahead of the first completion even if each ring frame
+takes twice as long as we expect.
+
+=============== ============================================================================
+run             contents
+=============== ============================================================================
+workload        16 channels, 16 PRNs, BPSK and BOC(1,1), two with an echo, 8 passes each;
+                the next block at pace 130 with two more jobs; figure from beat 1,024 to
+                word 32 (132,829 cycles in the model)
+single          one job, one pass
+reset_clk       two jobs, one lost in mid-pass by a 40-cycle reset, a command lost with
+                it, and two jobs after the reset with a command and a beat waiting at
+                the first cycle after it
+reset_ring      one job of six passes; bin 3 off, SHAPE_ADDR set and a read in flight
+                when the ring is reset in a frame that starts no fit, then every reset
+                value read back
+backpressure    16 one-pass jobs and a 17th command that waits for a queue entry,
+                result_ready low for about 39,000 cycles, three blocks at pace 1
+scheduler       a block with no job, one job alone, three jobs of 3, 1 and 2 passes, a
+                command for the next block while the channel's job still waits, and two
+                commands for one channel in one block
+ring            every register of every node, CONTROL and PIVOT writes, a shape write
+                refused while the fitter is enabled, a shape write done while it is
+                stopped, one refused by a reset that starts while node 0 holds it,
+                unknown addresses, frames to nodes 5 and 7
+multipath       direct path at 135 degrees alone, direct path with an echo at 90 degrees
+                and half a chip, and a BOC(1,1) job
+two_jobs        a strong and a weak job back to back, different PRN and Doppler
+bins            bin 2 disabled for the second and third fits of a six-pass job
+fit_off         the fitter disabled, one command with the chip field at 1,023
+=============== ============================================================================
+
+Where several jobs share a block, their pass counts are chosen so that the
+order of results is the same whichever slot starts first and however the slots
+pick their next job. The workload is the exception, because its 16 jobs have
+eight passes each. Its order holds for any design that meets the epoch figure,
+since a later first pass would also push the figure past 133,333 cycles.
+
+Satellites are synthesized as complex baseband at 8.192 MS/s with the code
+phase, Doppler, carrier phase, amplitude and echoes of each run, plus unit
+Gaussian noise from a fixed seed. Each component is quantized to magnitude 3
+above one sigma. Code Doppler is neglected, as in the hardware. Commands carry
+the true code phase at the block's first sample with an error of up to 0.4 chip,
+and the true Doppler with an error of tens of hertz.
+
+Assumptions
+-----------
+
+The cases depend on these readings, which the interface leaves open:
+
+- A new job starts with echo delay 0 and no echo.
+- A refused frame comes back with status bit 0 clear (0x02 or 0x04).
+- A correlator node answers an unknown address with status 0x09, and a read of
+  it returns 0. Unknown addresses of node 0 are not used.
+- A shape write that a reset meets while node 0 holds it returns 0x04. The run
+  writes the entry's own value, so the table is the same whether the write
+  was done or not.
+- A frame in flight at a ring reset is listed before the cut, so the bench
+  accepts it whether or not it returns.
+
+Use
+---
+
+``python3 -m model.cases`` writes every folder under ``tests/cases/`` in about
+20 seconds, and ``python3 -m model.cases --check`` recomputes them and exits
+with 1 on any difference, missing or extra file, or surface mismatch. Both take
+run names to limit the work. ``model.cases.pass_records(name)`` returns the
+surface, fitter inputs, CONTROL and fit outputs of every pass of a run.
