@@ -1,0 +1,430 @@
+// Frame counter, job slots A and B, and the choice of each frame's pass.
+module scheduler (
+  input  logic            clk,
+  input  logic            rst_n,
+  // frame
+  output logic [9:0]      frame_cycle,      // of the beat in the launch register
+  output logic            frame_started,
+  output logic            current_slot,
+  output logic            pass_active,
+  output logic            pass_block,
+  output logic            next_active,
+  output logic            next_block,
+  output logic [3:0]      next_chan,
+  output logic [19:0]     next_dopp,
+  output logic            preload_step,
+  // sample buffer and command queue
+  input  logic [1:0]      list_valid,
+  input  logic            list_oldest,
+  output logic            release_valid,
+  output logic            release_block,
+  output logic            lookup,
+  output logic            lookup_block,
+  output logic [4:0]      lookup_position,
+  input  logic            lookup_done,
+  input  logic            lookup_found,
+  input  logic [3:0]      lookup_index,
+  output logic [3:0]      read_index,
+  input  logic [3:0]      read_chan,
+  input  logic [4:0]      read_prn,
+  input  logic            read_boc,
+  input  logic [2:0]      read_passes,
+  input  logic [25:0]     read_code,
+  input  logic [19:0]     read_dopp,
+  output logic            free_valid,
+  output logic [3:0]      free_index,
+  // code generator
+  output logic [1:0]      target_load,
+  output logic [25:0]     target,
+  output logic [1:0][4:0] slot_prn,
+  output logic [1:0]      slot_boc,
+  input  logic [1:0]      positioned,
+  // fitter
+  output logic            fit_start,
+  output logic [3:0]      job_chan,
+  output logic            job_boc,
+  output logic [25:0]     job_start,
+  output logic [19:0]     job_dopp,
+  output logic [7:0]      job_delay,
+  output logic            job_echo,
+  input  logic            fit_done,
+  input  logic [25:0]     fit_code,
+  input  logic [19:0]     fit_dopp,
+  input  logic [7:0]      fit_delay,
+  input  logic            fit_echo,
+  // result queue
+  input  logic            can_reserve,
+  output logic            reserve,
+  output logic            result_write,
+  output logic [3:0]      result_chan
+);
+
+  import refiner_pkg::*;
+
+  localparam int DECIDE_CYCLE = FIT_DEADLINE + 48;
+  localparam int START_BEFORE_PRELOAD = START_OFFSET - 32 * CODE_STEP;
+  localparam int unsigned CODE_MODULUS = CODE_CHIPS * 65536;
+
+  typedef enum logic [1:0] {
+    JOB_NONE,
+    JOB_WAIT,                                 // loaded, first pass not yet run
+    JOB_RUN
+  } job_state_t;
+
+  typedef enum logic [1:0] {
+    ENGINE_IDLE,
+    ENGINE_LOOKUP,
+    ENGINE_TARGET,
+    ENGINE_LOAD
+  } engine_state_t;
+
+  // SLOTS
+  job_state_t  job_state [2];
+  logic [3:0]  passes_left [2];
+  logic [1:0]  fit_pending;
+  logic [1:0]  entry_valid;
+  logic [3:0]  entry_index [2];
+  logic [4:0]  position [2];
+  logic [1:0]  exhausted;
+  logic [3:0]  chan [2];
+  logic [25:0] start [2];                     // replica start p of the next pass
+  logic [19:0] dopp [2];
+  logic [7:0]  delay [2];
+  logic [1:0]  echo;
+
+  logic        next_slot;
+  logic        block_valid;
+  logic        block;
+  logic        pass_last;
+  logic        next_last;
+  logic        next_free_valid;
+  logic [3:0]  next_free_index;
+  logic        fit_slot;
+  logic        fit_last;
+  logic        fit_update;
+  logic        frame_end;
+  logic        decide;
+  logic [1:0]  generator_free;
+
+  engine_state_t engine_state;
+  logic          engine_slot;
+
+  assign next_slot = ~current_slot;
+  assign frame_end = frame_cycle == 10'(FRAME_CYCLES - 1);
+  assign decide = frame_cycle == 10'(DECIDE_CYCLE);
+  assign fit_update = fit_done & ~fit_last;
+
+  for (genvar s = 0; s < 2; s++) begin : g_free
+    assign generator_free[s] = (s[0] == current_slot) ? ~pass_active : ~next_active;
+  end
+
+  // PHASE PIPELINE
+  // One code phase enters per cycle and leaves three cycles later as a start and a seek target
+  logic        phase_valid [3];
+  logic        phase_slot [3];
+  logic        phase_start [3];
+  logic        phase_target [3];
+  logic [25:0] phase_code;
+  logic        issue_valid;
+  logic        issue_start;
+  logic        issue_target;
+  logic [25:0] issue_code;
+  logic [25:0] start_out;
+  logic        phase_busy;
+
+  always_comb begin
+    issue_valid = 1'b0;
+    issue_start = 1'b0;
+    issue_target = 1'b0;
+    issue_code = read_code;
+    if (fit_update) begin
+      issue_valid = 1'b1;
+      issue_start = 1'b1;
+      issue_target = 1'b1;
+      issue_code = fit_code;
+    end else if (engine_state == ENGINE_TARGET) begin
+      issue_valid = 1'b1;
+      issue_target = 1'b1;
+    end else if (engine_state == ENGINE_LOAD) begin
+      issue_valid = 1'b1;
+      issue_start = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        phase_valid[k] <= 1'b0;
+        phase_slot[k] <= 1'b0;
+        phase_start[k] <= 1'b0;
+        phase_target[k] <= 1'b0;
+      end
+    end else begin
+      phase_valid[0] <= issue_valid;
+      phase_slot[0] <= fit_update ? fit_slot : engine_slot;
+      phase_start[0] <= issue_start;
+      phase_target[0] <= issue_target;
+      for (int k = 1; k < 3; k++) begin
+        phase_valid[k] <= phase_valid[k - 1];
+        phase_slot[k] <= phase_slot[k - 1];
+        phase_start[k] <= phase_start[k - 1];
+        phase_target[k] <= phase_target[k - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      phase_code <= issue_code;
+    end
+  end
+
+  code_phase_offset #(
+    .OFFSET (START_OFFSET)
+  ) u_start_offset (
+    .clk       (clk),
+    .phase_in  (phase_code),
+    .phase_out (start_out)
+  );
+
+  // The preload begins 32 samples ahead of the start
+  code_phase_offset #(
+    .OFFSET (CODE_MODULUS + START_BEFORE_PRELOAD)
+  ) u_target_offset (
+    .clk       (clk),
+    .phase_in  (phase_code),
+    .phase_out (target)
+  );
+
+  assign phase_busy = phase_valid[0] | phase_valid[1] | phase_valid[2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_target
+    assign target_load[s] = phase_valid[2] & phase_target[2] & (phase_slot[2] == s[0]);
+  end
+
+  // FRAME COUNTER
+  // The first frame begins 8 cycles after reset so that every correlator has left its own
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_cycle <= 10'(FRAME_CYCLES - 8);
+      frame_started <= 1'b0;
+    end else begin
+      frame_cycle <= frame_cycle + 10'd1;
+      if (frame_end) begin
+        frame_started <= 1'b1;
+      end
+    end
+  end
+
+  // FRAMES AND SLOTS
+  logic run_ready;
+  logic first_ready;
+
+  assign run_ready = job_state[next_slot] == JOB_RUN && !fit_pending[next_slot]
+                     && positioned[next_slot] && !phase_busy;
+  assign first_ready = job_state[next_slot] == JOB_WAIT && positioned[next_slot]
+                       && !phase_busy && can_reserve;
+
+  logic lookup_wanted [2];
+  logic load_wanted [2];
+  logic release_now;
+
+  for (genvar s = 0; s < 2; s++) begin : g_wanted
+    assign lookup_wanted[s] = block_valid && !release_valid && job_state[s] == JOB_NONE
+                              && !entry_valid[s] && !exhausted[s] && generator_free[s];
+    assign load_wanted[s] = job_state[s] == JOB_NONE && entry_valid[s] && !fit_pending[s]
+                            && generator_free[s];
+  end
+
+  assign release_now = block_valid && !release_valid && engine_state == ENGINE_IDLE
+                       && job_state[0] == JOB_NONE && job_state[1] == JOB_NONE
+                       && entry_valid == 2'b00 && exhausted == 2'b11;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_slot <= 1'b1;
+      pass_active <= 1'b0;
+      pass_block <= 1'b0;
+      pass_last <= 1'b0;
+      next_active <= 1'b0;
+      next_block <= 1'b0;
+      next_last <= 1'b0;
+      next_chan <= '0;
+      next_dopp <= '0;
+      next_free_valid <= 1'b0;
+      next_free_index <= '0;
+      preload_step <= 1'b0;
+      free_valid <= 1'b0;
+      free_index <= '0;
+      fit_start <= 1'b0;
+      fit_slot <= 1'b0;
+      fit_last <= 1'b0;
+      fit_pending <= '0;
+      reserve <= 1'b0;
+      block_valid <= 1'b0;
+      block <= 1'b0;
+      release_valid <= 1'b0;
+      release_block <= 1'b0;
+      entry_valid <= '0;
+      exhausted <= '0;
+      lookup <= 1'b0;
+      lookup_block <= 1'b0;
+      lookup_position <= '0;
+      read_index <= '0;
+      engine_state <= ENGINE_IDLE;
+      engine_slot <= 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        job_state[s] <= JOB_NONE;
+        passes_left[s] <= '0;
+        entry_index[s] <= '0;
+        position[s] <= '0;
+      end
+    end else begin
+      fit_start <= 1'b0;
+      free_valid <= 1'b0;
+      reserve <= 1'b0;
+      release_valid <= 1'b0;
+      lookup <= 1'b0;
+      preload_step <= (decide ? (run_ready | first_ready) : next_active)
+                      && frame_cycle >= 10'(DECIDE_CYCLE) && frame_cycle < 10'(DECIDE_CYCLE + 4);
+
+      // Pass of the next frame
+      if (decide) begin
+        next_chan <= chan[next_slot];
+        next_dopp <= dopp[next_slot];
+        next_block <= block;
+        next_last <= passes_left[next_slot] == 4'd1;
+        next_active <= run_ready | first_ready;
+        if (run_ready || first_ready) begin
+          passes_left[next_slot] <= passes_left[next_slot] - 4'd1;
+        end
+        if (first_ready) begin
+          reserve <= 1'b1;
+          job_state[next_slot] <= JOB_RUN;
+          entry_valid[next_slot] <= 1'b0;
+          next_free_valid <= 1'b1;
+          next_free_index <= entry_index[next_slot];
+        end
+      end
+
+      // Frame boundary
+      if (frame_end) begin
+        current_slot <= next_slot;
+        pass_active <= next_active;
+        pass_block <= next_block;
+        pass_last <= next_last;
+        next_active <= 1'b0;
+        fit_start <= pass_active;
+        fit_slot <= current_slot;
+        fit_last <= pass_last;
+        free_valid <= next_free_valid;
+        free_index <= next_free_index;
+        next_free_valid <= 1'b0;
+        if (pass_active) begin
+          fit_pending[current_slot] <= 1'b1;
+          if (pass_last) begin
+            job_state[current_slot] <= JOB_NONE;
+          end
+        end
+      end
+
+      if (fit_done) begin
+        fit_pending[fit_slot] <= 1'b0;
+      end
+
+      // Block to replay
+      if (release_now) begin
+        release_valid <= 1'b1;
+        release_block <= block;
+        block_valid <= 1'b0;
+      end else if (!block_valid && !release_valid && list_valid != 2'b00) begin
+        block_valid <= 1'b1;
+        block <= (list_valid == 2'b11) ? list_oldest : list_valid[1];
+        position[0] <= 5'd0;
+        position[1] <= 5'd1;
+        exhausted <= 2'b00;
+      end
+
+      // Job engine
+      case (engine_state)
+        ENGINE_IDLE: begin
+          if (lookup_wanted[next_slot] || lookup_wanted[current_slot]) begin
+            engine_slot <= lookup_wanted[next_slot] ? next_slot : current_slot;
+            lookup <= 1'b1;
+            lookup_block <= block;
+            lookup_position <= position[lookup_wanted[next_slot] ? next_slot : current_slot];
+            engine_state <= ENGINE_LOOKUP;
+          end else if (load_wanted[next_slot] || load_wanted[current_slot]) begin
+            engine_slot <= load_wanted[next_slot] ? next_slot : current_slot;
+            read_index <= entry_index[load_wanted[next_slot] ? next_slot : current_slot];
+            engine_state <= ENGINE_LOAD;
+          end
+        end
+        ENGINE_LOOKUP: begin
+          if (lookup_done) begin
+            if (lookup_found) begin
+              entry_valid[engine_slot] <= 1'b1;
+              entry_index[engine_slot] <= lookup_index;
+              position[engine_slot] <= position[engine_slot] + 5'd2;
+              read_index <= lookup_index;
+              engine_state <= ENGINE_TARGET;
+            end else begin
+              exhausted[engine_slot] <= 1'b1;
+              engine_state <= ENGINE_IDLE;
+            end
+          end
+        end
+        ENGINE_TARGET: begin
+          if (!fit_update) begin
+            engine_state <= ENGINE_IDLE;
+          end
+        end
+        default: begin
+          if (!fit_update) begin
+            job_state[engine_slot] <= JOB_WAIT;
+            passes_left[engine_slot] <= {1'b0, read_passes} + 4'd1;
+            engine_state <= ENGINE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // JOB FIELDS
+  // Datapath registers without reset: a slot's fields are read only while it holds a job
+  always_ff @(posedge clk) begin
+    if (engine_state == ENGINE_LOAD && !fit_update) begin
+      chan[engine_slot] <= read_chan;
+      slot_prn[engine_slot] <= read_prn;
+      slot_boc[engine_slot] <= read_boc;
+      dopp[engine_slot] <= read_dopp;
+      delay[engine_slot] <= '0;
+      echo[engine_slot] <= 1'b0;
+    end
+    if (fit_update) begin
+      dopp[fit_slot] <= fit_dopp;
+      delay[fit_slot] <= fit_delay;
+      echo[fit_slot] <= fit_echo;
+    end
+    if (phase_valid[2] && phase_start[2]) begin
+      start[phase_slot[2]] <= start_out;
+    end
+  end
+
+  // FITTER AND RESULTS
+  // The ending pass's fields are copied out, so the fitter sees registers and the slot is free to move on
+  always_ff @(posedge clk) begin
+    if (frame_end) begin
+      job_chan <= chan[current_slot];
+      job_boc <= slot_boc[current_slot];
+      job_start <= start[current_slot];
+      job_dopp <= dopp[current_slot];
+      job_delay <= delay[current_slot];
+      job_echo <= echo[current_slot];
+    end
+  end
+
+  assign result_write = fit_done & fit_last;
+  assign result_chan = job_chan;
+
+endmodule
