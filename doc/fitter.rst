@@ -125,8 +125,9 @@ chips:
 
 ``model.fitter.shape_tables()`` computes both tables, and the testbenches load them
 through the ring. The fit uses only entries 64 to 192 (``|x| <= 8`` taps). The
-fitter overwrites entries 0 to 31 of the value table with ``z(t)`` during every
-fit, which no other unit reads.
+fitter overwrites entries 0 to 31 of both tables with ``z(t)`` during every fit,
+which no other unit reads. The copy in the slope table lets a correlation read
+``z`` and a shape value in the same cycle.
 
 Arithmetic
 ----------
@@ -208,23 +209,35 @@ Schedule
 --------
 
 Sweeps are requested one window ahead, so a request in window ``w`` runs in
-window ``w + 1``. The surface of the previous pass is complete at frame cycle 64.
+window ``w + 1``. A correlator takes a request during a running sweep only in the
+cycle of a window boundary, which the fitter's frame cycles 127 and 191 reach.
+The exponent, peak and store sweeps therefore run back to back in windows 2 to 4.
+The surface of the previous pass is complete at frame cycle 64.
+
+The fit engine is a sequencer over a register file of 40 words, two
+multiply-accumulate lanes (16 x 16, 36-bit sums), two word formers and one serial
+divider. Every sum over the taps is a pass of 17 taps (34 for ``g12`` and ``k12``)
+that reads both tables in each cycle, with taps outside a delay's window masked,
+so every pass has a fixed length. The schedule below was measured in the unit
+testbench with a return latency of 8 cycles.
 
 =================== =======================================================
 frame cycles        work
 =================== =======================================================
-2 to about 230      shape sums and shape-only algebra at the start delays
-64                  request of the exponent sweep
-128 to 191          exponent sweep
-192 to 255          peak sweep
-256 to 319          store sweep
-320 to about 400    correlations at the start delays, 4 products a tap
-about 400 to 480    amplitude solve and first Gauss-Newton step
-512 to 575          Doppler sweep
-about 480 to 780    shape sums, algebra and correlations at the new delays
-about 780 to 860    second Gauss-Newton step, Doppler step, outputs
+1 to 110            shape sums at the start delays
+64, 127, 191        requests of the exponent, peak and store sweeps
+110 to 225          shape-only algebra at the start delays
+265 to 330          store sweep, ``z`` written into both tables
+331 to 410          correlations at the start delays
+410 to 497          amplitude solve, first Gauss-Newton step, new delays
+about 500           request of the Doppler sweep
+497 to 612          shape sums at the new delays
+612 to 790          shape-only algebra and correlations at the new delays
+790 to 880          second Gauss-Newton step
+880 to 913          Doppler step, multipath flag, amplitudes and outputs
 =================== =======================================================
 
-The fit needs two pipelined 16 x 16 multipliers with accumulators, one serial
-divider for the reciprocals and the quotients, and a register file of about
-40 words. The last sweep request is at frame cycle 511, well before 896.
+``fit_done`` comes at frame cycle 913 for every enabled fit of the unit tests
+(894 when all bins are disabled), 17 cycles after the deadline of 896. No unit
+case drops the echo in the second iteration. That path repeats the shape-only
+algebra and is not measured yet.

@@ -38,4 +38,999 @@ module fitter (
   output logic         fit_direct,
   output logic         fit_fitted
 );
+
+  import refiner_pkg::*;
+
+  localparam logic [25:0] CODE_MODULUS = 26'(CODE_CHIPS * 65536);
+
+  // INSTRUCTIONS
+  typedef enum logic [3:0] {
+    NEXT, BEAT, PASS, SYNC, WAIT_STORE, WAIT_DOPPLER, FORCE, PIVOT_TEST, SAVE_G,
+    SKIP_LATER, SKIP_FIRST, LOOP, STEP, DOPPLER, MULTIPATH, FINISH
+  } kind_t;
+
+  typedef struct packed {
+    kind_t      kind;
+    logic [7:0] argument;
+    logic [6:0] x0;
+    logic [6:0] y0;
+    logic       negate0;
+    logic       double0;
+    logic [6:0] x1;
+    logic [6:0] y1;
+    logic       negate1;
+    logic       double1;
+    logic       first;
+    logic       last;
+    logic [1:0] value_at;         // pass: 0 tau1, 1 tau2, 2 tap
+    logic [1:0] slope_at;
+    logic       around_tau2;      // pass: taps around tau2
+    logic [1:0] overlap;          // pass: lane needs both delays in range
+    logic       paired;           // pass: two reads a tap
+    logic       echo_only;        // pass: zero once the echo is dropped
+    logic [5:0] destination0;
+    logic [5:0] destination1;
+    logic       write0;
+    logic       write1;
+    logic [5:0] shift;
+    logic [1:0] variable;         // subtract 0, n_g or n_s from the shift
+    logic       floor_only;
+    logic       narrow;
+    logic [1:0] exact;            // lane 0 sum to the divider: 1 reciprocal, 2 denominator, 3 numerator
+    logic [1:0] quotient_kind;
+    logic       test;
+  } instruction_t;
+
+  // operands 0 to 39 are register file words
+  localparam logic [6:0] ZERO = 7'd64;
+  localparam logic [6:0] VAL = 7'd65;
+  localparam logic [6:0] SLP = 7'd66;
+  localparam logic [6:0] VAL_PREV = 7'd67;
+  localparam logic [6:0] SLP_PREV = 7'd68;
+  localparam logic [6:0] ZRE_V = 7'd69;
+  localparam logic [6:0] ZIM_V = 7'd70;
+  localparam logic [6:0] ZRE_S = 7'd71;
+  localparam logic [6:0] ZIM_S = 7'd72;
+  localparam logic [6:0] MANT = 7'd73;
+  localparam logic [6:0] PIV = 7'd74;
+  localparam logic [6:0] MP = 7'd75;
+  localparam logic [6:0] C4096 = 7'd76;
+  localparam logic [6:0] C16384 = 7'd77;
+  localparam logic [6:0] C256 = 7'd78;
+  localparam logic [6:0] ROTC = 7'd79;
+  localparam logic [6:0] ROTS = 7'd80;
+  localparam logic [6:0] NROTS = 7'd81;
+  localparam logic [6:0] NUM = 7'd82;
+  localparam logic [6:0] DEN = 7'd83;
+  localparam logic [6:0] BIN_I = 7'd84;   // to 87
+  localparam logic [6:0] BIN_Q = 7'd88;   // to 91
+
+  localparam logic [6:0] G11 = 7'd0;
+  localparam logic [6:0] G12 = 7'd1;
+  localparam logic [6:0] G22 = 7'd2;
+  localparam logic [6:0] H11 = 7'd3;
+  localparam logic [6:0] H12 = 7'd4;
+  localparam logic [6:0] H21 = 7'd5;
+  localparam logic [6:0] H22 = 7'd6;
+  localparam logic [6:0] K11 = 7'd7;
+  localparam logic [6:0] K12 = 7'd8;
+  localparam logic [6:0] K22 = 7'd9;
+  localparam logic [6:0] F11 = 7'd10;
+  localparam logic [6:0] F12 = 7'd11;
+  localparam logic [6:0] F21 = 7'd12;
+  localparam logic [6:0] F22 = 7'd13;
+  localparam logic [6:0] S11 = 7'd14;     // then i11
+  localparam logic [6:0] S12 = 7'd15;     // then i12
+  localparam logic [6:0] S22 = 7'd16;     // then i22
+  localparam logic [6:0] PLIM = 7'd17;
+  localparam logic [6:0] MG = 7'd18;
+  localparam logic [6:0] B1R = 7'd20;     // b, then B
+  localparam logic [6:0] B1I = 7'd21;
+  localparam logic [6:0] B2R = 7'd22;
+  localparam logic [6:0] B2I = 7'd23;
+  localparam logic [6:0] C1R = 7'd24;     // c, then sigma
+  localparam logic [6:0] C1I = 7'd25;
+  localparam logic [6:0] C2R = 7'd26;
+  localparam logic [6:0] C2I = 7'd27;
+  localparam logic [6:0] T1R = 7'd28;     // t, then beta
+  localparam logic [6:0] T1I = 7'd29;
+  localparam logic [6:0] T2R = 7'd30;
+  localparam logic [6:0] T2I = 7'd31;
+  localparam logic [6:0] A1R = 7'd32;
+  localparam logic [6:0] A1I = 7'd33;
+  localparam logic [6:0] A2R = 7'd34;
+  localparam logic [6:0] A2I = 7'd35;
+  localparam logic [6:0] O1R = 7'd36;
+  localparam logic [6:0] O1I = 7'd37;
+  localparam logic [6:0] O2R = 7'd38;
+  localparam logic [6:0] O2I = 7'd39;
+  localparam int WORDS = 40;
+
+  function automatic instruction_t op(input kind_t kind, input logic [7:0] argument);
+    instruction_t i;
+    i = '0;
+    i.kind = kind;
+    i.argument = argument;
+    i.x0 = ZERO;
+    i.y0 = ZERO;
+    i.x1 = ZERO;
+    i.y1 = ZERO;
+    return i;
+  endfunction
+
+  // one beat: lane operands with their signs, then first and last
+  function automatic instruction_t mac(input logic [6:0] x0, input logic [6:0] y0, input logic negate0,
+                                       input logic [6:0] x1, input logic [6:0] y1, input logic negate1,
+                                       input logic first, input logic last);
+    instruction_t i;
+    i = op(BEAT, 8'd0);
+    i.x0 = x0;
+    i.y0 = y0;
+    i.negate0 = negate0;
+    i.x1 = x1;
+    i.y1 = y1;
+    i.negate1 = negate1;
+    i.first = first;
+    i.last = last;
+    return i;
+  endfunction
+
+  // words written by the last beat
+  function automatic instruction_t put(input instruction_t i, input logic [6:0] destination0,
+                                       input logic [6:0] destination1, input int shift,
+                                       input logic [1:0] variable);
+    i.destination0 = destination0[5:0];
+    i.destination1 = destination1[5:0];
+    i.write0 = destination0 != ZERO;
+    i.write1 = destination1 != ZERO;
+    i.shift = 6'(shift);
+    i.variable = variable;
+    return i;
+  endfunction
+
+  function automatic instruction_t exact(input instruction_t i, input logic [1:0] target,
+                                         input logic [1:0] quotient_kind);
+    i.exact = target;
+    i.quotient_kind = quotient_kind;
+    return i;
+  endfunction
+
+  function automatic instruction_t test(input instruction_t i);
+    i.test = 1'b1;
+    return i;
+  endfunction
+
+  function automatic instruction_t double(input instruction_t i, input logic double0,
+                                          input logic double1);
+    i.double0 = double0;
+    i.double1 = double1;
+    return i;
+  endfunction
+
+  // one sum over the taps: table positions, lane products and overlap rule
+  function automatic instruction_t pass(input logic [1:0] value_at, input logic [1:0] slope_at,
+                                        input logic around_tau2, input logic [6:0] x0,
+                                        input logic [6:0] y0, input logic [6:0] x1,
+                                        input logic [6:0] y1, input logic [1:0] overlap);
+    instruction_t i;
+    i = op(PASS, 8'd0);
+    i.value_at = value_at;
+    i.slope_at = slope_at;
+    i.around_tau2 = around_tau2;
+    i.x0 = x0;
+    i.y0 = y0;
+    i.x1 = x1;
+    i.y1 = y1;
+    i.overlap = overlap;
+    i.first = 1'b1;
+    i.last = 1'b1;
+    return i;
+  endfunction
+
+  function automatic instruction_t paired_pass(input instruction_t i);
+    i.paired = 1'b1;
+    return i;
+  endfunction
+
+  function automatic instruction_t echo_pass(input instruction_t i);
+    i.echo_only = 1'b1;
+    return i;
+  endfunction
+
+  localparam logic [1:0] AT_TAU1 = 2'd0;
+  localparam logic [1:0] AT_TAU2 = 2'd1;
+  localparam logic [1:0] AT_TAP = 2'd2;
+  localparam logic [1:0] NO_N = 2'd0;
+  localparam logic [1:0] N_G = 2'd1;
+  localparam logic [1:0] N_S = 2'd2;
+  localparam logic [1:0] TO_RECIPROCAL = 2'd1;
+  localparam logic [1:0] TO_DENOMINATOR = 2'd2;
+  localparam logic [1:0] TO_NUMERATOR = 2'd3;
+
+  localparam logic [7:0] GRAM = 8'd1;
+  localparam logic [7:0] SCHUR = 8'd8;
+
+  // PROGRAM
+  function automatic instruction_t microcode(input logic [7:0] pc);
+    case (pc)
+      // shape sums at the current delays
+      8'd0:   return op(NEXT, 8'd0);
+      8'd1:   return put(pass(AT_TAU1, AT_TAU1, 1'b0, VAL, VAL, VAL, SLP, 2'b00), G11, H11, 16, NO_N);
+      8'd2:   return put(pass(AT_TAU2, AT_TAU1, 1'b0, SLP, SLP, VAL, SLP, 2'b10), K11, H21, 16, NO_N);
+      8'd3:   return put(pass(AT_TAU2, AT_TAU2, 1'b1, VAL, VAL, VAL, SLP, 2'b00), G22, H22, 16, NO_N);
+      8'd4:   return put(pass(AT_TAU1, AT_TAU2, 1'b1, SLP, SLP, VAL, SLP, 2'b10), K22, H12, 16, NO_N);
+      8'd5:   return put(paired_pass(pass(AT_TAU1, AT_TAU1, 1'b0, VAL_PREV, VAL, SLP_PREV, SLP, 2'b11)), G12, K12, 16, NO_N);
+      8'd6:   return op(SYNC, 8'd0);
+      8'd7:   return op(FORCE, 8'd0);
+
+      // inverse of G, pivot of the echo's amplitude
+      8'd8:   return mac(G11, G22, 1'b0, PIV, G11, 1'b0, 1'b1, 1'b0);
+      8'd9:   return exact(put(mac(G12, G12, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1), ZERO, PLIM, 15, NO_N), TO_RECIPROCAL, 2'd0);
+      8'd10:  return mac(G22, H11, 1'b0, G22, H12, 1'b0, 1'b1, 1'b0);
+      8'd11:  return put(mac(G12, H21, 1'b1, G12, H22, 1'b1, 1'b0, 1'b1), F11, F12, 15, NO_N);
+      8'd12:  return mac(G12, H11, 1'b1, G12, H12, 1'b1, 1'b1, 1'b0);
+      8'd13:  return put(mac(G11, H21, 1'b0, G11, H22, 1'b0, 1'b0, 1'b1), F21, F22, 15, NO_N);
+      8'd14:  return op(SKIP_FIRST, 8'd16);
+      8'd15:  return put(pass(AT_TAP, AT_TAU1, 1'b0, ZRE_V, SLP, ZIM_V, SLP, 2'b00), C1R, C1I, 18, NO_N);
+      8'd16:  return op(SYNC, 8'd0);
+      8'd17:  return mac(G11, G22, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd18:  return mac(G12, G12, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd19:  return test(mac(PLIM, G11, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1));
+      8'd20:  return op(SKIP_FIRST, 8'd22);
+      8'd21:  return put(pass(AT_TAU1, AT_TAP, 1'b0, ZRE_S, VAL, ZIM_S, VAL, 2'b00), B1R, B1I, 17, NO_N);
+      8'd22:  return op(SYNC, 8'd0);
+      8'd23:  return op(PIVOT_TEST, SCHUR);
+      8'd24:  return op(SAVE_G, 8'd0);
+
+      // F = G^-1 H and the Schur complement
+      8'd25:  return put(mac(MANT, F11, 1'b0, MANT, F12, 1'b0, 1'b1, 1'b1), F11, F12, 2, N_G);
+      8'd26:  return put(mac(MANT, F21, 1'b0, MANT, F22, 1'b0, 1'b1, 1'b1), F21, F22, 2, N_G);
+      8'd27:  return op(SYNC, 8'd0);
+      8'd28:  return mac(C4096, K11, 1'b0, C4096, K12, 1'b0, 1'b1, 1'b0);
+      8'd29:  return mac(F11, H11, 1'b1, F12, H11, 1'b1, 1'b0, 1'b0);
+      8'd30:  return put(mac(F21, H21, 1'b1, F22, H21, 1'b1, 1'b0, 1'b1), S11, S12, 12, NO_N);
+      8'd31:  return mac(C4096, K22, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd32:  return mac(F12, H12, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd33:  return put(mac(F22, H22, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1), S22, ZERO, 12, NO_N);
+      8'd34:  return op(SYNC, 8'd0);
+
+      // inverse of S, pivot of the echo's delay
+      8'd35:  return mac(S11, S22, 1'b0, PIV, S11, 1'b0, 1'b1, 1'b0);
+      8'd36:  return exact(put(mac(S12, S12, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1), ZERO, PLIM, 15, NO_N), TO_RECIPROCAL, 2'd0);
+      8'd37:  return op(SKIP_FIRST, 8'd39);
+      8'd38:  return put(echo_pass(pass(AT_TAP, AT_TAU2, 1'b1, ZRE_V, SLP, ZIM_V, SLP, 2'b00)), C2R, C2I, 18, NO_N);
+      8'd39:  return op(SYNC, 8'd0);
+      8'd40:  return mac(S11, S22, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd41:  return mac(S12, S12, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd42:  return test(mac(PLIM, S11, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1));
+      8'd43:  return op(SKIP_FIRST, 8'd45);
+      8'd44:  return put(echo_pass(pass(AT_TAU2, AT_TAP, 1'b1, ZRE_S, VAL, ZIM_S, VAL, 2'b00)), B2R, B2I, 17, NO_N);
+      8'd45:  return op(SYNC, 8'd0);
+      8'd46:  return op(PIVOT_TEST, SCHUR);
+      8'd47:  return put(mac(MANT, S22, 1'b0, MANT, S12, 1'b1, 1'b1, 1'b1), S11, S12, 4, N_S);
+      8'd48:  return put(mac(MANT, S11, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b1), S22, ZERO, 4, N_S);
+
+      // correlations with z
+      8'd49:  return op(SKIP_LATER, 8'd55);
+      8'd50:  return op(WAIT_STORE, 8'd0);
+      8'd51:  return put(pass(AT_TAP, AT_TAU1, 1'b0, ZRE_V, SLP, ZIM_V, SLP, 2'b00), C1R, C1I, 18, NO_N);
+      8'd52:  return put(pass(AT_TAU1, AT_TAP, 1'b0, ZRE_S, VAL, ZIM_S, VAL, 2'b00), B1R, B1I, 17, NO_N);
+      8'd53:  return put(echo_pass(pass(AT_TAP, AT_TAU2, 1'b1, ZRE_V, SLP, ZIM_V, SLP, 2'b00)), C2R, C2I, 18, NO_N);
+      8'd54:  return put(echo_pass(pass(AT_TAU2, AT_TAP, 1'b1, ZRE_S, VAL, ZIM_S, VAL, 2'b00)), B2R, B2I, 17, NO_N);
+      8'd55:  return op(SYNC, 8'd0);
+
+      // amplitudes with the delays fixed
+      8'd56:  return mac(G22, B1R, 1'b0, G22, B1I, 1'b0, 1'b1, 1'b0);
+      8'd57:  return put(mac(G12, B2R, 1'b1, G12, B2I, 1'b1, 1'b0, 1'b1), T1R, T1I, 14, NO_N);
+      8'd58:  return mac(G11, B2R, 1'b0, G11, B2I, 1'b0, 1'b1, 1'b0);
+      8'd59:  return put(mac(G12, B1R, 1'b1, G12, B1I, 1'b1, 1'b0, 1'b1), T2R, T2I, 14, NO_N);
+      8'd60:  return op(SYNC, 8'd0);
+      8'd61:  return put(mac(MG, T1R, 1'b0, MG, T1I, 1'b0, 1'b1, 1'b1), T1R, T1I, 1, N_G);
+      8'd62:  return put(mac(MG, T2R, 1'b0, MG, T2I, 1'b0, 1'b1, 1'b1), T2R, T2I, 1, N_G);
+      8'd63:  return op(SYNC, 8'd0);
+      8'd64:  return op(SKIP_LATER, 8'd67);
+      8'd65:  return put(mac(C4096, T1R, 1'b0, C4096, T1I, 1'b0, 1'b1, 1'b1), A1R, A1I, 12, NO_N);
+      8'd66:  return put(mac(C4096, T2R, 1'b0, C4096, T2I, 1'b0, 1'b1, 1'b1), A2R, A2I, 12, NO_N);
+
+      // Gauss-Newton step
+      8'd67:  return double(mac(C16384, C1R, 1'b0, C16384, C1I, 1'b0, 1'b1, 1'b0), 1'b1, 1'b1);
+      8'd68:  return mac(H11, T1R, 1'b1, H11, T1I, 1'b1, 1'b0, 1'b0);
+      8'd69:  return put(mac(H21, T2R, 1'b1, H21, T2I, 1'b1, 1'b0, 1'b1), C1R, C1I, 15, NO_N);
+      8'd70:  return double(mac(C16384, C2R, 1'b0, C16384, C2I, 1'b0, 1'b1, 1'b0), 1'b1, 1'b1);
+      8'd71:  return mac(H12, T1R, 1'b1, H12, T1I, 1'b1, 1'b0, 1'b0);
+      8'd72:  return put(mac(H22, T2R, 1'b1, H22, T2I, 1'b1, 1'b0, 1'b1), C2R, C2I, 15, NO_N);
+      8'd73:  return op(SYNC, 8'd0);
+      8'd74:  return mac(S11, C1R, 1'b0, S11, C1I, 1'b0, 1'b1, 1'b0);
+      8'd75:  return put(mac(S12, C2R, 1'b0, S12, C2I, 1'b0, 1'b0, 1'b1), B1R, B1I, 10, NO_N);
+      8'd76:  return mac(S12, C1R, 1'b0, S12, C1I, 1'b0, 1'b1, 1'b0);
+      8'd77:  return put(mac(S22, C2R, 1'b0, S22, C2I, 1'b0, 1'b0, 1'b1), B2R, B2I, 10, NO_N);
+      8'd78:  return op(SYNC, 8'd0);
+      8'd79:  return mac(A1R, A1R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd80:  return exact(mac(A1I, A1I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_DENOMINATOR, 2'd0);
+      8'd81:  return mac(B1R, A1R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd82:  return exact(mac(B1I, A1I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_NUMERATOR, 2'd1);
+      8'd83:  return op(SYNC, 8'd0);
+      8'd84:  return op(STEP, 8'd0);
+      8'd85:  return mac(A2R, A2R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd86:  return exact(mac(A2I, A2I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_DENOMINATOR, 2'd0);
+      8'd87:  return mac(B2R, A2R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd88:  return exact(mac(B2I, A2I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_NUMERATOR, 2'd1);
+      8'd89:  return double(mac(C4096, T1R, 1'b0, C4096, T1I, 1'b0, 1'b1, 1'b0), 1'b0, 1'b0);
+      8'd90:  return mac(F11, B1R, 1'b1, F11, B1I, 1'b1, 1'b0, 1'b0);
+      8'd91:  return put(mac(F12, B2R, 1'b1, F12, B2I, 1'b1, 1'b0, 1'b1), A1R, A1I, 12, NO_N);
+      8'd92:  return mac(C4096, T2R, 1'b0, C4096, T2I, 1'b0, 1'b1, 1'b0);
+      8'd93:  return mac(F21, B1R, 1'b1, F21, B1I, 1'b1, 1'b0, 1'b0);
+      8'd94:  return put(mac(F22, B2R, 1'b1, F22, B2I, 1'b1, 1'b0, 1'b1), A2R, A2I, 12, NO_N);
+      8'd95:  return op(SYNC, 8'd0);
+      8'd96:  return op(STEP, 8'd1);
+      8'd97:  return op(LOOP, GRAM);
+
+      // multipath flag
+      8'd98:  return op(WAIT_DOPPLER, 8'd0);
+      8'd99:  return mac(A1R, A1R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd100: return exact(mac(A1I, A1I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_DENOMINATOR, 2'd0);
+      8'd101: return mac(A2R, A2R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd102: return exact(mac(A2I, A2I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_NUMERATOR, 2'd0);
+      8'd103: return op(SYNC, 8'd0);
+      8'd104: return mac(C256, NUM, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd105: return test(mac(MP, DEN, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1));
+
+      // Doppler step
+      8'd106: return mac(BIN_I + 7'd0, BIN_I + 7'd0, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd107: return mac(BIN_Q + 7'd0, BIN_Q + 7'd0, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd108: return mac(BIN_I + 7'd1, BIN_I + 7'd1, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd109: return mac(BIN_Q + 7'd1, BIN_Q + 7'd1, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd110: return mac(BIN_I + 7'd2, BIN_I + 7'd2, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd111: return mac(BIN_Q + 7'd2, BIN_Q + 7'd2, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd112: return mac(BIN_I + 7'd3, BIN_I + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd113: return exact(mac(BIN_Q + 7'd3, BIN_Q + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_DENOMINATOR, 2'd0);
+      8'd114: return double(mac(BIN_I + 7'd0, BIN_I + 7'd0, 1'b1, ZERO, ZERO, 1'b0, 1'b1, 1'b0), 1'b1, 1'b0);
+      8'd115: return mac(BIN_I + 7'd0, BIN_I + 7'd0, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd116: return double(mac(BIN_Q + 7'd0, BIN_Q + 7'd0, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0), 1'b1, 1'b0);
+      8'd117: return mac(BIN_Q + 7'd0, BIN_Q + 7'd0, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd118: return mac(BIN_I + 7'd1, BIN_I + 7'd1, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd119: return mac(BIN_Q + 7'd1, BIN_Q + 7'd1, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd120: return mac(BIN_I + 7'd2, BIN_I + 7'd2, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd121: return mac(BIN_Q + 7'd2, BIN_Q + 7'd2, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd122: return double(mac(BIN_I + 7'd3, BIN_I + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0), 1'b1, 1'b0);
+      8'd123: return mac(BIN_I + 7'd3, BIN_I + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd124: return double(mac(BIN_Q + 7'd3, BIN_Q + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0), 1'b1, 1'b0);
+      8'd125: return exact(mac(BIN_Q + 7'd3, BIN_Q + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_NUMERATOR, 2'd2);
+
+      // amplitudes in the reference bin's phase
+      8'd126: return mac(A1R, ROTC, 1'b0, A1R, ROTS, 1'b0, 1'b1, 1'b0);
+      8'd127: return put(mac(A1I, NROTS, 1'b0, A1I, ROTC, 1'b0, 1'b0, 1'b1), O1R, O1I, 4, NO_N);
+      8'd128: return mac(A2R, ROTC, 1'b0, A2R, ROTS, 1'b0, 1'b1, 1'b0);
+      8'd129: return put(mac(A2I, NROTS, 1'b0, A2I, ROTC, 1'b0, 1'b0, 1'b1), O2R, O2I, 4, NO_N);
+      8'd130: return op(SYNC, 8'd0);
+      8'd131: return op(DOPPLER, 8'd0);
+      8'd132: return op(MULTIPATH, 8'd0);
+      default: return op(FINISH, 8'd0);
+    endcase
+  endfunction
+
+  // CONTROL
+  logic         running;
+  logic         finish;
+  logic [7:0]   pc;
+  instruction_t instruction;
+  logic         advance;
+  logic         later;             // second iteration
+  logic         direct;
+  logic         test_flag;
+  logic         pipeline_busy;
+  logic         divider_busy;
+  logic         front_busy;
+  logic [2:0]   sweeps;
+  logic [4:0]   pass_count;
+  logic         pass_phase;
+  logic         pass_end;
+  logic [7:0]   tau1;
+  logic [7:0]   tau2;
+  logic [15:0]  pivot_held;
+  logic [7:0]   threshold_held;
+  logic [4:0]   doppler_tap;
+  logic         doppler_request;
+  logic signed [9:0] quotient;
+
+  assign instruction = microcode(pc);
+  assign pass_end = pass_count == 5'd16 && (!instruction.paired || pass_phase);
+
+  always_comb begin
+    case (instruction.kind)
+      PASS:         advance = pass_end;
+      SYNC:         advance = !pipeline_busy && !divider_busy;
+      WAIT_STORE:   advance = sweeps >= 3'd3 && !front_busy;
+      WAIT_DOPPLER: advance = sweeps >= 3'd4 && !front_busy;
+      default:      advance = 1'b1;
+    endcase
+  end
+
+  function automatic logic [7:0] clamp_tau(input logic signed [10:0] tau);
+    if (tau < 11'sd0) begin
+      return 8'd0;
+    end
+    if (tau > 11'sd248) begin
+      return 8'd248;
+    end
+    return 8'(tau);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      finish <= 1'b0;
+      pc <= '0;
+      later <= 1'b0;
+      direct <= 1'b0;
+      pass_count <= '0;
+      pass_phase <= 1'b0;
+      doppler_request <= 1'b0;
+    end else begin
+      finish <= 1'b0;
+      doppler_request <= 1'b0;
+      if (fit_start) begin
+        running <= enable;
+        finish <= ~enable;
+        pc <= '0;
+        later <= 1'b0;
+        direct <= 1'b0;
+        pass_count <= '0;
+        pass_phase <= 1'b0;
+      end else if (running) begin
+        if (instruction.kind == PASS) begin
+          pass_phase <= instruction.paired & ~pass_phase;
+          if (!instruction.paired || pass_phase) begin
+            pass_count <= pass_end ? 5'd0 : pass_count + 5'd1;
+          end
+        end
+        if (instruction.kind == PIVOT_TEST && !direct && test_flag) begin
+          direct <= 1'b1;
+        end
+        if (instruction.kind == LOOP && !later) begin
+          later <= 1'b1;
+          doppler_request <= 1'b1;
+        end
+        if (instruction.kind == MULTIPATH) begin
+          running <= 1'b0;
+          finish <= 1'b1;
+        end
+        if (advance) begin
+          if (instruction.kind == PIVOT_TEST && !direct && test_flag) begin
+            pc <= instruction.argument;
+          end else if (instruction.kind == LOOP && !later) begin
+            pc <= instruction.argument;
+          end else if (instruction.kind == SKIP_LATER && later) begin
+            pc <= instruction.argument;
+          end else if (instruction.kind == SKIP_FIRST && !later) begin
+            pc <= instruction.argument;
+          end else begin
+            pc <= pc + 8'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fit_start) begin
+      tau1 <= 8'd124;
+      tau2 <= clamp_tau(11'sd124 + (job_echo ? 11'($signed(job_delay)) : 11'sd32));
+      pivot_held <= pivot;
+      threshold_held <= mp_threshold;
+    end else if (running && instruction.kind == STEP) begin
+      if (instruction.argument[0]) begin
+        tau2 <= clamp_tau(11'($signed({1'b0, tau2})) + 11'(quotient));
+      end else begin
+        tau1 <= clamp_tau(11'($signed({1'b0, tau1})) + 11'(quotient));
+      end
+    end
+    if (running && instruction.kind == LOOP && !later) begin
+      doppler_tap <= tau1 > 8'd243 ? 5'd31 : 5'(({1'b0, tau1} + 9'd4) >> 3);
+    end
+  end
+
+  // SWEEP REQUESTS
+  // The exponent, peak and store sweeps run in windows 2 to 4. The second and third requests
+  // reach the correlators in the cycle of a window boundary, the only cycle in which a
+  // correlator takes a request while it sweeps.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_req <= 1'b0;
+    end else begin
+      sweep_req <= (running && !later && (frame_cycle == 10'd63 || frame_cycle == 10'd126
+                                          || frame_cycle == 10'd190))
+                 | doppler_request;
+    end
+  end
+
+  assign sweep_chan = job_chan;
+
+  // FRONT END
+  logic [3:0][11:0] bin_i;
+  logic [3:0][11:0] bin_q;
+  logic [3:0]       bin_enabled;
+  logic [2:0]       reference_class;
+  logic             z_write;
+  logic [4:0]       z_addr;
+  logic [31:0]      z_data;
+
+  fitter_front u_front (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .start           (fit_start),
+    .points          (points),
+    .doppler_tap     (doppler_tap),
+    .sweeps          (sweeps),
+    .busy            (front_busy),
+    .bin_i           (bin_i),
+    .bin_q           (bin_q),
+    .bin_enabled     (bin_enabled),
+    .reference_class (reference_class),
+    .z_write         (z_write),
+    .z_addr          (z_addr),
+    .z_data          (z_data)
+  );
+
+  // PASS ADDRESSES
+  logic signed [6:0] tap;
+  logic [7:0]        reference_tau;
+  logic              in_range1;
+  logic              in_range2;
+  logic [1:0]        value_at;
+  logic [1:0]        slope_at;
+  logic [7:0]        value_addr;
+  logic [7:0]        slope_addr;
+
+  function automatic logic covers(input logic signed [6:0] t, input logic [7:0] tau);
+    logic signed [10:0] position;
+    position = 11'(t) <<< 3;
+    return t >= 7'sd0 && t <= 7'sd31 && position + 11'sd64 >= 11'($signed({1'b0, tau}))
+           && position <= 11'($signed({1'b0, tau})) + 11'sd64;
+  endfunction
+
+  assign reference_tau = instruction.around_tau2 ? tau2 : tau1;
+  assign tap = 7'($signed({1'b0, reference_tau}) + 10'sd7 - 10'sd64 >>> 3) + 7'(pass_count);
+  assign in_range1 = covers(tap, tau1);
+  assign in_range2 = covers(tap, tau2);
+  assign value_at = instruction.paired && pass_phase ? AT_TAU2 : instruction.value_at;
+  assign slope_at = instruction.paired && pass_phase ? AT_TAU2 : instruction.slope_at;
+
+  always_comb begin
+    case (value_at)
+      AT_TAU1: value_addr = 8'(8 * int'(tap)) - tau1 + 8'd128;
+      AT_TAU2: value_addr = 8'(8 * int'(tap)) - tau2 + 8'd128;
+      default: value_addr = {3'd0, tap[4:0]};
+    endcase
+    case (slope_at)
+      AT_TAU1: slope_addr = 8'(8 * int'(tap)) - tau1 + 8'd128;
+      AT_TAU2: slope_addr = 8'(8 * int'(tap)) - tau2 + 8'd128;
+      default: slope_addr = {3'd0, tap[4:0]};
+    endcase
+  end
+
+  // SHAPE TABLES
+  logic        value_enable;
+  logic        slope_enable;
+  logic        table_write;
+  logic [7:0]  value_port;
+  logic [7:0]  slope_port;
+  logic [31:0] write_word;
+  logic [31:0] value_word;
+  logic [31:0] slope_word;
+  logic        pass_read;
+
+  assign pass_read = running && instruction.kind == PASS;
+  assign table_write = (shape_write & ~running) | z_write;
+  assign value_enable = (shape_write & ~shape_table & ~running) | z_write | pass_read;
+  assign slope_enable = (shape_write & shape_table & ~running) | z_write | pass_read;
+  assign value_port = z_write ? {3'd0, z_addr} : pass_read ? value_addr : shape_addr;
+  assign slope_port = z_write ? {3'd0, z_addr} : pass_read ? slope_addr : shape_addr;
+  assign write_word = z_write ? z_data : shape_data;
+
+  sram_256x32 u_values (
+    .clk    (clk),
+    .enable (value_enable),
+    .write  (table_write),
+    .addr   (value_port),
+    .wdata  (write_word),
+    .rdata  (value_word)
+  );
+
+  sram_256x32 u_slopes (
+    .clk    (clk),
+    .enable (slope_enable),
+    .write  (table_write),
+    .addr   (slope_port),
+    .wdata  (write_word),
+    .rdata  (slope_word)
+  );
+
+  // Read registers sit at the macro pins because DOUT arrives late in the cycle.
+  logic [31:0] value_read;
+  logic [31:0] slope_read;
+
+  always_ff @(posedge clk) begin
+    value_read <= value_word;
+    slope_read <= slope_word;
+  end
+
+  // OPERAND STAGE
+  // Everything that selects operands runs two cycles behind the sequencer, in step with
+  // the table reads.
+  typedef struct packed {
+    logic       beat;
+    logic       latch;
+    logic [6:0] x0;
+    logic [6:0] y0;
+    logic       negate0;
+    logic       double0;
+    logic [6:0] x1;
+    logic [6:0] y1;
+    logic       negate1;
+    logic       double1;
+    logic       first;
+    logic       last;
+    logic       use0;
+    logic       use1;
+  } operand_t;
+
+  typedef struct packed {
+    logic [5:0] destination0;
+    logic [5:0] destination1;
+    logic       write0;
+    logic       write1;
+    logic [5:0] shift;
+    logic [1:0] variable;
+    logic       floor_only;
+    logic       narrow;
+    logic [1:0] exact;
+    logic [1:0] quotient_kind;
+    logic       test;
+  } result_t;
+
+  operand_t      issue;
+  operand_t      operand_delay [2];
+  operand_t      operand;
+  result_t       result_issue;
+  result_t       result_delay [7];
+  result_t       result;
+  logic [6:0]    in_flight;
+
+  always_comb begin
+    issue = '0;
+    issue.x0 = instruction.x0;
+    issue.y0 = instruction.y0;
+    issue.negate0 = instruction.negate0;
+    issue.double0 = instruction.double0;
+    issue.x1 = instruction.x1;
+    issue.y1 = instruction.y1;
+    issue.negate1 = instruction.negate1;
+    issue.double1 = instruction.double1;
+    issue.use0 = 1'b1;
+    issue.use1 = 1'b1;
+    if (running && instruction.kind == BEAT) begin
+      issue.beat = 1'b1;
+      issue.first = instruction.first;
+      issue.last = instruction.last;
+    end
+    if (running && instruction.kind == PASS) begin
+      issue.beat = !instruction.paired || pass_phase;
+      issue.latch = instruction.paired && !pass_phase;
+      issue.first = pass_count == 5'd0;
+      issue.last = pass_end;
+      issue.use0 = (instruction.around_tau2 ? in_range2 : in_range1)
+                 && (!instruction.overlap[0] || (in_range1 && in_range2))
+                 && !(instruction.echo_only && direct);
+      issue.use1 = (instruction.around_tau2 ? in_range2 : in_range1)
+                 && (!instruction.overlap[1] || (in_range1 && in_range2))
+                 && !(instruction.echo_only && direct);
+    end
+    result_issue.destination0 = instruction.destination0;
+    result_issue.destination1 = instruction.destination1;
+    result_issue.write0 = instruction.write0 & issue.last & issue.beat;
+    result_issue.write1 = instruction.write1 & issue.last & issue.beat;
+    result_issue.shift = instruction.shift;
+    result_issue.variable = instruction.variable;
+    result_issue.floor_only = instruction.floor_only;
+    result_issue.narrow = instruction.kind == BEAT && instruction.shift == 6'd4 && instruction.variable == NO_N;
+    result_issue.exact = issue.last & issue.beat ? instruction.exact : 2'd0;
+    result_issue.quotient_kind = instruction.quotient_kind;
+    result_issue.test = instruction.test & issue.last & issue.beat;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_delay[0] <= '0;
+      operand_delay[1] <= '0;
+      for (int k = 0; k < 7; k++) begin
+        result_delay[k] <= '0;
+      end
+      in_flight <= '0;
+    end else begin
+      operand_delay[0] <= issue;
+      operand_delay[1] <= operand_delay[0];
+      result_delay[0] <= result_issue;
+      for (int k = 1; k < 7; k++) begin
+        result_delay[k] <= result_delay[k - 1];
+      end
+      in_flight <= {in_flight[5:0], issue.beat};
+    end
+  end
+
+  assign operand = operand_delay[1];
+  assign result = result_delay[6];
+  assign pipeline_busy = in_flight != '0 || issue.beat;
+
+  // REGISTER FILE
+  logic signed [15:0] words [WORDS];
+  logic signed [15:0] value_shape;
+  logic signed [15:0] slope_shape;
+  logic signed [15:0] value_previous;
+  logic signed [15:0] slope_previous;
+  logic [14:0]        mantissa;
+  logic signed [5:0]  divider_exponent;
+  logic [15:0]        denominator;
+  logic signed [15:0] numerator;
+  logic signed [5:0]  exponent_g;
+  logic signed [2:0]  rotation_cos;
+  logic signed [2:0]  rotation_sin;
+
+  assign value_shape = job_boc ? value_read[31:16] : value_read[15:0];
+  assign slope_shape = job_boc ? slope_read[31:16] : slope_read[15:0];
+
+  always_ff @(posedge clk) begin
+    if (operand.latch) begin
+      value_previous <= value_shape;
+      slope_previous <= slope_shape;
+    end
+  end
+
+  always_comb begin
+    case (reference_class)
+      3'd0: {rotation_cos, rotation_sin} = {3'sd2, 3'sd1};
+      3'd1: {rotation_cos, rotation_sin} = {3'sd1, 3'sd2};
+      3'd2: {rotation_cos, rotation_sin} = {-3'sd1, 3'sd2};
+      3'd3: {rotation_cos, rotation_sin} = {-3'sd2, 3'sd1};
+      3'd4: {rotation_cos, rotation_sin} = {-3'sd2, -3'sd1};
+      3'd5: {rotation_cos, rotation_sin} = {-3'sd1, -3'sd2};
+      3'd6: {rotation_cos, rotation_sin} = {3'sd1, -3'sd2};
+      default: {rotation_cos, rotation_sin} = {3'sd2, -3'sd1};
+    endcase
+  end
+
+  function automatic logic signed [15:0] source(input logic [6:0] code);
+    if (code < 7'(WORDS)) begin
+      return words[code[5:0]];
+    end
+    case (code)
+      VAL:      return value_shape;
+      SLP:      return slope_shape;
+      VAL_PREV: return value_previous;
+      SLP_PREV: return slope_previous;
+      ZRE_V:    return value_read[15:0];
+      ZIM_V:    return value_read[31:16];
+      ZRE_S:    return slope_read[15:0];
+      ZIM_S:    return slope_read[31:16];
+      MANT:     return {1'b0, mantissa};
+      PIV:      return {1'b0, pivot_held[15:1]};
+      MP:       return {8'd0, threshold_held};
+      C4096:    return 16'sd4096;
+      C16384:   return 16'sd16384;
+      C256:     return 16'sd256;
+      ROTC:     return 16'(rotation_cos);
+      ROTS:     return 16'(rotation_sin);
+      NROTS:    return -16'(rotation_sin);
+      NUM:      return numerator;
+      DEN:      return denominator;
+      default: begin
+        if (code >= BIN_I && code < BIN_I + 7'd4) begin
+          return bin_enabled[code[1:0]] ? 16'($signed(bin_i[code[1:0]])) : 16'sd0;
+        end
+        if (code >= BIN_Q && code < BIN_Q + 7'd4) begin
+          return bin_enabled[code[1:0]] ? 16'($signed(bin_q[code[1:0]])) : 16'sd0;
+        end
+        return 16'sd0;
+      end
+    endcase
+  endfunction
+
+  // LANES
+  logic signed [15:0] x0;
+  logic signed [15:0] y0;
+  logic signed [15:0] x1;
+  logic signed [15:0] y1;
+  logic               done0;
+  logic               done1;
+  logic signed [35:0] total0;
+  logic signed [35:0] total1;
+
+  assign x0 = operand.use0 ? source(operand.x0) : 16'sd0;
+  assign y0 = source(operand.y0);
+  assign x1 = operand.use1 ? source(operand.x1) : 16'sd0;
+  assign y1 = source(operand.y1);
+
+  fitter_lane u_lane0 (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .beat   (operand.beat),
+    .x      (x0),
+    .y      (y0),
+    .negate (operand.negate0),
+    .double (operand.double0),
+    .first  (operand.first),
+    .last   (operand.last),
+    .done   (done0),
+    .total  (total0)
+  );
+
+  fitter_lane u_lane1 (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .beat   (operand.beat),
+    .x      (x1),
+    .y      (y1),
+    .negate (operand.negate1),
+    .double (operand.double1),
+    .first  (operand.first),
+    .last   (operand.last),
+    .done   (done1),
+    .total  (total1)
+  );
+
+  // WORDS AND EXACT SUMS
+  logic signed [6:0]  word_shift;
+  logic signed [15:0] word0;
+  logic signed [15:0] word1;
+  result_t            written;
+
+  always_comb begin
+    word_shift = 7'($signed({1'b0, result.shift}));
+    if (result.variable == N_G) begin
+      word_shift = word_shift - 7'(exponent_g);
+    end else if (result.variable == N_S) begin
+      word_shift = word_shift - 7'(divider_exponent);
+    end
+  end
+
+  fitter_rounder u_rounder0 (
+    .clk        (clk),
+    .value      (total0),
+    .shift      (word_shift),
+    .floor_only (result.floor_only),
+    .narrow     (result.narrow),
+    .result     (word0)
+  );
+
+  fitter_rounder u_rounder1 (
+    .clk        (clk),
+    .value      (total1),
+    .shift      (word_shift),
+    .floor_only (result.floor_only),
+    .narrow     (result.narrow),
+    .result     (word1)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= '0;
+    end else begin
+      written <= result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (written.write0) begin
+      words[written.destination0] <= word0;
+    end
+    if (written.write1) begin
+      words[written.destination1] <= word1;
+    end
+    if (running && instruction.kind == FORCE && direct) begin
+      words[G12[5:0]] <= '0;
+      words[H12[5:0]] <= '0;
+      words[H21[5:0]] <= '0;
+      words[H22[5:0]] <= '0;
+      words[K12[5:0]] <= '0;
+      words[G22[5:0]] <= 16'sd4096;
+      words[K22[5:0]] <= 16'sd16384;
+    end
+    if (running && instruction.kind == PIVOT_TEST && !direct && test_flag) begin
+      words[G12[5:0]] <= '0;
+      words[H12[5:0]] <= '0;
+      words[H21[5:0]] <= '0;
+      words[H22[5:0]] <= '0;
+      words[K12[5:0]] <= '0;
+      words[G22[5:0]] <= 16'sd4096;
+      words[K22[5:0]] <= 16'sd16384;
+    end
+    if (running && instruction.kind == SAVE_G) begin
+      words[MG[5:0]] <= {1'b0, mantissa};
+      exponent_g <= divider_exponent;
+    end
+    if (result.test) begin
+      test_flag <= total0 <= 36'sd0;
+    end
+  end
+
+  fitter_divider u_divider (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .load_reciprocal  (result.exact == TO_RECIPROCAL),
+    .load_denominator (result.exact == TO_DENOMINATOR),
+    .load_numerator   (result.exact == TO_NUMERATOR),
+    .kind             (result.quotient_kind),
+    .value            (total0),
+    .busy             (divider_busy),
+    .mantissa         (mantissa),
+    .exponent         (divider_exponent),
+    .denominator      (denominator),
+    .numerator        (numerator),
+    .quotient         (quotient)
+  );
+
+  // RESULTS
+  logic [17:0] code_step;
+  logic [25:0] difference;
+  logic        borrow;
+  logic        finish_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finish_late <= 1'b0;
+      fit_done <= 1'b0;
+    end else begin
+      finish_late <= finish;
+      fit_done <= finish_late;
+    end
+  end
+
+  assign code_step = fit_fitted ? {tau1, 10'd0} - 18'(tau1) : 18'(START_OFFSET);
+
+  always_ff @(posedge clk) begin
+    if (fit_start) begin
+      fit_dopp <= job_dopp;
+      fit_delay <= job_delay;
+      fit_echo <= job_echo;
+      fit_fitted <= enable;
+      fit_multipath <= 1'b0;
+      fit_direct <= 1'b0;
+      fit_a1_re <= '0;
+      fit_a1_im <= '0;
+      fit_a2_re <= '0;
+      fit_a2_im <= '0;
+    end
+    if (running && instruction.kind == DOPPLER) begin
+      fit_dopp <= job_dopp + 20'(quotient);
+    end
+    if (running && instruction.kind == MULTIPATH) begin
+      fit_multipath <= !direct && !test_flag;
+      fit_direct <= direct;
+      fit_echo <= !direct;
+      fit_delay <= direct ? 8'd0 : saturate_delay(11'($signed({1'b0, tau2})) - 11'($signed({1'b0, tau1})));
+      fit_a1_re <= words[O1R[5:0]][11:0];
+      fit_a1_im <= words[O1I[5:0]][11:0];
+      fit_a2_re <= words[O2R[5:0]][11:0];
+      fit_a2_im <= words[O2I[5:0]][11:0];
+    end
+    if (finish) begin
+      {borrow, difference} <= {1'b0, job_start} - {9'd0, code_step};
+    end
+    if (finish_late) begin
+      fit_code <= borrow ? difference + CODE_MODULUS : difference;
+    end
+  end
+
+  function automatic logic [7:0] saturate_delay(input logic signed [10:0] delay);
+    if (delay > 11'sd127) begin
+      return 8'd127;
+    end
+    if (delay < -11'sd128) begin
+      return 8'h80;
+    end
+    return 8'(delay);
+  endfunction
+
+  assign stopped = ~enable & ~running & ~fit_start & ~finish & ~finish_late;
+
 endmodule

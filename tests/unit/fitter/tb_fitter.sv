@@ -1,6 +1,8 @@
 // Unit testbench of the fitter against the reference vectors.
 module tb_fitter;
 
+  import refiner_pkg::*;
+
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic [9:0]   frame_cycle = '0;
@@ -54,40 +56,48 @@ module tb_fitter;
   logic        point_enabled [4][32];
 
   // SWEEP RESPONSE
-  // A request seen in window w sweeps in window w + 1, two taps in every
-  // four cycles and a few cycles after the boundary, as the correlators do.
+  // Mirrors the correlator: a request is taken while no sweep runs in the current
+  // window, or in the cycle before a window boundary, and sweeps in the next window.
+  // Taps are read two in every four cycles and reach the fitter RETURN_LATENCY
+  // cycles after the read.
+  localparam int RETURN_LATENCY = 8;
+
   logic       sweep_pending = 1'b0;
-  logic       sweeping = 1'b0;
-  logic [5:0] sweep_cycle;
+  logic       sweep_running = 1'b0;
+  logic       boundary;
+  logic [5:0] window_cycle;
+  logic       read_valid;
+  logic [4:0] read_tap;
+  logic [RETURN_LATENCY-1:0]      delayed_valid = '0;
+  logic [RETURN_LATENCY-1:0][4:0] delayed_tap;
   int         sweeps = 0;
 
+  assign boundary = frame_cycle[5:0] == 6'd63;
+  assign window_cycle = frame_cycle[5:0];
+  assign read_valid = sweep_running && (window_cycle[1:0] == 2'd1 || window_cycle[1:0] == 2'd2);
+  assign read_tap = {window_cycle[5:2], window_cycle[1:0] == 2'd2};
+
   always_ff @(posedge clk) begin
-    points <= '0;
-    if (sweep_req && !sweeping) begin
-      sweep_pending <= 1'b1;
+    if (sweep_req) begin
       assert (frame_cycle >= 10'd64 && frame_cycle < 10'd896)
         else $error("sweep requested at frame cycle %0d", frame_cycle);
     end
-    if (frame_cycle[5:0] == 6'd63 && sweep_pending) begin
-      sweep_pending <= 1'b0;
-      sweeping <= 1'b1;
-      sweep_cycle <= '0;
-      sweeps <= sweeps + 1;
+    if (boundary) begin
+      sweep_running <= sweep_pending;
+      sweep_pending <= sweep_req;
+      if (sweep_pending) sweeps <= sweeps + 1;
+    end else if (sweep_req && !sweep_running) begin
+      sweep_pending <= 1'b1;
     end
-    if (sweeping) begin
-      sweep_cycle <= sweep_cycle + 6'd1;
-      if (sweep_cycle >= 6'd3 && sweep_cycle[1:0] != 2'd1 && sweep_cycle[1:0] != 2'd2) begin
+    delayed_valid <= {delayed_valid[RETURN_LATENCY-2:0], read_valid};
+    delayed_tap <= {delayed_tap[RETURN_LATENCY-2:0], read_tap};
+    points <= '0;
+    if (delayed_valid[RETURN_LATENCY-1]) begin
+      for (int j = 0; j < 4; j++) begin
         int tap;
-        tap = 2 * ((int'(sweep_cycle) - 3) / 4) + (sweep_cycle[1:0] == 2'd0 ? 1 : 0);
-        if (tap < 32) begin
-          for (int j = 0; j < 4; j++) begin
-            points[56 * j +: 56] <= {point_enabled[j][tap], tap == 31, 1'b1, 5'(tap),
-                                     point_q[j][tap], point_i[j][tap]};
-          end
-        end
-        if (tap == 31) begin
-          sweeping <= 1'b0;
-        end
+        tap = int'(delayed_tap[RETURN_LATENCY-1]);
+        points[56 * j +: 56] <= {point_enabled[j][tap], tap == 31, 1'b1, 5'(tap),
+                                 point_q[j][tap], point_i[j][tap]};
       end
     end
   end
@@ -144,10 +154,13 @@ module tb_fitter;
       @(posedge clk);
       if (fit_done) done_cycle = int'(frame_cycle);
     end
-    if (done_cycle < 0 || done_cycle > 896) begin
-      $error("%s: fit_done at frame cycle %0d", name, done_cycle);
+    if (done_cycle < 0) begin
+      $display("FAIL %s: no fit_done", name);
       failed++;
       return;
+    end
+    if (done_cycle > FIT_DEADLINE) begin
+      $display("LATE %s: fit_done at frame cycle %0d", name, done_cycle);
     end
     if ({fit_code, fit_dopp, fit_a1_re, fit_a1_im, fit_a2_re, fit_a2_im, fit_delay,
          fit_echo, fit_multipath, fit_direct, fit_fitted} !==
@@ -157,6 +170,9 @@ module tb_fitter;
                fit_echo, fit_multipath, fit_direct, fit_fitted);
       $display("         %s: exp %h %h %h %h %h %h %h %b%b%b%b", name, code, dopp,
                a1_re, a1_im, a2_re, a2_im, delay, echo, multipath, direct, fitted);
+      failed++;
+    end else if (done_cycle > FIT_DEADLINE) begin
+      $display("late %s (fit_done at %0d)", name, done_cycle);
       failed++;
     end else begin
       $display("ok %s (fit_done at %0d)", name, done_cycle);
