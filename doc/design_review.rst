@@ -25,7 +25,7 @@ First review
        dumped in slot 60 holds 4 beats of job A and 60 of job B.
      - blocks function
      - All tap windows close together every 64 beats from the pass start into a
-       holding bank of 2 x TAPS x 16 bits, drained by read-modify-write during
+       holding bank of 2 x TAPS x 14 bits, drained by read-modify-write during
        the next window.
      - ``two_jobs``: back-to-back jobs of very different strength, PRN and
        Doppler, results compared bit for bit with the reference model; the
@@ -60,9 +60,9 @@ First review
      - ``workload``: every result bit-exact, FIGURE epoch_cycles.
    * - R6
      - At a pass's first beat the replica window still holds the previous job's
-       last 31 bits.
+       last bits of code.
      - minor
-     - The 31 preceding replica bits are sent with the configuration and loaded
+     - The TAPS - 1 (23) preceding replica bits are sent with the configuration and loaded
        at the first beat.
      - ``two_jobs`` and the correlator's unit bench (first window of a pass).
    * - R7

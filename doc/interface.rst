@@ -268,19 +268,19 @@ Correlator ports
 Every port lies on the west or the east edge. An east port lies at the same y as
 the west port that it continues.
 
-============================================= ==================================== ===============================
-west edge                                     east edge                            inside
-============================================= ==================================== ===============================
-``clk``, ``ring_clk``, ``rst_n``,             same names with ``_out``             buffered, forwarded
+==================================================== ================================================== ===================================
+west edge                                            east edge                                          inside
+==================================================== ================================================== ===================================
+``clk``, ``ring_clk``, ``rst_n``,                    same names with ``_out``                           buffered, forwarded
 ``ring_rst_n``, ``scan_en``, ``test_mode``
-``broadcast_in[47:0]``                        ``broadcast_out[47:0]``              input register taps the feedthrough
-``return_out[223:0]``                         ``return_in[167:0]``                 slot 0 own, slots 1 to 3 through
-``ring_in_valid``, ``ring_in_data[7:0]``      ``ring_next_valid``, ``ring_next_data[7:0]`` through this node
+``broadcast_in[47:0]``                               ``broadcast_out[47:0]``                            input register taps the feedthrough
+``return_out[223:0]``                                ``return_in[167:0]``                               slot 0 own, slots 1 to 3 through
+``ring_in_valid``, ``ring_in_data[7:0]``             ``ring_next_valid``, ``ring_next_data[7:0]``       through this node
 ``ring_back_out_valid``, ``ring_back_out_data[7:0]`` ``ring_back_in_valid``, ``ring_back_in_data[7:0]`` return lane, buffered
-``scan_in[15:0]``                             ``scan_next[15:0]``                  this instance's chain segments
-``scan_back_out[15:0]``                       ``scan_back_in[15:0]``               return lane, buffered
-``position[1:0]``                                                                  tied by the top
-============================================= ==================================== ===============================
+``scan_in[15:0]``                                    ``scan_next[15:0]``                                this instance's chain segments
+``scan_back_out[15:0]``                              ``scan_back_in[15:0]``                             return lane, buffered
+``position[1:0]``                                                                                       tied by the top
+==================================================== ================================================== ===================================
 
 Return slot ``j`` occupies ``return_out[56*j+55:56*j]``; ``return_out`` slots 1 to 3
 are ``return_in`` slots 0 to 2 (``return_in[56*j+55:56*j]``), so each hop shifts
@@ -307,7 +307,7 @@ bits        field        meaning
 =========== ============ ==============================================================
 23:0        i            surface I of the point
 47:24       q            surface Q of the point
-52:48       tap          tap index
+52:48       tap          tap index, 0 to 23
 53          point        the slot carries a point
 54          lastpoint    last point of the sweep
 55          enabled      the bin was enabled for the pass that made the surface

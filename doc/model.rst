@@ -12,7 +12,7 @@ taps, surface words and the ring registers.
 =================== ==============================================================
 module              contents
 =================== ==============================================================
-``codes``           Gold codes, replica start ``p = c + 126,852`` and preload bits
+``codes``           tap count, Gold codes, replica start ``p = c + 94,116`` and preload bits
 ``correlator``      sample decoding, bin NCO, wipe-off table, taps and surfaces
 ``signal``          synthetic 2-bit I/Q blocks from a list of satellites
 ``ring``            frame encoding and the register map of nodes 0 to 4
@@ -24,9 +24,9 @@ Surfaces
 --------
 
 A pass's surface is computed in one matrix product per pass. The replica of
-samples -31 to 8,191 is laid out as a 32 x 8,192 sign matrix, the rotated
+samples -23 to 8,191 is laid out as a 24 x 8,192 sign matrix, the rotated
 samples of the four bins as eight columns, and the product is taken per 64-beat
-window. Each window sum is wrapped to 16 bits, as the holding bank does, and the
+window. Each window sum is wrapped to 14 bits, as the holding bank does, and the
 16 windows are added and wrapped to 24 bits. No wrap occurs with 2-bit samples
 (a window sum stays within 4,608), but the model applies both so that it follows
 the hardware. A pass takes about 16 ms, so the 132 passes of the workload
@@ -45,8 +45,10 @@ first synchronized reset. It follows the bench's own rules for beats, pace,
 stalls, waits and events, and the design's rules from the Yakima-CORR
 interface and plan: frames of 1,024 cycles from cycle 8, slots A and B in
 turn, jobs given to the slots alternately in list order, a reservation of
-result space before a job's first pass, idle passes, and block release. The
-fit of a pass starts at the first beat of the next frame and takes the bin
+result space before a job's first pass, idle passes, and block release. A job
+also waits while the frame before carries a pass of its channel. This can only
+happen when the next block starts in the frame after the last pass of the one
+before. The fit of a pass starts at the first beat of the next frame and takes the bin
 enables, CONTROL, PIVOT and shape tables in force at that moment. Its update is
 used by the decision for the job's next pass.
 
@@ -54,18 +56,18 @@ The exact cycle of many steps is the design's choice, so the model only
 estimates them. We therefore run every case under four timing variants and
 require identical expected files from all of them:
 
-======================== ================== ==========================================
-quantity                 range              why it varies
-======================== ================== ==========================================
-first beat taken         cycle 10 to 25     bench start and reset synchronizers
-ring frame at node 0     87 to 190 cycles   bridge and handshake latency
-bin enable to clk domain 40 to 160 cycles   ring hops and synchronizer
-block ready to start     20 to 650 cycles   code seek for a new job
+======================== ============================================= ===================================
+quantity                 range                                         why it varies
+======================== ============================================= ===================================
+first beat taken         cycle 10 to 25                                bench start and reset synchronizers
+ring frame at node 0     87 to 190 cycles                              bridge and handshake latency
+bin enable to clk domain 40 to 160 cycles                              ring hops and synchronizer
+block ready to start     20 to 650 cycles                              code seek for a new job
 scheduler decision       frame cycle 896 to 959
 slot of a block's start  any slot, or A first
 job order in slots       fixed alternation, or next free slot
 next block               frame after the last pass, or one frame later
-======================== ================== ==========================================
+======================== ============================================= ===================================
 
 The model also rejects a case in which a command is taken within 500 cycles of
 a block completion, a bin enable, CONTROL or PIVOT changes within 100 cycles of
@@ -90,7 +92,7 @@ run             contents
 =============== ============================================================================
 workload        16 channels, 16 PRNs, BPSK and BOC(1,1), two with an echo, 8 passes each;
                 the next block at pace 130 with two more jobs; figure from beat 1,024 to
-                word 32 (132,829 cycles in the model)
+                word 32 (132,858 cycles in the model)
 single          one job, one pass
 reset_clk       two jobs, one lost in mid-pass by a 40-cycle reset, a command lost with
                 it, and two jobs after the reset with a command and a beat waiting at

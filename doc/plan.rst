@@ -104,16 +104,20 @@ of 1 stands for -1.
 Code phases are kept in units of 2^-16 chip. A sample advances the code by
 1,023/8,192 chip, exactly 8,184 units. For a job whose code phase estimate is
 ``c`` (at the block's first sample), the pass's replica starts at
-``p = c + 126,852`` (15.5 samples of code, so that the signal sits midway between
-taps 15 and 16), modulo 1,023 chips. The replica bit of sample ``n`` is the chip at
-``p + 8,184 n``. For BOC(1,1) it is XORed with bit 15 of that phase's fraction, so
-the second half of each chip is inverted.
+``p = c + 94,116`` ((TAPS - 1)/2 = 11.5 samples of code, so that the signal
+sits midway between taps 11 and 12), modulo 1,023 chips. The replica bit of
+sample ``n`` is the chip at ``p + 8,184 n``. For BOC(1,1) it is XORed with bit
+15 of that phase's fraction, so the second half of each chip is inverted.
 
-The correlators also need the 31 replica bits before sample 0, at
-``p - 8,184 j`` for ``j`` = 1 to 31. They are sent as preload bits with the
-configuration. A seek generator follows each slot's previous start six chips
-behind, so that after the fit it reaches the new start, and then the preload,
-within the 64 cycles from frame cycle 896.
+The correlators also need the TAPS - 1 = 23 replica bits before sample 0, at
+``p - 8,184 j`` for ``j`` = 1 to 23. They are sent as preload bits with the
+configuration. Each slot has its own generator. A block spans exactly 1,023
+chips, so at the end of a pass the generator is back at the pass's start. After
+the fit it seeks back from there to three beats (24 samples) before the new
+start, which lies 12.5 to 35.5 samples (1.6 to 4.4 chips) behind for ``tau1``
+from 0 to 23 taps. It then steps through the three preload beats, one a cycle,
+right after the decision at frame cycle 944, and so sits at the new start. The
+oldest of the 24 bits is not sent.
 
 Carrier and Doppler
 -------------------
@@ -148,27 +152,29 @@ s   cos    sin
 
 ``tap_array`` keeps the last 8 + TAPS - 1 replica bits. Tap ``t`` (0 to
 TAPS - 1) multiplies sample ``n`` by the replica of sample ``n - t``, and adds the
-eight products of a beat into a 16-bit partial sum for I and for Q. At the first
+eight products of a beat into a 14-bit partial sum for I and for Q. A window sum
+stays within 9 x 8 x 64 = 4,608, so 14 bits never wrap. At the first
 beat of a pass the window is loaded with the pass's preload bits, so that no tap
 sees the previous job's code.
 
 ``surface_control`` closes every tap's window together after beats 63, 127, ...,
-1023 of the pass: the partial sums move into a holding bank of 2 x TAPS x 16
-bits and restart at zero. During the next 64 cycles the held sums are added into
-the 24-bit I and Q surface words by read-modify-write, in fixed memory cycles.
+1023 of the pass: the partial sums move into a holding bank of 2 x TAPS x 14
+bits (672 at 24 taps) and restart at zero. During the next 64 cycles the held
+sums are added into the 24-bit I and Q surface words by read-modify-write, in
+fixed memory cycles.
 The first window of a pass writes the sums without reading. Taps alternate
 between the two 256x48 macros, at address ``channel x 16 + tap div 2``, so each
-macro sees TAPS/2 reads and TAPS/2 writes in every window. The last window of a
-pass drains in the first 64 cycles of the next frame. An idle pass writes
-nothing.
+macro sees TAPS/2 = 12 reads and 12 writes in every window. Addresses 12 to 15
+of each channel stay unused. The last window of a pass drains in the first 64
+cycles of the next frame. An idle pass writes nothing.
 
 The surface of a pass is the sum of its 16 windows, I in bits 23:0 and Q in bits
 47:24 of the word, wrapping at 24 bits.
 
 Sweeps use the memory cycles that dumps leave free. A sweep strobe names a
 channel on the side field. The correlator starts the sweep at the next 64-cycle
-window boundary of its frame, reads taps 0 to TAPS - 1 in order within that
-window, and returns each point on its return slot. A strobe that arrives while
+window boundary of its frame, reads taps 0 to 23 in order within that window,
+and returns each of the 24 points on its return slot. A strobe that arrives while
 a sweep runs is ignored. The bin enable flag of every point is the one sampled
 at the first beat of the current pass.
 
@@ -181,9 +187,33 @@ nibbles  meaning
 0        channel
 1        bit 0: active pass; bits 3:1 reserved
 2 to 9   carrier word ``d x 2^8`` (32 bits)
-10 to 17 preload: bit ``j - 1`` is the replica bit of sample ``-j``
+10 to 17 preload: bit ``j - 1`` is the replica bit of sample ``-j`` (``j`` = 1 to
+         23), bits 31:23 are 0
 18, 19   reserved, 0
 ======== ==============================================================
+
+Tap count
+---------
+
+The correlator has TAPS = 24 taps. The first synthesis of the correlator, at 32
+taps, gave 21,787 cells and 3,271 registers against the 16,000 cells planned,
+16,902 of the cells in ``tap_array`` (about 528 a tap). Every count scales with
+the taps. The architecture accepts 24 to 32 taps, and we take the count that
+brings the correlator nearest 16,000 cells, which is 24.
+
+We synthesized the same RTL at both counts (slow corner, 7.5 ns, ideal clocks):
+
+===== ====== ====== ======= ===========
+taps  cells  flops  buffers worst slack
+===== ====== ====== ======= ===========
+32    21,290 3,318  1,487   -0.38 ns
+24    17,206 2,758  1,353   -0.02 ns
+===== ====== ====== ======= ===========
+
+Cells are gates, flops and latches, without buffers, ties and the two macros.
+The difference is about 510 cells a tap. At 24 taps the correlator is still
+about 1,200 cells (8%) above the plan. The worst path at both counts is the dump
+adder of ``surface_control``.
 
 Fitter
 ------
@@ -205,7 +235,7 @@ the multipath flag is then clear. The Doppler update comes from the four bins'
 power at the direct path.
 
 The next pass's code phase is ``c' = p - round(tau1 x 8,184)`` in units of
-2^-16 chip, so ``tau1`` moves the code by at most 16 taps (about two chips) a
+2^-16 chip, so ``tau1`` moves the code by at most 11.5 taps (about 1.4 chips) a
 pass.
 
 The shape tables hold 256 entries each, at 1/8 tap steps from -16 taps (entry
@@ -283,7 +313,7 @@ Scan
 
 Scan flops are swapped in after the floorplan and stitched by location after
 global placement, by scripts of the flow. Sixteen lanes run through the
-correlators: each lane passes one segment of about 230 flops in every
+correlators: each lane passes one segment of about 175 flops in every
 correlator on its way east, and returns through the buffered return lanes.
 The top has four chains of about 750 flops. No chain exceeds 1,000 flops, and
 none ends on a synchronizer's first stage.

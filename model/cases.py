@@ -5,7 +5,7 @@ import sys
 import numpy as np
 
 from . import codes, correlator, fitter, ring, signal
-from .correlator import BLOCK_BEATS
+from .correlator import BLOCK_BEATS, TAPS
 from .refiner import (FIRST_FRAME, FRAME_CYCLES, NOMINAL, VARIANTS, Refiner, command_code, doppler_field,
                       encode_command)
 
@@ -424,7 +424,7 @@ def spot_check(case, model):
     samples = correlator.decode_block(case.beats[first:first + BLOCK_BEATS])
     job = record['job']
     mismatches = 0
-    for position, tap in ((0, 0), (1, 15), (2, 16), (3, 31)):
+    for position, tap in ((0, 0), (1, TAPS // 2 - 1), (2, TAPS // 2), (3, TAPS - 1)):
         point = record['points'][position][tap][:2]
         if point != correlator.reference_surface(samples, record['prn'], job['boc'], job['start'], job['dopp'],
                                                  position, tap):

@@ -3,8 +3,9 @@ import numpy as np
 CODE_CHIPS = 1023
 CODE_STEP = 8184                    # 2^-16 chip per sample
 CODE_MODULUS = CODE_CHIPS << 16
-START_OFFSET = 126852               # 15.5 samples of code
-PRELOAD_BITS = 31
+TAPS = 24                           # correlator taps, one sample apart
+START_OFFSET = (TAPS - 1) * CODE_STEP // 2      # signal midway between the middle taps
+PRELOAD_BITS = TAPS - 1
 
 # G2 stages of the C/A phase selector, PRN 1 to 32
 PHASE_SELECTOR = (

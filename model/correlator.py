@@ -1,13 +1,13 @@
 import numpy as np
 
-from .codes import PRELOAD_BITS, replica_bits
+from .codes import PRELOAD_BITS, TAPS, replica_bits
 
-TAPS = 32
 BINS = 4
 BLOCK_BEATS = 1024
 BLOCK_SAMPLES = 8192
 WINDOW_SAMPLES = 512                # 64 beats
 WINDOWS = BLOCK_SAMPLES // WINDOW_SAMPLES
+WINDOW_BITS = 14                    # holding bank
 
 # wipe-off rotation by -(2s + 1) x 22.5 degrees
 COSINE = np.array([2, 1, -1, -2, -2, -1, 1, 2], dtype=np.int64)
@@ -64,7 +64,7 @@ def pass_surface(samples, prn, boc, start, dopp):
 
     # Float sums are exact here: every window sum stays below 2^13.
     window_sums = np.einsum('twn,wnk->twk', replica, rotated).round().astype(np.int64)
-    held = wrap(window_sums, 16)
+    held = wrap(window_sums, WINDOW_BITS)
     surface = wrap(held.sum(axis=1), 24)
     return [[(int(surface[t, 2 * b]), int(surface[t, 2 * b + 1])) for t in range(TAPS)] for b in range(BINS)]
 
@@ -86,6 +86,6 @@ def reference_surface(samples, prn, boc, start, dopp, position, tap):
             sign = 1 - 2 * int(bits[n - tap + PRELOAD_BITS])
             part_i += i_rot * sign
             part_q += q_rot * sign
-        total_i = wrap(total_i + wrap(part_i, 16), 24)
-        total_q = wrap(total_q + wrap(part_q, 16), 24)
+        total_i = wrap(total_i + wrap(part_i, WINDOW_BITS), 24)
+        total_q = wrap(total_q + wrap(part_q, WINDOW_BITS), 24)
     return total_i, total_q

@@ -313,7 +313,7 @@ class Refiner:
         slot = frame % 2
         job = self.slots[slot]
         if job is None or job.scheduled == job.passes:
-            job = self.next_job(slot, time)
+            job = self.next_job(slot, frame, time)
             self.slots[slot] = job
             if job is not None:
                 job.started = frame
@@ -340,7 +340,7 @@ class Refiner:
         busy = any(job is not None and job.block is block and job.scheduled < job.passes for job in self.slots)
         return assigned and not busy
 
-    def next_job(self, slot, time):
+    def next_job(self, slot, frame, time):
         if self.current is None:
             waiting = [block for block in self.blocks if block.state == 'complete'
                        and block.completed + self.timing.start_latency <= time]
@@ -355,20 +355,24 @@ class Refiner:
             return None
         if self.reserved >= RESULT_JOBS:
             return None
+        index = block.next_shared if self.timing.dynamic_slots else block.next_job[slot]
+        if index >= len(block.jobs):
+            return None
+        job = block.jobs[index]
+        if self.sweeping(frame, job):
+            return None
         if self.timing.dynamic_slots:
-            if block.next_shared >= len(block.jobs):
-                return None
-            job = block.jobs[block.next_shared]
             block.next_shared += 1
         else:
-            index = block.next_job[slot]
-            if index >= len(block.jobs):
-                return None
-            job = block.jobs[index]
             block.next_job[slot] += 2
         if slot == 0:
             block.a_started = True
         return job
+
+    def sweeping(self, frame, job):
+        """The frame before carries a pass of the job's channel, whose surface the fitter sweeps in this one."""
+        previous = self.pending.get(frame - 1)
+        return previous is not None and previous[0].chan == job.chan
 
     def release(self, block):
         if block in self.blocks:

@@ -16,10 +16,14 @@ module code_generator (
   output logic [31:0]     preload           // bit j-1: replica bit of sample -j
 );
 
-  logic        last_cycle;
-  logic        run_slot;
-  logic [7:0]  beat_bits [2];
-  logic [30:0] preload_shift;
+  import refiner_pkg::*;
+
+  localparam int SHIFT_BITS = 8 * PRELOAD_BEATS - 1;
+
+  logic                  last_cycle;
+  logic                  run_slot;
+  logic [7:0]            beat_bits [2];
+  logic [SHIFT_BITS-1:0] preload_shift;
 
   // The next frame's generator gives beat 0 while the launch register holds beat 1023
   always_ff @(posedge clk or negedge rst_n) begin
@@ -55,17 +59,17 @@ module code_generator (
   assign replica_bits = beat_bits[run_slot];
 
   // PRELOAD
-  // Four beats from sample -32 shift in oldest first, and sample -32 falls off the end
+  // The beats before sample 0 shift in oldest first, and the oldest sample falls off the end
   always_ff @(posedge clk) begin
     if (preload_step) begin
-      preload_shift <= {beat_bits[~current_slot], preload_shift[30:8]};
+      preload_shift <= {beat_bits[~current_slot], preload_shift[SHIFT_BITS-1:8]};
     end
   end
 
   always_comb begin
-    preload[31] = 1'b0;
-    for (int j = 1; j <= 31; j++) begin
-      preload[j - 1] = preload_shift[31 - j];
+    preload = '0;
+    for (int j = 1; j < TAPS; j++) begin
+      preload[j - 1] = preload_shift[SHIFT_BITS - j];
     end
   end
 

@@ -168,12 +168,12 @@ module correlator
   end
 
   // CONFIGURATION OF THE NEXT PASS
-  logic        config_cycle;
-  logic [4:0]  nibble;
-  logic [3:0]  next_channel;
-  logic        next_active;
-  logic [31:0] next_carrier;
-  logic [30:0] next_preload;
+  logic            config_cycle;
+  logic [4:0]      nibble;
+  logic [3:0]      next_channel;
+  logic            next_active;
+  logic [31:0]     next_carrier;
+  logic [TAPS-2:0] next_preload;
 
   assign config_cycle = frame_cycle[9:5] == 5'(CONFIG_FIRST / 32);
   assign nibble = frame_cycle[4:0];
@@ -196,13 +196,10 @@ module correlator
           next_carrier[4*k +: 4] <= bus_side;
         end
       end
-      for (int k = 0; k < 7; k++) begin
-        if (nibble == 5'(10 + k)) begin
-          next_preload[4*k +: 4] <= bus_side;
+      for (int b = 0; b < TAPS - 1; b++) begin
+        if (nibble == 5'(10 + b / 4)) begin
+          next_preload[b] <= bus_side[b % 4];
         end
-      end
-      if (nibble == 5'd17) begin
-        next_preload[30:28] <= bus_side[2:0];
       end
     end
   end

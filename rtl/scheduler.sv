@@ -62,7 +62,7 @@ module scheduler (
   import refiner_pkg::*;
 
   localparam int DECIDE_CYCLE = FIT_DEADLINE + 48;
-  localparam int START_BEFORE_PRELOAD = START_OFFSET - 32 * CODE_STEP;
+  localparam int START_BEFORE_PRELOAD = START_OFFSET - 8 * PRELOAD_BEATS * CODE_STEP;
   localparam int unsigned CODE_MODULUS = CODE_CHIPS * 65536;
 
   typedef enum logic [1:0] {
@@ -187,7 +187,7 @@ module scheduler (
     .phase_out (start_out)
   );
 
-  // The preload begins 32 samples ahead of the start
+  // The seek target is the first preload beat, a whole number of beats before the start
   code_phase_offset #(
     .OFFSET (CODE_MODULUS + START_BEFORE_PRELOAD)
   ) u_target_offset (
@@ -219,11 +219,17 @@ module scheduler (
   // FRAMES AND SLOTS
   logic run_ready;
   logic first_ready;
+  logic channel_sweeping;
+
+  // A new job must not dump into its channel's surface while the fitter still sweeps the
+  // previous pass of that channel. Within a block every job has its own channel, so this
+  // only holds back the first job of the next block.
+  assign channel_sweeping = pass_active && chan[current_slot] == chan[next_slot];
 
   assign run_ready = job_state[next_slot] == JOB_RUN && !fit_pending[next_slot]
                      && positioned[next_slot] && !phase_busy;
   assign first_ready = job_state[next_slot] == JOB_WAIT && positioned[next_slot]
-                       && !phase_busy && can_reserve;
+                       && !phase_busy && can_reserve && !channel_sweeping;
 
   logic lookup_wanted [2];
   logic load_wanted [2];
@@ -286,7 +292,8 @@ module scheduler (
       release_valid <= 1'b0;
       lookup <= 1'b0;
       preload_step <= (decide ? (run_ready | first_ready) : next_active)
-                      && frame_cycle >= 10'(DECIDE_CYCLE) && frame_cycle < 10'(DECIDE_CYCLE + 4);
+                      && frame_cycle >= 10'(DECIDE_CYCLE)
+                      && frame_cycle < 10'(DECIDE_CYCLE + PRELOAD_BEATS);
 
       // Pass of the next frame
       if (decide) begin

@@ -13,7 +13,7 @@ module tap_array
   input  logic                          first,
   input  logic                          valid,
   input  logic                          window_start,
-  input  logic [30:0]                   preload,
+  input  logic [TAPS-2:0]               preload,
   output logic                          window_turn,   // accumulators hold a finished window
   input  logic                          hold_load,
   input  logic [$clog2(TAPS/2)-1:0]     pair_select,
@@ -23,6 +23,7 @@ module tap_array
 
   localparam int HISTORY = TAPS - 1;
   localparam int SPAN = 8 + HISTORY;
+  localparam int PAIR_BITS = $clog2(TAPS / 2);
 
   // The products r x are formed as x - 2 (r & x), so every tap only adds the samples
   // whose replica bit is 1 (the masked sum), and the plain sum of the beat is kept once
@@ -192,10 +193,24 @@ module tap_array
   end
 
   // DUMP READ PORT
+  // The pair is picked by an AND-OR mux, so that the schedule's unused groups past the last
+  // pair read zero rather than past the end of the bank when TAPS / 2 is not a power of two.
   // The true sum stays within +/-4608, so the difference is exact modulo 2^SUM_BITS.
   for (genvar j = 0; j < 2; j++) begin : pair_taps
-    assign window_i[j] = held_total_i - (held_i[2*pair_select+j] << 1);
-    assign window_q[j] = held_total_q - (held_q[2*pair_select+j] << 1);
+    logic [SUM_BITS-1:0] selected_i;
+    logic [SUM_BITS-1:0] selected_q;
+
+    always_comb begin
+      selected_i = '0;
+      selected_q = '0;
+      for (int p = 0; p < TAPS / 2; p++) begin
+        selected_i |= held_i[2*p+j] & {SUM_BITS{pair_select == PAIR_BITS'(p)}};
+        selected_q |= held_q[2*p+j] & {SUM_BITS{pair_select == PAIR_BITS'(p)}};
+      end
+    end
+
+    assign window_i[j] = held_total_i - (selected_i << 1);
+    assign window_q[j] = held_total_q - (selected_q << 1);
   end
 
 endmodule

@@ -6,7 +6,8 @@ module correlator_tb;
 
   localparam int FRAMES = 9;
   localparam int SAMPLES = 8 * FRAME_CYCLES;
-  localparam int PRELOAD = 31;
+  localparam int PRELOAD = TAPS - 1;
+  localparam int ALIGNED_TAP = TAPS / 2 - 1;
 
   // DUT PORTS
   logic           clk = 1'b0;
@@ -98,7 +99,7 @@ module correlator_tb;
   bit        pass_enabled [FRAMES];
   bit        pass_signal [FRAMES];     // samples follow the code instead of noise
   bit [3:0]  sample_code [FRAMES][SAMPLES];
-  bit        replica_bit [FRAMES][SAMPLES + PRELOAD];   // index n + 31 for sample n
+  bit        replica_bit [FRAMES][SAMPLES + PRELOAD];   // index n + PRELOAD for sample n
 
   // Strobes: frame, frame cycle, channel, and whether the correlator must take it
   int        strobe_frame [$];
@@ -172,7 +173,8 @@ module correlator_tb;
     for (int n = 0; n < SAMPLES; n++) begin
       if (signal) begin
         // Strong code-aligned signal so that any leak between passes stands out
-        sample_code[frame][n] = {replica_bit[frame][n - 15 + PRELOAD], 1'b1, replica_bit[frame][n - 15 + PRELOAD], 1'b1};
+        sample_code[frame][n] = {replica_bit[frame][n - ALIGNED_TAP + PRELOAD], 1'b1,
+                                 replica_bit[frame][n - ALIGNED_TAP + PRELOAD], 1'b1};
       end else begin
         sample_code[frame][n] = 4'($urandom);
       end

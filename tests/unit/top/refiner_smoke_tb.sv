@@ -2,6 +2,10 @@
 
 module refiner_smoke_tb;
 
+  import refiner_pkg::TAPS;
+  import refiner_pkg::CODE_STEP;
+  import refiner_pkg::START_OFFSET;
+
   localparam int BLOCK_BEATS = 1024;
   localparam int STREAM_BEATS = 2 * BLOCK_BEATS;
   localparam int FRAME_CYCLES = 1024;
@@ -9,6 +13,7 @@ module refiner_smoke_tb;
   localparam int TIMEOUT_CYCLES = 48 * FRAME_CYCLES;
   localparam int JOBS = 4;
   localparam int unsigned CODE_MODULUS = 1023 * 65536;
+  localparam int ACTIVE_PASSES = 10;
 
   // DESIGN
   logic        clk = 1'b0;
@@ -266,7 +271,11 @@ module refiner_smoke_tb;
 
   expected_t expected [JOBS];
 
+  // Latest command of each channel; every one here reaches its block before it completes
+  logic [63:0] channel_command [16];
+
   task automatic post(input logic [63:0] word);
+    channel_command[word[3:0]] = word;
     command_valid <= 1'b1;
     command_data <= word;
     do begin
@@ -289,6 +298,7 @@ module refiner_smoke_tb;
     post(command(9, 11, 1, 1, 600, 1, 0));
     command_valid <= 1'b1;
     command_data <= command(9, 11, 1, 2, 1023, 32768, -7);
+    channel_command[9] = command(9, 11, 1, 2, 1023, 32768, -7);
     @(posedge clk);
     if (!command_ready) begin
       fail("back-to-back command not taken");
@@ -302,6 +312,101 @@ module refiner_smoke_tb;
     expected[1] = '{9, 32768, -7};
     expected[2] = '{5, 500 * 65536 + 12345, -99999};
     expected[3] = '{12, 1022 * 65536 + 65535, 123456};
+  end
+
+  // REPLICA AND PRELOAD
+  // With the fitter off every pass of a job starts at p = c + START_OFFSET. Each beat's
+  // replica bits and the preload bits sent with the configuration are compared with the
+  // Gold code at p + CODE_STEP n.
+  int selector [32][2] = '{
+    '{2, 6}, '{3, 7}, '{4, 8}, '{5, 9}, '{1, 9}, '{2, 10}, '{1, 8}, '{2, 9},
+    '{3, 10}, '{2, 3}, '{3, 4}, '{5, 6}, '{6, 7}, '{7, 8}, '{8, 9}, '{9, 10},
+    '{1, 4}, '{2, 5}, '{3, 6}, '{4, 7}, '{5, 8}, '{6, 9}, '{1, 3}, '{4, 6},
+    '{5, 7}, '{6, 8}, '{7, 9}, '{8, 10}, '{1, 6}, '{2, 7}, '{3, 8}, '{4, 9}
+  };
+  bit gold [32][1023];
+
+  initial begin
+    bit [9:0] g1;
+    bit [9:0] g2;
+    for (int prn = 0; prn < 32; prn++) begin
+      g1 = '1;
+      g2 = '1;
+      for (int k = 0; k < 1023; k++) begin
+        gold[prn][k] = g1[9] ^ g2[selector[prn][0] - 1] ^ g2[selector[prn][1] - 1];
+        g1 = {g1[8:0], g1[2] ^ g1[9]};
+        g2 = {g2[8:0], g2[1] ^ g2[2] ^ g2[5] ^ g2[7] ^ g2[8] ^ g2[9]};
+      end
+    end
+  end
+
+  function automatic bit replica(input logic [63:0] word, input longint n);
+    longint code;
+    longint phase;
+    code = (word[41:32] == 10'd1023) ? longint'(word[31:16]) : longint'(word[41:16]);
+    phase = (code + START_OFFSET + longint'(CODE_STEP) * n) % CODE_MODULUS;
+    if (phase < 0) begin
+      phase += CODE_MODULUS;
+    end
+    return gold[word[8:4]][phase >> 16] ^ (word[9] & phase[15]);
+  endfunction
+
+  int          launch_cycle = 0;
+  logic [79:0] config_word;
+  bit          config_seen = 1'b0;
+  bit          pass_on = 1'b0;
+  logic [63:0] pass_command;
+  int          replica_errors = 0;
+  int          preload_errors = 0;
+  int          replica_passes = 0;
+
+  always @(negedge clk) begin
+    if (dut.clk_rst_n) begin
+      launch_cycle = dut.broadcast[41] ? 0 : launch_cycle + 1;
+
+      // Pass boundary: close the last pass and check the next one's configuration
+      if (dut.broadcast[41]) begin
+        if (pass_on && replica_errors == 0) begin
+          replica_passes++;
+        end
+        pass_on = config_seen && config_word[4];
+        replica_errors = 0;
+        if (pass_on) begin
+          pass_command = channel_command[config_word[3:0]];
+          if (config_word[39:8] != 32'($signed(pass_command[61:42])) << 8) begin
+            fail($sformatf("carrier word %h for channel %0d", config_word[39:8], config_word[3:0]));
+          end
+          for (int j = 1; j < 33; j++) begin
+            if (config_word[40 + j - 1] != ((j < TAPS) ? replica(pass_command, -j) : 1'b0)) begin
+              preload_errors++;
+              if (preload_errors <= 5) begin
+                fail($sformatf("preload bit %0d of channel %0d", j - 1, config_word[3:0]));
+              end
+            end
+          end
+        end
+        config_seen = 1'b0;
+      end
+
+      if (launch_cycle >= 960 && launch_cycle < 980) begin
+        config_word[4 * (launch_cycle - 960) +: 4] = dut.broadcast[47:44];
+        config_seen = 1'b1;
+      end
+
+      if (pass_on && dut.broadcast[40]) begin
+        int beat_errors;
+        beat_errors = 0;
+        for (int k = 0; k < 8; k++) begin
+          if (dut.broadcast[32 + k] != replica(pass_command, 8 * launch_cycle + k)) begin
+            beat_errors++;
+          end
+        end
+        if (replica_errors == 0 && beat_errors != 0) begin
+          fail($sformatf("replica of channel %0d wrong from beat %0d", pass_command[3:0], launch_cycle));
+        end
+        replica_errors += beat_errors;
+      end
+    end
   end
 
   // RESULTS
@@ -359,13 +464,19 @@ module refiner_smoke_tb;
     end else begin
       passes++;
     end
+    if (replica_passes != ACTIVE_PASSES || preload_errors != 0) begin
+      fail($sformatf("%0d of %0d passes with a correct replica, %0d preload errors", replica_passes,
+                     ACTIVE_PASSES, preload_errors));
+    end else begin
+      passes++;
+    end
     if (!sample_ready) begin
       fail("sample_ready low with both blocks released");
     end else begin
       passes++;
     end
-    $display("refiner smoke: %0d frames, %0d replayed beats, %0d result words", frames_seen, beat_checks,
-             words.size());
+    $display("refiner smoke: %0d frames, %0d replayed beats, %0d result words, %0d passes with the right replica",
+             frames_seen, beat_checks, words.size(), replica_passes);
     $display("%0d passed, %0d failed", passes, errors);
     if (errors != 0) begin
       $fatal(1, "refiner smoke failed");

@@ -3,7 +3,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$root/build/top_unit
+build=${UNIT_BUILD:-$root/build/top_unit}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 cells=$kit/sg13g2_stdcell/verilog
