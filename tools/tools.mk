@@ -1,0 +1,63 @@
+ifndef TOOLS_DIR
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# COMMANDS
+SYNTH_EXE ?= gatesyn
+OPENROAD_EXE ?= $(shell command -v laypnr)
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+SYNTH_THREADS ?= 2
+EQUIV_THREADS ?= 2
+EQUIV_WALL_S ?= 1200
+SIGNOFF_HOME ?= /opt/signoff
+
+PLATFORM_HOME = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STDCELL_SLOW_LIB = $(PLATFORM_HOME)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+DONT_USE_CELLS_SYNTH = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# SYNTHESIS
+# $(1) level, $(2) kit macros, $(3) black boxes, $(4) Liberty of hardened blocks, $(5) their LEF
+synth_run = mkdir -p $(BUILD)/synth/$(1) $(BUILD)/$(1) && \
+  SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/synth/$(1) \
+  SYNTH_FILES="$(call design_files,$(1))" SYNTH_SDC=constraints/$(1).sdc \
+  SYNTH_MACROS="$(2)" SYNTH_BLACKBOXES="$(3)" SYNTH_BLOCK_LIBS="$(4)" SYNTH_BLOCK_LEFS="$(5)" \
+  SYNTH_DONT_USE="$(DONT_USE_CELLS_SYNTH)" SYNTH_THREADS=$(SYNTH_THREADS) SIGNOFF_HOME=$(SIGNOFF_HOME) \
+  $(SYNTH_EXE) --run-record $(BUILD)/synth/$(1)/run.json $(TOOLS_DIR)/synth.tcl \
+    > $(BUILD)/synth/$(1)/synth.log 2>&1 || { tail -30 $(BUILD)/synth/$(1)/synth.log; exit 1; } ; \
+  grep -E 'FLOW-04[0-2]' $(BUILD)/synth/$(1)/synth.log || true; \
+  cat $(BUILD)/synth/$(1)/synth_counts.txt; \
+  cp $(BUILD)/synth/$(1)/synth.v $(BUILD)/$(1)/synth.v
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so
+# each job runs in the real build folder with its inputs in in/. Where the
+# RTL holds x, the netlist may take any value for it.
+# $(1) level, $(2) netlist, $(3) kit macros, $(4) black boxes, $(5) ports that scan rewires
+equiv_run = rm -rf $(BUILD)/equiv/$(1) && mkdir -p $(BUILD)/equiv/$(1)/in && \
+  job=$$(cd $(BUILD)/equiv/$(1) && pwd -P) && \
+  $(SYNTH_EXE) ref --top $(1) --lib $(STDCELL_SLOW_LIB) \
+    $(foreach macro,$(3),--lib $(SRAM_HOME)/lib/$(macro)_slow_1p08V_125C.lib) \
+    $(foreach block,$(4),--blackbox $(block)) $(foreach port,$(5),--remove-port $(port)) \
+    --findings $$job/in/findings.txt -o $$job/in/ref.v $(call design_files,$(1)) \
+    > $$job/ref.log 2>&1 || { tail -20 $$job/ref.log; exit 1; } ; \
+  python3 $(TOOLS_DIR)/equiv_netlist.py $(2) $$job/in/net.v $(1) $(5) && \
+  cp -r $(BUILD)/synth/$(1)/stages $$job/in/stages && \
+  golden_x=free; if grep -q '^x ' $$job/in/findings.txt; then golden_x=dont_care; fi && \
+  sed -e 's|@TOP@|$(1)|g' -e "s|@GOLDEN_X@|$$golden_x|" \
+      -e 's|@LIBS@|$(STDCELL_SLOW_LIB)$(foreach macro,$(3),$(comma) $(SRAM_HOME)/lib/$(macro)_slow_1p08V_125C.lib)|' \
+      -e 's|@CONSTANTS@|$(if $(5),{scan_en: 0},{})|' \
+      -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+      $(TOOLS_DIR)/equiv.yaml.in > $$job/job.yaml && \
+  cd $$job && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
+  status=$$?; tail -3 $$job/equiv.log; \
+  if [ $$status -ne 0 ]; then echo "equivalence of $(1) failed with exit $$status"; exit 1; fi
+
+comma := ,
+
+.PHONY: tool-versions
+tool-versions:
+	@$(SYNTH_EXE) --version && $(OPENROAD_EXE) --version && $(SIM_EXE) --version && $(EQUIV_EXE) --version
+
+endif
