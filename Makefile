@@ -1,0 +1,124 @@
+BUILD := build
+LEVELS := correlator refiner
+SIGNOFF ?= signoff
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all ci signoff bench early model-cases design-lists floorplan-correlator equiv-placed-correlator FORCE \
+        $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
+        $(addprefix bench-,$(LEVELS))
+
+all: synth-correlator synth-refiner
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# A stamp holds the hashes of a stage's inputs and is rewritten only when
+# they change, so a stage reruns on content and never on dates alone.
+stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && ($(3)) >> $(1).new 2>&1 && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# MACROS
+CORRELATOR_MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist
+REFINER_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+CORRELATOR_VIEWS = $(BUILD)/correlator
+CORRELATOR_SLOW_LIB = $(wildcard $(CORRELATOR_VIEWS)/correlator_slow.lib)
+CORRELATOR_LEF = $(wildcard $(CORRELATOR_VIEWS)/correlator.lef)
+
+# SYNTHESIS
+synth-correlator: $(BUILD)/correlator/synth.v
+synth-refiner: $(BUILD)/refiner/synth.v
+
+$(BUILD)/synth/%.inputs: FORCE
+	@$(call stamp,$@,designs/$*.json $(call design_files,$*) constraints/$*.sdc tools/synth.tcl tools/tools.mk \
+	  $(if $(filter refiner,$*),$(CORRELATOR_SLOW_LIB) $(CORRELATOR_LEF)),$(SYNTH_EXE) --version)
+
+$(BUILD)/correlator/synth.v: $(BUILD)/synth/correlator.inputs
+	$(call synth_run,correlator,$(CORRELATOR_MACROS),,,)
+
+# The correlator stays a black box here. Once its layout has written views,
+# their timing and outline are read too.
+$(BUILD)/refiner/synth.v: $(BUILD)/synth/refiner.inputs
+	$(call synth_run,refiner,$(REFINER_MACROS),correlator,$(CORRELATOR_SLOW_LIB),$(CORRELATOR_LEF))
+
+# EQUIVALENCE
+# EQUIV_NETLIST picks another netlist of the level, such as the placed one.
+# Once scan is stitched, SCAN_PORTS names the outputs that it rewires.
+EQUIV_NETLIST ?= $(BUILD)/$*/synth.v
+SCAN_PORTS ?=
+equiv-correlator: equiv-%: $(BUILD)/%/synth.v
+	$(call equiv_run,$*,$(EQUIV_NETLIST),$(CORRELATOR_MACROS),,$(SCAN_PORTS))
+
+equiv-refiner: equiv-%: $(BUILD)/%/synth.v
+	$(call equiv_run,$*,$(EQUIV_NETLIST),$(REFINER_MACROS),correlator,$(SCAN_PORTS))
+
+# MODEL AND BENCH
+model-cases:
+	python3 -m model.cases
+
+bench: $(addprefix bench-,$(LEVELS))
+
+$(addprefix bench-,$(LEVELS)): bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/bench-$*
+
+# EARLY CHECKS
+# A level that has been placed is judged on its DEF, the others on the netlist.
+early_database = $(firstword $(wildcard $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base/3_place.def) $(BUILD)/$(1)/synth.v)
+
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth.v
+	$(SIGNOFF) run signoff/$*.toml --early $(call early_database,$*)
+
+# PLACED NETLIST
+# The router's database is written out as Verilog for the equivalence check.
+PLACED_ODB = $(BUILD)/correlator/results/ihp-sg13g2/correlator/base/3_place.odb
+
+$(BUILD)/synth/placed-correlator.inputs: FORCE
+	@$(call stamp,$@,$(PLACED_ODB),$(OPENROAD_EXE) --version)
+
+$(BUILD)/correlator/placed.v: $(BUILD)/synth/placed-correlator.inputs
+	printf 'read_db %s\nwrite_verilog %s\n' $(PLACED_ODB) $@ > $(BUILD)/synth/write_placed.tcl
+	$(OPENROAD_EXE) -no_init -exit $(BUILD)/synth/write_placed.tcl > $(BUILD)/synth/write_placed.log 2>&1
+
+equiv-placed-correlator: $(BUILD)/correlator/placed.v
+	$(MAKE) --no-print-directory equiv-correlator EQUIV_NETLIST=$< SCAN_PORTS=scan_next
+
+floorplan-correlator:
+	python3 scripts/check_floorplan.py correlator
+
+# Every RTL file must be read by the top, so that a new module is never left
+# out of synthesis, the testbench and the equivalence check.
+design-lists:
+	@python3 -c 'import json, pathlib, sys; \
+	  listed = set(json.load(open("designs/refiner.json"))["files"]); \
+	  missing = sorted(str(path) for path in pathlib.Path("rtl").glob("*.sv") if str(path) not in listed); \
+	  print("not in designs/refiner.json:", *missing) if missing else print("every RTL file is listed"); \
+	  sys.exit(1 if missing else 0)'
+
+# CI
+# Each step runs on its own, so one failure leaves the others to report.
+CI_STEPS = design-lists bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
+           floorplan-correlator equiv-placed-correlator early-correlator early-refiner
+
+ci:
+	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
+	@for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then result=pass; else result=fail; fi; \
+	  echo "$$result $$step $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/ci/summary.txt; \
+	  if [ $$result = fail ]; then tail -15 $(BUILD)/ci/$$step.log; fi; \
+	done
+	@! grep -q '^fail' $(BUILD)/ci/summary.txt
+
+# SIGN-OFF
+# The whole chain, level by level: the correlator first, since the top
+# reads its views.
+signoff:
+	$(MAKE) model-cases design-lists bench
+	$(MAKE) synth-correlator equiv-correlator place-correlator floorplan-correlator \
+	  equiv-placed-correlator early-correlator abstract-correlator
+	$(MAKE) synth-refiner equiv-refiner place-refiner early-refiner

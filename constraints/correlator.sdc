@@ -1,0 +1,152 @@
+# MODE
+# Sign-off names the mode. The flow and synthesis read this file with no mode
+# and get "flow": functional clocks with scan_en left free, so that placement
+# and repair also see the shift paths into the scan flops.
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift flow}} {
+    error "correlator.sdc: unknown mode $mode"
+}
+
+# CLOCKS
+if {$mode eq "shift"} {
+    set clk_period 40.0
+} else {
+    set clk_period 7.5
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+
+# Forwarded clocks for the next instance
+create_generated_clock -name clk_out -source [get_ports clk] -divide_by 1 [get_ports clk_out]
+create_generated_clock -name ring_clk_out -source [get_ports ring_clk] -divide_by 1 [get_ports ring_clk_out]
+
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# TEST CONTROLS
+# Both controls are static in a mode. In the flow scan_en stays free and is
+# bounded like a static input further down.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "func"} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# DRIVERS AND LOADS
+# Timing views of the block are written with TIMING_VIEW set, because a
+# driving cell on the clock port would be counted into every arc of the view.
+set timing_view [expr {[info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW)}]
+if {!$timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set on_clk [at_mean_arrival clk]
+set on_ring_clk [at_mean_arrival ring_clk]
+
+# Every interface port gets 16 ns in shift.
+if {$mode eq "shift"} {
+    set broadcast_arrival 16.0
+    set return_required 16.0
+    set scan_input 16.0
+    set scan_output 16.0
+} else {
+    set broadcast_arrival 4.5
+    set return_required 5.7
+    set scan_input 3.4
+    set scan_output 3.75
+}
+set feedthrough 1.2
+
+# BROADCAST
+# The bus reaches u_correlator_3 after three feedthroughs, so every
+# instance gets that arrival.
+set_input_delay {*}$on_clk -max $broadcast_arrival [get_ports broadcast_in*]
+set_input_delay {*}$on_clk -min 0.0 [get_ports broadcast_in*]
+
+# The feedthrough has no register. Its bound holds the input delay, which
+# the timer counts into a path that starts at a port.
+set_max_delay -ignore_clock_latency [expr {$broadcast_arrival + $feedthrough}] \
+    -from [get_ports broadcast_in*] -to [get_ports broadcast_out*]
+
+# RETURN SLOTS
+# The own slot of u_correlator_3 crosses three feedthroughs against the
+# forwarded clock before the fitter input register takes it.
+set_output_delay {*}$on_clk -max $return_required [get_ports return_out*]
+set_output_delay {*}$on_clk -min 0.0 [get_ports return_out*]
+
+# Slots 1 to 3 pass straight through. The output delay above is taken off
+# this bound, so the feedthrough itself keeps the same 1.2 ns as the broadcast.
+set_max_delay -ignore_clock_latency [expr {$return_required + $feedthrough}] \
+    -from [get_ports return_in*] -to [get_ports return_out*]
+
+# RING
+set_input_delay {*}$on_ring_clk -max 16.0 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$on_ring_clk -min 0.0 [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay {*}$on_ring_clk -max 16.0 [get_ports ring_next_*]
+set_output_delay {*}$on_ring_clk -min 0.0 [get_ports ring_next_*]
+
+# The return lane is a buffered feedthrough with no register. Four hops of
+# it must fit within the 16 ns that ring_next leaves outside the block.
+set lane_feedthrough 3.0
+set_max_delay -ignore_clock_latency $lane_feedthrough \
+    -from [get_ports ring_back_in*] -to [get_ports ring_back_out*]
+
+# SCAN LANES
+set_input_delay {*}$on_clk -max $scan_input [get_ports scan_in*]
+set_input_delay {*}$on_clk -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$on_clk -max $scan_output [get_ports scan_next*]
+set_output_delay {*}$on_clk -min 0.0 [get_ports scan_next*]
+
+# The return lane of the chains, as for the ring.
+set_max_delay -ignore_clock_latency $lane_feedthrough \
+    -from [get_ports scan_back_in*] -to [get_ports scan_back_out*]
+
+# RESETS AND STATIC INPUTS
+# Both resets are asserted asynchronously and reach only their reset
+# synchronizers, and the next instance through the feedthrough. They get
+# one period of clk as a bound and no hold check.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# The same bound names the feedthrough outputs, so that the timer takes
+# them for constrained endpoints.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to [get_ports rst_n_out]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports ring_rst_n] -to [get_ports ring_rst_n_out]
+
+# The top ties position, so it never changes while the clocks run.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports position*]
+set_false_path -hold -from [get_ports position*]
+
+if {$mode eq "flow"} {
+    # scan_en only changes with the clocks stopped, so it gets the same
+    # bound as a static input.
+    set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+    set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en] -to [get_ports scan_en_out]
+}
+
+# CLOCK CROSSINGS
+# The bin enable reaches clk through a synchronizer. Its bound keeps the
+# first stage within one clk period, and there is no hold relation between
+# asynchronous clocks. In shift both clocks come from the tester in phase,
+# so the chains' lockup latches between them are timed as usual.
+if {$mode ne "shift"} {
+    set_max_delay -ignore_clock_latency 7.5 -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+}

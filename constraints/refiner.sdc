@@ -1,0 +1,141 @@
+# MODE
+# Sign-off names the mode. The flow and synthesis read this file with no mode
+# and get "flow": functional clocks with scan_en left free, so that placement
+# and repair also see the shift paths into the scan flops.
+set mode flow
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift flow}} {
+    error "refiner.sdc: unknown mode $mode"
+}
+
+# CLOCKS
+# The correlators forward both clocks through their own feedthroughs, which
+# their timing views carry, so no clock is created inside them here.
+if {$mode eq "shift"} {
+    set clk_period 40.0
+} else {
+    set clk_period 7.5
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 0.225 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# TEST CONTROLS
+# Both controls are static in a mode. The correlators' timing views don't
+# pass a constant on to their forwarded copies, so each instance's pins get
+# the value too. In the flow scan_en stays free and is bounded like a static
+# input further down.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_pins u_correlator_*/test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_pins u_correlator_*/scan_en]
+} elseif {$mode eq "func"} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_pins u_correlator_*/test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_pins u_correlator_*/scan_en]
+} else {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_pins u_correlator_*/test_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set on_clk [at_mean_arrival clk]
+set on_ring_clk [at_mean_arrival ring_clk]
+
+# Every interface port gets 16 ns in shift.
+if {$mode eq "shift"} {
+    set sample_input 16.0
+    set command_input 16.0
+    set result_input 16.0
+    set main_output 16.0
+    set scan_input 16.0
+    set scan_output 16.0
+} else {
+    set sample_input 3.0
+    set command_input 3.4
+    set result_input 3.4
+    set main_output 3.75
+    set scan_input 3.4
+    set scan_output 3.75
+}
+
+# SAMPLES
+set_input_delay {*}$on_clk -max $sample_input [get_ports {sample_valid sample_data*}]
+set_input_delay {*}$on_clk -min 0.0 [get_ports {sample_valid sample_data*}]
+set_output_delay {*}$on_clk -max $main_output [get_ports sample_ready]
+set_output_delay {*}$on_clk -min 0.0 [get_ports sample_ready]
+
+# COMMANDS
+set_input_delay {*}$on_clk -max $command_input [get_ports {command_valid command_data*}]
+set_input_delay {*}$on_clk -min 0.0 [get_ports {command_valid command_data*}]
+set_output_delay {*}$on_clk -max $main_output [get_ports command_ready]
+set_output_delay {*}$on_clk -min 0.0 [get_ports command_ready]
+
+# RESULTS
+set_input_delay {*}$on_clk -max $result_input [get_ports result_ready]
+set_input_delay {*}$on_clk -min 0.0 [get_ports result_ready]
+set_output_delay {*}$on_clk -max $main_output [get_ports {result_valid result_data*}]
+set_output_delay {*}$on_clk -min 0.0 [get_ports {result_valid result_data*}]
+
+# RING
+set_input_delay {*}$on_ring_clk -max 16.0 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$on_ring_clk -min 0.0 [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay {*}$on_ring_clk -max 16.0 [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
+set_output_delay {*}$on_ring_clk -min 0.0 [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
+
+# SCAN
+set_input_delay {*}$on_clk -max $scan_input [get_ports scan_in*]
+set_input_delay {*}$on_clk -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$on_clk -max $scan_output [get_ports scan_out*]
+set_output_delay {*}$on_clk -min 0.0 [get_ports scan_out*]
+
+# RESETS AND STATIC INPUTS
+# Both resets are asserted asynchronously and reach only the reset
+# synchronizers of each level, through the correlators' feedthroughs. They
+# get one period of clk as a bound and no hold check.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# The correlators' timing views have no check on their reset pins, so the
+# same bound names those pins to keep them constrained endpoints.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to [get_pins u_correlator_*/rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports ring_rst_n] -to [get_pins u_correlator_*/ring_rst_n]
+
+if {$mode eq "flow"} {
+    # scan_en only changes with the clocks stopped, so it gets the same
+    # bound as a static input.
+    set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+    set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en] -to [get_pins u_correlator_*/scan_en]
+}
+
+# CLOCK CROSSINGS
+# Ring writes reach clk by a four-phase handshake whose data is held while
+# the request is high, and the stopped flag, the reset state and the
+# acknowledge go back through synchronizers. The bound keeps every bit of a
+# crossing within one clk period, and there is no hold relation between
+# asynchronous clocks. In shift both clocks come from the tester in phase,
+# so the chains' lockup latches between them are timed as usual.
+if {$mode ne "shift"} {
+    set_max_delay -ignore_clock_latency 7.5 -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+}

@@ -1,0 +1,82 @@
+include = "signoff/refiner.limits.toml"
+design = "designs/refiner.json"
+
+[vars]
+correlator_views = "build/correlator"
+
+[files]
+synth = "build/refiner/synth.v"
+def = "build/refiner/final.def"
+gds = "build/refiner/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/refiner.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/refiner.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "correlator"
+lef = "$correlator_views/correlator.lef"
+gds = "build/correlator/final.gds"
+lib = { slow = "$correlator_views/correlator_slow.lib", typical = "$correlator_views/correlator_typ.lib", fast = "$correlator_views/correlator_fast.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_correlator_*.rst_n", "u_correlator_*.ring_rst_n"]
+modes = ["func"]
+reason = "each correlator synchronizes the raw resets with its own reset_sync, which its own sign-off judges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through each domain's reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.request", "u_ring_bridge.acknowledge"]
+reason = "four-phase request and acknowledge between node 0's ring side and its clk side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.clk_awake"]
+reason = "the clk domain's reset state, read by node 0 in the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.frame"]
+reason = "the held frame is stable while the request is high, and taken in clk only after request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.response", "u_ring_bridge.refused"]
+reason = "held stable while the acknowledge is high, and taken in the ring domain only after acknowledge_sync"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
