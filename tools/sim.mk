@@ -1,0 +1,16 @@
+ifndef SIM_MK_INCLUDED
+SIM_MK_INCLUDED := 1
+
+# FOUR-STATE SIMULATION
+SIM_SEED ?= 1
+SIM_THREADS ?= 2
+
+# The check scripts put an argument file in place of @FILES@ and the bench in place of @TOP@.
+# FUNCTIONAL selects the kit's behavioural SRAM model.
+SIM_RTL_COMMAND = $(SIM_EXE) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps \
+  -DFUNCTIONAL -f @FILES@ --top @TOP@
+
+# A netlist starts from X through the kit's cell models, without their specify blocks
+SIM_NETLIST_COMMAND = $(SIM_RTL_COMMAND) -nospecify
+
+endif
