@@ -5,12 +5,14 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
+include tools/sim.mk
 -include flow/flow.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all ci signoff bench early model-cases design-lists floorplan-correlator equiv-placed-correlator FORCE \
         $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
         $(addprefix bench-,$(LEVELS))
+.PHONY: checks xcheck latency
 
 all: synth-correlator synth-refiner
 
@@ -99,9 +101,25 @@ design-lists:
 	  print("not in designs/refiner.json:", *missing) if missing else print("every RTL file is listed"); \
 	  sys.exit(1 if missing else 0)'
 
+# FOUR-STATE CHECKS
+# Both run the refiner's RTL from X. XCHECK_NETLIST names a netlist of the refiner
+# and one of the correlator, which then replace the RTL in the reset check.
+CHECKS_RTL ?= $(call design_files,refiner)
+CHECKS_BUILD ?= $(BUILD)/checks
+XCHECK_NETLIST ?=
+
+checks: xcheck latency
+
+xcheck:
+	SIM_COMMAND='$(if $(XCHECK_NETLIST),$(SIM_NETLIST_COMMAND),$(SIM_RTL_COMMAND))' CHECKS_BUILD=$(CHECKS_BUILD) \
+	  tests/xprop/run.sh $(or $(XCHECK_NETLIST),$(CHECKS_RTL))
+
+latency:
+	SIM_COMMAND='$(SIM_RTL_COMMAND)' CHECKS_BUILD=$(CHECKS_BUILD) tests/latency/run.sh $(CHECKS_RTL)
+
 # CI
 # Each step runs on its own, so one failure leaves the others to report.
-CI_STEPS = design-lists bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
+CI_STEPS = design-lists xcheck latency bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
            floorplan-correlator equiv-placed-correlator early-correlator early-refiner
 
 ci:

@@ -106,8 +106,8 @@ First review
      - minor
      - The replay reads once a beat; the fallback also delays the own return
        slot by 3 - position.
-     - Bus plan: latency measured in simulation at all four correlators, for
-       even and odd beats (not yet run).
+     - ``make latency``: 3 cycles for even and odd beats and for the surface at
+       all four correlators (Yakima-CORR bus plan).
 
 Second review
 -------------
