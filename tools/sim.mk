@@ -13,4 +13,7 @@ SIM_RTL_COMMAND = $(SIM_EXE) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --t
 # A netlist starts from X through the kit's cell models, without their specify blocks
 SIM_NETLIST_COMMAND = $(SIM_RTL_COMMAND) -nospecify
 
+# The scan shift test reads its harness from an include folder in place of @INCLUDE@
+SIM_SCAN_COMMAND = $(SIM_NETLIST_COMMAND) +incdir+@INCLUDE@
+
 endif
