@@ -315,8 +315,11 @@ Scan flops are swapped in after the floorplan and stitched by location after
 global placement, by scripts of the flow. Sixteen lanes run through the
 correlators: each lane passes one segment of about 175 flops in every
 correlator on its way east, and returns through the buffered return lanes.
-The top has four chains of about 750 flops. No chain exceeds 1,000 flops, and
-none ends on a synchronizer's first stage.
+The top has four chains of its own. Where they would pass 1,000 flops, each
+returning lane takes a share of the top's flops after its capture flop, so no
+chain exceeds 1,000 flops. None ends on a synchronizer's first stage. The
+chains, their lengths and the shift test are described in the Yakima-CORR scan
+note.
 
 The flops of each segment and each top chain are grouped by clock, and a lockup
 latch sits at every change of clock and at the end of each segment, because the
