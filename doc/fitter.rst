@@ -4,15 +4,16 @@ Yakima-CORR fitter
 The fitter turns the surface of a finished pass into the next pass's code
 phase and Doppler, and into the amplitudes and echo delay of the result. It
 combines the four Doppler bins into one complex correlation ``z(t)`` over the
-32 taps and fits
+``TAPS`` = 24 taps and fits
 
     z(t) = a1 S(t - tau1) + a2 S(t - tau2)
 
 with complex amplitudes ``a1``, ``a2`` and real delays ``tau1``, ``tau2`` in taps.
 ``S`` is the stored correlation shape of the job's modulation. We run a linear
 amplitude solve with the delays fixed, then two Gauss-Newton iterations, and
-drop the echo when its pivot becomes too small. The model in ``model/fitter.py``
-is the bit-exact reference of the RTL and follows this document.
+drop the echo when one of its pivots becomes too small. The model in
+``model/fitter.py`` is the bit-exact reference of the RTL and follows this
+document.
 
 The fit
 -------
@@ -44,42 +45,54 @@ keeps the amplitudes out of the matrix that we invert. The fixed point is the
 same least-squares fit.
 
 Both delays move on the 1/8 tap grid of the shape tables. The first iteration
-starts from ``tau1`` = 15.5 taps, where the code generator places the signal,
-and from ``tau2 = tau1 + job_delay / 8`` when the job carries a fitted echo, or
-``tau1 + 4`` taps otherwise.
+starts ``tau1`` on the peak tap of the front end's peak search (``T1 = 8 peak``
+in 1/8 tap), so a code phase that is a few taps off does not let the echo take
+the main peak. ``tau2`` starts at ``T1 + job_delay`` when the job carries a
+fitted echo, or at ``T1 + 32`` (4 taps) otherwise, clamped to the delay range.
 
 Pivot rule
 ~~~~~~~~~~
 
 The echo is dropped when one of its two pivots falls below the PIVOT register
-times the matching pivot of the direct path:
+times the matching pivot of the direct path, with ``p = PIVOT[15:1] / 2^15``
+(bit 0 of PIVOT is not used). The reset value 0x0100 gives ``p`` = 1/256.
 
-- amplitude pivot: ``det G <= p g11^2``
-- delay pivot: ``det S <= p s11^2``
+- The shape pivot is tested right after the shape sums: ``det G <= p g11^2``.
+  It goes to zero as ``tau2`` approaches ``tau1``, so coincident delays always
+  drop the echo.
+- The delay pivot is tested after the amplitude solve. In the six-unknown
+  normal matrix the delay columns are ``-a_k u'_k``, so the echo's delay pivot
+  is ``|a2|^2`` times the pivot of ``S``. We use ``beta`` for ``a`` and drop the
+  echo when ``|beta2|^2 det S <= p |beta1|^2 s11^2``. A pivot on ``S`` alone can't
+  see an echo of zero amplitude, which would then be kept with a tiny ``a2``.
 
-with ``p = PIVOT[15:1] / 2^15`` (bit 0 of PIVOT is not used). The reset value
-0x0100 gives ``p`` = 1/256. Both pivots go to zero as ``tau2`` approaches ``tau1``,
-so coincident delays always drop the echo. Once dropped, the echo stays dropped
-for the rest of the fit, and the direct path's three unknowns are solved by
-the same sequence with the echo entries forced (``g12 = h12 = h21 = h22 = k12 = 0``,
-``g22`` and ``k22`` equal to 1.0, and zero echo correlations). The result then has
-``direct`` set, ``echo`` and ``multipath`` clear, ``a2`` = 0 and ``delay`` = 0.
+A failed shape pivot drops the echo at once, and the iteration goes on with
+the echo entries forced. A failed delay pivot drops the echo from the next
+iteration on, so the iteration in which it fails finishes its two-path step
+and no algebra is repeated. After the last iteration it only clears the echo
+in the result. Once dropped, the echo stays dropped for the rest of the fit,
+and the direct path's three unknowns are solved by the same sequence with the
+echo entries forced (``g12 = h12 = h21 = h22 = k12 = 0``, ``g22`` and ``k22``
+equal to 1.0, and zero echo correlations). The result then has ``direct`` set,
+``echo`` and ``multipath`` clear, ``a2`` = 0 and ``delay`` = 0.
 
 Front end
 ---------
 
-We sweep the channel three times before the fit and once during it.
+We sweep the channel twice before the fit and once during it. In the front
+end ``|x|`` is the ones' complement magnitude ``x XOR sign`` (``-x - 1`` for a
+negative ``x``) of a raw 24-bit value.
 
-#. Exponent sweep. Over every enabled point we OR the ones' complement
-   magnitudes (``x XOR sign``) of I and Q. The block exponent is
-   ``E = max(0, bitlen - 11)``, so every scaled value ``x >> E`` fits in 12 bits.
-#. Peak sweep. The metric of a tap is the sum over enabled bins of
-   ``|I >> E| + |Q >> E|``. The peak is the first tap with the largest metric. At the
-   peak we keep, for every bin, the phase class, the L1 magnitude
+#. Peak sweep. Over every enabled point we OR ``|I|`` and ``|Q|``. The block
+   exponent is ``E = max(0, bitlen - 11)``, so every scaled value ``x >> E`` fits
+   in 12 bits. The metric of a tap is the sum over enabled bins of
+   ``|I| + |Q|`` on the raw values, and the peak is the first tap with the
+   largest metric. Neither needs ``E``, so both run in one sweep. At the peak we
+   keep, for every bin, the phase class, the raw L1 magnitude
    ``m = |I| + |Q|`` and the enable.
 #. Store sweep. Each selected bin is rotated by the conjugate of its class and
-   added into ``z(t)``, which is written into entries 0 to 31 of the value table
-   as ``{im[15:0], re[15:0]}``.
+   added into ``z(t)``, which is written into entries 0 to ``TAPS - 1`` of both
+   tables as ``{im[15:0], re[15:0]}``.
 #. Doppler sweep, after the first Gauss-Newton iteration. We keep the four
    bins at the tap nearest ``tau1``.
 
@@ -87,8 +100,8 @@ A bin is selected when it is enabled and ``2 m >= m_max`` over the enabled bins,
 which is the 1/4 power rule with the L1 magnitude in place of the power. The
 reference bin is the lowest enabled bin with ``m = m_max``.
 
-The phase class ``s`` of ``(I, Q)`` uses the wipe-off table of the Yakima-CORR plan
-(section "Correlator"). With ``g = |Q| < |I|``:
+The phase class ``s`` of the raw ``(I, Q)`` uses the wipe-off table of the
+Yakima-CORR plan (section "Correlator"). With ``g = |Q| < |I|``:
 
 ========================= ========== ==========
 quadrant                  g = 1      g = 0
@@ -125,9 +138,9 @@ chips:
 
 ``model.fitter.shape_tables()`` computes both tables, and the testbenches load them
 through the ring. The fit uses only entries 64 to 192 (``|x| <= 8`` taps). The
-fitter overwrites entries 0 to 31 of both tables with ``z(t)`` during every fit,
-which no other unit reads. The copy in the slope table lets a correlation read
-``z`` and a shape value in the same cycle.
+fitter overwrites entries 0 to ``TAPS - 1`` of both tables with ``z(t)`` during
+every fit, which no other unit reads. The copy in the slope table lets a
+correlation read ``z`` and a shape value in the same cycle.
 
 Arithmetic
 ----------
@@ -157,22 +170,31 @@ quantity                    format       definition
 =========================== ============ =====================================================
 
 The shape sums run over the taps where the shape lies within +-8 taps,
-``t = max(0, ceil((T - 64) / 8))`` to ``min(31, floor((T + 64) / 8))`` for a delay
-``T`` in 1/8 tap, and the cross terms over the overlap of both ranges. The
+``t = max(0, ceil((T - 64) / 8))`` to ``min(TAPS - 1, floor((T + 64) / 8))`` for a
+delay ``T`` in 1/8 tap, and the cross terms over the overlap of both ranges. The
 table entry of tap ``t`` is ``8t - T + 128``.
 
 Determinants stay exact (``det G`` in Q24, ``det S`` in Q28). Their reciprocal is
 normalized: with ``L`` the bit length of ``d`` and ``n = 15 - L``, the mantissa is
 ``m = floor((2^29 - 1) / (d 2^n))``, so ``1/d = m 2^(n - 29)`` and ``m`` lies in
-[2^14, 2^15). A determinant that is not positive gives ``m = n = 0``. The pivot tests
-are exact: ``g11 g22 - g12^2 - W(PIVOT[15:1] g11, 15) g11 <= 0`` and the same with
-``s``.
+[2^14, 2^15). A determinant that is not positive gives ``m = n = 0``. The shape
+pivot test is exact: ``g11 g22 - g12^2 - W(PIVOT[15:1] g11, 15) g11 <= 0``.
+
+The delay pivot is formed from words, so that every product is 16 x 16:
+
+#. ``P1 = |beta1|^2`` and ``P2 = |beta2|^2``, exact.
+#. ``e = max(0, bitlen(P1 + P2) - 15)``, ``q1 = P1 >> e``, ``q2 = P2 >> e`` (floor).
+#. ``w = W(PIVOT[15:1] s11, 15)``, ``x = W(q2 s22 - q1 w, 15)``, ``y = W(q2 s12, 15)``.
+#. The echo is dropped when ``s11 x - s12 y <= 0``.
+
+This is ``(|beta2|^2 det S - p |beta1|^2 s11^2) / 2^(15 + e)`` up to the rounding of
+the words. Both amplitudes at zero drop the echo.
 
 The delay step of path ``k`` uses ``P = B_re a_re + B_im a_im`` and
 ``Q = a_re^2 + a_im^2``, both shifted right (floor) by ``max(0, bitlen(Q) - 15)``.
 The step in 1/8 tap is ``-16 P / Q`` rounded half away from zero and clamped to
-+-16, or 0 when the shifted ``Q`` is 0. Each delay is then clamped to 0 to 248
-(0 to 31 taps).
++-16, or 0 when the shifted ``Q`` is 0. Each delay is then clamped to 0 to
+``8 (TAPS - 1)``, which is 184 with 24 taps.
 
 Results
 -------
@@ -194,50 +216,78 @@ output              rule
 In the multipath rule ``Q_k = |a_k|^2`` in the integer units of ``A`` and
 ``s = max(0, bitlen(Q1) - 15)``.
 
-The Doppler step ``d`` uses the four bins at the tap ``min(31, (T1 + 4) >> 3)`` of the
+The Doppler step ``d`` uses the four bins at the tap ``min(TAPS - 1, (T1 + 4) >> 3)`` of the
 delays after the first iteration. With ``P_j = (I >> E)^2 + (Q >> E)^2`` for an enabled
 bin and 0 otherwise, ``D = sum P_j`` and ``N = -3 P0 - P1 + P2 + 3 P3``, both shifted right
 by ``max(0, bitlen(D) - 15)``. Then ``d = 256 N / D`` rounded half away from zero and
 clamped to +-256 (+-125 Hz), or 0 when ``D`` is 0.
 
-With ``enable`` low at ``fit_start`` no fit runs. ``fit_done`` follows at once with
-``fit_code = (job_start - 126852) mod (1023 x 2^16)``, the job's Doppler, zero
+With ``enable`` low at ``fit_start`` no fit runs. ``fit_done`` follows at frame
+cycle 4 with ``fit_code = (job_start - START_OFFSET) mod (1023 x 2^16)``, where
+``START_OFFSET = (TAPS - 1) x 8184 / 2`` = 94,116, the job's Doppler, zero
 amplitudes, ``fit_delay = job_delay``, ``fit_echo = job_echo`` and the three flags
 clear.
 
 Schedule
 --------
 
-Sweeps are requested one window ahead, so a request in window ``w`` runs in
-window ``w + 1``. A correlator takes a request during a running sweep only in the
-cycle of a window boundary, which the fitter's frame cycles 127 and 191 reach.
-The exponent, peak and store sweeps therefore run back to back in windows 2 to 4.
-The surface of the previous pass is complete at frame cycle 64.
+A correlator takes a sweep strobe while no sweep waits, and while none runs
+unless its count is at a window boundary. The sweep then runs in the window
+after the one that took the strobe. The strobe passes the launch and input
+registers, so the count is one behind the frame cycle. Sweeps can therefore
+only run in every other window. We request the peak sweep at frame cycle 2 and
+the store sweep at frame cycle 131, so they run in windows 1 and 3, and their
+points reach the fitter at frame cycles 76 to 121 and 204 to 249. The last dump
+of the previous pass ends in window 0, before window 1 reads the surface. The
+Doppler sweep is requested as soon as the first iteration ends.
 
-The fit engine is a sequencer over a register file of 40 words, two
-multiply-accumulate lanes (16 x 16, 36-bit sums), two word formers and one serial
-divider. Every sum over the taps is a pass of 17 taps (34 for ``g12`` and ``k12``)
-that reads both tables in each cycle, with taps outside a delay's window masked,
-so every pass has a fixed length. The schedule below was measured in the unit
-testbench with a return latency of 8 cycles.
+The fit engine is a sequencer over a register file of 21 word pairs, two
+multiply-accumulate lanes, two word formers and one serial divider.
+
+- A lane takes a 16 x 16 product as eight slices of the unsigned ``y[14:0]``
+  (seven of two bits and one of one) and a sign term, and adds them into a
+  36-bit carry-save sum, so no stage holds a carry chain longer than 18 bits.
+  The finished sum is resolved in two halves of 18 bits.
+- A beat reads one pair for the x operands of both lanes and one pair for the
+  y operands. Lane 0 writes low halves and lane 1 high halves, which fixes
+  which words share a pair.
+- Every sum over the taps is a pass of 17 taps (34 for ``g12`` and ``k12``) that
+  reads both tables in each cycle, with taps outside a delay's window masked,
+  so every pass has a fixed length. A store of ``z`` takes both table ports and
+  holds the pass for that cycle.
+- A sync releases two cycles before the last result is written, because a beat
+  reads its operands two cycles after its issue. It waits for the last result
+  when that result goes to the divider or the test flag.
+- The divider holds, measures and applies every load in three cycles, so the
+  numerator of a quotient must end at least three beats after its denominator.
+
+The schedule below was measured in the unit testbench, whose sweep model
+follows the correlator's strobe rule and return latency, on the case with a
+direct path and an echo kept in both iterations.
 
 =================== =======================================================
 frame cycles        work
 =================== =======================================================
-1 to 110            shape sums at the start delays
-64, 127, 191        requests of the exponent, peak and store sweeps
-110 to 225          shape-only algebra at the start delays
-265 to 330          store sweep, ``z`` written into both tables
-331 to 410          correlations at the start delays
-410 to 497          amplitude solve, first Gauss-Newton step, new delays
-about 500           request of the Doppler sweep
-497 to 612          shape sums at the new delays
-612 to 790          shape-only algebra and correlations at the new delays
-790 to 880          second Gauss-Newton step
-880 to 913          Doppler step, multipath flag, amplitudes and outputs
+0 to 129            peak sweep, bin selection, start delays
+130 to 256          shape sums at the start delays, held by the ``z`` stores
+256 to 311          shape pivot, inverse of ``G``, correlations at ``tau1``
+311 to 402          ``F``, ``S``, inverse of ``S``, echo correlations, amplitudes
+402 to 488          first Gauss-Newton step with the delay pivot
+490                 request of the Doppler sweep
+489 to 615          shape sums at the new delays, Doppler sums from 577
+615 to 846          shape-only algebra, correlations, second step
+846 to 872          multipath flag, output rotation
+876                 ``fit_done``
 =================== =======================================================
 
-``fit_done`` comes at frame cycle 913 for every enabled fit of the unit tests
-(894 when all bins are disabled), 17 cycles after the deadline of 896. No unit
-case drops the echo in the second iteration. That path repeats the shape-only
-algebra and is not measured yet.
+The Doppler sums run in the second iteration before its last shape pass, so
+that their division ends while the lanes finish the pass.
+
+``fit_done`` comes at frame cycle 876 at the latest in the unit cases. This
+includes the cases that drop the echo by the delay pivot in the first or the
+second iteration (``no_echo``, ``boc_direct``). Some cases whose first
+iteration drops the echo end at 866 to 871, and with all bins disabled the fit
+ends at 860. The top-level testbench shows the same latest ``fit_done`` on all
+four of its tests. No unit case drops the echo by the shape pivot in the second
+iteration. That path repeats nothing, so it runs the same sequence as the
+normal path.

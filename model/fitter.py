@@ -3,13 +3,12 @@
 import math
 
 CODE_MODULUS = 1023 * 65536
-START_OFFSET = 126852
+CODE_STEP = 8184                 # code advance per tap, 2^-16 chip
 CHIP_TAPS = 8192 / 1023          # taps (samples) per chip
 ONE_G = 1 << 12                  # 1.0 in the amplitude block of the Gram matrix
 ONE_K = 1 << 14                  # 1.0 in the slope block
 GN_ITERATIONS = 2
-TAU_START = 124                  # 15.5 taps in 1/8 tap
-TAU_MAX = 248                    # 31 taps
+ECHO_START = 32                  # 4 taps behind the direct path, in 1/8 tap
 STEP_LIMIT = 16                  # 2 taps per iteration
 WINDOW = 64                      # shape window, +-8 taps in 1/8 tap
 
@@ -120,10 +119,15 @@ def _point(points, j, t):
     return signed(i, 24), signed(q, 24), bool(enabled)
 
 
+def start_offset(taps):
+    """Replica start of a pass relative to the code phase, (taps - 1) / 2 taps of code."""
+    return (taps - 1) * CODE_STEP // 2
+
+
 def block_exponent(points):
     pattern = 0
     for j in range(4):
-        for t in range(32):
+        for t in range(len(points[j])):
             i, q, enabled = _point(points, j, t)
             if enabled:
                 pattern |= (i ^ (i >> 23)) & 0xFFFFFF
@@ -131,8 +135,13 @@ def block_exponent(points):
     return max(0, pattern.bit_length() - 11)
 
 
+def magnitude(x):
+    """Ones' complement magnitude, x XOR sign."""
+    return ~x if x < 0 else x
+
+
 def phase_class(i, q):
-    smaller_q = abs(q) < abs(i)
+    smaller_q = magnitude(q) < magnitude(i)
     if i >= 0 and q >= 0:
         return 0 if smaller_q else 1
     if q >= 0:
@@ -142,23 +151,21 @@ def phase_class(i, q):
     return 7 if smaller_q else 6
 
 
-def peak_search(points, exponent):
-    """Peak tap, and per bin the phase class, L1 magnitude and enable at that tap."""
+def peak_search(points):
+    """Peak tap, and per bin the phase class, L1 magnitude and enable at that tap, on raw values."""
     best, peak = -1, 0
-    for t in range(32):
+    for t in range(len(points[0])):
         metric = 0
         for j in range(4):
             i, q, enabled = _point(points, j, t)
             if enabled:
-                metric += abs(i >> exponent) + abs(q >> exponent)
+                metric += magnitude(i) + magnitude(q)
         if metric > best:
             best, peak = metric, t
     bins = []
     for j in range(4):
         i, q, enabled = _point(points, j, peak)
-        i >>= exponent
-        q >>= exponent
-        bins.append((phase_class(i, q), abs(i) + abs(q), enabled))
+        bins.append((phase_class(i, q), magnitude(i) + magnitude(q), enabled))
     return peak, bins
 
 
@@ -175,7 +182,7 @@ def bin_selection(bins):
 
 def combine(points, exponent, bins, mask):
     z = []
-    for t in range(32):
+    for t in range(len(points[0])):
         re = im = 0
         for j in range(4):
             if mask[j]:
@@ -191,18 +198,18 @@ def combine(points, exponent, bins, mask):
 
 # ---------------------------------------------------------------- SHAPES AT A DELAY
 
-def tap_range(tau):
-    return max(0, (tau - WINDOW + 7) // 8), min(31, (tau + WINDOW) // 8)
+def tap_range(tau, taps):
+    return max(0, (tau - WINDOW + 7) // 8), min(taps - 1, (tau + WINDOW) // 8)
 
 
 def shape(table, boc, tau, t):
     return signed(table[8 * t - tau + 128] >> (16 if boc else 0), 16)
 
 
-def gram(values, slopes, boc, tau1, tau2):
+def gram(values, slopes, boc, taps, tau1, tau2):
     g = {}
     for k, tau in ((1, tau1), (2, tau2)):
-        lo, hi = tap_range(tau)
+        lo, hi = tap_range(tau, taps)
         ss = sd = dd = 0
         for t in range(lo, hi + 1):
             s = shape(values, boc, tau, t)
@@ -213,8 +220,8 @@ def gram(values, slopes, boc, tau1, tau2):
         g['g%d%d' % (k, k)] = word(ss, 16)
         g['h%d%d' % (k, k)] = word(sd, 16)
         g['k%d%d' % (k, k)] = word(dd, 16)
-    lo1, hi1 = tap_range(tau1)
-    lo2, hi2 = tap_range(tau2)
+    lo1, hi1 = tap_range(tau1, taps)
+    lo2, hi2 = tap_range(tau2, taps)
     uv = uv_ = vu_ = u_v_ = 0
     for t in range(max(lo1, lo2), min(hi1, hi2) + 1):
         u = shape(values, boc, tau1, t)
@@ -233,7 +240,7 @@ def gram(values, slopes, boc, tau1, tau2):
 
 
 def correlate(z, values, slopes, boc, tau):
-    lo, hi = tap_range(tau)
+    lo, hi = tap_range(tau, len(z))
     b = [0, 0]
     c = [0, 0]
     for t in range(lo, hi + 1):
@@ -253,40 +260,34 @@ def force_direct(g):
 # ---------------------------------------------------------------- SHAPE-ONLY ALGEBRA
 
 def schur(g, pivot, direct):
-    """Inverse of G, F = G^-1 H and the Schur complement S, with the pivot rule."""
-    while True:
-        r = dict(g)
-        det_g = g['g11'] * g['g22'] - g['g12'] * g['g12']
-        if not direct:
-            limit = word((pivot >> 1) * g['g11'], 15)
-            if det_g - limit * g['g11'] <= 0:
-                direct = True
-                force_direct(g)
-                continue
-        m, n = reciprocal(det_g)
-        r['m_g'], r['n_g'] = m, n
-        adj = ((g['g22'], -g['g12']), (-g['g12'], g['g11']))
-        h = ((g['h11'], g['h12']), (g['h21'], g['h22']))
-        for i in range(2):
-            for j in range(2):
-                u = word(adj[i][0] * h[0][j] + adj[i][1] * h[1][j], 15)
-                r['f%d%d' % (i + 1, j + 1)] = word(u * m, 2 - n)
-        f = ((r['f11'], r['f12']), (r['f21'], r['f22']))
-        r['s11'] = word((g['k11'] << 12) - h[0][0] * f[0][0] - h[1][0] * f[1][0], 12)
-        r['s12'] = word((g['k12'] << 12) - h[0][0] * f[0][1] - h[1][0] * f[1][1], 12)
-        r['s22'] = word((g['k22'] << 12) - h[0][1] * f[0][1] - h[1][1] * f[1][1], 12)
-        det_s = r['s11'] * r['s22'] - r['s12'] * r['s12']
-        if not direct:
-            limit = word((pivot >> 1) * r['s11'], 15)
-            if det_s - limit * r['s11'] <= 0:
-                direct = True
-                force_direct(g)
-                continue
-        m, n = reciprocal(det_s)
-        r['i11'] = word(r['s22'] * m, 4 - n)
-        r['i12'] = word(-r['s12'] * m, 4 - n)
-        r['i22'] = word(r['s11'] * m, 4 - n)
-        return r, direct
+    """Inverse of G, F = G^-1 H and the Schur complement S with its inverse; drops the echo on det G."""
+    r = dict(g)
+    det_g = g['g11'] * g['g22'] - g['g12'] * g['g12']
+    if not direct:
+        limit = word((pivot >> 1) * g['g11'], 15)
+        if det_g - limit * g['g11'] <= 0:
+            direct = True
+            force_direct(g)
+            r = dict(g)
+            det_g = g['g11'] * g['g22']
+    m, n = reciprocal(det_g)
+    r['m_g'], r['n_g'] = m, n
+    adj = ((g['g22'], -g['g12']), (-g['g12'], g['g11']))
+    h = ((g['h11'], g['h12']), (g['h21'], g['h22']))
+    for i in range(2):
+        for j in range(2):
+            u = word(adj[i][0] * h[0][j] + adj[i][1] * h[1][j], 15)
+            r['f%d%d' % (i + 1, j + 1)] = word(u * m, 2 - n)
+    f = ((r['f11'], r['f12']), (r['f21'], r['f22']))
+    r['s11'] = word((g['k11'] << 12) - h[0][0] * f[0][0] - h[1][0] * f[1][0], 12)
+    r['s12'] = word((g['k12'] << 12) - h[0][0] * f[0][1] - h[1][0] * f[1][1], 12)
+    r['s22'] = word((g['k22'] << 12) - h[0][1] * f[0][1] - h[1][1] * f[1][1], 12)
+    det_s = r['s11'] * r['s22'] - r['s12'] * r['s12']
+    m, n = reciprocal(det_s)
+    r['i11'] = word(r['s22'] * m, 4 - n)
+    r['i12'] = word(-r['s12'] * m, 4 - n)
+    r['i22'] = word(r['s11'] * m, 4 - n)
+    return r, direct
 
 
 # ---------------------------------------------------------------- DATA ALGEBRA
@@ -300,6 +301,19 @@ def amplitudes(r, b):
         beta[0][p] = word(t1 * r['m_g'], 1 - r['n_g'])
         beta[1][p] = word(t2 * r['m_g'], 1 - r['n_g'])
     return beta
+
+
+def weak_echo(r, beta, pivot):
+    """Delay pivot weighted by the amplitudes: |beta2|^2 det S <= p |beta1|^2 s11^2, in words."""
+    power1 = beta[0][0] * beta[0][0] + beta[0][1] * beta[0][1]
+    power2 = beta[1][0] * beta[1][0] + beta[1][1] * beta[1][1]
+    shift = normalize(power1 + power2)
+    power1 >>= shift
+    power2 >>= shift
+    limit = word((pivot >> 1) * r['s11'], 15)
+    u = word(power2 * r['s22'] - power1 * limit, 15)
+    v = word(power2 * r['s12'], 15)
+    return r['s11'] * u - r['s12'] * v <= 0
 
 
 def gauss_newton(r, beta, c, a):
@@ -340,36 +354,39 @@ def doppler_step(points, exponent, tap):
 
 # ---------------------------------------------------------------- FIT
 
-def _disabled(job):
-    return dict(code=(job['start'] - START_OFFSET) % CODE_MODULUS, dopp=signed(job['dopp'], 20),
+def _disabled(job, taps):
+    return dict(code=(job['start'] - start_offset(taps)) % CODE_MODULUS, dopp=signed(job['dopp'], 20),
                 a1_re=0, a1_im=0, a2_re=0, a2_im=0, delay=signed(job['delay'], 8),
                 echo=bool(job['echo']), multipath=False, direct=False, fitted=False)
 
 
-def start_delays(job):
-    tau1 = TAU_START
-    tau2 = tau1 + (signed(job['delay'], 8) if job['echo'] else 32)
-    return tau1, max(0, min(TAU_MAX, tau2))
+def start_delays(job, peak, taps):
+    """Direct path on the peak tap, echo at the job's delay behind it."""
+    tau1 = 8 * peak
+    tau2 = tau1 + (signed(job['delay'], 8) if job['echo'] else ECHO_START)
+    return tau1, max(0, min(8 * (taps - 1), tau2))
 
 
 def fit(points, job, control, values, slopes):
+    taps = len(points[0])
     if not control['enable']:
-        return _disabled(job)
+        return _disabled(job, taps)
     boc = bool(job['boc'])
     pivot = control['pivot'] & 0xFFFF
+    tau_max = 8 * (taps - 1)
 
-    # front end: three sweeps
+    # front end: two sweeps
     exponent = block_exponent(points)
-    _, bins = peak_search(points, exponent)
+    peak, bins = peak_search(points)
     mask, reference = bin_selection(bins)
     z = combine(points, exponent, bins, mask)
 
-    tau = list(start_delays(job))
+    tau = list(start_delays(job, peak, taps))
     direct = False
     a = None
     doppler_tap = 0
     for iteration in range(GN_ITERATIONS):
-        g = gram(values, slopes, boc, tau[0], tau[1])
+        g = gram(values, slopes, boc, taps, tau[0], tau[1])
         if direct:
             force_direct(g)
         r, direct = schur(g, pivot, direct)
@@ -379,13 +396,15 @@ def fit(points, job, control, values, slopes):
         if not direct:
             b[1], c[1] = correlate(z, values, slopes, boc, tau[1])
         beta = amplitudes(r, b)
+        weak = not direct and weak_echo(r, beta, pivot)
         if a is None:
             a = beta
         a, steps = gauss_newton(r, beta, c, a)
         for k in range(2):
-            tau[k] = max(0, min(TAU_MAX, tau[k] + steps[k]))
+            tau[k] = max(0, min(tau_max, tau[k] + steps[k]))
         if iteration == 0:
-            doppler_tap = min(31, (tau[0] + 4) >> 3)
+            doppler_tap = min(taps - 1, (tau[0] + 4) >> 3)
+        direct = direct or weak
 
     # outputs
     code = (job['start'] - 1023 * tau[0]) % CODE_MODULUS
@@ -397,6 +416,8 @@ def fit(points, job, control, values, slopes):
         re, im = a[k]
         out.append((saturate(round_shift(re * c - im * s, 4), 12),
                     saturate(round_shift(re * s + im * c, 4), 12)))
+    if direct:
+        out[1] = (0, 0)
     power1 = a[0][0] ** 2 + a[0][1] ** 2
     power2 = a[1][0] ** 2 + a[1][1] ** 2
     shift = normalize(power1)
@@ -414,11 +435,13 @@ def fit_float(points, job, pivot=0x0100, values=None, slopes=None):
     if values is None:
         values, slopes = shape_tables()
     boc = bool(job['boc'])
+    taps = len(points[0])
+    tau_max = 8 * (taps - 1)
     exponent = block_exponent(points)
-    _, bins = peak_search(points, exponent)
+    peak, bins = peak_search(points)
     mask, reference = bin_selection(bins)
     z = []
-    for t in range(32):
+    for t in range(taps):
         acc = 0j
         for j in range(4):
             if mask[j]:
@@ -428,13 +451,13 @@ def fit_float(points, job, pivot=0x0100, values=None, slopes=None):
         z.append(acc)
 
     def vector(table, tau, scale):
-        lo, hi = tap_range(tau)
-        return [shape(table, boc, tau, t) / scale if lo <= t <= hi else 0.0 for t in range(32)]
+        lo, hi = tap_range(tau, taps)
+        return [shape(table, boc, tau, t) / scale if lo <= t <= hi else 0.0 for t in range(taps)]
 
     def dot(x, y):
         return sum(p * q for p, q in zip(x, y))
 
-    tau = list(start_delays(job))
+    tau = list(start_delays(job, peak, taps))
     direct = False
     a = None
     doppler_tap = 0
@@ -445,9 +468,13 @@ def fit_float(points, job, pivot=0x0100, values=None, slopes=None):
         if not direct:
             gamma = [[dot(x, y) for y in (u, v, du, dv)] for x in (u, v, du, dv)]
             det_g = gamma[0][0] * gamma[1][1] - gamma[0][1] ** 2
-            det_s = _schur_det(gamma)
-            direct = det_g <= threshold * gamma[0][0] ** 2 or \
-                det_s <= threshold * _schur_first(gamma) ** 2
+            direct = det_g <= threshold * gamma[0][0] ** 2
+        weak = False
+        if not direct:
+            beta = _solve([gamma[0][:2], gamma[1][:2]], [dot(x, z) for x in (u, v)])
+            s = _schur(gamma)
+            det_s = s[0][0] * s[1][1] - s[0][1] ** 2
+            weak = abs(beta[1]) ** 2 * det_s <= threshold * abs(beta[0]) ** 2 * s[0][0] ** 2
         basis = [u, du] if direct else [u, v, du, dv]
         gamma = [[dot(x, y) for y in basis] for x in basis]
         rhs = [sum(x * w for x, w in zip(b, z)) for b in basis]
@@ -457,7 +484,7 @@ def fit_float(points, job, pivot=0x0100, values=None, slopes=None):
             start = [rhs[0] / gamma[0][0], 0j]
         else:
             amp, step = solution[:2], solution[2:]
-            start = _solve([gamma[0][:2], gamma[1][:2]], rhs[:2])
+            start = beta
         if a is None:
             a = start
         steps = []
@@ -467,9 +494,10 @@ def fit_float(points, job, pivot=0x0100, values=None, slopes=None):
             steps.append(max(-STEP_LIMIT, min(STEP_LIMIT, round(8 * delta))))
         a = amp
         for k in range(2):
-            tau[k] = max(0, min(TAU_MAX, tau[k] + steps[k]))
+            tau[k] = max(0, min(tau_max, tau[k] + steps[k]))
         if iteration == 0:
-            doppler_tap = min(31, (tau[0] + 4) >> 3)
+            doppler_tap = min(taps - 1, (tau[0] + 4) >> 3)
+        direct = direct or weak
 
     power = []
     for j in range(4):
@@ -495,15 +523,6 @@ def _schur(gamma):
     f = [[sum(inv[i][k] * h[k][j] for k in range(2)) for j in range(2)] for i in range(2)]
     return [[gamma[2 + i][2 + j] - sum(h[k][i] * f[k][j] for k in range(2)) for j in range(2)]
             for i in range(2)]
-
-
-def _schur_first(gamma):
-    return _schur(gamma)[0][0]
-
-
-def _schur_det(gamma):
-    s = _schur(gamma)
-    return s[0][0] * s[1][1] - s[0][1] ** 2
 
 
 def _solve(matrix, rhs):

@@ -45,21 +45,24 @@ module fitter (
 
   // INSTRUCTIONS
   typedef enum logic [3:0] {
-    NEXT, BEAT, PASS, SYNC, WAIT_STORE, WAIT_DOPPLER, FORCE, PIVOT_TEST, SAVE_G,
-    SKIP_LATER, SKIP_FIRST, LOOP, STEP, DOPPLER, MULTIPATH, FINISH
+    WAIT_PEAK, BEAT, PASS, SYNC, WAIT_STORE, WAIT_DOPPLER, FORCE, PIVOT_TEST, SAVE_G,
+    SKIP_LATER, SKIP_FIRST, WEAK, LOOP, STEP, MULTIPATH, FINISH
   } kind_t;
 
   typedef struct packed {
     kind_t      kind;
     logic [7:0] argument;
-    logic [6:0] x0;
-    logic [6:0] y0;
+    logic [4:0] pair_x;           // register pair of the x operands
+    logic [4:0] pair_y;
+    logic [3:0] x0;
+    logic [3:0] y0;
     logic       negate0;
     logic       double0;
-    logic [6:0] x1;
-    logic [6:0] y1;
+    logic [3:0] x1;
+    logic [3:0] y1;
     logic       negate1;
     logic       double1;
+    logic [2:0] bin;
     logic       first;
     logic       last;
     logic [1:0] value_at;         // pass: 0 tau1, 1 tau2, 2 tap
@@ -73,15 +76,14 @@ module fitter (
     logic       write0;
     logic       write1;
     logic [5:0] shift;
-    logic [1:0] variable;         // subtract 0, n_g or n_s from the shift
+    logic [1:0] variable;         // subtract 0, n_g or n_s from the shift, or add e
     logic       floor_only;
-    logic       narrow;
     logic [1:0] exact;            // lane 0 sum to the divider: 1 reciprocal, 2 denominator, 3 numerator
     logic [1:0] quotient_kind;
     logic       test;
   } instruction_t;
 
-  // operands 0 to 39 are register file words
+  // Operands below 42 are register file words, kept in pairs that a beat reads whole.
   localparam logic [6:0] ZERO = 7'd64;
   localparam logic [6:0] VAL = 7'd65;
   localparam logic [6:0] SLP = 7'd66;
@@ -104,57 +106,153 @@ module fitter (
   localparam logic [6:0] DEN = 7'd83;
   localparam logic [6:0] BIN_I = 7'd84;   // to 87
   localparam logic [6:0] BIN_Q = 7'd88;   // to 91
+  localparam logic [6:0] MG = 7'd92;
 
-  localparam logic [6:0] G11 = 7'd0;
-  localparam logic [6:0] G12 = 7'd1;
-  localparam logic [6:0] G22 = 7'd2;
-  localparam logic [6:0] H11 = 7'd3;
-  localparam logic [6:0] H12 = 7'd4;
-  localparam logic [6:0] H21 = 7'd5;
-  localparam logic [6:0] H22 = 7'd6;
-  localparam logic [6:0] K11 = 7'd7;
-  localparam logic [6:0] K12 = 7'd8;
+  // Lane 0 writes low halves and lane 1 high halves.
+  localparam logic [6:0] H12 = 7'd0;
+  localparam logic [6:0] H11 = 7'd1;
+  localparam logic [6:0] H22 = 7'd2;
+  localparam logic [6:0] H21 = 7'd3;
+  localparam logic [6:0] K11 = 7'd4;
+  localparam logic [6:0] K12 = 7'd5;
+  localparam logic [6:0] G11 = 7'd6;
+  localparam logic [6:0] G22 = 7'd7;
+  localparam logic [6:0] G12 = 7'd8;
   localparam logic [6:0] K22 = 7'd9;
   localparam logic [6:0] F11 = 7'd10;
   localparam logic [6:0] F12 = 7'd11;
   localparam logic [6:0] F21 = 7'd12;
   localparam logic [6:0] F22 = 7'd13;
-  localparam logic [6:0] S11 = 7'd14;     // then i11
-  localparam logic [6:0] S12 = 7'd15;     // then i12
-  localparam logic [6:0] S22 = 7'd16;     // then i22
-  localparam logic [6:0] PLIM = 7'd17;
-  localparam logic [6:0] MG = 7'd18;
-  localparam logic [6:0] B1R = 7'd20;     // b, then B
-  localparam logic [6:0] B1I = 7'd21;
-  localparam logic [6:0] B2R = 7'd22;
-  localparam logic [6:0] B2I = 7'd23;
-  localparam logic [6:0] C1R = 7'd24;     // c, then sigma
-  localparam logic [6:0] C1I = 7'd25;
-  localparam logic [6:0] C2R = 7'd26;
-  localparam logic [6:0] C2I = 7'd27;
-  localparam logic [6:0] T1R = 7'd28;     // t, then beta
-  localparam logic [6:0] T1I = 7'd29;
-  localparam logic [6:0] T2R = 7'd30;
-  localparam logic [6:0] T2I = 7'd31;
-  localparam logic [6:0] A1R = 7'd32;
-  localparam logic [6:0] A1I = 7'd33;
-  localparam logic [6:0] A2R = 7'd34;
-  localparam logic [6:0] A2I = 7'd35;
-  localparam logic [6:0] O1R = 7'd36;
-  localparam logic [6:0] O1I = 7'd37;
-  localparam logic [6:0] O2R = 7'd38;
-  localparam logic [6:0] O2I = 7'd39;
-  localparam int WORDS = 40;
+  localparam logic [6:0] S11 = 7'd14;
+  localparam logic [6:0] PLIM = 7'd15;
+  localparam logic [6:0] S22 = 7'd16;
+  localparam logic [6:0] S12 = 7'd17;
+  localparam logic [6:0] I11 = 7'd18;
+  localparam logic [6:0] I12 = 7'd19;
+  localparam logic [6:0] I22 = 7'd20;
+  localparam logic [6:0] B1R = 7'd22;     // b, then B
+  localparam logic [6:0] B1I = 7'd23;
+  localparam logic [6:0] B2R = 7'd24;
+  localparam logic [6:0] B2I = 7'd25;
+  localparam logic [6:0] C1R = 7'd26;     // c, then sigma
+  localparam logic [6:0] C1I = 7'd27;
+  localparam logic [6:0] C2R = 7'd28;
+  localparam logic [6:0] C2I = 7'd29;
+  localparam logic [6:0] T1R = 7'd30;     // t, then beta
+  localparam logic [6:0] T1I = 7'd31;
+  localparam logic [6:0] T2R = 7'd32;
+  localparam logic [6:0] T2I = 7'd33;
+  localparam logic [6:0] A1R = 7'd34;
+  localparam logic [6:0] A1I = 7'd35;
+  localparam logic [6:0] A2R = 7'd36;
+  localparam logic [6:0] A2I = 7'd37;
+  localparam logic [6:0] O1R = 7'd38;     // also the weighted pivot's words
+  localparam logic [6:0] O1I = 7'd39;
+  localparam logic [6:0] O2R = 7'd40;
+  localparam logic [6:0] O2I = 7'd41;
+  localparam int PAIRS = 21;
+
+  // x operand sources: the x pair or the value table, then specials
+  localparam logic [3:0] X_ZERO = 4'd0;
+  localparam logic [3:0] X_LOW = 4'd1;
+  localparam logic [3:0] X_HIGH = 4'd2;
+  localparam logic [3:0] X_VAL = 4'd3;
+  localparam logic [3:0] X_SLP = 4'd4;
+  localparam logic [3:0] X_SLOPE_LOW = 4'd5;
+  localparam logic [3:0] X_SLOPE_HIGH = 4'd6;
+  localparam logic [3:0] X_VAL_PREV = 4'd7;
+  localparam logic [3:0] X_SLP_PREV = 4'd8;
+  localparam logic [3:0] X_MANT = 4'd9;
+  localparam logic [3:0] X_MG = 4'd10;
+  localparam logic [3:0] X_C4096 = 4'd11;
+  localparam logic [3:0] X_C16384 = 4'd12;
+  localparam logic [3:0] X_C256 = 4'd13;
+  localparam logic [3:0] X_MP = 4'd14;
+  localparam logic [3:0] X_BIN = 4'd15;
+
+  // y operand sources: the y pair or the slope table, then specials
+  localparam logic [3:0] Y_ZERO = 4'd0;
+  localparam logic [3:0] Y_LOW = 4'd1;
+  localparam logic [3:0] Y_HIGH = 4'd2;
+  localparam logic [3:0] Y_VAL = 4'd3;
+  localparam logic [3:0] Y_SLP = 4'd4;
+  localparam logic [3:0] Y_PIV = 4'd5;
+  localparam logic [3:0] Y_NUM = 4'd6;
+  localparam logic [3:0] Y_DEN = 4'd7;
+  localparam logic [3:0] Y_ROTC = 4'd8;
+  localparam logic [3:0] Y_ROTS = 4'd9;
+  localparam logic [3:0] Y_NROTS = 4'd10;
+  localparam logic [3:0] Y_BIN = 4'd11;
+
+  function automatic logic [3:0] x_source(input logic [6:0] code);
+    if (code < 7'd64) begin
+      return code[0] ? X_HIGH : X_LOW;
+    end
+    if (code >= BIN_I && code < BIN_Q + 7'd4) begin
+      return X_BIN;
+    end
+    case (code)
+      VAL:      return X_VAL;
+      SLP:      return X_SLP;
+      VAL_PREV: return X_VAL_PREV;
+      SLP_PREV: return X_SLP_PREV;
+      ZRE_V:    return X_LOW;
+      ZIM_V:    return X_HIGH;
+      ZRE_S:    return X_SLOPE_LOW;
+      ZIM_S:    return X_SLOPE_HIGH;
+      MANT:     return X_MANT;
+      MG:       return X_MG;
+      C4096:    return X_C4096;
+      C16384:   return X_C16384;
+      C256:     return X_C256;
+      MP:       return X_MP;
+      default:  return X_ZERO;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] y_source(input logic [6:0] code);
+    if (code < 7'd64) begin
+      return code[0] ? Y_HIGH : Y_LOW;
+    end
+    if (code >= BIN_I && code < BIN_Q + 7'd4) begin
+      return Y_BIN;
+    end
+    case (code)
+      VAL:      return Y_VAL;
+      SLP:      return Y_SLP;
+      PIV:      return Y_PIV;
+      NUM:      return Y_NUM;
+      DEN:      return Y_DEN;
+      ROTC:     return Y_ROTC;
+      ROTS:     return Y_ROTS;
+      NROTS:    return Y_NROTS;
+      default:  return Y_ZERO;
+    endcase
+  endfunction
+
+  function automatic instruction_t operands(input instruction_t i, input logic [6:0] x0,
+                                            input logic [6:0] y0, input logic [6:0] x1,
+                                            input logic [6:0] y1);
+    i.x0 = x_source(x0);
+    i.y0 = y_source(y0);
+    i.x1 = x_source(x1);
+    i.y1 = y_source(y1);
+    i.pair_x = 5'(x0 < 7'd64 ? x0 >> 1 : x1 < 7'd64 ? x1 >> 1 : 7'd0);
+    i.pair_y = 5'(y0 < 7'd64 ? y0 >> 1 : y1 < 7'd64 ? y1 >> 1 : 7'd0);
+    i.bin = 3'(x0 >= BIN_I && x0 < BIN_Q + 7'd4 ? x0 - BIN_I : 7'd0);
+    return i;
+  endfunction
+
+  localparam logic [6:0] POWER1 = O1R;
+  localparam logic [6:0] POWER2 = O1I;
+  localparam logic [6:0] PIVOT_X = O2R;
+  localparam logic [6:0] PIVOT_Y = O2I;
 
   function automatic instruction_t op(input kind_t kind, input logic [7:0] argument);
     instruction_t i;
     i = '0;
     i.kind = kind;
     i.argument = argument;
-    i.x0 = ZERO;
-    i.y0 = ZERO;
-    i.x1 = ZERO;
-    i.y1 = ZERO;
     return i;
   endfunction
 
@@ -163,12 +261,8 @@ module fitter (
                                        input logic [6:0] x1, input logic [6:0] y1, input logic negate1,
                                        input logic first, input logic last);
     instruction_t i;
-    i = op(BEAT, 8'd0);
-    i.x0 = x0;
-    i.y0 = y0;
+    i = operands(op(BEAT, 8'd0), x0, y0, x1, y1);
     i.negate0 = negate0;
-    i.x1 = x1;
-    i.y1 = y1;
     i.negate1 = negate1;
     i.first = first;
     i.last = last;
@@ -195,6 +289,11 @@ module fitter (
     return i;
   endfunction
 
+  function automatic instruction_t floor(input instruction_t i);
+    i.floor_only = 1'b1;
+    return i;
+  endfunction
+
   function automatic instruction_t test(input instruction_t i);
     i.test = 1'b1;
     return i;
@@ -213,14 +312,10 @@ module fitter (
                                         input logic [6:0] y0, input logic [6:0] x1,
                                         input logic [6:0] y1, input logic [1:0] overlap);
     instruction_t i;
-    i = op(PASS, 8'd0);
+    i = operands(op(PASS, 8'd0), x0, y0, x1, y1);
     i.value_at = value_at;
     i.slope_at = slope_at;
     i.around_tau2 = around_tau2;
-    i.x0 = x0;
-    i.y0 = y0;
-    i.x1 = x1;
-    i.y1 = y1;
     i.overlap = overlap;
     i.first = 1'b1;
     i.last = 1'b1;
@@ -243,168 +338,171 @@ module fitter (
   localparam logic [1:0] NO_N = 2'd0;
   localparam logic [1:0] N_G = 2'd1;
   localparam logic [1:0] N_S = 2'd2;
+  localparam logic [1:0] N_E = 2'd3;
   localparam logic [1:0] TO_RECIPROCAL = 2'd1;
   localparam logic [1:0] TO_DENOMINATOR = 2'd2;
   localparam logic [1:0] TO_NUMERATOR = 2'd3;
 
   localparam logic [7:0] GRAM = 8'd1;
-  localparam logic [7:0] SCHUR = 8'd8;
+  localparam logic [7:0] LAST_PASS = 8'd29;
+  localparam logic [7:0] FULL = 8'd1;
 
   // PROGRAM
   function automatic instruction_t microcode(input logic [7:0] pc);
     case (pc)
       // shape sums at the current delays
-      8'd0:   return op(NEXT, 8'd0);
-      8'd1:   return put(pass(AT_TAU1, AT_TAU1, 1'b0, VAL, VAL, VAL, SLP, 2'b00), G11, H11, 16, NO_N);
-      8'd2:   return put(pass(AT_TAU2, AT_TAU1, 1'b0, SLP, SLP, VAL, SLP, 2'b10), K11, H21, 16, NO_N);
-      8'd3:   return put(pass(AT_TAU2, AT_TAU2, 1'b1, VAL, VAL, VAL, SLP, 2'b00), G22, H22, 16, NO_N);
-      8'd4:   return put(pass(AT_TAU1, AT_TAU2, 1'b1, SLP, SLP, VAL, SLP, 2'b10), K22, H12, 16, NO_N);
-      8'd5:   return put(paired_pass(pass(AT_TAU1, AT_TAU1, 1'b0, VAL_PREV, VAL, SLP_PREV, SLP, 2'b11)), G12, K12, 16, NO_N);
-      8'd6:   return op(SYNC, 8'd0);
-      8'd7:   return op(FORCE, 8'd0);
+      8'd0:   return op(WAIT_PEAK, 8'd0);
+      8'd1:   return op(SYNC, 8'd0);
+      8'd2:   return put(pass(AT_TAU1, AT_TAU1, 1'b0, VAL, VAL, VAL, SLP, 2'b00), G11, H11, 16, NO_N);
+      8'd3:   return put(pass(AT_TAU2, AT_TAU2, 1'b1, VAL, SLP, VAL, VAL, 2'b00), H22, G22, 16, NO_N);
+      8'd4:   return put(paired_pass(pass(AT_TAU1, AT_TAU1, 1'b0, VAL_PREV, VAL, SLP_PREV, SLP, 2'b11)), G12, K12, 16, NO_N);
+      8'd5:   return put(pass(AT_TAU2, AT_TAU1, 1'b0, SLP, SLP, VAL, SLP, 2'b10), K11, H21, 16, NO_N);
+      8'd6:   return put(mac(ZERO, ZERO, 1'b0, G11, PIV, 1'b0, 1'b1, 1'b1), ZERO, PLIM, 15, NO_N);
 
-      // inverse of G, pivot of the echo's amplitude
-      8'd8:   return mac(G11, G22, 1'b0, PIV, G11, 1'b0, 1'b1, 1'b0);
-      8'd9:   return exact(put(mac(G12, G12, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1), ZERO, PLIM, 15, NO_N), TO_RECIPROCAL, 2'd0);
-      8'd10:  return mac(G22, H11, 1'b0, G22, H12, 1'b0, 1'b1, 1'b0);
-      8'd11:  return put(mac(G12, H21, 1'b1, G12, H22, 1'b1, 1'b0, 1'b1), F11, F12, 15, NO_N);
-      8'd12:  return mac(G12, H11, 1'b1, G12, H12, 1'b1, 1'b1, 1'b0);
-      8'd13:  return put(mac(G11, H21, 1'b0, G11, H22, 1'b0, 1'b0, 1'b1), F21, F22, 15, NO_N);
-      8'd14:  return op(SKIP_FIRST, 8'd16);
-      8'd15:  return put(pass(AT_TAP, AT_TAU1, 1'b0, ZRE_V, SLP, ZIM_V, SLP, 2'b00), C1R, C1I, 18, NO_N);
-      8'd16:  return op(SYNC, 8'd0);
-      8'd17:  return mac(G11, G22, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
-      8'd18:  return mac(G12, G12, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd19:  return test(mac(PLIM, G11, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1));
-      8'd20:  return op(SKIP_FIRST, 8'd22);
-      8'd21:  return put(pass(AT_TAU1, AT_TAP, 1'b0, ZRE_S, VAL, ZIM_S, VAL, 2'b00), B1R, B1I, 17, NO_N);
-      8'd22:  return op(SYNC, 8'd0);
-      8'd23:  return op(PIVOT_TEST, SCHUR);
-      8'd24:  return op(SAVE_G, 8'd0);
+      // Doppler sums in the second iteration, divided during the last shape pass
+      8'd7:   return op(SKIP_FIRST, LAST_PASS);
+      8'd8:   return op(WAIT_DOPPLER, 8'd0);
+      8'd9:   return mac(BIN_I + 7'd0, BIN_I + 7'd0, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd10:  return mac(BIN_Q + 7'd0, BIN_Q + 7'd0, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd11:  return mac(BIN_I + 7'd1, BIN_I + 7'd1, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd12:  return mac(BIN_Q + 7'd1, BIN_Q + 7'd1, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd13:  return mac(BIN_I + 7'd2, BIN_I + 7'd2, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd14:  return mac(BIN_Q + 7'd2, BIN_Q + 7'd2, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd15:  return mac(BIN_I + 7'd3, BIN_I + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd16:  return exact(mac(BIN_Q + 7'd3, BIN_Q + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_DENOMINATOR, 2'd0);
+      8'd17:  return double(mac(BIN_I + 7'd0, BIN_I + 7'd0, 1'b1, ZERO, ZERO, 1'b0, 1'b1, 1'b0), 1'b1, 1'b0);
+      8'd18:  return mac(BIN_I + 7'd0, BIN_I + 7'd0, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd19:  return double(mac(BIN_Q + 7'd0, BIN_Q + 7'd0, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0), 1'b1, 1'b0);
+      8'd20:  return mac(BIN_Q + 7'd0, BIN_Q + 7'd0, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd21:  return mac(BIN_I + 7'd1, BIN_I + 7'd1, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd22:  return mac(BIN_Q + 7'd1, BIN_Q + 7'd1, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd23:  return mac(BIN_I + 7'd2, BIN_I + 7'd2, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd24:  return mac(BIN_Q + 7'd2, BIN_Q + 7'd2, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd25:  return double(mac(BIN_I + 7'd3, BIN_I + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0), 1'b1, 1'b0);
+      8'd26:  return mac(BIN_I + 7'd3, BIN_I + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd27:  return double(mac(BIN_Q + 7'd3, BIN_Q + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0), 1'b1, 1'b0);
+      8'd28:  return exact(mac(BIN_Q + 7'd3, BIN_Q + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_NUMERATOR, 2'd2);
+
+      // last shape sum
+      8'd29:  return put(pass(AT_TAU1, AT_TAU2, 1'b1, VAL, SLP, SLP, SLP, 2'b01), H12, K22, 16, NO_N);
+
+      // shape pivot
+      8'd30:  return mac(G11, G22, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd31:  return mac(G12, G12, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd32:  return test(mac(PLIM, G11, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1));
+      8'd33:  return op(SYNC, 8'd0);
+      8'd34:  return op(PIVOT_TEST, 8'd0);
+      8'd35:  return op(FORCE, 8'd0);
+
+      // inverse of G, with the first correlations in its shadow
+      8'd36:  return mac(G11, G22, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd37:  return exact(mac(G12, G12, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_RECIPROCAL, 2'd0);
+      8'd38:  return mac(G22, H11, 1'b0, G22, H12, 1'b0, 1'b1, 1'b0);
+      8'd39:  return put(mac(G12, H21, 1'b1, G12, H22, 1'b1, 1'b0, 1'b1), F11, F12, 15, NO_N);
+      8'd40:  return mac(G12, H11, 1'b1, G12, H12, 1'b1, 1'b1, 1'b0);
+      8'd41:  return put(mac(G11, H21, 1'b0, G11, H22, 1'b0, 1'b0, 1'b1), F21, F22, 15, NO_N);
+      8'd42:  return op(WAIT_STORE, 8'd0);
+      8'd43:  return put(pass(AT_TAP, AT_TAU1, 1'b0, ZRE_V, SLP, ZIM_V, SLP, 2'b00), C1R, C1I, 18, NO_N);
+      8'd44:  return put(pass(AT_TAU1, AT_TAP, 1'b0, ZRE_S, VAL, ZIM_S, VAL, 2'b00), B1R, B1I, 17, NO_N);
+      8'd45:  return op(SYNC, 8'd0);
+      8'd46:  return op(SAVE_G, 8'd0);
 
       // F = G^-1 H and the Schur complement
-      8'd25:  return put(mac(MANT, F11, 1'b0, MANT, F12, 1'b0, 1'b1, 1'b1), F11, F12, 2, N_G);
-      8'd26:  return put(mac(MANT, F21, 1'b0, MANT, F22, 1'b0, 1'b1, 1'b1), F21, F22, 2, N_G);
-      8'd27:  return op(SYNC, 8'd0);
-      8'd28:  return mac(C4096, K11, 1'b0, C4096, K12, 1'b0, 1'b1, 1'b0);
-      8'd29:  return mac(F11, H11, 1'b1, F12, H11, 1'b1, 1'b0, 1'b0);
-      8'd30:  return put(mac(F21, H21, 1'b1, F22, H21, 1'b1, 1'b0, 1'b1), S11, S12, 12, NO_N);
-      8'd31:  return mac(C4096, K22, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
-      8'd32:  return mac(F12, H12, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd33:  return put(mac(F22, H22, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1), S22, ZERO, 12, NO_N);
-      8'd34:  return op(SYNC, 8'd0);
+      8'd47:  return put(mac(MANT, F11, 1'b0, MANT, F12, 1'b0, 1'b1, 1'b1), F11, F12, 2, N_G);
+      8'd48:  return put(mac(MANT, F21, 1'b0, MANT, F22, 1'b0, 1'b1, 1'b1), F21, F22, 2, N_G);
+      8'd49:  return op(SYNC, 8'd0);
+      8'd50:  return mac(C4096, K11, 1'b0, C4096, K12, 1'b0, 1'b1, 1'b0);
+      8'd51:  return mac(F11, H11, 1'b1, F12, H11, 1'b1, 1'b0, 1'b0);
+      8'd52:  return put(mac(F21, H21, 1'b1, F22, H21, 1'b1, 1'b0, 1'b1), S11, S12, 12, NO_N);
+      8'd53:  return mac(C4096, K22, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd54:  return mac(F12, H12, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd55:  return put(mac(F22, H22, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1), S22, ZERO, 12, NO_N);
+      8'd56:  return op(SYNC, 8'd0);
 
-      // inverse of S, pivot of the echo's delay
-      8'd35:  return mac(S11, S22, 1'b0, PIV, S11, 1'b0, 1'b1, 1'b0);
-      8'd36:  return exact(put(mac(S12, S12, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1), ZERO, PLIM, 15, NO_N), TO_RECIPROCAL, 2'd0);
-      8'd37:  return op(SKIP_FIRST, 8'd39);
-      8'd38:  return put(echo_pass(pass(AT_TAP, AT_TAU2, 1'b1, ZRE_V, SLP, ZIM_V, SLP, 2'b00)), C2R, C2I, 18, NO_N);
-      8'd39:  return op(SYNC, 8'd0);
-      8'd40:  return mac(S11, S22, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
-      8'd41:  return mac(S12, S12, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd42:  return test(mac(PLIM, S11, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1));
-      8'd43:  return op(SKIP_FIRST, 8'd45);
-      8'd44:  return put(echo_pass(pass(AT_TAU2, AT_TAP, 1'b1, ZRE_S, VAL, ZIM_S, VAL, 2'b00)), B2R, B2I, 17, NO_N);
-      8'd45:  return op(SYNC, 8'd0);
-      8'd46:  return op(PIVOT_TEST, SCHUR);
-      8'd47:  return put(mac(MANT, S22, 1'b0, MANT, S12, 1'b1, 1'b1, 1'b1), S11, S12, 4, N_S);
-      8'd48:  return put(mac(MANT, S11, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b1), S22, ZERO, 4, N_S);
-
-      // correlations with z
-      8'd49:  return op(SKIP_LATER, 8'd55);
-      8'd50:  return op(WAIT_STORE, 8'd0);
-      8'd51:  return put(pass(AT_TAP, AT_TAU1, 1'b0, ZRE_V, SLP, ZIM_V, SLP, 2'b00), C1R, C1I, 18, NO_N);
-      8'd52:  return put(pass(AT_TAU1, AT_TAP, 1'b0, ZRE_S, VAL, ZIM_S, VAL, 2'b00), B1R, B1I, 17, NO_N);
-      8'd53:  return put(echo_pass(pass(AT_TAP, AT_TAU2, 1'b1, ZRE_V, SLP, ZIM_V, SLP, 2'b00)), C2R, C2I, 18, NO_N);
-      8'd54:  return put(echo_pass(pass(AT_TAU2, AT_TAP, 1'b1, ZRE_S, VAL, ZIM_S, VAL, 2'b00)), B2R, B2I, 17, NO_N);
-      8'd55:  return op(SYNC, 8'd0);
+      // inverse of S, with the echo correlations in its shadow
+      8'd57:  return mac(S11, S22, 1'b0, S11, PIV, 1'b0, 1'b1, 1'b0);
+      8'd58:  return exact(put(mac(S12, S12, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1), ZERO, PLIM, 15, NO_N), TO_RECIPROCAL, 2'd0);
+      8'd59:  return put(echo_pass(pass(AT_TAP, AT_TAU2, 1'b1, ZRE_V, SLP, ZIM_V, SLP, 2'b00)), C2R, C2I, 18, NO_N);
+      8'd60:  return put(echo_pass(pass(AT_TAU2, AT_TAP, 1'b1, ZRE_S, VAL, ZIM_S, VAL, 2'b00)), B2R, B2I, 17, NO_N);
+      8'd61:  return op(SYNC, 8'd0);
+      8'd62:  return put(mac(MANT, S22, 1'b0, MANT, S12, 1'b1, 1'b1, 1'b1), I11, I12, 4, N_S);
+      8'd63:  return put(mac(MANT, S11, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b1), I22, ZERO, 4, N_S);
 
       // amplitudes with the delays fixed
-      8'd56:  return mac(G22, B1R, 1'b0, G22, B1I, 1'b0, 1'b1, 1'b0);
-      8'd57:  return put(mac(G12, B2R, 1'b1, G12, B2I, 1'b1, 1'b0, 1'b1), T1R, T1I, 14, NO_N);
-      8'd58:  return mac(G11, B2R, 1'b0, G11, B2I, 1'b0, 1'b1, 1'b0);
-      8'd59:  return put(mac(G12, B1R, 1'b1, G12, B1I, 1'b1, 1'b0, 1'b1), T2R, T2I, 14, NO_N);
-      8'd60:  return op(SYNC, 8'd0);
-      8'd61:  return put(mac(MG, T1R, 1'b0, MG, T1I, 1'b0, 1'b1, 1'b1), T1R, T1I, 1, N_G);
-      8'd62:  return put(mac(MG, T2R, 1'b0, MG, T2I, 1'b0, 1'b1, 1'b1), T2R, T2I, 1, N_G);
-      8'd63:  return op(SYNC, 8'd0);
-      8'd64:  return op(SKIP_LATER, 8'd67);
-      8'd65:  return put(mac(C4096, T1R, 1'b0, C4096, T1I, 1'b0, 1'b1, 1'b1), A1R, A1I, 12, NO_N);
-      8'd66:  return put(mac(C4096, T2R, 1'b0, C4096, T2I, 1'b0, 1'b1, 1'b1), A2R, A2I, 12, NO_N);
+      8'd64:  return mac(G22, B1R, 1'b0, G22, B1I, 1'b0, 1'b1, 1'b0);
+      8'd65:  return put(mac(G12, B2R, 1'b1, G12, B2I, 1'b1, 1'b0, 1'b1), T1R, T1I, 14, NO_N);
+      8'd66:  return mac(G11, B2R, 1'b0, G11, B2I, 1'b0, 1'b1, 1'b0);
+      8'd67:  return put(mac(G12, B1R, 1'b1, G12, B1I, 1'b1, 1'b0, 1'b1), T2R, T2I, 14, NO_N);
+      8'd68:  return op(SYNC, 8'd0);
+      8'd69:  return put(mac(MG, T1R, 1'b0, MG, T1I, 1'b0, 1'b1, 1'b1), T1R, T1I, 1, N_G);
+      8'd70:  return put(mac(MG, T2R, 1'b0, MG, T2I, 1'b0, 1'b1, 1'b1), T2R, T2I, 1, N_G);
+      8'd71:  return op(SYNC, 8'd0);
+      8'd72:  return op(SKIP_LATER, 8'd75);
+      8'd73:  return put(mac(C4096, T1R, 1'b0, C4096, T1I, 1'b0, 1'b1, 1'b1), A1R, A1I, 12, NO_N);
+      8'd74:  return put(mac(C4096, T2R, 1'b0, C4096, T2I, 1'b0, 1'b1, 1'b1), A2R, A2I, 12, NO_N);
 
-      // Gauss-Newton step
-      8'd67:  return double(mac(C16384, C1R, 1'b0, C16384, C1I, 1'b0, 1'b1, 1'b0), 1'b1, 1'b1);
-      8'd68:  return mac(H11, T1R, 1'b1, H11, T1I, 1'b1, 1'b0, 1'b0);
-      8'd69:  return put(mac(H21, T2R, 1'b1, H21, T2I, 1'b1, 1'b0, 1'b1), C1R, C1I, 15, NO_N);
-      8'd70:  return double(mac(C16384, C2R, 1'b0, C16384, C2I, 1'b0, 1'b1, 1'b0), 1'b1, 1'b1);
-      8'd71:  return mac(H12, T1R, 1'b1, H12, T1I, 1'b1, 1'b0, 1'b0);
-      8'd72:  return put(mac(H22, T2R, 1'b1, H22, T2I, 1'b1, 1'b0, 1'b1), C2R, C2I, 15, NO_N);
-      8'd73:  return op(SYNC, 8'd0);
-      8'd74:  return mac(S11, C1R, 1'b0, S11, C1I, 1'b0, 1'b1, 1'b0);
-      8'd75:  return put(mac(S12, C2R, 1'b0, S12, C2I, 1'b0, 1'b0, 1'b1), B1R, B1I, 10, NO_N);
-      8'd76:  return mac(S12, C1R, 1'b0, S12, C1I, 1'b0, 1'b1, 1'b0);
-      8'd77:  return put(mac(S22, C2R, 1'b0, S22, C2I, 1'b0, 1'b0, 1'b1), B2R, B2I, 10, NO_N);
-      8'd78:  return op(SYNC, 8'd0);
-      8'd79:  return mac(A1R, A1R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
-      8'd80:  return exact(mac(A1I, A1I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_DENOMINATOR, 2'd0);
-      8'd81:  return mac(B1R, A1R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
-      8'd82:  return exact(mac(B1I, A1I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_NUMERATOR, 2'd1);
-      8'd83:  return op(SYNC, 8'd0);
-      8'd84:  return op(STEP, 8'd0);
-      8'd85:  return mac(A2R, A2R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
-      8'd86:  return exact(mac(A2I, A2I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_DENOMINATOR, 2'd0);
-      8'd87:  return mac(B2R, A2R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
-      8'd88:  return exact(mac(B2I, A2I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_NUMERATOR, 2'd1);
-      8'd89:  return double(mac(C4096, T1R, 1'b0, C4096, T1I, 1'b0, 1'b1, 1'b0), 1'b0, 1'b0);
-      8'd90:  return mac(F11, B1R, 1'b1, F11, B1I, 1'b1, 1'b0, 1'b0);
-      8'd91:  return put(mac(F12, B2R, 1'b1, F12, B2I, 1'b1, 1'b0, 1'b1), A1R, A1I, 12, NO_N);
-      8'd92:  return mac(C4096, T2R, 1'b0, C4096, T2I, 1'b0, 1'b1, 1'b0);
-      8'd93:  return mac(F21, B1R, 1'b1, F21, B1I, 1'b1, 1'b0, 1'b0);
-      8'd94:  return put(mac(F22, B2R, 1'b1, F22, B2I, 1'b1, 1'b0, 1'b1), A2R, A2I, 12, NO_N);
-      8'd95:  return op(SYNC, 8'd0);
-      8'd96:  return op(STEP, 8'd1);
-      8'd97:  return op(LOOP, GRAM);
-
-      // multipath flag
-      8'd98:  return op(WAIT_DOPPLER, 8'd0);
-      8'd99:  return mac(A1R, A1R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
-      8'd100: return exact(mac(A1I, A1I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_DENOMINATOR, 2'd0);
-      8'd101: return mac(A2R, A2R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
-      8'd102: return exact(mac(A2I, A2I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_NUMERATOR, 2'd0);
+      // Gauss-Newton step, with the amplitude-weighted delay pivot alongside
+      8'd75:  return double(mac(C16384, C1R, 1'b0, C16384, C1I, 1'b0, 1'b1, 1'b0), 1'b1, 1'b1);
+      8'd76:  return mac(H11, T1R, 1'b1, H11, T1I, 1'b1, 1'b0, 1'b0);
+      8'd77:  return put(mac(H21, T2R, 1'b1, H21, T2I, 1'b1, 1'b0, 1'b1), C1R, C1I, 15, NO_N);
+      8'd78:  return double(mac(C16384, C2R, 1'b0, C16384, C2I, 1'b0, 1'b1, 1'b0), 1'b1, 1'b1);
+      8'd79:  return mac(H12, T1R, 1'b1, H12, T1I, 1'b1, 1'b0, 1'b0);
+      8'd80:  return put(mac(H22, T2R, 1'b1, H22, T2I, 1'b1, 1'b0, 1'b1), C2R, C2I, 15, NO_N);
+      8'd81:  return mac(T1R, T1R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd82:  return mac(T1I, T1I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd83:  return mac(T2R, T2R, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd84:  return exact(mac(T2I, T2I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_DENOMINATOR, 2'd0);
+      8'd85:  return mac(T1R, T1R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd86:  return mac(T1I, T1I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
+      8'd87:  return mac(ZERO, ZERO, 1'b0, T2R, T2R, 1'b0, 1'b0, 1'b0);
+      8'd88:  return floor(put(mac(ZERO, ZERO, 1'b0, T2I, T2I, 1'b0, 1'b0, 1'b1), POWER1, POWER2, 0, N_E));
+      8'd89:  return op(SYNC, 8'd0);
+      8'd90:  return mac(I11, C1R, 1'b0, I11, C1I, 1'b0, 1'b1, 1'b0);
+      8'd91:  return put(mac(I12, C2R, 1'b0, I12, C2I, 1'b0, 1'b0, 1'b1), B1R, B1I, 10, NO_N);
+      8'd92:  return mac(I12, C1R, 1'b0, I12, C1I, 1'b0, 1'b1, 1'b0);
+      8'd93:  return put(mac(I22, C2R, 1'b0, I22, C2I, 1'b0, 1'b0, 1'b1), B2R, B2I, 10, NO_N);
+      8'd94:  return mac(POWER2, S22, 1'b0, POWER2, S12, 1'b0, 1'b1, 1'b0);
+      8'd95:  return put(mac(POWER1, PLIM, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1), PIVOT_X, PIVOT_Y, 15, NO_N);
+      8'd96:  return op(SYNC, 8'd0);
+      8'd97:  return mac(A1R, A1R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd98:  return exact(mac(A1I, A1I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_DENOMINATOR, 2'd0);
+      8'd99:  return mac(S11, PIVOT_X, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd100: return test(mac(S12, PIVOT_Y, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1));
+      8'd101: return mac(B1R, A1R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd102: return exact(mac(B1I, A1I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_NUMERATOR, 2'd1);
       8'd103: return op(SYNC, 8'd0);
-      8'd104: return mac(C256, NUM, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
-      8'd105: return test(mac(MP, DEN, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1));
+      8'd104: return op(WEAK, 8'd0);
+      8'd105: return op(STEP, 8'd0);
+      8'd106: return mac(A2R, A2R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd107: return exact(mac(A2I, A2I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_DENOMINATOR, 2'd0);
+      8'd108: return double(mac(C4096, T1R, 1'b0, C4096, T1I, 1'b0, 1'b1, 1'b0), 1'b0, 1'b0);
+      8'd109: return mac(F11, B1R, 1'b1, F11, B1I, 1'b1, 1'b0, 1'b0);
+      8'd110: return put(mac(F12, B2R, 1'b1, F12, B2I, 1'b1, 1'b0, 1'b1), A1R, A1I, 12, NO_N);
+      8'd111: return mac(B2R, A2R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd112: return exact(mac(B2I, A2I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_NUMERATOR, 2'd1);
+      8'd113: return mac(C4096, T2R, 1'b0, C4096, T2I, 1'b0, 1'b1, 1'b0);
+      8'd114: return mac(F21, B1R, 1'b1, F21, B1I, 1'b1, 1'b0, 1'b0);
+      8'd115: return put(mac(F22, B2R, 1'b1, F22, B2I, 1'b1, 1'b0, 1'b1), A2R, A2I, 12, NO_N);
+      8'd116: return op(SYNC, 8'd0);
+      8'd117: return op(STEP, 8'd1);
+      8'd118: return op(LOOP, GRAM);
 
-      // Doppler step
-      8'd106: return mac(BIN_I + 7'd0, BIN_I + 7'd0, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
-      8'd107: return mac(BIN_Q + 7'd0, BIN_Q + 7'd0, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd108: return mac(BIN_I + 7'd1, BIN_I + 7'd1, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd109: return mac(BIN_Q + 7'd1, BIN_Q + 7'd1, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd110: return mac(BIN_I + 7'd2, BIN_I + 7'd2, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd111: return mac(BIN_Q + 7'd2, BIN_Q + 7'd2, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd112: return mac(BIN_I + 7'd3, BIN_I + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd113: return exact(mac(BIN_Q + 7'd3, BIN_Q + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_DENOMINATOR, 2'd0);
-      8'd114: return double(mac(BIN_I + 7'd0, BIN_I + 7'd0, 1'b1, ZERO, ZERO, 1'b0, 1'b1, 1'b0), 1'b1, 1'b0);
-      8'd115: return mac(BIN_I + 7'd0, BIN_I + 7'd0, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd116: return double(mac(BIN_Q + 7'd0, BIN_Q + 7'd0, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0), 1'b1, 1'b0);
-      8'd117: return mac(BIN_Q + 7'd0, BIN_Q + 7'd0, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd118: return mac(BIN_I + 7'd1, BIN_I + 7'd1, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd119: return mac(BIN_Q + 7'd1, BIN_Q + 7'd1, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd120: return mac(BIN_I + 7'd2, BIN_I + 7'd2, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd121: return mac(BIN_Q + 7'd2, BIN_Q + 7'd2, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd122: return double(mac(BIN_I + 7'd3, BIN_I + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0), 1'b1, 1'b0);
-      8'd123: return mac(BIN_I + 7'd3, BIN_I + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd124: return double(mac(BIN_Q + 7'd3, BIN_Q + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b0), 1'b1, 1'b0);
-      8'd125: return exact(mac(BIN_Q + 7'd3, BIN_Q + 7'd3, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_NUMERATOR, 2'd2);
+      // multipath flag, with the amplitudes in the reference bin's phase
+      8'd119: return mac(A1R, A1R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd120: return exact(mac(A1I, A1I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_DENOMINATOR, 2'd0);
+      8'd121: return mac(A1R, ROTC, 1'b0, A1R, ROTS, 1'b0, 1'b1, 1'b0);
+      8'd122: return put(mac(A1I, NROTS, 1'b0, A1I, ROTC, 1'b0, 1'b0, 1'b1), O1R, O1I, 4, NO_N);
+      8'd123: return mac(A2R, A2R, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd124: return exact(mac(A2I, A2I, 1'b0, ZERO, ZERO, 1'b0, 1'b0, 1'b1), TO_NUMERATOR, 2'd0);
+      8'd125: return mac(A2R, ROTC, 1'b0, A2R, ROTS, 1'b0, 1'b1, 1'b0);
+      8'd126: return put(mac(A2I, NROTS, 1'b0, A2I, ROTC, 1'b0, 1'b0, 1'b1), O2R, O2I, 4, NO_N);
+      8'd127: return op(SYNC, 8'd0);
+      8'd128: return mac(C256, NUM, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
+      8'd129: return test(mac(MP, DEN, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1));
 
-      // amplitudes in the reference bin's phase
-      8'd126: return mac(A1R, ROTC, 1'b0, A1R, ROTS, 1'b0, 1'b1, 1'b0);
-      8'd127: return put(mac(A1I, NROTS, 1'b0, A1I, ROTC, 1'b0, 1'b0, 1'b1), O1R, O1I, 4, NO_N);
-      8'd128: return mac(A2R, ROTC, 1'b0, A2R, ROTS, 1'b0, 1'b1, 1'b0);
-      8'd129: return put(mac(A2I, NROTS, 1'b0, A2I, ROTC, 1'b0, 1'b0, 1'b1), O2R, O2I, 4, NO_N);
-      8'd130: return op(SYNC, 8'd0);
-      8'd131: return op(DOPPLER, 8'd0);
-      8'd132: return op(MULTIPATH, 8'd0);
+      // results
+      8'd130: return op(SYNC, FULL);
+      8'd131: return op(MULTIPATH, 8'd0);
       default: return op(FINISH, 8'd0);
     endcase
   endfunction
@@ -417,41 +515,50 @@ module fitter (
   logic         advance;
   logic         later;             // second iteration
   logic         direct;
+  logic         echo_weak;         // delay pivot failed, echo dropped from the next iteration on
+  logic         dropped;
   logic         test_flag;
   logic         pipeline_busy;
+  logic         pipeline_head;
   logic         divider_busy;
   logic         front_busy;
-  logic [2:0]   sweeps;
+  logic [1:0]   sweeps;
+  logic [4:0]   peak;
+  logic         z_write;
   logic [4:0]   pass_count;
   logic         pass_phase;
   logic         pass_end;
   logic [7:0]   tau1;
   logic [7:0]   tau2;
-  logic [15:0]  pivot_held;
+  logic [14:0]  pivot_held;      // PIVOT[15:1]
   logic [7:0]   threshold_held;
   logic [4:0]   doppler_tap;
   logic         doppler_request;
   logic signed [9:0] quotient;
+  logic         doppler_done;
 
   assign instruction = microcode(pc);
   assign pass_end = pass_count == 5'd16 && (!instruction.paired || pass_phase);
 
   always_comb begin
     case (instruction.kind)
-      PASS:         advance = pass_end;
-      SYNC:         advance = !pipeline_busy && !divider_busy;
-      WAIT_STORE:   advance = sweeps >= 3'd3 && !front_busy;
-      WAIT_DOPPLER: advance = sweeps >= 3'd4 && !front_busy;
+      PASS:         advance = pass_end && !z_write;
+      SYNC:         advance = !divider_busy && (instruction.argument == FULL ? !pipeline_busy : !pipeline_head);
+      WAIT_PEAK:    advance = sweeps >= 2'd1 && !front_busy;
+      WAIT_STORE:   advance = sweeps >= 2'd2 && !front_busy;
+      WAIT_DOPPLER: advance = sweeps >= 2'd3 && !front_busy;
       default:      advance = 1'b1;
     endcase
   end
+
+  localparam int TAU_MAX = 8 * (TAPS - 1);
 
   function automatic logic [7:0] clamp_tau(input logic signed [10:0] tau);
     if (tau < 11'sd0) begin
       return 8'd0;
     end
-    if (tau > 11'sd248) begin
-      return 8'd248;
+    if (tau > 11'(TAU_MAX)) begin
+      return 8'(TAU_MAX);
     end
     return 8'(tau);
   endfunction
@@ -463,6 +570,7 @@ module fitter (
       pc <= '0;
       later <= 1'b0;
       direct <= 1'b0;
+      echo_weak <= 1'b0;
       pass_count <= '0;
       pass_phase <= 1'b0;
       doppler_request <= 1'b0;
@@ -475,10 +583,12 @@ module fitter (
         pc <= '0;
         later <= 1'b0;
         direct <= 1'b0;
+        echo_weak <= 1'b0;
         pass_count <= '0;
         pass_phase <= 1'b0;
       end else if (running) begin
-        if (instruction.kind == PASS) begin
+        // A store of z takes both table ports, so the pass holds for that cycle.
+        if (instruction.kind == PASS && !z_write) begin
           pass_phase <= instruction.paired & ~pass_phase;
           if (!instruction.paired || pass_phase) begin
             pass_count <= pass_end ? 5'd0 : pass_count + 5'd1;
@@ -487,8 +597,12 @@ module fitter (
         if (instruction.kind == PIVOT_TEST && !direct && test_flag) begin
           direct <= 1'b1;
         end
+        if (instruction.kind == WEAK) begin
+          echo_weak <= !direct && test_flag;
+        end
         if (instruction.kind == LOOP && !later) begin
           later <= 1'b1;
+          direct <= dropped;
           doppler_request <= 1'b1;
         end
         if (instruction.kind == MULTIPATH) begin
@@ -496,9 +610,7 @@ module fitter (
           finish <= 1'b1;
         end
         if (advance) begin
-          if (instruction.kind == PIVOT_TEST && !direct && test_flag) begin
-            pc <= instruction.argument;
-          end else if (instruction.kind == LOOP && !later) begin
+          if (instruction.kind == LOOP && !later) begin
             pc <= instruction.argument;
           end else if (instruction.kind == SKIP_LATER && later) begin
             pc <= instruction.argument;
@@ -512,12 +624,16 @@ module fitter (
     end
   end
 
+  assign dropped = direct | echo_weak;
+
   always_ff @(posedge clk) begin
     if (fit_start) begin
-      tau1 <= 8'd124;
-      tau2 <= clamp_tau(11'sd124 + (job_echo ? 11'($signed(job_delay)) : 11'sd32));
-      pivot_held <= pivot;
+      pivot_held <= pivot[15:1];
       threshold_held <= mp_threshold;
+    end
+    if (running && instruction.kind == WAIT_PEAK) begin
+      tau1 <= {peak, 3'd0};
+      tau2 <= clamp_tau(11'({peak, 3'd0}) + (job_echo ? 11'($signed(job_delay)) : 11'sd32));
     end else if (running && instruction.kind == STEP) begin
       if (instruction.argument[0]) begin
         tau2 <= clamp_tau(11'($signed({1'b0, tau2})) + 11'(quotient));
@@ -526,20 +642,19 @@ module fitter (
       end
     end
     if (running && instruction.kind == LOOP && !later) begin
-      doppler_tap <= tau1 > 8'd243 ? 5'd31 : 5'(({1'b0, tau1} + 9'd4) >> 3);
+      doppler_tap <= 5'(({1'b0, tau1} + 9'd4) >> 3);
     end
   end
 
   // SWEEP REQUESTS
-  // The exponent, peak and store sweeps run in windows 2 to 4. The second and third requests
-  // reach the correlators in the cycle of a window boundary, the only cycle in which a
-  // correlator takes a request while it sweeps.
+  // A correlator drops a strobe from the cycle its sweep is taken until that sweep ends, so
+  // the peak and store sweeps run in windows 1 and 3. The requests leave at frame cycles 2
+  // and 131 and reach the correlators at counts 3 and 132.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_req <= 1'b0;
     end else begin
-      sweep_req <= (running && !later && (frame_cycle == 10'd63 || frame_cycle == 10'd126
-                                          || frame_cycle == 10'd190))
+      sweep_req <= (running && !later && (frame_cycle == 10'd1 || frame_cycle == 10'd130))
                  | doppler_request;
     end
   end
@@ -551,7 +666,6 @@ module fitter (
   logic [3:0][11:0] bin_q;
   logic [3:0]       bin_enabled;
   logic [2:0]       reference_class;
-  logic             z_write;
   logic [4:0]       z_addr;
   logic [31:0]      z_data;
 
@@ -563,6 +677,7 @@ module fitter (
     .doppler_tap     (doppler_tap),
     .sweeps          (sweeps),
     .busy            (front_busy),
+    .peak            (peak),
     .bin_i           (bin_i),
     .bin_q           (bin_q),
     .bin_enabled     (bin_enabled),
@@ -574,7 +689,6 @@ module fitter (
 
   // PASS ADDRESSES
   logic signed [6:0] tap;
-  logic [7:0]        reference_tau;
   logic              in_range1;
   logic              in_range2;
   logic [1:0]        value_at;
@@ -585,28 +699,45 @@ module fitter (
   function automatic logic covers(input logic signed [6:0] t, input logic [7:0] tau);
     logic signed [10:0] position;
     position = 11'(t) <<< 3;
-    return t >= 7'sd0 && t <= 7'sd31 && position + 11'sd64 >= 11'($signed({1'b0, tau}))
+    return t >= 7'sd0 && t <= 7'(TAPS - 1) && position + 11'sd64 >= 11'($signed({1'b0, tau}))
            && position <= 11'($signed({1'b0, tau})) + 11'sd64;
   endfunction
 
-  assign reference_tau = instruction.around_tau2 ? tau2 : tau1;
-  assign tap = 7'($signed({1'b0, reference_tau}) + 10'sd7 - 10'sd64 >>> 3) + 7'(pass_count);
-  assign in_range1 = covers(tap, tau1);
-  assign in_range2 = covers(tap, tau2);
+  // The first tap of each delay's window and its table entries are kept a cycle after the
+  // delays change, so a pass only adds its count. A pass starts two cycles or more after
+  // a change of the delays.
+  logic signed [1:0][6:0] tap_base;
+  logic [1:0][1:0][7:0]   entry_base;         // reference delay, table delay
+
+  function automatic logic signed [6:0] first_tap(input logic [7:0] tau);
+    return 7'($signed({2'b00, tau}) + 10'sd7 - 10'sd64 >>> 3);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      tap_base[r] <= first_tap(r == 0 ? tau1 : tau2);
+      for (int a = 0; a < 2; a++) begin
+        entry_base[r][a] <= 8'({first_tap(r == 0 ? tau1 : tau2), 3'd0}) - (a == 0 ? tau1 : tau2)
+                          + 8'd128;
+      end
+    end
+  end
+
+  assign tap = tap_base[instruction.around_tau2] + 7'(pass_count);
   assign value_at = instruction.paired && pass_phase ? AT_TAU2 : instruction.value_at;
   assign slope_at = instruction.paired && pass_phase ? AT_TAU2 : instruction.slope_at;
 
   always_comb begin
-    case (value_at)
-      AT_TAU1: value_addr = 8'(8 * int'(tap)) - tau1 + 8'd128;
-      AT_TAU2: value_addr = 8'(8 * int'(tap)) - tau2 + 8'd128;
-      default: value_addr = {3'd0, tap[4:0]};
-    endcase
-    case (slope_at)
-      AT_TAU1: slope_addr = 8'(8 * int'(tap)) - tau1 + 8'd128;
-      AT_TAU2: slope_addr = 8'(8 * int'(tap)) - tau2 + 8'd128;
-      default: slope_addr = {3'd0, tap[4:0]};
-    endcase
+    if (value_at == AT_TAP) begin
+      value_addr = {3'd0, tap[4:0]};
+    end else begin
+      value_addr = entry_base[instruction.around_tau2][value_at[0]] + {pass_count, 3'd0};
+    end
+    if (slope_at == AT_TAP) begin
+      slope_addr = {3'd0, tap[4:0]};
+    end else begin
+      slope_addr = entry_base[instruction.around_tau2][slope_at[0]] + {pass_count, 3'd0};
+    end
   end
 
   // SHAPE TABLES
@@ -661,19 +792,30 @@ module fitter (
   typedef struct packed {
     logic       beat;
     logic       latch;
-    logic [6:0] x0;
-    logic [6:0] y0;
+    logic       table_read;
+    logic [4:0] pair_x;
+    logic [4:0] pair_y;
+    logic [3:0] x0;
+    logic [3:0] y0;
     logic       negate0;
     logic       double0;
-    logic [6:0] x1;
-    logic [6:0] y1;
+    logic [3:0] x1;
+    logic [3:0] y1;
     logic       negate1;
     logic       double1;
+    logic [2:0] bin;
     logic       first;
     logic       last;
     logic       use0;
     logic       use1;
   } operand_t;
+
+  typedef struct packed {
+    logic signed [6:0] tap;
+    logic       around_tau2;
+    logic [1:0] overlap;
+    logic       echo_only;
+  } window_t;
 
   typedef struct packed {
     logic [5:0] destination0;
@@ -692,6 +834,9 @@ module fitter (
   operand_t      issue;
   operand_t      operand_delay [2];
   operand_t      operand;
+  operand_t      operand_masked;
+  window_t       window_issue;
+  window_t       window;
   result_t       result_issue;
   result_t       result_delay [7];
   result_t       result;
@@ -699,6 +844,10 @@ module fitter (
 
   always_comb begin
     issue = '0;
+    issue.table_read = instruction.kind == PASS;
+    issue.pair_x = instruction.pair_x;
+    issue.pair_y = instruction.pair_y;
+    issue.bin = instruction.bin;
     issue.x0 = instruction.x0;
     issue.y0 = instruction.y0;
     issue.negate0 = instruction.negate0;
@@ -715,17 +864,15 @@ module fitter (
       issue.last = instruction.last;
     end
     if (running && instruction.kind == PASS) begin
-      issue.beat = !instruction.paired || pass_phase;
-      issue.latch = instruction.paired && !pass_phase;
+      issue.beat = (!instruction.paired || pass_phase) && !z_write;
+      issue.latch = instruction.paired && !pass_phase && !z_write;
       issue.first = pass_count == 5'd0;
       issue.last = pass_end;
-      issue.use0 = (instruction.around_tau2 ? in_range2 : in_range1)
-                 && (!instruction.overlap[0] || (in_range1 && in_range2))
-                 && !(instruction.echo_only && direct);
-      issue.use1 = (instruction.around_tau2 ? in_range2 : in_range1)
-                 && (!instruction.overlap[1] || (in_range1 && in_range2))
-                 && !(instruction.echo_only && direct);
     end
+    window_issue.tap = tap;
+    window_issue.around_tau2 = instruction.around_tau2;
+    window_issue.overlap = instruction.overlap;
+    window_issue.echo_only = instruction.echo_only;
     result_issue.destination0 = instruction.destination0;
     result_issue.destination1 = instruction.destination1;
     result_issue.write0 = instruction.write0 & issue.last & issue.beat;
@@ -734,9 +881,9 @@ module fitter (
     result_issue.variable = instruction.variable;
     result_issue.floor_only = instruction.floor_only;
     result_issue.narrow = instruction.kind == BEAT && instruction.shift == 6'd4 && instruction.variable == NO_N;
-    result_issue.exact = issue.last & issue.beat ? instruction.exact : 2'd0;
+    result_issue.exact = running && instruction.kind == BEAT && instruction.last ? instruction.exact : 2'd0;
     result_issue.quotient_kind = instruction.quotient_kind;
-    result_issue.test = instruction.test & issue.last & issue.beat;
+    result_issue.test = running && instruction.kind == BEAT && instruction.last && instruction.test;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -749,7 +896,7 @@ module fitter (
       in_flight <= '0;
     end else begin
       operand_delay[0] <= issue;
-      operand_delay[1] <= operand_delay[0];
+      operand_delay[1] <= operand_masked;
       result_delay[0] <= result_issue;
       for (int k = 1; k < 7; k++) begin
         result_delay[k] <= result_delay[k - 1];
@@ -759,30 +906,70 @@ module fitter (
   end
 
   assign operand = operand_delay[1];
+
+  always_ff @(posedge clk) begin
+    window <= window_issue;
+  end
+
+  assign in_range1 = covers(window.tap, tau1);
+  assign in_range2 = covers(window.tap, tau2);
+
+  // A pass masks the taps outside a delay's window one stage after the issue.
+  always_comb begin
+    operand_masked = operand_delay[0];
+    if (operand_delay[0].table_read) begin
+      operand_masked.use0 = (window.around_tau2 ? in_range2 : in_range1)
+                          && (!window.overlap[0] || (in_range1 && in_range2))
+                          && !(window.echo_only && direct);
+      operand_masked.use1 = (window.around_tau2 ? in_range2 : in_range1)
+                          && (!window.overlap[1] || (in_range1 && in_range2))
+                          && !(window.echo_only && direct);
+    end
+  end
+
   assign result = result_delay[6];
   assign pipeline_busy = in_flight != '0 || issue.beat;
 
+  // A beat issued now reads its operands two cycles on, so a sync may release while the
+  // last two results are still in the lanes, unless one of them goes to the divider or the
+  // test flag.
+  always_comb begin
+    pipeline_head = in_flight[4:0] != '0 || issue.beat;
+    for (int k = 5; k < 7; k++) begin
+      if (in_flight[k] && (result_delay[k].exact != 2'd0 || result_delay[k].test)) begin
+        pipeline_head = 1'b1;
+      end
+    end
+  end
+
   // REGISTER FILE
-  logic signed [15:0] words [WORDS];
-  logic signed [15:0] value_shape;
-  logic signed [15:0] slope_shape;
+  logic [31:0]        pairs [PAIRS];
+  logic [31:0]        x_pair;
+  logic [31:0]        y_pair;
+  logic signed [15:0] x_shape;
+  logic signed [15:0] y_shape;
   logic signed [15:0] value_previous;
   logic signed [15:0] slope_previous;
   logic [14:0]        mantissa;
+  logic [14:0]        mantissa_g;
   logic signed [5:0]  divider_exponent;
+  logic [5:0]         normal_shift;
   logic [15:0]        denominator;
   logic signed [15:0] numerator;
   logic signed [5:0]  exponent_g;
   logic signed [2:0]  rotation_cos;
   logic signed [2:0]  rotation_sin;
+  logic signed [15:0] bin_value;
 
-  assign value_shape = job_boc ? value_read[31:16] : value_read[15:0];
-  assign slope_shape = job_boc ? slope_read[31:16] : slope_read[15:0];
+  assign x_pair = operand.table_read ? value_read : pairs[operand.pair_x];
+  assign y_pair = operand.table_read ? slope_read : pairs[operand.pair_y];
+  assign x_shape = job_boc ? x_pair[31:16] : x_pair[15:0];
+  assign y_shape = job_boc ? y_pair[31:16] : y_pair[15:0];
 
   always_ff @(posedge clk) begin
     if (operand.latch) begin
-      value_previous <= value_shape;
-      slope_previous <= slope_shape;
+      value_previous <= x_shape;
+      slope_previous <= y_shape;
     end
   end
 
@@ -799,39 +986,48 @@ module fitter (
     endcase
   end
 
-  function automatic logic signed [15:0] source(input logic [6:0] code);
-    if (code < 7'(WORDS)) begin
-      return words[code[5:0]];
+  always_comb begin
+    bin_value = 16'sd0;
+    if (bin_enabled[operand.bin[1:0]]) begin
+      bin_value = 16'($signed(operand.bin[2] ? bin_q[operand.bin[1:0]] : bin_i[operand.bin[1:0]]));
     end
-    case (code)
-      VAL:      return value_shape;
-      SLP:      return slope_shape;
-      VAL_PREV: return value_previous;
-      SLP_PREV: return slope_previous;
-      ZRE_V:    return value_read[15:0];
-      ZIM_V:    return value_read[31:16];
-      ZRE_S:    return slope_read[15:0];
-      ZIM_S:    return slope_read[31:16];
-      MANT:     return {1'b0, mantissa};
-      PIV:      return {1'b0, pivot_held[15:1]};
-      MP:       return {8'd0, threshold_held};
-      C4096:    return 16'sd4096;
-      C16384:   return 16'sd16384;
-      C256:     return 16'sd256;
-      ROTC:     return 16'(rotation_cos);
-      ROTS:     return 16'(rotation_sin);
-      NROTS:    return -16'(rotation_sin);
-      NUM:      return numerator;
-      DEN:      return denominator;
-      default: begin
-        if (code >= BIN_I && code < BIN_I + 7'd4) begin
-          return bin_enabled[code[1:0]] ? 16'($signed(bin_i[code[1:0]])) : 16'sd0;
-        end
-        if (code >= BIN_Q && code < BIN_Q + 7'd4) begin
-          return bin_enabled[code[1:0]] ? 16'($signed(bin_q[code[1:0]])) : 16'sd0;
-        end
-        return 16'sd0;
-      end
+  end
+
+  function automatic logic signed [15:0] x_operand(input logic [3:0] select);
+    case (select)
+      X_LOW:        return x_pair[15:0];
+      X_HIGH:       return x_pair[31:16];
+      X_VAL:        return x_shape;
+      X_SLP:        return y_shape;
+      X_SLOPE_LOW:  return y_pair[15:0];
+      X_SLOPE_HIGH: return y_pair[31:16];
+      X_VAL_PREV:   return value_previous;
+      X_SLP_PREV:   return slope_previous;
+      X_MANT:       return {1'b0, mantissa};
+      X_MG:         return {1'b0, mantissa_g};
+      X_C4096:      return 16'sd4096;
+      X_C16384:     return 16'sd16384;
+      X_C256:       return 16'sd256;
+      X_MP:         return {8'd0, threshold_held};
+      X_BIN:        return bin_value;
+      default:      return 16'sd0;
+    endcase
+  endfunction
+
+  function automatic logic signed [15:0] y_operand(input logic [3:0] select);
+    case (select)
+      Y_LOW:   return y_pair[15:0];
+      Y_HIGH:  return y_pair[31:16];
+      Y_VAL:   return x_shape;
+      Y_SLP:   return y_shape;
+      Y_PIV:   return {1'b0, pivot_held};
+      Y_NUM:   return numerator;
+      Y_DEN:   return denominator;
+      Y_ROTC:  return 16'(rotation_cos);
+      Y_ROTS:  return 16'(rotation_sin);
+      Y_NROTS: return -16'(rotation_sin);
+      Y_BIN:   return bin_value;
+      default: return 16'sd0;
     endcase
   endfunction
 
@@ -840,15 +1036,13 @@ module fitter (
   logic signed [15:0] y0;
   logic signed [15:0] x1;
   logic signed [15:0] y1;
-  logic               done0;
-  logic               done1;
   logic signed [35:0] total0;
   logic signed [35:0] total1;
 
-  assign x0 = operand.use0 ? source(operand.x0) : 16'sd0;
-  assign y0 = source(operand.y0);
-  assign x1 = operand.use1 ? source(operand.x1) : 16'sd0;
-  assign y1 = source(operand.y1);
+  assign x0 = operand.use0 ? x_operand(operand.x0) : 16'sd0;
+  assign y0 = y_operand(operand.y0);
+  assign x1 = operand.use1 ? x_operand(operand.x1) : 16'sd0;
+  assign y1 = y_operand(operand.y1);
 
   fitter_lane u_lane0 (
     .clk    (clk),
@@ -860,7 +1054,6 @@ module fitter (
     .double (operand.double0),
     .first  (operand.first),
     .last   (operand.last),
-    .done   (done0),
     .total  (total0)
   );
 
@@ -874,29 +1067,35 @@ module fitter (
     .double (operand.double1),
     .first  (operand.first),
     .last   (operand.last),
-    .done   (done1),
     .total  (total1)
   );
 
   // WORDS AND EXACT SUMS
-  logic signed [6:0]  word_shift;
+  logic [1:0][5:0]    word_shift;                // rounder shift plus 13
   logic signed [15:0] word0;
   logic signed [15:0] word1;
-  result_t            written;
+  logic [4:0]         written_pair0;
+  logic [4:0]         written_pair1;
+  logic               written0;
+  logic               written1;
 
-  always_comb begin
-    word_shift = 7'($signed({1'b0, result.shift}));
-    if (result.variable == N_G) begin
-      word_shift = word_shift - 7'(exponent_g);
-    end else if (result.variable == N_S) begin
-      word_shift = word_shift - 7'(divider_exponent);
+  // The shift is formed a cycle ahead of the word, off the rounder's path, and kept once
+  // for each rounder.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      case (result_delay[5].variable)
+        N_G:     word_shift[k] <= 6'(result_delay[5].shift) + 6'd13 - 6'(exponent_g);
+        N_S:     word_shift[k] <= 6'(result_delay[5].shift) + 6'd13 - 6'(divider_exponent);
+        N_E:     word_shift[k] <= 6'(result_delay[5].shift) + 6'd13 + normal_shift;
+        default: word_shift[k] <= 6'(result_delay[5].shift) + 6'd13;
+      endcase
     end
   end
 
   fitter_rounder u_rounder0 (
     .clk        (clk),
     .value      (total0),
-    .shift      (word_shift),
+    .amount     (word_shift[0]),
     .floor_only (result.floor_only),
     .narrow     (result.narrow),
     .result     (word0)
@@ -905,7 +1104,7 @@ module fitter (
   fitter_rounder u_rounder1 (
     .clk        (clk),
     .value      (total1),
-    .shift      (word_shift),
+    .amount     (word_shift[1]),
     .floor_only (result.floor_only),
     .narrow     (result.narrow),
     .result     (word1)
@@ -913,39 +1112,37 @@ module fitter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      written <= '0;
+      written0 <= 1'b0;
+      written1 <= 1'b0;
     end else begin
-      written <= result;
+      written0 <= result.write0;
+      written1 <= result.write1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (written.write0) begin
-      words[written.destination0] <= word0;
-    end
-    if (written.write1) begin
-      words[written.destination1] <= word1;
+    written_pair0 <= result.destination0[5:1];
+    written_pair1 <= result.destination1[5:1];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PAIRS; k++) begin
+      if (written0 && written_pair0 == 5'(k)) begin
+        pairs[k][15:0] <= word0;
+      end
+      if (written1 && written_pair1 == 5'(k)) begin
+        pairs[k][31:16] <= word1;
+      end
     end
     if (running && instruction.kind == FORCE && direct) begin
-      words[G12[5:0]] <= '0;
-      words[H12[5:0]] <= '0;
-      words[H21[5:0]] <= '0;
-      words[H22[5:0]] <= '0;
-      words[K12[5:0]] <= '0;
-      words[G22[5:0]] <= 16'sd4096;
-      words[K22[5:0]] <= 16'sd16384;
-    end
-    if (running && instruction.kind == PIVOT_TEST && !direct && test_flag) begin
-      words[G12[5:0]] <= '0;
-      words[H12[5:0]] <= '0;
-      words[H21[5:0]] <= '0;
-      words[H22[5:0]] <= '0;
-      words[K12[5:0]] <= '0;
-      words[G22[5:0]] <= 16'sd4096;
-      words[K22[5:0]] <= 16'sd16384;
+      pairs[H12[5:1]][15:0] <= '0;
+      pairs[H21[5:1]] <= '0;
+      pairs[K12[5:1]][31:16] <= '0;
+      pairs[G22[5:1]][31:16] <= 16'sd4096;
+      pairs[G12[5:1]] <= {16'sd16384, 16'sd0};
     end
     if (running && instruction.kind == SAVE_G) begin
-      words[MG[5:0]] <= {1'b0, mantissa};
+      mantissa_g <= mantissa;
       exponent_g <= divider_exponent;
     end
     if (result.test) begin
@@ -964,30 +1161,38 @@ module fitter (
     .busy             (divider_busy),
     .mantissa         (mantissa),
     .exponent         (divider_exponent),
+    .shift            (normal_shift),
     .denominator      (denominator),
     .numerator        (numerator),
-    .quotient         (quotient)
+    .quotient         (quotient),
+    .doppler_done     (doppler_done)
   );
 
   // RESULTS
   logic [17:0] code_step;
+  logic [12:0] difference_low;
+  logic        borrow_low;
   logic [25:0] difference;
   logic        borrow;
-  logic        finish_late;
+  logic [1:0]  finish_late;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      finish_late <= 1'b0;
+      finish_late <= '0;
       fit_done <= 1'b0;
     end else begin
-      finish_late <= finish;
-      fit_done <= finish_late;
+      finish_late <= {finish_late[0], finish};
+      fit_done <= finish_late[1];
     end
   end
 
-  assign code_step = fit_fitted ? {tau1, 10'd0} - 18'(tau1) : 18'(START_OFFSET);
-
   always_ff @(posedge clk) begin
+    if (fit_start) begin
+      code_step <= 18'(START_OFFSET);
+    end
+    if (running && instruction.kind == MULTIPATH) begin
+      code_step <= {tau1, 10'd0} - 18'(tau1);
+    end
     if (fit_start) begin
       fit_dopp <= job_dopp;
       fit_delay <= job_delay;
@@ -1000,24 +1205,33 @@ module fitter (
       fit_a2_re <= '0;
       fit_a2_im <= '0;
     end
-    if (running && instruction.kind == DOPPLER) begin
+    if (doppler_done) begin
       fit_dopp <= job_dopp + 20'(quotient);
     end
     if (running && instruction.kind == MULTIPATH) begin
-      fit_multipath <= !direct && !test_flag;
-      fit_direct <= direct;
-      fit_echo <= !direct;
-      fit_delay <= direct ? 8'd0 : saturate_delay(11'($signed({1'b0, tau2})) - 11'($signed({1'b0, tau1})));
-      fit_a1_re <= words[O1R[5:0]][11:0];
-      fit_a1_im <= words[O1I[5:0]][11:0];
-      fit_a2_re <= words[O2R[5:0]][11:0];
-      fit_a2_im <= words[O2I[5:0]][11:0];
+      fit_multipath <= !dropped && !test_flag;
+      fit_direct <= dropped;
+      fit_echo <= !dropped;
+      fit_delay <= dropped ? 8'd0 : saturate_delay(11'($signed({1'b0, tau2})) - 11'($signed({1'b0, tau1})));
+      fit_a1_re <= pairs[O1R[5:1]][11:0];
+      fit_a1_im <= pairs[O1I[5:1]][27:16];
+      fit_a2_re <= dropped ? 12'd0 : pairs[O2R[5:1]][11:0];
+      fit_a2_im <= dropped ? 12'd0 : pairs[O2I[5:1]][27:16];
     end
+    // The code subtracts in halves, and the modulus only touches bits 25:16.
     if (finish) begin
-      {borrow, difference} <= {1'b0, job_start} - {9'd0, code_step};
+      {borrow_low, difference_low} <= {1'b0, job_start[12:0]} - {1'b0, code_step[12:0]};
     end
-    if (finish_late) begin
-      fit_code <= borrow ? difference + CODE_MODULUS : difference;
+    if (finish_late[0]) begin
+      {borrow, difference[25:13]} <= {1'b0, job_start[25:13]} - {9'd0, code_step[17:13]}
+                                   - 14'(borrow_low);
+      difference[12:0] <= difference_low;
+    end
+    if (finish_late[1]) begin
+      fit_code <= difference;
+      if (borrow) begin
+        fit_code[25:16] <= difference[25:16] + CODE_MODULUS[25:16];
+      end
     end
   end
 
@@ -1031,6 +1245,6 @@ module fitter (
     return 8'(delay);
   endfunction
 
-  assign stopped = ~enable & ~running & ~fit_start & ~finish & ~finish_late;
+  assign stopped = ~enable & ~running & ~fit_start & ~finish & (finish_late == 2'b00);
 
 endmodule

@@ -10,30 +10,25 @@ module fitter_divider (
   output logic               busy,
   output logic [14:0]        mantissa,
   output logic signed [5:0]  exponent,
+  output logic [5:0]         shift,          // of the last denominator
   output logic [15:0]        denominator,
   output logic signed [15:0] numerator,
-  output logic signed [9:0]  quotient
+  output logic signed [9:0]  quotient,
+  output logic               doppler_done    // quotient holds a new Doppler step
 );
 
-  typedef enum logic [2:0] {IDLE, NORMALIZE, PREPARE, DIVIDE, FINISH} state_t;
+  typedef enum logic [3:0] {
+    IDLE, MEASURE, APPLY, ABSOLUTE, ADD, PREPARE, DIVIDE, FINISH
+  } state_t;
 
-  function automatic logic [5:0] bit_length(input logic [35:0] x);
-    logic [5:0] length;
-    length = 6'd0;
-    for (int b = 0; b < 36; b++) begin
-      if (x[b]) begin
-        length = 6'(b + 1);
-      end
-    end
-    return length;
-  endfunction
+  typedef enum logic [1:0] {RECIPROCAL, DENOMINATOR, NUMERATOR} load_t;
 
   state_t             state;
-  logic               reciprocal;
+  load_t              load;
+  logic               positive;
   logic [5:0]         length;
   logic [35:0]        held;
-  logic [5:0]         shift;
-  logic [16:0]        remainder;
+  logic [15:0]        remainder;
   logic [15:0]        divisor;
   logic [14:0]        low_bits;
   logic [14:0]        partial;
@@ -42,10 +37,12 @@ module fitter_divider (
   logic               negative;
   logic [8:0]         limit;
   logic [16:0]        trial;
+  logic [17:0]        step;
   logic               clamp_now;
   logic [1:0]         held_kind;
 
   assign trial = {remainder[15:0], low_bits[14]};
+  assign step = {1'b0, trial} - {2'b00, divisor};
 
   // LOADS AND SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -54,13 +51,22 @@ module fitter_divider (
     end else begin
       case (state)
         IDLE: begin
-          if (load_reciprocal) begin
-            state <= value > 36'sd0 ? NORMALIZE : IDLE;
-          end else if (load_numerator && kind != 2'd0) begin
-            state <= PREPARE;
+          if (load_reciprocal || load_denominator || load_numerator) begin
+            state <= MEASURE;
           end
         end
-        NORMALIZE: state <= DIVIDE;
+        MEASURE:   state <= APPLY;
+        APPLY: begin
+          if (load == RECIPROCAL) begin
+            state <= positive ? DIVIDE : IDLE;
+          end else if (load == NUMERATOR && held_kind != 2'd0) begin
+            state <= ABSOLUTE;
+          end else begin
+            state <= IDLE;
+          end
+        end
+        ABSOLUTE:  state <= ADD;
+        ADD:       state <= PREPARE;
         PREPARE:   state <= (denominator == 16'd0 || clamp_now) ? FINISH : DIVIDE;
         DIVIDE:    state <= count == 4'd1 ? FINISH : DIVIDE;
         default:   state <= IDLE;
@@ -70,77 +76,128 @@ module fitter_divider (
 
   assign busy = state != IDLE;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      doppler_done <= 1'b0;
+    end else begin
+      doppler_done <= state == FINISH && load == NUMERATOR && held_kind == 2'd2;
+    end
+  end
+
   // DATAPATH
   logic [15:0] magnitude;
   logic [24:0] dividend;
-  logic [35:0] normalized;
+  logic [24:0] sum;
+  logic [5:0]  amount;
+  logic [15:0] normalized;
+  logic        fits;
 
-  assign magnitude = numerator[15] ? 16'(-numerator) : numerator;
-  assign dividend = (held_kind == 2'd2 ? {magnitude, 9'd0} : 25'({magnitude, 5'd0})) + 25'(denominator);
-  assign normalized = length > 6'd15 ? held >> (length - 6'd15) : held << (6'd15 - length);
+  always_ff @(posedge clk) begin
+    if (state == ABSOLUTE) begin
+      magnitude <= numerator[15] ? 16'(-numerator) : numerator;
+    end
+  end
+  assign sum = (held_kind == 2'd2 ? {magnitude, 9'd0} : 25'({magnitude, 5'd0})) + 25'(denominator);
 
+  // The rounding sum is registered before the clamp test and the first step.
+  always_ff @(posedge clk) begin
+    if (state == ADD) begin
+      dividend <= sum;
+    end
+  end
+  // One funnel serves every load: a reciprocal takes the top 15 bits below the leading one,
+  // a denominator is shifted right until it fits 15 bits, and a numerator takes the
+  // denominator's shift. The length counts the bits that differ from the sign, which is
+  // the bit length of the positive sums.
+  function automatic logic [5:0] significant(input logic [35:0] x);
+    logic [5:0] result;
+    result = 6'd0;
+    for (int b = 0; b < 35; b++) begin
+      if (x[b] != x[35]) begin
+        result = 6'(b + 1);
+      end
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    case (load)
+      RECIPROCAL:  amount = length;
+      DENOMINATOR: amount = length > 6'd15 ? length : 6'd15;
+      default:     amount = shift + 6'd15;
+    endcase
+  end
+
+  assign normalized = 16'($signed({held, 15'd0}) >>> amount);
+  assign fits = 7'(length) <= 7'(shift) + 7'd15;
+
+  // A load is held, measured and applied in separate cycles, so the bit length, the shifter
+  // and the saturation each get a cycle of their own.
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
+        held <= value;
+        positive <= !value[35] && value != 36'd0;
         if (load_reciprocal) begin
-          reciprocal <= 1'b1;
-          held <= value;
-          length <= bit_length(value);
-          exponent <= value > 36'sd0 ? 6'(6'sd15 - $signed({1'b0, bit_length(value)})) : 6'sd0;
-          mantissa <= '0;
-        end
-        if (load_denominator) begin
-          shift <= bit_length(value) > 6'd15 ? bit_length(value) - 6'd15 : 6'd0;
-          denominator <= 16'(value >> (bit_length(value) > 6'd15 ? bit_length(value) - 6'd15 : 6'd0));
-        end
-        if (load_numerator) begin
-          reciprocal <= 1'b0;
-          if ((value >>> shift) > 36'sd32767) begin
-            numerator <= 16'sd32767;
-          end else if ((value >>> shift) < -36'sd32768) begin
-            numerator <= -16'sd32768;
-          end else begin
-            numerator <= 16'(value >>> shift);
-          end
-          limit <= kind == 2'd2 ? 9'd256 : 9'd16;
+          load <= RECIPROCAL;
+        end else if (load_denominator) begin
+          load <= DENOMINATOR;
+        end else if (load_numerator) begin
+          load <= NUMERATOR;
           held_kind <= kind;
+          limit <= kind == 2'd2 ? 9'd256 : 9'd16;
           quotient <= '0;
         end
       end
-      NORMALIZE: begin
-        divisor <= normalized[15:0];
-        remainder <= 17'd16383;
-        low_bits <= 15'h7fff;
-        count <= 4'd15;
-        partial <= '0;
+      MEASURE: begin
+        length <= significant(held);
+      end
+      APPLY: begin
+        case (load)
+          RECIPROCAL: begin
+            exponent <= positive ? 6'(6'sd15 - $signed({1'b0, length})) : 6'sd0;
+            mantissa <= '0;
+            divisor <= normalized;
+            remainder <= 16'd16383;
+            low_bits <= 15'h7fff;
+            count <= 4'd15;
+            partial <= '0;
+          end
+          DENOMINATOR: begin
+            shift <= length > 6'd15 ? length - 6'd15 : 6'd0;
+            denominator <= normalized;
+          end
+          default: begin
+            if (!fits) begin
+              numerator <= held[35] ? -16'sd32768 : 16'sd32767;
+            end else begin
+              numerator <= normalized;
+            end
+          end
+        endcase
       end
       PREPARE: begin
         negative <= held_kind == 2'd2 ? numerator[15] : ~numerator[15] & (numerator != 16'sd0);
         divisor <= {denominator[14:0], 1'b0};
         if (held_kind == 2'd2) begin
-          remainder <= 17'(dividend >> 9);
+          remainder <= 16'(dividend >> 9);
           low_bits <= {dividend[8:0], 6'd0};
           count <= 4'd9;
         end else begin
-          remainder <= 17'(dividend >> 5);
+          remainder <= 16'(dividend >> 5);
           low_bits <= {dividend[4:0], 10'd0};
           count <= 4'd5;
         end
         partial <= '0;
       end
       DIVIDE: begin
-        if (trial >= {1'b0, divisor}) begin
-          remainder <= trial - {1'b0, divisor};
-          partial <= {partial[13:0], 1'b1};
-        end else begin
-          remainder <= trial;
-          partial <= {partial[13:0], 1'b0};
-        end
+        remainder <= step[17] ? trial[15:0] : step[15:0];
+        partial <= {partial[13:0], !step[17]};
         low_bits <= {low_bits[13:0], 1'b0};
         count <= count - 4'd1;
       end
       FINISH: begin
-        if (reciprocal) begin
+        if (load == RECIPROCAL) begin
           mantissa <= partial;
         end else if (denominator == 16'd0) begin
           quotient <= '0;

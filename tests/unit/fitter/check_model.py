@@ -15,6 +15,7 @@ ECHO_TOLERANCE = 2         # 1/8 tap
 AMPLITUDE_TOLERANCE = 0.05  # of |a1|, plus 2 LSB
 DOPPLER_TOLERANCE = 2      # Doppler LSB
 ECHO_SIGNIFICANT = 0.25    # echo delays are compared above this amplitude ratio
+TAPS = 24
 
 
 def correlation(x_chips, boc):
@@ -32,7 +33,7 @@ def surface(paths, doppler_hz, boc=False, noise=0.0, seed=1, disabled=()):
         x = (doppler_hz - (2 * j - 3) * 125) / 1000
         gain = (math.sin(math.pi * x) / (math.pi * x) if x else 1.0) * cmath.exp(1j * math.pi * x)
         row = []
-        for t in range(32):
+        for t in range(TAPS):
             value = 0j
             for amplitude, phase, delay in paths:
                 shape = correlation((t - delay) / fitter.CHIP_TAPS, boc)
@@ -43,21 +44,24 @@ def surface(paths, doppler_hz, boc=False, noise=0.0, seed=1, disabled=()):
     return points
 
 
+# name, surface, job fields, expected direct flag
 CASES = [
-    ('direct at 135 degrees', dict(paths=[(60000, 135, 15.9)], doppler_hz=40),
-     dict(echo=False, delay=0), False),
-    ('echo at 90 degrees, 0.5 chip', dict(paths=[(60000, 135, 15.2), (30000, 225, 19.2)], doppler_hz=-30),
+    ('direct at 135 degrees', dict(paths=[(60000, 135, 11.9)], doppler_hz=40),
+     dict(echo=False, delay=0), True),
+    ('echo at 90 degrees, 0.5 chip', dict(paths=[(60000, 135, 11.2), (30000, 225, 15.2)], doppler_hz=-30),
      dict(echo=True, delay=30), False),
-    ('coincident delays', dict(paths=[(50000, 20, 16.1)], doppler_hz=0),
+    ('coincident delays', dict(paths=[(50000, 20, 12.1)], doppler_hz=0),
      dict(echo=True, delay=0), True),
-    ('weak signal', dict(paths=[(3000, 300, 14.6)], doppler_hz=80, noise=250, seed=7),
+    ('code 3 taps off', dict(paths=[(60000, 135, 14.6)], doppler_hz=40),
+     dict(echo=False, delay=0), True),
+    ('weak signal', dict(paths=[(3000, 300, 10.6)], doppler_hz=80, noise=250, seed=7),
      dict(echo=False, delay=0), None),
-    ('BOC(1,1) direct', dict(paths=[(40000, 60, 16.3)], doppler_hz=-60, boc=True),
-     dict(echo=False, delay=0), False),
+    ('BOC(1,1) direct', dict(paths=[(40000, 60, 12.3)], doppler_hz=-60, boc=True),
+     dict(echo=False, delay=0), True),
 ]
 
 
-def check(points, job, expect_direct, values, slopes):
+def check(points, paths, job, expect_direct, values, slopes):
     control = dict(enable=True, mp_threshold=32, pivot=0x0100)
     fixed = fitter.fit(points, job, control, values, slopes)
     real = fitter.fit_float(points, job, control['pivot'], values, slopes)
@@ -80,6 +84,10 @@ def check(points, job, expect_direct, values, slopes):
             errors.append('%s %s against %.1f%+.1fj' % (name, got, value.real, value.imag))
     if significant and not real['direct'] and not fixed['multipath']:
         errors.append('multipath not flagged')
+    if expect_direct and fixed['multipath']:
+        errors.append('multipath flagged')
+    if expect_direct and abs(real['tau1'] - 8 * max(paths, key=lambda path: path[0])[2]) > 2 * TAU_TOLERANCE:
+        errors.append('tau1 %d away from the strongest path' % real['tau1'])
     if abs(fixed['dopp'] - real['dopp']) > DOPPLER_TOLERANCE:
         errors.append('dopp %d against %.1f' % (fixed['dopp'], real['dopp']))
     return fixed, real, errors
@@ -91,7 +99,7 @@ def main():
     for name, signal, echo, expect_direct in CASES:
         points = surface(**signal)
         job = dict(chan=3, boc=signal.get('boc', False), start=5_000_000, dopp=1000, **echo)
-        fixed, real, errors = check(points, job, expect_direct, values, slopes)
+        fixed, real, errors = check(points, signal['paths'], job, expect_direct, values, slopes)
         status = 'FAIL' if errors else 'ok'
         print('%-30s %s  tau1 %d/%d  delay %d  a1 %d%+dj  a2 %d%+dj  dopp %d  direct %s'
               % (name, status, (job['start'] - fixed['code']) % fitter.CODE_MODULUS // 1023,

@@ -7,6 +7,8 @@ module tb_fitter;
   logic         rst_n = 1'b0;
   logic [9:0]   frame_cycle = '0;
   logic         fit_start = 1'b0;
+  int           starts_asked = 0;
+  int           starts_given = 0;
   logic [3:0]   job_chan;
   logic         job_boc;
   logic [25:0]  job_start;
@@ -48,46 +50,71 @@ module tb_fitter;
     end
   end
 
+  // A start is clocked out of the frame counter, so that it falls on frame cycle 0 in
+  // every simulator.
+  always_ff @(posedge clk) begin
+    fit_start <= 1'b0;
+    if (frame_cycle == 10'd1023 && starts_given < starts_asked) begin
+      fit_start <= 1'b1;
+      starts_given <= starts_given + 1;
+    end
+  end
+
   // CASE DATA
   logic [31:0] values [256];
   logic [31:0] slopes [256];
-  logic [23:0] point_i [4][32];
-  logic [23:0] point_q [4][32];
-  logic        point_enabled [4][32];
+  logic [23:0] point_i [4][TAPS];
+  logic [23:0] point_q [4][TAPS];
+  logic        point_enabled [4][TAPS];
 
   // SWEEP RESPONSE
-  // Mirrors the correlator: a request is taken while no sweep runs in the current
-  // window, or in the cycle before a window boundary, and sweeps in the next window.
-  // Taps are read two in every four cycles and reach the fitter RETURN_LATENCY
-  // cycles after the read.
-  localparam int RETURN_LATENCY = 8;
+  // Follows the correlator's surface control. The strobe passes the launch and input
+  // registers, so the correlator's count is one behind the frame cycle. A strobe is taken
+  // while no sweep waits, and while none runs unless at a window boundary, and the sweep
+  // runs in the window after the one that took it. Reads start five cycles into the
+  // window, two taps in every four cycles, and a point is in the fitter's input register
+  // five cycles after its read, the last of them in the points register below.
+  localparam int RETURN_LATENCY = 4;
 
+  logic       launch = 1'b0;
+  logic       strobe = 1'b0;
+  logic [9:0] count;
+  logic       boundary;
+  logic       accept;
   logic       sweep_pending = 1'b0;
   logic       sweep_running = 1'b0;
-  logic       boundary;
-  logic [5:0] window_cycle;
+  logic       sweep_active = 1'b0;
+  logic [5:0] schedule;
   logic       read_valid;
   logic [4:0] read_tap;
   logic [RETURN_LATENCY-1:0]      delayed_valid = '0;
   logic [RETURN_LATENCY-1:0][4:0] delayed_tap;
+  int         strobes = 0;
   int         sweeps = 0;
 
-  assign boundary = frame_cycle[5:0] == 6'd63;
-  assign window_cycle = frame_cycle[5:0];
-  assign read_valid = sweep_running && (window_cycle[1:0] == 2'd1 || window_cycle[1:0] == 2'd2);
-  assign read_tap = {window_cycle[5:2], window_cycle[1:0] == 2'd2};
+  assign count = frame_cycle - 10'd1;
+  assign boundary = count[5:0] == 6'd0;
+  assign accept = strobe & ~sweep_pending & (boundary | ~sweep_running);
+  assign schedule = count[5:0] - 6'd5;
+  assign read_valid = sweep_active && count[5:0] >= 6'd5 && int'(schedule[5:2]) < TAPS / 2
+                      && (schedule[1:0] == 2'd1 || schedule[1:0] == 2'd2);
+  assign read_tap = {schedule[5:2], schedule[1:0] == 2'd2};
 
   always_ff @(posedge clk) begin
+    launch <= sweep_req;
+    strobe <= launch;
     if (sweep_req) begin
-      assert (frame_cycle >= 10'd64 && frame_cycle < 10'd896)
-        else $error("sweep requested at frame cycle %0d", frame_cycle);
+      strobes <= strobes + 1;
     end
     if (boundary) begin
       sweep_running <= sweep_pending;
-      sweep_pending <= sweep_req;
+      sweep_pending <= accept;
       if (sweep_pending) sweeps <= sweeps + 1;
-    end else if (sweep_req && !sweep_running) begin
+    end else if (accept) begin
       sweep_pending <= 1'b1;
+    end
+    if (count[5:0] == 6'd4) begin
+      sweep_active <= sweep_running;
     end
     delayed_valid <= {delayed_valid[RETURN_LATENCY-2:0], read_valid};
     delayed_tap <= {delayed_tap[RETURN_LATENCY-2:0], read_tap};
@@ -96,7 +123,7 @@ module tb_fitter;
       for (int j = 0; j < 4; j++) begin
         int tap;
         tap = int'(delayed_tap[RETURN_LATENCY-1]);
-        points[56 * j +: 56] <= {point_enabled[j][tap], tap == 31, 1'b1, 5'(tap),
+        points[56 * j +: 56] <= {point_enabled[j][tap], tap == TAPS - 1, 1'b1, 5'(tap),
                                  point_q[j][tap], point_i[j][tap]};
       end
     end
@@ -145,10 +172,13 @@ module tb_fitter;
                           input logic [7:0] delay, input logic echo, input logic multipath,
                           input logic direct, input logic fitted);
     int done_cycle;
-    while (frame_cycle != 10'd1023) @(posedge clk);
-    fit_start <= 1'b1;
-    @(posedge clk);
-    fit_start <= 1'b0;
+    int first_strobes;
+    int first_sweeps;
+    while (frame_cycle != 10'd1021) @(posedge clk);
+    first_strobes = strobes;
+    first_sweeps = sweeps;
+    starts_asked++;
+    while (starts_given != starts_asked) @(posedge clk);
     done_cycle = -1;
     for (int cycle = 1; cycle < 1024 && done_cycle < 0; cycle++) begin
       @(posedge clk);
@@ -156,6 +186,13 @@ module tb_fitter;
     end
     if (done_cycle < 0) begin
       $display("FAIL %s: no fit_done", name);
+      failed++;
+      return;
+    end
+    while (frame_cycle != 10'd1020) @(posedge clk);
+    if (strobes - first_strobes != sweeps - first_sweeps) begin
+      $display("FAIL %s: %0d sweep strobes, %0d sweeps", name, strobes - first_strobes,
+               sweeps - first_sweeps);
       failed++;
       return;
     end
@@ -219,12 +256,12 @@ module tb_fitter;
         pivot <= f[8][15:0];
         point = 0;
       end else if (keyword == "point" && fields == 4) begin
-        point_i[point / 32][point % 32] = f[0][23:0];
-        point_q[point / 32][point % 32] = f[1][23:0];
-        point_enabled[point / 32][point % 32] = f[2][0];
+        point_i[point / TAPS][point % TAPS] = f[0][23:0];
+        point_q[point / TAPS][point % TAPS] = f[1][23:0];
+        point_enabled[point / TAPS][point % TAPS] = f[2][0];
         point++;
       end else if (keyword == "expect" && fields == 12) begin
-        if (point != 128) $fatal(1, "%s: %0d points", name, point);
+        if (point != 4 * TAPS) $fatal(1, "%s: %0d points", name, point);
         run_case(f[0][25:0], f[1][19:0], f[2][11:0], f[3][11:0], f[4][11:0], f[5][11:0],
                  f[6][7:0], f[7][0], f[8][0], f[9][0], f[10][0]);
       end else if (keyword == "end") begin
