@@ -55,6 +55,7 @@ module ring_bridge (
   logic        acknowledge_seen;
   logic        clk_awake_seen;
   logic        stopped_seen;
+  logic        stopped_clk;
 
   logic        accept;
   logic        for_node_zero;
@@ -104,10 +105,20 @@ module ring_bridge (
     .data_out (clk_awake_seen)
   );
 
+  // The fitter's stopped flag is a gate output, so it is registered in clk
+  // before it crosses, to keep glitches out of the synchronizer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stopped_clk <= 1'b1;
+    end else begin
+      stopped_clk <= fitter_stopped;
+    end
+  end
+
   sync_bit #(.RESET_VALUE(1'b0)) stopped_sync (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
-    .data_in  (fitter_stopped),
+    .data_in  (stopped_clk),
     .data_out (stopped_seen)
   );
 
