@@ -7,6 +7,10 @@ OPENROAD_EXE ?= $(shell command -v laypnr)
 SIM_EXE ?= poppy
 EQUIV_EXE ?= eqcheck
 
+# The router's own tree options: skew is bounded, and the skew the tree
+# leaves is counted as latency rather than spent on timing.
+CTS_TOOL_ARGS ?= -max_skew 0.3 -latency_as_skew
+
 SYNTH_THREADS ?= 2
 EQUIV_THREADS ?= 2
 EQUIV_WALL_S ?= 1200
