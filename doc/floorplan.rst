@@ -10,26 +10,45 @@ that grid.
 Correlator outline
 ------------------
 
-The routed instance carries about 400,000 um2 of cells (3,700 flops) and two
-RM_IHPSG13_1P_256x48 macros of 596.48 x 118.78 um, 141,700 um2 together. At the
-planned 56% utilization, (cells + macros) / core, the core needs 967,300 um2.
+Synthesis at TAPS = 24 gives 18,600 cells (2,758 flops) with 286,500 um2 of
+standard cells (276,800 um2 of logic, the rest buffers) and two
+RM_IHPSG13_1P_256x48 macros of 596.48 x 118.78 um, 141,700 um2 together. We
+measured the growth of the cell area on a first run in the older, wider outline:
 
-The height follows from the macro rows and the pin band. Each macro takes
-118.78 um plus a 10 um back halo and a 40 um halo on its pin edge, so the two
-rows use 337.6 um and leave about 800 um of height for the logic and the
-feedthrough corridor. We use:
+========================= =========== ================
+stage                     cells, um2  over synthesis
+========================= =========== ================
+synthesis                 286,500     1.00
+placement                 339,700     1.19
+after the tree            348,400     1.22
+========================= =========== ================
 
-============ ===================== ========================
+Scan flops account for most of the step to placement (40,000 um2), and the tree
+and its repair for the rest. Allowing a little more for routing, we sized the
+core for 353,000 um2 of cells. At the planned 56% utilization,
+(cells + macros) / core with fill excluded, the core needs 883,400 um2.
+
+The height is fixed by the top's strip, which is the same height, and by the
+macro rows along the north and south edges. Each macro takes 118.78 um plus a
+10 um back halo and a 40 um halo on its pin edge, so the two rows use 337.6 um
+and leave about 800 um of height for the logic and the pin band. The width
+follows from the area:
+
+============ ===================== ==========================================
 item         size                  note
-============ ===================== ========================
-core         850.08 x 1,141.56 um  1,771 sites by 302 rows
-die          855.84 x 1,149.12 um  core plus 2.88 um (x) and 3.78 um (y)
-utilization  55.8%                 at 400,000 um2 of cells
-============ ===================== ========================
+============ ===================== ==========================================
+core         773.76 x 1,141.56 um  1,612 sites by 302 rows, 883,293 um2
+die          779.52 x 1,149.12 um  core plus 2.88 um (x) and 3.78 um (y)
+============ ===================== ==========================================
 
-The floorplan snaps the core's lower edge to a whole row, so the die margin in y
-is one row (3.78 um). A core starting at 2.52 um was moved to 3.78 um and lost a
-row, which is why the die is 1,149.12 um high.
+The routed instance came to 356,300 um2 of cells and 56.4% utilization. The
+floorplan snaps the core's lower edge to a whole row, so the die margin in y is
+one row (3.78 um).
+
+Synthesis buffers don't survive into the layout. Timing-driven global
+placement removes all of them (1,143 in the correlator) and repair rebuilds
+what the placed netlist needs, so the floorplan only resizes the netlist and
+never removes buffers itself.
 
 Surface macros
 --------------
@@ -40,10 +59,10 @@ Both are centred in x. The back edge of each is at least 10 um from the core
 edge.
 
 Keep-outs are hard placement blockages around each macro, 40 um on the pin edge
-and 10 um on the other three. The 40 um leave room for the DOUT registers and for
-the address and data wiring that leaves 264 Metal2 pins along 596 um. The macro
-placer's own halo (MACRO_PLACE_HALO) is 10 um, so its soft blockages never widen
-the back keep-out.
+and 10 um on the other three. The 40 um leave room for the DOUT registers and
+for the address and data wiring that leaves 264 Metal2 pins along 596 um. The
+macro placer's own halo (MACRO_PLACE_HALO) is 10 um, so its soft blockages never
+widen the back keep-out.
 
 Pins and corridor
 -----------------
@@ -59,12 +78,49 @@ A row holds nine tracks of 0.42 um. Pins use tracks 2 to 6 only, alternating
 Metal3, Metal5, Metal3, Metal5, Metal3. Tracks 0, 1, 7 and 8 next to the rails
 stay free for the grid's via stacks. Five pins a row give 66 rows, a corridor of
 about 250 um centred on the core's mid-height. From south to north the groups
-are scan, ring, broadcast, return slot 0, the clocks, resets and test controls,
-return slots 1 to 3, and ``position``.
+are scan, ring, broadcast, return slot 0, the resets, clocks and test controls,
+return slots 1 to 3, and ``position``. Within the control group the order is
+``rst_n``, ``ring_rst_n``, ``clk``, ``scan_en``, ``ring_clk`` and ``test_mode``,
+which puts both clocks on Metal5.
 
-The corridor has a partial placement blockage (60% density) one row wider than
-the pins on each side, so that the feedthroughs' repeaters and the input and
-return registers find room at the edges.
+The corridor has no placement blockage of its own. A partial blockage over it
+(60% density) was tried and dropped, because global placement ignores a partial
+blockage while the detailed placer enforces it: cells moved 30 um on average
+and up to 200 um, and the worst path lost 1.7 ns between the two steps.
+
+Feedthroughs
+------------
+
+Every feedthrough output is driven by a buffer of its own whose input sits on
+the input port's net, so that no output hangs behind the inner fan-out's buffer
+tree. The buffer is placed next to the input pin (west for the eastbound
+buses, east for ``return_in`` and the return lanes), and repair adds repeaters
+along the way. Where the input also has inner loads, they move behind a second
+buffer at the pin, so the port net carries two loads. The 247 pairs are built
+after global placement, before repair, and the floorplan check traces each
+output back to its input through single-load buffers.
+
+The forwarded clocks ``clk_out`` and ``ring_clk_out`` are driven by one
+sg13g2_buf_16 each, fixed on a site next to the input pin, across the whole
+width on Metal4 and Metal5 with a non-default rule of double width and
+spacing (``forwarded_clock``). Global routing keeps clock nets that reach no
+register on Metal4 and Metal5. Repair never touches clock nets, so the drivers
+are sized by hand. The tree builder hangs every load of a clock port under its
+tree, the forwarded clock's driver included. After the tree is built the
+driver goes back onto the port's net, and the tree's root and the clock gate
+on that net move behind a buffer at the pin. The port then drives two short
+loads, which took ``clk`` to ``clk_out`` from 0.37 ns to 0.22 ns at the slow
+corner.
+
+Clock tree
+----------
+
+Leaf clusters hold eight sinks, for the library's fanout limit. The surface
+macros' clock pins get a latency of -0.5 ns before the tree is built. The
+router's own tree options, which bound the skew to 0.3 ns and build pin
+latencies as skew, are set in the tool layer (see ``tools/``). With them the
+routed instance clocks the macros 0.51 ns before the mean register. Without
+them the same placement got 0.80 ns of skew and a lead of 0.78 ns.
 
 Power grid
 ----------
@@ -87,28 +143,45 @@ Signals route on Metal2 to Metal5. Global routing derates Metal2 by 0.65,
 Metal3 by 0.5 and Metal4 and Metal5 by 0.15. Tracks are made at 0.48 um in x and
 0.42 um in y on Metal1 to Metal5, on the cells' own grid.
 
+Abstract
+--------
+
+The instance's LEF and its slow, typical and fast timing views are written from
+the routed database and its extracted parasitics. Each corner's view is written
+in a session of its own, with only that corner's libraries loaded, and from the
+constraints read with ``TIMING_VIEW`` set, so that no driving cell on the
+clock port is folded into the arcs.
+
 Top outline
 -----------
 
-The top's strip is at the west end. It is 1,010.4 um wide (2,105 sites), which
-holds a 784.48 um sample macro with its 10 um west halo and leaves about 215 um
-to the east of the samples for the broadcast launch and fitter input registers,
-in line with the instances' corridor.
+The top's strip is at the west end, and its width is derived from the top's
+netlist each time the floorplan runs. The cells' area in the netlist is grown
+by the correlator's measured factor (1.23), the six macros are added, and the
+sum is divided by 56%, which gives the area of the strip, the channels and the
+end strip together. The instances count as neither cells nor core. The strip
+never gets narrower than 1,010.4 um, which holds a 784.48 um sample macro with
+its west halo and about 215 um for the broadcast launch and fitter input
+registers.
 
-The instance is 1,149.12 um high, so the top's core is 305 rows (1,152.90 um)
-and its die 1,160.46 um. Along x:
+The present netlist, with the fitter at about 23,000 cells, has 559,800 um2 of
+cells and 471,700 um2 of macros, and gives:
 
 =================== ========= ===============================
 item                width um  note
 =================== ========= ===============================
 margin              4.80      10 sites
-strip               1,010.40
+strip               1,645.92  3,429 sites
 channel             30.24     63 sites, one before each instance
-correlator          855.84    four times, all R0
+correlator          779.52    four times, all R0
 end strip           20.16     ties and loop-backs
 margin              4.80
-total               4,584.48
+total               4,914.72
 =================== ========= ===============================
+
+The instance is 1,149.12 um high, so the top's core is 305 rows (1,152.90 um)
+and its die 1,160.46 um. Once the fitter is cut to its target, the strip
+narrows with the netlist and no setting changes.
 
 Strip rows
 ----------
@@ -144,7 +217,7 @@ Scan
 Flops are swapped for their scan twins right after the floorplan, because the
 kit's scan replacement crashes once the grid is built. Until the chains are
 stitched, SCD takes the flop's own D. Stitching by location after global
-placement will make 16 lanes through each correlator (segments of about 230
+placement will make 16 lanes through each correlator (segments of about 175
 flops, each ending in a lockup latch sg13g2_dllrq_1 with RESET_B tied high) and
 four chains at the top. Within a segment flops are grouped by clock, with a
 lockup latch at each change of clock, and no chain ends on a synchronizer's

@@ -11,6 +11,9 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(macro)_fast_1p32V_m55C.lib) \
                         $(BLOCK_FAST_LIBS)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(macro)_typ_1p20V_25C.lib) \
+                       $(BLOCK_TYP_LIBS)
 export ADDITIONAL_LEFS += $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/lef/$(macro).lef)
 export ADDITIONAL_GDS += $(foreach macro,$(SRAM_MACROS),$(SRAM_HOME)/gds/$(macro).gds)
 
@@ -31,13 +34,14 @@ export SCAN_LANES ?= 16
 export PLACE_DENSITY ?= 0.62
 
 # CTS
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# CTS_TOOL_ARGS carries the router's own tree options, from the tool layer.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 $(CTS_TOOL_ARGS)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export FLOW_SDC_FILE = $(SDC_FILE)
 
-# ROUTE AND FINISH
+# FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS ?= 0

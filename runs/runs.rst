@@ -1,19 +1,26 @@
 Layout runs
 ===========
 
-Runs that decided something about the floorplan. Each has a record of its own
-in this folder. All ran through placement on 8 threads, from stand-in netlists
-with the real ports, because the RTL did not synthesize yet.
+Runs that decided something about the layout, on the real netlists at
+TAPS = 24, each on 8 threads. Every run has a record of its own in this
+folder. Slack is at the slow corner with 5% derates and 225 ps of setup
+uncertainty: by placement estimates and ideal clocks at placement, and after
+routing from extracted parasitics.
 
-====================== ============ ======= ====== ====== ========= ========= ===============================
-run                    level        cells   flops  util.  WNS ns    TNS ns    decided
-====================== ============ ======= ====== ====== ========= ========= ===============================
-correlator-standin-1   correlator   17,017  2,345  --     -4.61     -201.0    synthesis buffers must stay
-correlator-standin-2   correlator   17,017  2,345  45.0%  -3.61     -95.8     core snapped to rows
-correlator-standin-3   correlator   17,079  2,345  46.0%  -3.71     -129.1    outline 855.84 x 1,149.12 um
-refiner-standin-1      refiner      11,881  288    44.3%  -3.00     -332.4    top outline and strip rows
-====================== ============ ======= ====== ====== ========= ========= ===============================
+=============== ============ ======= ====== ========= ========= ======= ===================================
+run             level        cells   util.  WNS ns    TNS ns    stage   decided
+=============== ============ ======= ====== ========= ========= ======= ===================================
+correlator-1    correlator   21,011  50.5%  -1.00     -34.66    tree    growth 1.22, outline 779.52 um
+correlator-2    correlator   20,733  54.9%  -1.21     -9.05     place   feedthrough buffers at their pins
+correlator-3    correlator   --      --     0.00      0.00      place   setup repair at placement
+correlator-4    correlator   --      --     -0.91     -5.28     place   no corridor blockage
+correlator-5    correlator   --      --     -0.26     -11.33    route   tree root behind a buffer at the pin
+correlator-6    correlator   21,493  56.4%  -0.25     -11.02    route   routed, GDS and abstract
+refiner-1       refiner      39,536  55.4%  -0.58     -0.58     place   strip sized from the netlist
+refiner-2       refiner      38,709  55.6%  +0.05     0.00      place   placed with the routed views
+=============== ============ ======= ====== ========= ========= ======= ===================================
 
-Utilization is (cells + macros) / core as the floorplan check computes it; at
-the top the correlator instances count as neither. Slack is at the slow corner
-with ideal clocks, after detailed placement.
+Utilization is (cells + macros) / core as the floorplan check computes it,
+fill excluded; at the top the correlator instances count as neither. Runs 2
+and 3 are recorded together, as are refiner runs 1 and 2. From correlator-3
+on, every failing endpoint is a ``broadcast_out`` bound (see correlator-6).

@@ -18,7 +18,10 @@ class CheckError(Exception):
 def read_settings(config):
     settings = {}
     pattern = re.compile(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$")
-    for path in [config.parent.parent / "common.mk", config]:
+    include = re.compile(r"^\s*-?include\s+\$\(PROJECT_HOME\)/(\S+)\s*$")
+    paths = [config.parent.parent / "common.mk", config]
+    while paths:
+        path = paths.pop(0)
         if not path.exists():
             raise CheckError(f"missing settings file {path}")
         for line in path.read_text().splitlines():
@@ -26,6 +29,10 @@ def read_settings(config):
             match = pattern.match(line)
             if match and "$(" not in match.group(2):
                 settings[match.group(1)] = match.group(2)
+            # The top's outline is written by the flow into the build folder.
+            included = include.match(line)
+            if included:
+                paths.insert(0, PROJECT / included.group(1))
     return settings
 
 
@@ -51,9 +58,11 @@ def read_lef(paths):
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = words[1]
-                masters[name]["pins"][pin] = {"use": "SIGNAL", "rects": []}
+                masters[name]["pins"][pin] = {"use": "SIGNAL", "direction": "INPUT", "rects": []}
             elif words[0] == "USE" and pin is not None:
                 masters[name]["pins"][pin]["use"] = words[1]
+            elif words[0] == "DIRECTION" and pin is not None:
+                masters[name]["pins"][pin]["direction"] = words[1]
             elif words[0] == "RECT" and pin is not None:
                 masters[name]["pins"][pin]["rects"].append(tuple(float(v) for v in words[1:5]))
             elif words[0] == "END" and len(words) > 1:
@@ -111,8 +120,11 @@ def read_def(path):
         layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", body))
         design["nets"][name] = {"connections": connections, "layers": layers}
 
+    design["special_vias"] = {}
     for body in section(text, "SPECIALNETS"):
         design["special_layers"] |= set(re.findall(r"(?:ROUTED|NEW) (\w+)", body))
+        points = re.findall(r"\( (-?\d+) (-?\d+) \) (\w+)", body)
+        design["special_vias"][body.split()[0]] = [(int(x), int(y), via) for x, y, via in points]
     return design
 
 
@@ -326,6 +338,62 @@ def check_correlator_macros(design, masters, blocks, report):
     report.check("macro pins face the logic", not facing, f"{len(facing)} facing out {facing}")
 
 
+FEEDTHROUGHS = [("clk", "clk_out"), ("ring_clk", "ring_clk_out"), ("rst_n", "rst_n_out"), ("ring_rst_n", "ring_rst_n_out"),
+                ("scan_en", "scan_en_out"), ("test_mode", "test_mode_out"), ("ring_back_in_valid", "ring_back_out_valid")]
+FEEDTHROUGHS += [(f"broadcast_in[{b}]", f"broadcast_out[{b}]") for b in range(48)]
+FEEDTHROUGHS += [(f"return_in[{b}]", f"return_out[{b + 56}]") for b in range(168)]
+FEEDTHROUGHS += [(f"ring_back_in_data[{b}]", f"ring_back_out_data[{b}]") for b in range(8)]
+FEEDTHROUGHS += [(f"scan_back_in[{b}]", f"scan_back_out[{b}]") for b in range(16)]
+CLOCK_PORTS = {"clk", "ring_clk"}
+
+
+def check_feedthroughs(design, masters, report):
+    # Each output is traced back through buffers, every one with a single
+    # load, to its own input port. A data input's net may feed one more
+    # buffer for the inner loads and nothing else.
+    nets_of_pin = {}
+    for name, net in design["nets"].items():
+        for connection in net["connections"]:
+            nets_of_pin[connection] = name
+    faults = []
+    for source, target in FEEDTHROUGHS:
+        net = nets_of_pin.get(("PIN", target))
+        came_from = ("PIN", target)
+        cells = 0
+        fault = None
+        while fault is None:
+            connections = design["nets"][net]["connections"] if net else []
+            if ("PIN", source) in connections:
+                loads = [c for c in connections if c[0] != "PIN"]
+                if source not in CLOCK_PORTS and len(loads) > 2:
+                    fault = f"{target}: {source} has {len(loads)} loads"
+                elif cells == 0:
+                    fault = f"{target}: no buffer of its own"
+                break
+            drivers = [c for c in connections if c[0] != "PIN" and
+                       masters[design["components"][c[0]]["master"]]["pins"].get(c[1], {}).get("direction") == "OUTPUT"]
+            loads = [c for c in connections if c not in drivers and c != came_from]
+            if net is None or len(drivers) != 1:
+                fault = f"{target}: chain broken at net {net}"
+            elif loads:
+                fault = f"{target}: net {net} also drives {loads[0][0]}"
+            elif not re.match(r"sg13g2_(buf|inv|dlygate)", design["components"][drivers[0][0]]["master"]):
+                fault = f"{target}: driven by {design['components'][drivers[0][0]]['master']} {drivers[0][0]}"
+            else:
+                instance = drivers[0][0]
+                master = masters[design["components"][instance]["master"]]
+                inputs = [pin for pin, shape in master["pins"].items()
+                          if shape["direction"] == "INPUT" and shape["use"] not in ("POWER", "GROUND")]
+                came_from = (instance, inputs[0]) if len(inputs) == 1 else None
+                net = nets_of_pin.get(came_from)
+                cells += 1
+                if cells > 20:
+                    fault = f"{target}: chain longer than 20 cells"
+        if fault:
+            faults.append(fault)
+    report.check("feedthroughs", not faults, f"{len(FEEDTHROUGHS) - len(faults)} of {len(FEEDTHROUGHS)} straight from their input {faults[:3]}")
+
+
 def check_refiner(design, masters, settings, blocks, report):
     units = design["units"]
     instances = sorted((n, c) for n, c in blocks.items() if c["master"] == "correlator")
@@ -351,6 +419,16 @@ def check_refiner(design, masters, settings, blocks, report):
                        and b["rect"][2] >= box[2] and b["rect"][3] >= box[3] for b in design["blockages"]):
                 uncovered.append(f"{name} {layer}")
     report.check("routing blockages over instances", not uncovered, f"{len(uncovered)} uncovered {uncovered[:3]}")
+
+    # TopMetal1 to TopMetal2 vias (the grid's via6_7 arrays) over each instance, on both supplies.
+    unjoined = []
+    for (name, _), box in zip(instances, boxes):
+        for net in ("VDD", "VSS"):
+            vias = [v for v in design["special_vias"].get(net, []) if v[2].startswith("via6_7")
+                    and box[0] <= v[0] <= box[2] and box[1] <= v[1] <= box[3]]
+            if not vias:
+                unjoined.append(f"{name} {net}")
+    report.check("instance supplies joined", not unjoined, f"{len(unjoined)} without TopMetal2 vias {unjoined[:3]}")
 
     die = design["die"]
     stray = [n for n, p in design["pins"].items() if p["use"] not in ("POWER", "GROUND") and
@@ -396,6 +474,7 @@ def main():
             check_layers(design, settings, report, "TopMetal2")
             check_correlator_pins(design, masters, blocks, report)
             check_correlator_macros(design, masters, blocks, report)
+            check_feedthroughs(design, masters, report)
         else:
             check_layers(design, settings, report, None)
             check_refiner(design, masters, settings, blocks, report)

@@ -8,19 +8,17 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_HOME)/build/correlator/synth.v
 export SDC_FILE ?= $(PROJECT_HOME)/constraints/correlator.sdc
 
 # FLOORPLAN
-# 302 rows of 3.78 um by 1,771 sites of 0.48 um, with a margin of 6 sites and one row for the pins.
-export DIE_AREA = 0 0 855.84 1149.12
-export CORE_AREA = 2.88 3.78 852.96 1145.34
+# 302 rows of 3.78 um by 1,612 sites of 0.48 um, with a margin of 6 sites and one row.
+export DIE_AREA = 0 0 779.52 1149.12
+export CORE_AREA = 2.88 3.78 776.64 1145.34
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/correlator_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/correlator_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/correlator_pdn.tcl
 export MACRO_PLACE_HALO = 10 10
 export MACRO_HALO_PINS = 40
 export MACRO_HALO_BACK = 10
-export CORRIDOR_DENSITY = 60
 
 # PLACE
 export PLACE_DENSITY = 0.62
-
-# ABSTRACT
-export ABSTRACT_SOURCE ?= 3_place
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/feedthroughs.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl

@@ -4,21 +4,28 @@ export SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # HARDENED CORRELATOR
-export BLOCK_RESULTS = $(PROJECT_HOME)/build/correlator/results/ihp-sg13g2/correlator/base
-export ADDITIONAL_LEFS += $(BLOCK_RESULTS)/correlator.lef
-export BLOCK_SLOW_LIBS = $(BLOCK_RESULTS)/correlator_slow.lib
-export BLOCK_FAST_LIBS = $(BLOCK_RESULTS)/correlator_fast.lib
+export CORRELATOR_VIEWS = $(PROJECT_HOME)/build/correlator
+export ADDITIONAL_LEFS += $(CORRELATOR_VIEWS)/correlator.lef
+export BLOCK_SLOW_LIBS = $(CORRELATOR_VIEWS)/correlator_slow.lib
+export BLOCK_FAST_LIBS = $(CORRELATOR_VIEWS)/correlator_fast.lib
+export BLOCK_TYP_LIBS = $(CORRELATOR_VIEWS)/correlator_typ.lib
 
 # SYNTHESIS
 export SYNTH_NETLIST_FILES ?= $(PROJECT_HOME)/build/refiner/synth.v
 export SDC_FILE ?= $(PROJECT_HOME)/constraints/refiner.sdc
 
 # FLOORPLAN
-# Strip of 1,010.4 um, 30.24 um channels, four instances of 855.84 um and a 20.16 um end strip.
-export DIE_AREA = 0 0 4584.48 1160.46
-export CORE_AREA = 4.80 3.78 4579.68 1156.68
-export STRIP_WIDTH = 1010.40
+# The flow sizes the strip from the netlist's cell area before the floorplan
+# and writes the outline to outline.mk: cells grown by STRIP_GROWTH (the
+# correlator's growth from synthesis to the tree), plus the six macros, at
+# STRIP_UTILIZATION over the strip, the channels and the end strip.
+export STRIP_GROWTH = 1.23
+export STRIP_UTILIZATION = 0.56
+export LEAST_STRIP = 1010.40
 export INSTANCE_CHANNEL = 30.24
+export END_STRIP = 20.16
+export CORE_MARGIN_X = 4.80
+-include $(PROJECT_HOME)/build/refiner/outline.mk
 export SHARED_BAND = 120
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/refiner_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/refiner_macros.tcl
@@ -30,3 +37,4 @@ export SCAN_LANES = 4
 
 # PLACE
 export PLACE_DENSITY = 0.55
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl

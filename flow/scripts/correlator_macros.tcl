@@ -34,17 +34,3 @@ foreach inst $macros orient {R0 MX} {
 }
 
 add_macro_halos $macros $::env(MACRO_HALO_PINS) $::env(MACRO_HALO_BACK)
-
-# FEEDTHROUGH CORRIDOR
-# Partial blockage over the pin band, so that the feedthroughs' repeaters find room beside the logic.
-set low [$core yMax]
-set high [$core yMin]
-foreach bterm [$block getBTerms] {
-  set box [$bterm getBBox]
-  set low [expr {min($low, [$box yMin])}]
-  set high [expr {max($high, [$box yMax])}]
-}
-set margin [expr {int(3.78 * $dbu)}]
-set corridor [odb::dbBlockage_create $block [$core xMin] [expr {$low - $margin}] [$core xMax] [expr {$high + $margin}]]
-$corridor setMaxDensity $::env(CORRIDOR_DENSITY)
-puts "corridor: [expr {double($low - $margin) / $dbu}] to [expr {double($high + $margin) / $dbu}] um at $::env(CORRIDOR_DENSITY)%"

@@ -25,7 +25,8 @@ for {set b 0} {$b < 56} {incr b} {
   lappend pairs [list "return_out\[$b\]" ""]
 }
 
-foreach name {clk ring_clk rst_n ring_rst_n scan_en test_mode} {
+# The order puts clk and ring_clk on Metal5 slots, the layer of their forwarded copies.
+foreach name {rst_n ring_rst_n clk scan_en ring_clk test_mode} {
   lappend pairs [list $name ${name}_out]
 }
 
