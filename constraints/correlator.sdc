@@ -80,8 +80,33 @@ set_input_delay {*}$on_clk -max $broadcast_arrival [get_ports broadcast_in*]
 set_input_delay {*}$on_clk -min 0.0 [get_ports broadcast_in*]
 
 # The feedthrough has no register. Its bound holds the input delay, which
-# the timer counts into a path that starts at a port.
-set_max_delay -ignore_clock_latency [expr {$broadcast_arrival + $feedthrough}] \
+# the timer counts into a path that starts at a port, and the registers'
+# mean clock arrival that the input delay is measured from once the tree is
+# built. With several corners loaded the maximum bound takes the latest
+# corner and the minimum the earliest.
+proc mean_arrivals {clock} {
+    if {![catch {mean_clock_arrival $clock} value]} {
+        return [list $value]
+    }
+    set values {}
+    foreach scene [sta::scenes] {
+        if {![catch {mean_clock_arrival $clock [$scene name]} value]} {
+            lappend values $value
+        }
+    }
+    if {![llength $values]} {
+        error "correlator.sdc: no mean arrival of $clock"
+    }
+    return $values
+}
+set clk_arrivals [mean_arrivals clk]
+set_max_delay -ignore_clock_latency [expr {$broadcast_arrival + $feedthrough + [tcl::mathfunc::max 0.0 {*}$clk_arrivals]}] \
+    -from [get_ports broadcast_in*] -to [get_ports broadcast_out*]
+
+# The forwarded clock must cross faster than the data, so that each hop adds
+# hold margin at the next instance's input register. This minimum keeps the
+# fastest broadcast bit behind the clock feedthrough (0.22 ns when routed).
+set_min_delay -ignore_clock_latency [expr {[tcl::mathfunc::min {*}$clk_arrivals] + 0.3}] \
     -from [get_ports broadcast_in*] -to [get_ports broadcast_out*]
 
 # RETURN SLOTS
