@@ -711,9 +711,11 @@ module refiner_tb;
     held_word = result_data;
 
     // handshakes
-    beat_taken = sample_valid && sample_ready;
-    command_taken = command_valid && command_ready;
-    word_taken = result_valid && result_ready;
+    // Nothing counts before the first reset has acted, since the design may
+    // start from any state.
+    beat_taken = reset_seen && rst_n && sample_valid && sample_ready;
+    command_taken = reset_seen && rst_n && command_valid && command_ready;
+    word_taken = reset_seen && rst_n && result_valid && result_ready;
 
     if (word_taken)
       check_word(result_data);
@@ -833,7 +835,7 @@ module refiner_tb;
       fail("ring_in_ready stayed 1 after the fifth byte of a frame");
 
     // ring_in
-    byte_taken = ring_in_valid && ring_in_ready;
+    byte_taken = ring_reset_seen && ring_in_valid && ring_in_ready;
     frame_just_taken = 1'b0;
     if (byte_taken) begin
       byte_index++;
@@ -847,7 +849,7 @@ module refiner_tb;
     end
 
     // ring_out
-    if (ring_rst_n && ring_out_valid) begin
+    if (ring_reset_seen && ring_rst_n && ring_out_valid) begin
       frame_in = {frame_in[31:0], ring_out_data};
       bytes_in++;
       if (bytes_in == 5) begin
@@ -855,7 +857,7 @@ module refiner_tb;
         bytes_in = 0;
       end
     end
-    else if (ring_rst_n && bytes_in != 0)
+    else if (ring_reset_seen && ring_rst_n && bytes_in != 0)
       fail($sformatf("ring_out_valid fell after %0d bytes of a frame", bytes_in));
 
     // resets
