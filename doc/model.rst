@@ -71,28 +71,42 @@ next block               frame after the last pass, or one frame later
 
 The model also rejects a case in which a command is taken within 500 cycles of
 a block completion, a bin enable, CONTROL or PIVOT changes within 100 cycles of
-a fit start, a beat-gated event starts late, a STATUS read falls near a change
-of the fitter state, or a clk-domain register is read during a reset.
+a fit start, a STATUS read falls near a change of the fitter state, or a
+clk-domain register is read during a reset. It also rejects an event that
+starts more than two cycles after the beat it waits for, unless the event
+before it waits for the same beat.
 
 Cases
 -----
 
-Every run starts the same way. Beats are offered at pace 220 while both shape
-tables are loaded through the ring (SHAPE_ADDR, then 256 SHAPE_LO and SHAPE_HI
-pairs per table) with the fitter disabled, and CONTROL is then set to 0x4001
-(fitter on, multipath threshold 1/4). The first block's commands follow. At a
-beat chosen by the model the pace drops to 1, so that the first block
-completes at about cycle 150 of a slot B frame. Slot A then starts the block's
-first job in the next frame, under every variant above. The slow start keeps
-the table load well ahead of the first completion even if each ring frame
-takes twice as long as we expect.
+Every run opens the stream at pace 220 and loads the shape tables through the
+ring with the fitter disabled. CONTROL is then set to 0x4001 (fitter on,
+multipath threshold 1/4), and the first block's commands follow.
+
+Single, fit_off, two_jobs and multipath give the same results whichever frame
+their first block completes in, so their block goes to pace 1 as soon as the
+commands are taken. The load ends at a different frame phase under each
+variant, and the four variants still give the same expected files.
+
+The other runs place later events by frame and need the first completion at a
+known phase. For them the beats taken at pace 220 are the clock. A ``wait``
+event waits for the first beat taken after the last command under every
+variant, and a ``pace 1`` event follows it. The model chooses that beat and the
+length of the wait (under 219 cycles) so that the block completes at about
+cycle 150 of a slot B frame. Slot A then starts the block's first job in the
+next frame, under every variant. The ring run places the block after its clk
+reset in the same way, in the frames that start after the reset. The slowest
+variant takes 190 cycles for a ring frame, 1.8 times the nominal estimate,
+while the RTL takes 59 to 75 cycles. These runs therefore stream their first
+block 77,000 to 85,000 cycles into the run, where the load alone would allow
+about 28,000.
 
 =============== ============================================================================
 run             contents
 =============== ============================================================================
 workload        16 channels, 16 PRNs, BPSK and BOC(1,1), two with an echo, 8 passes each;
                 the next block at pace 130 with two more jobs; figure from beat 1,024 to
-                word 32 (132,858 cycles in the model)
+                word 32 (132,847 cycles in the model)
 single          one job, one pass
 reset_clk       two jobs, one lost in mid-pass by a 40-cycle reset, a command lost with
                 it, and two jobs after the reset with a command and a beat waiting at
@@ -101,7 +115,7 @@ reset_ring      one job of six passes; bin 3 off, SHAPE_ADDR set and a read in f
                 when the ring is reset in a frame that starts no fit, then every reset
                 value read back
 backpressure    16 one-pass jobs and a 17th command that waits for a queue entry,
-                result_ready low for about 39,000 cycles, three blocks at pace 1
+                result_ready low for about 17,000 cycles, three blocks at pace 1
 scheduler       a block with no job, one job alone, three jobs of 3, 1 and 2 passes, a
                 command for the next block while the channel's job still waits, and two
                 commands for one channel in one block
@@ -129,6 +143,31 @@ above one sigma. Code Doppler is neglected, as in the hardware. Commands carry
 the true code phase at the block's first sample with an error of up to 0.4 chip,
 and the true Doppler with an error of tens of hertz.
 
+Shape tables
+~~~~~~~~~~~~
+
+A fit reads entries 64 to 192 of both tables, the +-8 taps around each delay
+(Yakima-CORR fitter, section "Arithmetic"). It keeps ``z(t)`` in entries 0 to 23,
+which it writes before it reads them. The runs therefore load entries 64 to 192
+of each table and no others. A table takes one SHAPE_ADDR write and then one
+SHAPE_HI write for each entry. SHAPE_LO keeps its value, so it is only written
+when the BPSK half changes. That happens for every value word, but only three
+times in the slope table, where the BPSK slope is constant on each side of the
+peak. The load takes 392 ring frames, against 1,026 for both full tables.
+
+The model treats the other entries as unknown. Each variant starts with its own
+random word in every entry of both tables, and the load then writes entries 64
+to 192 through the model's ring. A fit that read any other entry would see
+different words under different variants, and the case would fail as
+depending on timing. We left entry 64, and then entry 192, out of the load, and
+every run with a fit failed in this way.
+
+The fitter's passes also read entries outside 64 to 192 and mask those taps.
+Only the x operand of a lane is masked, so in the four-state simulator an
+unloaded entry (X) still turns the sum to X, and the runs fail there. Two-state
+simulation is not affected. All 11 runs pass in Verilator with the memories
+filled with ones or with random words.
+
 Assumptions
 -----------
 
@@ -148,7 +187,7 @@ Use
 ---
 
 ``python3 -m model.cases`` writes every folder under ``tests/cases/`` in about
-20 seconds, and ``python3 -m model.cases --check`` recomputes them and exits
+15 seconds, and ``python3 -m model.cases --check`` recomputes them and exits
 with 1 on any difference, missing or extra file, or surface mismatch. Both take
 run names to limit the work. ``model.cases.pass_records(name)`` returns the
 surface, fitter inputs, CONTROL and fit outputs of every pass of a run.

@@ -6,8 +6,8 @@ import numpy as np
 
 from . import codes, correlator, fitter, ring, signal
 from .correlator import BLOCK_BEATS, TAPS
-from .refiner import (FIRST_FRAME, FRAME_CYCLES, NOMINAL, VARIANTS, Refiner, command_code, doppler_field,
-                      encode_command)
+from .refiner import (FIRST_FRAME, FRAME_CYCLES, NOMINAL, READY_DELAY, SYNC_STAGES, VARIANTS, Refiner, command_code,
+                      doppler_field, encode_command)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
@@ -17,6 +17,7 @@ RUNS = ('workload', 'single', 'reset_clk', 'reset_ring', 'backpressure', 'schedu
 
 CONTROL_ON = 0x4001                 # fitter on, multipath threshold 1/4
 LOAD_PACE = 220                     # beats while the tables load
+LOADED = range(64, 193)             # entries that a fit reads, +-8 taps around its delay
 TARGET_PHASE = 1174                 # block 0 completes early in a slot B frame
 MAX_BEATS = 4096
 
@@ -28,6 +29,7 @@ class Case:
         self.beats = []
         self.events = []
         self.figure = None
+        self.done = None
         self.values, self.slopes = fitter.shape_tables()
 
     def event(self, beat, kind, argument=0):
@@ -45,23 +47,59 @@ class Case:
 
     def load_tables(self):
         self.event(0, 'pace', LOAD_PACE)
-        for frame in ring.shape_load(self.values, self.slopes):
-            self.ring(frame)
+        for table, words in enumerate((self.values, self.slopes)):
+            self.ring(ring.write(0, ring.SHAPE_ADDR, table << 8 | LOADED[0]))
+            low = None
+            for entry in LOADED:
+                # SHAPE_LO keeps its value, so it is sent only when the BPSK half changes.
+                if words[entry] & 0xFFFF != low:
+                    low = words[entry] & 0xFFFF
+                    self.ring(ring.write(0, ring.SHAPE_LO, low))
+                self.ring(ring.write(0, ring.SHAPE_HI, words[entry] >> 16))
 
-    def fast_from(self, first_time=NOMINAL.beat_offset, frame_zero=FIRST_FRAME, first_beat=0, tail=1):
-        """Beat at which the pace drops to tail, so that the block whose first beat is taken at first_time
-        completes at TARGET_PHASE of frames that start at frame_zero."""
+    def ready_beat(self, chain=0):
+        """First beat taken after the events from index chain have completed under every variant."""
+        ready = max(chain_end(self.events[chain:], timing) for timing in VARIANTS)
+        return (ready - NOMINAL.beat_offset) // LOAD_PACE + 2
+
+    def release(self, chain=0, first_beat=0, frame_zero=FIRST_FRAME, tail=1):
+        """Let the block that starts at first_beat stream at pace tail once the events from index chain have
+        completed, so that it completes at TARGET_PHASE of frames that start at frame_zero. Returns the cycle at
+        which the pace changes."""
+        gate = self.ready_beat(chain)
         best = None
-        for switch in range(first_beat + 880, first_beat + 1000):
-            done = first_time + (switch - 1 - first_beat) * LOAD_PACE + tail * (first_beat + BLOCK_BEATS - switch)
-            error = abs((done - frame_zero) % (2 * FRAME_CYCLES) - TARGET_PHASE)
-            if best is None or error < best[0]:
-                best = (error, switch)
-        return best[1]
+        for beat in range(gate, gate + 16):
+            taken = NOMINAL.beat_offset + (beat - 1) * LOAD_PACE
+            done = taken + 1 + tail * (first_beat + BLOCK_BEATS - 1 - beat)
+            wait = (TARGET_PHASE - (done - frame_zero)) % (2 * FRAME_CYCLES)
+            if wait < LOAD_PACE - 1 and (best is None or done + wait < best[0]):
+                best = (done + wait, beat, wait, taken + wait)
+        self.done, beat, wait, switch = best
+        if wait:
+            self.event(beat, 'wait', wait)
+        self.event(beat, 'pace', tail)
+        return switch
 
     def add_beats(self, beats):
         self.beats.extend(beats)
         assert len(self.beats) <= MAX_BEATS
+
+
+def chain_end(events, timing):
+    """Cycle at which a chain of events completes."""
+    beat = events[0][0]
+    time = free = timing.beat_offset + (beat - 1) * LOAD_PACE if beat else timing.event_offset
+    for _, kind, argument in events:
+        if kind == 'ring':
+            time = max(time, free) + timing.ring_bytes
+            free = time + timing.ring_hold
+        elif kind == 'cmd':
+            time += 2
+        elif kind == 'wait':
+            time += argument
+        elif kind == 'reset':
+            time += argument + SYNC_STAGES + READY_DELAY
+    return time
 
 
 def code_phase_at(sat, first_beat):
@@ -74,6 +112,9 @@ def stream(case, satellites, blocks):
 
 # CASES
 
+# The first four runs give the same results at any frame phase, so their first block streams at pace 1 as soon
+# as its commands are in. The others need their first completion at TARGET_PHASE and call release().
+
 def single():
     case = Case('single', 101)
     sat = signal.satellite(7, 412.3, 1830.0, 0.35, carrier_phase=40)
@@ -81,7 +122,7 @@ def single():
     case.load_tables()
     case.ring(ring.write(0, ring.CONTROL, CONTROL_ON))
     case.command(4, sat, 1, code_error=0.21, doppler_error=-35)
-    case.event(case.fast_from(), 'pace', 1)
+    case.event(0, 'pace', 1)
     case.event(BLOCK_BEATS, 'end')
     return case
 
@@ -97,7 +138,7 @@ def fit_off():
     word = encode_command(1, 3, False, 2, 1023 << 16 | 0x9A00, doppler_field(-950))
     case.event(0, 'cmd', word)
     case.command(9, second, 5, code_error=-0.4, doppler_error=45)
-    case.event(case.fast_from(), 'pace', 1)
+    case.event(0, 'pace', 1)
     case.event(BLOCK_BEATS, 'end')
     return case
 
@@ -111,7 +152,7 @@ def two_jobs():
     case.ring(ring.write(0, ring.CONTROL, CONTROL_ON))
     case.command(2, strong, 3, code_error=0.3, doppler_error=25)
     case.command(11, weak, 5, code_error=-0.25, doppler_error=-40)
-    case.event(case.fast_from(), 'pace', 1)
+    case.event(0, 'pace', 1)
     case.event(BLOCK_BEATS, 'end')
     return case
 
@@ -127,25 +168,19 @@ def multipath():
     case.command(0, plain, 1, code_error=0.1, doppler_error=15)
     case.command(5, echoed, 5, code_error=-0.15, doppler_error=-20)
     case.command(7, boc, 2, code_error=0.12, doppler_error=30)
-    case.event(case.fast_from(), 'pace', 1)
+    case.event(0, 'pace', 1)
     case.event(BLOCK_BEATS, 'end')
     return case
 
 
 def frame_start(case, frame_offset):
     """Nominal start of the frame frame_offset frames after block 0's first pass."""
-    done = block_done_nominal(case)
     frame = 0
     while True:
         start = FIRST_FRAME + frame * FRAME_CYCLES
-        if frame % 2 == 0 and start - FRAME_CYCLES + NOMINAL.decision >= done + NOMINAL.start_latency:
+        if frame % 2 == 0 and start - FRAME_CYCLES + NOMINAL.decision >= case.done + NOMINAL.start_latency:
             return start + frame_offset * FRAME_CYCLES
         frame += 1
-
-
-def block_done_nominal(case):
-    switch, tail = [(beat, argument) for beat, kind, argument in case.events if kind == 'pace' and argument < LOAD_PACE][0]
-    return NOMINAL.beat_offset + (switch - 1) * LOAD_PACE + tail * (BLOCK_BEATS - switch)
 
 
 def beat_at(time, done, pace):
@@ -160,8 +195,8 @@ def bins():
     case.load_tables()
     case.ring(ring.write(0, ring.CONTROL, CONTROL_ON))
     case.command(6, sat, 6, code_error=-0.2, doppler_error=55)
-    case.event(case.fast_from(), 'pace', 1)
-    done = block_done_nominal(case)
+    case.release()
+    done = case.done
     pace = 8
     case.event(BLOCK_BEATS, 'pace', pace)
     off = beat_at(frame_start(case, 2) + 300, done, pace)
@@ -181,8 +216,8 @@ def reset_ring():
     case.load_tables()
     case.ring(ring.write(0, ring.CONTROL, CONTROL_ON))
     case.command(6, sat, 6, code_error=0.33, doppler_error=-12)
-    case.event(case.fast_from(), 'pace', 1)
-    done = block_done_nominal(case)
+    case.release()
+    done = case.done
     pace = 8
     case.event(BLOCK_BEATS, 'pace', pace)
 
@@ -210,8 +245,8 @@ def reset_clk():
     case.ring(ring.write(0, ring.CONTROL, CONTROL_ON))
     case.command(1, first, 1, code_error=0.2, doppler_error=20)
     case.command(2, second, 6, code_error=-0.3, doppler_error=-30)
-    case.event(case.fast_from(), 'pace', 1)
-    done = block_done_nominal(case)
+    case.release()
+    done = case.done
     pace = 16
     case.event(BLOCK_BEATS, 'pace', pace)
 
@@ -241,17 +276,14 @@ def backpressure():
         case.command(chan, sat, 1, code_error=float(generator.uniform(-0.3, 0.3)),
                      doppler_error=float(generator.uniform(-40, 40)))
     # Block 1 streams slowly until the 17th command is taken, to keep that far from its completion.
-    tail = 4
-    switch = case.fast_from(tail=tail)
-    case.event(switch, 'pace', tail)
+    switch_time = case.release(tail=4)
 
     # The stall ends early in a slot B frame, so slot A takes the next job first.
-    switch_time = NOMINAL.beat_offset + (switch - 1) * LOAD_PACE
-    stall_end = frame_start(case, 37) + 400
-    case.event(switch, 'stall', stall_end - switch_time)
+    stall_end = frame_start(case, 13) + 400
+    case.event(0, 'stall', stall_end - switch_time)
 
     # The 17th command waits for the first job to leave the full queue.
-    case.command(0, sats[3], 2, beat=switch, code_error=0.2, first_beat=BLOCK_BEATS)
+    case.command(0, sats[3], 2, code_error=0.2, first_beat=BLOCK_BEATS)
     case.event(0, 'pace', 1)
     case.event(2 * BLOCK_BEATS, 'wait', 2000)
     case.command(3, sats[7], 2, beat=2 * BLOCK_BEATS, code_error=-0.1, first_beat=2 * BLOCK_BEATS)
@@ -268,9 +300,8 @@ def scheduler():
     stream(case, sats, 4)
     case.load_tables()
     case.ring(ring.write(0, ring.CONTROL, CONTROL_ON))
-    case.event(case.fast_from(), 'pace', 1)
-    pace = 8
-    case.event(BLOCK_BEATS, 'pace', pace)
+    case.release()
+    case.event(BLOCK_BEATS, 'pace', 4)
 
     # block 0 has no job; block 1 one job alone
     case.command(1, sats[0], 2, beat=BLOCK_BEATS + 256, first_beat=BLOCK_BEATS, code_error=0.1)
@@ -332,9 +363,10 @@ def ring_case():
     case.ring(ring.read(0, ring.SHAPE_ADDR))
 
     # refused in a clk reset that starts while node 0 holds the write
-    cut = 960
     entry = case.values[0x81]
     case.ring(ring.write(0, ring.SHAPE_LO, entry & 0xFFFF))
+    cut = case.ready_beat()
+    chain = len(case.events)
     case.ring(ring.write(0, ring.SHAPE_HI, entry >> 16), cut)
     case.event(0, 'reset', 64)
     for address in (ring.CONTROL, ring.PIVOT, ring.STATUS, ring.SHAPE_ADDR):
@@ -342,9 +374,8 @@ def ring_case():
     case.ring(ring.write(0, ring.PIVOT, 0x0180))
     case.ring(ring.write(0, ring.CONTROL, 0x3001))
     case.command(12, sat, 2, code_error=0.25, doppler_error=-30, first_beat=cut)
-    release = NOMINAL.beat_offset + (cut - 1) * LOAD_PACE + NOMINAL.ring_bytes + 64 + 2
-    first_time = NOMINAL.beat_offset + cut * LOAD_PACE
-    case.event(case.fast_from(first_time, release + FIRST_FRAME, cut), 'pace', 1)
+    release = NOMINAL.beat_offset + (cut - 1) * LOAD_PACE + NOMINAL.ring_bytes + 64 + SYNC_STAGES
+    case.release(chain, cut, release + FIRST_FRAME)
     case.event(cut + BLOCK_BEATS, 'end')
     return case
 
@@ -366,7 +397,7 @@ def workload():
     for chan, sat in enumerate(sats):
         case.command(chan, sat, 8, code_error=float(generator.uniform(-0.4, 0.4)),
                      doppler_error=float(generator.choice([-1, 1]) * generator.uniform(10, 60)))
-    case.event(case.fast_from(), 'pace', 1)
+    case.release()
     case.event(BLOCK_BEATS, 'pace', 130)
     case.command(3, sats[2], 1, beat=BLOCK_BEATS + 20, code_error=0.15, first_beat=BLOCK_BEATS)
     case.command(7, sats[6], 3, beat=BLOCK_BEATS + 20, code_error=-0.2, first_beat=BLOCK_BEATS)
@@ -383,12 +414,25 @@ BUILDERS = dict(workload=workload, single=single, reset_clk=reset_clk, reset_rin
 # MODEL RUNS
 
 def simulate(case, timing=NOMINAL):
-    model = Refiner(case.beats, case.events, timing, tables=(case.values, case.slopes))
+    model = Refiner(case.beats, case.events, timing, tables=unknown_tables(case, timing))
     return model.run()
 
 
-def margins(model):
+def unknown_tables(case, timing):
+    """Shape tables before the load, with a random word in every entry. Each variant has its own words, so that a
+    fit that reads an entry the case does not load makes the variants differ."""
+    generator = np.random.default_rng([case.seed, VARIANTS.index(timing)])
+    return [[int(word) for word in generator.integers(0, 1 << 32, 256)] for _ in range(2)]
+
+
+def margins(case, model):
     problems = list(model.hazards)
+    # An event that waits for a beat must not also wait for the events before it, unless they wait for the same beat.
+    previous = 0
+    for (beat, kind, _), time in zip(case.events, model.event_times):
+        if beat > previous and time > model.beat_times[beat - 1] + 2:
+            problems.append('%s at beat %d starts %d cycles after it' % (kind, beat, time - model.beat_times[beat - 1]))
+        previous = max(previous, beat)
     for taken in model.command_times:
         near = min((abs(taken - done) for done in model.completions), default=1 << 30)
         if near < 500:
@@ -401,7 +445,7 @@ def expected(case):
     outcomes = []
     for timing in VARIANTS:
         model = simulate(case, timing)
-        problems = margins(model)
+        problems = margins(case, model)
         if problems:
             raise RuntimeError('%s, variant %d: %s' % (case.name, VARIANTS.index(timing), '; '.join(sorted(set(problems)))))
         outcomes.append((model.word_sections, model.frame_sections, model))

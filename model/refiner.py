@@ -143,6 +143,7 @@ class Refiner:
         self.word_times = []
         self.completions = []
         self.command_times = []
+        self.event_times = []
 
         # stream
         self.pace = 1
@@ -475,6 +476,7 @@ class Refiner:
                 return
             if beat and len(self.beat_times) > beat + 1:
                 self.hazards.append('event %d starts %d beats after its beat' % (self.event_index, len(self.beat_times) - beat))
+            self.event_times.append(time)
             self.start_event(kind, argument, time)
 
     def start_event(self, kind, argument, time):
