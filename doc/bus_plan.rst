@@ -6,7 +6,7 @@ east through each instance's corridor and back. No feedthrough holds a
 register. Every station of a bus is either in the top's strip or inside the
 instance that uses it, and the same netlist serves all four positions, so a
 latency that holds at one position holds at all of them. The budgets for each
-hop are derived in the partition port budgets note, and the pin order of the
+hop are derived in the plan (Yakima-CORR plan, section "Port budgets"), and the pin order of the
 corridor in the Yakima-CORR floorplan, section "Pins and corridor".
 
 Buses
