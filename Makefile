@@ -9,7 +9,7 @@ include tools/sim.mk
 -include flow/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff bench early model-cases design-lists floorplan-correlator equiv-placed-correlator FORCE \
+.PHONY: all ci signoff bench early flat-timing model-cases design-lists floorplan-correlator equiv-placed-correlator FORCE \
         $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
         $(addprefix bench-,$(LEVELS))
 .PHONY: checks xcheck latency
@@ -116,6 +116,25 @@ xcheck:
 
 latency:
 	SIM_COMMAND='$(SIM_RTL_COMMAND)' CHECKS_BUILD=$(CHECKS_BUILD) tests/latency/run.sh $(CHECKS_RTL)
+
+# FLAT TIMING
+# Both levels' final netlists and extracted parasitics from their sign-off
+# runs, each mode and corner in a session of its own.
+FLAT_TOP = $(BUILD)/signoff/refiner
+FLAT_BLOCK = $(BUILD)/signoff/correlator
+FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/flat/$(mode)_$(corner).rpt))
+
+flat-timing: $(FLAT_RUNS)
+	python3 scripts/flat_summary.py $(FLAT_RUNS)
+
+$(BUILD)/flat/%.rpt: FORCE
+	@mkdir -p $(BUILD)/flat
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_BLOCK_NETLIST=$(FLAT_BLOCK)/layout/final.v \
+	FLAT_TOP_SPEF=$(firstword $(wildcard $(FLAT_TOP)/parasitics/$(word 2,$(subst _, ,$*))*.spef) missing-top-spef) \
+	FLAT_BLOCK_SPEF=$(firstword $(wildcard $(FLAT_BLOCK)/parasitics/$(word 2,$(subst _, ,$*))*.spef) missing-block-spef) \
+	FLAT_REPORT=$@ $(OPENROAD_EXE) -no_init -exit scripts/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1 || \
+	  { tail -5 $(BUILD)/flat/$*.log; exit 1; }
 
 # CI
 # Each step runs on its own, so one failure leaves the others to report.

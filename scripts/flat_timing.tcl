@@ -53,16 +53,27 @@ foreach instance [get_cells u_correlator_*] {
 }
 
 # RESULTS
-set setup_wns [sta::worst_slack_cmd max]
-set hold_wns [sta::worst_slack_cmd min]
-set setup_tns [sta::total_negative_slack_cmd max]
-set hold_tns [sta::total_negative_slack_cmd min]
+proc figure {command} {
+  with_output_to_variable text $command
+  if {![regexp {(-?[0-9]+\.[0-9]+)\s*$} [string trim $text] -> value]} {
+    error "flat timing: no figure in '$text'"
+  }
+  return $value
+}
+set setup_wns [figure {report_worst_slack -max -digits 4}]
+set hold_wns [figure {report_worst_slack -min -digits 4}]
+set setup_tns [figure {report_tns -max -digits 4}]
+set hold_tns [figure {report_tns -min -digits 4}]
 
 set out [open $report w]
 puts $out [format "mode %s corner %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 close $out
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
-report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+with_output_to_variable paths {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3}
+with_output_to_variable hold_paths {report_checks -path_delay min -group_path_count 5 -digits 3}
+set out [open $report a]
+puts $out $paths
+puts $out $hold_paths
+close $out
 puts [format "flat timing %s %s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
