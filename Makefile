@@ -9,7 +9,7 @@ include tools/sim.mk
 -include flow/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff bench early flat-timing model-cases design-lists floorplan-correlator equiv-placed-correlator FORCE \
+.PHONY: all ci signoff bench early flat-timing ir-total model-cases design-lists floorplan-correlator equiv-placed-correlator FORCE \
         $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
         $(addprefix bench-,$(LEVELS))
 .PHONY: checks xcheck latency
@@ -135,6 +135,11 @@ $(BUILD)/flat/%.rpt: FORCE
 	FLAT_BLOCK_SPEF=$(firstword $(wildcard $(FLAT_BLOCK)/parasitics/$(word 2,$(subst _, ,$*))*.spef) missing-block-spef) \
 	FLAT_REPORT=$@ $(OPENROAD_EXE) -no_init -exit scripts/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1 || \
 	  { tail -5 $(BUILD)/flat/$*.log; exit 1; }
+
+# IR DROP OF BOTH LEVELS
+# The drops of the top and of a correlator add, and share the 3% of a rail.
+ir-total:
+	python3 scripts/ir_total.py
 
 # CI
 # Each step runs on its own, so one failure leaves the others to report.
