@@ -41,9 +41,9 @@ core         773.76 x 1,141.56 um  1,612 sites by 302 rows, 883,293 um2
 die          779.52 x 1,149.12 um  core plus 2.88 um (x) and 3.78 um (y)
 ============ ===================== ==========================================
 
-The routed instance came to 356,300 um2 of cells and 56.4% utilization. The
-floorplan snaps the core's lower edge to a whole row, so the die margin in y is
-one row (3.78 um).
+With scan stitched, the routed instance came to 350,600 um2 of cells and 55.7%
+utilization. The floorplan snaps the core's lower edge to a whole row, so the
+die margin in y is one row (3.78 um).
 
 Synthesis buffers don't survive into the layout. Timing-driven global
 placement removes all of them (1,143 in the correlator) and repair rebuilds
@@ -100,6 +100,12 @@ buffer at the pin, so the port net carries two loads. The 247 pairs are built
 after global placement, before repair, and the floorplan check traces each
 output back to its input through single-load buffers.
 
+``scan_en_out`` has only the static 7.5 ns bound, against which repair had
+shrunk its single driver to sg13g2_buf_1 and left a 0.94 ns edge at the port.
+It is driven instead by a chain of three sg13g2_buf_8, a third of the width
+apart and marked dont_touch, so that repair keeps them. The routed chain takes
+0.48 ns at the slow corner and leaves with a 0.07 ns edge.
+
 The forwarded clocks ``clk_out`` and ``ring_clk_out`` are driven by one
 sg13g2_buf_16 each, fixed on a site next to the input pin, across the whole
 width on Metal4 and Metal5 with a non-default rule of double width and
@@ -116,7 +122,10 @@ Clock tree
 ----------
 
 Leaf clusters hold eight sinks, for the library's fanout limit. The surface
-macros' clock pins get a latency of -0.5 ns before the tree is built. The
+macros' clock pins get a latency of -0.5 ns before the tree is built. At the
+top, the tree builder takes ``u_correlator_0/clk`` as a sink whose insertion
+delay is the view's clock tree path (1.10 ns at the slow corner, lightest
+load), so that the instance's registers are clocked with the top's own. The
 router's own tree options, which bound the skew to 0.3 ns and build pin
 latencies as skew, are set in the tool layer (see ``tools/``). With them the
 routed instance clocks the macros 0.51 ns before the mean register. Without
@@ -157,31 +166,33 @@ Top outline
 
 The top's strip is at the west end, and its width is derived from the top's
 netlist each time the floorplan runs. The cells' area in the netlist is grown
-by the correlator's measured factor (1.23), the six macros are added, and the
-sum is divided by 56%, which gives the area of the strip, the channels and the
-end strip together. The instances count as neither cells nor core. The strip
-never gets narrower than 1,010.4 um, which holds a 784.48 um sample macro with
-its west halo and about 215 um for the broadcast launch and fitter input
-registers.
+by the top's measured factor (1.31, from synthesis to the routed layout, with
+scan, the tree, repair and the antenna cells), the six macros are added, and
+the sum is divided by 56%, which gives the area of the strip, the channels and
+the end strip together. The instances count as neither cells nor core. The
+strip never gets narrower than 1,010.4 um, which holds a 784.48 um sample
+macro with its west halo and about 215 um for the broadcast launch and fitter
+input registers.
 
-The present netlist, with the fitter at about 23,000 cells, has 559,800 um2 of
+The present netlist, 27,349 cells with the reworked fitter, has 485,700 um2 of
 cells and 471,700 um2 of macros, and gives:
 
 =================== ========= ===============================
 item                width um  note
 =================== ========= ===============================
 margin              4.80      10 sites
-strip               1,645.92  3,429 sites
+strip               1,565.28  3,261 sites
 channel             30.24     63 sites, one before each instance
 correlator          779.52    four times, all R0
 end strip           20.16     ties and loop-backs
 margin              4.80
-total               4,914.72
+total               4,834.08
 =================== ========= ===============================
 
 The instance is 1,149.12 um high, so the top's core is 305 rows (1,152.90 um)
-and its die 1,160.46 um. Once the fitter is cut to its target, the strip
-narrows with the netlist and no setting changes.
+and its die 1,160.46 um. The routed top came to 635,700 um2 of cells and 56.0%.
+When the fitter is cut further, the strip narrows with the netlist and no
+setting changes.
 
 Strip rows
 ----------
@@ -207,18 +218,46 @@ run along the whole outline and are the top's supply pins. Over the instances
 the top adds no straps of its own. The instances' TopMetal1 straps are joined to
 TopMetal2 by vias only.
 
-The top's signals route on Metal1 to Metal5 in the strip, the channels and the
+The top's signals route on Metal2 to Metal5 in the strip, the channels and the
 end strip. Routing blockages on Metal1 to Metal5 cover each instance, so no top
 wire crosses one.
+
+Which TopMetal1 straps fall into the end strip depends on the strip's width,
+and so on the netlist. The grid adds a strap of each supply at the core's east
+edge where the pitch leaves none, and the floorplan check fails any stretch of
+Metal1 rail that has no via stack up to the straps. The uncovered Metal1 VSS
+channel at the east end, reported once with the views from the tree, has not
+come back with the routed views, neither at the present strip width nor at
+the 1,650.24 um of that run.
+
+The correlator's abstract carries no antenna areas, so the router can't see
+the gates behind an instance pin nor the diffusion that drives an instance
+output. Before global routing, ``block_antennas.tcl`` puts an
+sg13g2_antennanp outside each instance input pin, in the channel on the side
+of its driver, and one beside every gate that an instance output drives. The
+cells are then legalized with the rest.
+
+The top's GDS is merged with the correlator's routed GDS
+(``build/correlator/final.gds``), which holds the instance's own SRAMs, so the
+top's final GDS is complete.
+
+ECO
+---
+
+The few ends that the extracted wires leave late are mended on the routed
+database, not by a new run. ``eco_timing.tcl`` reads the final database with
+its parasitics, steps each buffer or delay cell on a late path to the next
+faster cell while the end gains setup at the slow corner and keeps its hold at
+the fast one, aims 30 ps past zero, and routes the touched nets again. The
+result is written as the fill database of the flow variant ``eco``, whose
+report and GDS steps then write the final database, DEF and GDS. The views and
+``final.def`` come from that variant.
 
 Scan
 ----
 
 Flops are swapped for their scan twins right after the floorplan, because the
-kit's scan replacement crashes once the grid is built. Until the chains are
-stitched, SCD takes the flop's own D. Stitching by location after global
-placement will make 16 lanes through each correlator (segments of about 175
-flops, each ending in a lockup latch sg13g2_dllrq_1 with RESET_B tied high) and
-four chains at the top. Within a segment flops are grouped by clock, with a
-lockup latch at each change of clock, and no chain ends on a synchronizer's
-first stage.
+kit's scan replacement crashes once the grid is built. The chains are
+stitched by location after global placement, as 16 lanes through each
+correlator and four chains at the top, and the detailed placer legalizes the
+lockup latches. The chains are described in the Yakima-CORR scan note.

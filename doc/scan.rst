@@ -17,8 +17,8 @@ correlator in turn, come back along the buffered return lanes, and are taken
 by a capture flop at the top's west edge that drives ``scan_out[i]``. The top's
 four own chains run from ``scan_in[16..19]`` to ``scan_out[16..19]``.
 
-The top has 6,023 flops, twice the 3,000 that the plan assumed. Four chains of
-them would be 1,506 flops long, over the limit of 1,000. The script therefore
+The top has 5,800 flops, about twice the 3,000 that the plan assumed. Four
+chains of them would be 1,450 flops long, over the limit of 1,000. The script therefore
 gives each lane a tail of top flops after its capture flop, so that all 20
 chains come out about equal. On the current placement:
 
@@ -26,8 +26,8 @@ chains come out about equal. On the current placement:
 chain                 count flops        elements
 ===================== ===== ============ ================================================
 correlator segment    16    172 to 173   own flops, 1 or 2 lockup latches
-lane                  16    854          4 segments, capture flop, 161 to 165 top flops
-top chain             4     851 to 852   top flops, at most 1 lockup latch
+lane                  16    843          4 segments, capture flop, 150 to 154 top flops
+top chain             4     840          top flops, at most 1 lockup latch
 ===================== ===== ============ ================================================
 
 The correlator has 2,758 flops (25 on ``ring_clk``) and gets 19 lockup latches,
@@ -88,7 +88,33 @@ followed by the elements from scan input to output. Lockup latches have the
 prefix ``latch:``, and elements inside a block are written
 ``u_correlator_0/name``. The top reads the correlator's list through
 ``SCAN_BLOCK_CHAINS`` and writes whole lanes, whose count includes the capture
-flop.
+flop. It finds the blocks of a lane by following the lane from ``scan_in``
+through the instances' ``scan_in`` and ``scan_next`` pins. Timing-driven
+global placement may already have put buffers or inverter pairs on that way,
+so both are followed, and the script stops if a lane reaches a block inverted.
+The top's place stage lists the correlator's chain list among its inputs, so
+a new correlator placement places the top again.
+
+Chain check
+-----------
+
+The floorplan check (``scripts/check_floorplan.py``) reads the chain list
+beside the placed DEF and fails the layout unless:
+
+- the correlator has 16 lanes, and the top 16 lanes and ``SCAN_LANES`` (4)
+  chains of its own,
+- every chain is at most ``SCAN_MAX_LENGTH`` flops long, and its count equals
+  its flops,
+- no synchronizer first stage is the last flop before a lockup latch or the
+  port,
+- every change of clock has a lockup latch, the latch opens on the clock of the
+  flop before it, and every correlator segment ends on a latch,
+- every scan flop of the level is in exactly one chain.
+
+Clocks are traced in the DEF through buffers and clock gates to a port. A
+chain list with one lane missing, one segment end latch removed, one count set
+to 1,200 and two synchronizer first stages moved to the end of their segments
+failed all five checks.
 
 Settings
 --------
@@ -114,7 +140,9 @@ kit's cell models and no specify blocks::
 
 The command line is ``SIM_SCAN_COMMAND`` in ``tools/sim.mk``. A netlist of a
 placed layout is written by ``flow/scripts/write_netlist.tcl`` (``ODB_FILE``,
-``NETLIST_FILE``). The testbench
+``NETLIST_FILE``). ``make scan-correlator`` and ``make scan-refiner`` write the
+netlists of the placed databases and run the test, the top with the
+correlator's placed netlist. The testbench
 holds ``test_mode`` and ``scan_en`` at 1 and both resets high, runs both clocks
 at 40 ns in phase, and holds every other input at 0. It shifts a pseudo-random
 pattern into every chain for the longest chain's length plus 64 cycles. Inputs
@@ -135,14 +163,31 @@ script exit 1.
 ================================= ======= ========== ========
 netlist                           chains  checks     errors
 ================================= ======= ========== ========
-correlator, stitched, legalized   16      7,635      0
-top with four correlators         20      18,459     0
+correlator, placed by the flow    16      7,635      0
+top, placed by the flow           20      18,239     0
 correlator, one SCD pair swapped  16      7,635      103
 ================================= ======= ========== ========
 
 The broken netlist exchanged the SCD nets of flops 40 and 41 of lane 3, and
 the test failed from the first compared bit of that lane. The correlator runs
 in about 3 s and the top in 10 s.
+
+Shift paths in the flow
+-----------------------
+
+The flow times the shift paths at the functional 7.5 ns, so that repair sees
+them, and mends their hold. Three kinds of path can't be judged at that clock
+and have no setup check in the flow (``flow/scripts/scan_exceptions.tcl``):
+
+- paths through a lockup latch, because a segment's end latch opens half a
+  cycle before ``scan_next`` is due and a latch between ``clk`` and
+  ``ring_clk`` meets ``ring_clk`` at an unrelated edge,
+- the top's capture flops, which the far block's end latch reaches through
+  four return lanes,
+- ``scan_in`` into a chain that starts on ``ring_clk`` flops.
+
+Their setup is for sign-off's shift mode, where both clocks run at 40 ns in
+phase.
 
 Open points
 -----------
@@ -151,5 +196,6 @@ Open points
   (ideal clocks, slow corner). The end latch reaches ``scan_next`` with 3.0 ns
   of slack, and the scan inputs have 0.20 ns of hold. Flat shift timing of the
   return lanes into the capture flops has not been run.
-- The netlists above were stitched on copies of the current global placements,
-  not by the flow itself.
+- In the functional mode the constraints still give ``scan_next`` an output
+  delay of 3.75 ns, which the end latch misses by 0.8 ns because it opens on
+  the falling edge.

@@ -28,10 +28,13 @@ export LOAD_ADDITIONAL_FILES = 0
 
 # Scan flops must be in before the grid: the kit's scan swap crashes once the grid exists.
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
-export SCAN_LANES ?= 16
 
 # PLACE
 export PLACE_DENSITY ?= 0.62
+
+# The chains are stitched by location after global placement, so that the
+# detailed placer legalizes the lockup latches and repair sees the shift paths.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # CTS
 # CTS_TOOL_ARGS carries the router's own tree options, from the tool layer.

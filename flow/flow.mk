@@ -13,8 +13,20 @@ PLATFORM_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_s
 SRAM_LEFS = $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x*_c2_bm_bist.lef)
 SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
+# TIMING LIBRARIES
+# Each level's slow and fast corners, its macros and hardened blocks included.
+timing_macros_correlator = RM_IHPSG13_1P_256x48_c2_bm_bist
+timing_macros_refiner = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+timing_blocks_slow_refiner = $(PROJECT_DIR)/build/correlator/correlator_slow.lib
+timing_blocks_fast_refiner = $(PROJECT_DIR)/build/correlator/correlator_fast.lib
+slow_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(timing_macros_$(1)),$(SRAM_LIB_DIR)/$(macro)_slow_1p08V_125C.lib) $(timing_blocks_slow_$(1))
+fast_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(timing_macros_$(1)),$(SRAM_LIB_DIR)/$(macro)_fast_1p32V_m55C.lib) $(timing_blocks_fast_$(1))
+
 level_dir = $(PROJECT_DIR)/build/$(1)
 level_results = $(call level_dir,$(1))/results/ihp-sg13g2/$(1)/base
+eco_results = $(call level_dir,$(1))/results/ihp-sg13g2/$(1)/eco
 level_stamps = $(call level_dir,$(1))/stamps
 level_make = $(MAKE) --no-print-directory -C $(call level_dir,$(1)) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(call level_dir,$(1)) \
@@ -62,9 +74,10 @@ LATER_SECTIONS = PLACE CTS "GLOBAL ROUTE" "DETAILED ROUTE" FINISH
 scripts_floorplan = tracks.tcl fastroute.tcl scan_swap.tcl macro_halos.tcl
 scripts_floorplan_correlator = correlator_pins.tcl correlator_macros.tcl correlator_pdn.tcl
 scripts_floorplan_refiner = refiner_rows.tcl refiner_pins.tcl refiner_macros.tcl refiner_pdn.tcl strip_outline.py
-scripts_place = place_repair.tcl
+scripts_place = place_repair.tcl scan_stitch.tcl scan_exceptions.tcl
 scripts_place_correlator = feedthroughs.tcl
-scripts_cts = pre_cts.tcl post_cts.tcl clock_report.tcl
+scripts_cts = pre_cts.tcl post_cts.tcl clock_report.tcl scan_exceptions.tcl
+scripts_grt_refiner = block_antennas.tcl
 
 later_synth = $(STAGES)
 later_floorplan = $(wordlist 2,7,$(later_synth))
@@ -84,7 +97,12 @@ netlist = $(PROJECT_DIR)/build/$(1)/synth.v
 constraints = $(PROJECT_DIR)/constraints/$(1).sdc
 BLOCK_VIEW_FILES = $(addprefix $(PROJECT_DIR)/build/correlator/,correlator.lef correlator_slow.lib correlator_typ.lib correlator_fast.lib)
 synth_inputs = $(call netlist,$(1)) $(call constraints,$(1)) $(if $(filter refiner,$(1)),$(BLOCK_VIEW_FILES))
-stage_inputs = $(if $(filter synth,$(2)),$(call synth_inputs,$(1)),$(call level_results,$(1))/$(result_$(previous_$(2))))
+# The top's chains run through the correlator's, so its place stage reads
+# their list, and its GDS takes in the correlator's.
+BLOCK_CHAINS = $(PROJECT_DIR)/build/correlator/scan_chains.txt
+inputs_place_refiner = $(BLOCK_CHAINS)
+inputs_finish_refiner = $(PROJECT_DIR)/build/correlator/final.gds
+stage_inputs = $(if $(filter synth,$(2)),$(call synth_inputs,$(1)),$(call level_results,$(1))/$(result_$(previous_$(2)))) $(inputs_$(2)_$(1))
 
 # The top's strip is sized from its netlist just before its floorplan.
 strip_outline = python3 $(FLOW_DIR)/scripts/strip_outline.py $(call level_results,refiner)/1_2_yosys.v \
@@ -117,7 +135,7 @@ endef
 $(foreach level,correlator refiner,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
 # LEVEL TARGETS
-.PHONY: FORCE $(foreach stage,place cts grt route final timing,$(stage)-correlator $(stage)-refiner) \
+.PHONY: FORCE $(foreach stage,place cts grt route eco final timing,$(stage)-correlator $(stage)-refiner) \
         abstract-correlator picture-correlator picture-refiner
 
 define level_rules
@@ -132,19 +150,62 @@ $(call level_results,$(1))/3_place.def: $(call level_results,$(1))/3_place.odb
 	ODB_FILE=$$< DEF_FILE=$$@ $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/scripts/write_def.tcl \
 	  > $(call level_dir,$(1))/write_def.log 2>&1
 
-$(call level_dir,$(1))/final.def: $(call level_results,$(1))/6_final.odb
-	cp $(call level_results,$(1))/6_final.def $$@
+eco-$(1): $(call eco_results,$(1))/6_final.odb
 
-$(call level_dir,$(1))/final.gds: $(call level_results,$(1))/6_final.odb
-	cp $(call level_results,$(1))/6_final.gds $$@
+$(call level_dir,$(1))/final.def: $(call eco_results,$(1))/6_final.odb
+	cp $(call eco_results,$(1))/6_final.def $$@
+
+$(call level_dir,$(1))/final.gds: $(call eco_results,$(1))/6_final.odb
+	cp $(call eco_results,$(1))/6_final.gds $$@
+
+# ECO
+# The routed database gets a last round of sizing for the few ends that the
+# extracted wires leave late. It is written as the fill database of the flow
+# variant eco, which the open flow's report and GDS steps then finish.
+$(call level_stamps,$(1))/eco: $(call level_results,$(1))/6_final.odb FORCE
+	@python3 $(FLOW_DIR)/scripts/stamp.py $$@ \
+	  --files $$< $(call level_results,$(1))/6_final.spef $(call constraints,$(1)) $(call slow_libs,$(1)) $(call fast_libs,$(1)) \
+	    $(FLOW_DIR)/scripts/eco_timing.tcl $(FLOW_DIR)/scripts/scan_exceptions.tcl \
+	  --results $(call eco_results,$(1)) --clean 6_ --outputs $(call level_dir,$(1))/final.def $(call level_dir,$(1))/final.gds
+
+$(call eco_results,$(1))/6_final.odb: $(call level_stamps,$(1))/eco
+	mkdir -p $(call eco_results,$(1)) $(call level_dir,$(1))/reports/ihp-sg13g2/$(1)/eco
+	ODB_FILE=$(call level_results,$(1))/6_final.odb SPEF_FILE=$(call level_results,$(1))/6_final.spef \
+	  SDC=$(call constraints,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(FLOW_DIR)/scripts \
+	  SLOW_LIBS="$(call slow_libs,$(1))" FAST_LIBS="$(call fast_libs,$(1))" \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  ECO_RESULTS=$(call eco_results,$(1)) ECO_REPORT_DIR=$(call level_dir,$(1))/reports/ihp-sg13g2/$(1)/eco \
+	  $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/scripts/eco_timing.tcl > $(call level_dir,$(1))/flow_eco.log 2>&1 || \
+	  { tail -30 $(call level_dir,$(1))/flow_eco.log; exit 1; }
+	@grep -E '^eco ' $(call level_dir,$(1))/flow_eco.log
+	$(call level_make,$(1)) FLOW_VARIANT=eco do-6_report do-gds > $(call level_dir,$(1))/flow_eco_finish.log 2>&1 || \
+	  { tail -30 $(call level_dir,$(1))/flow_eco_finish.log; exit 1; }
+	@test -f $$@ || { echo "eco of $(1) wrote no 6_final.odb"; exit 1; }
 endef
 
 $(foreach level,correlator refiner,$(eval $(call level_rules,$(level))))
 
+# SCAN SHIFT
+# The shift test runs on the netlist of the placed layout, where the chains
+# were stitched. The top's test reads the correlator's placed netlist too.
+placed_netlist = $(call level_results,$(1))/3_place.v
+scan_netlists_correlator = $(call placed_netlist,correlator)
+scan_netlists_refiner = $(call placed_netlist,refiner) $(call placed_netlist,correlator)
+
+$(foreach level,correlator refiner,$(call placed_netlist,$(level))): %/3_place.v: %/3_place.odb
+	ODB_FILE=$< NETLIST_FILE=$@ $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/scripts/write_netlist.tcl \
+	  > $(dir $@)write_netlist.log 2>&1 || { tail -20 $(dir $@)write_netlist.log; rm -f $@; exit 1; }
+
+.PHONY: scan-correlator scan-refiner
+scan-correlator: $(scan_netlists_correlator)
+scan-refiner: $(scan_netlists_refiner)
+scan-correlator scan-refiner: scan-%:
+	SCAN_BUILD=$(call level_dir,$*)/scan $(PROJECT_DIR)/tests/scan/run.sh $* $(call level_dir,$*)/scan_chains.txt $(scan_netlists_$*)
+
 # ABSTRACT
 # Each corner's view is written in a session of its own: with several corners
 # loaded, every view would get the slow clock-to-output.
-CORRELATOR_RESULTS = $(call level_results,correlator)
+CORRELATOR_RESULTS = $(call eco_results,correlator)
 view_libs_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 view_libs_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib
 view_libs_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
@@ -189,19 +250,16 @@ picture-correlator picture-refiner: picture-%:
 # Slack of one stage's database at the slow and fast corners, with the
 # feedthrough delays and clock arrivals, for the run records.
 TIMING_STAGE ?= 3_place
-timing_macros_correlator = RM_IHPSG13_1P_256x48_c2_bm_bist
-timing_macros_refiner = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-timing_blocks_slow_refiner = $(PROJECT_DIR)/build/correlator/correlator_slow.lib
-timing_blocks_fast_refiner = $(PROJECT_DIR)/build/correlator/correlator_fast.lib
+
+# TIMING_VARIANT=eco times the databases that the ECO wrote.
+TIMING_VARIANT ?= base
+timing_results = $(call level_dir,$(1))/results/ihp-sg13g2/$(1)/$(TIMING_VARIANT)
 
 timing-correlator timing-refiner: timing-%:
-	ODB_FILE=$(call level_results,$*)/$(TIMING_STAGE).odb SDC=$(call constraints,$*) \
+	ODB_FILE=$(call timing_results,$*)/$(TIMING_STAGE).odb SDC=$(call constraints,$*) \
 	  CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(TIMING_STAGE)),0,1) \
 	  GLOBAL_ROUTED=$(if $(filter 5_% 6_%,$(TIMING_STAGE)),1,0) \
-	  SPEF_FILE=$(call level_results,$*)/$(TIMING_STAGE).spef PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(FLOW_DIR)/scripts \
-	  SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	    $(foreach macro,$(timing_macros_$*),$(SRAM_LIB_DIR)/$(macro)_slow_1p08V_125C.lib) $(timing_blocks_slow_$*)" \
-	  FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	    $(foreach macro,$(timing_macros_$*),$(SRAM_LIB_DIR)/$(macro)_fast_1p32V_m55C.lib) $(timing_blocks_fast_$*)" \
-	  $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/scripts/stage_timing.tcl > $(call level_dir,$*)/timing_$(TIMING_STAGE).log 2>&1
-	@grep -E '^(slow|fast): setup|^(slow|fast): data|^clock arrival' $(call level_dir,$*)/timing_$(TIMING_STAGE).log
+	  SPEF_FILE=$(call timing_results,$*)/$(TIMING_STAGE).spef PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(FLOW_DIR)/scripts \
+	  SLOW_LIBS="$(call slow_libs,$*)" FAST_LIBS="$(call fast_libs,$*)" \
+	  $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/scripts/stage_timing.tcl > $(call level_dir,$*)/timing_$(TIMING_VARIANT)_$(TIMING_STAGE).log 2>&1
+	@grep -E '^(slow|fast): setup|^(slow|fast): data|^clock arrival' $(call level_dir,$*)/timing_$(TIMING_VARIANT)_$(TIMING_STAGE).log

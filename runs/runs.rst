@@ -16,11 +16,19 @@ correlator-3    correlator   --      --     0.00      0.00      place   setup re
 correlator-4    correlator   --      --     -0.91     -5.28     place   no corridor blockage
 correlator-5    correlator   --      --     -0.26     -11.33    route   tree root behind a buffer at the pin
 correlator-6    correlator   21,493  56.4%  -0.25     -11.02    route   routed, GDS and abstract
+correlator-7    correlator   21,252  55.7%  -2.38     -34.76    route   scan stitched in the flow
+correlator-8    correlator   21,252  55.7%  -2.27     -7.17     route   shift paths out of setup
+correlator-9    correlator   21,252  55.7%  +0.02     0.00      ECO     routed with scan, ECO and views
 refiner-1       refiner      39,536  55.4%  -0.58     -0.58     place   strip sized from the netlist
 refiner-2       refiner      38,709  55.6%  +0.05     0.00      place   placed with the routed views
+refiner-3       refiner      35,567  56.0%  +0.87     0.00      route   top routed, merged GDS
 =============== ============ ======= ====== ========= ========= ======= ===================================
 
 Utilization is (cells + macros) / core as the floorplan check computes it,
 fill excluded; at the top the correlator instances count as neither. Runs 2
-and 3 are recorded together, as are refiner runs 1 and 2. From correlator-3
-on, every failing endpoint is a ``broadcast_out`` bound (see correlator-6).
+and 3 are recorded together, as are refiner runs 1 and 2 and correlator runs 7
+and 8. From correlator-3 to correlator-6, every failing endpoint is a
+``broadcast_out`` bound (see correlator-6). In runs 7 and 8 they are shift
+paths at the functional clock, and correlator-9 ends after an ECO on the
+routed database. Refiner-3 gathers the first five routed runs of the top, and
+its figures are those of the last.

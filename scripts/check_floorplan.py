@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -121,10 +122,16 @@ def read_def(path):
         design["nets"][name] = {"connections": connections, "layers": layers}
 
     design["special_vias"] = {}
+    design["rails"] = {}
     for body in section(text, "SPECIALNETS"):
         design["special_layers"] |= set(re.findall(r"(?:ROUTED|NEW) (\w+)", body))
         points = re.findall(r"\( (-?\d+) (-?\d+) \) (\w+)", body)
         design["special_vias"][body.split()[0]] = [(int(x), int(y), via) for x, y, via in points]
+        rails = []
+        for x1, y, x2 in re.findall(r"(?:ROUTED|NEW) Metal1 \d+ \+ SHAPE FOLLOWPIN \( (-?\d+) (-?\d+) \) \( (\S+) \S+ \)", body):
+            ends = sorted((int(x1), int(x1 if x2 == "*" else x2)))
+            rails.append((ends[0], ends[1], int(y)))
+        design["rails"][body.split()[0]] = rails
     return design
 
 
@@ -394,6 +401,24 @@ def check_feedthroughs(design, masters, report):
     report.check("feedthroughs", not faults, f"{len(FEEDTHROUGHS) - len(faults)} of {len(FEEDTHROUGHS)} straight from their input {faults[:3]}")
 
 
+def check_rails(design, report):
+    # Every stretch of Metal1 rail must carry a via stack to the straps; one
+    # that none reaches is a supply channel left open.
+    open_rails = []
+    count = 0
+    for net, rails in design["rails"].items():
+        vias = {}
+        for x, y, via in design["special_vias"].get(net, []):
+            if via.startswith("via1_"):
+                vias.setdefault(y, []).append(x)
+        for low, high, y in rails:
+            count += 1
+            if not any(low <= x <= high for x in vias.get(y, [])):
+                open_rails.append(f"{net} {low / design['units']:.2f} to {high / design['units']:.2f} um at {y / design['units']:.2f}")
+    report.check("supply rails joined", count > 0 and not open_rails,
+                 f"{count} rail stretches, {len(open_rails)} without a via stack {open_rails[:3]}")
+
+
 def check_refiner(design, masters, settings, blocks, report):
     units = design["units"]
     instances = sorted((n, c) for n, c in blocks.items() if c["master"] == "correlator")
@@ -446,23 +471,169 @@ def check_refiner(design, masters, settings, blocks, report):
     report.check("strip macros", len(macros) == 6 and not wrong, f"{len(macros)} macros, {wrong[:3]}")
 
 
+# SCAN CHAINS
+
+LANES = 16
+LOCKUP = "sg13g2_dllrq_1"
+SYNC_FIRST = "*stage_first*"
+
+
+def read_chains(path):
+    chains = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) < 5 or not words[3].isdigit():
+            raise CheckError(f"{path}:{number}: unparsed chain line")
+        chains.append({"name": words[0], "input": words[1], "output": words[2], "length": int(words[3]),
+                       "elements": words[4:]})
+    return chains
+
+
+def clock_tracer(design, masters):
+    # Clock roots by DEF connectivity, through buffers and clock gates to a
+    # port. An inverter or any other driver gives no root.
+    nets_of_pin = {}
+    for name, net in design["nets"].items():
+        for connection in net["connections"]:
+            nets_of_pin[connection] = name
+    roots = {}
+
+    def root(net):
+        seen = []
+        while net not in roots:
+            seen.append(net)
+            connections = design["nets"][net]["connections"]
+            ports = [c[1] for c in connections if c[0] == "PIN"]
+            if ports:
+                roots[net] = ports[0]
+                break
+            drivers = [c for c in connections if c[0] != "PIN" and
+                       masters[design["components"][c[0]]["master"]]["pins"].get(c[1], {}).get("direction") == "OUTPUT"]
+            master = design["components"][drivers[0][0]]["master"] if len(drivers) == 1 else ""
+            if re.match(r"sg13g2_(s?lgcp|buf)_", master) and len(seen) < 64:
+                pin = "CLK" if "lgcp" in master else "A"
+                net = nets_of_pin.get((drivers[0][0], pin))
+                if net is not None:
+                    continue
+            roots[net] = f"no port ({master or 'no single driver'})"
+        for visited in seen:
+            roots[visited] = roots[net]
+        return roots[net]
+
+    def clock_of(instance):
+        master = design["components"][instance]["master"]
+        pin = "GATE_N" if master == LOCKUP else "CLK"
+        net = nets_of_pin.get((instance, pin))
+        return root(net) if net else "unconnected"
+
+    return clock_of
+
+
+def check_chains(design, masters, settings, chains, level, report):
+    own = int(settings.get("SCAN_LANES", "0"))
+    limit = int(settings.get("SCAN_MAX_LENGTH", "1000"))
+    lanes = [c for c in chains if c["name"].startswith("lane_")]
+    others = [c for c in chains if not c["name"].startswith("lane_")]
+    if level == "correlator":
+        expected = (LANES, 0)
+        counted = len(lanes) == own == LANES and not others
+    else:
+        expected = (LANES, own)
+        counted = len(lanes) == LANES and len(others) == own > 0
+    report.check("chain count", counted,
+                 f"{len(lanes)} lanes and {len(others)} own chains, expected {expected[0]} and {expected[1]} (SCAN_LANES {own})")
+
+    long_chains = [f"{c['name']} {c['length']}" for c in chains if c["length"] > limit]
+    miscounted = [c["name"] for c in chains if c["length"] != sum(1 for e in c["elements"] if not e.startswith("latch:"))]
+    longest = max((c["length"] for c in chains), default=0)
+    report.check("chain length", chains and not long_chains and not miscounted,
+                 f"longest {longest} of at most {limit}, {len(long_chains)} over {long_chains[:3]}, "
+                 f"{len(miscounted)} counts unlike their elements {miscounted[:3]}")
+
+    # A synchronizer's first stage must not be the last flop before a latch or the port.
+    sync_ends = []
+    for chain in chains:
+        elements = chain["elements"]
+        for index, element in enumerate(elements):
+            following = elements[index + 1] if index + 1 < len(elements) else None
+            if not element.startswith("latch:") and fnmatch.fnmatch(element, SYNC_FIRST) and \
+                    (following is None or following.startswith("latch:")):
+                sync_ends.append(f"{chain['name']} {element}")
+    report.check("no chain ends on a synchronizer", not sync_ends, f"{len(sync_ends)} segment ends on a first stage {sync_ends[:3]}")
+
+    components = {name.replace("\\", ""): name for name in design["components"]}
+    scan_flops = {name.replace("\\", "") for name, c in design["components"].items()
+                  if "SCD" in masters[c["master"]]["pins"] and "SCE" in masters[c["master"]]["pins"]}
+    clock_of = clock_tracer(design, masters)
+    missing = []
+    faults = []
+    listed = {}
+    for chain in chains:
+        previous = None
+        block = None
+        for element in chain["elements"]:
+            latch = element.startswith("latch:")
+            name = element[len("latch:"):] if latch else element
+            inside = name.split("/", 1)[0] if "/" in name else None
+            if inside != block:
+                if block is not None and previous != "latch":
+                    faults.append(f"{chain['name']}: segment of {block} ends without a latch")
+                block = inside
+                previous = None
+            if inside is not None:
+                previous = "latch" if latch else "flop"
+                continue
+            if name not in components:
+                missing.append(name)
+                continue
+            listed[name] = listed.get(name, 0) + 1
+            master = design["components"][components[name]]["master"]
+            if latch and master != LOCKUP:
+                faults.append(f"{chain['name']}: {name} is {master}, not {LOCKUP}")
+            clock = clock_of(components[name])
+            if clock not in ("clk", "ring_clk"):
+                faults.append(f"{chain['name']}: {name} clocked from {clock}")
+            if latch:
+                if isinstance(previous, tuple) and clock != previous[1]:
+                    faults.append(f"{chain['name']}: {name} opens on {clock} after a {previous[1]} flop")
+                previous = "latch"
+            else:
+                if isinstance(previous, tuple) and previous[1] != clock:
+                    faults.append(f"{chain['name']}: {previous[0]} ({previous[1]}) to {name} ({clock}) without a latch")
+                previous = (name, clock)
+        if level == "correlator" and previous != "latch":
+            faults.append(f"{chain['name']}: ends without a latch before {chain['output']}")
+    latches = sum(1 for c in chains for e in c["elements"] if e.startswith("latch:") and "/" not in e)
+    report.check("lockup latches", not faults and not missing,
+                 f"{latches} latches, {len(faults)} faults {faults[:3]}, {len(missing)} elements not in the layout {missing[:3]}")
+
+    unlisted = sorted(scan_flops - set(listed))
+    repeated = sorted(n for n, count in listed.items() if count > 1)
+    report.check("every scan flop in one chain", not unlisted and not repeated,
+                 f"{len(scan_flops)} scan flops, {len(unlisted)} in no chain {unlisted[:3]}, {len(repeated)} repeated {repeated[:3]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check a placed level against its floorplan.")
     parser.add_argument("level", choices=["correlator", "refiner"])
     parser.add_argument("--def", dest="def_file", type=Path, help="placed DEF (default: the level's 3_place.def)")
     parser.add_argument("--lef", type=Path, action="append", default=[], help="further LEF, such as the correlator's abstract")
     parser.add_argument("--utilization", type=float, nargs=2, default=[40.0, 70.0], metavar=("LOW", "HIGH"))
+    parser.add_argument("--chains", type=Path, help="scan chain list (default: the level's scan_chains.txt)")
     args = parser.parse_args()
 
     config = PROJECT / "flow" / args.level / "config.mk"
     def_file = args.def_file or PROJECT / "build" / args.level / "results" / "ihp-sg13g2" / args.level / "base" / "3_place.def"
+    chain_file = args.chains or PROJECT / "build" / args.level / "scan_chains.txt"
     report = Report()
     try:
         settings = read_settings(config)
         platform = Path("/opt/orfs/flow/platforms/ihp-sg13g2/lef")
         sram = Path("/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lef")
         lefs = [platform / "sg13g2_stdcell.lef", *sorted(sram.glob("RM_IHPSG13_1P_256x*_c2_bm_bist.lef")), *args.lef]
-        for path in [def_file, *lefs]:
+        for path in [def_file, chain_file, *lefs]:
             if not Path(path).exists():
                 raise CheckError(f"missing {path}")
         masters = read_lef(lefs)
@@ -478,6 +649,8 @@ def main():
         else:
             check_layers(design, settings, report, None)
             check_refiner(design, masters, settings, blocks, report)
+        check_rails(design, report)
+        check_chains(design, masters, settings, read_chains(chain_file), args.level, report)
     except (CheckError, OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         print(f"FAIL check could not run: {type(error).__name__}: {error}")
         report.failures += 1

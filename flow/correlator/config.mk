@@ -20,5 +20,6 @@ export MACRO_HALO_BACK = 10
 
 # PLACE
 export PLACE_DENSITY = 0.62
+export SCAN_LANES = 16
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/feedthroughs.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl

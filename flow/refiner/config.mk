@@ -16,10 +16,11 @@ export SDC_FILE ?= $(PROJECT_HOME)/constraints/refiner.sdc
 
 # FLOORPLAN
 # The flow sizes the strip from the netlist's cell area before the floorplan
-# and writes the outline to outline.mk: cells grown by STRIP_GROWTH (the
-# correlator's growth from synthesis to the tree), plus the six macros, at
-# STRIP_UTILIZATION over the strip, the channels and the end strip.
-export STRIP_GROWTH = 1.23
+# and writes the outline to outline.mk: cells grown by STRIP_GROWTH (the top's
+# growth from synthesis to the routed layout, antenna cells included), plus
+# the six macros, at STRIP_UTILIZATION over the strip, the channels and the
+# end strip.
+export STRIP_GROWTH = 1.31
 export STRIP_UTILIZATION = 0.56
 export LEAST_STRIP = 1010.40
 export INSTANCE_CHANNEL = 30.24
@@ -33,8 +34,15 @@ export PDN_TCL = $(FLOW_SCRIPTS)/refiner_pdn.tcl
 export MACRO_PLACE_HALO = 10 10
 export MACRO_HALO_PINS = 40
 export MACRO_HALO_BACK = 10
-export SCAN_LANES = 4
 
 # PLACE
 export PLACE_DENSITY = 0.55
+export SCAN_LANES = 4
+export SCAN_BLOCK_CHAINS = $(PROJECT_HOME)/build/correlator/scan_chains.txt
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/block_antennas.tcl
+
+# FINISH
+export ADDITIONAL_GDS += $(CORRELATOR_VIEWS)/final.gds

@@ -107,6 +107,13 @@ proc row_y {y} {
 # buffer already stands there.
 set west [expr {double([$core xMin]) / $dbu + 2.0}]
 set east [expr {double([$core xMax]) / $dbu - 12.0}]
+
+# scan_en_out has only the static 7.5 ns bound, so repair shrinks a single
+# driver to sg13g2_buf_1 and the edge leaves at 0.9 ns. It gets a chain of
+# sg13g2_buf_8 spread across the block instead, which repair may not resize.
+set strong_outputs {scan_en_out}
+set strong_stages 3
+
 set isolated 0
 foreach {input output} $data_pairs {
   set in_port [port_of $input]
@@ -132,7 +139,30 @@ foreach {input output} $data_pairs {
     incr isolated
   }
 
-  set through [new_net "feedthrough_[plain_name $output]"]
+  if {$output in $strong_outputs} {
+    set step [expr {($east - $west) / $strong_stages}]
+    set net $source
+    set stages {}
+    for {set stage 0} {$stage < $strong_stages} {incr stage} {
+      set name "feedthrough_[plain_name $output]_$stage"
+      set buffer [new_cell sg13g2_buf_8 $name [expr {$west + $stage * $step}] $y]
+      set driven [new_net "${name}_net"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $driven
+      lappend stages $buffer $driven
+      set net $driven
+    }
+    $out_port connect $net
+    foreach {buffer driven} $stages {
+      $buffer setDoNotTouch 1
+      $driven setDoNotTouch 1
+    }
+    continue
+  }
+
+  # The net takes a name of its own: a net and a cell of one name clash in
+  # the written Verilog, and the extracted parasitics then miss the net.
+  set through [new_net "feedthrough_[plain_name $output]_net"]
   set buffer [new_cell sg13g2_buf_4 "feedthrough_[plain_name $output]" $near $y]
   [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $through

@@ -47,8 +47,9 @@ foreach {port first} {clk clk_out_driver ring_clk ring_clk_out_driver} {
 
 # Port budgets count from the built tree, so the constraints are read again before repair.
 set ::clock_tree_built 1
-source $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+source $::env(FLOW_SDC_FILE)
+source $::env(FLOW_SCRIPTS)/scan_exceptions.tcl
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
 repair_timing_helper
 detailed_placement

@@ -228,17 +228,25 @@ foreach inst [$block getInsts] {
     set start [odb::dbNet_create $block "scan_capture_${index}_q"]
     [$flop findITerm Q] connect $start
 
-    # The lane's line lists every block on its way, as the scan_in pins link them.
+    # The lane's line lists every block on its way, as the scan_in pins link
+    # them. Timing-driven placement may already have put buffers or pairs of
+    # inverters on the lane, so both are followed and the inversions counted.
     set lead {}
     set length 1
+    set inversions 0
     set net [[bterm_of "scan_in\[$index\]"] getNet]
     while {$net ne "NULL"} {
       set next NULL
       foreach load [$net getITerms] {
         set hop [$load getInst]
-        if {[string match sg13g2_buf_* [[$hop getMaster] getName]] && [$load isInputSignal]} {
-          set next [[$hop findITerm X] getNet]
+        set cell [[$hop getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $cell -> kind] && [$load isInputSignal]} {
+          set next [[$hop findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+          incr inversions [expr {$kind eq "inv"}]
         } elseif {[[$hop getMaster] isBlock] && [[$load getMTerm] getName] eq "scan_in\[$index\]"} {
+          if {$inversions % 2} {
+            error "scan stitch: lane $index reaches [$hop getName] inverted"
+          }
           if {![info exists block_lanes($index)]} {
             error "scan stitch: no chain list of [[$hop getMaster] getName] for lane $index (SCAN_BLOCK_CHAINS)"
           }

@@ -6,14 +6,6 @@ foreach corner {slow fast} {
   }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-
-if {$::env(CLOCK_TREE_BUILT)} {
-  set ::clock_tree_built 1
-}
-source $::env(SDC)
-if {$::env(CLOCK_TREE_BUILT)} {
-  set_propagated_clock [all_clocks]
-}
 if {[info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)]} {
   read_spef $::env(SPEF_FILE)
 } elseif {[info exists ::env(GLOBAL_ROUTED)] && $::env(GLOBAL_ROUTED)} {
@@ -21,6 +13,17 @@ if {[info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)]} {
 } else {
   estimate_parasitics -placement
 }
+
+# The port budgets take the registers' mean clock arrival, so the
+# constraints are read once the wires are known.
+if {$::env(CLOCK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
+source $::env(SDC)
+if {$::env(CLOCK_TREE_BUILT)} {
+  set_propagated_clock [all_clocks]
+}
+source $::env(FLOW_SCRIPTS)/scan_exceptions.tcl
 
 # SUMMARY
 foreach corner {slow fast} {

@@ -1,0 +1,21 @@
+# SHIFT PATHS AT THE FUNCTIONAL CLOCK
+# The flow times the shift paths at 7.5 ns, so that repair sees them. A path
+# that leaves a lockup latch can't be judged there: a segment's end latch
+# opens half a cycle before scan_next is due, a latch between clk and
+# ring_clk meets ring_clk at an unrelated edge, and at the top the far
+# block's end latch reaches the capture flops through four return lanes. A
+# chain may also start on ring_clk flops, behind a scan_in timed on clk.
+# Their setup is left to the shift mode at 40 ns, and their hold stays in
+# the flow.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+  set_false_path -setup -through $lockup_outputs
+}
+set capture_inputs [get_pins -quiet scan_capture_*/D]
+if {[llength $capture_inputs] > 0} {
+  set_false_path -setup -to $capture_inputs
+}
+set ring_flops [all_registers -clock ring_clk]
+if {[llength $ring_flops] > 0} {
+  set_false_path -setup -from [get_ports -quiet scan_in*] -to $ring_flops
+}
