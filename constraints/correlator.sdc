@@ -138,6 +138,15 @@ set_input_delay {*}$on_clk -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$on_clk -max $scan_output [get_ports scan_next*]
 set_output_delay {*}$on_clk -min 0.0 [get_ports scan_next*]
 
+# Each lane leaves through its segment's lockup latch, which opens on the
+# falling edge, so scan_next can't meet a functional output budget. In func
+# mode scan_en is held at 0, so the next segment's first scan flop takes its
+# D and never its scan input: the path is false there, and it is timed in
+# shift mode at 40 ns. Its hold check stays.
+if {$mode eq "func"} {
+    set_false_path -setup -to [get_ports scan_next*]
+}
+
 # The return lane of the chains, as for the ring.
 set_max_delay -ignore_clock_latency $lane_feedthrough \
     -from [get_ports scan_back_in*] -to [get_ports scan_back_out*]
