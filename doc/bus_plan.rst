@@ -7,7 +7,7 @@ register. Every station of a bus is either in the top's strip or inside the
 instance that uses it, and the same netlist serves all four positions, so a
 latency that holds at one position holds at all of them. The budgets for each
 hop are derived in the plan (Yakima-CORR plan, section "Port budgets"), and the pin order of the
-corridor in the Yakima-CORR floorplan, section "Pins and corridor".
+corridor in the Yakima-CORR plan, section "Pins and corridor".
 
 Buses
 -----
