@@ -246,6 +246,7 @@ synchronously by a two-stage synchronizer in each level.
   frame that carried it is lost. The ``clk`` side takes no new request until it has
   seen the request low once.
 - The ``clk`` domain registers keep their values.
+- After the reset ends, ``ring_in_ready`` rises in the second ``ring_clk`` cycle.
 
 Requests that meet
 ------------------

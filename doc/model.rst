@@ -113,9 +113,13 @@ reset_clk       two jobs, one lost in mid-pass by a 40-cycle reset, a command lo
                 the first cycle after it
 reset_ring      one job of six passes; bin 3 off, SHAPE_ADDR set and a read in flight
                 when the ring is reset in a frame that starts no fit, then every reset
-                value read back
+                value read back; a node 4 read met by a one-cycle ring reset 24 cycles
+                after its fifth byte
 backpressure    16 one-pass jobs and a 17th command that waits for a queue entry,
-                result_ready low for about 17,000 cycles, three blocks at pace 1
+                result_ready low for about 17,000 cycles; a second round of 16 one-pass
+                jobs for block 2, two with a code error of 0.8 chip or more and two about
+                360 Hz off; one three-pass job for block 3 on channel 15, the last job of
+                slot B in block 2
 scheduler       a block with no job, one job alone, three jobs of 3, 1 and 2 passes, a
                 command for the next block while the channel's job still waits, and two
                 commands for one channel in one block
@@ -126,9 +130,18 @@ ring            every register of every node, CONTROL and PIVOT writes, a shape 
 multipath       direct path at 135 degrees alone, direct path with an echo at 90 degrees
                 and half a chip, and a BOC(1,1) job
 two_jobs        a strong and a weak job back to back, different PRN and Doppler
-bins            bin 2 disabled for the second and third fits of a six-pass job
+bins            bin 2 disabled for the third and fourth fits of a six-pass job, each
+                change reaching the clk domain 100 to 260 cycles into a fit
 fit_off         the fitter disabled, one command with the chip field at 1,023
 =============== ============================================================================
+
+The second round of ``backpressure`` needs all 16 queue entries, so its commands wait
+until every earlier job has started. Block 2 streams at pace 4 from the release of
+block 0, and a wait and ``pace 1`` at beat 2,748 make it complete at cycle 150 of a
+slot B frame, as the first block does in the other runs. Slot A then takes the first
+of its 16 one-pass jobs under every variant, so their results come in list order.
+Slot B's idle passes in block 3 carry channel 15, which is also the channel that the
+fitter sweeps in those frames.
 
 Where several jobs share a block, their pass counts are chosen so that the
 order of results is the same whichever slot starts first and however the slots

@@ -21,6 +21,16 @@ LOADED = range(64, 193)             # entries that a fit reads, +-8 taps around 
 TARGET_PHASE = 1174                 # block 0 completes early in a slot B frame
 MAX_BEATS = 4096
 
+# Far code errors put the first peak at taps 0 to 7 or 16 to 23, and Doppler errors of about 360 Hz put the
+# strongest point in an outer bin.
+SECOND_ROUND_CODE = {5: 0.8, 9: -0.85}
+SECOND_ROUND_DOPPLER = {2: 360.0, 12: -365.0}
+SECOND_ROUND_WAIT = 136
+
+# Cycles of clk from the fifth byte of a frame to a ring reset that meets its first bytes in nodes 1 to 4,
+# about five ring cycles.
+SHORT_RING_RESET_WAIT = 24
+
 
 class Case:
     def __init__(self, name, seed):
@@ -199,8 +209,10 @@ def bins():
     done = case.done
     pace = 8
     case.event(BLOCK_BEATS, 'pace', pace)
-    off = beat_at(frame_start(case, 2) + 300, done, pace)
-    on = beat_at(frame_start(case, 6) + 300, done, pace)
+    # Each change reaches the clk domain early in a frame whose fit has just started, so that fit must keep
+    # the enable sampled at its first beat.
+    off = beat_at(frame_start(case, 3) + 60, done, pace)
+    on = beat_at(frame_start(case, 7) + 60, done, pace)
     case.ring(ring.write(3, ring.CONTROL, 0), off)
     case.ring(ring.read(3, ring.CONTROL))
     case.ring(ring.write(3, ring.CONTROL, 1), on)
@@ -231,6 +243,13 @@ def reset_ring():
     for node, address in ((4, ring.CONTROL), (0, ring.SHAPE_ADDR), (0, ring.SHAPE_LO), (0, ring.CONTROL),
                           (0, ring.PIVOT), (1, ring.CONTROL), (2, ring.CONTROL), (3, ring.CONTROL)):
         case.ring(ring.read(node, address))
+
+    # The shortest ring reset, while the read's bytes pass the correlators' nodes
+    case.ring(ring.read(4, ring.ID))
+    case.event(0, 'wait', SHORT_RING_RESET_WAIT)
+    case.event(0, 'ring_reset', 1)
+    case.ring(ring.read(4, ring.CONTROL))
+    case.ring(ring.read(1, ring.ID))
     case.event(0, 'end')
     return case
 
@@ -285,8 +304,22 @@ def backpressure():
     # The 17th command waits for the first job to leave the full queue.
     case.command(0, sats[3], 2, code_error=0.2, first_beat=BLOCK_BEATS)
     case.event(0, 'pace', 1)
-    case.event(2 * BLOCK_BEATS, 'wait', 2000)
-    case.command(3, sats[7], 2, beat=2 * BLOCK_BEATS, code_error=-0.1, first_beat=2 * BLOCK_BEATS)
+
+    # Block 2 streams only once every earlier job has left the queue, so the second round needs all 16 entries.
+    # It goes to pace 1 late enough to complete early in a slot B frame, as in release().
+    start = 2 * BLOCK_BEATS
+    case.event(start, 'pace', 4)
+    for chan, sat in enumerate(sats):
+        case.command(chan, sat, 1, beat=start + 600 if chan == 0 else 0, first_beat=start,
+                     code_error=SECOND_ROUND_CODE.get(chan, float(generator.uniform(-0.3, 0.3))),
+                     doppler_error=SECOND_ROUND_DOPPLER.get(chan, float(generator.uniform(-40, 40))))
+    case.event(start + 700, 'wait', SECOND_ROUND_WAIT)
+    case.event(0, 'pace', 1)
+
+    # Slot B's idle passes in block 3 carry channel 15, whose surface the fitter is sweeping.
+    start = 3 * BLOCK_BEATS
+    case.event(start, 'pace', 4)
+    case.command(15, sats[15], 3, beat=start + 400, first_beat=start, code_error=0.15, doppler_error=-20)
     case.event(4 * BLOCK_BEATS, 'end')
     return case
 

@@ -532,6 +532,7 @@ module refiner_tb;
 
   longint ring_cycle = 0;
   bit ring_reset_seen = 1'b0;
+  int ring_cycles_since_release = 0;
   bit ring_running = 1'b0;
   bit ring_rst_n_next = 1'b1;
   int ring_reset_left = 0;
@@ -824,8 +825,16 @@ module refiner_tb;
     // reset and X checks
     if (ring_rst_n === 1'b0) begin
       ring_reset_seen = 1'b1;
+      ring_cycles_since_release = 0;
       if (ring_in_ready !== 1'b0)
         fail($sformatf("ring_in_ready %b while ring_rst_n is low", ring_in_ready));
+    end
+    else if (ring_reset_seen && ring_cycles_since_release < 4) begin
+      ring_cycles_since_release++;
+      if (ring_cycles_since_release <= 3 && ring_in_ready !== 1'b0)
+        fail($sformatf("ring_in_ready %b at ring_clk edge %0d after ring_rst_n rose", ring_in_ready, ring_cycles_since_release));
+      if (ring_cycles_since_release == 4 && ring_in_ready !== 1'b1)
+        fail($sformatf("ring_in_ready %b at ring_clk edge 4 after ring_rst_n rose", ring_in_ready));
     end
     if (ring_reset_seen && $isunknown({ring_in_ready, ring_out_valid}))
       fail($sformatf("ring_in_ready %b, ring_out_valid %b", ring_in_ready, ring_out_valid));
