@@ -85,3 +85,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between scan segments and at every change of clock, transparent while the clock of the flop before them is low"
+
+# DECKS
+# The top is a merged die of about 5.6 mm2 with the four correlators; the
+# extra rules run on one core and would take hours there. They run on the
+# correlator, which is drawn once, and a release leaves them out at this
+# size too.
+[decks]
+extra_rules = false
