@@ -147,6 +147,12 @@ if {$mode eq "func"} {
     set_false_path -setup -to [get_ports scan_next*]
 }
 
+# A lane may begin on a ring_clk flop, so scan_in also crosses into the ring
+# domain. Like every crossing it gets one clk period as a bound.
+if {$mode eq "func"} {
+    set_max_delay -ignore_clock_latency 7.5 -from [get_ports scan_in*] -to [get_clocks ring_clk]
+}
+
 # The return lane of the chains, as for the ring.
 set_max_delay -ignore_clock_latency $lane_feedthrough \
     -from [get_ports scan_back_in*] -to [get_ports scan_back_out*]
@@ -183,4 +189,11 @@ if {$mode eq "flow"} {
 if {$mode ne "shift"} {
     set_max_delay -ignore_clock_latency 7.5 -from [get_clocks ring_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+}
+
+# In shift every flop takes its scan input, so a synchronizer's first stage
+# ignores the foreign D that its crossing brings. Its hold there is left out;
+# the crossing itself is bounded in the other modes.
+if {$mode eq "shift"} {
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_pins -hierarchical *stage_first*/D]
 }
