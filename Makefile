@@ -159,8 +159,19 @@ ci:
 # SIGN-OFF
 # The whole chain, level by level: the correlator first, since the top
 # reads its views.
+# Each step goes on after a failure, so that one run lists every miss; the
+# target fails at the end if any step did.
+SIGNOFF_STEPS = "$(MAKE) model-cases design-lists bench xcheck latency" \
+  "$(MAKE) synth-correlator equiv-correlator final-correlator abstract-correlator" \
+  "$(MAKE) floorplan-correlator equiv-placed-correlator early-correlator scan-correlator" \
+  "$(SIGNOFF) run signoff/correlator.toml" \
+  "$(MAKE) synth-refiner equiv-refiner final-refiner early-refiner scan-refiner" \
+  "python3 scripts/check_floorplan.py refiner --lef $(BUILD)/correlator/correlator.lef" \
+  "$(SIGNOFF) run signoff/refiner.toml" \
+  "$(MAKE) flat-timing" \
+  "$(MAKE) ir-total"
+
 signoff:
-	$(MAKE) model-cases design-lists bench
-	$(MAKE) synth-correlator equiv-correlator place-correlator floorplan-correlator \
-	  equiv-placed-correlator early-correlator abstract-correlator
-	$(MAKE) synth-refiner equiv-refiner place-refiner early-refiner
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; $$step || { failed=$$((failed + 1)); echo "failed: $$step"; }; \
+	done; echo "$$failed sign-off steps failed"; test $$failed -eq 0
