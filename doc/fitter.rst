@@ -241,25 +241,53 @@ points reach the fitter at frame cycles 76 to 121 and 204 to 249. The last dump
 of the previous pass ends in window 0, before window 1 reads the surface. The
 Doppler sweep is requested as soon as the first iteration ends.
 
-The fit engine is a sequencer over a register file of 21 word pairs, two
-multiply-accumulate lanes, two word formers and one serial divider.
+The fit engine is a sequencer over a register file of 16 word pairs, two
+multiply-accumulate lanes, one word former and one serial divider.
 
-- A lane takes a 16 x 16 product as eight slices of the unsigned ``y[14:0]``
-  (seven of two bits and one of one) and a sign term, and adds them into a
-  36-bit carry-save sum, so no stage holds a carry chain longer than 18 bits.
-  The finished sum is resolved in two halves of 18 bits.
+- A lane registers its operands, forms the eight radix-4 Booth rows of the
+  16 x 16 product and adds them and one constant into a 36-bit carry-save sum.
+  Each row holds its 18-bit partial product with the sign bit inverted, so that
+  the sign extensions of all rows fold into the constant, and a negated product
+  flips the sign of every Booth digit. No stage holds a carry chain longer than
+  18 bits, and the finished sum is resolved in two halves of 18 bits.
+- The total of a lane is valid in one cycle only, six cycles after the issue of
+  the last beat. The divider and the test flag take lane 0's total in that
+  cycle.
+- The word former takes lane 0's total in that cycle and lane 1's, held for
+  it, in the next. A beat whose result goes to lane 1 is therefore spaced by
+  one cycle from a next beat that writes lane 0 (four beats in the program).
+  The file has a single write port.
 - A beat reads one pair for the x operands of both lanes and one pair for the
-  y operands. Lane 0 writes low halves and lane 1 high halves, which fixes
-  which words share a pair.
+  y operands. Lane 0 writes low halves and lane 1 high halves. Words whose
+  lifetimes never overlap share a half (``K`` lives in the pair of ``b2``, and
+  the rotated outputs in the pairs of ``b1`` and ``b2``), so the file needs as
+  many pairs as one lane has words live at once. That is 16 during the
+  amplitude solve, once the Schur complement is formed with ``s11`` and ``s22``
+  in lane 1.
 - Every sum over the taps is a pass of 17 taps (34 for ``g12`` and ``k12``) that
   reads both tables in each cycle, with taps outside a delay's window masked,
   so every pass has a fixed length. A store of ``z`` takes both table ports and
   holds the pass for that cycle.
 - A sync releases two cycles before the last result is written, because a beat
-  reads its operands two cycles after its issue. It waits for the last result
-  when that result goes to the divider or the test flag.
-- The divider holds, measures and applies every load in three cycles, so the
-  numerator of a quotient must end at least three beats after its denominator.
+  reads its operands two cycles after its issue. It waits one cycle more when
+  the last result has a word for lane 1, and for the last result itself when
+  that result goes to the divider or the test flag.
+- The static fields of an instruction that the lanes and the word former need
+  are decoded a cycle after its issue, from a copy of the program counter.
+- The divider holds every load with its bit length and applies it in the next
+  cycle, so the numerator of a quotient must end at least two beats after its
+  denominator. The program keeps three.
+
+The front end takes the peak sweep at the full point rate, with the magnitudes,
+L1 sums and phase classes of all four bins in one cycle. The store and Doppler
+sweeps scale and rotate two bins a cycle. The points of a sweep arrive on two
+consecutive cycles with two free cycles behind them, so bins 0 and 1 are taken
+on arrival and bins 2 and 3 two cycles later from a delay line. The sum of the
+lower half waits in a second delay for the upper half of the same point, and
+``z`` is written five cycles after its point arrives.
+
+Note that the front end relies on this return pattern of the correlators. A
+point in either free cycle would meet a delayed half and corrupt both.
 
 The schedule below was measured in the unit testbench, whose sweep model
 follows the correlator's strobe rule and return latency, on the case with a
@@ -268,26 +296,48 @@ direct path and an echo kept in both iterations.
 =================== =======================================================
 frame cycles        work
 =================== =======================================================
-0 to 129            peak sweep, bin selection, start delays
-130 to 256          shape sums at the start delays, held by the ``z`` stores
-256 to 311          shape pivot, inverse of ``G``, correlations at ``tau1``
-311 to 402          ``F``, ``S``, inverse of ``S``, echo correlations, amplitudes
-402 to 488          first Gauss-Newton step with the delay pivot
-490                 request of the Doppler sweep
-489 to 615          shape sums at the new delays, Doppler sums from 577
-615 to 846          shape-only algebra, correlations, second step
-846 to 872          multipath flag, output rotation
-876                 ``fit_done``
+0 to 132            peak sweep, bin selection, start delays
+133 to 260          shape sums at the start delays, held by the ``z`` stores
+                    of frame cycles 209 to 254
+260 to 320          shape pivot, inverse of ``G``, correlations at ``tau1``
+320 to 409          ``F``, ``S``, inverse of ``S``, echo correlations, amplitudes
+409 to 491          first Gauss-Newton step with the delay pivot
+493                 request of the Doppler sweep
+492 to 618          shape sums at the new delays, Doppler sums from 581
+618 to 846          shape-only algebra, correlations, second step
+847 to 870          multipath flag, output rotation
+874                 ``fit_done``
 =================== =======================================================
 
 The Doppler sums run in the second iteration before its last shape pass, so
 that their division ends while the lanes finish the pass.
 
-``fit_done`` comes at frame cycle 876 at the latest in the unit cases. This
-includes the cases that drop the echo by the delay pivot in the first or the
-second iteration (``no_echo``, ``boc_direct``). Some cases whose first
-iteration drops the echo end at 866 to 871, and with all bins disabled the fit
-ends at 860. The top-level testbench shows the same latest ``fit_done`` on all
-four of its tests. No unit case drops the echo by the shape pivot in the second
+``fit_done`` comes at frame cycle 874 at the latest in the unit cases, 22
+cycles before the deadline. This includes the cases that drop the echo by the
+delay pivot in the first or the second iteration (``no_echo``, ``boc_direct``).
+Four cases that drop the echo in the first iteration (``coincident``,
+``coincident_echo``, ``negative_echo_start``, ``pivot_high``) end at 864,
+``late_peak`` ends at 869, and with all bins disabled the fit ends at 857. The
+top-level testbench shows the same latest ``fit_done`` in each of its tests that
+runs a fit. No unit case drops the echo by the shape pivot in the second
 iteration. That path repeats nothing, so it runs the same sequence as the
 normal path.
+
+Size
+----
+
+The synthesis estimate at 7.5 ns is 16,216 cells for the whole fitter (2,569 of
+them flops), with 0.18 ns of slack. Synthesized alone, the blocks take:
+
+=================================== ========== ==========
+block                               cells      flops
+=================================== ========== ==========
+sequencer, register file, operands  7,065      1,162
+front end                           4,383      765
+multiply-accumulate lane, each      1,628      199
+divider                             1,390      222
+word former                         277        22
+=================================== ========== ==========
+
+The register file holds 512 of the sequencer's flops. The plan budgets about
+8,000 cells for the fitter, so the fitter is still twice its budget.

@@ -52,8 +52,8 @@ module fitter (
   typedef struct packed {
     kind_t      kind;
     logic [7:0] argument;
-    logic [4:0] pair_x;           // register pair of the x operands
-    logic [4:0] pair_y;
+    logic [3:0] pair_x;           // register pair of the x operands
+    logic [3:0] pair_y;
     logic [3:0] x0;
     logic [3:0] y0;
     logic       negate0;
@@ -71,8 +71,8 @@ module fitter (
     logic [1:0] overlap;          // pass: lane needs both delays in range
     logic       paired;           // pass: two reads a tap
     logic       echo_only;        // pass: zero once the echo is dropped
-    logic [5:0] destination0;
-    logic [5:0] destination1;
+    logic [4:0] destination0;
+    logic [4:0] destination1;
     logic       write0;
     logic       write1;
     logic [5:0] shift;
@@ -81,6 +81,7 @@ module fitter (
     logic [1:0] exact;            // lane 0 sum to the divider: 1 reciprocal, 2 denominator, 3 numerator
     logic [1:0] quotient_kind;
     logic       test;
+    logic       spaced;           // beat: one free cycle behind it for the word former
   } instruction_t;
 
   // Operands below 42 are register file words, kept in pairs that a beat reads whole.
@@ -108,49 +109,56 @@ module fitter (
   localparam logic [6:0] BIN_Q = 7'd88;   // to 91
   localparam logic [6:0] MG = 7'd92;
 
-  // Lane 0 writes low halves and lane 1 high halves.
-  localparam logic [6:0] H12 = 7'd0;
-  localparam logic [6:0] H11 = 7'd1;
-  localparam logic [6:0] H22 = 7'd2;
-  localparam logic [6:0] H21 = 7'd3;
-  localparam logic [6:0] K11 = 7'd4;
-  localparam logic [6:0] K12 = 7'd5;
-  localparam logic [6:0] G11 = 7'd6;
-  localparam logic [6:0] G22 = 7'd7;
-  localparam logic [6:0] G12 = 7'd8;
-  localparam logic [6:0] K22 = 7'd9;
-  localparam logic [6:0] F11 = 7'd10;
-  localparam logic [6:0] F12 = 7'd11;
-  localparam logic [6:0] F21 = 7'd12;
-  localparam logic [6:0] F22 = 7'd13;
-  localparam logic [6:0] S11 = 7'd14;
-  localparam logic [6:0] PLIM = 7'd15;
-  localparam logic [6:0] S22 = 7'd16;
-  localparam logic [6:0] S12 = 7'd17;
-  localparam logic [6:0] I11 = 7'd18;
-  localparam logic [6:0] I12 = 7'd19;
-  localparam logic [6:0] I22 = 7'd20;
-  localparam logic [6:0] B1R = 7'd22;     // b, then B
-  localparam logic [6:0] B1I = 7'd23;
-  localparam logic [6:0] B2R = 7'd24;
-  localparam logic [6:0] B2I = 7'd25;
-  localparam logic [6:0] C1R = 7'd26;     // c, then sigma
-  localparam logic [6:0] C1I = 7'd27;
-  localparam logic [6:0] C2R = 7'd28;
-  localparam logic [6:0] C2I = 7'd29;
-  localparam logic [6:0] T1R = 7'd30;     // t, then beta
-  localparam logic [6:0] T1I = 7'd31;
-  localparam logic [6:0] T2R = 7'd32;
-  localparam logic [6:0] T2I = 7'd33;
-  localparam logic [6:0] A1R = 7'd34;
-  localparam logic [6:0] A1I = 7'd35;
-  localparam logic [6:0] A2R = 7'd36;
-  localparam logic [6:0] A2I = 7'd37;
-  localparam logic [6:0] O1R = 7'd38;     // also the weighted pivot's words
-  localparam logic [6:0] O1I = 7'd39;
-  localparam logic [6:0] O2R = 7'd40;
-  localparam logic [6:0] O2I = 7'd41;
-  localparam int PAIRS = 21;
+  // Lane 0 writes low halves and lane 1 high halves. Words whose lifetimes never overlap
+  // share a half, so the file has as many pairs as one lane has words live at once.
+  localparam int PAIRS = 16;
+  localparam logic [6:0] B1R = 7'd0;      // b, then B
+  localparam logic [6:0] B1I = 7'd1;
+  localparam logic [6:0] B2R = 7'd2;
+  localparam logic [6:0] B2I = 7'd3;
+  localparam logic [6:0] C1R = 7'd4;      // c, then sigma
+  localparam logic [6:0] C1I = 7'd5;
+  localparam logic [6:0] C2R = 7'd6;
+  localparam logic [6:0] C2I = 7'd7;
+  localparam logic [6:0] F11 = 7'd8;
+  localparam logic [6:0] F12 = 7'd9;
+  localparam logic [6:0] F21 = 7'd10;
+  localparam logic [6:0] F22 = 7'd11;
+  localparam logic [6:0] H12 = 7'd12;
+  localparam logic [6:0] H11 = 7'd13;
+  localparam logic [6:0] H22 = 7'd14;
+  localparam logic [6:0] H21 = 7'd15;
+  localparam logic [6:0] S12 = 7'd16;
+  localparam logic [6:0] S22 = 7'd17;
+  localparam logic [6:0] T1R = 7'd18;     // t, then beta
+  localparam logic [6:0] T1I = 7'd19;
+  localparam logic [6:0] T2R = 7'd20;
+  localparam logic [6:0] T2I = 7'd21;
+  localparam logic [6:0] G12 = 7'd22;
+  localparam logic [6:0] PLIM = 7'd23;
+  localparam logic [6:0] I11 = 7'd24;
+  localparam logic [6:0] S11 = 7'd25;
+  localparam logic [6:0] I22 = 7'd26;
+  localparam logic [6:0] I12 = 7'd27;
+  localparam logic [6:0] A1R = 7'd28;
+  localparam logic [6:0] A1I = 7'd29;
+  localparam logic [6:0] A2R = 7'd30;
+  localparam logic [6:0] A2I = 7'd31;
+
+  // shared halves
+  localparam logic [6:0] K11 = B2R;
+  localparam logic [6:0] K12 = B2I;
+  localparam logic [6:0] K22 = C2I;
+  localparam logic [6:0] G11 = T2R;
+  localparam logic [6:0] G22 = T1I;
+  localparam logic [6:0] POWER1 = H12;
+  localparam logic [6:0] POWER2 = H11;
+  localparam logic [6:0] PIVOT_X = C1R;
+  localparam logic [6:0] PIVOT_Y = C1I;
+  localparam logic [6:0] O1R = B1R;
+  localparam logic [6:0] O1I = B1I;
+  localparam logic [6:0] O2R = B2R;
+  localparam logic [6:0] O2I = B2I;
 
   // x operand sources: the x pair or the value table, then specials
   localparam logic [3:0] X_ZERO = 4'd0;
@@ -237,16 +245,11 @@ module fitter (
     i.y0 = y_source(y0);
     i.x1 = x_source(x1);
     i.y1 = y_source(y1);
-    i.pair_x = 5'(x0 < 7'd64 ? x0 >> 1 : x1 < 7'd64 ? x1 >> 1 : 7'd0);
-    i.pair_y = 5'(y0 < 7'd64 ? y0 >> 1 : y1 < 7'd64 ? y1 >> 1 : 7'd0);
+    i.pair_x = 4'(x0 < 7'd64 ? x0 >> 1 : x1 < 7'd64 ? x1 >> 1 : 7'd0);
+    i.pair_y = 4'(y0 < 7'd64 ? y0 >> 1 : y1 < 7'd64 ? y1 >> 1 : 7'd0);
     i.bin = 3'(x0 >= BIN_I && x0 < BIN_Q + 7'd4 ? x0 - BIN_I : 7'd0);
     return i;
   endfunction
-
-  localparam logic [6:0] POWER1 = O1R;
-  localparam logic [6:0] POWER2 = O1I;
-  localparam logic [6:0] PIVOT_X = O2R;
-  localparam logic [6:0] PIVOT_Y = O2I;
 
   function automatic instruction_t op(input kind_t kind, input logic [7:0] argument);
     instruction_t i;
@@ -273,8 +276,8 @@ module fitter (
   function automatic instruction_t put(input instruction_t i, input logic [6:0] destination0,
                                        input logic [6:0] destination1, input int shift,
                                        input logic [1:0] variable);
-    i.destination0 = destination0[5:0];
-    i.destination1 = destination1[5:0];
+    i.destination0 = destination0[4:0];
+    i.destination1 = destination1[4:0];
     i.write0 = destination0 != ZERO;
     i.write1 = destination1 != ZERO;
     i.shift = 6'(shift);
@@ -291,6 +294,11 @@ module fitter (
 
   function automatic instruction_t floor(input instruction_t i);
     i.floor_only = 1'b1;
+    return i;
+  endfunction
+
+  function automatic instruction_t spaced(input instruction_t i);
+    i.spaced = 1'b1;
     return i;
   endfunction
 
@@ -408,15 +416,15 @@ module fitter (
       8'd46:  return op(SAVE_G, 8'd0);
 
       // F = G^-1 H and the Schur complement
-      8'd47:  return put(mac(MANT, F11, 1'b0, MANT, F12, 1'b0, 1'b1, 1'b1), F11, F12, 2, N_G);
+      8'd47:  return spaced(put(mac(MANT, F11, 1'b0, MANT, F12, 1'b0, 1'b1, 1'b1), F11, F12, 2, N_G));
       8'd48:  return put(mac(MANT, F21, 1'b0, MANT, F22, 1'b0, 1'b1, 1'b1), F21, F22, 2, N_G);
       8'd49:  return op(SYNC, 8'd0);
-      8'd50:  return mac(C4096, K11, 1'b0, C4096, K12, 1'b0, 1'b1, 1'b0);
-      8'd51:  return mac(F11, H11, 1'b1, F12, H11, 1'b1, 1'b0, 1'b0);
-      8'd52:  return put(mac(F21, H21, 1'b1, F22, H21, 1'b1, 1'b0, 1'b1), S11, S12, 12, NO_N);
-      8'd53:  return mac(C4096, K22, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b0);
-      8'd54:  return mac(F12, H12, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b0);
-      8'd55:  return put(mac(F22, H22, 1'b1, ZERO, ZERO, 1'b0, 1'b0, 1'b1), S22, ZERO, 12, NO_N);
+      8'd50:  return mac(C4096, K12, 1'b0, C4096, K11, 1'b0, 1'b1, 1'b0);
+      8'd51:  return mac(F12, H11, 1'b1, F11, H11, 1'b1, 1'b0, 1'b0);
+      8'd52:  return put(mac(F22, H21, 1'b1, F21, H21, 1'b1, 1'b0, 1'b1), S12, S11, 12, NO_N);
+      8'd53:  return mac(ZERO, ZERO, 1'b0, C4096, K22, 1'b0, 1'b1, 1'b0);
+      8'd54:  return mac(ZERO, ZERO, 1'b0, F12, H12, 1'b1, 1'b0, 1'b0);
+      8'd55:  return put(mac(ZERO, ZERO, 1'b0, F22, H22, 1'b1, 1'b0, 1'b1), ZERO, S22, 12, NO_N);
       8'd56:  return op(SYNC, 8'd0);
 
       // inverse of S, with the echo correlations in its shadow
@@ -425,7 +433,7 @@ module fitter (
       8'd59:  return put(echo_pass(pass(AT_TAP, AT_TAU2, 1'b1, ZRE_V, SLP, ZIM_V, SLP, 2'b00)), C2R, C2I, 18, NO_N);
       8'd60:  return put(echo_pass(pass(AT_TAU2, AT_TAP, 1'b1, ZRE_S, VAL, ZIM_S, VAL, 2'b00)), B2R, B2I, 17, NO_N);
       8'd61:  return op(SYNC, 8'd0);
-      8'd62:  return put(mac(MANT, S22, 1'b0, MANT, S12, 1'b1, 1'b1, 1'b1), I11, I12, 4, N_S);
+      8'd62:  return spaced(put(mac(MANT, S22, 1'b0, MANT, S12, 1'b1, 1'b1, 1'b1), I11, I12, 4, N_S));
       8'd63:  return put(mac(MANT, S11, 1'b0, ZERO, ZERO, 1'b0, 1'b1, 1'b1), I22, ZERO, 4, N_S);
 
       // amplitudes with the delays fixed
@@ -434,11 +442,11 @@ module fitter (
       8'd66:  return mac(G11, B2R, 1'b0, G11, B2I, 1'b0, 1'b1, 1'b0);
       8'd67:  return put(mac(G12, B1R, 1'b1, G12, B1I, 1'b1, 1'b0, 1'b1), T2R, T2I, 14, NO_N);
       8'd68:  return op(SYNC, 8'd0);
-      8'd69:  return put(mac(MG, T1R, 1'b0, MG, T1I, 1'b0, 1'b1, 1'b1), T1R, T1I, 1, N_G);
+      8'd69:  return spaced(put(mac(MG, T1R, 1'b0, MG, T1I, 1'b0, 1'b1, 1'b1), T1R, T1I, 1, N_G));
       8'd70:  return put(mac(MG, T2R, 1'b0, MG, T2I, 1'b0, 1'b1, 1'b1), T2R, T2I, 1, N_G);
       8'd71:  return op(SYNC, 8'd0);
       8'd72:  return op(SKIP_LATER, 8'd75);
-      8'd73:  return put(mac(C4096, T1R, 1'b0, C4096, T1I, 1'b0, 1'b1, 1'b1), A1R, A1I, 12, NO_N);
+      8'd73:  return spaced(put(mac(C4096, T1R, 1'b0, C4096, T1I, 1'b0, 1'b1, 1'b1), A1R, A1I, 12, NO_N));
       8'd74:  return put(mac(C4096, T2R, 1'b0, C4096, T2I, 1'b0, 1'b1, 1'b1), A2R, A2I, 12, NO_N);
 
       // Gauss-Newton step, with the amplitude-weighted delay pivot alongside
@@ -528,6 +536,8 @@ module fitter (
   logic [4:0]   pass_count;
   logic         pass_phase;
   logic         pass_end;
+  logic         bubble;            // free cycle behind a spaced beat
+  logic         lane1_turn;        // the word former takes lane 1's held total
   logic [7:0]   tau1;
   logic [7:0]   tau2;
   logic [14:0]  pivot_held;      // PIVOT[15:1]
@@ -547,6 +557,7 @@ module fitter (
       WAIT_PEAK:    advance = sweeps >= 2'd1 && !front_busy;
       WAIT_STORE:   advance = sweeps >= 2'd2 && !front_busy;
       WAIT_DOPPLER: advance = sweeps >= 2'd3 && !front_busy;
+      BEAT:         advance = !instruction.spaced || bubble;
       default:      advance = 1'b1;
     endcase
   end
@@ -573,6 +584,7 @@ module fitter (
       echo_weak <= 1'b0;
       pass_count <= '0;
       pass_phase <= 1'b0;
+      bubble <= 1'b0;
       doppler_request <= 1'b0;
     end else begin
       finish <= 1'b0;
@@ -586,7 +598,9 @@ module fitter (
         echo_weak <= 1'b0;
         pass_count <= '0;
         pass_phase <= 1'b0;
+        bubble <= 1'b0;
       end else if (running) begin
+        bubble <= instruction.kind == BEAT && instruction.spaced && !bubble;
         // A store of z takes both table ports, so the pass holds for that cycle.
         if (instruction.kind == PASS && !z_write) begin
           pass_phase <= instruction.paired & ~pass_phase;
@@ -793,8 +807,8 @@ module fitter (
     logic       beat;
     logic       latch;
     logic       table_read;
-    logic [4:0] pair_x;
-    logic [4:0] pair_y;
+    logic [3:0] pair_x;
+    logic [3:0] pair_y;
     logic [3:0] x0;
     logic [3:0] y0;
     logic       negate0;
@@ -805,21 +819,13 @@ module fitter (
     logic       double1;
     logic [2:0] bin;
     logic       first;
-    logic       last;
     logic       use0;
     logic       use1;
   } operand_t;
 
   typedef struct packed {
-    logic signed [6:0] tap;
-    logic       around_tau2;
-    logic [1:0] overlap;
-    logic       echo_only;
-  } window_t;
-
-  typedef struct packed {
-    logic [5:0] destination0;
-    logic [5:0] destination1;
+    logic [4:0] destination0;
+    logic [4:0] destination1;
     logic       write0;
     logic       write1;
     logic [5:0] shift;
@@ -831,111 +837,145 @@ module fitter (
     logic       test;
   } result_t;
 
-  operand_t      issue;
-  operand_t      operand_delay [2];
+  // A beat's result leaves the lanes DEPTH cycles after its issue.
+  localparam int DEPTH = 6;
+
+  logic          issue_beat;
+  logic          issue_latch;
+  logic          issue_first;
+  logic          issue_last;
+  logic          issued_beat;
+  logic          issued_latch;
+  logic          issued_first;
+  logic signed [6:0] issued_tap;
   operand_t      operand;
   operand_t      operand_masked;
-  window_t       window_issue;
-  window_t       window;
   result_t       result_issue;
-  result_t       result_delay [7];
+  result_t       result_delay [1:DEPTH-1];
+  logic [7:0]    issued_pc;
+  instruction_t  issued;
+  logic          issued_write;
+  logic          issued_result;
   result_t       result;
-  logic [6:0]    in_flight;
+  logic [DEPTH-1:0] in_flight;
 
   always_comb begin
-    issue = '0;
-    issue.table_read = instruction.kind == PASS;
-    issue.pair_x = instruction.pair_x;
-    issue.pair_y = instruction.pair_y;
-    issue.bin = instruction.bin;
-    issue.x0 = instruction.x0;
-    issue.y0 = instruction.y0;
-    issue.negate0 = instruction.negate0;
-    issue.double0 = instruction.double0;
-    issue.x1 = instruction.x1;
-    issue.y1 = instruction.y1;
-    issue.negate1 = instruction.negate1;
-    issue.double1 = instruction.double1;
-    issue.use0 = 1'b1;
-    issue.use1 = 1'b1;
-    if (running && instruction.kind == BEAT) begin
-      issue.beat = 1'b1;
-      issue.first = instruction.first;
-      issue.last = instruction.last;
+    issue_beat = 1'b0;
+    issue_latch = 1'b0;
+    issue_first = 1'b0;
+    issue_last = 1'b0;
+    if (running && instruction.kind == BEAT && !bubble) begin
+      issue_beat = 1'b1;
+      issue_first = instruction.first;
+      issue_last = instruction.last;
     end
     if (running && instruction.kind == PASS) begin
-      issue.beat = (!instruction.paired || pass_phase) && !z_write;
-      issue.latch = instruction.paired && !pass_phase && !z_write;
-      issue.first = pass_count == 5'd0;
-      issue.last = pass_end;
+      issue_beat = (!instruction.paired || pass_phase) && !z_write;
+      issue_latch = instruction.paired && !pass_phase && !z_write;
+      issue_first = pass_count == 5'd0;
+      issue_last = pass_end;
     end
-    window_issue.tap = tap;
-    window_issue.around_tau2 = instruction.around_tau2;
-    window_issue.overlap = instruction.overlap;
-    window_issue.echo_only = instruction.echo_only;
-    result_issue.destination0 = instruction.destination0;
-    result_issue.destination1 = instruction.destination1;
-    result_issue.write0 = instruction.write0 & issue.last & issue.beat;
-    result_issue.write1 = instruction.write1 & issue.last & issue.beat;
-    result_issue.shift = instruction.shift;
-    result_issue.variable = instruction.variable;
-    result_issue.floor_only = instruction.floor_only;
-    result_issue.narrow = instruction.kind == BEAT && instruction.shift == 6'd4 && instruction.variable == NO_N;
-    result_issue.exact = running && instruction.kind == BEAT && instruction.last ? instruction.exact : 2'd0;
-    result_issue.quotient_kind = instruction.quotient_kind;
-    result_issue.test = running && instruction.kind == BEAT && instruction.last && instruction.test;
+  end
+
+  // The static fields of a beat are decoded a cycle after its issue, from a copy of the
+  // program counter, because the decode from the counter itself leaves too little time.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued_beat <= 1'b0;
+      issued_latch <= 1'b0;
+      issued_first <= 1'b0;
+      issued_write <= 1'b0;
+      issued_result <= 1'b0;
+    end else begin
+      issued_beat <= issue_beat;
+      issued_latch <= issue_latch;
+      issued_first <= issue_first;
+      issued_write <= issue_last & issue_beat;
+      issued_result <= running && !bubble && instruction.kind == BEAT && instruction.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issued_pc <= pc;
+    issued_tap <= tap;
+  end
+
+  assign issued = microcode(issued_pc);
+
+  always_comb begin
+    result_issue.destination0 = issued.destination0;
+    result_issue.destination1 = issued.destination1;
+    result_issue.write0 = issued.write0 & issued_write;
+    result_issue.write1 = issued.write1 & issued_write;
+    result_issue.shift = issued.shift;
+    result_issue.variable = issued.variable;
+    result_issue.floor_only = issued.floor_only;
+    result_issue.narrow = issued.kind == BEAT && issued.shift == 6'd4 && issued.variable == NO_N;
+    result_issue.exact = issued_result ? issued.exact : 2'd0;
+    result_issue.quotient_kind = issued.quotient_kind;
+    result_issue.test = issued_result && issued.test;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_delay[0] <= '0;
-      operand_delay[1] <= '0;
-      for (int k = 0; k < 7; k++) begin
+      operand <= '0;
+      for (int k = 1; k < DEPTH; k++) begin
         result_delay[k] <= '0;
       end
       in_flight <= '0;
     end else begin
-      operand_delay[0] <= issue;
-      operand_delay[1] <= operand_masked;
-      result_delay[0] <= result_issue;
-      for (int k = 1; k < 7; k++) begin
+      operand <= operand_masked;
+      result_delay[1] <= result_issue;
+      for (int k = 2; k < DEPTH; k++) begin
         result_delay[k] <= result_delay[k - 1];
       end
-      in_flight <= {in_flight[5:0], issue.beat};
+      in_flight <= {in_flight[DEPTH-2:0], issue_beat};
     end
   end
 
-  assign operand = operand_delay[1];
-
-  always_ff @(posedge clk) begin
-    window <= window_issue;
-  end
-
-  assign in_range1 = covers(window.tap, tau1);
-  assign in_range2 = covers(window.tap, tau2);
+  assign in_range1 = covers(issued_tap, tau1);
+  assign in_range2 = covers(issued_tap, tau2);
 
   // A pass masks the taps outside a delay's window one stage after the issue.
   always_comb begin
-    operand_masked = operand_delay[0];
-    if (operand_delay[0].table_read) begin
-      operand_masked.use0 = (window.around_tau2 ? in_range2 : in_range1)
-                          && (!window.overlap[0] || (in_range1 && in_range2))
-                          && !(window.echo_only && direct);
-      operand_masked.use1 = (window.around_tau2 ? in_range2 : in_range1)
-                          && (!window.overlap[1] || (in_range1 && in_range2))
-                          && !(window.echo_only && direct);
+    operand_masked.beat = issued_beat;
+    operand_masked.latch = issued_latch;
+    operand_masked.first = issued_first;
+    operand_masked.table_read = issued.kind == PASS;
+    operand_masked.pair_x = issued.pair_x;
+    operand_masked.pair_y = issued.pair_y;
+    operand_masked.bin = issued.bin;
+    operand_masked.x0 = issued.x0;
+    operand_masked.y0 = issued.y0;
+    operand_masked.negate0 = issued.negate0;
+    operand_masked.double0 = issued.double0;
+    operand_masked.x1 = issued.x1;
+    operand_masked.y1 = issued.y1;
+    operand_masked.negate1 = issued.negate1;
+    operand_masked.double1 = issued.double1;
+    operand_masked.use0 = 1'b1;
+    operand_masked.use1 = 1'b1;
+    if (issued.kind == PASS) begin
+      operand_masked.use0 = (issued.around_tau2 ? in_range2 : in_range1)
+                          && (!issued.overlap[0] || (in_range1 && in_range2))
+                          && !(issued.echo_only && direct);
+      operand_masked.use1 = (issued.around_tau2 ? in_range2 : in_range1)
+                          && (!issued.overlap[1] || (in_range1 && in_range2))
+                          && !(issued.echo_only && direct);
     end
   end
 
-  assign result = result_delay[6];
-  assign pipeline_busy = in_flight != '0 || issue.beat;
+  assign result = result_delay[DEPTH-1];
+  // Both only count for a sync, which issues no beat itself.
+  assign pipeline_busy = in_flight != '0 || lane1_turn;
 
   // A beat issued now reads its operands two cycles on, so a sync may release while the
   // last two results are still in the lanes, unless one of them goes to the divider or the
-  // test flag.
+  // test flag. A result for lane 1 is written a cycle later and holds the sync one more.
   always_comb begin
-    pipeline_head = in_flight[4:0] != '0 || issue.beat;
-    for (int k = 5; k < 7; k++) begin
+    pipeline_head = in_flight[DEPTH-3:0] != '0
+                  || (in_flight[DEPTH-2] && result_delay[DEPTH-2].write1);
+    for (int k = DEPTH - 2; k < DEPTH; k++) begin
       if (in_flight[k] && (result_delay[k].exact != 2'd0 || result_delay[k].test)) begin
         pipeline_head = 1'b1;
       end
@@ -993,43 +1033,46 @@ module fitter (
     end
   end
 
-  function automatic logic signed [15:0] x_operand(input logic [3:0] select);
-    case (select)
-      X_LOW:        return x_pair[15:0];
-      X_HIGH:       return x_pair[31:16];
-      X_VAL:        return x_shape;
-      X_SLP:        return y_shape;
-      X_SLOPE_LOW:  return y_pair[15:0];
-      X_SLOPE_HIGH: return y_pair[31:16];
-      X_VAL_PREV:   return value_previous;
-      X_SLP_PREV:   return slope_previous;
-      X_MANT:       return {1'b0, mantissa};
-      X_MG:         return {1'b0, mantissa_g};
-      X_C4096:      return 16'sd4096;
-      X_C16384:     return 16'sd16384;
-      X_C256:       return 16'sd256;
-      X_MP:         return {8'd0, threshold_held};
-      X_BIN:        return bin_value;
-      default:      return 16'sd0;
-    endcase
-  endfunction
+  // OPERAND SELECT
+  logic signed [15:0] x_word [2];
+  logic signed [15:0] y_word [2];
 
-  function automatic logic signed [15:0] y_operand(input logic [3:0] select);
-    case (select)
-      Y_LOW:   return y_pair[15:0];
-      Y_HIGH:  return y_pair[31:16];
-      Y_VAL:   return x_shape;
-      Y_SLP:   return y_shape;
-      Y_PIV:   return {1'b0, pivot_held};
-      Y_NUM:   return numerator;
-      Y_DEN:   return denominator;
-      Y_ROTC:  return 16'(rotation_cos);
-      Y_ROTS:  return 16'(rotation_sin);
-      Y_NROTS: return -16'(rotation_sin);
-      Y_BIN:   return bin_value;
-      default: return 16'sd0;
-    endcase
-  endfunction
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      case (k == 0 ? operand.x0 : operand.x1)
+        X_LOW:        x_word[k] = x_pair[15:0];
+        X_HIGH:       x_word[k] = x_pair[31:16];
+        X_VAL:        x_word[k] = x_shape;
+        X_SLP:        x_word[k] = y_shape;
+        X_SLOPE_LOW:  x_word[k] = y_pair[15:0];
+        X_SLOPE_HIGH: x_word[k] = y_pair[31:16];
+        X_VAL_PREV:   x_word[k] = value_previous;
+        X_SLP_PREV:   x_word[k] = slope_previous;
+        X_MANT:       x_word[k] = {1'b0, mantissa};
+        X_MG:         x_word[k] = {1'b0, mantissa_g};
+        X_C4096:      x_word[k] = 16'sd4096;
+        X_C16384:     x_word[k] = 16'sd16384;
+        X_C256:       x_word[k] = 16'sd256;
+        X_MP:         x_word[k] = {8'd0, threshold_held};
+        X_BIN:        x_word[k] = bin_value;
+        default:      x_word[k] = 16'sd0;
+      endcase
+      case (k == 0 ? operand.y0 : operand.y1)
+        Y_LOW:   y_word[k] = y_pair[15:0];
+        Y_HIGH:  y_word[k] = y_pair[31:16];
+        Y_VAL:   y_word[k] = x_shape;
+        Y_SLP:   y_word[k] = y_shape;
+        Y_PIV:   y_word[k] = {1'b0, pivot_held};
+        Y_NUM:   y_word[k] = numerator;
+        Y_DEN:   y_word[k] = denominator;
+        Y_ROTC:  y_word[k] = 16'(rotation_cos);
+        Y_ROTS:  y_word[k] = 16'(rotation_sin);
+        Y_NROTS: y_word[k] = -16'(rotation_sin);
+        Y_BIN:   y_word[k] = bin_value;
+        default: y_word[k] = 16'sd0;
+      endcase
+    end
+  end
 
   // LANES
   logic signed [15:0] x0;
@@ -1039,10 +1082,10 @@ module fitter (
   logic signed [35:0] total0;
   logic signed [35:0] total1;
 
-  assign x0 = operand.use0 ? x_operand(operand.x0) : 16'sd0;
-  assign y0 = y_operand(operand.y0);
-  assign x1 = operand.use1 ? x_operand(operand.x1) : 16'sd0;
-  assign y1 = y_operand(operand.y1);
+  assign x0 = operand.use0 ? x_word[0] : 16'sd0;
+  assign y0 = y_word[0];
+  assign x1 = operand.use1 ? x_word[1] : 16'sd0;
+  assign y1 = y_word[1];
 
   fitter_lane u_lane0 (
     .clk    (clk),
@@ -1053,7 +1096,6 @@ module fitter (
     .negate (operand.negate0),
     .double (operand.double0),
     .first  (operand.first),
-    .last   (operand.last),
     .total  (total0)
   );
 
@@ -1066,80 +1108,122 @@ module fitter (
     .negate (operand.negate1),
     .double (operand.double1),
     .first  (operand.first),
-    .last   (operand.last),
     .total  (total1)
   );
 
   // WORDS AND EXACT SUMS
-  logic [1:0][5:0]    word_shift;                // rounder shift plus 13
-  logic signed [15:0] word0;
-  logic signed [15:0] word1;
-  logic [4:0]         written_pair0;
-  logic [4:0]         written_pair1;
-  logic               written0;
-  logic               written1;
+  // One word former serves both lanes. Lane 1's total is held a cycle and takes the word
+  // former in the cycle after lane 0's, so a beat that writes lane 1 must be spaced from a
+  // next one that writes lane 0.
+  logic signed [35:0] held_total1;
+  logic [3:0]         lane1_pair;
+  logic               lane1_floor;
+  logic               lane1_narrow;
+  logic signed [35:0] word_value;
+  logic [5:0]         length0;
+  logic [5:0]         held_length1;
+  logic [5:0]         word_shift;                // rounder shift plus 13
+  logic signed [15:0] word;
+  logic               written;
+  logic               written_high;
+  logic [3:0]         written_pair;
 
-  // The shift is formed a cycle ahead of the word, off the rounder's path, and kept once
-  // for each rounder.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      case (result_delay[5].variable)
-        N_G:     word_shift[k] <= 6'(result_delay[5].shift) + 6'd13 - 6'(exponent_g);
-        N_S:     word_shift[k] <= 6'(result_delay[5].shift) + 6'd13 - 6'(divider_exponent);
-        N_E:     word_shift[k] <= 6'(result_delay[5].shift) + 6'd13 + normal_shift;
-        default: word_shift[k] <= 6'(result_delay[5].shift) + 6'd13;
-      endcase
+  // The bit length of a total counts the bits that differ from its sign.
+  function automatic logic [5:0] bit_length(input logic signed [35:0] x);
+    logic [5:0] length;
+    length = 6'd0;
+    for (int b = 0; b < 35; b++) begin
+      if (x[b] != x[35]) begin
+        length = 6'(b + 1);
+      end
     end
-  end
-
-  fitter_rounder u_rounder0 (
-    .clk        (clk),
-    .value      (total0),
-    .amount     (word_shift[0]),
-    .floor_only (result.floor_only),
-    .narrow     (result.narrow),
-    .result     (word0)
-  );
-
-  fitter_rounder u_rounder1 (
-    .clk        (clk),
-    .value      (total1),
-    .amount     (word_shift[1]),
-    .floor_only (result.floor_only),
-    .narrow     (result.narrow),
-    .result     (word1)
-  );
+    return length;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      written0 <= 1'b0;
-      written1 <= 1'b0;
+      lane1_turn <= 1'b0;
     end else begin
-      written0 <= result.write0;
-      written1 <= result.write1;
+      lane1_turn <= result.write1;
     end
   end
 
   always_ff @(posedge clk) begin
-    written_pair0 <= result.destination0[5:1];
-    written_pair1 <= result.destination1[5:1];
+    held_total1 <= total1;
+    held_length1 <= bit_length(total1);
+    lane1_pair <= result.destination1[4:1];
+    lane1_floor <= result.floor_only;
+    lane1_narrow <= result.narrow;
+  end
+
+  // The shift is formed a cycle ahead of the word, off the word former's path.
+  function automatic logic [5:0] shift_of(input logic [5:0] shift, input logic [1:0] variable,
+                                          input logic signed [5:0] n_g,
+                                          input logic signed [5:0] n_s, input logic [5:0] e);
+    case (variable)
+      N_G:     return shift + 6'd13 - 6'(n_g);
+      N_S:     return shift + 6'd13 - 6'(n_s);
+      N_E:     return shift + 6'd13 + e;
+      default: return shift + 6'd13;
+    endcase
+  endfunction
+
+  // The second word of a beat takes the shift of the result in hand.
+  always_ff @(posedge clk) begin
+    if (result.write1) begin
+      word_shift <= shift_of(result.shift, result.variable, exponent_g, divider_exponent,
+                             normal_shift);
+    end else begin
+      word_shift <= shift_of(result_delay[DEPTH-2].shift, result_delay[DEPTH-2].variable,
+                             exponent_g, divider_exponent, normal_shift);
+    end
+  end
+
+  assign word_value = lane1_turn ? held_total1 : total0;
+  assign length0 = bit_length(total0);
+
+  fitter_rounder u_rounder (
+    .clk        (clk),
+    .value      (word_value),
+    .length     (lane1_turn ? held_length1 : length0),
+    .amount     (word_shift),
+    .floor_only (lane1_turn ? lane1_floor : result.floor_only),
+    .narrow     (lane1_turn ? lane1_narrow : result.narrow),
+    .result     (word)
+  );
+
+  // The file has one write port, since one word is formed a cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= 1'b0;
+    end else begin
+      written <= result.write0 | lane1_turn;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_high <= lane1_turn;
+    written_pair <= lane1_turn ? lane1_pair : result.destination0[4:1];
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < PAIRS; k++) begin
-      if (written0 && written_pair0 == 5'(k)) begin
-        pairs[k][15:0] <= word0;
-      end
-      if (written1 && written_pair1 == 5'(k)) begin
-        pairs[k][31:16] <= word1;
+      if (written && written_pair == 4'(k)) begin
+        if (written_high) begin
+          pairs[k][31:16] <= word;
+        end else begin
+          pairs[k][15:0] <= word;
+        end
       end
     end
     if (running && instruction.kind == FORCE && direct) begin
-      pairs[H12[5:1]][15:0] <= '0;
-      pairs[H21[5:1]] <= '0;
-      pairs[K12[5:1]][31:16] <= '0;
-      pairs[G22[5:1]][31:16] <= 16'sd4096;
-      pairs[G12[5:1]] <= {16'sd16384, 16'sd0};
+      pairs[H12[4:1]][15:0] <= '0;
+      pairs[H22[4:1]][15:0] <= '0;
+      pairs[G12[4:1]][15:0] <= '0;
+      pairs[H21[4:1]][31:16] <= '0;
+      pairs[K12[4:1]][31:16] <= '0;
+      pairs[G22[4:1]][31:16] <= 16'sd4096;
+      pairs[K22[4:1]][31:16] <= 16'sd16384;
     end
     if (running && instruction.kind == SAVE_G) begin
       mantissa_g <= mantissa;
@@ -1158,6 +1242,7 @@ module fitter (
     .load_numerator   (result.exact == TO_NUMERATOR),
     .kind             (result.quotient_kind),
     .value            (total0),
+    .value_length     (length0),
     .busy             (divider_busy),
     .mantissa         (mantissa),
     .exponent         (divider_exponent),
@@ -1175,14 +1260,19 @@ module fitter (
   logic [25:0] difference;
   logic        borrow;
   logic [1:0]  finish_late;
+  logic        doppler_high;
+  logic        doppler_carry;
+  logic        doppler_sign;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       finish_late <= '0;
       fit_done <= 1'b0;
+      doppler_high <= 1'b0;
     end else begin
       finish_late <= {finish_late[0], finish};
       fit_done <= finish_late[1];
+      doppler_high <= doppler_done;
     end
   end
 
@@ -1205,18 +1295,23 @@ module fitter (
       fit_a2_re <= '0;
       fit_a2_im <= '0;
     end
+    // The Doppler sum is formed in two halves of ten bits.
     if (doppler_done) begin
-      fit_dopp <= job_dopp + 20'(quotient);
+      {doppler_carry, fit_dopp[9:0]} <= {1'b0, job_dopp[9:0]} + {1'b0, quotient};
+      doppler_sign <= quotient[9];
+    end
+    if (doppler_high) begin
+      fit_dopp[19:10] <= job_dopp[19:10] + {10{doppler_sign}} + 10'(doppler_carry);
     end
     if (running && instruction.kind == MULTIPATH) begin
       fit_multipath <= !dropped && !test_flag;
       fit_direct <= dropped;
       fit_echo <= !dropped;
       fit_delay <= dropped ? 8'd0 : saturate_delay(11'($signed({1'b0, tau2})) - 11'($signed({1'b0, tau1})));
-      fit_a1_re <= pairs[O1R[5:1]][11:0];
-      fit_a1_im <= pairs[O1I[5:1]][27:16];
-      fit_a2_re <= dropped ? 12'd0 : pairs[O2R[5:1]][11:0];
-      fit_a2_im <= dropped ? 12'd0 : pairs[O2I[5:1]][27:16];
+      fit_a1_re <= pairs[O1R[4:1]][11:0];
+      fit_a1_im <= pairs[O1I[4:1]][27:16];
+      fit_a2_re <= dropped ? 12'd0 : pairs[O2R[4:1]][11:0];
+      fit_a2_im <= dropped ? 12'd0 : pairs[O2I[4:1]][27:16];
     end
     // The code subtracts in halves, and the modulus only touches bits 25:16.
     if (finish) begin

@@ -7,6 +7,7 @@ module fitter_divider (
   input  logic               load_numerator,
   input  logic [1:0]         kind,           // with load_numerator: 0 normalize only, 1 delay step, 2 Doppler step
   input  logic signed [35:0] value,
+  input  logic [5:0]         value_length,   // bits of the value that differ from its sign
   output logic               busy,
   output logic [14:0]        mantissa,
   output logic signed [5:0]  exponent,
@@ -18,7 +19,7 @@ module fitter_divider (
 );
 
   typedef enum logic [3:0] {
-    IDLE, MEASURE, APPLY, ABSOLUTE, ADD, PREPARE, DIVIDE, FINISH
+    IDLE, APPLY, ABSOLUTE, ADD, PREPARE, DIVIDE, FINISH
   } state_t;
 
   typedef enum logic [1:0] {RECIPROCAL, DENOMINATOR, NUMERATOR} load_t;
@@ -35,12 +36,13 @@ module fitter_divider (
   logic [3:0]         count;
   logic               clamp;
   logic               negative;
-  logic [8:0]         limit;
+  logic [8:0]         limit;                  // clamp of the quotient
   logic [16:0]        trial;
   logic [17:0]        step;
   logic               clamp_now;
   logic [1:0]         held_kind;
 
+  assign limit = held_kind == 2'd2 ? 9'd256 : 9'd16;
   assign trial = {remainder[15:0], low_bits[14]};
   assign step = {1'b0, trial} - {2'b00, divisor};
 
@@ -52,10 +54,9 @@ module fitter_divider (
       case (state)
         IDLE: begin
           if (load_reciprocal || load_denominator || load_numerator) begin
-            state <= MEASURE;
+            state <= APPLY;
           end
         end
-        MEASURE:   state <= APPLY;
         APPLY: begin
           if (load == RECIPROCAL) begin
             state <= positive ? DIVIDE : IDLE;
@@ -86,18 +87,23 @@ module fitter_divider (
 
   // DATAPATH
   logic [15:0] magnitude;
-  logic [24:0] dividend;
-  logic [24:0] sum;
+  logic [15:0] magnitude_held;
+  logic [16:0] dividend;                   // rounding sum above the denominator's low bits
+  logic [16:0] sum;
   logic [5:0]  amount;
   logic [15:0] normalized;
   logic        fits;
 
+  // The rounding sum 2^k |N| + D is only needed above bit k, where it is |N| + (D >> k).
+  assign magnitude = numerator[15] ? 16'(-numerator) : numerator;
+
   always_ff @(posedge clk) begin
     if (state == ABSOLUTE) begin
-      magnitude <= numerator[15] ? 16'(-numerator) : numerator;
+      magnitude_held <= magnitude;
     end
   end
-  assign sum = (held_kind == 2'd2 ? {magnitude, 9'd0} : 25'({magnitude, 5'd0})) + 25'(denominator);
+
+  assign sum = 17'(magnitude_held) + 17'(held_kind == 2'd2 ? denominator[15:9] : denominator[15:5]);
 
   // The rounding sum is registered before the clamp test and the first step.
   always_ff @(posedge clk) begin
@@ -105,21 +111,10 @@ module fitter_divider (
       dividend <= sum;
     end
   end
+
   // One funnel serves every load: a reciprocal takes the top 15 bits below the leading one,
   // a denominator is shifted right until it fits 15 bits, and a numerator takes the
-  // denominator's shift. The length counts the bits that differ from the sign, which is
-  // the bit length of the positive sums.
-  function automatic logic [5:0] significant(input logic [35:0] x);
-    logic [5:0] result;
-    result = 6'd0;
-    for (int b = 0; b < 35; b++) begin
-      if (x[b] != x[35]) begin
-        result = 6'(b + 1);
-      end
-    end
-    return result;
-  endfunction
-
+  // denominator's shift. The length of a positive sum is its bit length.
   always_comb begin
     case (load)
       RECIPROCAL:  amount = length;
@@ -131,12 +126,13 @@ module fitter_divider (
   assign normalized = 16'($signed({held, 15'd0}) >>> amount);
   assign fits = 7'(length) <= 7'(shift) + 7'd15;
 
-  // A load is held, measured and applied in separate cycles, so the bit length, the shifter
-  // and the saturation each get a cycle of their own.
+  // A load is held with its bit length, measured beside the word former, and applied in the
+  // next cycle, so the shifter and the saturation get a cycle of their own.
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
         held <= value;
+        length <= value_length;
         positive <= !value[35] && value != 36'd0;
         if (load_reciprocal) begin
           load <= RECIPROCAL;
@@ -145,12 +141,8 @@ module fitter_divider (
         end else if (load_numerator) begin
           load <= NUMERATOR;
           held_kind <= kind;
-          limit <= kind == 2'd2 ? 9'd256 : 9'd16;
           quotient <= '0;
         end
-      end
-      MEASURE: begin
-        length <= significant(held);
       end
       APPLY: begin
         case (load)
@@ -179,13 +171,12 @@ module fitter_divider (
       PREPARE: begin
         negative <= held_kind == 2'd2 ? numerator[15] : ~numerator[15] & (numerator != 16'sd0);
         divisor <= {denominator[14:0], 1'b0};
+        remainder <= dividend[15:0];
         if (held_kind == 2'd2) begin
-          remainder <= 16'(dividend >> 9);
-          low_bits <= {dividend[8:0], 6'd0};
+          low_bits <= {denominator[8:0], 6'd0};
           count <= 4'd9;
         end else begin
-          remainder <= 16'(dividend >> 5);
-          low_bits <= {dividend[4:0], 10'd0};
+          low_bits <= {denominator[4:0], 10'd0};
           count <= 4'd5;
         end
         partial <= '0;
@@ -213,8 +204,7 @@ module fitter_divider (
 
   // The quotient exceeds the bits that the loop produces when the top of the dividend
   // already holds the divisor.
-  assign clamp_now = held_kind == 2'd2 ? (dividend >> 9) >= 25'({denominator, 1'b0})
-                                       : (dividend >> 5) >= 25'({denominator, 1'b0});
+  assign clamp_now = dividend >= {denominator, 1'b0};
 
   always_ff @(posedge clk) begin
     if (state == PREPARE) begin

@@ -8,55 +8,70 @@ module fitter_lane (
   input  logic               negate,
   input  logic               double,
   input  logic               first,
-  input  logic               last,
-  output logic signed [35:0] total           // held from the cycle after the last beat's sum
+  output logic signed [35:0] total           // valid for one cycle, two after the last beat's rows
 );
 
-  // CONTROLS
-  logic            valid;
-  logic [3:0][3:0] control;                   // negate, double, first, last per stage
+  // OPERANDS
+  // The Booth rows are formed in front of the accumulator from registered operands.
+  logic signed [16:0] multiplicand;
+  logic [16:0]        digits;
+  logic               flip;
+  logic               restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid <= '0;
-      control <= '0;
+      flip <= 1'b0;
+      restart <= 1'b0;
     end else begin
-      valid <= beat;
-      control <= {control[2:0], {negate, double, first & beat, last & beat}};
+      flip <= negate;
+      restart <= first & beat;
     end
   end
 
-  // OPERANDS AND SLICES
-  // The product is taken as eight slices of y[14:0], unsigned, seven of two bits and one
-  // of one, and x times the weight of the sign of y. The accumulator adds them in
-  // carry-save form, so no stage holds a carry chain longer than 18 bits.
-  logic [1:0][15:0]   x_q;                    // one copy for the low and one for the high slices
-  logic [15:0]        y_q;
-  logic [7:0][17:0]   slice;
-  logic signed [15:0] x_sign;                 // x when y is negative, else 0
-
   always_ff @(posedge clk) begin
-    x_q <= {2{x}};
-    y_q <= y;
-    for (int k = 0; k < 7; k++) begin
-      slice[k] <= 18'($signed(x_q[k / 4]) * $signed({1'b0, y_q[2 * k +: 2]}));
+    multiplicand <= double ? {x, 1'b0} : 17'(x);
+    digits <= beat ? {y, 1'b0} : 17'd0;
+  end
+
+  // BOOTH ROWS
+  // Radix-4 digits of y, each flipped in sign when the product is negated. A row holds
+  // the 18-bit partial product with its sign bit inverted, so that the sign extensions
+  // fold into one constant. A negative digit enters as the inverted multiple, and its
+  // one is added in a free low bit of the next row.
+  logic [7:0][17:0] row;
+  logic [7:0]       negative;
+
+  function automatic logic [17:0] multiple(input logic signed [16:0] m, input logic [2:0] digit,
+                                           input logic negated);
+    logic signed [17:0] result;
+    case (digit)
+      3'b001, 3'b010, 3'b101, 3'b110: result = 18'(m);
+      3'b011, 3'b100:                 result = {m, 1'b0};
+      default:                        result = '0;
+    endcase
+    if (digit[2] ^ negated) begin
+      result = ~result;
     end
-    slice[7] <= y_q[14] ? 18'($signed(x_q[1])) : 18'd0;
-    x_sign <= y_q[15] ? x_q[1] : 16'sd0;
+    return {~result[17], result[16:0]};
+  endfunction
+
+  // An idle beat has zero digits, and its rows then just cancel the constant.
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      row[k] = multiple(multiplicand, digits[2 * k +: 3], flip);
+      negative[k] = digits[2 * k + 2] ^ flip;
+    end
   end
 
   // CARRY-SAVE ACCUMULATOR
-  // The sign of y takes x times 2^15 away, entered as its inverse plus 1. A negated product
-  // enters as the inverted slices plus 8, and the sign term then adds x times 2^15. The sign
-  // term is zero, inverse plus 1, when y is positive.
+  localparam logic [35:0] SIGN_FOLD = 36'hf_5556_0000;    // minus 2^17, 2^19 ... 2^31
+
   function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b,
                                            input logic [35:0] c);
     return {(a & b | a & c | b & c) << 1, a ^ b ^ c};
   endfunction
 
-  logic [7:0][35:0] term;
-  logic [35:0]      sign_term;
-  logic [35:0]      correction;
+  logic [8:0][35:0] term;
   logic [35:0]      sum_row;
   logic [35:0]      carry_row;
   logic [35:0]      base_sum;
@@ -64,7 +79,6 @@ module fitter_lane (
   logic [71:0]      level1a;
   logic [71:0]      level1b;
   logic [71:0]      level1c;
-  logic [71:0]      level1d;
   logic [71:0]      level2a;
   logic [71:0]      level2b;
   logic [71:0]      level3a;
@@ -72,55 +86,24 @@ module fitter_lane (
   logic [71:0]      level4;
   logic [71:0]      level5;
 
-  // Every term has its own copy of the beat's controls, to keep their fanout small.
-  logic [8:0] term_valid;
-  logic [8:0] term_negate;
-  logic [8:0] term_double;
-  logic [1:0] restart;                         // first beat of a sum, one copy a row
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      term_valid <= '0;
-    end else begin
-      term_valid <= {9{valid}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    term_negate <= {9{control[0][3]}};
-    term_double <= {9{control[0][2]}};
-    restart <= {2{control[0][1]}};
-  end
-
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      term[k] = 36'($signed(slice[k])) << (2 * k + int'(term_double[k]));
-      if (term_negate[k]) begin
-        term[k] = ~term[k];
-      end
-      if (!term_valid[k]) begin
-        term[k] = '0;
+      term[k] = 36'(row[k]) << (2 * k);
+      if (k > 0) begin
+        term[k][2 * k - 2] = negative[k - 1];
       end
     end
-    sign_term = 36'(x_sign) << (15 + int'(term_double[8]));
-    if (!term_negate[8]) begin
-      sign_term = ~sign_term;
-    end
-    correction = {32'd0, term_negate[8], 2'b00, !term_negate[8]};
-    if (!term_valid[8]) begin
-      sign_term = '0;
-      correction = '0;
-    end
-    base_sum = restart[0] ? 36'd0 : sum_row;
-    base_carry = restart[1] ? 36'd0 : carry_row;
+    term[8] = SIGN_FOLD;
+    term[8][14] = negative[7];
+    base_sum = restart ? 36'd0 : sum_row;
+    base_carry = restart ? 36'd0 : carry_row;
     level1a = compress(term[0], term[1], term[2]);
     level1b = compress(term[3], term[4], term[5]);
-    level1c = compress(term[6], term[7], sign_term);
-    level1d = compress(correction, base_sum, base_carry);
+    level1c = compress(term[6], term[7], term[8]);
     level2a = compress(level1a[35:0], level1a[71:36], level1b[35:0]);
     level2b = compress(level1b[71:36], level1c[35:0], level1c[71:36]);
     level3a = compress(level2a[35:0], level2a[71:36], level2b[35:0]);
-    level3b = compress(level2b[71:36], level1d[35:0], level1d[71:36]);
+    level3b = compress(level2b[71:36], base_sum, base_carry);
     level4 = compress(level3a[35:0], level3a[71:36], level3b[35:0]);
     level5 = compress(level4[35:0], level4[71:36], level3b[71:36]);
   end
@@ -131,21 +114,18 @@ module fitter_lane (
   end
 
   // RESOLVE
-  // The finished rows add in two halves of 18 bits.
+  // The finished rows add in two halves of 18 bits. Every reader takes the total in the
+  // one cycle it is valid, so the halves need no enables.
   logic [17:0] low_half;
   logic        low_carry;
   logic [17:0] high_sum;
   logic [17:0] high_carry;
 
   always_ff @(posedge clk) begin
-    if (control[2][0]) begin
-      {low_carry, low_half} <= {1'b0, sum_row[17:0]} + {1'b0, carry_row[17:0]};
-      high_sum <= sum_row[35:18];
-      high_carry <= carry_row[35:18];
-    end
-    if (control[3][0]) begin
-      total <= {high_sum + high_carry + 18'(low_carry), low_half};
-    end
+    {low_carry, low_half} <= {1'b0, sum_row[17:0]} + {1'b0, carry_row[17:0]};
+    high_sum <= sum_row[35:18];
+    high_carry <= carry_row[35:18];
+    total <= {high_sum + high_carry + 18'(low_carry), low_half};
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module fitter_rounder (
   input  logic               clk,
   input  logic signed [35:0] value,
+  input  logic [5:0]         length,         // bits of the value that differ from its sign
   input  logic [5:0]         amount,         // right shift plus 13, a left shift below 13
   input  logic               floor_only,
   input  logic               narrow,         // saturate to 12 bits
@@ -21,20 +22,9 @@ module fitter_rounder (
 
   // The word fits when no bit from the kept top upward differs from the sign, which is
   // found on the value itself so that the test runs beside the shifter.
-  function automatic logic [5:0] significant(input logic signed [35:0] x);
-    logic [5:0] length;
-    length = 6'd0;
-    for (int b = 0; b < 35; b++) begin
-      if (x[b] != x[35]) begin
-        length = 6'(b + 1);
-      end
-    end
-    return length;
-  endfunction
-
   always_ff @(posedge clk) begin
     kept <= scaled[17:0];
-    fits <= 7'(significant(value)) <= 7'(amount) + 7'd3;
+    fits <= 7'(length) <= 7'(amount) + 7'd3;
     negative <= value[35];
     round_q <= !floor_only;
     narrow_q <= narrow;

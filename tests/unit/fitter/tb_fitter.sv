@@ -133,6 +133,7 @@ module tb_fitter;
   int file;
   int passed = 0;
   int failed = 0;
+  int latest = 0;
   string line;
   string keyword;
   string name;
@@ -199,6 +200,9 @@ module tb_fitter;
     if (done_cycle > FIT_DEADLINE) begin
       $display("LATE %s: fit_done at frame cycle %0d", name, done_cycle);
     end
+    if (done_cycle > latest) begin
+      latest = done_cycle;
+    end
     if ({fit_code, fit_dopp, fit_a1_re, fit_a1_im, fit_a2_re, fit_a2_im, fit_delay,
          fit_echo, fit_multipath, fit_direct, fit_fitted} !==
         {code, dopp, a1_re, a1_im, a2_re, a2_im, delay, echo, multipath, direct, fitted}) begin
@@ -218,7 +222,7 @@ module tb_fitter;
   endtask
 
   initial begin
-    int point = 0;
+    static int point = 0;
     load_tables();
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
@@ -271,6 +275,7 @@ module tb_fitter;
       end
     end
     $fclose(file);
+    $display("latest fit_done at frame cycle %0d, deadline %0d", latest, FIT_DEADLINE);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed < 20) $fatal(1, "fitter unit test failed");
     $finish;
