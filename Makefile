@@ -64,7 +64,7 @@ model-cases:
 bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench-$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-$*
 
 # EARLY CHECKS
 # A level that has been placed is judged on its DEF, the others on the netlist.
