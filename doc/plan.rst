@@ -215,6 +215,26 @@ The difference is about 510 cells a tap. At 24 taps the correlator is still
 about 1,200 cells (8%) above the plan. The worst path at both counts is the dump
 adder of ``surface_control``.
 
+Size of the top level
+---------------------
+
+The top level's own logic came out at 31,646 cells after its first full
+synthesis (6,160 flops), against the 13,000 planned. Most of the difference
+is the fitter, which was first 23,420 cells and is now 16,216 after a rework
+that keeps it bit-exact to its reference. The rest of the top is about 9,400
+cells, of which the command queue's 16 entries are 3,458 and the result
+queue's four jobs 935. Nothing was cut to reach a size: the top's strip is
+sized from its netlist instead, and the figure stands open against the plan.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that cut the fitter to 16,216 cells. From
+then on an RTL change needs a reason from a report, a review or a failing
+test, named in its commit. The routed correlator holds 350,600 um2 of
+standard cells and 141,700 um2 of macros in a core of 883,293 um2
+(773.76 x 1,141.56 um), which is 55.7% utilization.
+
 Fitter
 ------
 
