@@ -32,6 +32,11 @@ level_make = $(MAKE) --no-print-directory -C $(call level_dir,$(1)) -f $(FLOW_HO
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(call level_dir,$(1)) \
   NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
+# EXTRACTION
+# Sign-off's rules, which the kit ships for its flows.
+EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
 # STAGES
 # Each stage runs through the open flow's do- targets, which check no dates.
 # Whether it runs is decided here, by the stamp of its own inputs.
@@ -76,7 +81,7 @@ scripts_floorplan_correlator = correlator_pins.tcl correlator_macros.tcl correla
 scripts_floorplan_refiner = refiner_rows.tcl refiner_pins.tcl refiner_macros.tcl refiner_pdn.tcl strip_outline.py
 scripts_place = place_repair.tcl scan_stitch.tcl scan_exceptions.tcl
 scripts_place_correlator = feedthroughs.tcl
-scripts_cts = pre_cts.tcl post_cts.tcl clock_report.tcl scan_exceptions.tcl
+scripts_cts = pre_cts.tcl post_cts.tcl clock_report.tcl scan_exceptions.tcl port_buffers.tcl
 scripts_grt_refiner = block_antennas.tcl
 
 later_synth = $(STAGES)
@@ -161,16 +166,17 @@ $(call level_dir,$(1))/final.gds: $(call eco_results,$(1))/6_final.odb
 # ECO
 # The routed database gets a last round of sizing for the few ends that the
 # extracted wires leave late. It is written as the fill database of the flow
-# variant eco, which the open flow's report and GDS steps then finish.
+# variant eco, which the open flow's report and GDS steps then finish. The
+# ECO extracts with sign-off's rules and corner factors, before and after.
 $(call level_stamps,$(1))/eco: $(call level_results,$(1))/6_final.odb FORCE
 	@python3 $(FLOW_DIR)/scripts/stamp.py $$@ \
-	  --files $$< $(call level_results,$(1))/6_final.spef $(call constraints,$(1)) $(call slow_libs,$(1)) $(call fast_libs,$(1)) \
-	    $(FLOW_DIR)/scripts/eco_timing.tcl $(FLOW_DIR)/scripts/scan_exceptions.tcl \
+	  --files $$< $(call constraints,$(1)) $(call slow_libs,$(1)) $(call fast_libs,$(1)) $(EXTRACTION_RULES) \
+	    $(FLOW_DIR)/scripts/eco_timing.tcl $(FLOW_DIR)/scripts/extract_corners.tcl $(FLOW_DIR)/scripts/scan_exceptions.tcl \
 	  --results $(call eco_results,$(1)) --clean 6_ --outputs $(call level_dir,$(1))/final.def $(call level_dir,$(1))/final.gds
 
 $(call eco_results,$(1))/6_final.odb: $(call level_stamps,$(1))/eco
 	mkdir -p $(call eco_results,$(1)) $(call level_dir,$(1))/reports/ihp-sg13g2/$(1)/eco
-	ODB_FILE=$(call level_results,$(1))/6_final.odb SPEF_FILE=$(call level_results,$(1))/6_final.spef \
+	ODB_FILE=$(call level_results,$(1))/6_final.odb EXTRACTION_RULES=$(EXTRACTION_RULES) TECH_LEF=$(TECH_LEF) \
 	  SDC=$(call constraints,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(FLOW_DIR)/scripts \
 	  SLOW_LIBS="$(call slow_libs,$(1))" FAST_LIBS="$(call fast_libs,$(1))" \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
@@ -212,12 +218,16 @@ view_libs_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_L
 ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_VIEWS = $(addprefix $(call level_dir,correlator)/,correlator.lef correlator_slow.lib correlator_typ.lib correlator_fast.lib)
 
+# Each corner's view reads that corner's parasitics where the ECO wrote them.
+view_spef = $(firstword $(wildcard $(CORRELATOR_RESULTS)/$(ABSTRACT_SOURCE)_$(1).spef) $(CORRELATOR_RESULTS)/$(ABSTRACT_SOURCE).spef)
+
 $(call level_stamps,correlator)/abstract: $(CORRELATOR_RESULTS)/$(ABSTRACT_SOURCE).odb FORCE
 	@python3 $(FLOW_DIR)/scripts/stamp.py $@ \
-	  --files $< $(call constraints,correlator) $(FLOW_DIR)/scripts/timing_view.tcl $(wildcard $(CORRELATOR_RESULTS)/$(ABSTRACT_SOURCE).spef) \
+	  --files $< $(call constraints,correlator) $(FLOW_DIR)/scripts/timing_view.tcl \
+	    $(wildcard $(foreach corner,slow typ fast,$(call view_spef,$(corner)))) \
 	  --outputs $(ABSTRACT_VIEWS)
 
-view_session = ODB_FILE=$(CORRELATOR_RESULTS)/$(ABSTRACT_SOURCE).odb SPEF_FILE=$(CORRELATOR_RESULTS)/$(ABSTRACT_SOURCE).spef \
+view_session = ODB_FILE=$(CORRELATOR_RESULTS)/$(ABSTRACT_SOURCE).odb SPEF_FILE=$(call view_spef,$(1)) \
   PLATFORM_DIR=$(PLATFORM_DIR) VIEW_SDC=$(call constraints,correlator) TIMING_VIEW=1 VIEW_LIBS="$(view_libs_$(1))" \
   VIEW_NAME=correlator_$(1) VIEW_LIB=$(call level_dir,correlator)/correlator_$(1).lib $(2) \
   $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/scripts/timing_view.tcl > $(call level_dir,correlator)/view_$(1).log 2>&1 || \

@@ -5,7 +5,9 @@ Runs that decided something about the layout, on the real netlists at
 TAPS = 24, each on 8 threads. Every run has a record of its own in this
 folder. Slack is at the slow corner with 5% derates and 225 ps of setup
 uncertainty: by placement estimates and ideal clocks at placement, and after
-routing from extracted parasitics.
+routing from extracted parasitics. From correlator-10 and refiner-4 on, the
+ECO's figures come from sign-off's extraction, with its corner factors of
+1.12 and 0.88 on capacitance.
 
 =============== ============ ======= ====== ========= ========= ======= ===================================
 run             level        cells   util.  WNS ns    TNS ns    stage   decided
@@ -19,9 +21,11 @@ correlator-6    correlator   21,493  56.4%  -0.25     -11.02    route   routed, 
 correlator-7    correlator   21,252  55.7%  -2.38     -34.76    route   scan stitched in the flow
 correlator-8    correlator   21,252  55.7%  -2.27     -7.17     route   shift paths out of setup
 correlator-9    correlator   21,252  55.7%  +0.02     0.00      ECO     routed with scan, ECO and views
+correlator-10   correlator   21,475  56.3%  +0.06     0.00      ECO     port buffers, ECO at sign-off's RC
 refiner-1       refiner      39,536  55.4%  -0.58     -0.58     place   strip sized from the netlist
 refiner-2       refiner      38,709  55.6%  +0.05     0.00      place   placed with the routed views
 refiner-3       refiner      35,567  56.0%  +0.87     0.00      route   top routed, merged GDS
+refiner-4       refiner      35,529  55.8%  +0.82     0.00      ECO     reduced fitter, port buffers
 =============== ============ ======= ====== ========= ========= ======= ===================================
 
 Utilization is (cells + macros) / core as the floorplan check computes it,
@@ -31,4 +35,5 @@ and 8. From correlator-3 to correlator-6, every failing endpoint is a
 ``broadcast_out`` bound (see correlator-6). In runs 7 and 8 they are shift
 paths at the functional clock, and correlator-9 ends after an ECO on the
 routed database. Refiner-3 gathers the first five routed runs of the top, and
-its figures are those of the last.
+its figures are those of the last. Correlator-10 and refiner-4 mend the port
+buffers and the broadcast margin that the second sign-off found.

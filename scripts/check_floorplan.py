@@ -401,6 +401,63 @@ def check_feedthroughs(design, masters, report):
     report.check("feedthroughs", not faults, f"{len(FEEDTHROUGHS) - len(faults)} of {len(FEEDTHROUGHS)} straight from their input {faults[:3]}")
 
 
+# PORT BUFFERS
+
+BUFFER_CELL = re.compile(r"sg13g2_(buf|inv|dlygate)")
+DIODE_CELL = re.compile(r"sg13g2_antenna")
+TIE_CELL = re.compile(r"sg13g2_tie(hi|lo)")
+
+
+def constrained_ports(level, command):
+    path = PROJECT / "constraints" / f"{level}.sdc"
+    if not path.exists():
+        raise CheckError(f"missing constraints {path}")
+    return set(re.findall(rf"{command}\s[^\n]*\[get_ports\s+\{{?([\w\[\]]+)\}}?\]", path.read_text()))
+
+
+def check_port_buffers(design, masters, level, report):
+    # An input port may reach only buffers, inverters, delay cells and
+    # diodes, and an output port is driven by one of the first three alone.
+    # Ports under case analysis never switch. Clock ports are judged once the
+    # tree builder has put in its buffers, which it names clkbuf_.
+    held = constrained_ports(level, "set_case_analysis")
+    later = set()
+    if not any(name.startswith("clkbuf_") for name in design["components"]):
+        later = constrained_ports(level, "create_clock")
+        held |= later
+    nets_of_pin = {}
+    for name, net in design["nets"].items():
+        for connection in net["connections"]:
+            nets_of_pin[connection] = name
+    faults = []
+    checked = 0
+    for port, pin in sorted(design["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND") or port in held:
+            continue
+        net = nets_of_pin.get(("PIN", port))
+        if net is None:
+            continue
+        checked += 1
+        for instance, terminal in design["nets"][net]["connections"]:
+            if (instance, terminal) == ("PIN", port):
+                continue
+            if instance == "PIN":
+                faults.append(f"{port} joins port {terminal}")
+                continue
+            master_name = design["components"][instance]["master"]
+            master = masters[master_name]
+            direction = master["pins"].get(terminal, {}).get("direction", "INPUT")
+            if DIODE_CELL.match(master_name) or (direction == "OUTPUT" and TIE_CELL.match(master_name)):
+                continue
+            if master["class"] == "BLOCK":
+                faults.append(f"{port} meets {instance}/{terminal}")
+            elif not BUFFER_CELL.match(master_name):
+                faults.append(f"{port} meets {master_name} {instance}/{terminal}")
+    report.check("port buffers", checked > 0 and not faults,
+                 f"{checked} ports that switch, {len(faults)} without a buffer {faults[:4]}"
+                 + (f", clocks {sorted(later)} left to the tree" if later else ""))
+
+
 def check_rails(design, report):
     # Every stretch of Metal1 rail must carry a via stack to the straps; one
     # that none reaches is a supply channel left open.
@@ -650,6 +707,7 @@ def main():
             check_layers(design, settings, report, None)
             check_refiner(design, masters, settings, blocks, report)
         check_rails(design, report)
+        check_port_buffers(design, masters, args.level, report)
         check_chains(design, masters, settings, read_chains(chain_file), args.level, report)
     except (CheckError, OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         print(f"FAIL check could not run: {type(error).__name__}: {error}")

@@ -6,9 +6,8 @@ foreach corner {slow fast} {
   }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF_FILE)
-}
+source $::env(FLOW_SCRIPTS)/extract_corners.tcl
+extract_corners $::env(ECO_RESULTS)/6_0_routed
 
 set ::clock_tree_built 1
 source $::env(SDC)
@@ -22,20 +21,17 @@ proc report_slack {label} {
 }
 report_slack before
 
-# CELLS AS ROUTED
-set block [ord::get_db_block]
-array set placed {}
-foreach inst [$block getInsts] {
-  set placed([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
 # SIZING
-# The late ends are the feedthroughs, whose minimum bound keeps them behind
-# the forwarded clock at the fast corner. Each buffer or delay cell on a late
-# path steps to the next faster cell of the list while the end gains setup
-# at the slow corner and keeps its hold at the fast one. The aim of 30 ps
-# covers the change that extraction brings after the new route.
-set setup_aim 0.03
+# The late ends are the broadcast feedthroughs, held between a maximum at the
+# slow corner and a minimum at the fast one. One delay cell a step faster
+# often costs more hold than the end has, so a move steps one cell of the
+# path faster, alone or with another cell of the path changed to any cell of
+# the list, and the move that costs the least fast hold for each ps of setup
+# is kept. Sizing aims 30 ps past the aim of 60 ps, since the new route of
+# the wider cells took that back, and leaves each end 10 ps of hold.
+set setup_aim 0.06
+set sizing_aim 0.09
+set hold_floor 0.01
 set faster {
   sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
   sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
@@ -49,68 +45,145 @@ proc end_slack {end delay corner} {
   return [get_property $path slack]
 }
 
-remove_fillers
-global_route -start_incremental
-set resized 0
-foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_aim -group_path_count 200 -endpoint_path_count 1] {
-  set end [get_property $path endpoint]
-  set cells {}
-  foreach point [get_property $path points] {
-    set cell [get_property [get_property $point pin] full_name]
-    set inst [$block findInst [file dirname $cell]]
-    if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
-      set cells [linsert $cells 0 $inst]
-    }
+proc faster_cell {inst} {
+  set step [lsearch -exact $::faster [[$inst getMaster] getName]]
+  if {$step < 0} {
+    return ""
   }
-  foreach inst $cells {
-    while {[end_slack $end max slow] < $setup_aim} {
-      set master [[$inst getMaster] getName]
-      set step [lsearch -exact $faster $master]
-      if {$step < 0 || $step == [llength $faster] - 1 || [$inst isDoNotTouch]} {
-        break
-      }
-      set setup [end_slack $end max slow]
-      replace_cell [$inst getName] [lindex $faster [expr {$step + 1}]]
-      if {[end_slack $end max slow] <= $setup || [end_slack $end min fast] < 0 || [worst_slack -min -corner fast] < 0} {
-        replace_cell [$inst getName] $master
-        break
-      }
-      incr resized
-    }
-  }
+  return [lindex $::faster [expr {$step + 1}]]
 }
-puts "eco: $resized cells resized"
-report_slack resized
-repair_timing -hold -hold_margin 0.0
-detailed_placement
-check_placement -verbose
 
-# TOUCHED NETS
-# Every net on a resized, moved or new cell loses its wires and is routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[info exists placed($name)] && $placed($name) eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $touched $net] < 0} {
-      lappend touched $net
+proc size_late_ends {} {
+  set block [ord::get_db_block]
+  set resized 0
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::sizing_aim -group_path_count 200 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set cells {}
+    foreach point [get_property $path points] {
+      set inst [$block findInst [file dirname [get_property [get_property $point pin] full_name]]]
+      if {$inst ne "NULL" && ![$inst isDoNotTouch] && [lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+    while {[set setup [end_slack $end max slow]] < $::sizing_aim} {
+      set moves {}
+      foreach inst $cells {
+        set next [faster_cell $inst]
+        if {$next eq ""} {
+          continue
+        }
+        lappend moves [list $inst $next]
+        foreach other $cells {
+          if {$other eq $inst || [lsearch -exact $::faster [[$other getMaster] getName]] < 0} {
+            continue
+          }
+          foreach master $::faster {
+            if {$master ne [[$other getMaster] getName]} {
+              lappend moves [list $inst $next $other $master]
+            }
+          }
+        }
+      }
+
+      set hold [end_slack $end min fast]
+      set floor [expr {min(0.0, [worst_slack -min -corner fast])}]
+      set best {}
+      set least_cost 1e9
+      foreach move $moves {
+        set undo {}
+        foreach {inst master} $move {
+          lappend undo $inst [[$inst getMaster] getName]
+          replace_cell [$inst getName] $master
+        }
+        set gain [expr {[end_slack $end max slow] - $setup}]
+        set hold_fast [end_slack $end min fast]
+        set kept [expr {$hold_fast >= $::hold_floor && [end_slack $end min slow] >= $::hold_floor &&
+                        [worst_slack -min -corner fast] >= $floor}]
+        foreach {inst master} $undo {
+          replace_cell [$inst getName] $master
+        }
+        if {$kept && $gain > 0.001 && ($hold - $hold_fast) / $gain < $least_cost} {
+          set least_cost [expr {($hold - $hold_fast) / $gain}]
+          set best $move
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      foreach {inst master} $best {
+        replace_cell [$inst getName] $master
+      }
+      incr resized [expr {[llength $best] / 2}]
     }
   }
+  return $resized
 }
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# Every net on a resized, moved or new cell loses its wires and is routed again.
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+proc touched_nets {before} {
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return [dict values $touched]
+}
+
+# ROUNDS
+# Each round sizes on the last extraction, routes the touched nets again and
+# extracts anew, until the aim is met with hold kept or nothing changes.
+remove_fillers
+for {set round 1} {$round <= 3} {incr round} {
+  set before [cell_states]
+  global_route -start_incremental
+  set resized [size_late_ends]
+  puts "eco: round $round, $resized cells resized"
+  report_slack "round $round resized"
+
+  # Hold is repaired only where the sizing left it failing. Repair also pads
+  # ends that meet hold narrowly, and that padding took back the setup just gained.
+  if {[worst_slack -min -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
+    repair_timing -hold -hold_margin 0.0
+  }
+  detailed_placement
+  check_placement -verbose
+
+  set touched [touched_nets $before]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: round $round, [llength $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(ECO_REPORT_DIR)/eco_drc.rpt -verbose 1
+
+  # The corner files of the last round are kept for the views and the stage timing.
+  extract_corners $::env(ECO_RESULTS)/6_final
+  report_slack "round $round routed"
+  set hold_kept [expr {[worst_slack -min -corner slow] >= 0 && [worst_slack -min -corner fast] >= 0}]
+  if {[llength $touched] == 0 || ($hold_kept && [worst_slack -max -corner slow] >= $setup_aim)} {
+    break
   }
 }
-puts "eco: [llength $touched] nets to route again"
-global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(ECO_REPORT_DIR)/eco_drc.rpt -verbose 1
 check_antennas
 
 # FILL

@@ -51,6 +51,9 @@ estimate_parasitics -placement
 source $::env(FLOW_SDC_FILE)
 source $::env(FLOW_SCRIPTS)/scan_exceptions.tcl
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
+set buffered_ports [ports_on_buffers]
 repair_timing_helper
+restore_port_buffers $buffered_ports
 detailed_placement
 check_placement -verbose

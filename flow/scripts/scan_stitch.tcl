@@ -11,6 +11,8 @@ foreach {role cell pins} {
   lockup sg13g2_dllrq_1 {D GATE_N RESET_B Q}
   capture sg13g2_dfrbpq_1 {D CLK RESET_B Q}
   tie sg13g2_tiehi {L_HI}
+  input_buffer sg13g2_buf_2 {A X}
+  output_buffer sg13g2_buf_4 {A X}
 } {
   set master [$db findMaster $cell]
   if {$master eq "NULL"} {
@@ -69,6 +71,30 @@ proc tie_high {iterm name} {
   set net [odb::dbNet_create [ord::get_db_block] "${name}_reset"]
   [$tie findITerm L_HI] connect $net
   $iterm connect $net
+}
+
+# Each chain port gets a buffer of its own at the pin, so that no port meets a
+# flop or latch directly. The buffer is kept out of repair, which could
+# otherwise remove it again.
+proc port_buffer {bterm role source} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set master $::scan_master($role)
+  set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+  lassign [centre $bterm] x y
+  set left [expr {double([$core xMin]) / $dbu}]
+  set right [expr {double([$core xMax] - [$master getWidth]) / $dbu}]
+  set bottom [expr {double([$core yMin]) / $dbu}]
+  set x [expr {min(max($x, $left), $right)}]
+  set y [expr {$bottom + floor(($y - $bottom) / $row_height) * $row_height}]
+  set name "[string map {\[ _ \] ""} [$bterm getName]]_buffer"
+  set buffer [new_cell $master $name $x $y]
+  set driven [odb::dbNet_create $block "${name}_net"]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $driven
+  $buffer setDoNotTouch 1
+  return $driven
 }
 
 # The port leaves the constant that the RTL gave it, and a tie cell left idle goes with it.
@@ -182,8 +208,9 @@ foreach bterm [$block getBTerms] {
     set net [odb::dbNet_create $block [$bterm getName]]
     $bterm connect $net
   }
+  set start [port_buffer $bterm input_buffer $net]
   set prefix [expr {$partition ? "lane" : "chain"}]
-  lappend chains [list "${prefix}_$index" $index $net {*}[centre $bterm] [bterm_of "$output_name\[$index\]"] {} 0 {}]
+  lappend chains [list "${prefix}_$index" $index $start {*}[centre $bterm] [bterm_of "$output_name\[$index\]"] {} 0 {}]
 }
 set own_chains [llength $chains]
 if {$own_chains != $::env(SCAN_LANES)} {
@@ -421,7 +448,7 @@ foreach segment $segments {
     incr latches
   }
   release_output $output
-  $output connect $source
+  $output connect [port_buffer $output output_buffer $source]
   incr latch_count $latches
   incr length [llength $ordered]
   set longest [expr {max($longest, $length)}]

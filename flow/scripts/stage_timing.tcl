@@ -6,7 +6,16 @@ foreach corner {slow fast} {
   }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)]} {
+
+# The ECO leaves one file a corner, extracted as sign-off extracts.
+set corner_spefs [lmap corner {slow fast} {
+  string cat [file rootname $::env(SPEF_FILE)] _$corner.spef
+}]
+if {[file exists [lindex $corner_spefs 0]] && [file exists [lindex $corner_spefs 1]]} {
+  foreach corner {slow fast} spef $corner_spefs {
+    read_spef -corner $corner $spef
+  }
+} elseif {[info exists ::env(SPEF_FILE)] && [file exists $::env(SPEF_FILE)]} {
   read_spef $::env(SPEF_FILE)
 } elseif {[info exists ::env(GLOBAL_ROUTED)] && $::env(GLOBAL_ROUTED)} {
   estimate_parasitics -global_routing

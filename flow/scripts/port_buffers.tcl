@@ -1,0 +1,79 @@
+# PORT BUFFERS
+# Repair may remap the gate behind a port buffer and take the buffer away,
+# which leaves the port on logic. The ports that meet only buffers, delay
+# cells, inverters and diodes before repair are listed, and any of them that
+# lost its buffer gets a new one at the pin.
+proc buffer_like {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [regexp {^sg13g2_(buf|inv|dlygate|antenna)} [$master getName]]
+}
+
+proc ports_on_buffers {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set clean 1
+    foreach iterm [$net getITerms] {
+      if {![buffer_like $iterm]} {
+        set clean 0
+      }
+    }
+    if {$clean} {
+      lappend ports [$bterm getName]
+    }
+  }
+  return $ports
+}
+
+proc restore_port_buffers {ports} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set restored 0
+  foreach name $ports {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set logic {}
+    foreach iterm [$net getITerms] {
+      if {![buffer_like $iterm]} {
+        lappend logic $iterm
+      }
+    }
+    if {[llength $logic] == 0} {
+      continue
+    }
+
+    # New buffer at the pin, on a row
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {[$core yMin] + int(floor((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / ($row_height * $dbu)) * $row_height * $dbu)}]
+    set stem "[string map {[ _ ] ""} $name]_port"
+    set buffer [odb::dbInst_create $block $master "${stem}_buffer"]
+    $buffer setOrient R0
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block "${stem}_net"]
+
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm $logic {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    }
+    puts "port buffers: $name met [llength $logic] cells of logic after repair, buffered again"
+    incr restored
+  }
+  puts "port buffers: $restored of [llength $ports] ports buffered again"
+}
