@@ -106,6 +106,15 @@ set_input_delay {*}$on_clk -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$on_clk -max $scan_output [get_ports scan_out*]
 set_output_delay {*}$on_clk -min 0.0 [get_ports scan_out*]
 
+# The capture flops take the lanes back from the far correlator's lockup
+# latch, which opens on the falling edge, through four return lanes. In func
+# mode scan_en is held at 0 and the capture flops drive only scan_out, which
+# has no function there, so their setup is left to shift mode at 40 ns. Their
+# hold check stays.
+if {$mode eq "func"} {
+    set_false_path -setup -to [get_pins scan_capture_*/D]
+}
+
 # RESETS AND STATIC INPUTS
 # Both resets are asserted asynchronously and reach only the reset
 # synchronizers of each level, through the correlators' feedthroughs. They
@@ -138,4 +147,14 @@ if {$mode ne "shift"} {
     set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk] -to [get_clocks ring_clk]
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+}
+
+# In shift every flop takes its scan input, so a synchronizer's first stage
+# ignores the foreign D that its crossing brings, and the shape tables, which
+# only the ring loads in func mode, hold nothing that shifting uses. The hold
+# of those crossing ends is left out in shift; the crossings themselves are
+# bounded in the other modes.
+if {$mode eq "shift"} {
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_pins *stage_first*/D]
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_pins u_fitter.u_*.macro/A_*]
 }
