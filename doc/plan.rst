@@ -710,10 +710,13 @@ ECO
 
 The few ends that the extracted wires leave late are mended on the routed
 database, not by a new run. ``eco_timing.tcl`` reads the final database with
-its parasitics, steps each buffer or delay cell on a late path to the next
-faster cell while the end gains setup at the slow corner and keeps its hold at
-the fast one, aims 30 ps past zero, and routes the touched nets again. The
-result is written as the fill database of the flow variant ``eco``, whose
+parasitics extracted as sign-off extracts them (the kit's rules, at 1.12 and
+0.88 of nominal capacitance for the slow and fast corners), resizes up to two
+cells of each late path to faster ones while the end gains setup at the slow
+corner and keeps at least 10 ps of hold at the fast one, and routes the
+touched nets again, for up to three rounds. It aims 60 ps past zero, because
+the first sign-off of the correlator read 12 ps less slack than the flow's
+own extraction had. The result is written as the fill database of the flow variant ``eco``, whose
 report and GDS steps then write the final database, DEF and GDS. The views and
 ``final.def`` come from that variant.
 
