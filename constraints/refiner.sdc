@@ -149,12 +149,19 @@ if {$mode ne "shift"} {
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 }
 
-# In shift every flop takes its scan input, so a synchronizer's first stage
-# ignores the foreign D that its crossing brings, and the shape tables, which
+# In shift every flop takes its scan input, so the D of a clk register that
+# a ring_clk register drives is never captured, and the shape tables, which
 # only the ring loads in func mode, hold nothing that shifting uses. The hold
-# of those crossing ends is left out in shift; the crossings themselves are
-# bounded in the other modes.
+# of those crossing ends is left out in shift, while every scan input keeps
+# its own; the crossings themselves are bounded in the other modes.
 if {$mode eq "shift"} {
-    set_false_path -hold -from [get_clocks ring_clk] -to [get_pins *stage_first*/D]
+    set clk_data_pins {}
+    foreach register [all_registers -clock clk -edge_triggered] {
+        set pin [get_pins -quiet [get_full_name $register]/D]
+        if {[llength $pin] > 0} {
+            lappend clk_data_pins $pin
+        }
+    }
+    set_false_path -hold -from [get_clocks ring_clk] -to $clk_data_pins
     set_false_path -hold -from [get_clocks ring_clk] -to [get_pins u_fitter.u_*.macro/A_*]
 }

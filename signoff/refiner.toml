@@ -74,6 +74,30 @@ scheme = "qualified"
 from = ["u_ring_bridge.response", "u_ring_bridge.refused"]
 reason = "held stable while the acknowledge is high, and taken in the ring domain only after acknowledge_sync"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.stopped_clk"]
+reason = "the fitter's stopped flag, registered in clk and read by node 0's STATUS register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.request_pointer", "u_ring_bridge.request_low"]
+reason = "the shape entry, table select and low half are held in the ring domain while the request is high, and the clk side writes the table only in the cycle that the synchronized request is taken"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_bridge.request_pointer"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a top scan chain ends on this ring_clk register, and scan_out carries no function in func mode"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in", "u_correlator_*.scan_next"]
+to = ["u_correlator_*.scan_in"]
+modes = ["func"]
+reason = "scan lanes that begin on a ring_clk flop; in func mode scan_en is 0, so those flops take their D and never their scan input"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
@@ -93,3 +117,8 @@ reason = "lockup latches between scan segments and at every change of clock, tra
 # size too.
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["command_data[13]", "command_data[14]", "command_data[15]", "command_data[62]", "command_data[63]"]
+reason = "reserved bits of a command, ignored as the interface states"
