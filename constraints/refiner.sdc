@@ -111,8 +111,11 @@ set_output_delay {*}$on_clk -min 0.0 [get_ports scan_out*]
 # mode scan_en is held at 0 and the capture flops drive only scan_out, which
 # has no function there, so their setup is left to shift mode at 40 ns. Their
 # hold check stays.
-if {$mode eq "func"} {
-    set_false_path -setup -to [get_pins scan_capture_*/D]
+# The capture flops come with the scan chains, after global placement, so a
+# netlist from before that has none.
+set capture_inputs [get_pins -quiet scan_capture_*/D]
+if {$mode eq "func" && [llength $capture_inputs] > 0} {
+    set_false_path -setup -to $capture_inputs
 }
 
 # RESETS AND STATIC INPUTS
