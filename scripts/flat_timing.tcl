@@ -48,8 +48,10 @@ read_sdc constraints/refiner.sdc
 set_propagated_clock [all_clocks]
 
 read_spef $::env(FLAT_TOP_SPEF)
-foreach instance [get_cells u_correlator_*] {
-  read_spef -path [get_full_name $instance] $::env(FLAT_BLOCK_SPEF)
+# Antenna and buffer cells beside the instances share their prefix, so the
+# four instances are named in full.
+foreach position {0 1 2 3} {
+  read_spef -path u_correlator_$position $::env(FLAT_BLOCK_SPEF)
 }
 
 # RESULTS
