@@ -9,24 +9,25 @@ routing from extracted parasitics. From correlator-10 and refiner-4 on, the
 ECO's figures come from sign-off's extraction, with its corner factors of
 1.12 and 0.88 on capacitance.
 
-=============== ============ ======= ====== ========= ========= ======= ===================================
-run             level        cells   util.  WNS ns    TNS ns    stage   decided
-=============== ============ ======= ====== ========= ========= ======= ===================================
-correlator-1    correlator   21,011  50.5%  -1.00     -34.66    tree    growth 1.22, outline 779.52 um
-correlator-2    correlator   20,733  54.9%  -1.21     -9.05     place   feedthrough buffers at their pins
-correlator-3    correlator   --      --     0.00      0.00      place   setup repair at placement
-correlator-4    correlator   --      --     -0.91     -5.28     place   no corridor blockage
-correlator-5    correlator   --      --     -0.26     -11.33    route   tree root behind a buffer at the pin
-correlator-6    correlator   21,493  56.4%  -0.25     -11.02    route   routed, GDS and abstract
-correlator-7    correlator   21,252  55.7%  -2.38     -34.76    route   scan stitched in the flow
-correlator-8    correlator   21,252  55.7%  -2.27     -7.17     route   shift paths out of setup
-correlator-9    correlator   21,252  55.7%  +0.02     0.00      ECO     routed with scan, ECO and views
-correlator-10   correlator   21,475  56.3%  +0.06     0.00      ECO     port buffers, ECO at sign-off's RC
-refiner-1       refiner      39,536  55.4%  -0.58     -0.58     place   strip sized from the netlist
-refiner-2       refiner      38,709  55.6%  +0.05     0.00      place   placed with the routed views
-refiner-3       refiner      35,567  56.0%  +0.87     0.00      route   top routed, merged GDS
-refiner-4       refiner      35,529  55.8%  +0.82     0.00      ECO     reduced fitter, port buffers
-=============== ============ ======= ====== ========= ========= ======= ===================================
+=============== ============ ======= ======= ====== ========= ========= ========= ========= ======= ======================================
+run             level        cells   area    util.  WNS ns    TNS ns    hold ns   overflow  DRC     stage, decided
+                                     um2                                fast
+=============== ============ ======= ======= ====== ========= ========= ========= ========= ======= ======================================
+correlator-1    correlator   21,011  --      50.5%  -1.00     -34.66    --        --        --      tree: growth 1.22, outline 779.52 um
+correlator-2    correlator   20,733  --      54.9%  -1.21     -9.05     --        --        --      place: feedthrough buffers at pins
+correlator-3    correlator   --      --      --     0.00      0.00      --        --        --      place: setup repair at placement
+correlator-4    correlator   --      --      --     -0.91     -5.28     --        --        --      place: no corridor blockage
+correlator-5    correlator   --      --      --     -0.26     -11.33    --        0         --      route: tree root behind a pin buffer
+correlator-6    correlator   21,493  356,300 56.4%  -0.25     -11.02    +0.06     0         0       route: routed, GDS and abstract
+correlator-7    correlator   21,252  --      55.7%  -2.38     -34.76    --        0         --      route: scan stitched in the flow
+correlator-8    correlator   21,252  --      55.7%  -2.27     -7.17     --        0         --      route: shift paths out of setup
+correlator-9    correlator   21,252  350,600 55.7%  +0.02     0.00      +0.06     0         0       ECO: routed with scan and views
+correlator-10   correlator   21,475  355,947 56.3%  +0.06     0.00      +0.015    0         0       ECO: port buffers, sign-off's RC
+refiner-1       refiner      39,536  --      55.4%  -0.58     -0.58     --        --        --      place: strip sized from netlist
+refiner-2       refiner      38,709  --      55.6%  +0.05     0.00      --        --        --      place: with the routed views
+refiner-3       refiner      35,567  635,700 56.0%  +0.87     0.00      +0.09     0         0       route: top routed, merged GDS
+refiner-4       refiner      35,529  --      55.8%  +0.82     0.00      +0.06     0         0       ECO: reduced fitter, port buffers
+=============== ============ ======= ======= ====== ========= ========= ========= ========= ======= ======================================
 
 Utilization is (cells + macros) / core as the floorplan check computes it,
 fill excluded; at the top the correlator instances count as neither. Runs 2
@@ -37,3 +38,10 @@ paths at the functional clock, and correlator-9 ends after an ECO on the
 routed database. Refiner-3 gathers the first five routed runs of the top, and
 its figures are those of the last. Correlator-10 and refiner-4 mend the port
 buffers and the broadcast margin that the second sign-off found.
+
+Sign-off runs are recorded in ``signoff-correlator-1`` to ``-3`` and
+``signoff-refiner-1``, flat timing in ``flat-1``. Their figures come from the
+sign-off command's own extraction: the correlator passed with setup +0.066 ns,
+hold +0.014 ns and no DRC violation. Overflow counts gcell edges over the
+real tracks after global route, and DRC the router's violations, except in
+the sign-off records, where it is the kit's deck.
