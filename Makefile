@@ -9,7 +9,7 @@ include tools/sim.mk
 -include flow/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff bench early flat-timing ir-total model-cases design-lists floorplan-correlator equiv-placed-correlator FORCE \
+.PHONY: all ci signoff bench early flat-timing ir-total drc-in-macros model-cases design-lists floorplan-correlator equiv-placed-correlator FORCE \
         $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
         $(addprefix bench-,$(LEVELS))
 .PHONY: checks xcheck latency
@@ -141,6 +141,15 @@ $(BUILD)/flat/%.rpt: FORCE
 ir-total:
 	python3 scripts/ir_total.py
 
+# DRC MARKERS IN NESTED KIT MACROS
+# The top's run checks the kit's SRAMs inside the correlators, which the
+# correlator's own run takes as black boxes; every marker must lie in one.
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+drc-in-macros:
+	@for report in $(BUILD)/signoff/refiner/drc/*.lyrdb; do \
+	  $(PYTHON_KLAYOUT) scripts/drc_in_macros.py $(BUILD)/signoff/refiner/drc/checked.gds $$report || exit 1; \
+	done
+
 # CI
 # Each step runs on its own, so one failure leaves the others to report.
 CI_STEPS = design-lists xcheck latency bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
@@ -169,7 +178,8 @@ SIGNOFF_STEPS = "$(MAKE) model-cases design-lists bench xcheck latency" \
   "python3 scripts/check_floorplan.py refiner --lef $(BUILD)/correlator/correlator.lef" \
   "$(SIGNOFF) run signoff/refiner.toml" \
   "$(MAKE) flat-timing" \
-  "$(MAKE) ir-total"
+  "$(MAKE) ir-total" \
+  "$(MAKE) drc-in-macros"
 
 signoff:
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
