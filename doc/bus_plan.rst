@@ -93,8 +93,9 @@ ring reset release lag      0      0      0      0      ``ring_clk``
 =========================== ====== ====== ====== ====== ============
 
 The ring's return lane adds one ``ring_clk`` cycle, the ``ring_out`` register,
-from the far end to the port. The scan lanes have no function before the
-chains are stitched, so their latency is not measured. The clocks and resets
+from the far end to the port. The latency probe runs on the RTL, where the
+scan lanes are not stitched; their shift through every chain is tested on the
+stitched netlists instead (``make scan-correlator``, ``make scan-refiner``). The clocks and resets
 cross no register, so their hops cost delay but no cycles.
 
 To see the check fail, we ran it once on a copy of the correlator with a
@@ -104,7 +105,8 @@ and 6 at positions 0 to 3 and the run failed.
 Layers and repeaters
 --------------------
 
-The layout is not routed yet, so layers and repeaters are given as intended:
+The layers are those the flow asks for; the router's own choice per net was
+not read back:
 
 - Every feedthrough is a straight east-west wire in the corridor, on Metal3 or
   Metal5 by the track of its pin, with the east pin at the same y and on the
@@ -112,13 +114,30 @@ The layout is not routed yet, so layers and repeaters are given as intended:
 - Each data feedthrough (broadcast, return slots 1 to 3, both return lanes,
   resets and test controls) is buffered near the instance's west edge, and the
   instance's own loads of an input sit behind a buffer of their own.
-- The forwarded clocks get two strong buffers, one at each edge, and their span
-  is routed on Metal4 and Metal5 with double width and spacing.
+- The forwarded clocks get a strong buffer at the west edge, and their span is
+  routed on Metal4 and Metal5 with double width and spacing.
 - In the top, signals route on Metal1 to Metal5 in the strip and the channels,
-  and never over an instance.
+  and never over an instance; the routed top was checked for that on every
+  wire segment (run refiner-3).
 
-The repeater counts per feedthrough and per position are not measured yet.
-They will be read from the routed instance and added here, together with the
-flat timing of the far hop. Should that hop fail, the plan's fallback of one
-station per feedthrough applies and both latencies become 6 at every
-position. The latency run must then be repeated and this note updated.
+The repeaters of each feedthrough were counted in the final netlist of the
+correlator's passing sign-off (signoff-correlator-3), by tracing each east
+port back through buffers to its west port. One netlist serves all four
+positions, so a path at position ``k`` crosses ``k`` such feedthroughs:
+
+======================================== ============== ==========================================
+feedthrough                              repeaters      note
+======================================== ============== ==========================================
+``broadcast_in`` to ``broadcast_out``    3 to 6, mean   the minimum delay that keeps data behind
+                                         3.6            the forwarded clock adds the extra ones
+``return_in`` to ``return_out``          1              slots 1 to 3
+``ring_back_in`` to ``ring_back_out``    1
+``scan_back_in`` to ``scan_back_out``    1
+``clk``, ``ring_clk`` to their ``_out``  1              a strong driver at the west edge
+``rst_n``, ``ring_rst_n``, ``test_mode`` 1
+``scan_en`` to ``scan_en_out``           3              a chain of sg13g2_buf_8 across the block
+======================================== ============== ==========================================
+
+Flat timing of both levels (run flat-1) meets setup and hold in func mode
+across the far hop, so the plan's fallback of register stations is not needed
+and both latencies stay 3.
