@@ -1,7 +1,7 @@
 # Yakima-CORR correlator partition: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000                      # ceiling: twice the planned 16,000 per instance
+cells = 32000                      # size setting: twice the planned 16,000 per instance, since synthesis settings alone move the count by half; the size bar is 1.5 times this
 
 [limits]
 ir_drop_pct = 2.0                  # the partition's share of 3% per rail; the top takes 1%
@@ -28,3 +28,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # frozen at RTL freeze: 779.52 x 1,149.12 um at 56% utilization
+max = 900000                       # 895,763 um2 and 0.5% for the grid

@@ -1,7 +1,7 @@
 # Yakima-CORR top level: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 26000                      # ceiling: twice the top's own planned 13,000
+cells = 26000                      # size setting: the plan of 26,000 own cells, corrected from the first estimate of 13,000; the size bar is 1.5 times this
 
 [limits]
 ir_drop_pct = 1.0                  # the top's share of 3% per rail; the correlator takes 2%
@@ -77,3 +77,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_epoch_cycles"      # FIGURE epoch_cycles: 16 channels x 8 passes on one block
 max = 133333                       # 1 ms at 7.5 ns
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # frozen at RTL freeze: strip, channels and four instances at 56% in the instance
+max = 5630000                      # 5,601,960 um2 and 0.5% for the grid
