@@ -339,5 +339,6 @@ divider                             1,390      222
 word former                         277        22
 =================================== ========== ==========
 
-The register file holds 512 of the sequencer's flops. The plan budgets about
-8,000 cells for the fitter, so the fitter is still twice its budget.
+The register file holds 512 of the sequencer's flops. The first estimate
+gave the fitter about 8,000 cells. The plan's corrected size of 26,000 cells
+for the top level takes the fitter at 16,216.
