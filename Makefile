@@ -12,7 +12,7 @@ include tools/sim.mk
 .PHONY: all ci signoff bench early flat-timing ir-total drc-in-macros model-cases design-lists floorplan-correlator equiv-placed-correlator FORCE \
         $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
         $(addprefix bench-,$(LEVELS))
-.PHONY: checks xcheck latency
+.PHONY: checks xcheck latency units
 
 all: synth-correlator synth-refiner
 
@@ -150,9 +150,16 @@ drc-in-macros:
 	  $(PYTHON_KLAYOUT) scripts/drc_in_macros.py $(BUILD)/signoff/refiner/drc/checked.gds $$report || exit 1; \
 	done
 
+# UNIT BENCHES
+UNIT_BENCHES = fitter correlator ring top
+units:
+	@for unit in $(UNIT_BENCHES); do echo "== unit $$unit"; bash tests/unit/$$unit/run.sh > $(BUILD)/unit_$$unit.log 2>&1 || { tail -20 $(BUILD)/unit_$$unit.log; exit 1; }; grep -E "[0-9]+ passed" $(BUILD)/unit_$$unit.log | tail -1; done
+
+include mk/review.mk
+
 # CI
 # Each step runs on its own, so one failure leaves the others to report.
-CI_STEPS = design-lists xcheck latency bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
+CI_STEPS = design-lists review-table xcheck latency bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
            floorplan-correlator equiv-placed-correlator early-correlator early-refiner
 
 ci:
@@ -170,7 +177,7 @@ ci:
 # reads its views.
 # Each step goes on after a failure, so that one run lists every miss; the
 # target fails at the end if any step did.
-SIGNOFF_STEPS = "$(MAKE) model-cases design-lists bench xcheck latency" \
+SIGNOFF_STEPS = "$(MAKE) model-cases design-lists review-table xcheck latency units" \
   "$(MAKE) synth-correlator equiv-correlator final-correlator abstract-correlator" \
   "$(MAKE) floorplan-correlator equiv-placed-correlator early-correlator scan-correlator" \
   "$(SIGNOFF) run signoff/correlator.toml" \
@@ -182,6 +189,8 @@ SIGNOFF_STEPS = "$(MAKE) model-cases design-lists bench xcheck latency" \
   "$(MAKE) drc-in-macros"
 
 signoff:
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; $$step || { failed=$$((failed + 1)); echo "failed: $$step"; }; \
+	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff_steps.txt; failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; start=$$(date +%s); \
+	  if $$step; then result=pass; else result=fail; failed=$$((failed + 1)); fi; \
+	  echo "$$result $$(( $$(date +%s) - start )) s: $$step" | tee -a $(BUILD)/signoff_steps.txt; \
 	done; echo "$$failed sign-off steps failed"; test $$failed -eq 0

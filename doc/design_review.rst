@@ -3,22 +3,44 @@ Yakima-CORR design review
 
 The plan was reviewed twice against the requirements by readers who had no part
 in it. Each reader worked concrete cases through the plan and reported only
-faults with a failing case. The table keeps each finding, its severity, the fix
-now in the plan or the specification, and the testbench run or flow run that
-covers it. Runs are named by the testbench's ``+test`` value (Yakima-CORR
-testbench, section "Runs").
+faults with a failing case. The tables keep each finding, its severity, the fix
+now in the plan or the specification, the tests that cover it and what they
+show. Where a test covers only part of a finding, the row says what is not
+covered or still open.
+
+The tests column holds names only, in these forms:
+
+======================== ===========================================================
+form                     test
+======================== ===========================================================
+``two_jobs``             a testbench run, by its ``+test`` value (Yakima-CORR
+                         testbench, section "Runs")
+``tests/unit/fitter``    a bench or check under ``tests/``, or a script under
+                         ``scripts/``
+``make latency``         a make target
+``refiner:slack``        a check or group of the sign-off command at one level
+``correlator-1``         a run record in ``runs/``
+======================== ===========================================================
+
+``make review-table`` fails a row that names no test, or names one that does
+not exist. It also lists the names that neither ``make ci`` nor ``make signoff``
+runs. The testbench runs are part of both, through the sign-off command's bench
+check. Neither runs the unit benches under ``tests/unit``, which are run on
+their own (``tests/unit/<name>/run.sh``). A run record is not repeated as such,
+so every row that names one also names a test that ``make signoff`` runs.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 10 30 25
+   :widths: 4 20 9 20 15 32
 
    * - #
      - failing case
      - severity
      - fix
+     - tests
      - covered by
    * - R1
      - Taps dumped in staggered slots mix two jobs at a pass boundary: a tap
@@ -27,99 +49,153 @@ First review
      - All tap windows close together every 64 beats from the pass start into a
        holding bank of 2 x TAPS x 14 bits, drained by read-modify-write during
        the next window.
-     - ``two_jobs``: back-to-back jobs of very different strength, PRN and
-       Doppler, results compared bit for bit with the reference model; the
-       correlator's unit bench compares every surface point.
+     - ``two_jobs``, ``tests/unit/correlator``
+     - Two jobs of very different strength, PRN and Doppler take alternate
+       passes, so every pass boundary changes job, and every result word is
+       compared with the reference model. The correlator's unit bench compares
+       every returned surface point with a sample-by-sample reference, over
+       back-to-back passes of a strong and a noise-only job at all four
+       positions.
    * - R2
      - 3,200 scan flops at 63.5 um2 fill 91% of the area given to 16,000 cells,
        so an outline sized from cell count was 30 to 45% too small.
      - floorplan respin
-     - Area derived from flops plus logic plus 15% growth; outline about
-       4,550 x 1,140 um.
-     - First synthesis and placement, recorded in the runs table.
+     - The core is sized from the synthesized cell area, grown by the factor
+       measured to the clock tree (1.22), at 56% utilization, which gives
+       779.52 x 1,149.12 um for the correlator. The top's strip is sized from
+       its own netlist with its own factor (1.31).
+     - ``correlator-1``, ``make floorplan-correlator``,
+       ``correlator:placement``, ``signoff-correlator-3``
+     - Run correlator-1 measured the growth on the real netlist with its scan
+       flops, from 286,500 um2 of cells after synthesis to 348,400 um2 after the
+       tree. The floorplan check fails a placed correlator outside 40 to 70%
+       utilization, and the correlator's whole sign-off passed at 56.3%.
    * - R3
      - Six stacked macro rows of 118.78 um leave 217 um for four pin bands that
        need 240 um at a 40 um halo.
      - floorplan respin
-     - Shape macros side by side in one row; five macro rows and three pin
-       bands, halos 40 um on pin edges and 10 um on backs.
-     - Top placement with no overflow; layout picture in the runs records.
+     - The shape macros sit side by side in one row, which leaves five macro
+       rows and three pin bands, with halos of 40 um on pin edges and 10 um on
+       backs.
+     - ``scripts/check_floorplan.py``, ``refiner:macros``,
+       ``refiner:routing``, ``refiner-4``
+     - The top's floorplan check, a step of ``make signoff``, fails a cell
+       inside a macro keep-out, keep-outs that overlap, and a strip macro
+       outside the strip or in the wrong orientation. It passed 36 of 36 on the
+       top of refiner-4, which routed with no overflow and no router violation.
+       The top's sign-off passed macros and routing (signoff-refiner-1).
    * - R4
      - Real amplitudes can't fit a complex surface: a direct path at 135 degrees
        makes the normal matrix singular, and an echo in quadrature is invisible.
      - blocks function
      - Six unknowns: complex amplitudes of both paths and their delays.
-     - ``multipath``: direct path at 135 degrees, and an echo at 90 degrees
-       relative phase with the multipath flag checked.
+     - ``multipath``, ``tests/unit/fitter``
+     - One job has its direct path at 135 degrees, and another an echo at 90
+       degrees relative phase, whose expected result has the multipath flag
+       set. Every result word is compared with the model. The fitter's unit
+       bench runs a surface with both cases at once bit for bit against the
+       model's arithmetic.
    * - R5
      - The fitter does not get a whole pass, and a backward code step costs a
        1,022-chip seek.
      - RTL respin
-     - Seek generator kept six chips behind the previous start; fit window from
-       about frame cycle 130 to the deadline at 896.
-     - ``workload``: every result bit-exact, FIGURE epoch_cycles.
+     - A block spans exactly 1,023 chips, so the code generator ends every pass
+       at the pass's start and seeks back only a few chips, in frame cycles 896
+       to 959. The fitter works from frame cycle 64 to the deadline at 896.
+     - ``workload``, ``refiner:goals``
+     - 16 channels of 8 passes on one block at the real sample rate, with every
+       result word compared with the model. The run prints ``FIGURE
+       epoch_cycles 132826``, which the top's goals check holds to 133,333
+       cycles.
    * - R6
      - At a pass's first beat the replica window still holds the previous job's
        last bits of code.
      - minor
-     - The TAPS - 1 (23) preceding replica bits are sent with the configuration and loaded
-       at the first beat.
-     - ``two_jobs`` and the correlator's unit bench (first window of a pass).
+     - The TAPS - 1 (23) preceding replica bits are sent with the configuration
+       and loaded at the first beat.
+     - ``two_jobs``, ``tests/unit/correlator``
+     - Every pass of ``two_jobs`` follows a pass of the other job, which has
+       another PRN, so a stale bit would change the first window and the
+       result. The correlator's unit bench draws fresh preload bits for every
+       pass under a strong code-aligned signal, so a stale bit would change the
+       surface points that it compares.
    * - R7
-     - Ports accept transfers while their logic is in reset; the ring has no
-       ready.
+     - Ports accept transfers while their logic is in reset, and the ring has
+       no ready.
      - blocks requirement
-     - Readies low in reset and in the first cycle after the synchronized reset
-       ends; ``ring_in_ready`` added.
-     - ``reset_clk`` and ``reset_ring``: each reset alone in mid-traffic, with an
-       access in the first cycle after the reset ends.
+     - The readies are low in reset and in the first cycle after the
+       synchronized reset ends, and ``ring_in_ready`` is added.
+     - ``reset_clk``, ``reset_ring``, ``tests/unit/ring``, ``make xcheck``
+     - Each reset is applied alone in mid-traffic, with a beat, a command or a
+       frame offered as it ends. In every run the bench checks that the readies
+       are low in reset and at the three edges after the last edge in reset,
+       and high at the fourth. The ring's unit bench checks ``ring_in_ready``
+       in and right after a ring reset, and the four-state check that no ready
+       is X or Z once the resets have acted.
    * - R8
-     - A lone job, or no job, breaks the schedule; a block with no job is never
-       released.
+     - A lone job, or no job, breaks the schedule, and a block with no job is
+       never released.
      - blocks requirement
-     - Idle pass opposite a lone job; a block with no job is released at once;
-       jobs alternate between slots, so at most 64 passes a slot.
-     - ``scheduler``: one job, three jobs, a block with none.
+     - A lone job runs opposite idle passes, and a block with no job is
+       released at once. Jobs alternate between the slots, so a slot runs at
+       most 64 passes of a block.
+     - ``scheduler``, ``single``
+     - In ``scheduler`` block 0 has no job, block 1 a single job and block 2
+       three jobs on alternating slots, and every block is released. ``single``
+       runs one job alone.
    * - R9
      - Two commands for one channel in one block collide on its surface.
      - RTL respin
-     - A newer command replaces the channel's waiting job for the same block;
-       at most 16 jobs a block.
-     - ``scheduler``: two commands for one channel before the block completes.
+     - A newer command replaces the channel's waiting job for the same block,
+       so a block has at most 16 jobs.
+     - ``scheduler``
+     - Two commands for channel 5 arrive before block 3 completes, and only the
+       second returns a result.
    * - R10
      - Ring writes meet a running fitter or a domain in reset.
      - RTL respin
-     - Decided in the ``clk`` domain (see the second review, case 4); refused
-       writes are marked in the frame's status byte.
-     - ``ring``: shape write refused while the fitter is enabled, and during
-       ``rst_n``.
+     - Writes are decided in the ``clk`` domain (S4), and a refused write is
+       marked in the frame's status byte.
+     - ``ring``, ``tests/unit/ring``
+     - A shape write while the fitter is enabled returns busy (status bit 1),
+       and one that node 0 holds when ``rst_n`` falls returns in reset (status
+       bit 2). The ring's unit bench repeats both and fails any refused write
+       that reaches the table.
    * - R11
      - A Gold code generator can't make the memory or Weil codes of Galileo E1
        and GPS L1C.
      - scope
-     - No fix inside 14 macros: Gold codes with BPSK or BOC(1,1) modulation;
-       memory and Weil codes are out of scope, stated in the interface document.
-     - ``multipath``: a BOC(1,1) job on a Gold code.
+     - No fix fits inside 14 macros. The generator makes Gold codes with BPSK
+       or BOC(1,1) modulation, and the interface document states that memory
+       and Weil codes are out of scope.
+     - ``multipath``, ``tests/unit/fitter``
+     - A BOC(1,1) job on the Gold code of PRN 24, and BOC(1,1) surfaces with
+       and without an echo in the fitter's unit bench. Not covered: memory and
+       Weil codes, which are out of scope.
    * - R12
-     - One 64-bit read serving two beats gives odd beats a latency of 4; the
-       fallback's return latency depends on position.
+     - One 64-bit read serving two beats gives odd beats a latency of 4, and
+       the fallback's return latency depends on position.
      - minor
-     - The replay reads once a beat; the fallback also delays the own return
+     - The replay reads once a beat. The fallback also delays the own return
        slot by 3 - position.
-     - ``make latency``: 3 cycles for even and odd beats and for the surface at
-       all four correlators (Yakima-CORR bus plan).
+     - ``make latency``, ``make flat-timing``, ``flat-1``
+     - The latency probe measures 3 cycles for even and odd beats and for the
+       surface points at all four correlators (Yakima-CORR bus plan). Not
+       covered: the fallback's delayed return slot, which is not built, because
+       flat timing closes both buses in one cycle at the far correlator.
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 10 30 25
+   :widths: 4 20 9 20 15 32
 
    * - #
      - failing case
      - severity
      - fix
+     - tests
      - covered by
    * - S1
      - A command for the next block replaced a channel's job that was still
@@ -128,8 +204,9 @@ Second review
      - blocks function
      - Queue entries are bound to a block when it completes, and a later
        command replaces only an unbound entry.
-     - ``scheduler``: a command for the next block while the channel's job on
-       the current block waits.
+     - ``scheduler``
+     - A new command for channel 4 arrives while its job on block 2 still
+       waits, and both jobs return their results.
    * - S2
      - With no echo, or with coincident delays, the six-unknown normal
        equations are singular.
@@ -137,32 +214,58 @@ Second review
      - Pivot threshold (ring register PIVOT): below it the echo is dropped and
        the direct path's three unknowns are solved in the same schedule, with
        the multipath flag clear.
-     - ``multipath`` (no echo) and the fitter's unit bench (coincident delays).
+     - ``multipath``, ``tests/unit/fitter``
+     - The BOC(1,1) job of ``multipath`` has no echo and returns with the
+       direct flag set. The fitter's unit bench runs coincident delays with and
+       without a second path, and PIVOT at 0 and at its maximum.
    * - S3
      - With ``result_ready`` held low, fixed-schedule fits have nowhere to put
        their results.
      - blocks requirement
-     - A job starts only after reserving room for its result; otherwise idle
-       passes run and back-pressure reaches ``sample_ready``.
-     - ``backpressure``: ``result_ready`` low for longer than a block.
+     - A job starts only after it has reserved room for its result. Otherwise
+       idle passes run, and the back-pressure reaches ``sample_ready``.
+     - ``backpressure``
+     - ``result_ready`` is held low for 17,291 cycles while jobs wait, long
+       enough to fill the result queue and hold both blocks. Every result word
+       is compared with the model, so a lost or extra job fails the run. Not
+       covered: the bench does not check the cycle in which ``sample_ready``
+       falls.
    * - S4
      - A shape write passed a synchronized idle check and reached the macro
        after the fitter had started.
      - blocks function
      - The write is decided in the ``clk`` domain, only while the fitter is
        disabled and stopped, and the acknowledge returns acceptance or refusal.
-     - ``ring`` and the ring's unit bench.
+     - ``ring``, ``tests/unit/ring``
+     - ``ring`` refuses a shape write while the fitter is enabled and executes
+       one once it is disabled and stopped. The ring's unit bench also writes
+       after the disable and before the fitter has stopped, which must be
+       refused, and fails any table write while the fitter may run.
    * - S5
      - Scan chains stitched by location pass between ``clk`` and ``ring_clk``
        flops with no lockup latch.
      - blocks test
      - Flops of each segment and top chain are grouped by clock, with a lockup
        latch at every change of clock.
-     - Scan shift simulation through every chain (not yet built).
+     - ``make floorplan-correlator``, ``scripts/check_floorplan.py``,
+       ``make scan-correlator``, ``make scan-refiner``, ``correlator:slack``,
+       ``refiner:slack``
+     - The floorplan check fails a chain that changes clock without a lockup
+       latch, or whose latch opens on the wrong clock, at both levels. The
+       shift test passes every chain of both placed netlists and checks that
+       every lockup latch passes the flop before it. Its two clocks run in
+       phase, so it can't show a missing latch, which is left to the chain
+       check and to the shift-mode slack of each level's sign-off.
    * - S6
      - The far correlator's last lockup latch leaves too little time to reach
        ``scan_out``.
      - blocks test
      - Each of the 16 returning lanes is captured in a rising-edge ``clk`` flop
        near the top's west edge, which drives ``scan_out``.
-     - Flat shift timing (not yet run).
+     - ``make scan-refiner``, ``make flat-timing``, ``flat-1``,
+       ``refiner:slack``
+     - The shift test passes every lane through its capture flop, and flat
+       timing meets shift setup and hold on all 16 lanes. Open: shift hold at
+       the fast corner misses by 0.086 ns at ``scan_out[18]``, where one of
+       the top's own chains ends on a ``ring_clk`` register (``flat_timing`` in
+       ``signoff/pending``).
