@@ -9,7 +9,7 @@ include tools/sim.mk
 -include flow/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff bench early flat-timing ir-total drc-in-macros model-cases design-lists floorplan-correlator equiv-placed-correlator FORCE \
+.PHONY: all ci signoff bench early flat-timing ir-total model-cases design-lists floorplan-correlator equiv-placed-correlator FORCE \
         $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
         $(addprefix bench-,$(LEVELS))
 .PHONY: checks xcheck latency units
@@ -141,15 +141,6 @@ $(BUILD)/flat/%.rpt: FORCE
 ir-total:
 	python3 scripts/ir_total.py
 
-# DRC MARKERS IN NESTED KIT MACROS
-# The top's run checks the kit's SRAMs inside the correlators, which the
-# correlator's own run takes as black boxes; every marker must lie in one.
-PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
-drc-in-macros:
-	@for report in $(BUILD)/signoff/refiner/drc/*.lyrdb; do \
-	  $(PYTHON_KLAYOUT) scripts/drc_in_macros.py $(BUILD)/signoff/refiner/drc/checked.gds $$report || exit 1; \
-	done
-
 # UNIT BENCHES
 UNIT_BENCHES = fitter correlator ring top
 units:
@@ -185,8 +176,7 @@ SIGNOFF_STEPS = "$(MAKE) model-cases design-lists review-table xcheck latency un
   "python3 scripts/check_floorplan.py refiner --lef $(BUILD)/correlator/correlator.lef" \
   "$(SIGNOFF) run signoff/refiner.toml" \
   "$(MAKE) flat-timing" \
-  "$(MAKE) ir-total" \
-  "$(MAKE) drc-in-macros"
+  "$(MAKE) ir-total"
 
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff_steps.txt; failed=0; for step in $(SIGNOFF_STEPS); do \

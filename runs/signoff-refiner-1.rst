@@ -47,3 +47,10 @@ hardened block is not taken as one. ``scripts/drc_in_macros.py`` reads the
 merged GDS and the marker database and finds all 6,144 markers inside the kit
 macros and none outside (it fails on a marker moved to the strip). The item
 stands in ``signoff/pending`` as a fault of the command.
+
+Later, with ``report`` set on the correlator's ``[[macro]]`` entry to the
+correlator's passing report, the top's decks ran alone on the same GDS files
+(``--only drc,lvs``, 27 minutes): both passed, with the correlator taken as a
+black box. The markers of this run came from judging the top before the
+correlator's own run had passed, so the ``tool:`` row and
+``scripts/drc_in_macros.py`` were removed.

@@ -32,6 +32,9 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 name = "correlator"
 lef = "$correlator_views/correlator.lef"
 gds = "build/correlator/final.gds"
+# The correlator's own passing run judged drc and lvs on this GDS, so the top
+# takes the instance as a black box in both.
+report = "build/signoff/correlator/report.json"
 lib = { slow = "$correlator_views/correlator_slow.lib", typical = "$correlator_views/correlator_typ.lib", fast = "$correlator_views/correlator_fast.lib" }
 
 # CROSSINGS
