@@ -383,12 +383,22 @@ foreach chain $order_of_chains {
         incr position
       }
       if {[llength $members] > 0} {
-        lappend groups [list [expr {double($sum) / [llength $members]}] $members]
+        lappend groups [list [expr {double($sum) / [llength $members]}] $members $clock]
+      }
+    }
+    set groups [lsort -real -index 0 $groups]
+
+    # The top's scan_out ports are timed against clk, whose tree reaches the
+    # port's flop later than ring_clk's, so a top chain ends on its clk group.
+    if {!$partition} {
+      set groups [concat [lsearch -all -inline -index 2 $groups ring_clk] [lsearch -all -inline -index 2 $groups clk]]
+      if {[lindex $groups end 2] ne "clk"} {
+        error "scan stitch: $name would end on a ring_clk flop"
       }
     }
 
     # A synchronizer's first stage never ends a group, where a lockup latch or the port would follow it.
-    foreach group [lsort -real -index 0 $groups] {
+    foreach group $groups {
       set members [lindex $group 1]
       if {[string match $sync_first_stage [[lindex $members end 0] getName]]} {
         if {[llength $members] < 2} {
