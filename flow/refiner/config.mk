@@ -41,6 +41,10 @@ export SCAN_LANES = 4
 export SCAN_BLOCK_CHAINS = $(PROJECT_HOME)/build/correlator/scan_chains.txt
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
+# Sign-off reads 12% more capacitance at the slow corner than the router's
+# estimates, and an SRAM output allows only 64 fF, so repair keeps a fifth in hand.
+export CAP_MARGIN = 20
+
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/block_antennas.tcl
 

@@ -154,6 +154,10 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   set resized [size_late_ends]
   puts "eco: round $round, $resized cells resized"
+
+  # Sign-off's extraction can put a net past its driver's slew or
+  # capacitance limit where the router's estimates stayed inside it.
+  repair_design -slew_margin 0 -cap_margin 0
   report_slack "round $round resized"
 
   # Hold is repaired only where the sizing left it failing. Repair also pads
