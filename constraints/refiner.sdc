@@ -136,6 +136,13 @@ if {$mode eq "flow"} {
     set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
     set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en] -to [get_pins u_correlator_*/scan_en]
+
+    # The lanes reach ring_clk flops in the first correlator under the
+    # crossing bound, which ignores clock latency, while the correlator's view
+    # takes that flop's own clock insertion off the setup. Flat timing read
+    # 0.41 ns less slack than the view, so the flow bounds the lanes 0.5 ns
+    # shorter.
+    set_max_delay -ignore_clock_latency [expr {$clk_period - 0.5}] -from [get_ports scan_in*] -to [get_pins u_correlator_*/scan_in*]
 }
 
 # CLOCK CROSSINGS
