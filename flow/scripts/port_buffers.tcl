@@ -1,8 +1,9 @@
 # PORT BUFFERS
 # Repair may remap the gate behind a port buffer and take the buffer away,
-# which leaves the port on logic. The ports that meet only buffers, delay
-# cells, inverters and diodes before repair are listed, and any of them that
-# lost its buffer gets a new one at the pin.
+# which leaves the port on logic, and the setup repair at placement can do so
+# before this list is taken. Every signal port whose net reaches only
+# standard cells is listed, and any of them found on logic gets a new buffer
+# at the pin. Clock ports and ports that reach a block or macro are left alone.
 proc buffer_like {iterm} {
   set master [[$iterm getInst] getMaster]
   return [regexp {^sg13g2_(buf|inv|dlygate|antenna)} [$master getName]]
@@ -10,18 +11,22 @@ proc buffer_like {iterm} {
 
 proc ports_on_buffers {} {
   set ports {}
+  set clocks [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] == 0} {
       continue
     }
-    set clean 1
+    if {[$bterm getName] in $clocks} {
+      continue
+    }
+    set cells_only 1
     foreach iterm [$net getITerms] {
-      if {![buffer_like $iterm]} {
-        set clean 0
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set cells_only 0
       }
     }
-    if {$clean} {
+    if {$cells_only} {
       lappend ports [$bterm getName]
     }
   }
