@@ -935,10 +935,9 @@ phase.
 Open points
 ~~~~~~~~~~~
 
-- Shift timing has only been looked at in the correlator before the clock tree
-  (ideal clocks, slow corner). The end latch reaches ``scan_next`` with 3.0 ns
-  of slack, and the scan inputs have 0.20 ns of hold. Flat shift timing of the
-  return lanes into the capture flops has not been run.
+- Flat timing of both levels (``make flat-timing``) times the return lanes
+  into the capture flops in shift at both corners, and every top chain ends
+  on its ``clk`` flops.
 - In the functional mode the constraints still give ``scan_next`` an output
   delay of 3.75 ns, which the end latch misses by 0.8 ns because it opens on
   the falling edge.
