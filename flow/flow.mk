@@ -274,4 +274,5 @@ timing-correlator timing-refiner: timing-%:
 	  $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/scripts/stage_timing.tcl > $(call level_dir,$*)/timing_$(TIMING_VARIANT)_$(TIMING_STAGE).log 2>&1
 	@grep -E '^(slow|fast): setup|^(slow|fast): data|^clock arrival' $(call level_dir,$*)/timing_$(TIMING_VARIANT)_$(TIMING_STAGE).log
 
+include $(FLOW_DIR)/integration.mk
 include $(FLOW_DIR)/handoff.mk
