@@ -276,3 +276,4 @@ timing-correlator timing-refiner: timing-%:
 
 include $(FLOW_DIR)/integration.mk
 include $(FLOW_DIR)/handoff.mk
+include $(FLOW_DIR)/busplan.mk

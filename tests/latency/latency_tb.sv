@@ -77,46 +77,19 @@ module latency_tb;
   logic [4:0]       clk_reset_done;           // correlators, top
   logic [4:0]       ring_reset_done;
 
-  for (genvar m = 0; m < 4; m++) begin : g_sample_probe
-    assign sample_read[m] = dut.g_sample_sram[m].u_sram.enable & ~dut.g_sample_sram[m].u_sram.write;
-    assign sample_addr[m] = dut.g_sample_sram[m].u_sram.addr;
-  end
-
-  assign bus_valid[0] = dut.u_correlator_0.bus_valid;
-  assign bus_valid[1] = dut.u_correlator_1.bus_valid;
-  assign bus_valid[2] = dut.u_correlator_2.bus_valid;
-  assign bus_valid[3] = dut.u_correlator_3.bus_valid;
-  assign bus_samples[0] = dut.u_correlator_0.bus_samples;
-  assign bus_samples[1] = dut.u_correlator_1.bus_samples;
-  assign bus_samples[2] = dut.u_correlator_2.bus_samples;
-  assign bus_samples[3] = dut.u_correlator_3.bus_samples;
-
-  for (genvar m = 0; m < 2; m++) begin : g_surface_probe
-    assign surface_read[0][m] = dut.u_correlator_0.surface.macros[m].surface.enable
-                              & ~dut.u_correlator_0.surface.macros[m].surface.write;
-    assign surface_read[1][m] = dut.u_correlator_1.surface.macros[m].surface.enable
-                              & ~dut.u_correlator_1.surface.macros[m].surface.write;
-    assign surface_read[2][m] = dut.u_correlator_2.surface.macros[m].surface.enable
-                              & ~dut.u_correlator_2.surface.macros[m].surface.write;
-    assign surface_read[3][m] = dut.u_correlator_3.surface.macros[m].surface.enable
-                              & ~dut.u_correlator_3.surface.macros[m].surface.write;
-    assign surface_addr[0][m] = dut.u_correlator_0.surface.macros[m].surface.addr;
-    assign surface_addr[1][m] = dut.u_correlator_1.surface.macros[m].surface.addr;
-    assign surface_addr[2][m] = dut.u_correlator_2.surface.macros[m].surface.addr;
-    assign surface_addr[3][m] = dut.u_correlator_3.surface.macros[m].surface.addr;
-    assign surface_rdata[0][m] = dut.u_correlator_0.surface.macros[m].surface.rdata;
-    assign surface_rdata[1][m] = dut.u_correlator_1.surface.macros[m].surface.rdata;
-    assign surface_rdata[2][m] = dut.u_correlator_2.surface.macros[m].surface.rdata;
-    assign surface_rdata[3][m] = dut.u_correlator_3.surface.macros[m].surface.rdata;
-  end
-
-  assign points = dut.points;
-  assign ring_valid = {ring_out_valid, dut.end_ring_valid, dut.hop_ring_valid};
-  assign clk_reset_done = {dut.clk_rst_n, dut.u_correlator_3.clk_rst_n, dut.u_correlator_2.clk_rst_n,
-                           dut.u_correlator_1.clk_rst_n, dut.u_correlator_0.clk_rst_n};
-  assign ring_reset_done = {dut.ring_domain_rst_n, dut.u_correlator_3.ring_domain_rst_n,
-                            dut.u_correlator_2.ring_domain_rst_n, dut.u_correlator_1.ring_domain_rst_n,
-                            dut.u_correlator_0.ring_domain_rst_n};
+  latency_probes probes (
+    .sample_read     (sample_read),
+    .sample_addr     (sample_addr),
+    .bus_valid       (bus_valid),
+    .bus_samples     (bus_samples),
+    .surface_read    (surface_read),
+    .surface_addr    (surface_addr),
+    .surface_rdata   (surface_rdata),
+    .points          (points),
+    .ring_valid      (ring_valid),
+    .clk_reset_done  (clk_reset_done),
+    .ring_reset_done (ring_reset_done)
+  );
 
   // MEASUREMENT
   // All probes are read at the rising edge before it takes effect, so a register
