@@ -136,6 +136,13 @@ $(BUILD)/flat/%.rpt: FORCE
 	FLAT_REPORT=$@ $(OPENROAD_EXE) -no_init -exit scripts/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1 || \
 	  { tail -5 $(BUILD)/flat/$*.log; exit 1; }
 
+# The ten worst paths of each level, mode and corner with their classes, from
+# the sign-off reports in WORST_SIGNOFF and the flat reports.
+WORST_SIGNOFF ?= $(BUILD)/signoff
+.PHONY: worst-paths
+worst-paths:
+	python3 scripts/worst_paths.py $(WORST_SIGNOFF) --flat $(BUILD)/flat --rst $(BUILD)/paths/worst_paths.rst
+
 # IR DROP OF BOTH LEVELS
 # The drops of the top and of a correlator add, and share the 3% of a rail.
 ir-total:
@@ -176,6 +183,7 @@ SIGNOFF_STEPS = "$(MAKE) model-cases design-lists review-table xcheck latency un
   "python3 scripts/check_floorplan.py refiner --lef $(BUILD)/correlator/correlator.lef" \
   "$(SIGNOFF) run signoff/refiner.toml" \
   "$(MAKE) flat-timing" \
+  "$(MAKE) worst-paths" \
   "$(MAKE) ir-total"
 
 signoff:

@@ -71,11 +71,277 @@ set out [open $report w]
 puts $out [format "mode %s corner %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
 close $out
-with_output_to_variable paths {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3}
-with_output_to_variable hold_paths {report_checks -path_delay min -group_path_count 5 -digits 3}
+with_output_to_variable paths {report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3}
+with_output_to_variable hold_paths {report_checks -path_delay min -group_path_count 10 -digits 3}
 set out [open $report a]
 puts $out $paths
 puts $out $hold_paths
 close $out
-puts [format "flat timing %s %s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f)" \
-  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+
+# PARTITION BUDGETS
+# Each instance's ports are judged as its own constraints see them: times
+# count from the mean clock arrival at the instance's registers, as
+# at_mean_arrival sets them. An output's outside delay is what the flat
+# required time leaves of the period after setup uncertainty.
+if {$mode eq "shift"} {
+  set period 40.0
+  set broadcast_arrival 16.0
+  set return_required 16.0
+  set scan_input 22.0
+  set scan_output 16.0
+} else {
+  set period 7.5
+  set broadcast_arrival 4.5
+  set return_required 5.7
+  set scan_input 5.0
+  set scan_output 3.75
+}
+set setup_uncertainty 0.225
+set hold_uncertainty 0.05
+set periods [dict create clk $period ring_clk 40.0]
+
+# The timer reads a feedthrough's output pin at the next instance's first
+# cell, so a feedthrough's figure holds the channel after it (1.20 + 0.05 ns).
+set feedthrough_and_channel 1.25
+
+# group kind clock max min pins
+set budgets [list \
+  [list broadcast_in input clk $broadcast_arrival 0.0 {broadcast_in[*]}] \
+  [list broadcast_through feedthrough {} $feedthrough_and_channel 0.3 {broadcast_in broadcast_out 0 48}] \
+  [list return_out output clk $return_required 0.0 {return_out[*]} {0 55}] \
+  [list return_through feedthrough {} $feedthrough_and_channel {} {return_in return_out 56 168}] \
+  [list ring_in input ring_clk 16.0 0.0 {ring_in_valid ring_in_data[*]}] \
+  [list ring_next output ring_clk 16.0 0.0 {ring_next_valid ring_next_data[*]}] \
+  [list ring_back_through feedthrough {} 3.0 {} {ring_back_in_valid ring_back_out_valid 0 0 ring_back_in_data ring_back_out_data 0 8}] \
+  [list scan_in input clk $scan_input 0.0 {scan_in[*]}] \
+  [list scan_next output clk $scan_output 0.0 {scan_next[*]}] \
+  [list scan_back_through feedthrough {} 3.0 {} {scan_back_in scan_back_out 0 16}] \
+  [list clk_out clock {} 0.5 0.0 {clk clk_out}] \
+  [list ring_clk_out clock {} {} {} {ring_clk ring_clk_out}] \
+  [list rst_n reset {} $period {} {rst_n}] \
+  [list ring_rst_n reset {} $period {} {ring_rst_n}]]
+
+# The timer gives INF for what no path reaches, which Tcl takes for a number.
+proc finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
+}
+
+# Worst late and early arrival, and worst late and early required time;
+# empty where nothing is timed.
+proc pin_times {name} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    error "flat timing: no pin $name"
+  }
+  set late {}
+  set early {}
+  set late_required {}
+  set early_required {}
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_max_$edge]
+    set slack [get_property $pin slack_max_$edge]
+    if {[finite $arrival]} {
+      lappend late $arrival
+      if {[finite $slack]} {
+        lappend late_required [expr {$arrival + $slack}]
+      }
+    }
+    set arrival [get_property $pin arrival_min_$edge]
+    set slack [get_property $pin slack_min_$edge]
+    if {[finite $arrival]} {
+      lappend early $arrival
+      if {[finite $slack]} {
+        lappend early_required [expr {$arrival - $slack}]
+      }
+    }
+  }
+  list [extreme max $late] [extreme min $early] [extreme min $late_required] [extreme max $early_required]
+}
+
+proc extreme {which values} {
+  if {![llength $values]} {
+    return {}
+  }
+  tcl::mathfunc::$which {*}$values
+}
+
+proc shown {value} {
+  if {$value eq ""} {
+    return --
+  }
+  format %.3f $value
+}
+
+proc clock_rise {name check} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    error "flat timing: no pin $name"
+  }
+  set value [get_property $pin arrival_${check}_rise]
+  if {![finite $value]} {
+    return {}
+  }
+  return $value
+}
+
+# Mean clock arrival at an instance's registers, midway between early and
+# late. Macros and clock gates are no sinks of the tree and are left out.
+proc mean_arrival {instance clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![string match $instance/* [get_full_name $pin]]} continue
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![finite $early] || ![finite $late]} continue
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+    incr count
+  }
+  if {!$count} {
+    error "flat timing: no $clock register with a clock arrival in $instance"
+  }
+  expr {$sum / $count}
+}
+
+proc bus_pins {instance pattern} {
+  set names [lmap pin [get_pins -quiet $instance/$pattern] { get_full_name $pin }]
+  if {![llength $names]} {
+    error "flat timing: no pin $instance/$pattern"
+  }
+  return $names
+}
+
+proc bit_index {name} {
+  regexp {\[([0-9]+)\]$} $name -> index
+  return $index
+}
+
+set positions {0 1 2 3}
+set means {}
+foreach position $positions {
+  foreach clock {clk ring_clk} {
+    dict set means $position $clock [mean_arrival u_correlator_$position $clock]
+  }
+}
+
+# Each value is the worst of the group at one position: the largest for a
+# maximum, the smallest for a minimum.
+proc judge {values limit check} {
+  set missed {}
+  foreach position {0 1 2 3} value $values {
+    if {$value eq "--" || $limit eq ""} continue
+    if {($check eq "max" && $value > $limit) || ($check eq "min" && $value < $limit)} {
+      lappend missed u_correlator_$position
+    }
+  }
+  if {$limit eq ""} {
+    return --
+  }
+  if {[llength $missed]} {
+    return "miss:[join $missed ,]"
+  }
+  return pass
+}
+
+set rows {}
+foreach budget $budgets {
+  lassign $budget group kind clock maximum minimum pattern range
+  set late_values {}
+  set early_values {}
+  foreach position $positions {
+    set instance u_correlator_$position
+    set late {}
+    set early {}
+    switch $kind {
+      input {
+        set mean [dict get $means $position $clock]
+        foreach part $pattern {
+          foreach name [bus_pins $instance $part] {
+            lassign [pin_times $name] arrival early_arrival
+            if {$arrival ne ""} { lappend late [expr {$arrival - $mean}] }
+            if {$early_arrival ne ""} { lappend early [expr {$early_arrival - $mean}] }
+          }
+        }
+      }
+      output {
+        set mean [dict get $means $position $clock]
+        set clock_period [dict get $periods $clock]
+        foreach part $pattern {
+          foreach name [bus_pins $instance $part] {
+            if {[llength $range] && ([bit_index $name] < [lindex $range 0] || [bit_index $name] > [lindex $range 1])} continue
+            lassign [pin_times $name] - - required early_required
+            if {$required ne ""} {
+              lappend late [expr {$mean + $clock_period - $setup_uncertainty - $required}]
+            }
+            if {$early_required ne ""} {
+              lappend early [expr {$mean + $hold_uncertainty - $early_required}]
+            }
+          }
+        }
+      }
+      feedthrough {
+        foreach {from to offset width} $pattern {
+          if {$width == 0} {
+            set pairs [list $instance/$from $instance/$to]
+          } else {
+            set pairs {}
+            for {set bit 0} {$bit < $width} {incr bit} {
+              lappend pairs $instance/$from\[$bit\] $instance/$to\[[expr {$bit + $offset}]\]
+            }
+          }
+          foreach {input output} $pairs {
+            lassign [pin_times $input] in_late in_early
+            lassign [pin_times $output] out_late out_early
+            if {$in_late ne "" && $out_late ne ""} { lappend late [expr {$out_late - $in_late}] }
+            if {$in_early ne "" && $out_early ne ""} { lappend early [expr {$out_early - $in_early}] }
+          }
+        }
+      }
+      clock {
+        lassign $pattern from to
+        set in_late [clock_rise $instance/$from max]
+        set out_late [clock_rise $instance/$to max]
+        set in_early [clock_rise $instance/$from min]
+        set out_early [clock_rise $instance/$to min]
+        if {$in_late ne "" && $out_late ne ""} { lappend late [expr {$out_late - $in_late}] }
+        if {$in_early ne "" && $out_early ne ""} { lappend early [expr {$out_early - $in_early}] }
+      }
+      reset {
+        lassign [pin_times $instance/$pattern] arrival
+        if {$arrival ne ""} { lappend late $arrival }
+      }
+    }
+    lappend late_values [shown [extreme max $late]]
+    lappend early_values [shown [extreme min $early]]
+  }
+  lappend rows [list $group max $maximum $late_values]
+  if {$minimum ne ""} {
+    lappend rows [list $group min $minimum $early_values]
+  }
+}
+
+set out [open $report a]
+puts $out "PARTITION BUDGETS mode $mode corner $corner"
+puts $out [format "%-18s %-5s %7s %14s %14s %14s %14s  %s" group check limit \
+  u_correlator_0 u_correlator_1 u_correlator_2 u_correlator_3 verdict]
+foreach clock {clk ring_clk} {
+  set values [lmap position $positions { format %.3f [dict get $means $position $clock] }]
+  puts $out [format "%-18s %-5s %7s %14s %14s %14s %14s  %s" mean_$clock ref -- {*}$values --]
+}
+set missed 0
+foreach row $rows {
+  lassign $row group check limit values
+  set verdict [judge $values $limit $check]
+  if {[string match miss* $verdict]} {
+    incr missed
+  }
+  puts $out [format "%-18s %-5s %7s %14s %14s %14s %14s  %s" $group $check [shown $limit] {*}$values $verdict]
+}
+puts $out "END PARTITION BUDGETS"
+close $out
+
+puts [format "flat timing %s %s: setup %.3f ns (TNS %.3f), hold %.3f ns (TNS %.3f), %d budget rows missed" \
+  $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $missed]
