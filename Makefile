@@ -174,14 +174,16 @@ ci:
 # The whole chain, level by level: the correlator first, since the top
 # reads its views.
 # Each step goes on after a failure, so that one run lists every miss; the
-# target fails at the end if any step did.
+# target fails at the end if any step did. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = "$(MAKE) model-cases design-lists review-table xcheck latency units" \
   "$(MAKE) synth-correlator equiv-correlator final-correlator abstract-correlator" \
   "$(MAKE) floorplan-correlator equiv-placed-correlator early-correlator scan-correlator" \
-  "$(SIGNOFF) run signoff/correlator.toml" \
+  "$(SIGNOFF) run signoff/correlator.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) synth-refiner equiv-refiner final-refiner early-refiner scan-refiner" \
   "python3 scripts/check_floorplan.py refiner --lef $(BUILD)/correlator/correlator.lef" \
-  "$(SIGNOFF) run signoff/refiner.toml" \
+  "$(SIGNOFF) run signoff/refiner.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) flat-timing" \
   "$(MAKE) worst-paths" \
   "$(MAKE) ir-total"
