@@ -52,6 +52,11 @@ if {$mode eq "shift"} {
 set timing_view [expr {[info exists ::env(TIMING_VIEW)] && $::env(TIMING_VIEW)}]
 if {!$timing_view} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+    # In place the broadcast comes from the previous instance's sg13g2_buf_16
+    # or the top's, whose sharper edge took 9 ps off the fast corner's
+    # feedthrough at the first instance, so the early side assumes that driver.
+    set_driving_cell -min -lib_cell sg13g2_buf_16 -pin X [get_ports broadcast_in*]
 }
 set_load 0.020 [all_outputs]
 
@@ -59,16 +64,20 @@ source /opt/signoff/sdc.tcl
 set on_clk [at_mean_arrival clk]
 set on_ring_clk [at_mean_arrival ring_clk]
 
-# Every interface port gets 16 ns in shift.
+# Every interface port gets 16 ns in shift. A lane leaves the previous
+# segment through its end latch, which opens on the falling edge, so scan_in
+# counts from half a period: 22 ns in shift. In func the first instance's
+# lanes come 1.5 mm from the top's own scan_in ports, which have 3.4 ns, and
+# take 5.5 ns.
 if {$mode eq "shift"} {
     set broadcast_arrival 16.0
     set return_required 16.0
-    set scan_input 16.0
+    set scan_input 22.0
     set scan_output 16.0
 } else {
     set broadcast_arrival 4.5
     set return_required 5.7
-    set scan_input 3.4
+    set scan_input 5.5
     set scan_output 3.75
 }
 set feedthrough 1.2

@@ -393,9 +393,17 @@ node of ``u_correlator_3`` through the loop back and four lanes to the top's
 
 This fits in the 16 ns outside ``ring_next``.
 
-In shift every port of the instance gets 16 ns, as at the top. In functional
-mode the scan ports take the top's tightest interface budget (3.4 ns in,
-3.75 ns out), although ``scan_en`` at 0 blocks their paths.
+In shift every port of the instance gets 16 ns, as at the top, except
+``scan_in``. A lane enters an instance from the previous segment's end
+latch, which opens on the falling edge, so it arrives half a period plus the
+latch and the lane after the instance's clock: flat timing measured 21.1 ns
+in shift and 4.9 ns in functional mode at the slow corner. The first
+instance's lanes come 1.5 mm from the top's own ``scan_in`` ports, whose
+3.4 ns count from the top's later clock, and reached it at 5.4 ns in
+functional mode. ``scan_in`` therefore gets 22 ns in shift and 5.5 ns in
+functional mode. ``scan_next`` keeps the top's tightest output
+budget (3.75 ns) in functional mode, although ``scan_en`` at 0 blocks the
+path.
 
 Resets and static inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,7 +427,7 @@ port or path                            clock        delay, ns         kind
 ``ring_in_valid``, ``ring_in_data``     ``ring_clk`` 0 to 16           input delay
 ``ring_next_valid``, ``ring_next_data`` ``ring_clk`` 0 to 16           output delay
 ``ring_back_in`` to ``ring_back_out``                3.0               maximum delay
-``scan_in`` (func, shift)               ``clk``      3.4, 16           input delay
+``scan_in`` (func, shift)               ``clk``      5.5, 22           input delay
 ``scan_next`` (func, shift)             ``clk``      3.75, 16          output delay
 ``scan_back_in`` to ``scan_back_out``                3.0               maximum delay
 ``rst_n``, ``ring_rst_n``, ``position``              7.5 (40 in shift) maximum delay

@@ -93,7 +93,7 @@ if {$mode eq "shift"} {
   set period 7.5
   set broadcast_arrival 4.5
   set return_required 5.7
-  set scan_input 5.0
+  set scan_input 5.5
   set scan_output 3.75
 }
 set setup_uncertainty 0.225
