@@ -143,6 +143,14 @@ if {$mode eq "flow"} {
     # 0.41 ns less slack than the view, so the flow bounds the lanes 0.5 ns
     # shorter.
     set_max_delay -ignore_clock_latency [expr {$clk_period - 0.5}] -from [get_ports scan_in*] -to [get_pins u_correlator_*/scan_in*]
+
+    # The correlators' views meet the broadcast with a cycle to spare, so the
+    # top's repair left the launch registers and their first buffer weak, and
+    # the bus reached the far instance after its 4.5 ns budget. The plan gives
+    # the hop from the launch register's clock pin to the first instance
+    # 0.65 ns, and the launch registers stand up to 1.1 mm west of it, so the
+    # flow holds the hop to 0.70 ns.
+    set_max_delay -ignore_clock_latency 0.70 -to [get_pins u_correlator_0/broadcast_in*]
 }
 
 # CLOCK CROSSINGS

@@ -15,7 +15,14 @@ set capture_inputs [get_pins -quiet scan_capture_*/D]
 if {[llength $capture_inputs] > 0} {
   set_false_path -setup -to $capture_inputs
 }
-set ring_flops [all_registers -clock ring_clk]
+# At the top the correlators count as ring_clk registers too, but the lanes
+# into the first one are timed in func as a crossing, so they stay in.
+set ring_flops {}
+foreach register [all_registers -clock ring_clk] {
+  if {[get_property $register ref_name] ne "correlator"} {
+    lappend ring_flops $register
+  }
+}
 if {[llength $ring_flops] > 0} {
   set_false_path -setup -from [get_ports -quiet scan_in*] -to $ring_flops
 }
