@@ -179,9 +179,9 @@ ci:
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = "$(MAKE) model-cases design-lists review-table xcheck latency units" \
   "$(MAKE) synth-correlator equiv-correlator final-correlator abstract-correlator" \
-  "$(MAKE) floorplan-correlator equiv-placed-correlator early-correlator scan-correlator" \
+  "$(MAKE) place-correlator floorplan-correlator equiv-placed-correlator early-correlator scan-correlator" \
   "$(SIGNOFF) run signoff/correlator.toml $(SIGNOFF_ARGS)" \
-  "$(MAKE) synth-refiner equiv-refiner final-refiner early-refiner scan-refiner" \
+  "$(MAKE) synth-refiner equiv-refiner final-refiner place-refiner early-refiner scan-refiner" \
   "python3 scripts/check_floorplan.py refiner --lef $(BUILD)/correlator/correlator.lef" \
   "$(SIGNOFF) run signoff/refiner.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) flat-timing" \
