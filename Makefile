@@ -12,7 +12,7 @@ include tools/sim.mk
 .PHONY: all ci signoff bench early flat-timing ir-total model-cases design-lists floorplan-correlator equiv-placed-correlator FORCE \
         $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
         $(addprefix bench-,$(LEVELS))
-.PHONY: checks xcheck latency units
+.PHONY: checks xcheck latency units capture-flops
 
 all: synth-correlator synth-refiner
 
@@ -143,6 +143,12 @@ WORST_SIGNOFF ?= $(BUILD)/signoff
 worst-paths:
 	python3 scripts/worst_paths.py $(WORST_SIGNOFF) --flat $(BUILD)/flat --rst $(BUILD)/paths/worst_paths.rst
 
+# CAPTURE FLOPS
+# Their setup is false in func, which holds while their outputs reach only
+# scan inputs, behind scan enables from the scan_en port.
+capture-flops:
+	python3 scripts/check_capture_flops.py $(BUILD)/signoff/refiner/layout/final.v
+
 # IR DROP OF BOTH LEVELS
 # The drops of the top and of a correlator add, and share the 3% of a rail.
 ir-total:
@@ -185,7 +191,7 @@ SIGNOFF_STEPS = "$(MAKE) model-cases design-lists review-table xcheck latency un
   "python3 scripts/check_floorplan.py refiner --lef $(BUILD)/correlator/correlator.lef" \
   "$(SIGNOFF) run signoff/refiner.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) flat-timing" \
-  "$(MAKE) worst-paths" \
+  "$(MAKE) worst-paths capture-flops" \
   "$(MAKE) ir-total"
 
 signoff:

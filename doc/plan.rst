@@ -826,6 +826,14 @@ must then cross four return lanes. The capture flop at the top's west edge
 (``scan_capture_i``, ``sg13g2_dfrbpq_1`` on ``clk``) gives that path the
 second half of the cycle and a short path to the port.
 
+In func mode the top's constraints leave the capture flops' setup out. The
+lanes then carry nothing, because every capture flop's output reaches only
+the scan inputs (SCD) of the lane's tail of top flops, and through them
+``scan_out``, while each of those flops takes its scan enable from the
+``scan_en`` port, which func mode holds at 0. ``make capture-flops``
+(``scripts/check_capture_flops.py``) shows this on the top's final netlist
+and fails on any other load or enable.
+
 Chain list
 ~~~~~~~~~~
 
