@@ -83,13 +83,6 @@ from = ["u_ring_bridge.stopped_clk"]
 reason = "the fitter's stopped flag, registered in clk and read by node 0's STATUS register"
 
 [[crossing]]
-scheme = "other"
-from = ["u_ring_bridge.request_pointer"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a top scan chain ends on this ring_clk register, and scan_out carries no function in func mode"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_ring_bridge.request_pointer", "u_ring_bridge.request_low"]
 reason = "the shape entry, table select and low half are held in the ring domain while the request is high, and the clk side writes the table only in the cycle that the synchronized request is taken"
