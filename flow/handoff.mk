@@ -12,6 +12,7 @@ handoff_views = $(addprefix $(call handoff_dir,$(1))/$(1),.gds .lef .v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
 .PHONY: handoff check-handoff
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level)))
 
 # $(1) level
