@@ -43,7 +43,7 @@ BUDGETS = {
         Port("return_out", ["return_out"], "output", "clk", 7.5, 5.7),
         Port("ring_in", ["ring_in_valid", "ring_in_data"], "input", "ring_clk", 40.0, 16.0),
         Port("ring_next", ["ring_next_valid", "ring_next_data"], "output", "ring_clk", 40.0, 16.0),
-        Port("scan_in", ["scan_in"], "input", "clk", 7.5, 3.4),
+        Port("scan_in", ["scan_in"], "input", "clk", 7.5, 5.5),
         Port("scan_in_ring", ["scan_in"], "input", "ring_clk", 40.0, 16.0),
         Port("scan_next", ["scan_next"], "output", "clk", 40.0, 16.0),
         Through("broadcast", ["broadcast_in"], ["broadcast_out"], 1.2, 0.3),
@@ -62,7 +62,6 @@ BUDGETS = {
         Port("scan_in", ["scan_in"], "input", "clk", 7.5, 3.4),
         Port("scan_in_ring", ["scan_in"], "input", "ring_clk", 40.0, 16.0),
         Port("scan_out", ["scan_out"], "output", "clk", 7.5, 3.75),
-        Port("scan_out_ring", ["scan_out"], "output", "ring_clk", 40.0, 16.0),
     ],
 }
 

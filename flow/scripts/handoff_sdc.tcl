@@ -27,5 +27,5 @@ set file [open $::env(SDC_OUT)]
 set text [read $file]
 close $file
 set file [open $::env(SDC_OUT) w]
-puts -nonewline $file [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
+puts -nonewline $file [regsub -all -line {^(set_driving_cell[^\n]*) -library \S+} $text {\1}]
 close $file
