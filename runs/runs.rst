@@ -23,10 +23,12 @@ correlator-7    correlator   21,252  --      55.7%  -2.38     -34.76    --      
 correlator-8    correlator   21,252  --      55.7%  -2.27     -7.17     --        0         --      route: shift paths out of setup
 correlator-9    correlator   21,252  350,600 55.7%  +0.02     0.00      +0.06     0         0       ECO: routed with scan and views
 correlator-10   correlator   21,475  355,947 56.3%  +0.06     0.00      +0.015    0         0       ECO: port buffers, sign-off's RC
+correlator-11   correlator   21,272  353,289 56.0%  +0.086    0.00      +0.010    0         0       whole run: scan_in budget, early driver
 refiner-1       refiner      39,536  --      55.4%  -0.58     -0.58     --        --        --      place: strip sized from netlist
 refiner-2       refiner      38,709  --      55.6%  +0.05     0.00      --        --        --      place: with the routed views
 refiner-3       refiner      35,567  635,700 56.0%  +0.87     0.00      +0.09     0         0       route: top routed, merged GDS
 refiner-4       refiner      35,529  --      55.8%  +0.82     0.00      +0.06     0         0       ECO: reduced fitter, port buffers
+refiner-5       refiner      36,210  636,312 54.1%  +0.413    0.00      +0.067    0         0       whole run: chain ends, lanes, first hop
 =============== ============ ======= ======= ====== ========= ========= ========= ========= ======= ======================================
 
 Utilization is (cells + macros) / core as the floorplan check computes it,
@@ -39,9 +41,14 @@ routed database. Refiner-3 gathers the first five routed runs of the top, and
 its figures are those of the last. Correlator-10 and refiner-4 mend the port
 buffers and the broadcast margin that the second sign-off found.
 
-Sign-off runs are recorded in ``signoff-correlator-1`` to ``-3`` and
-``signoff-refiner-1``, flat timing in ``flat-1``. Their figures come from the
-sign-off command's own extraction: the correlator passed with setup +0.066 ns,
-hold +0.014 ns and no DRC violation. Overflow counts gcell edges over the
+Correlator-11 and refiner-5 are the layouts that the whole sign-off run
+signoff-2 built from a clean checkout. Their figures are sign-off's, and the
+top's utilization is the floorplan check's at placement.
+
+Sign-off runs are recorded in ``signoff-correlator-1`` to ``-3``,
+``signoff-refiner-1``, the whole run ``signoff-2`` and ``release-1.0``, flat
+timing in ``flat-1`` and ``flat-2``, and the hand-off views in ``handoff-1``
+and ``handoff-2``. Their figures come from the sign-off command's own
+extraction. Overflow counts gcell edges over the
 real tracks after global route, and DRC the router's violations, except in
 the sign-off records, where it is the kit's deck.

@@ -1,29 +1,29 @@
 name,figure,value
 correlator,bench_epoch_cycles,132826
-correlator,cell_area_um2,355947
+correlator,cell_area_um2,353289
 correlator,core_area_um2,883293
 correlator,die_area_um2,895762
-correlator,excepted_endpoints,936
+correlator,excepted_endpoints,932
 correlator,exceptions,20
-correlator,hold_slack_ns,0.013893
-correlator,max_delays_ns,99.9417
+correlator,hold_slack_ns,0.009705
+correlator,max_delays_ns,99.8188
 correlator,period_ns,7.5
-correlator,power_mw,23.2817
-correlator,setup_slack_ns,0.065538
+correlator,power_mw,22.8096
+correlator,setup_slack_ns,0.086168
 correlator,synth_cells,18587
-correlator,timed_endpoints,12120
-correlator,wire_length_um,1.12516e+06
+correlator,timed_endpoints,12118
+correlator,wire_length_um,1.11032e+06
 refiner,bench_epoch_cycles,132826
-refiner,cell_area_um2,629199
-refiner,core_area_um2,5.5544e+06
-refiner,die_area_um2,5.60196e+06
-refiner,excepted_endpoints,2119
+refiner,cell_area_um2,636312
+refiner,core_area_um2,5.55661e+06
+refiner,die_area_um2,5.60419e+06
+refiner,excepted_endpoints,2161
 refiner,exceptions,19
-refiner,hold_slack_ns,-0.444521
+refiner,hold_slack_ns,0.066767
 refiner,max_delays_ns,47.5
 refiner,period_ns,7.5
-refiner,power_mw,33.9341
-refiner,setup_slack_ns,0.207812
-refiner,synth_cells,27366
+refiner,power_mw,128.652
+refiner,setup_slack_ns,0.41316
+refiner,synth_cells,27482
 refiner,timed_endpoints,26020
-refiner,wire_length_um,2.5908e+06
+refiner,wire_length_um,2.48964e+06
