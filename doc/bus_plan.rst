@@ -70,17 +70,16 @@ Layers and repeaters
 
 We read the wiring back from the routed databases of both levels, the
 correlator's and the top's final databases of the ECO variant. The figures
-below were made at commit d8a72e7, with the correlator of run correlator-10
-and the top as routed again after its scan chains were changed to end on
-``clk`` flops. ``make bus-layers`` runs ``flow/scripts/bus_layers.tcl`` in the
-router on each level. From every bus pin the script follows the nets through
-buffers and inverters, which count as repeaters, to the first other cell or
-port, and decodes each net's routed wire into segments. A segment's length is
-added to its layer, and the small patches that the router adds are counted
-apart. For every net the segments and patches must add up to the length that
-the database gives for the whole wire. ``scripts/bus_plan.py`` then joins the
-traces of both levels into the path of every bit and writes the tables below
-to ``build/busplan/bus_tables.rst``.
+below come from the databases of the whole sign-off run at commit 8c5c89a
+(runs/signoff-2.rst). ``make bus-layers`` runs ``flow/scripts/bus_layers.tcl``
+in the router on each level. From every bus pin the script follows the nets
+through buffers and inverters, which count as repeaters, to the first other
+cell or port, and decodes each net's routed wire into segments. A segment's
+length is added to its layer, and the small patches that the router adds are
+counted apart. For every net the segments and patches must add up to the
+length that the database gives for the whole wire. ``scripts/bus_plan.py``
+then joins the traces of both levels into the path of every bit and writes the
+tables below to ``build/busplan/bus_tables.rst``.
 
 A path starts at the last station before the instance and ends at the
 station in it. Inside the correlator it uses the instance's own nets, which
@@ -102,54 +101,54 @@ register.
 ================ ==== ==== === ==== === ==== ===== ===============
 bus              pos. bits M2  M3   M4  M5   total repeaters
 ================ ==== ==== === ==== === ==== ===== ===============
-broadcast        0    47   23  243  144 723  1135  1 to 3 (1.2)
-broadcast        1    47   52  357  196 1499 2108  4 to 7 (4.8)
-broadcast        2    47   88  475  285 2276 3130  7 to 13 (8.3)
-broadcast        3    47   120 593  375 3052 4149  10 to 19 (11.9)
-return slot      0    56   27  81   20  101  230   1 to 3 (2.2)
-return slot      1    49   43  230  152 738  1166  2
-return slot      2    49   59  374  79  1448 1963  3
-return slot      3    49   84  557  292 2055 2994  4
-ring             0    9    33  177  24  109  344   1
-ring             1    9    51  272  47  516  887   2
-ring             2    9    90  275  59  516  943   2
-ring             3    9    85  271  64  519  942   2
-ring return lane 0    9    38  475  56  604  1175  1 to 2 (1.1)
-ring return lane 1    9    24  448  63  371  908   1
-ring return lane 2    9    57  449  38  370  916   1
-ring return lane 3    9    56  647  90  861  1657  2
-scan lanes       0    16   54  324  423 1299 2102  2 to 4 (3.8)
-scan lanes       1    16   104 56   349 24   534   2 to 3 (2.8)
-scan lanes       2    16   108 58   394 24   586   2 to 3 (2.8)
-scan lanes       3    16   112 56   388 24   583   2 to 3 (2.8)
-scan return lane 0    16   29  830  342 1550 2753  2 to 3 (2.3)
-scan return lane 1    16   31  220  43  595  891   1
-scan return lane 2    16   23  219  54  596  894   1
-scan return lane 3    16   81  231  248 584  1146  2
-clk              0    1    3   6    155 1633 1801  4
-clk              1    1    3   12   193 2464 2680  5
-clk              2    1    3   18   250 3295 3577  6
-clk              3    1    3   24   307 4126 4474  7
-ring_clk         0    1    5   6    280 2042 2338  5
-ring_clk         1    1    8   8    312 2871 3206  6
-ring_clk         2    1    10  9    364 3699 4092  7
-ring_clk         3    1    12  11   415 4528 4978  8
-rst_n            0    1    66  384  118 1257 1832  13
-rst_n            1    1    101 443  125 2010 2685  14
-rst_n            2    1    109 502  177 2762 3558  15
-rst_n            3    1    117 561  229 3514 4431  16
-ring_rst_n       0    1    39  646  204 1017 1909  8
-ring_rst_n       1    1    78  1002 213 1506 2803  9
-ring_rst_n       2    1    136 1358 222 1994 3717  10
-ring_rst_n       3    1    194 1714 231 2483 4630  11
-scan_en          0    1    20  97   223 1503 1847  4
-scan_en          1    1    54  365  238 2057 2720  7
-scan_en          2    1    61  634  298 2612 3613  10
-scan_en          3    1    67  903  357 3166 4506  13
-test_mode        0    1    39  283  750 1604 2679  3
-test_mode        1    1    69  349  754 2354 3529  4
-test_mode        2    1    119 414  759 3103 4399  5
-test_mode        3    1    168 479  764 3853 5269  6
+broadcast        0    47   38  208  46  214  507   1 to 4 (1.6)
+broadcast        1    47   70  330  99  973  1476  4 to 8 (5.4)
+broadcast        2    47   103 452  151 1732 2445  7 to 12 (9.2)
+broadcast        3    47   135 575  204 2491 3414  10 to 17 (13.0)
+return slot      0    56   20  85   35  114  255   1
+return slot      1    49   42  315  137 668  1164  2
+return slot      2    49   56  558  85  1273 1977  3
+return slot      3    49   71  727  265 1879 2948  4 to 5 (4.0)
+ring             0    9    29  138  26  194  388   1
+ring             1    9    34  177  36  613  863   2
+ring             2    9    34  177  36  613  863   2
+ring             3    9    34  177  36  613  863   2
+ring return lane 0    9    10  411  35  777  1236  1 to 3 (2.3)
+ring return lane 1    9    4   308  13  508  834   1
+ring return lane 2    9    4   308  13  508  834   1
+ring return lane 3    9    15  410  38  1098 1564  2
+scan lanes       0    16   33  169  488 1454 2147  4 to 6 (4.3)
+scan lanes       1    16   97  60   337 17   513   2 to 4 (2.9)
+scan lanes       2    16   97  60   337 17   513   2 to 4 (2.9)
+scan lanes       3    16   97  60   337 17   513   2 to 4 (2.9)
+scan return lane 0    16   12  930  265 1445 2656  3 to 4 (3.6)
+scan return lane 1    16   3   222  4   590  822   1
+scan return lane 2    16   3   222  4   590  822   1
+scan return lane 3    16   93  234  159 581  1070  2
+clk              0    1    0   9    193 1603 1811  4
+clk              1    1    0   9    212 2441 2672  5
+clk              2    1    0   10   231 3280 3534  6
+clk              3    1    0   11   251 4119 4396  7
+ring_clk         0    1    2   2    454 1757 2222  4
+ring_clk         1    1    2   2    469 2589 3072  5
+ring_clk         2    1    2   2    483 3421 3923  6
+ring_clk         3    1    2   3    498 4253 4773  7
+rst_n            0    1    48  477  143 1143 1816  14
+rst_n            1    1    52  582  163 1871 2675  15
+rst_n            2    1    57  687  182 2599 3533  16
+rst_n            3    1    61  792  202 3328 4391  17
+ring_rst_n       0    1    49  539  212 1090 1894  10
+ring_rst_n       1    1    57  716  227 1735 2740  11
+ring_rst_n       2    1    65  893  241 2380 3587  12
+ring_rst_n       3    1    74  1071 256 3024 4434  13
+scan_en          0    1    21  66   275 1549 1915  3
+scan_en          1    1    36  232  283 2184 2740  6
+scan_en          2    1    51  397  290 2819 3565  9
+scan_en          3    1    67  562  298 3454 4390  12
+test_mode        0    1    20  263  497 1340 2122  2
+test_mode        1    1    29  584  515 1832 2963  3
+test_mode        2    1    38  905  533 2323 3803  4
+test_mode        3    1    47  1226 550 2815 4644  5
 ================ ==== ==== === ==== === ==== ===== ===============
 
 Repeater counts are given as the range over the bits with the mean in
@@ -158,81 +157,84 @@ of its rows. The paths are made of the pieces below. The channels between
 instances are averaged over all hops, and the bits column counts each hop
 apart:
 
-================ ============================================ ==== == === === ==== ===== ============ ======================================================
+================ ============================================ ==== == === === ==== ===== ============ ====================================================================================================
 bus              piece                                        bits M2 M3  M4  M5   total repeaters    cells, all bits
-================ ============================================ ==== == === === ==== ===== ============ ======================================================
-broadcast        top, launch register to u_correlator_0       48   11 109 83  507  711   0 to 1 (0.1) buf_2 2, buf_1 1
-broadcast        correlator, pin to input register            47   11 135 59  208  413   1 to 3 (1.1) buf_1 52, dlygate4sd1_1 1, dlygate4sd2_1 1
-broadcast        correlator, feedthrough                      48   24 94  43  764  927   3 to 6 (3.6) buf_16 55, dlygate4sd2_1 54, buf_8 18, buf_4 15,
-                                                                                                      buf_1 12, dlygate4sd3_1 8, dlygate4sd1_1 7, buf_2 2
-broadcast        top, channel between instances               144  8  21  33  13   76    0            --
-return slot      correlator, return register to pin           56   15 37  7   71   131   1            buf_1 47, buf_2 9
-return slot      top, u_correlator_0 to fitter input register 203  6  31  66  28   131   0 to 2 (0.3) buf_1 70
-return slot      top, channel between instances               294  20 23  35  11   90    0            --
-return slot      correlator, feedthrough                      147  1  142 5   638  788   1            buf_2 131, buf_4 10, buf_1 6
-ring             top, node 0 to u_correlator_0                9    6  139 5   105  256   0            --
-ring             correlator, pin to node                      9    27 38  18  4    88    1            buf_1 9
-ring             correlator, node register to pin             9    12 213 20  501  748   1            buf_1 9
-ring             top, channel between instances               27   37 22  18  11   88    0            --
-ring return lane top, channel between instances               27   35 22  25  14   96    0            --
-ring return lane correlator, feedthrough                      9    4  426 22  356  810   1            buf_1 9
-ring return lane top, u_correlator_0 to ring_out register     9    2  28  16  234  280   0 to 1 (0.1) buf_1 1
-ring return lane correlator, node register to pin             9    12 213 20  501  748   1            buf_1 9
-ring return lane top, loop at u_correlator_3                  9    40 8   47  3    98    0            --
-scan lanes       top, scan_in port to u_correlator_0          16   13 310 261 1288 1874  1 to 2 (1.9) buf_1 16, buf_2 15
-scan lanes       correlator, pin to first flop                16   41 14  161 12   228   1 to 2 (1.8) buf_2 17, buf_1 8, dlygate4sd1_1 4
-scan lanes       correlator, end latch to pin                 16   50 22  180 0    254   1            buf_4 16
-scan lanes       top, channel between instances               48   18 21  35  12   86    0            --
-scan return lane top, channel between instances               48   24 20  38  14   96    0            --
-scan return lane correlator, feedthrough                      16   2  200 8   581  792   1            buf_1 16
-scan return lane top, u_correlator_0 to capture flop          16   7  610 300 955  1873  1 to 2 (1.3) buf_2 16, buf_1 5
-scan return lane correlator, end latch to pin                 16   50 22  180 0    254   1            buf_4 16
-scan return lane top, loop at u_correlator_3                  16   30 9   59  2    100   0            --
-clk              top, port to u_correlator_0                  1    3  6   155 1633 1801  4            inv_16 2, inv_4 1, inv_8 1
-clk              correlator, feedthrough                      1    -- 6   13  800  821   1            buf_16 1
-clk              top, channel between instances               3    -- 0   38  31   70    0            --
-ring_clk         top, port to u_correlator_0                  1    5  6   280 2042 2338  5            buf_8 2, buf_16 1, inv_16 1, inv_8 1
-ring_clk         correlator, feedthrough                      1    2  1   6   797  809   1            buf_16 1
-ring_clk         top, channel between instances               3    -- 0   39  31   71    0            --
-rst_n            top, port to u_correlator_0                  1    47 322 118 1257 1750  12           buf_8 4, inv_1 2, buf_2 2, buf_4 2, buf_1 2
-rst_n            correlator, pin to synchronizer              1    19 62  --  --   82    1            buf_1 1
-rst_n            correlator, feedthrough                      1    8  28  7   752  795   1            buf_1 1
-rst_n            top, channel between instances               3    9  31  30  --   71    0            --
-ring_rst_n       top, port to u_correlator_0                  1    22 588 119 1008 1741  7            buf_16 3, inv_8 2, buf_4 1, buf_8 1
-ring_rst_n       correlator, pin to synchronizer              1    16 57  85  9    169   1            buf_1 1
-ring_rst_n       correlator, feedthrough                      1    15 325 9   489  839   1            buf_1 1
-ring_rst_n       top, channel between instances               3    37 31  --  --   68    0            --
-scan_en          top, port to u_correlator_0                  1    20 97  223 1503 1847  4            buf_1 1, inv_1 1, inv_8 1, buf_4 1
-scan_en          correlator, feedthrough                      1    7  238 15  554  816   3            buf_8 3
-scan_en          top, channel between instances               3    9  31  30  --   70    0            --
-test_mode        top, port to u_correlator_0                  1    39 283 750 1604 2679  3            buf_2 1, inv_1 1, inv_4 1
-test_mode        correlator, feedthrough                      1    4  34  5   749  793   1            buf_4 1
-test_mode        top, channel between instances               3    39 31  --  --   70    0            --
-================ ============================================ ==== == === === ==== ===== ============ ======================================================
+================ ============================================ ==== == === === ==== ===== ============ ====================================================================================================
+broadcast        top, launch register to u_correlator_0       48   19 23  8   54   105   0 to 2 (0.1) inv_2 2, inv_1 1, inv_4 1
+broadcast        correlator, pin to input register            47   18 185 38  159  401   1 to 4 (1.5) buf_1 54, dlygate4sd2_1 9, dlygate4sd1_1 4, buf_16 2, buf_2 1, buf_4 1
+broadcast        correlator, feedthrough                      48   33 102 52  747  937   3 to 5 (3.8) buf_16 68, dlygate4sd2_1 49, buf_4 19, buf_1 16, dlygate4sd1_1 15, buf_8 9, buf_2 4, dlygate4sd3_1 2
+broadcast        top, channel between instances               144  0  19  --  12   31    0            --
+return slot      correlator, return register to pin           56   13 49  8   68   139   1            buf_1 56
+return slot      top, u_correlator_0 to fitter input register 203  6  32  65  27   130   0 to 1 (0.0) buf_1 1
+return slot      top, channel between instances               294  16 24  30  8    78    0            --
+return slot      correlator, feedthrough                      147  3  193 8   589  793   1            buf_2 138, buf_1 9
+ring             top, node 0 to u_correlator_0                9    6  94  10  193  303   0            --
+ring             correlator, pin to node                      9    22 44  17  1    85    1            buf_1 5, buf_2 4
+ring             correlator, node register to pin             9    12 113 19  602  747   1            buf_1 9
+ring             top, channel between instances               27   0  21  0   10   31    0            --
+ring return lane top, channel between instances               27   2  19  1   14   36    0            --
+ring return lane correlator, feedthrough                      9    2  289 12  494  799   1            buf_1 9
+ring return lane top, u_correlator_0 to ring_out register     9    6  103 22  269  402   0 to 2 (1.3) buf_1 12
+ring return lane correlator, node register to pin             9    12 113 19  602  747   1            buf_1 9
+ring return lane top, loop at u_correlator_3                  9    1  8   6   2    18    0            --
+scan lanes       top, scan_in port to u_correlator_0          16   23 149 298 1450 1921  2 to 5 (2.4) buf_2 15, buf_1 11, inv_8 6, buf_8 3, inv_16 2, buf_16 1
+scan lanes       correlator, pin to first flop                16   11 19  191 4    226   1 to 3 (1.9) buf_2 16, buf_1 12, dlygate4sd1_1 3
+scan lanes       correlator, end latch to pin                 16   86 21  147 1    256   1            buf_4 16
+scan lanes       top, channel between instances               48   0  19  --  12   31    0            --
+scan return lane top, channel between instances               48   1  19  0   13   34    0            --
+scan return lane correlator, feedthrough                      16   2  203 4   578  788   1            buf_1 16
+scan return lane top, u_correlator_0 to capture flop          16   9  708 260 855  1834  2 to 3 (2.6) buf_1 26, buf_2 16
+scan return lane correlator, end latch to pin                 16   86 21  147 1    256   1            buf_4 16
+scan return lane top, loop at u_correlator_3                  16   5  10  8   2    26    0            --
+clk              top, port to u_correlator_0                  1    0  9   193 1603 1811  4            buf_16 2, inv_16 1, inv_8 1
+clk              correlator, feedthrough                      1    -- 0   19  808  830   1            buf_16 1
+clk              top, channel between instances               3    -- 0   --  31   32    0            --
+ring_clk         top, port to u_correlator_0                  1    2  2   454 1757 2222  4            inv_8 3, inv_16 1
+ring_clk         correlator, feedthrough                      1    -- --  15  801  819   1            buf_16 1
+ring_clk         top, channel between instances               3    -- 0   --  31   32    0            --
+rst_n            top, port to u_correlator_0                  1    27 424 143 1143 1743  13           buf_8 6, buf_1 4, inv_1 2, buf_4 1
+rst_n            correlator, pin to synchronizer              1    21 53  --  --   74    1            buf_1 1
+rst_n            correlator, feedthrough                      1    4  74  20  728  827   1            buf_1 1
+rst_n            top, channel between instances               3    0  31  --  --   31    0            --
+ring_rst_n       top, port to u_correlator_0                  1    33 495 113 1070 1715  9            buf_8 7, inv_8 1, inv_4 1
+ring_rst_n       correlator, pin to synchronizer              1    15 43  99  21   179   1            buf_1 1
+ring_rst_n       correlator, feedthrough                      1    8  147 15  645  815   1            buf_1 1
+ring_rst_n       top, channel between instances               3    0  31  --  --   31    0            --
+scan_en          top, port to u_correlator_0                  1    21 66  275 1549 1915  3            buf_2 1, inv_2 1, inv_1 1
+scan_en          correlator, feedthrough                      1    15 134 8   635  794   3            buf_8 3
+scan_en          top, channel between instances               3    -- 31  --  --   31    0            --
+test_mode        top, port to u_correlator_0                  1    20 263 497 1340 2122  2            inv_2 1, inv_4 1
+test_mode        correlator, feedthrough                      1    9  290 18  492  809   1            buf_4 1
+test_mode        top, channel between instances               3    0  31  --  --   31    0            --
+================ ============================================ ==== == === === ==== ===== ============ ====================================================================================================
 
 Cell names are given without the ``sg13g2_`` prefix, each with its count over
 all bits of the piece. What the tables show:
 
 - The feedthroughs cross the instance's 780 um mostly on Metal5, with part
-  of the way on Metal3 (426 of 810 um for the ring's return lane). The
-  forwarded clocks stay on Metal5 across the whole instance.
-- A broadcast feedthrough carries 3 to 6 repeaters, mean 3.6: the
+  of the way on Metal3 (289 of 799 um for the ring's return lane). The
+  forwarded clocks run on Metal5 across the instance but for about 20 um on
+  Metal4.
+- A broadcast feedthrough carries 3 to 5 repeaters, mean 3.8: the
   sg13g2_buf_16 that drives ``broadcast_out``, and the delay cells and buffers
   of hold repair, which keep the data behind the forwarded clock. Every other
   data feedthrough has one buffer, ``scan_en`` its chain of three
   sg13g2_buf_8, and each clock its sg13g2_buf_16.
-- A channel between instances takes 68 to 96 um of wire per bit, although
-  it is 30 um wide. Each of these nets also runs to the antenna diode that the
-  top places beside the instance's input pin. The channels hold no repeater.
-- The launch registers are not at the strip's east edge, as the plan
-  intends, but 142 to 1,101 um west of ``u_correlator_0`` (median 728 um), so
-  the top's part of the broadcast is 711 um per bit. The fitter input
-  registers sit 21 to 223 um from the instance (median 59 um).
+- A channel between instances takes 31 to 36 um of wire per bit, close to its
+  30 um width, and holds no repeater. The return slots take 78 um, because a
+  point moves up one slot at each hop: ``return_in[i]`` of the instance to
+  the west lies 42 to 48 um north of ``return_out[i]``, so every return net
+  jogs north in the channel.
+- The launch registers sit 22 to 688 um west of ``u_correlator_0`` (median
+  49 um), so the top's part of the broadcast is 105 um per bit. The fitter
+  input registers sit 22 to 230 um from the instance (median 60 um). Both are
+  measured in the final DEF from each register's placed origin to the
+  instance's west edge.
 - The top's paths from its ports (clocks, resets, test controls and the scan
   inputs) cross the strip, about 1,600 um. Before ``u_correlator_0``,
-  ``clk`` passes four inverters of the top's tree and ``ring_clk`` two
-  inverters and three buffers, and ``rst_n`` runs through a chain of 12
-  buffers and inverters that repair built.
+  ``clk`` passes four cells of the top's tree (two sg13g2_buf_16 and two
+  inverters) and ``ring_clk`` four inverters, and ``rst_n`` runs through a
+  chain of 13 buffers and inverters that repair built.
 
 Latency
 -------
@@ -259,11 +261,8 @@ netlists that the sign-off command wrote from the layouts:
 - ``make latency`` on the RTL.
 - ``make latency-netlist`` on ``build/signoff/refiner/layout/final.v`` with
   ``build/signoff/correlator/layout/final.v``, with the kit's cell models
-  without specify blocks and its behavioural SRAM models. The correlator's
-  netlist is that of run signoff-correlator-3. The top's was first that of
-  run signoff-refiner-1 (layout refiner-4), and then that of the top routed
-  again, which the sign-off command has so far checked for timing only
-  (slack, electrical, clocks and constraints). Both gave the figures below.
+  without specify blocks and its behavioural SRAM models. Both netlists are
+  those of the whole sign-off run at commit 8c5c89a.
 
 The netlist probes are written from the netlists' register and macro names
 by ``tests/latency/netlist_probes.py``. The 21 fitter input bits that
@@ -286,15 +285,17 @@ Both runs pass. The ring's return lane adds one ``ring_clk`` cycle, the
 ``ring_out`` register, from the far end to the port. The clocks and resets
 cross no register, so their hops cost delay but no cycles. The netlists run
 without delays, so the probe checks the cycles and the timing is left to flat
-timing (run flat-1), which meets setup and hold in functional mode across the
-far hop. The plan's fallback of register stations is therefore not needed.
+timing, which in the whole run meets setup and hold in both modes and every
+partition budget at all four positions. The plan's fallback of register
+stations is therefore not needed.
 
 The RTL run times 72 points at each correlator, those of the peak, store and
 Doppler sweeps. The netlist runs time 48, because the netlist's fitter never
 requests the Doppler sweep. It starts from X in the registers that have no
 reset, and the X reaches the end of the first iteration, which starts that
-sweep. Run once by hand from a random two-state start (seed 1), both pairs of
-netlists gave all 72 points, each at 3 cycles.
+sweep. Run once by hand from a random two-state start (seed 1), the netlists
+of the two earlier layouts of the top gave all 72 points, each at 3 cycles.
+The netlists of the whole run have not been run that way.
 
 The scan lanes are not stitched in the RTL and the probe does not shift them.
 Their shift through every chain is tested on the stitched netlists instead
@@ -322,10 +323,11 @@ Each part of ``make bus-plan`` fails on a bad input:
 Open points
 -----------
 
-- The launch registers sit up to 1,101 um west of the instance. Flat timing
-  meets, but the broadcast's first hop is longer than the plan assumed (0.2 ns
-  from the launch register to the instance's west edge).
+- The farthest launch register sits 688 um west of the instance, although
+  the median is 49 um. Flat timing meets, with an outside delay of 0.855 ns
+  against 4.5 ns on ``broadcast_in`` of ``u_correlator_0`` at the slow corner.
 - The netlist probe covers the Doppler sweep only from a random start, which
-  the make target does not run.
+  the make target does not run, and which has not been run on the netlists
+  of the whole run.
 - Wire per net is counted whole, so a path through a net with other loads
   (the top's reset and clock nets) is counted with those branches.
