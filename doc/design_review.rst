@@ -25,8 +25,8 @@ form                     test
 ``make review-table`` fails a row that names no test, or names one that does
 not exist. It also lists the names that neither ``make ci`` nor ``make signoff``
 runs. The testbench runs are part of both, through the sign-off command's bench
-check. Neither runs the unit benches under ``tests/unit``, which are run on
-their own (``tests/unit/<name>/run.sh``). A run record is not repeated as such,
+check. ``make signoff`` also runs the unit benches under ``tests/unit`` (its
+step ``units``), and ``make ci`` does not. A run record is not repeated as such,
 so every row that names one also names a test that ``make signoff`` runs.
 
 First review

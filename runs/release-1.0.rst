@@ -34,4 +34,5 @@ They are the GDS, abstract LEF, Liberty at slow, typical and fast, netlist,
 SPEF of each corner and SDC of each mode, for the top and for the correlator
 (runs/handoff-2.rst lists them with their sizes). None of them is committed.
 
-The release commit is the one that adds this record, tagged ``v1.0``.
+Release 1.0 is commit 9269397, the one that adds this record. The
+repository carries no tag for it.
