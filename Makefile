@@ -120,21 +120,23 @@ latency:
 # FLAT TIMING
 # Both levels' final netlists and extracted parasitics from their sign-off
 # runs, each mode and corner in a session of its own.
-FLAT_TOP = $(BUILD)/signoff/refiner
-FLAT_BLOCK = $(BUILD)/signoff/correlator
-FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/flat/$(mode)_$(corner).rpt))
+# FLAT_TOP and FLAT_DIR name another top's sign-off run and its own folder.
+FLAT_TOP ?= $(BUILD)/signoff/refiner
+FLAT_BLOCK ?= $(BUILD)/signoff/correlator
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_DIR)/$(mode)_$(corner).rpt))
 
 flat-timing: $(FLAT_RUNS)
 	python3 scripts/flat_summary.py $(FLAT_RUNS)
 
-$(BUILD)/flat/%.rpt: FORCE
-	@mkdir -p $(BUILD)/flat
+$(FLAT_DIR)/%.rpt: FORCE
+	@mkdir -p $(FLAT_DIR)
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_BLOCK_NETLIST=$(FLAT_BLOCK)/layout/final.v \
 	FLAT_TOP_SPEF=$(firstword $(wildcard $(FLAT_TOP)/parasitics/$(word 2,$(subst _, ,$*))*.spef) missing-top-spef) \
 	FLAT_BLOCK_SPEF=$(firstword $(wildcard $(FLAT_BLOCK)/parasitics/$(word 2,$(subst _, ,$*))*.spef) missing-block-spef) \
-	FLAT_REPORT=$@ $(OPENROAD_EXE) -no_init -exit scripts/flat_timing.tcl > $(BUILD)/flat/$*.log 2>&1 || \
-	  { tail -5 $(BUILD)/flat/$*.log; exit 1; }
+	FLAT_REPORT=$@ $(OPENROAD_EXE) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || \
+	  { tail -5 $(FLAT_DIR)/$*.log; exit 1; }
 
 # The ten worst paths of each level, mode and corner with their classes, from
 # the sign-off reports in WORST_SIGNOFF and the flat reports.
@@ -146,13 +148,15 @@ worst-paths:
 # CAPTURE FLOPS
 # Their setup is false in func, which holds while their outputs reach only
 # scan inputs, behind scan enables from the scan_en port.
+CAPTURE_NETLIST ?= $(BUILD)/signoff/refiner/layout/final.v
 capture-flops:
-	python3 scripts/check_capture_flops.py $(BUILD)/signoff/refiner/layout/final.v
+	python3 scripts/check_capture_flops.py $(CAPTURE_NETLIST)
 
 # IR DROP OF BOTH LEVELS
 # The drops of the top and of a correlator add, and share the 3% of a rail.
+IR_TOP_REPORT ?= $(BUILD)/signoff/refiner/report.json
 ir-total:
-	python3 scripts/ir_total.py
+	python3 scripts/ir_total.py --top $(IR_TOP_REPORT)
 
 # UNIT BENCHES
 UNIT_BENCHES = fitter correlator ring top
@@ -160,11 +164,12 @@ units:
 	@for unit in $(UNIT_BENCHES); do echo "== unit $$unit"; bash tests/unit/$$unit/run.sh > $(BUILD)/unit_$$unit.log 2>&1 || { tail -20 $(BUILD)/unit_$$unit.log; exit 1; }; grep -E "[0-9]+ passed" $(BUILD)/unit_$$unit.log | tail -1; done
 
 include mk/review.mk
+include eco/exponent/eco.mk
 
 # CI
 # Each step runs on its own, so one failure leaves the others to report.
 CI_STEPS = design-lists review-table xcheck latency bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
-           floorplan-correlator equiv-placed-correlator early-correlator early-refiner
+           floorplan-correlator equiv-placed-correlator early-correlator early-refiner exponent-source exponent-cases exponent-bench
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
@@ -192,7 +197,8 @@ SIGNOFF_STEPS = "$(MAKE) model-cases design-lists review-table xcheck latency un
   "$(SIGNOFF) run signoff/refiner.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) flat-timing" \
   "$(MAKE) worst-paths capture-flops" \
-  "$(MAKE) ir-total"
+  "$(MAKE) ir-total" \
+  $(EXPONENT_STEPS)
 
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff_steps.txt; failed=0; for step in $(SIGNOFF_STEPS); do \

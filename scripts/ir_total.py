@@ -1,10 +1,15 @@
 """Sums the static IR drop of the top and of its correlator, which add up, against the 3% of each rail."""
 
+import argparse
 import json
 import sys
 
 LIMIT_PCT = 3.0
-levels = {'refiner': 'build/signoff/refiner/report.json', 'correlator': 'build/signoff/correlator/report.json'}
+parser = argparse.ArgumentParser()
+parser.add_argument('--top', default='build/signoff/refiner/report.json', help="the top's sign-off report")
+parser.add_argument('--correlator', default='build/signoff/correlator/report.json')
+arguments = parser.parse_args()
+levels = {'refiner': arguments.top, 'correlator': arguments.correlator}
 
 total = 0.0
 for level, path in levels.items():
