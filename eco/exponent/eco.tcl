@@ -17,6 +17,12 @@ proc plain {object} {
   return [string map [list "\\" ""] [$object getName]]
 }
 
+# New names take the database's escapes, or the netlist writer would read
+# a bracket as a bus index.
+proc escaped {name} {
+  return [string map [list {[} {\[} {]} {\]}] $name]
+}
+
 proc find_inst {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
@@ -188,12 +194,12 @@ dict for {name info} $eco_registers {
   if {![dict exists $twins $master]} {
     error "eco: no scan twin for $master of $name"
   }
-  set inst [new_cell [dict get $twins $master] $name]
+  set inst [new_cell [dict get $twins $master] [escaped $name]]
   set net_name [dict get $pins Q]
-  if {[$block findNet $net_name] ne "NULL"} {
+  if {[$block findNet [escaped $net_name]] ne "NULL"} {
     error "eco: net $net_name of new register $name is in the start"
   }
-  set net [odb::dbNet_create $block $net_name]
+  set net [odb::dbNet_create $block [escaped $net_name]]
   [pin_of $inst Q] connect $net
   dict set net_map $net_name $net
   dict lappend new_registers $partner $inst
