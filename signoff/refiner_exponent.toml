@@ -135,9 +135,25 @@ except = [
   "u_result_queue.g_job*.job_fields[111]*",
   "u_result_queue.g_job*.job_fields[112]*",
   "eco_exponent_*",                          # the new cones, ties and clock leaves
-  "FILLER_*",                                # fill taken out where new cells stand, and placed again
+  # the old cones of result_data[57:54], which only word 1 used
+  "_29236_",
+  "_29237_",
+  "_29238_",
+  "_29239_",
+  "_29240_",
+  "_29241_",
+  "_29242_",
+  "_29243_",
+  "_29244_",
+  "_29245_",
+  "_29246_",
+  "_29247_",
+  "_29248_",
+  "_29249_",
+  "_29250_",
+  "_29251_",
 ]
-reason = "fit_exponent and the four jobs' job_fields[112:109] are the new registers of the block exponent, each on a leaf of its clock with room; cells named eco_exponent_* are their fan-in cones, their ties and the leaves split for them; the fill is taken out before the new cells are placed and put back around them"
+reason = "fit_exponent and the four jobs' job_fields[112:109] are the new registers of the block exponent, each on a leaf of its clock with room; cells named eco_exponent_* are their fan-in cones, their ties and the clock leaves split for them; _29236_ to _29251_ formed the old logic of result_data[57:54], which the new cones replace"
 
 # ECO TARGETS
 # From the ECO's own estimate, made from the description of the new cones:
