@@ -29,6 +29,8 @@ refiner-2       refiner      38,709  --      55.6%  +0.05     0.00      --      
 refiner-3       refiner      35,567  635,700 56.0%  +0.87     0.00      +0.09     0         0       route: top routed, merged GDS
 refiner-4       refiner      35,529  --      55.8%  +0.82     0.00      +0.06     0         0       ECO: reduced fitter, port buffers
 refiner-5       refiner      36,210  636,312 54.1%  +0.413    0.00      +0.067    0         0       whole run: chain ends, lanes, first hop
+exponent-1      refiner      36,327  638,455 --     +0.414    0.00      +0.067    0         0       ECO of release 1.1: frozen list wrong
+exponent-2      refiner      36,327  638,455 --     +0.414    0.00      +0.067    0         0       ECO of release 1.1: signed off
 =============== ============ ======= ======= ====== ========= ========= ========= ========= ======= ======================================
 
 Utilization is (cells + macros) / core as the floorplan check computes it,
@@ -44,6 +46,11 @@ buffers and the broadcast margin that the second sign-off found.
 Correlator-11 and refiner-5 are the layouts that the whole sign-off run
 signoff-2 built from a clean checkout. Their figures are sign-off's, and the
 top's utilization is the floorplan check's at placement.
+
+Exponent-1 and exponent-2 are the functional ECO of release 1.1 on
+refiner-5's database, in two whole runs from a clean checkout
+(runs/release-1.1.rst). Their cells are refiner-5's with the 133 that the
+ECO adds and the 16 that it removes.
 
 Sign-off runs are recorded in ``signoff-correlator-1`` to ``-3``,
 ``signoff-refiner-1``, the whole run ``signoff-2`` and ``release-1.0``, flat

@@ -27,3 +27,17 @@ refiner,setup_slack_ns,0.41316
 refiner,synth_cells,27482
 refiner,timed_endpoints,26020
 refiner,wire_length_um,2.48964e+06
+refiner_exponent,bench_epoch_cycles,132826
+refiner_exponent,cell_area_um2,638455
+refiner_exponent,core_area_um2,5.55661e+06
+refiner_exponent,die_area_um2,5.60419e+06
+refiner_exponent,excepted_endpoints,2161
+refiner_exponent,exceptions,19
+refiner_exponent,hold_slack_ns,0.067066
+refiner_exponent,max_delays_ns,47.5
+refiner_exponent,period_ns,7.5
+refiner_exponent,power_mw,128.681
+refiner_exponent,setup_slack_ns,0.413521
+refiner_exponent,synth_cells,27425
+refiner_exponent,timed_endpoints,26100
+refiner_exponent,wire_length_um,2.50974e+06
