@@ -237,3 +237,6 @@ What failed or went unchecked
   release 1.0.
 - The integration notes in the patch and this record were written after the
   run; the patch's RTL, model, cases and testbench are those of the run.
+
+Release 1.1 is commit 3bb562e, the one that adds this record. The
+repository carries no tag for it.
