@@ -164,12 +164,11 @@ units:
 	@for unit in $(UNIT_BENCHES); do echo "== unit $$unit"; bash tests/unit/$$unit/run.sh > $(BUILD)/unit_$$unit.log 2>&1 || { tail -20 $(BUILD)/unit_$$unit.log; exit 1; }; grep -E "[0-9]+ passed" $(BUILD)/unit_$$unit.log | tail -1; done
 
 include mk/review.mk
-include eco/exponent/eco.mk
 
 # CI
 # Each step runs on its own, so one failure leaves the others to report.
 CI_STEPS = design-lists review-table xcheck latency bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
-           floorplan-correlator equiv-placed-correlator early-correlator early-refiner exponent-source exponent-cases exponent-bench
+           floorplan-correlator equiv-placed-correlator early-correlator early-refiner
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
@@ -197,8 +196,7 @@ SIGNOFF_STEPS = "$(MAKE) model-cases design-lists review-table xcheck latency un
   "$(SIGNOFF) run signoff/refiner.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) flat-timing" \
   "$(MAKE) worst-paths capture-flops" \
-  "$(MAKE) ir-total" \
-  $(EXPONENT_STEPS)
+  "$(MAKE) ir-total"
 
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff_steps.txt; failed=0; for step in $(SIGNOFF_STEPS); do \

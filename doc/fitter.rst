@@ -211,6 +211,7 @@ output              rule
 ``fit_multipath``   echo kept and ``256 (Q2 >> s) > mp_threshold (Q1 >> s)``
 ``fit_direct``      the echo was dropped
 ``fit_fitted``      1
+``fit_exponent``    the block exponent ``E`` of the peak sweep
 =================== ==================================================================
 
 In the multipath rule ``Q_k = |a_k|^2`` in the integer units of ``A`` and
@@ -225,8 +226,8 @@ clamped to +-256 (+-125 Hz), or 0 when ``D`` is 0.
 With ``enable`` low at ``fit_start`` no fit runs. ``fit_done`` follows at frame
 cycle 4 with ``fit_code = (job_start - START_OFFSET) mod (1023 x 2^16)``, where
 ``START_OFFSET = (TAPS - 1) x 8184 / 2`` = 94,116, the job's Doppler, zero
-amplitudes, ``fit_delay = job_delay``, ``fit_echo = job_echo`` and the three flags
-clear.
+amplitudes, ``fit_delay = job_delay``, ``fit_echo = job_echo``, the three flags
+clear and ``fit_exponent`` = 0.
 
 Schedule
 --------

@@ -122,7 +122,8 @@ bits        field      meaning
 7           fitted     the fitter ran on the last pass; 0 with the fitter disabled
 33:8        code       refined code phase at the block's first sample, same format as the command
 53:34       dopp       refined Doppler, same format as the command
-63:54       --         0
+57:54       exp        block exponent ``E`` of the fit on the last pass, 0 with ``fitted`` 0
+63:58       --         0
 =========== ========== ==============================================================
 
 Word 1:
@@ -141,6 +142,16 @@ bits        field      meaning
 =========== ========== ==============================================================
 
 The amplitude scale and saturation are given in the plan's section "Fitter".
+
+The block exponent is the right shift that the fitter applies to the surface
+before it combines the bins. ``P`` is the OR of ``|I|`` and ``|Q|`` over every
+enabled point of the surface that the last pass made, with ``|x| = x XOR sign``
+(the ones' complement magnitude of the 24-bit value). Then
+``E = max(0, bitlen(P) - 11)``, which lies between 0 and 12 by this rule. A
+surface value stays below 2^17 in magnitude (16 windows of 512 samples, each at
+most 9 after the wipe-off), so ``E`` is at most 6 and bit 57 is 0 in every
+result. When the fitter is disabled at the start of the last pass's fit, no fit
+runs and ``exp`` is 0.
 
 A job reserves the space for its two words before its first pass starts. The
 result queue holds four jobs. While no space can be reserved, the job's slot

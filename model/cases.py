@@ -141,15 +141,20 @@ def fit_off():
     case = Case('fit_off', 102)
     first = signal.satellite(3, 1022.6, -950.0, 0.3, carrier_phase=200)
     second = signal.satellite(22, 87.9, 2675.0, 0.25, boc=True, carrier_phase=10)
-    stream(case, [first, second], 1)
+    stream(case, [first, second], 2)
     case.load_tables()
-    case.ring(ring.write(0, ring.CONTROL, 0x4000))
+    case.ring(ring.write(0, ring.CONTROL, CONTROL_ON))
     # The chip field 1,023 stands for chip 0.
     word = encode_command(1, 3, False, 2, 1023 << 16 | 0x9A00, doppler_field(-950))
     case.event(0, 'cmd', word)
     case.command(9, second, 5, code_error=-0.4, doppler_error=45)
-    case.event(0, 'pace', 1)
-    case.event(BLOCK_BEATS, 'end')
+    case.release()
+    pace = 8
+    case.event(BLOCK_BEATS, 'pace', pace)
+    # The first two fits run, and the fitter is off from the fit of channel 1's last pass on.
+    off = beat_at(frame_start(case, 2) + 300, case.done, pace)
+    case.ring(ring.write(0, ring.CONTROL, 0x4000), off)
+    case.event(0, 'end')
     return case
 
 

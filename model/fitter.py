@@ -357,7 +357,7 @@ def doppler_step(points, exponent, tap):
 def _disabled(job, taps):
     return dict(code=(job['start'] - start_offset(taps)) % CODE_MODULUS, dopp=signed(job['dopp'], 20),
                 a1_re=0, a1_im=0, a2_re=0, a2_im=0, delay=signed(job['delay'], 8),
-                echo=bool(job['echo']), multipath=False, direct=False, fitted=False)
+                echo=bool(job['echo']), multipath=False, direct=False, fitted=False, exponent=0)
 
 
 def start_delays(job, peak, taps):
@@ -425,7 +425,7 @@ def fit(points, job, control, values, slopes):
     return dict(code=code, dopp=dopp,
                 a1_re=out[0][0], a1_im=out[0][1], a2_re=out[1][0], a2_im=out[1][1],
                 delay=0 if direct else saturate(tau[1] - tau[0], 8),
-                echo=not direct, multipath=multipath, direct=direct, fitted=True)
+                echo=not direct, multipath=multipath, direct=direct, fitted=True, exponent=exponent)
 
 
 # ---------------------------------------------------------------- FLOATING-POINT FIT

@@ -82,7 +82,7 @@ class Job:
 
 def result_words(chan, out):
     word0 = (chan | int(out['multipath']) << 5 | int(out['direct']) << 6 | int(out['fitted']) << 7
-             | (out['code'] & 0x3FFFFFF) << 8 | (out['dopp'] & 0xFFFFF) << 34)
+             | (out['code'] & 0x3FFFFFF) << 8 | (out['dopp'] & 0xFFFFF) << 34 | (out['exponent'] & 0xF) << 54)
     word1 = (chan | 1 << 4 | (out['a1_re'] & 0xFFF) << 8 | (out['a1_im'] & 0xFFF) << 20
              | (out['a2_re'] & 0xFFF) << 32 | (out['a2_im'] & 0xFFF) << 44 | (out['delay'] & 0xFF) << 56)
     return word0, word1

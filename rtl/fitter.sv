@@ -36,7 +36,8 @@ module fitter (
   output logic         fit_echo,
   output logic         fit_multipath,
   output logic         fit_direct,
-  output logic         fit_fitted
+  output logic         fit_fitted,
+  output logic [3:0]   fit_exponent
 );
 
   import refiner_pkg::*;
@@ -680,6 +681,7 @@ module fitter (
   logic [3:0][11:0] bin_q;
   logic [3:0]       bin_enabled;
   logic [2:0]       reference_class;
+  logic [3:0]       block_exponent;
   logic [4:0]       z_addr;
   logic [31:0]      z_data;
 
@@ -690,6 +692,7 @@ module fitter (
     .points          (points),
     .doppler_tap     (doppler_tap),
     .sweeps          (sweeps),
+    .block_exponent  (block_exponent),
     .busy            (front_busy),
     .peak            (peak),
     .bin_i           (bin_i),
@@ -1288,6 +1291,7 @@ module fitter (
       fit_delay <= job_delay;
       fit_echo <= job_echo;
       fit_fitted <= enable;
+      fit_exponent <= '0;
       fit_multipath <= 1'b0;
       fit_direct <= 1'b0;
       fit_a1_re <= '0;
@@ -1312,6 +1316,10 @@ module fitter (
       fit_a1_im <= pairs[O1I[4:1]][27:16];
       fit_a2_re <= dropped ? 12'd0 : pairs[O2R[4:1]][11:0];
       fit_a2_im <= dropped ? 12'd0 : pairs[O2I[4:1]][27:16];
+    end
+    // A fit that runs ends on its finish pulse, long after the peak sweep.
+    if (finish && fit_fitted) begin
+      fit_exponent <= block_exponent;
     end
     // The code subtracts in halves, and the modulus only touches bits 25:16.
     if (finish) begin

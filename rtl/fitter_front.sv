@@ -6,6 +6,7 @@ module fitter_front (
   input  logic [223:0]      points,
   input  logic [4:0]        doppler_tap,
   output logic [1:0]        sweeps,          // sweeps completed in this fit
+  output logic [3:0]        block_exponent,  // of the peak sweep
   output logic              busy,            // a point or the bin selection is still in the pipeline
   output logic [4:0]        peak,
   output logic [3:0][11:0]  bin_i,
@@ -85,6 +86,8 @@ module fitter_front (
       exponent[b] <= exponent_of(pattern);
     end
   end
+
+  assign block_exponent = exponent[0];
 
   // HALF POINTS
   // The later sweeps scale and rotate two bins a cycle. Points come in pairs with two free

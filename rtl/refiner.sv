@@ -175,6 +175,7 @@ module refiner (
   logic            fit_multipath;
   logic            fit_direct;
   logic            fit_fitted;
+  logic [3:0]      fit_exponent;
 
   scheduler u_scheduler (
     .clk             (clk),
@@ -367,7 +368,8 @@ module refiner (
     .fit_echo      (fit_echo),
     .fit_multipath (fit_multipath),
     .fit_direct    (fit_direct),
-    .fit_fitted    (fit_fitted)
+    .fit_fitted    (fit_fitted),
+    .fit_exponent  (fit_exponent)
   );
 
   // RESULTS
@@ -382,6 +384,7 @@ module refiner (
     .multipath    (fit_multipath),
     .direct       (fit_direct),
     .fitted       (fit_fitted),
+    .exponent     (fit_exponent),
     .code         (fit_code),
     .dopp         (fit_dopp),
     .a1_re        (fit_a1_re),

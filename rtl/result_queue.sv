@@ -10,6 +10,7 @@ module result_queue (
   input  logic        multipath,
   input  logic        direct,
   input  logic        fitted,
+  input  logic [3:0]  exponent,
   input  logic [25:0] code,
   input  logic [19:0] dopp,
   input  logic [11:0] a1_re,
@@ -25,6 +26,7 @@ module result_queue (
   localparam int JOBS = 4;
 
   typedef struct packed {
+    logic [3:0]  exponent;
     logic [7:0]  delay;
     logic [11:0] a2_im;
     logic [11:0] a2_re;
@@ -67,7 +69,7 @@ module result_queue (
     result_t job_fields;
 
     always_ff @(posedge job_clk) begin
-      job_fields <= {delay, a2_im, a2_re, a1_im, a1_re, dopp, code, fitted, direct, multipath, chan};
+      job_fields <= {exponent, delay, a2_im, a2_re, a1_im, a1_re, dopp, code, fitted, direct, multipath, chan};
     end
 
     assign job[j] = job_fields;
@@ -116,7 +118,7 @@ module result_queue (
       if (result_valid && !word_one) begin
         result_data <= {head.delay, head.a2_im, head.a2_re, head.a1_im, head.a1_re, 4'd1, head.chan};
       end else begin
-        result_data <= {10'd0, head.dopp, head.code, head.fitted, head.direct, head.multipath, 1'b0, head.chan};
+        result_data <= {6'd0, head.exponent, head.dopp, head.code, head.fitted, head.direct, head.multipath, 1'b0, head.chan};
       end
     end
   end

@@ -50,7 +50,9 @@ top's utilization is the floorplan check's at placement.
 Exponent-1 and exponent-2 are the functional ECO of release 1.1 on
 refiner-5's database, in two whole runs from a clean checkout
 (runs/release-1.1.rst). Their cells are refiner-5's with the 133 that the
-ECO adds and the 16 that it removes.
+ECO adds and the 16 that it removes. Release 1.1 stays at commit 3bb562e,
+which holds that ECO; later commits fold its change into the sources and
+build both levels again.
 
 Sign-off runs are recorded in ``signoff-correlator-1`` to ``-3``,
 ``signoff-refiner-1``, the whole run ``signoff-2`` and ``release-1.0``, flat

@@ -33,3 +33,8 @@ uncertainty_ns = [0.05, 0.225]
 [[goal]]
 figure = "die_area_um2"            # frozen at RTL freeze: 779.52 x 1,149.12 um at 56% utilization
 max = 900000                       # 895,763 um2 and 0.5% for the grid
+
+# POWER
+[[goal]]
+figure = "power_mw"                # release 2.0: on the workload at the typical corner, 10% below release 1.0's 22.8 mW
+max = 20.5

@@ -82,3 +82,8 @@ max = 133333                       # 1 ms at 7.5 ns
 [[goal]]
 figure = "die_area_um2"            # frozen at RTL freeze: strip, channels and four instances at 56% in the instance
 max = 5630000                      # 5,601,960 um2 and 0.5% for the grid
+
+# POWER
+[[goal]]
+figure = "power_mw"                # release 2.0: on the workload at the typical corner, the four correlators included, 15% below release 1.0's 128.7 mW
+max = 110.0

@@ -80,6 +80,7 @@ module refiner_tb;
   // CASE
 
   string test_name = "";
+  string cases_root = "tests/cases/";
   string case_folder = "";
   real clock_period_ns = 7.5;
   bit failed = 1'b0;
@@ -452,7 +453,9 @@ module refiner_tb;
   task automatic load_case();
     if (!$value$plusargs("test=%s", test_name) || test_name.len() == 0)
       fail("no +test=<name> given");
-    case_folder = {"tests/cases/", test_name, "/"};
+    if ($value$plusargs("cases=%s", cases_root) && (cases_root.len() == 0 || cases_root.getc(cases_root.len() - 1) != "/"))
+      fail({"+cases must name a folder ending in /, not '", cases_root, "'"});
+    case_folder = {cases_root, test_name, "/"};
     if (!failed) load_beats({case_folder, "beats.hex"});
     if (!failed) load_events({case_folder, "events.txt"});
     if (!failed) load_results({case_folder, "results.txt"});
@@ -562,10 +565,12 @@ module refiner_tb;
     if (word[4] !== word_parity)
       fail($sformatf("result word %0d has word bit %0d where %0d was due: %h", words_received + 1, word[4], word_parity, word));
     if (!word[4]) begin
-      if (word[63:54] !== '0)
-        fail($sformatf("result word %0d has reserved bits 63:54 set: %h", words_received + 1, word));
+      if (word[63:58] !== '0)
+        fail($sformatf("result word %0d has reserved bits 63:58 set: %h", words_received + 1, word));
       if ((word[5] || word[6]) && !word[7] || word[5] && word[6])
         fail($sformatf("result word %0d has the flags multipath %0d, direct %0d, fitted %0d", words_received + 1, word[5], word[6], word[7]));
+      if (!word[7] && word[57:54] !== '0 || word[57:54] > 4'd12)
+        fail($sformatf("result word %0d has exponent %0d with fitted %0d", words_received + 1, word[57:54], word[7]));
       job_channel = word[3:0];
     end
     else begin

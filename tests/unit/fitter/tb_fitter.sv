@@ -38,6 +38,7 @@ module tb_fitter;
   logic         fit_multipath;
   logic         fit_direct;
   logic         fit_fitted;
+  logic [3:0]   fit_exponent;
 
   fitter dut (.*);
 
