@@ -10,6 +10,10 @@ SIM_THREADS ?= 2
 SIM_RTL_COMMAND = $(SIM_EXE) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --timescale 1ns/1ps \
   -DFUNCTIONAL -f @FILES@ --top @TOP@
 
+# Traces that a script reads keep the unpacked arrays, such as register files, which
+# the simulator leaves out unless asked
+SIM_TRACE_COMMAND = $(SIM_RTL_COMMAND) +vcd_arrays
+
 # A netlist starts from X through the kit's cell models, without their specify blocks
 SIM_NETLIST_COMMAND = $(SIM_RTL_COMMAND) -nospecify
 
