@@ -164,6 +164,7 @@ units:
 	@for unit in $(UNIT_BENCHES); do echo "== unit $$unit"; bash tests/unit/$$unit/run.sh > $(BUILD)/unit_$$unit.log 2>&1 || { tail -20 $(BUILD)/unit_$$unit.log; exit 1; }; grep -E "[0-9]+ passed" $(BUILD)/unit_$$unit.log | tail -1; done
 
 include mk/review.mk
+include mk/activity.mk
 
 # CI
 # Each step runs on its own, so one failure leaves the others to report.
