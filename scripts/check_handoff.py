@@ -9,6 +9,8 @@ from pathlib import Path
 
 import klayout.db as db
 
+from lef_geometry import lef_geometry
+
 CORNERS = ("slow", "typ", "fast")
 MODES = ("func", "shift")
 STDCELL_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
@@ -342,6 +344,22 @@ def check_pins(level, folder):
     compare(level, "liberty pins", signal, set(liberty), "LEF", "Liberty")
 
 
+# The outline and every signal pin's layer and shape must match a release's.
+def check_outline(level, folder, reference):
+    expected_path = reference / f"{level}_geometry.txt"
+    if not expected_path.is_file():
+        report(False, level, "outline and pins", f"no reference {expected_path}")
+        return
+    expected = set(expected_path.read_text().split("\n")) - {""}
+    found = set(lef_geometry(folder / f"{level}.lef", level))
+    if expected == found:
+        report(True, level, "outline and pins", f"{len(found)} lines equal to {expected_path}")
+        return
+    missing, extra = expected - found, found - expected
+    report(False, level, "outline and pins",
+           f"{len(missing)} lines of {expected_path.name} differ: {sample(missing)}; new: {sample(extra)}")
+
+
 # TIMER
 def run_timer(args, level, kind, corner, settings):
     log = args.work / f"{level}_{kind.replace(' ', '_')}_{corner}.log"
@@ -452,6 +470,8 @@ def main():
     parser.add_argument("--levels", nargs="+", default=list(LEVELS))
     parser.add_argument("--budget", action="append", default=[], metavar="LEVEL.GROUP=NS",
                         help="check a port group against another delay or feedthrough bound")
+    parser.add_argument("--reference", type=Path,
+                        help="folder of LEVEL_geometry.txt tables that each LEF's outline and pins must match")
     args = parser.parse_args()
     args.work = args.handoff / "check"
     args.work.mkdir(parents=True, exist_ok=True)
@@ -471,6 +491,8 @@ def main():
         if not check_files(level, folder):
             continue
         check_pins(level, folder)
+        if args.reference:
+            check_outline(level, folder, args.reference)
         runs = sessions(args, level)
         with ThreadPoolExecutor(max_workers=3) as pool:
             outcomes = list(pool.map(lambda run: run_timer(args, level, *run), runs))
