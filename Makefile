@@ -158,6 +158,20 @@ IR_TOP_REPORT ?= $(BUILD)/signoff/refiner/report.json
 ir-total:
 	python3 scripts/ir_total.py --top $(IR_TOP_REPORT)
 
+# POWER BY CLASS, UNIT AND REGISTER
+# From each level's sign-off run: the report's classes, and its instance table
+# summed by hierarchy. Logic cells lose their hierarchy in synthesis, so they
+# count at the level; flops keep their register names.
+POWER_SIGNOFF ?= $(BUILD)/signoff
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(BUILD)/power
+	@for level in $(LEVELS); do \
+	  python3 scripts/power_breakdown.py $(POWER_SIGNOFF)/$$level --depth 2 --registers 40 \
+	    --block correlator=$(POWER_SIGNOFF)/correlator/report.json > $(BUILD)/power/$$level.txt || exit 1; \
+	  head -12 $(BUILD)/power/$$level.txt; \
+	done
+
 # UNIT BENCHES
 UNIT_BENCHES = fitter correlator ring top
 units:
@@ -197,7 +211,7 @@ SIGNOFF_STEPS = "$(MAKE) model-cases design-lists review-table xcheck latency un
   "$(SIGNOFF) run signoff/refiner.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) flat-timing" \
   "$(MAKE) worst-paths capture-flops" \
-  "$(MAKE) ir-total"
+  "$(MAKE) ir-total power-breakdown"
 
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff_steps.txt; failed=0; for step in $(SIGNOFF_STEPS); do \
