@@ -1,48 +1,101 @@
 // Carrier NCO giving the top three phase bits of the eight samples of every beat.
 module carrier_nco (
   input  logic             clk,
-  input  logic             start,      // first beat of a pass in the input register
-  input  logic [31:0]      carrier,    // carrier word of the next pass
+  input  logic             test_mode,
+  input  logic             start,             // first beat of a pass, one cycle past the input register
+  input  logic             carrier_written,   // upper half of the carrier changed at the last edge
+  input  logic [31:0]      carrier,           // carrier word of the next pass
   input  logic [1:0]       position,
-  output logic [7:0][2:0]  phase       // two cycles after the beat left the input register
+  output logic [7:0][2:0]  phase              // two cycles after the beat of the start
 );
 
   logic [15:0]       bin_high;
   logic [31:0]       next_step;
   logic [31:0]       step;
   logic              start_delayed;
-  logic [7:0][15:0]  lane_low;
-  logic [7:0]        lane_carry;
-  logic [7:0][15:0]  lane_high;
 
   // BIN OFFSET
   // Bins sit at (2 position - 3) x 2^16, so only the upper half of the word moves.
-  always_ff @(posedge clk) begin
+  // The offset reloads after each write of the upper half and at the start. A write that
+  // lands with a first beat is too late for carrier_written and is taken at the start, so
+  // the step keeps the earlier offset while the lane offsets take the new one. Release 1.1
+  // behaves the same way.
+  logic clk_bin;
+
+  clock_gate bin_gate (
+    .clk       (clk),
+    .enable    (carrier_written | start),
+    .test_mode (test_mode),
+    .clk_gated (clk_bin)
+  );
+
+  always_ff @(posedge clk_bin) begin
     bin_high <= carrier[31:16] + {{13{1'b0}}, position, 1'b0} - 16'd3;
   end
 
   assign next_step = {bin_high, carrier[15:0]};
 
+  // STEP AND START CLOCKS
+  logic clk_start;
+  logic clk_start_delayed;
+
+  clock_gate start_gate (
+    .clk       (clk),
+    .enable    (start),
+    .test_mode (test_mode),
+    .clk_gated (clk_start)
+  );
+
+  clock_gate start_delayed_gate (
+    .clk       (clk),
+    .enable    (start_delayed),
+    .test_mode (test_mode),
+    .clk_gated (clk_start_delayed)
+  );
+
+  always_ff @(posedge clk_start) begin
+    step <= next_step;
+  end
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      step <= next_step;
-    end
     start_delayed <= start;
   end
 
+  // BEAT ACCUMULATOR
+  // Holds (8 b) x step. The upper half runs one cycle behind the lower half on a
+  // registered carry, and both restart from zero.
+  logic [15:0] beat_low;
+  logic        beat_carry;
+  logic [15:0] beat_high;
+  logic [16:0] beat_sum;
+
+  assign beat_sum = start ? 17'd0 : {1'b0, beat_low} + {1'b0, step[12:0], 3'b000};
+
+  always_ff @(posedge clk) begin
+    beat_low <= beat_sum[15:0];
+    beat_carry <= beat_sum[16];
+    beat_high <= start_delayed ? 16'd0 : beat_high + step[28:13] + {15'd0, beat_carry};
+  end
+
+  assign phase[0] = beat_high[15:13];
+
   // SAMPLE LANES
-  // Lane k holds (8 b + k) x step. At the start it is loaded with k x step, built as
-  // the sum of two shifted copies so that the lane adder does the work. The upper
-  // half runs one cycle behind the lower half on a registered carry.
-  for (genvar k = 0; k < 8; k++) begin : lanes
+  // Lane k adds the offset k x step to the accumulator. The offset is built at the start
+  // from two shifted copies, its upper half one cycle later, and then held. Only the carry
+  // into each lane's upper half, taken from the accumulator's lower half of the cycle
+  // before, is clocked in every cycle.
+  logic [7:1][15:0] offset_low;
+  logic [7:1]       offset_carry;
+  logic [7:1][15:0] offset_high;
+  logic [7:1]       lane_carry;
+
+  for (genvar k = 1; k < 8; k++) begin : lanes
     logic [31:0] start_first;
     logic [31:0] start_second;
     logic        start_carry;
-    logic [15:0] low_first;
-    logic [15:0] low_second;
-    logic [15:0] high_first;
-    logic [15:0] high_second;
-    logic [16:0] low_sum;
+    logic [16:0] offset_sum;
+    logic [16:0] lane_sum;
+    logic [15:0] lane_high;
 
     always_comb begin
       start_carry = 1'b0;
@@ -71,32 +124,33 @@ module carrier_nco (
           start_first  = next_step << 2;
           start_second = next_step << 1;
         end
-        7: begin
+        default: begin
           start_first  = next_step << 3;
           start_second = ~next_step;
           start_carry  = 1'b1;
         end
-        default: begin
-          start_first  = '0;
-          start_second = '0;
-        end
       endcase
     end
 
-    assign low_first   = start ? start_first[15:0] : lane_low[k];
-    assign low_second  = start ? start_second[15:0] : {step[12:0], 3'b000};
-    assign high_first  = start_delayed ? start_first[31:16] : lane_high[k];
-    assign high_second = start_delayed ? start_second[31:16] : step[28:13];
+    assign offset_sum = {1'b0, start_first[15:0]} + {1'b0, start_second[15:0]} + {16'd0, start_carry};
 
-    assign low_sum = {1'b0, low_first} + {1'b0, low_second} + {16'd0, start_carry & start};
-
-    always_ff @(posedge clk) begin
-      lane_low[k]   <= low_sum[15:0];
-      lane_carry[k] <= low_sum[16];
-      lane_high[k]  <= high_first + high_second + {15'd0, lane_carry[k]};
+    always_ff @(posedge clk_start) begin
+      offset_low[k] <= offset_sum[15:0];
+      offset_carry[k] <= offset_sum[16];
     end
 
-    assign phase[k] = lane_high[k][15:13];
+    always_ff @(posedge clk_start_delayed) begin
+      offset_high[k] <= start_first[31:16] + start_second[31:16] + {15'd0, offset_carry[k]};
+    end
+
+    assign lane_sum = {1'b0, beat_low} + {1'b0, offset_low[k]};
+
+    always_ff @(posedge clk) begin
+      lane_carry[k] <= lane_sum[16];
+    end
+
+    assign lane_high = beat_high + offset_high[k] + {15'd0, lane_carry[k]};
+    assign phase[k] = lane_high[15:13];
   end
 
 endmodule

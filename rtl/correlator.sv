@@ -170,10 +170,12 @@ module correlator
   // CONFIGURATION OF THE NEXT PASS
   logic            config_cycle;
   logic [4:0]      nibble;
+  logic            clk_config;
   logic [3:0]      next_channel;
   logic            next_active;
   logic [31:0]     next_carrier;
   logic [TAPS-2:0] next_preload;
+  logic            carrier_written;
 
   assign config_cycle = frame_cycle[9:5] == 5'(CONFIG_FIRST / 32);
   assign nibble = frame_cycle[4:0];
@@ -186,83 +188,113 @@ module correlator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (config_cycle) begin
-      if (nibble == 5'd0) begin
-        next_channel <= bus_side;
+  clock_gate config_gate (
+    .clk       (clk),
+    .enable    (config_cycle),
+    .test_mode (test_mode),
+    .clk_gated (clk_config)
+  );
+
+  always_ff @(posedge clk_config) begin
+    if (nibble == 5'd0) begin
+      next_channel <= bus_side;
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (nibble == 5'(2 + k)) begin
+        next_carrier[4*k +: 4] <= bus_side;
       end
-      for (int k = 0; k < 8; k++) begin
-        if (nibble == 5'(2 + k)) begin
-          next_carrier[4*k +: 4] <= bus_side;
-        end
-      end
-      for (int b = 0; b < TAPS - 1; b++) begin
-        if (nibble == 5'(10 + b / 4)) begin
-          next_preload[b] <= bus_side[b % 4];
-        end
+    end
+    for (int b = 0; b < TAPS - 1; b++) begin
+      if (nibble == 5'(10 + b / 4)) begin
+        next_preload[b] <= bus_side[b % 4];
       end
     end
   end
 
+  // Frame cycles 967 to 970 follow the writes of the upper carrier nibbles. A write just
+  // before a first beat reads as frame cycle 0 instead, and the NCO takes it at its start.
+  // A reset also clears the frame cycle, so the whole reset counts as a write.
+  assign carrier_written = (config_cycle && nibble >= 5'd7 && nibble <= 5'd10) || !clk_rst_n;
+
   // PASS IN PROGRESS
+  logic       clk_pass;
   logic       pass_active;
   logic [3:0] pass_channel;
   logic       pass_enable;
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
+  // Gates of groups with reset flops also open in reset, because a simulation that
+  // starts in reset sees no reset edge and resets them only on a clock edge.
+  clock_gate pass_gate (
+    .clk       (clk),
+    .enable    (bus_first | ~clk_rst_n),
+    .test_mode (test_mode),
+    .clk_gated (clk_pass)
+  );
+
+  always_ff @(posedge clk_pass or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       pass_active <= 1'b0;
       pass_enable <= 1'b1;
-    end else if (bus_first) begin
+    end else begin
       pass_active <= next_active;
       pass_enable <= bin_enable_clk;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_pass) begin
     if (bus_first) begin
       pass_channel <= next_channel;
     end
   end
 
   // SAMPLE PATH
-  // Two registers on the samples and their flags match the latency of the NCO.
-  logic [1:0][31:0] samples_delayed;
-  logic [1:0][7:0]  replica_delayed;
-  logic [1:0]       valid_delayed;
-  logic [1:0]       first_delayed;
-  logic [1:0]       window_start_delayed;
+  // Three registers on the samples and their flags match the latency of the NCO, which
+  // starts while the first beat is in the first of them.
+  logic [2:0][31:0] samples_delayed;
+  logic [2:0][7:0]  replica_delayed;
+  logic [2:0]       valid_delayed;
+  logic [2:0]       first_delayed;
+  logic [2:0]       window_start_delayed;
+  logic             nco_start;
   logic [7:0][2:0]  phase;
   logic [7:0][4:0]  rotated_i;
   logic [7:0][4:0]  rotated_q;
 
   always_ff @(posedge clk) begin
-    samples_delayed <= {samples_delayed[0], bus_samples};
-    replica_delayed <= {replica_delayed[0], bus_replica};
+    samples_delayed <= {samples_delayed[1:0], bus_samples};
+    replica_delayed <= {replica_delayed[1:0], bus_replica};
   end
 
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
-      valid_delayed <= 2'b00;
-      first_delayed <= 2'b00;
-      window_start_delayed <= 2'b00;
+      valid_delayed <= 3'b000;
+      first_delayed <= 3'b000;
+      window_start_delayed <= 3'b000;
     end else begin
-      valid_delayed <= {valid_delayed[0], bus_valid};
-      first_delayed <= {first_delayed[0], bus_first};
-      window_start_delayed <= {window_start_delayed[0], frame_cycle[5:0] == 6'd0};
+      valid_delayed <= {valid_delayed[1:0], bus_valid};
+      first_delayed <= {first_delayed[1:0], bus_first};
+      window_start_delayed <= {window_start_delayed[1:0], frame_cycle[5:0] == 6'd0};
     end
   end
 
+  // The NCO's start has no reset, like the NCO itself, so that a reset in the cycle after
+  // a first beat cannot stop a start that the input register has already passed on.
+  always_ff @(posedge clk) begin
+    nco_start <= bus_first;
+  end
+
   carrier_nco nco (
-    .clk      (clk),
-    .start    (bus_first),
-    .carrier  (next_carrier),
-    .position (position),
-    .phase    (phase)
+    .clk             (clk),
+    .test_mode       (test_mode),
+    .start           (nco_start),
+    .carrier_written (carrier_written),
+    .carrier         (next_carrier),
+    .position        (position),
+    .phase           (phase)
   );
 
   wipeoff rotator (
-    .samples   (samples_delayed[1]),
+    .samples   (samples_delayed[2]),
     .phase     (phase),
     .rotated_i (rotated_i),
     .rotated_q (rotated_q)
@@ -283,10 +315,10 @@ module correlator
     .test_mode    (test_mode),
     .rotated_i    (rotated_i),
     .rotated_q    (rotated_q),
-    .replica      (replica_delayed[1]),
-    .first        (first_delayed[1]),
-    .valid        (valid_delayed[1]),
-    .window_start (window_start_delayed[1]),
+    .replica      (replica_delayed[2]),
+    .first        (first_delayed[2]),
+    .valid        (valid_delayed[2]),
+    .window_start (window_start_delayed[2]),
     .preload      (next_preload),
     .window_turn  (window_turn),
     .hold_load    (hold_load),
@@ -300,6 +332,7 @@ module correlator
   ) surface (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .test_mode     (test_mode),
     .frame_cycle   (frame_cycle),
     .sweep_strobe  (bus_sweep),
     .sweep_request (bus_side),

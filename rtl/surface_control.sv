@@ -6,6 +6,7 @@ module surface_control
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
   input  logic [9:0]                    frame_cycle,    // of the word in the input register
   input  logic                          sweep_strobe,
   input  logic [3:0]                    sweep_request,  // channel named by the strobe
@@ -24,29 +25,46 @@ module surface_control
   localparam int PAIR_BITS = $clog2(PAIRS);
 
   // WINDOW BOOKKEEPING
+  logic       clk_turn;
   logic       window_active;
   logic       window_first;
   logic [3:0] window_channel;
   logic       dump_pending;
   logic       dump_first;
   logic [3:0] dump_channel;
+  logic       sweep_running;
+  logic [3:0] running_channel;
+  logic       sweep_active;
+  logic [3:0] sweep_channel;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates of groups with reset flops also open in reset, because a simulation that
+  // starts in reset sees no reset edge and resets them only on a clock edge.
+  clock_gate turn_gate (
+    .clk       (clk),
+    .enable    (window_turn | ~rst_n),
+    .test_mode (test_mode),
+    .clk_gated (clk_turn)
+  );
+
+  always_ff @(posedge clk_turn or negedge rst_n) begin
     if (!rst_n) begin
       window_active <= 1'b0;
       dump_pending <= 1'b0;
-    end else if (window_turn) begin
+      sweep_active <= 1'b0;
+    end else begin
       window_active <= pass_active;
       dump_pending <= window_active;
+      sweep_active <= sweep_running;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_turn) begin
     if (window_turn) begin
       window_first <= frame_cycle[9:6] == 4'd0;
       window_channel <= pass_channel;
       dump_first <= window_first;
       dump_channel <= window_channel;
+      sweep_channel <= running_channel;
     end
   end
 
@@ -57,43 +75,39 @@ module surface_control
   // while another sweep waits or runs.
   logic       window_boundary;
   logic       sweep_accept;
+  logic       clk_request;
   logic       sweep_pending;
   logic [3:0] pending_channel;
-  logic       sweep_running;
-  logic [3:0] running_channel;
-  logic       sweep_active;
-  logic [3:0] sweep_channel;
 
   assign window_boundary = frame_cycle[5:0] == 6'd0;
   assign sweep_accept = sweep_strobe & ~sweep_pending & (window_boundary | ~sweep_running);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate request_gate (
+    .clk       (clk),
+    .enable    (window_boundary | sweep_accept | ~rst_n),
+    .test_mode (test_mode),
+    .clk_gated (clk_request)
+  );
+
+  // Between boundaries the clock only runs for an accepted strobe.
+  always_ff @(posedge clk_request or negedge rst_n) begin
     if (!rst_n) begin
       sweep_pending <= 1'b0;
       sweep_running <= 1'b0;
-      sweep_active <= 1'b0;
+    end else if (window_boundary) begin
+      sweep_running <= sweep_pending;
+      sweep_pending <= sweep_accept;
     end else begin
-      if (window_boundary) begin
-        sweep_running <= sweep_pending;
-        sweep_pending <= sweep_accept;
-      end else if (sweep_accept) begin
-        sweep_pending <= 1'b1;
-      end
-      if (window_turn) begin
-        sweep_active <= sweep_running;
-      end
+      sweep_pending <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_request) begin
     if (sweep_accept) begin
       pending_channel <= sweep_request;
     end
     if (window_boundary) begin
       running_channel <= pending_channel;
-    end
-    if (window_turn) begin
-      sweep_channel <= running_channel;
     end
   end
 
@@ -108,12 +122,16 @@ module surface_control
   logic                 dump_read;
   logic                 dump_write;
   logic [1:0]           sweep_read;
+  logic                 macro_access;
   logic [1:0]           macro_enable;
   logic                 macro_write;
+  logic [1:0]           read_done;
   logic [7:0]           macro_addr;
   logic [1:0][47:0]     macro_wdata;
   logic [1:0][47:0]     macro_rdata;
   logic [1:0][47:0]     read_data;
+  logic [2:0]           point_valid;
+  logic [2:0][4:0]      point_tap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,19 +152,33 @@ module surface_control
   assign dump_write = dump_pending & group_used & (phase == 2'd3);
   assign sweep_read[0] = sweep_active & group_used & (phase == 2'd1);
   assign sweep_read[1] = sweep_active & group_used & (phase == 2'd2);
+  assign macro_access = dump_read | dump_write | (sweep_read != 2'b00);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       macro_enable <= 2'b00;
       macro_write <= 1'b0;
+      read_done <= 2'b00;
     end else begin
       macro_enable[0] <= dump_read | dump_write | sweep_read[0];
       macro_enable[1] <= dump_read | dump_write | sweep_read[1];
       macro_write <= dump_write;
+      read_done <= macro_enable & {2{~macro_write}};
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The address and the tap numbers of the sweep points move only in the cycles that
+  // set up an access or carry a point towards the slot.
+  logic clk_access;
+
+  clock_gate access_gate (
+    .clk       (clk),
+    .enable    (macro_access | point_valid[0] | point_valid[1]),
+    .test_mode (test_mode),
+    .clk_gated (clk_access)
+  );
+
+  always_ff @(posedge clk_access) begin
     macro_addr <= {(sweep_read != 2'b00) ? sweep_channel : dump_channel, group};
   end
 
@@ -161,9 +193,22 @@ module surface_control
     );
   end
 
-  // Read registers sit at the macro pins because DOUT arrives late in the cycle.
-  always_ff @(posedge clk) begin
-    read_data <= macro_rdata;
+  // Read registers sit at the macro pins because DOUT arrives late in the cycle. Each
+  // loads only in the cycle after a read of its own macro, which is the only data that a
+  // dump or a sweep point takes from it.
+  for (genvar m = 0; m < 2; m++) begin : read_registers
+    logic clk_read;
+
+    clock_gate read_gate (
+      .clk       (clk),
+      .enable    (read_done[m]),
+      .test_mode (test_mode),
+      .clk_gated (clk_read)
+    );
+
+    always_ff @(posedge clk_read) begin
+      read_data[m] <= macro_rdata[m];
+    end
   end
 
   // DUMP ARITHMETIC
@@ -183,32 +228,47 @@ module surface_control
 
   // The held sums of a pair are selected one cycle ahead of the add. Note that the holding
   // bank reloads at the end of the last group's add cycle, so no later read of it is possible.
+  // Only the cycle before a dump write loads the corrections, since that write is their
+  // one reader.
+  logic                     correction_load;
+  logic                     clk_correction;
   logic [1:0][SUM_BITS-1:0] correction_i;
   logic [1:0][SUM_BITS-1:0] correction_q;
+  logic                     clk_wdata;
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd2) begin
-      correction_i <= window_i;
-      correction_q <= window_q;
-    end
+  assign correction_load = dump_pending & group_used & (phase == 2'd2);
+
+  clock_gate correction_gate (
+    .clk       (clk),
+    .enable    (correction_load),
+    .test_mode (test_mode),
+    .clk_gated (clk_correction)
+  );
+
+  always_ff @(posedge clk_correction) begin
+    correction_i <= window_i;
+    correction_q <= window_q;
   end
+
+  clock_gate wdata_gate (
+    .clk       (clk),
+    .enable    (dump_write),
+    .test_mode (test_mode),
+    .clk_gated (clk_wdata)
+  );
 
   for (genvar m = 0; m < 2; m++) begin : dump_adders
     logic [47:0] base;
 
     assign base = dump_first ? 48'd0 : read_data[m];
 
-    always_ff @(posedge clk) begin
-      if (dump_write) begin
-        macro_wdata[m] <= {add_window(base[47:24], correction_q[m]), add_window(base[23:0], correction_i[m])};
-      end
+    always_ff @(posedge clk_wdata) begin
+      macro_wdata[m] <= {add_window(base[47:24], correction_q[m]), add_window(base[23:0], correction_i[m])};
     end
   end
 
   // SWEEP POINTS
   // A point leaves on the slot two cycles after the macro read it.
-  logic [2:0]       point_valid;
-  logic [2:0][4:0]  point_tap;
   logic [47:0]      point_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -219,13 +279,24 @@ module surface_control
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_access) begin
     point_tap <= {point_tap[1:0], 5'({group, sweep_read[1]})};
   end
 
   assign point_word = read_data[point_tap[2][0]];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The slot clears in the cycle after a point, so it is clocked while a point arrives,
+  // while its point flag (bit 53) is set and in reset.
+  logic clk_slot;
+
+  clock_gate slot_gate (
+    .clk       (clk),
+    .enable    (point_valid[2] | slot[53] | ~rst_n),
+    .test_mode (test_mode),
+    .clk_gated (clk_slot)
+  );
+
+  always_ff @(posedge clk_slot or negedge rst_n) begin
     if (!rst_n) begin
       slot <= '0;
     end else if (point_valid[2]) begin

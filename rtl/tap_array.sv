@@ -1,4 +1,4 @@
-// Correlation taps: masked beat sums, window accumulators and the holding bank.
+// Correlation taps: window accumulators of the masked beat sums and the holding bank.
 module tap_array
   import refiner_pkg::*;
 #(
@@ -30,116 +30,58 @@ module tap_array
   // for all taps. The dump path recombines them as total - 2 masked.
 
   // INPUT STAGE
+  // Beats that do not count enter as zero, so the accumulators need no valid term.
   logic [7:0][4:0]  term_i;
   logic [7:0][4:0]  term_q;
   logic [3:0][5:0]  pair_i;
   logic [3:0][5:0]  pair_q;
   logic [7:0]       replica_now;
   logic [HISTORY-1:0] history;
-  logic             first_now;
   logic             valid_now;
-  logic             window_start_now;
 
   always_ff @(posedge clk) begin
-    term_i <= rotated_i;
-    term_q <= rotated_q;
+    for (int k = 0; k < 8; k++) begin
+      term_i[k] <= valid ? rotated_i[k] : 5'd0;
+      term_q[k] <= valid ? rotated_q[k] : 5'd0;
+    end
     for (int p = 0; p < 4; p++) begin
-      pair_i[p] <= 6'(signed'(rotated_i[2*p])) + 6'(signed'(rotated_i[2*p+1]));
-      pair_q[p] <= 6'(signed'(rotated_q[2*p])) + 6'(signed'(rotated_q[2*p+1]));
+      pair_i[p] <= valid ? 6'(signed'(rotated_i[2*p])) + 6'(signed'(rotated_i[2*p+1])) : 6'd0;
+      pair_q[p] <= valid ? 6'(signed'(rotated_q[2*p])) + 6'(signed'(rotated_q[2*p+1])) : 6'd0;
     end
     replica_now <= replica;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_now <= 1'b0;
       valid_now <= 1'b0;
-      window_start_now <= 1'b0;
+      window_turn <= 1'b0;
     end else begin
-      first_now <= first;
       valid_now <= valid;
-      window_start_now <= window_start;
+      window_turn <= window_start;
     end
   end
 
   // REPLICA WINDOW
-  // Bit i is the replica of sample 8 b + i - HISTORY.
+  // Bit i is the replica of sample 8 b + i - HISTORY. The history takes the preload
+  // together with the first beat, which keeps the preload mux off the accumulate path.
   logic [SPAN-1:0] span;
 
-  always_comb begin
-    span[SPAN-1:HISTORY] = replica_now;
-    for (int i = 0; i < HISTORY; i++) begin
-      span[i] = first_now ? preload[HISTORY-1-i] : history[i];
-    end
-  end
+  assign span = {replica_now, history};
 
   always_ff @(posedge clk) begin
-    history <= span[SPAN-1:8];
-  end
-
-  // MASKED BEAT SUMS
-  function automatic logic [7:0] select_term(input logic [1:0] mask, input logic [4:0] even,
-                                             input logic [4:0] odd, input logic [5:0] both);
-    case (mask)
-      2'b01:   return 8'(signed'(even));
-      2'b10:   return 8'(signed'(odd));
-      2'b11:   return 8'(signed'(both));
-      default: return 8'd0;
-    endcase
-  endfunction
-
-  function automatic logic [7:0] add_four(input logic [3:0][7:0] terms);
-    logic [7:0] sum_first;
-    logic [7:0] carry_first;
-    logic [7:0] sum_second;
-    logic [7:0] carry_second;
-    sum_first = terms[0] ^ terms[1] ^ terms[2];
-    carry_first = ((terms[0] & terms[1]) | (terms[0] & terms[2]) | (terms[1] & terms[2])) << 1;
-    sum_second = sum_first ^ carry_first ^ terms[3];
-    carry_second = ((sum_first & carry_first) | (sum_first & terms[3]) | (carry_first & terms[3])) << 1;
-    return sum_second + carry_second;
-  endfunction
-
-  logic [TAPS-1:0][7:0] masked_i;
-  logic [TAPS-1:0][7:0] masked_q;
-  logic [7:0]           beat_i;
-  logic [7:0]           beat_q;
-  logic                 valid_sum;
-
-  for (genvar t = 0; t < TAPS; t++) begin : taps
-    logic [3:0][7:0] selected_i;
-    logic [3:0][7:0] selected_q;
-
-    always_comb begin
-      for (int p = 0; p < 4; p++) begin
-        selected_i[p] = select_term(span[2*p+HISTORY-t +: 2], term_i[2*p], term_i[2*p+1], pair_i[p]);
-        selected_q[p] = select_term(span[2*p+HISTORY-t +: 2], term_q[2*p], term_q[2*p+1], pair_q[p]);
+    if (first) begin
+      for (int i = 0; i < HISTORY; i++) begin
+        history[i] <= preload[HISTORY-1-i];
       end
-    end
-
-    always_ff @(posedge clk) begin
-      masked_i[t] <= add_four(selected_i);
-      masked_q[t] <= add_four(selected_q);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    beat_i <= add_four({8'(signed'(pair_i[3])), 8'(signed'(pair_i[2])), 8'(signed'(pair_i[1])), 8'(signed'(pair_i[0]))});
-    beat_q <= add_four({8'(signed'(pair_q[3])), 8'(signed'(pair_q[2])), 8'(signed'(pair_q[1])), 8'(signed'(pair_q[0]))});
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_sum <= 1'b0;
-      window_turn <= 1'b0;
     end else begin
-      valid_sum <= valid_now;
-      window_turn <= window_start_now;
+      history <= span[SPAN-1:8];
     end
   end
 
   // WINDOW ACCUMULATORS
   // Gated off while no beat counts, which is every idle pass after its first window turn.
+  // Each tap adds its four selected pair terms straight to the sum, so that one carry-save
+  // tree and one adder serve the beat.
   logic clk_sums;
   logic [TAPS-1:0][SUM_BITS-1:0] sum_i;
   logic [TAPS-1:0][SUM_BITS-1:0] sum_q;
@@ -148,27 +90,62 @@ module tap_array
 
   clock_gate sums_gate (
     .clk       (clk),
-    .enable    (valid_sum | window_turn),
+    .enable    (valid_now | window_turn),
     .test_mode (test_mode),
     .clk_gated (clk_sums)
   );
 
-  function automatic logic [SUM_BITS-1:0] accumulate(input logic [SUM_BITS-1:0] sum, input logic [7:0] beat,
-                                                      input logic restart, input logic counts);
-    logic [SUM_BITS-1:0] base;
-    logic [SUM_BITS-1:0] addend;
-    base = restart ? '0 : sum;
-    addend = counts ? SUM_BITS'(signed'(beat)) : '0;
-    return base + addend;
+  function automatic logic [SUM_BITS-1:0] select_term(input logic [1:0] mask, input logic [4:0] even,
+                                                       input logic [4:0] odd, input logic [5:0] both);
+    case (mask)
+      2'b01:   return SUM_BITS'(signed'(even));
+      2'b10:   return SUM_BITS'(signed'(odd));
+      2'b11:   return SUM_BITS'(signed'(both));
+      default: return '0;
+    endcase
   endfunction
 
-  always_ff @(posedge clk_sums) begin
-    for (int t = 0; t < TAPS; t++) begin
-      sum_i[t] <= accumulate(sum_i[t], masked_i[t], window_turn, valid_sum);
-      sum_q[t] <= accumulate(sum_q[t], masked_q[t], window_turn, valid_sum);
+  for (genvar t = 0; t < TAPS; t++) begin : taps
+    logic [3:0][SUM_BITS-1:0] selected_i;
+    logic [3:0][SUM_BITS-1:0] selected_q;
+    logic [SUM_BITS-1:0]      base_i;
+    logic [SUM_BITS-1:0]      base_q;
+
+    always_comb begin
+      for (int p = 0; p < 4; p++) begin
+        selected_i[p] = select_term(span[2*p+HISTORY-t +: 2], term_i[2*p], term_i[2*p+1], pair_i[p]);
+        selected_q[p] = select_term(span[2*p+HISTORY-t +: 2], term_q[2*p], term_q[2*p+1], pair_q[p]);
+      end
     end
-    total_i <= accumulate(total_i, beat_i, window_turn, valid_sum);
-    total_q <= accumulate(total_q, beat_q, window_turn, valid_sum);
+
+    assign base_i = window_turn ? '0 : sum_i[t];
+    assign base_q = window_turn ? '0 : sum_q[t];
+
+    always_ff @(posedge clk_sums) begin
+      sum_i[t] <= base_i + selected_i[0] + selected_i[1] + selected_i[2] + selected_i[3];
+      sum_q[t] <= base_q + selected_q[0] + selected_q[1] + selected_q[2] + selected_q[3];
+    end
+  end
+
+  // BEAT TOTALS
+  logic [3:0][SUM_BITS-1:0] counted_i;
+  logic [3:0][SUM_BITS-1:0] counted_q;
+  logic [SUM_BITS-1:0]      total_base_i;
+  logic [SUM_BITS-1:0]      total_base_q;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      counted_i[p] = SUM_BITS'(signed'(pair_i[p]));
+      counted_q[p] = SUM_BITS'(signed'(pair_q[p]));
+    end
+  end
+
+  assign total_base_i = window_turn ? '0 : total_i;
+  assign total_base_q = window_turn ? '0 : total_q;
+
+  always_ff @(posedge clk_sums) begin
+    total_i <= total_base_i + counted_i[0] + counted_i[1] + counted_i[2] + counted_i[3];
+    total_q <= total_base_q + counted_q[0] + counted_q[1] + counted_q[2] + counted_q[3];
   end
 
   // HOLDING BANK
