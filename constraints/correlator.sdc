@@ -115,7 +115,15 @@ set_max_delay -ignore_clock_latency [expr {$broadcast_arrival + $feedthrough + [
 # The forwarded clock must cross faster than the data, so that each hop adds
 # hold margin at the next instance's input register. This minimum keeps the
 # fastest broadcast bit behind the clock feedthrough (0.22 ns when routed).
-set_min_delay -ignore_clock_latency [expr {[tcl::mathfunc::min {*}$clk_arrivals] + 0.3}] \
+# The router's session puts the fast corner's mean arrival about 22 ps earlier
+# than sign-off once clock gates hold most registers, so the flow asks 25 ps
+# more of this minimum, and sign-off keeps its own bound.
+if {$mode eq "flow"} {
+    set broadcast_hold_extra 0.025
+} else {
+    set broadcast_hold_extra 0.0
+}
+set_min_delay -ignore_clock_latency [expr {[tcl::mathfunc::min {*}$clk_arrivals] + 0.3 + $broadcast_hold_extra}] \
     -from [get_ports broadcast_in*] -to [get_ports broadcast_out*]
 
 # RETURN SLOTS

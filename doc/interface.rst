@@ -322,7 +322,10 @@ bits        field        meaning
 52:48       tap          tap index, 0 to 23
 53          point        the slot carries a point
 54          lastpoint    last point of the sweep
-55          enabled      the bin was enabled for the pass that made the surface
+55          enabled      the bin enable sampled at the first beat of the pass in progress
+                         when the point leaves
 =========== ============ ==============================================================
+
+A slot is all zero from reset and in every cycle that carries no point.
 
 Timing of both buses is given in the plan's section "Buses and latencies".

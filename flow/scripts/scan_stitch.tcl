@@ -388,13 +388,12 @@ foreach chain $order_of_chains {
     }
     set groups [lsort -real -index 0 $groups]
 
-    # The top's scan_out ports are timed against clk, whose tree reaches the
-    # port's flop later than ring_clk's, so a top chain ends on its clk group.
-    if {!$partition} {
-      set groups [concat [lsearch -all -inline -index 2 $groups ring_clk] [lsearch -all -inline -index 2 $groups clk]]
-      if {[lindex $groups end 2] ne "clk"} {
-        error "scan stitch: $name would end on a ring_clk flop"
-      }
+    # The top's scan_out ports and a partition's scan_next ports are timed
+    # against clk, whose tree reaches the last flop later than ring_clk's, so
+    # every chain ends on its clk group.
+    set groups [concat [lsearch -all -inline -index 2 $groups ring_clk] [lsearch -all -inline -index 2 $groups clk]]
+    if {[lindex $groups end 2] ne "clk"} {
+      error "scan stitch: $name would end on a ring_clk flop"
     }
 
     # A synchronizer's first stage never ends a group, where a lockup latch or the port would follow it.
