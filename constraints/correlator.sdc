@@ -108,23 +108,19 @@ proc mean_arrivals {clock} {
     }
     return $values
 }
-set clk_arrivals [mean_arrivals clk]
-set_max_delay -ignore_clock_latency [expr {$broadcast_arrival + $feedthrough + [tcl::mathfunc::max 0.0 {*}$clk_arrivals]}] \
-    -from [get_ports broadcast_in*] -to [get_ports broadcast_out*]
-
 # The forwarded clock must cross faster than the data, so that each hop adds
-# hold margin at the next instance's input register. This minimum keeps the
+# hold margin at the next instance's input register. The minimum keeps the
 # fastest broadcast bit behind the clock feedthrough (0.22 ns when routed).
-# The router's session puts the fast corner's mean arrival about 22 ps earlier
-# than sign-off once clock gates hold most registers, so the flow asks 25 ps
-# more of this minimum, and sign-off keeps its own bound.
-if {$mode eq "flow"} {
-    set broadcast_hold_extra 0.025
-} else {
-    set broadcast_hold_extra 0.0
+# Both bounds follow the tree, so an ECO that moves it calls this again.
+# The mode's arrival and feedthrough are kept as the procedure's defaults.
+proc broadcast_bounds [list [list arrival $broadcast_arrival] [list feedthrough $feedthrough]] {
+    set clk_arrivals [mean_arrivals clk]
+    set_max_delay -ignore_clock_latency [expr {$arrival + $feedthrough + [tcl::mathfunc::max 0.0 {*}$clk_arrivals]}] \
+        -from [get_ports broadcast_in*] -to [get_ports broadcast_out*]
+    set_min_delay -ignore_clock_latency [expr {[tcl::mathfunc::min {*}$clk_arrivals] + 0.3}] \
+        -from [get_ports broadcast_in*] -to [get_ports broadcast_out*]
 }
-set_min_delay -ignore_clock_latency [expr {[tcl::mathfunc::min {*}$clk_arrivals] + 0.3 + $broadcast_hold_extra}] \
-    -from [get_ports broadcast_in*] -to [get_ports broadcast_out*]
+broadcast_bounds
 
 # RETURN SLOTS
 # The own slot of u_correlator_3 crosses three feedthroughs against the

@@ -160,10 +160,10 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_design -slew_margin 0 -cap_margin 0
   report_slack "round $round resized"
 
-  # Hold is repaired only where the sizing left it failing. Repair also pads
-  # ends that meet hold narrowly, and that padding took back the setup just gained.
-  if {[worst_slack -min -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
-    repair_timing -hold -hold_margin 0.0
+  # Hold is repaired only where the sizing left it under the floor. Repair also
+  # pads ends that meet hold narrowly, and that padding took back the setup just gained.
+  if {[worst_slack -min -corner slow] < $hold_floor || [worst_slack -min -corner fast] < $hold_floor} {
+    repair_timing -hold -hold_margin $hold_floor
   }
   detailed_placement
   check_placement -verbose
@@ -182,8 +182,13 @@ for {set round 1} {$round <= 3} {incr round} {
 
   # The corner files of the last round are kept for the views and the stage timing.
   extract_corners $::env(ECO_RESULTS)/6_final
+
+  # Bounds that the constraints take from the clock tree follow it after the round.
+  if {[info procs broadcast_bounds] ne ""} {
+    broadcast_bounds
+  }
   report_slack "round $round routed"
-  set hold_kept [expr {[worst_slack -min -corner slow] >= 0 && [worst_slack -min -corner fast] >= 0}]
+  set hold_kept [expr {[worst_slack -min -corner slow] >= $hold_floor && [worst_slack -min -corner fast] >= $hold_floor}]
   if {[llength $touched] == 0 || ($hold_kept && [worst_slack -max -corner slow] >= $setup_aim)} {
     break
   }
