@@ -177,6 +177,16 @@ UNIT_BENCHES = fitter correlator ring top
 units:
 	@for unit in $(UNIT_BENCHES); do echo "== unit $$unit"; bash tests/unit/$$unit/run.sh > $(BUILD)/unit_$$unit.log 2>&1 || { tail -20 $(BUILD)/unit_$$unit.log; exit 1; }; grep -E "[0-9]+ passed" $(BUILD)/unit_$$unit.log | tail -1; done
 
+# LOCKSTEP AGAINST RELEASE 1.1
+# The top runs beside release 1.1's RTL, taken from its commit, on the
+# testbench's cases and random traffic, and every port is compared in every cycle.
+LOCKSTEP_RELEASE ?= 3bb562e
+.PHONY: lockstep-top
+lockstep-top:
+	rm -rf $(BUILD)/lockstep && mkdir -p $(BUILD)/lockstep
+	git archive $(LOCKSTEP_RELEASE) rtl | tar -x -C $(BUILD)/lockstep
+	REF_RTL=$(abspath $(BUILD)/lockstep/rtl) UNIT_BUILD=$(abspath $(BUILD)/lockstep/run) bash tests/unit/top_match/run.sh
+
 include mk/review.mk
 include mk/activity.mk
 

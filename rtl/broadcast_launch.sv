@@ -2,6 +2,7 @@
 module broadcast_launch (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [9:0]  frame_cycle,
   input  logic        frame_started,
   input  logic        pass_active,
@@ -64,13 +65,26 @@ module broadcast_launch (
     end
   end
 
-  // Read registers sit at the macro pins
-  logic [63:0] read_word [4];
+  // Read registers sit at the macro pins. A macro's output changes only after a read, so
+  // each register loads only in the cycle after its own macro was read.
+  logic [63:0] read_words [4];
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
-      read_word[m] <= read_data[m];
+  for (genvar m = 0; m < 4; m++) begin : g_read
+    logic        read_clk;
+    logic [63:0] read_word;
+
+    clock_gate read_gate (
+      .clk       (clk),
+      .enable    (select_valid[1] && select_macro[1] == 2'(m)),
+      .test_mode (test_mode),
+      .clk_gated (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_word <= read_data[m];
     end
+
+    assign read_words[m] = read_word;
   end
 
   // CONFIGURATION NIBBLES
@@ -91,7 +105,7 @@ module broadcast_launch (
   logic [7:0]  launch_replica;
   logic [3:0]  launch_side;
 
-  assign samples = select_half[2] ? read_word[select_macro[2]][63:32] : read_word[select_macro[2]][31:0];
+  assign samples = select_half[2] ? read_words[select_macro[2]][63:32] : read_words[select_macro[2]][31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

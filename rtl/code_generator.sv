@@ -2,6 +2,7 @@
 module code_generator (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
   input  logic [9:0]      frame_cycle,
   input  logic            current_slot,
   input  logic            pass_active,
@@ -46,6 +47,7 @@ module code_generator (
     replica_generator u_replica_generator (
       .clk         (clk),
       .rst_n       (rst_n),
+      .test_mode   (test_mode),
       .prn         (slot_prn[s]),
       .boc         (slot_boc[s]),
       .target_load (target_load[s]),
@@ -60,10 +62,17 @@ module code_generator (
 
   // PRELOAD
   // The beats before sample 0 shift in oldest first, and the oldest sample falls off the end
-  always_ff @(posedge clk) begin
-    if (preload_step) begin
-      preload_shift <= {beat_bits[~current_slot], preload_shift[SHIFT_BITS-1:8]};
-    end
+  logic preload_clk;
+
+  clock_gate preload_gate (
+    .clk       (clk),
+    .enable    (preload_step),
+    .test_mode (test_mode),
+    .clk_gated (preload_clk)
+  );
+
+  always_ff @(posedge preload_clk) begin
+    preload_shift <= {beat_bits[~current_slot], preload_shift[SHIFT_BITS-1:8]};
   end
 
   always_comb begin

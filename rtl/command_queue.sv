@@ -143,15 +143,22 @@ module command_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrival_valid) begin
-      pending <= arrival;
-      if (arrival.code[25:16] == 10'd1023) begin
-        pending.code[25:16] <= 10'd0;
-      end
-      match_index <= forward_hit ? write_index : compare_index;
-      spare_index <= spare_search;
+  logic pending_clk;
+
+  clock_gate pending_gate (
+    .clk       (clk),
+    .enable    (arrival_valid),
+    .test_mode (test_mode),
+    .clk_gated (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending <= arrival;
+    if (arrival.code[25:16] == 10'd1023) begin
+      pending.code[25:16] <= 10'd0;
     end
+    match_index <= forward_hit ? write_index : compare_index;
+    spare_index <= spare_search;
   end
 
   // STAGE 3: ENTRY WRITE
@@ -170,6 +177,27 @@ module command_queue (
       bind_last <= bind_now;
     end
   end
+
+  // Entry states and ranks move only on a free, a bind or a write. A simulation that starts
+  // in reset sees no falling reset edge, so the gate also opens while resetting is high,
+  // and the reset is applied on the clock.
+  logic resetting;
+  logic state_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
+
+  clock_gate state_gate (
+    .clk       (clk),
+    .enable    (free_valid | bind_now | pending_valid | resetting),
+    .test_mode (test_mode),
+    .clk_gated (state_clk)
+  );
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic entry_clk;
@@ -192,7 +220,7 @@ module command_queue (
 
     assign entry_data[i] = entry_fields;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_state[i] <= ENTRY_FREE;
         entry_rank[i] <= '0;

@@ -2,6 +2,7 @@
 module fitter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic [9:0]   frame_cycle,
   // the pass that has just ended
   input  logic         fit_start,       // one cycle at frame cycle 0, only after an active pass
@@ -641,7 +642,21 @@ module fitter (
 
   assign dropped = direct | echo_weak;
 
-  always_ff @(posedge clk) begin
+  // DELAYS AND HELD SETTINGS
+  logic delays_load;
+  logic settings_clk;
+
+  assign delays_load = running && (instruction.kind == WAIT_PEAK || instruction.kind == STEP);
+
+  clock_gate settings_gate (
+    .clk       (clk),
+    .enable    (fit_start || delays_load || (running && instruction.kind == LOOP && !later)
+                || (running && instruction.kind == SAVE_G)),
+    .test_mode (test_mode),
+    .clk_gated (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (fit_start) begin
       pivot_held <= pivot[15:1];
       threshold_held <= mp_threshold;
@@ -688,6 +703,7 @@ module fitter (
   fitter_front u_front (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .start           (fit_start),
     .points          (points),
     .doppler_tap     (doppler_tap),
@@ -730,7 +746,25 @@ module fitter (
     return 7'($signed({2'b00, tau}) + 10'sd7 - 10'sd64 >>> 3);
   endfunction
 
-  always_ff @(posedge clk) begin
+  logic delays_moved;                         // the delays were loaded at the last edge
+  logic base_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delays_moved <= 1'b0;
+    end else begin
+      delays_moved <= delays_load;
+    end
+  end
+
+  clock_gate base_gate (
+    .clk       (clk),
+    .enable    (delays_moved),
+    .test_mode (test_mode),
+    .clk_gated (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
     for (int r = 0; r < 2; r++) begin
       tap_base[r] <= first_tap(r == 0 ? tau1 : tau2);
       for (int a = 0; a < 2; a++) begin
@@ -794,11 +828,29 @@ module fitter (
     .rdata  (slope_word)
   );
 
-  // Read registers sit at the macro pins because DOUT arrives late in the cycle.
+  // Read registers sit at the macro pins because DOUT arrives late in the cycle. DOUT
+  // changes only after a read, so they load only in the cycle after a pass's read.
   logic [31:0] value_read;
   logic [31:0] slope_read;
+  logic        tables_read;
+  logic        read_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tables_read <= 1'b0;
+    end else begin
+      tables_read <= pass_read;
+    end
+  end
+
+  clock_gate read_gate (
+    .clk       (clk),
+    .enable    (tables_read),
+    .test_mode (test_mode),
+    .clk_gated (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     value_read <= value_word;
     slope_read <= slope_word;
   end
@@ -1009,11 +1061,18 @@ module fitter (
   assign x_shape = job_boc ? x_pair[31:16] : x_pair[15:0];
   assign y_shape = job_boc ? y_pair[31:16] : y_pair[15:0];
 
-  always_ff @(posedge clk) begin
-    if (operand.latch) begin
-      value_previous <= x_shape;
-      slope_previous <= y_shape;
-    end
+  logic previous_clk;
+
+  clock_gate previous_gate (
+    .clk       (clk),
+    .enable    (operand.latch),
+    .test_mode (test_mode),
+    .clk_gated (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
+    value_previous <= x_shape;
+    slope_previous <= y_shape;
   end
 
   always_comb begin
@@ -1091,27 +1150,29 @@ module fitter (
   assign y1 = y_word[1];
 
   fitter_lane u_lane0 (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .beat   (operand.beat),
-    .x      (x0),
-    .y      (y0),
-    .negate (operand.negate0),
-    .double (operand.double0),
-    .first  (operand.first),
-    .total  (total0)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .beat      (operand.beat),
+    .x         (x0),
+    .y         (y0),
+    .negate    (operand.negate0),
+    .double    (operand.double0),
+    .first     (operand.first),
+    .total     (total0)
   );
 
   fitter_lane u_lane1 (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .beat   (operand.beat),
-    .x      (x1),
-    .y      (y1),
-    .negate (operand.negate1),
-    .double (operand.double1),
-    .first  (operand.first),
-    .total  (total1)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .beat      (operand.beat),
+    .x         (x1),
+    .y         (y1),
+    .negate    (operand.negate1),
+    .double    (operand.double1),
+    .first     (operand.first),
+    .total     (total1)
   );
 
   // WORDS AND EXACT SUMS
@@ -1151,7 +1212,17 @@ module fitter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Lane 1's total is read only in its turn, a cycle after it is held.
+  logic lane1_clk;
+
+  clock_gate lane1_gate (
+    .clk       (clk),
+    .enable    (result.write1),
+    .test_mode (test_mode),
+    .clk_gated (lane1_clk)
+  );
+
+  always_ff @(posedge lane1_clk) begin
     held_total1 <= total1;
     held_length1 <= bit_length(total1);
     lane1_pair <= result.destination1[4:1];
@@ -1209,29 +1280,67 @@ module fitter (
     written_pair <= lane1_turn ? lane1_pair : result.destination0[4:1];
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < PAIRS; k++) begin
-      if (written && written_pair == 4'(k)) begin
-        if (written_high) begin
-          pairs[k][31:16] <= word;
-        end else begin
-          pairs[k][15:0] <= word;
-        end
+  // The FORCE step of a direct fit clears these halves and sets G22 and K22
+  localparam logic [PAIRS-1:0] FORCED_LOW = PAIRS'(1 << H12[4:1]) | PAIRS'(1 << H22[4:1])
+                                          | PAIRS'(1 << G12[4:1]);
+  localparam logic [PAIRS-1:0] FORCED_HIGH = PAIRS'(1 << H21[4:1]) | PAIRS'(1 << K12[4:1])
+                                           | PAIRS'(1 << G22[4:1]) | PAIRS'(1 << K22[4:1]);
+
+  function automatic logic [15:0] forced_high(input int k);
+    if (k == int'(G22[4:1])) begin
+      return 16'sd4096;
+    end
+    if (k == int'(K22[4:1])) begin
+      return 16'sd16384;
+    end
+    return '0;
+  endfunction
+
+  logic forcing;
+
+  assign forcing = running && instruction.kind == FORCE && direct;
+
+  // One gate a pair, open when the word former or the FORCE step writes it
+  for (genvar k = 0; k < PAIRS; k++) begin : g_pair
+    logic        pair_write;
+    logic        pair_clk;
+    logic [31:0] pair;
+
+    assign pair_write = written && written_pair == 4'(k);
+
+    clock_gate pair_gate (
+      .clk       (clk),
+      .enable    (pair_write || (forcing && (FORCED_LOW[k] || FORCED_HIGH[k]))),
+      .test_mode (test_mode),
+      .clk_gated (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      if (pair_write && written_high) begin
+        pair[31:16] <= word;
+      end
+      if (pair_write && !written_high) begin
+        pair[15:0] <= word;
+      end
+      if (forcing && FORCED_LOW[k]) begin
+        pair[15:0] <= '0;
+      end
+      if (forcing && FORCED_HIGH[k]) begin
+        pair[31:16] <= forced_high(k);
       end
     end
-    if (running && instruction.kind == FORCE && direct) begin
-      pairs[H12[4:1]][15:0] <= '0;
-      pairs[H22[4:1]][15:0] <= '0;
-      pairs[G12[4:1]][15:0] <= '0;
-      pairs[H21[4:1]][31:16] <= '0;
-      pairs[K12[4:1]][31:16] <= '0;
-      pairs[G22[4:1]][31:16] <= 16'sd4096;
-      pairs[K22[4:1]][31:16] <= 16'sd16384;
-    end
+
+    assign pairs[k] = pair;
+  end
+
+  always_ff @(posedge settings_clk) begin
     if (running && instruction.kind == SAVE_G) begin
       mantissa_g <= mantissa;
       exponent_g <= divider_exponent;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (result.test) begin
       test_flag <= total0 <= 36'sd0;
     end
@@ -1240,6 +1349,7 @@ module fitter (
   fitter_divider u_divider (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .load_reciprocal  (result.exact == TO_RECIPROCAL),
     .load_denominator (result.exact == TO_DENOMINATOR),
     .load_numerator   (result.exact == TO_NUMERATOR),
@@ -1279,7 +1389,18 @@ module fitter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Every result register loads at the start, on a Doppler step or at the finish.
+  logic results_clk;
+
+  clock_gate results_gate (
+    .clk       (clk),
+    .enable    (fit_start || (running && instruction.kind == MULTIPATH) || doppler_done
+                || doppler_high || finish || finish_late != 2'b00),
+    .test_mode (test_mode),
+    .clk_gated (results_clk)
+  );
+
+  always_ff @(posedge results_clk) begin
     if (fit_start) begin
       code_step <= 18'(START_OFFSET);
     end

@@ -2,6 +2,7 @@
 module fitter_divider (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               load_reciprocal,
   input  logic               load_denominator,
   input  logic               load_numerator,
@@ -86,6 +87,17 @@ module fitter_divider (
   end
 
   // DATAPATH
+  // The datapath registers load only while a division runs or a value is taken. The
+  // held value and its length are then read in APPLY alone.
+  logic datapath_clk;
+
+  clock_gate datapath_gate (
+    .clk       (clk),
+    .enable    (busy || load_reciprocal || load_denominator || load_numerator),
+    .test_mode (test_mode),
+    .clk_gated (datapath_clk)
+  );
+
   logic [15:0] magnitude;
   logic [15:0] magnitude_held;
   logic [16:0] dividend;                   // rounding sum above the denominator's low bits
@@ -97,7 +109,7 @@ module fitter_divider (
   // The rounding sum 2^k |N| + D is only needed above bit k, where it is |N| + (D >> k).
   assign magnitude = numerator[15] ? 16'(-numerator) : numerator;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (state == ABSOLUTE) begin
       magnitude_held <= magnitude;
     end
@@ -106,7 +118,7 @@ module fitter_divider (
   assign sum = 17'(magnitude_held) + 17'(held_kind == 2'd2 ? denominator[15:9] : denominator[15:5]);
 
   // The rounding sum is registered before the clamp test and the first step.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (state == ADD) begin
       dividend <= sum;
     end
@@ -128,7 +140,7 @@ module fitter_divider (
 
   // A load is held with its bit length, measured beside the word former, and applied in the
   // next cycle, so the shifter and the saturation get a cycle of their own.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     case (state)
       IDLE: begin
         held <= value;
@@ -206,7 +218,7 @@ module fitter_divider (
   // already holds the divisor.
   assign clamp_now = dividend >= {denominator, 1'b0};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (state == PREPARE) begin
       clamp <= clamp_now;
     end

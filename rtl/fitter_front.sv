@@ -2,6 +2,7 @@
 module fitter_front (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_mode,
   input  logic              start,
   input  logic [223:0]      points,
   input  logic [4:0]        doppler_tap,
@@ -61,8 +62,16 @@ module fitter_front (
   // BLOCK EXPONENT
   logic [23:0]     pattern;
   logic [1:0][3:0] exponent;                 // one copy a bin, to keep the shift selects light
+  logic            pattern_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate pattern_gate (
+    .clk       (clk),
+    .enable    (start | point),
+    .test_mode (test_mode),
+    .clk_gated (pattern_clk)
+  );
+
+  always_ff @(posedge pattern_clk) begin
     if (start) begin
       pattern <= '0;
     end else if (point && sweeps == 2'd0) begin
@@ -106,7 +115,17 @@ module fitter_front (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The upper halves and their taps shift only in a point's cycle and the one after it.
+  logic upper_clk;
+
+  clock_gate upper_gate (
+    .clk       (clk),
+    .enable    (point | upper_valid[0]),
+    .test_mode (test_mode),
+    .clk_gated (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
     upper_delay <= {upper_delay[0], points[223], points[215:168], points[167], points[159:112]};
   end
 
@@ -159,13 +178,23 @@ module fitter_front (
   // A delayed half keeps the tap and sweep of its point.
   logic [1:0][6:0] point_delay;              // sweep, tap
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge upper_clk) begin
     point_delay <= {point_delay[0], sweeps, points[52:48]};
   end
 
   assign {half_sweep, half_tap} = point ? {sweeps, points[52:48]} : point_delay[1];
 
-  always_ff @(posedge clk) begin
+  // Every reader of the point stage waits for staged_valid.
+  logic staged_clk;
+
+  clock_gate staged_gate (
+    .clk       (clk),
+    .enable    (point | upper_valid[1]),
+    .test_mode (test_mode),
+    .clk_gated (staged_clk)
+  );
+
+  always_ff @(posedge staged_clk) begin
     staged_upper <= half_upper;
     staged_last <= last_point;
     staged_sweep <= half_sweep;
@@ -227,12 +256,23 @@ module fitter_front (
   end
 
   // The weights of the half are picked a cycle ahead, off the adder's path.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge staged_clk) begin
     half_cos <= half_upper ? bin_cos[3:2] : bin_cos[1:0];
     half_sin <= half_upper ? bin_sin[3:2] : bin_sin[1:0];
   end
 
-  always_ff @(posedge clk) begin
+  // The rotated bins and their sums load while a half is in the point or the rotation stage.
+  // The sum of a lower half then still moves two places before its upper half arrives.
+  logic rotated_clk;
+
+  clock_gate rotated_gate (
+    .clk       (clk),
+    .enable    (staged_valid | rotated_valid),
+    .test_mode (test_mode),
+    .clk_gated (rotated_clk)
+  );
+
+  always_ff @(posedge rotated_clk) begin
     rotated_upper <= staged_upper;
     rotated_tap <= staged_tap;
     for (int b = 0; b < 2; b++) begin
@@ -277,7 +317,16 @@ module fitter_front (
   assign doppler_bins[1] = staged_valid & staged_upper & (staged_sweep == 2'd2)
                          & (staged_tap == doppler_tap);
 
-  always_ff @(posedge clk) begin
+  logic peak_clk;
+
+  clock_gate peak_gate (
+    .clk       (clk),
+    .enable    (start | new_peak | doppler_bins[0] | doppler_bins[1]),
+    .test_mode (test_mode),
+    .clk_gated (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
     if (start) begin
       have_best <= 1'b0;
     end else if (new_peak) begin
@@ -331,7 +380,16 @@ module fitter_front (
   assign candidate = kept[select_bin];
   assign candidate_enabled = bin_enabled[select_bin];
 
-  always_ff @(posedge clk) begin
+  logic select_clk;
+
+  clock_gate select_gate (
+    .clk       (clk),
+    .enable    (select_step != 8'd0),
+    .test_mode (test_mode),
+    .clk_gated (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     if (select_step[0]) begin
       strongest <= bin_enabled[0] ? kept[0] : 24'd0;
     end
@@ -381,7 +439,7 @@ module fitter_front (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rotated_clk) begin
     lower_sum <= {lower_sum[0], half_im, half_re};
     z_addr <= rotated_tap;
     z_data[15:0] <= half_re + lower_sum[1][15:0];

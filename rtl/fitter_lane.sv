@@ -2,6 +2,7 @@
 module fitter_lane (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               beat,
   input  logic signed [15:0] x,
   input  logic signed [15:0] y,
@@ -17,18 +18,32 @@ module fitter_lane (
   logic [16:0]        digits;
   logic               flip;
   logic               restart;
+  logic [2:0]         beat_history;        // beats of the last three cycles
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flip <= 1'b0;
       restart <= 1'b0;
+      beat_history <= '0;
     end else begin
       flip <= negate;
       restart <= first & beat;
+      beat_history <= {beat_history[1:0], beat};
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A beat takes three more cycles from the operand registers to the total. Outside them
+  // the digits are zero, the rows add nothing and the total holds its value.
+  logic lane_clk;
+
+  clock_gate lane_gate (
+    .clk       (clk),
+    .enable    (beat || beat_history != 3'd0),
+    .test_mode (test_mode),
+    .clk_gated (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
     multiplicand <= double ? {x, 1'b0} : 17'(x);
     digits <= beat ? {y, 1'b0} : 17'd0;
   end
@@ -108,7 +123,7 @@ module fitter_lane (
     level5 = compress(level4[35:0], level4[71:36], level3b[71:36]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     sum_row <= level5[35:0];
     carry_row <= level5[71:36];
   end
@@ -121,7 +136,7 @@ module fitter_lane (
   logic [17:0] high_sum;
   logic [17:0] high_carry;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     {low_carry, low_half} <= {1'b0, sum_row[17:0]} + {1'b0, carry_row[17:0]};
     high_sum <= sum_row[35:18];
     high_carry <= carry_row[35:18];

@@ -180,6 +180,7 @@ module refiner (
   scheduler u_scheduler (
     .clk             (clk),
     .rst_n           (clk_rst_n),
+    .test_mode       (test_mode),
     .frame_cycle     (frame_cycle),
     .frame_started   (frame_started),
     .current_slot    (current_slot),
@@ -239,6 +240,7 @@ module refiner (
   code_generator u_code_generator (
     .clk          (clk),
     .rst_n        (clk_rst_n),
+    .test_mode    (test_mode),
     .frame_cycle  (frame_cycle),
     .current_slot (current_slot),
     .pass_active  (pass_active),
@@ -261,6 +263,7 @@ module refiner (
   broadcast_launch u_broadcast_launch (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .test_mode     (test_mode),
     .frame_cycle   (frame_cycle),
     .frame_started (frame_started),
     .pass_active   (pass_active),
@@ -315,6 +318,30 @@ module refiner (
   logic [223:0] points;
   logic [223:0] return_bus;
 
+  // Points come only from requested sweeps, so the point values load only while a sweep
+  // has been requested and its last point has not yet arrived. Should a correlator ever
+  // drop a strobe, the count stays up and the values keep loading.
+  logic [1:0] sweeps_open;
+  logic       sweep_end;
+  logic       points_clk;
+
+  assign sweep_end = points[54] & points[53];
+
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      sweeps_open <= '0;
+    end else if (sweeps_open != 2'd3) begin
+      sweeps_open <= sweeps_open + 2'(sweep_req) - 2'(sweep_end);
+    end
+  end
+
+  clock_gate points_gate (
+    .clk       (clk),
+    .enable    (sweeps_open != 2'd0),
+    .test_mode (test_mode),
+    .clk_gated (points_clk)
+  );
+
   for (genvar j = 0; j < CORRELATORS; j++) begin : g_points
     logic [2:0]  point_flags;
     logic [52:0] point_value;
@@ -328,7 +355,7 @@ module refiner (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge points_clk) begin
       point_value <= return_bus[56 * j +: 53];
     end
 
@@ -338,6 +365,7 @@ module refiner (
   fitter u_fitter (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .test_mode     (test_mode),
     .frame_cycle   (frame_cycle),
     .fit_start     (fit_start),
     .job_chan      (job_chan),

@@ -2,6 +2,7 @@
 module replica_generator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [4:0]  prn,
   input  logic        boc,
   input  logic        target_load,
@@ -100,20 +101,47 @@ module replica_generator (
   assign step_forward = (seeking & ~distance[10] & (distance != 11'sd0)) | (beat_step & fraction_sum[16]);
   assign step_backward = seeking & distance[10];
 
+  // A simulation that starts in reset sees no falling reset edge, so the gate of the reset
+  // registers below also opens while resetting is high, and the reset is applied on the clock.
+  logic resetting;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      target_chip <= '0;
-      difference <= '0;
-      distance <= '0;
+      resetting <= 1'b1;
       difference_pending <= 1'b0;
       distance_pending <= 1'b0;
       seeking <= 1'b0;
       positioned <= 1'b0;
     end else begin
+      resetting <= 1'b0;
       difference_pending <= target_load;
       distance_pending <= difference_pending;
       seeking <= (seeking & (distance != 11'sd0)) | distance_pending;
 
+      if (target_load || beat_step) begin
+        positioned <= 1'b0;
+      end else if (seeking && distance == 11'sd0) begin
+        positioned <= 1'b1;
+      end
+    end
+  end
+
+  // The seek and the code registers move only on a load, a seek or a beat
+  logic step_clk;
+
+  clock_gate step_gate (
+    .clk       (clk),
+    .enable    (target_load | beat_step | difference_pending | distance_pending | seeking | resetting),
+    .test_mode (test_mode),
+    .clk_gated (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_chip <= '0;
+      difference <= '0;
+      distance <= '0;
+    end else begin
       if (target_load) begin
         target_chip <= target[25:16];
       end
@@ -136,17 +164,11 @@ module replica_generator (
       end else if (seeking && distance != 11'sd0) begin
         distance <= distance - 11'sd1;
       end
-
-      if (target_load || beat_step) begin
-        positioned <= 1'b0;
-      end else if (seeking && distance == 11'sd0) begin
-        positioned <= 1'b1;
-      end
     end
   end
 
   // STEP
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       g1 <= '1;
       g2 <= '1;

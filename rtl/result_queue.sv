@@ -113,7 +113,27 @@ module result_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // With no word offered and none stored, the head's word 0 changes only when a reset
+  // moves the read pointer, so the port register then loads once after the reset.
+  logic refresh;
+  logic port_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refresh <= 1'b1;
+    end else begin
+      refresh <= 1'b0;
+    end
+  end
+
+  clock_gate port_gate (
+    .clk       (clk),
+    .enable    (result_valid || stored != 3'd0 || refresh),
+    .test_mode (test_mode),
+    .clk_gated (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (load) begin
       if (result_valid && !word_one) begin
         result_data <= {head.delay, head.a2_im, head.a2_re, head.a1_im, head.a1_re, 4'd1, head.chan};

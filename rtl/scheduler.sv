@@ -2,6 +2,7 @@
 module scheduler (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
   // frame
   output logic [9:0]      frame_cycle,      // of the beat in the launch register
   output logic            frame_started,
@@ -173,16 +174,27 @@ module scheduler (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      phase_code <= issue_code;
-    end
+  logic phase_clk;
+
+  clock_gate phase_gate (
+    .clk       (clk),
+    .enable    (issue_valid),
+    .test_mode (test_mode),
+    .clk_gated (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    phase_code <= issue_code;
   end
 
+  // Each offset stage loads one cycle after its input has moved down the phase pipeline
   code_phase_offset #(
     .OFFSET (START_OFFSET)
   ) u_start_offset (
     .clk       (clk),
+    .test_mode (test_mode),
+    .load_sum  (phase_valid[0]),
+    .load_out  (phase_valid[1]),
     .phase_in  (phase_code),
     .phase_out (start_out)
   );
@@ -192,6 +204,9 @@ module scheduler (
     .OFFSET (CODE_MODULUS + START_BEFORE_PRELOAD)
   ) u_target_offset (
     .clk       (clk),
+    .test_mode (test_mode),
+    .load_sum  (phase_valid[0]),
+    .load_out  (phase_valid[1]),
     .phase_in  (phase_code),
     .phase_out (target)
   );
@@ -255,8 +270,6 @@ module scheduler (
       next_active <= 1'b0;
       next_block <= 1'b0;
       next_last <= 1'b0;
-      next_chan <= '0;
-      next_dopp <= '0;
       next_free_valid <= 1'b0;
       next_free_index <= '0;
       preload_step <= 1'b0;
@@ -297,8 +310,6 @@ module scheduler (
 
       // Pass of the next frame
       if (decide) begin
-        next_chan <= chan[next_slot];
-        next_dopp <= dopp[next_slot];
         next_block <= block;
         next_last <= passes_left[next_slot] == 4'd1;
         next_active <= run_ready | first_ready;
@@ -397,10 +408,55 @@ module scheduler (
     end
   end
 
+  // NEXT PASS FIELDS
+  // A simulation that starts in reset sees no falling reset edge, so the gate also opens
+  // while resetting is high, and the reset is applied on the clock.
+  logic resetting;
+  logic decide_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resetting <= 1'b1;
+    end else begin
+      resetting <= 1'b0;
+    end
+  end
+
+  clock_gate decide_gate (
+    .clk       (clk),
+    .enable    (decide | resetting),
+    .test_mode (test_mode),
+    .clk_gated (decide_clk)
+  );
+
+  always_ff @(posedge decide_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_chan <= '0;
+      next_dopp <= '0;
+    end else if (decide) begin
+      next_chan <= chan[next_slot];
+      next_dopp <= dopp[next_slot];
+    end
+  end
+
   // JOB FIELDS
   // Datapath registers without reset: a slot's fields are read only while it holds a job
-  always_ff @(posedge clk) begin
-    if (engine_state == ENGINE_LOAD && !fit_update) begin
+  logic fields_load;
+  logic start_load;
+  logic fields_clk;
+
+  assign fields_load = engine_state == ENGINE_LOAD && !fit_update;
+  assign start_load = phase_valid[2] && phase_start[2];
+
+  clock_gate fields_gate (
+    .clk       (clk),
+    .enable    (fields_load || fit_update || start_load),
+    .test_mode (test_mode),
+    .clk_gated (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
+    if (fields_load) begin
       chan[engine_slot] <= read_chan;
       slot_prn[engine_slot] <= read_prn;
       slot_boc[engine_slot] <= read_boc;
@@ -413,22 +469,29 @@ module scheduler (
       delay[fit_slot] <= fit_delay;
       echo[fit_slot] <= fit_echo;
     end
-    if (phase_valid[2] && phase_start[2]) begin
+    if (start_load) begin
       start[phase_slot[2]] <= start_out;
     end
   end
 
   // FITTER AND RESULTS
   // The ending pass's fields are copied out, so the fitter sees registers and the slot is free to move on
-  always_ff @(posedge clk) begin
-    if (frame_end) begin
-      job_chan <= chan[current_slot];
-      job_boc <= slot_boc[current_slot];
-      job_start <= start[current_slot];
-      job_dopp <= dopp[current_slot];
-      job_delay <= delay[current_slot];
-      job_echo <= echo[current_slot];
-    end
+  logic job_clk;
+
+  clock_gate job_gate (
+    .clk       (clk),
+    .enable    (frame_end),
+    .test_mode (test_mode),
+    .clk_gated (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    job_chan <= chan[current_slot];
+    job_boc <= slot_boc[current_slot];
+    job_start <= start[current_slot];
+    job_dopp <= dopp[current_slot];
+    job_delay <= delay[current_slot];
+    job_echo <= echo[current_slot];
   end
 
   assign result_write = fit_done & fit_last;

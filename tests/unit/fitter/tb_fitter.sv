@@ -5,6 +5,7 @@ module tb_fitter;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         test_mode = 1'b0;
   logic [9:0]   frame_cycle = '0;
   logic         fit_start = 1'b0;
   int           starts_asked = 0;
