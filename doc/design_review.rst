@@ -2,7 +2,9 @@ Yakima-CORR design review
 =========================
 
 The plan was reviewed twice against the requirements by readers who had no part
-in it. Each reader worked concrete cases through the plan and reported only
+in it, and the power changes of release 2.0 twice more, first as four proposals
+on the memory schedules, slots and clock gates, then as the pipeline and clock
+gate changes that sign-off's power report called for. Each reader worked concrete cases through the plan and reported only
 faults with a failing case. The tables keep each finding, its severity, the fix
 now in the plan or the specification, the tests that cover it and what they
 show. Where a test covers only part of a finding, the row says what is not
@@ -269,3 +271,137 @@ Second review
        the fast corner misses by 0.086 ns at ``scan_out[18]``, where one of
        the top's own chains ends on a ``ring_clk`` register (``flat_timing`` in
        ``signoff/pending``).
+
+Release 2.0 review
+------------------
+
+The first proposal moved the surface dump to one window a pass (A), read each
+sample-buffer word once (B), gated rarely loaded registers (C) and held the
+return slots between points (D). Sign-off's power report then put both
+surface macros at 0.75 mW and each replaying sample macro at 0.62 mW, so A, B
+and D were dropped (Yakima-CORR power, section "Candidates"). The second
+proposal took the taps' masked-sum stage out (E) and listed the clock gates of
+the correlator (F) and of the top (G).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 9 20 15 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - tests
+     - covered by
+   * - P1
+     - A adds 400 scan flops, at least 10,000 um2, to a correlator that has
+       2,344 um2 left below 56% in its frozen outline.
+     - blocks the outline
+     - A is dropped. E and F take flops out, and the utilization falls
+       instead (P13).
+     - ``correlator:placement``, ``make power-breakdown``
+     - Sign-off's placement check measures the routed utilization in the
+       frozen outline, and the power breakdown shows why A was not worth it.
+   * - P2
+     - The proposal's savings were gross, at a fully busy workload, and did
+       not show the 110.0 mW total.
+     - claim wrong
+     - Every estimate and result is sign-off's figure on the testbench's
+       workload, split by class, unit and register, and the workload's
+       activity is measured.
+     - ``make power-breakdown``, ``make activity``, ``correlator:goals``,
+       ``refiner:goals``
+     - Both power goals are judged by sign-off's goals check at each level.
+   * - P3
+     - With B an odd beat's word is read at E and reaches the input register
+       at E + 4, so the latency rule and its probe change.
+     - claim wrong
+     - B is dropped; the replay reads every beat as before.
+     - ``make latency``
+     - The latency probe times every beat's read to each correlator's input
+       register.
+   * - P4
+     - With D a slot that is not reset is unknown until the first point, and
+       the four-state check fails.
+     - blocks function
+     - D is dropped. The interface now states that a slot is all zero from
+       reset and between points.
+     - ``make xcheck``, ``tests/unit/correlator``
+     - The four-state check runs the RTL from X through both resets, and the
+       unit bench compares every slot in every cycle.
+   * - P5
+     - The top's strip follows its netlist, so any change of cell area moves
+       the outline and the pins.
+     - breaks the hand-off
+     - The strip is frozen at release 1.0's 1,560.48 um, and the floorplan
+       fails when the netlist needs more. The hand-off check compares each
+       LEF's outline and pins with release 1.0's.
+     - ``make check-handoff``, ``refiner:placement``
+     - The check reads the hand-off LEFs against tables of release 1.0's
+       abstracts (``tests/fixtures/release-1.0``).
+   * - P6
+     - Under A a strobe taken in window 15 sweeps window 0 of the next frame
+       and reads the previous pass's words.
+     - documentation
+     - A is dropped, so sweeps read exactly as before.
+     - ``scheduler``
+     - The scheduler run sweeps and fits every job of a block.
+   * - P7
+     - The proposal named registers and counts that the plan does not have.
+     - documentation
+     - The gates and their enables are listed with the RTL's names and counts.
+     - ``make power-breakdown``
+     - The breakdown lists every register group with its flops and power.
+   * - P8
+     - A gate enabled by "fit running" on the shape tables' path would drop a
+       shape write, which is made only while the fitter is stopped.
+     - blocks function
+     - Every gate is enabled by its register's own full load condition, ring
+       and shape writes included.
+     - ``ring``, ``tests/unit/ring``, ``tests/unit/fitter``
+     - The ring run writes both shape tables through the ring and fits with
+       them, and compares every result word.
+   * - P9
+     - D's wording: it changes a port, and its citation is wrong.
+     - documentation
+     - D is dropped, and the interface states the slot's idle value.
+     - ``tests/unit/correlator``
+     - The unit bench compares every slot in every cycle.
+   * - P10
+     - E starts the NCO one cycle later, but a step gated on the undelayed
+       first beat would rotate beat 1023 with the next pass's step.
+     - blocks function
+     - The step and the lane offsets load on the NCO's own delayed start, and
+       the bin offset after each write of the carrier's upper half and at the
+       start.
+     - ``tests/unit/correlator``, ``two_jobs``, ``workload``
+     - The unit bench compares every surface point with a sample-by-sample
+       reference over back-to-back passes of different jobs at all four
+       positions. A lockstep run against release 1.1's RTL, with random
+       carrier words in every pass, compared every port in every cycle over
+       40,000 frames; it is not part of the repository.
+   * - P11
+     - A slot gated on the point flag alone holds tap 23's point into the
+       free cycles, which corrupts the fit.
+     - blocks function
+     - The slot's gate opens on an incoming point and on a slot that holds
+       one, so the slot clears once after each point as before.
+     - ``tests/unit/correlator``, ``multipath``
+     - The unit bench checks that every cycle without a point carries a zero
+       slot.
+   * - P13
+     - E and F take about 20,000 um2 out of the frozen correlator, so its
+       utilization falls below the 56% that sized it.
+     - margin
+     - Accepted: the outline, not the utilization, fixes the die cost, and it
+       is unchanged.
+     - ``correlator:placement``
+     - Sign-off's placement check gives the routed utilization.
+   * - P15
+     - The plan samples a point's bin enable at the first beat of the current
+       pass, the interface at the pass that made the surface.
+     - documentation
+     - The interface now follows the plan and the RTL.
+     - ``bins``
+     - The bins run disables and enables bins between passes and compares
+       every result word.

@@ -452,6 +452,13 @@ so the raw resets are forwarded through the correlators like the clocks. In
 reset synchronizers and clock gates are bypassed. Clock gates use the
 ``clock_gate`` wrapper around sg13g2_slgcp_1.
 
+From release 2.0 on, every register group of eight flops or more whose load
+condition is rarely true sits behind a clock gate enabled by that condition,
+so that an idle register costs no clock power (Yakima-CORR power). A gate's
+enable comes from registers of its own clock that are known after reset, and
+a gate over registers with a reset also opens during reset. The gates pass the
+clock in ``shift`` mode, so every gated register stays on its chain.
+
 Ring writes reach the ``clk`` domain by a four-phase request and acknowledge
 handshake whose data is held stable while the request is high. The fitter's
 stopped flag and the ``clk`` domain's reset state reach the ring domain through
@@ -642,8 +649,11 @@ clock port is folded into the arcs.
 Top outline
 ~~~~~~~~~~~
 
-The top's strip is at the west end, and its width is derived from the top's
-netlist each time the floorplan runs. The cells' area in the netlist is grown
+The top's strip is at the west end. Its width was derived from the top's
+netlist each time the floorplan ran, and from release 2.0 on it is frozen at
+release 1.0's 1,560.48 um, so that the outline and the pins stay those that
+chip integration has. The floorplan still derives the width that the netlist
+needs, as below, and fails when that is more than the frozen strip. The cells' area in the netlist is grown
 by the top's measured factor (1.31, from synthesis to the routed layout, with
 scan, the tree, repair and the antenna cells), the six macros are added, and
 the sum is divided by 56%, which gives the area of the strip, the channels and
@@ -669,8 +679,7 @@ total               4,834.08
 
 The instance is 1,149.12 um high, so the top's core is 305 rows (1,152.90 um)
 and its die 1,160.46 um. The routed top came to 635,700 um2 of cells and 56.0%.
-When the fitter is cut further, the strip narrows with the netlist and no
-setting changes.
+Release 1.0's netlist needed 1,560.48 um, which is the frozen strip.
 
 Strip rows
 ~~~~~~~~~~
