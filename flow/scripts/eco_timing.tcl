@@ -27,10 +27,11 @@ report_slack before
 # often costs more hold than the end has, so a move steps one cell of the
 # path faster, alone or with another cell of the path changed to any cell of
 # the list, and the move that costs the least fast hold for each ps of setup
-# is kept. Sizing aims 30 ps past the aim of 60 ps, since the new route of
-# the wider cells took that back, and leaves each end 10 ps of hold.
-set setup_aim 0.06
-set sizing_aim 0.09
+# is kept. The aim is release 1.0's setup margin of the feedthrough (86 ps).
+# Sizing aims 30 ps past it, since the new route of the wider cells took that
+# back, and leaves each end 10 ps of hold.
+set setup_aim 0.09
+set sizing_aim 0.12
 set hold_floor 0.01
 set faster {
   sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
@@ -162,8 +163,14 @@ for {set round 1} {$round <= 3} {incr round} {
 
   # Hold is repaired only where the sizing left it under the floor. Repair also
   # pads ends that meet hold narrowly, and that padding took back the setup just gained.
+  # Delay cells come in steps of 30 to 130 ps at the fast corner, and one of
+  # them overshot the broadcast's hold by 26 ps and took it out of its setup,
+  # so this repair pads with buffers alone.
   if {[worst_slack -min -corner slow] < $hold_floor || [worst_slack -min -corner fast] < $hold_floor} {
+    set delay_cells [get_lib_cells */sg13g2_dlygate*]
+    set_dont_use $delay_cells
     repair_timing -hold -hold_margin $hold_floor
+    unset_dont_use $delay_cells
   }
   detailed_placement
   check_placement -verbose
