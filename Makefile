@@ -178,9 +178,10 @@ units:
 	@for unit in $(UNIT_BENCHES); do echo "== unit $$unit"; bash tests/unit/$$unit/run.sh > $(BUILD)/unit_$$unit.log 2>&1 || { tail -20 $(BUILD)/unit_$$unit.log; exit 1; }; grep -E "[0-9]+ passed" $(BUILD)/unit_$$unit.log | tail -1; done
 
 # LOCKSTEP AGAINST RELEASE 1.1
-# The top runs beside release 1.1's RTL, taken from its commit, on the
-# testbench's cases and random traffic, and every port is compared in every cycle.
-LOCKSTEP_RELEASE ?= 3bb562e
+# The top runs beside release 1.1's function, the RTL of the commit that folded
+# its patch in, on the testbench's cases and random traffic, and every port is
+# compared in every cycle.
+LOCKSTEP_RELEASE ?= aa2e2db
 .PHONY: lockstep-top
 lockstep-top:
 	rm -rf $(BUILD)/lockstep && mkdir -p $(BUILD)/lockstep

@@ -389,6 +389,20 @@ the correlator (F) and of the top (G).
      - ``tests/unit/correlator``, ``multipath``
      - The unit bench checks that every cycle without a point carries a zero
        slot.
+   * - P12
+     - The front end's registers shift in every cycle, and a gate that closed
+       at the last point would miss the loads of the delay line and the z
+       write up to six cycles later; an enable built from a request that is
+       unknown in the netlist would leave a gated clock unknown.
+     - blocks function
+     - Each stage of the front end is gated by its own valid chain, so a
+       gate stays open until the stage's last load, and every enable comes
+       from registers that are reset or known after reset.
+     - ``tests/unit/fitter``, ``make xcheck``, ``multipath``,
+       ``make lockstep-top``
+     - The fitter's unit bench fits 28 cases against the model, the
+       four-state check finds no unknown control output after reset, and the
+       lockstep run compares every port with release 1.1's RTL in every cycle.
    * - P13
      - E and F take about 20,000 um2 out of the frozen correlator, so its
        utilization falls below the 56% that sized it.
@@ -397,6 +411,16 @@ the correlator (F) and of the top (G).
        is unchanged.
      - ``correlator:placement``
      - Sign-off's placement check gives the routed utilization.
+   * - P14
+     - The list of the top's gates was open, and one gate a register-file pair
+       would lose the other half of a pair that is written one half at a time.
+     - documentation
+     - The gates and their enables are listed in the power note. A pair's
+       gate opens on a write of either half or a FORCE step, and the half
+       select stays a data enable.
+     - ``tests/unit/fitter``, ``two_jobs``, ``make lockstep-top``
+     - The fitter's unit bench and every testbench run compare the results of
+       fits that write both halves of every pair.
    * - P15
      - The plan samples a point's bin enable at the first beat of the current
        pass, the interface at the pass that made the surface.

@@ -172,6 +172,7 @@ $(call level_stamps,$(1))/eco: $(call level_results,$(1))/6_final.odb FORCE
 	@python3 $(FLOW_DIR)/scripts/stamp.py $$@ \
 	  --files $$< $(call constraints,$(1)) $(call slow_libs,$(1)) $(call fast_libs,$(1)) $(EXTRACTION_RULES) \
 	    $(FLOW_DIR)/scripts/eco_timing.tcl $(FLOW_DIR)/scripts/extract_corners.tcl $(FLOW_DIR)/scripts/scan_exceptions.tcl \
+	    $(FLOW_DIR)/scripts/port_buffers.tcl \
 	  --results $(call eco_results,$(1)) --clean 6_ --outputs $(call level_dir,$(1))/final.def $(call level_dir,$(1))/final.gds
 
 $(call eco_results,$(1))/6_final.odb: $(call level_stamps,$(1))/eco

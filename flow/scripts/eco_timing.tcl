@@ -27,9 +27,10 @@ report_slack before
 # often costs more hold than the end has, so a move steps one cell of the
 # path faster, alone or with another cell of the path changed to any cell of
 # the list, and the move that costs the least fast hold for each ps of setup
-# is kept. The aim is release 1.0's setup margin of the feedthrough (86 ps).
-# Sizing aims 30 ps past it, since the new route of the wider cells took that
-# back, and leaves each end 10 ps of hold.
+# is kept. The aim is release 1.0's setup margin of the feedthrough (86 ps),
+# so that the rounds go on while a hold repair's delay cell has overshot and
+# its surplus can be turned into setup. Sizing aims 30 ps past it, since the
+# new route of the wider cells took that back, and leaves each end 10 ps of hold.
 set setup_aim 0.09
 set sizing_aim 0.12
 set hold_floor 0.01
@@ -149,6 +150,11 @@ proc touched_nets {before} {
 # ROUNDS
 # Each round sizes on the last extraction, routes the touched nets again and
 # extracts anew, until the aim is met with hold kept or nothing changes.
+# Repair after the tree can take a port's buffer away again, so every round
+# gives each port that reached only cells at the start its buffer back.
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
+set buffered_ports [ports_on_buffers]
+
 remove_fillers
 for {set round 1} {$round <= 3} {incr round} {
   set before [cell_states]
@@ -163,15 +169,10 @@ for {set round 1} {$round <= 3} {incr round} {
 
   # Hold is repaired only where the sizing left it under the floor. Repair also
   # pads ends that meet hold narrowly, and that padding took back the setup just gained.
-  # Delay cells come in steps of 30 to 130 ps at the fast corner, and one of
-  # them overshot the broadcast's hold by 26 ps and took it out of its setup,
-  # so this repair pads with buffers alone.
   if {[worst_slack -min -corner slow] < $hold_floor || [worst_slack -min -corner fast] < $hold_floor} {
-    set delay_cells [get_lib_cells */sg13g2_dlygate*]
-    set_dont_use $delay_cells
     repair_timing -hold -hold_margin $hold_floor
-    unset_dont_use $delay_cells
   }
+  restore_port_buffers $buffered_ports
   detailed_placement
   check_placement -verbose
 

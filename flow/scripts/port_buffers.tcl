@@ -57,7 +57,13 @@ proc restore_port_buffers {ports} {
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {[$core yMin] + int(floor((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / ($row_height * $dbu)) * $row_height * $dbu)}]
+    # A later stage may restore a port again, so a name already taken gets a number.
     set stem "[string map {[ _ ] ""} $name]_port"
+    set number 1
+    while {[$block findInst "${stem}_buffer"] ne "NULL" || [$block findNet "${stem}_net"] ne "NULL"} {
+      set stem "[string map {[ _ ] ""} $name]_port$number"
+      incr number
+    }
     set buffer [odb::dbInst_create $block $master "${stem}_buffer"]
     $buffer setOrient R0
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
