@@ -27,12 +27,11 @@ report_slack before
 # often costs more hold than the end has, so a move steps one cell of the
 # path faster, alone or with another cell of the path changed to any cell of
 # the list, and the move that costs the least fast hold for each ps of setup
-# is kept. The aim is release 1.0's setup margin of the feedthrough (86 ps),
-# so that the rounds go on while a hold repair's delay cell has overshot and
-# its surplus can be turned into setup. Sizing aims 30 ps past it, since the
-# new route of the wider cells took that back, and leaves each end 10 ps of hold.
-set setup_aim 0.09
-set sizing_aim 0.12
+# is kept. Sizing aims 30 ps past the aim of 60 ps, since the new route of
+# the wider cells took that back, and leaves each end 10 ps of hold. A third
+# round aimed at 90 ps took the feedthrough's setup from +0.072 to +0.020 ns.
+set setup_aim 0.06
+set sizing_aim 0.09
 set hold_floor 0.01
 set faster {
   sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
