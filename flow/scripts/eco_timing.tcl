@@ -150,7 +150,9 @@ proc touched_nets {before} {
 # Each round sizes on the last extraction, routes the touched nets again and
 # extracts anew, until the aim is met with hold kept or nothing changes.
 # Repair after the tree can take a port's buffer away again, so every round
-# gives each port that reached only cells at the start its buffer back.
+# gives each port that reached only cells at the start its buffer back. The
+# buffers come back ahead of the sizing, which then sees their delay: in run
+# run4 a buffer restored after the sizing left command_valid 31 ps short.
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 set buffered_ports [ports_on_buffers]
 
@@ -158,6 +160,7 @@ remove_fillers
 for {set round 1} {$round <= 3} {incr round} {
   set before [cell_states]
   global_route -start_incremental
+  restore_port_buffers $buffered_ports
   set resized [size_late_ends]
   puts "eco: round $round, $resized cells resized"
 
@@ -171,6 +174,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[worst_slack -min -corner slow] < $hold_floor || [worst_slack -min -corner fast] < $hold_floor} {
     repair_timing -hold -hold_margin $hold_floor
   }
+  # Repair may have taken a buffer away again since.
   restore_port_buffers $buffered_ports
   detailed_placement
   check_placement -verbose
