@@ -14,10 +14,32 @@ source $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_SCRIPTS)/scan_exceptions.tcl
 
+# The broadcast feedthrough keeps at least release 1.0's setup margin of
+# 86 ps, so its ends get an aim of their own, 30 ps past the 90 ps wanted, as
+# for the other ends below.
+set feedthrough_ends [get_ports -quiet broadcast_out*]
+set feedthrough_aim 0.09
+set feedthrough_sizing_aim 0.12
+
+proc ends_slack {ends delay corner} {
+  if {[llength $ends] == 0} {
+    return 1e3
+  }
+  set path [find_timing_paths -to $ends -path_delay $delay -corner $corner]
+  if {[llength $path] == 0} {
+    return 1e3
+  }
+  return [get_property $path slack]
+}
+
 proc report_slack {label} {
   puts [format "eco %s: setup WNS %.3f ns, TNS %.2f ns at slow, hold WNS %.3f ns at slow, %.3f ns at fast" $label \
     [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
     [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+  if {[llength $::feedthrough_ends]} {
+    puts [format "eco %s: broadcast feedthrough setup %.3f ns at slow, hold %.3f ns at fast" $label \
+      [ends_slack $::feedthrough_ends max slow] [ends_slack $::feedthrough_ends min fast]]
+  }
 }
 report_slack before
 
@@ -33,6 +55,7 @@ report_slack before
 set setup_aim 0.06
 set sizing_aim 0.09
 set hold_floor 0.01
+
 set faster {
   sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
   sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
@@ -57,8 +80,12 @@ proc faster_cell {inst} {
 proc size_late_ends {} {
   set block [ord::get_db_block]
   set resized 0
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::sizing_aim -group_path_count 200 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::feedthrough_sizing_aim -group_path_count 200 -endpoint_path_count 1] {
     set end [get_property $path endpoint]
+    set aim [expr {[string match broadcast_out* [get_full_name $end]] ? $::feedthrough_sizing_aim : $::sizing_aim}]
+    if {[get_property $path slack] >= $aim} {
+      continue
+    }
     set cells {}
     foreach point [get_property $path points] {
       set inst [$block findInst [file dirname [get_property [get_property $point pin] full_name]]]
@@ -66,7 +93,7 @@ proc size_late_ends {} {
         lappend cells $inst
       }
     }
-    while {[set setup [end_slack $end max slow]] < $::sizing_aim} {
+    while {[set setup [end_slack $end max slow]] < $aim} {
       set moves {}
       foreach inst $cells {
         set next [faster_cell $inst]
@@ -200,7 +227,8 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   report_slack "round $round routed"
   set hold_kept [expr {[worst_slack -min -corner slow] >= $hold_floor && [worst_slack -min -corner fast] >= $hold_floor}]
-  if {[llength $touched] == 0 || ($hold_kept && [worst_slack -max -corner slow] >= $setup_aim)} {
+  set setup_kept [expr {[worst_slack -max -corner slow] >= $setup_aim && [ends_slack $feedthrough_ends max slow] >= $feedthrough_aim}]
+  if {[llength $touched] == 0 || ($hold_kept && $setup_kept)} {
     break
   }
 }
