@@ -182,7 +182,7 @@ $(call eco_results,$(1))/6_final.odb: $(call level_stamps,$(1))/eco
 	  SLOW_LIBS="$(call slow_libs,$(1))" FAST_LIBS="$(call fast_libs,$(1))" \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	  ECO_RESULTS=$(call eco_results,$(1)) ECO_REPORT_DIR=$(call level_dir,$(1))/reports/ihp-sg13g2/$(1)/eco \
-	  $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/scripts/eco_timing.tcl > $(call level_dir,$(1))/flow_eco.log 2>&1 || \
+	  $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/scripts/eco_timing.tcl > $(call level_dir,$(1))/flow_eco.log 2>&1 || \
 	  { tail -30 $(call level_dir,$(1))/flow_eco.log; exit 1; }
 	@grep -E '^eco ' $(call level_dir,$(1))/flow_eco.log
 	$(call level_make,$(1)) FLOW_VARIANT=eco do-6_report do-gds > $(call level_dir,$(1))/flow_eco_finish.log 2>&1 || \

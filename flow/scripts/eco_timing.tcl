@@ -183,8 +183,9 @@ proc touched_nets {before} {
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 set buffered_ports [ports_on_buffers]
 
+set kept_setup [expr {[llength $feedthrough_ends] ? $feedthrough_aim : $setup_aim}]
 remove_fillers
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   set before [cell_states]
   global_route -start_incremental
   restore_port_buffers $buffered_ports
@@ -196,10 +197,12 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_design -slew_margin 0 -cap_margin 0
   report_slack "round $round resized"
 
-  # Hold is repaired only where the sizing left it under the floor. Repair also
-  # pads ends that meet hold narrowly, and that padding took back the setup just gained.
+  # Hold is repaired only where the sizing left it under the floor. Repair
+  # also pads ends that meet hold narrowly, and that padding took back the
+  # setup just gained, so the repair keeps the setup aim. It aims 10 ps past
+  # the floor, since the new route took up to 10 ps of hold back.
   if {[worst_slack -min -corner slow] < $hold_floor || [worst_slack -min -corner fast] < $hold_floor} {
-    repair_timing -hold -hold_margin $hold_floor
+    repair_timing -hold -hold_margin [expr {$hold_floor + 0.01}] -setup_margin $kept_setup
   }
   # Repair may have taken a buffer away again since.
   restore_port_buffers $buffered_ports
