@@ -190,10 +190,11 @@ lockstep-top:
 
 include mk/review.mk
 include mk/activity.mk
+include mk/extra.mk
 
 # CI
 # Each step runs on its own, so one failure leaves the others to report.
-CI_STEPS = design-lists review-table xcheck latency bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
+CI_STEPS = design-lists review-table check-extra-cases xcheck latency bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
            floorplan-correlator equiv-placed-correlator early-correlator early-refiner
 
 ci:
@@ -213,7 +214,7 @@ ci:
 # target fails at the end if any step did. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = "$(MAKE) model-cases design-lists review-table xcheck latency units" \
+SIGNOFF_STEPS = "$(MAKE) model-cases check-extra-cases design-lists review-table xcheck latency units" \
   "$(MAKE) synth-correlator equiv-correlator final-correlator abstract-correlator" \
   "$(MAKE) place-correlator floorplan-correlator equiv-placed-correlator early-correlator scan-correlator" \
   "$(SIGNOFF) run signoff/correlator.toml $(SIGNOFF_ARGS)" \
