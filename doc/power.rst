@@ -101,8 +101,8 @@ F   one NCO accumulator with held lane offsets in place     correlator  1.2 mW  
 G   operand isolation of idle datapaths                     both        small      not made: the sample path is
                                                                                    busy in 98.7% of cycles and the
                                                                                    fitter's logic draws 1.7 mW
-H   a clock tree with smaller leaf drivers                  both        to be      see the results
-                                                                        judged
+H   a clock tree with smaller leaf drivers                  both        to be      not tried: the clock tree fell
+                                                                        judged     with the gates (see Results)
 === ======================================================= =========== ========== ================================
 
 A and B were the first proposals, from the kit's SRAM tables, which give a
@@ -180,3 +180,27 @@ every cycle. During development a lockstep bench of the correlator alone
 compared every port with release 1.1's correlator over 40,000 frames with
 random configuration nibbles, sweeps, ring writes and resets, and found no
 difference; that bench is not part of the repository.
+
+Results
+-------
+
+The whole run run5 (runs/release-2.0.rst) built both levels from these
+sources:
+
+======================= ============ ============ =============== ===============
+class, mW               correlator   correlator   top's own       top's own
+                        folded-1     run5         folded-1        run5
+======================= ============ ============ =============== ===============
+clock tree              4.42         2.67         11.19           4.42
+flops                   12.51        6.66         22.59           7.19
+combinational           5.13         4.60         1.68            1.71
+SRAMs                   0.75         0.75         1.62            1.62
+whole level             22.81        14.68        37.09           14.95
+======================= ============ ============ =============== ===============
+
+The refiner with its four correlators draws 73.66 mW, against 128.33 mW
+before and the goal of 110.0 mW. The correlator's taps still take 4.43 mW of
+flops, since their accumulators load on every valid beat, and the top's
+own clock tree keeps 4.26 mW, which was not broken down further. Neither the SRAM schedule (A, B) nor the return bus (D) was changed,
+so the macros draw what they drew before.
+

@@ -31,6 +31,10 @@ refiner-4       refiner      35,529  --      55.8%  +0.82     0.00      +0.06   
 refiner-5       refiner      36,210  636,312 54.1%  +0.413    0.00      +0.067    0         0       whole run: chain ends, lanes, first hop
 exponent-1      refiner      36,327  638,455 --     +0.414    0.00      +0.067    0         0       ECO of release 1.1: frozen list wrong
 exponent-2      refiner      36,327  638,455 --     +0.414    0.00      +0.067    0         0       ECO of release 1.1: signed off
+folded-1        correlator   --      --      --     +0.086    0.00      +0.010    --        --      release 2.0: 1.1 folded, rebuilt
+folded-1        refiner      --      --      --     +0.210    0.00      +0.085    --        --      release 2.0: 1.1 folded, rebuilt
+run5-corr       correlator   20,422  327,623 51.7%  +0.099    0.00      +0.014    --        0       release 2.0: gates, ECO window aim
+run5-top        refiner      35,194  630,139 54.1%  +0.405    0.00      +0.052    --        0       release 2.0: port buffers first
 =============== ============ ======= ======= ====== ========= ========= ========= ========= ======= ======================================
 
 Utilization is (cells + macros) / core as the floorplan check computes it,
@@ -53,6 +57,13 @@ refiner-5's database, in two whole runs from a clean checkout
 ECO adds and the 16 that it removes. Release 1.1 stays at commit 3bb562e,
 which holds that ECO; later commits fold its change into the sources and
 build both levels again.
+
+Folded-1 and run5 are whole runs of ``make signoff`` from a clean checkout
+for release 2.0, at commits a4c8664 and e40ffbc; their figures are
+sign-off's. Runs run3 and run4 between them are described in
+runs/release-2.0.rst, with folded-1's cells and utilization, which were
+counted there by sign-off rather than by the floorplan check. Their overflow
+was not read.
 
 Sign-off runs are recorded in ``signoff-correlator-1`` to ``-3``,
 ``signoff-refiner-1``, the whole run ``signoff-2`` and ``release-1.0``, flat

@@ -1,32 +1,32 @@
 name,figure,value
 correlator,bench_epoch_cycles,132826
-correlator,cell_area_um2,327519
+correlator,cell_area_um2,327623
 correlator,core_area_um2,883293
 correlator,die_area_um2,895762
 correlator,excepted_endpoints,949
 correlator,exceptions,20
-correlator,hold_slack_ns,0.011895
-correlator,max_delays_ns,100.209
+correlator,hold_slack_ns,0.013545
+correlator,max_delays_ns,100.213
 correlator,period_ns,7.5
-correlator,power_mw,14.6745
-correlator,setup_slack_ns,0.072519
+correlator,power_mw,14.6772
+correlator,setup_slack_ns,0.098651
 correlator,synth_cells,17757
 correlator,timed_endpoints,10864
-correlator,wire_length_um,1.09556e+06
+correlator,wire_length_um,1.09574e+06
 refiner,bench_epoch_cycles,132826
-refiner,cell_area_um2,640004
+refiner,cell_area_um2,630139
 refiner,core_area_um2,5.55661e+06
 refiner,die_area_um2,5.60419e+06
 refiner,excepted_endpoints,2199
 refiner,exceptions,19
-refiner,hold_slack_ns,0.078411
+refiner,hold_slack_ns,0.051632
 refiner,max_delays_ns,47.5
 refiner,period_ns,7.5
-refiner,power_mw,74.6209
-refiner,setup_slack_ns,-0.030735
-refiner,synth_cells,26950
+refiner,power_mw,73.6559
+refiner,setup_slack_ns,0.405262
+refiner,synth_cells,26894
 refiner,timed_endpoints,26280
-refiner,wire_length_um,2.55414e+06
+refiner,wire_length_um,2.56468e+06
 refiner_exponent,bench_epoch_cycles,132826
 refiner_exponent,cell_area_um2,638455
 refiner_exponent,core_area_um2,5.55661e+06
