@@ -157,4 +157,6 @@ What failed or went unchecked
 - Candidate H of the power note (smaller leaf drivers in the clock tree) was
   not tried: the tree is the flow's, and its power fell with the gates.
 - The cause of run4's flat timing misses was not read (see above).
-- CI was run after this record (see the README).
+- CI (``.ci/run`` in a fresh clone of commit 92710a3, which adds this
+  record to e40ffbc, with an empty HOME) passed 14 of 14 steps in 336 s of
+  steps. ``make lockstep-top`` passed at the same commit.
