@@ -9,7 +9,7 @@ include tools/sim.mk
 -include flow/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff bench early flat-timing ir-total model-cases design-lists floorplan-correlator equiv-placed-correlator FORCE \
+.PHONY: all ci signoff bench early flat-timing ir-total model-cases check-cases design-lists floorplan-correlator equiv-placed-correlator FORCE \
         $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
         $(addprefix bench-,$(LEVELS))
 .PHONY: checks xcheck latency units capture-flops
@@ -60,6 +60,11 @@ equiv-refiner: equiv-%: $(BUILD)/%/synth.v
 # MODEL AND BENCH
 model-cases:
 	python3 -m model.cases
+
+# Every case under tests/cases/ compared with the model, and the corners that a
+# case was written for checked on the model
+check-cases:
+	python3 -m model.cases --check
 
 bench: $(addprefix bench-,$(LEVELS))
 
@@ -188,13 +193,21 @@ lockstep-top:
 	git archive $(LOCKSTEP_RELEASE) rtl | tar -x -C $(BUILD)/lockstep
 	REF_RTL=$(abspath $(BUILD)/lockstep/rtl) UNIT_BUILD=$(abspath $(BUILD)/lockstep/run) bash tests/unit/top_match/run.sh
 
+# The locked testbench on release 1.1's function, for the runs in REFERENCE_RUNS
+# (default: every run of the bench)
+REFERENCE_RUNS ?=
+.PHONY: bench-reference
+bench-reference:
+	rm -rf $(BUILD)/reference && mkdir -p $(BUILD)/reference
+	git archive $(LOCKSTEP_RELEASE) rtl designs/refiner.json | tar -x -C $(BUILD)/reference
+	REF_TREE=$(abspath $(BUILD)/reference) RUNS="$(REFERENCE_RUNS)" bash scripts/reference_bench.sh
+
 include mk/review.mk
 include mk/activity.mk
-include mk/extra.mk
 
 # CI
 # Each step runs on its own, so one failure leaves the others to report.
-CI_STEPS = design-lists review-table check-extra-cases xcheck latency bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
+CI_STEPS = design-lists review-table check-cases xcheck latency bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
            floorplan-correlator equiv-placed-correlator early-correlator early-refiner
 
 ci:
@@ -214,7 +227,7 @@ ci:
 # target fails at the end if any step did. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = "$(MAKE) model-cases check-extra-cases design-lists review-table xcheck latency units" \
+SIGNOFF_STEPS = "$(MAKE) check-cases design-lists review-table xcheck latency units" \
   "$(MAKE) synth-correlator equiv-correlator final-correlator abstract-correlator" \
   "$(MAKE) place-correlator floorplan-correlator equiv-placed-correlator early-correlator scan-correlator" \
   "$(SIGNOFF) run signoff/correlator.toml $(SIGNOFF_ARGS)" \

@@ -44,7 +44,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=single", "+test=reset_clk", "+test=reset_ring", "+test=backpressure",
-                 "+test=scheduler", "+test=ring", "+test=multipath", "+test=two_jobs", "+test=bins", "+test=fit_off"]
+                 "+test=scheduler", "+test=ring", "+test=multipath", "+test=two_jobs", "+test=bins", "+test=fit_off",
+                 "+test=fit_limits"]
   },
   "spec": "doc/plan.rst",
   "model": "model/refiner.py",

@@ -133,6 +133,10 @@ two_jobs        a strong and a weak job back to back, different PRN and Doppler
 bins            bin 2 disabled for the third and fourth fits of a six-pass job, each
                 change reaching the clk domain 100 to 260 cycles into a fit
 fit_off         the fitter disabled, one command with the chip field at 1,023
+fit_limits      a weak satellite on channels 0 to 7, whose fits all have block exponent 0,
+                and a satellite with an antiphase echo on channels 8 and 9, whose fitted
+                amplitudes round onto the limits of their 12 bits; the writer checks
+                both corners on the model (``fit_limits_corners``)
 =============== ============================================================================
 
 The second round of ``backpressure`` needs all 16 queue entries, so its commands wait
@@ -178,8 +182,8 @@ every run with a fit failed in this way.
 The fitter's passes also read entries outside 64 to 192 and mask those taps.
 Only the x operand of a lane is masked, so in the four-state simulator an
 unloaded entry (X) still turns the sum to X, and the runs fail there. Two-state
-simulation is not affected. All 11 runs pass in Verilator with the memories
-filled with ones or with random words.
+simulation is not affected. The first 11 runs passed in Verilator with the
+memories filled with ones or with random words; ``fit_limits`` was not run so.
 
 Assumptions
 -----------
@@ -200,7 +204,11 @@ Use
 ---
 
 ``python3 -m model.cases`` writes every folder under ``tests/cases/`` in about
-15 seconds, and ``python3 -m model.cases --check`` recomputes them and exits
-with 1 on any difference, missing or extra file, or surface mismatch. Both take
-run names to limit the work. ``model.cases.pass_records(name)`` returns the
+8 seconds, and ``python3 -m model.cases --check`` (``make check-cases``)
+recomputes them and exits with 1 on any difference, missing or extra file, or
+surface mismatch. Both fail when ``fit_limits`` misses one of its corners. Both
+take run names to limit the work. A changed word in
+``tests/cases/fit_limits/results.txt`` made ``--check`` print ``differs`` and
+exit with 1, and a command error of 0.199 in place of 0.198 for channel 8 made
+the writer stop with ``fit_limits misses its corner``. ``model.cases.pass_records(name)`` returns the
 surface, fitter inputs, CONTROL and fit outputs of every pass of a run.

@@ -48,7 +48,7 @@ the next cycle. Inputs change only just after a rising edge of their clock.
 Runs
 ----
 
-There are 11 runs. The model chooses the stimulus of each, and the table gives
+There are 12 runs. The model chooses the stimulus of each, and the table gives
 what each one is meant to cover.
 
 ================ ======================================================================
@@ -76,13 +76,17 @@ run              covers
                  change arriving while a fit runs
 ``fit_off``      the shape tables loaded and two fits run, then the fitter disabled
                  before both jobs' last fits (fitted flag 0, exponent 0)
+``fit_limits``   fits with block exponent 0, which read the surface words down to their
+                 least significant bit, and fitted amplitudes that round onto the limits
+                 of their 12 bits (see below)
 ================ ======================================================================
 
 At 7.5 ns the real sample rate (8.192 MS/s, one beat in 976.6 ns) is one beat every
 130.2 cycles, so ``pace 130`` is the nearest pace.
 
-The 11 runs take about 990,000 ``clk`` cycles together, from 32,000 for ``single`` to
-219,000 for ``workload``, which is about 22 s in Verilator.
+The 12 runs take about 1,080,000 ``clk`` cycles together, from 32,000 for ``single`` to
+219,000 for ``workload``. In the sign-off's bench check they took 20.5 s of
+Verilator time together (``fit_limits`` 1.4 s), within the bench's 40 s.
 
 Case format
 -----------
@@ -253,49 +257,68 @@ stall can hold a job in idle passes for up to two frames after it ends. On expir
 the run prints the event it was in, the beats taken and the words and frames
 received.
 
-Extra cases
------------
+The fit_limits run
+------------------
 
-Two more cases run on this testbench as the extra bench of
-``signoff/refiner.toml``. The testbench and ``tests/cases/`` are locked for
-release 2.0, so the cases live in ``tests/extra/cases/<name>/`` and are read
-through ``+cases=tests/extra/cases/``. They have the format above, and
-``tests/extra/cases.py`` writes them from the model (``make extra-cases``, or
-``EXTRA_CASES_ARGS=--check`` to compare). The sign-off counts the extra bench for
-its mutant and coverage checks, but not at a release.
+``fit_limits`` streams one block with two satellites and runs ten one-pass jobs on
+it. ``model/cases.py`` writes it like every other run (``fit_limits()`` there).
 
-============ ======================================================================
-run          covers
-============ ======================================================================
-``weak``     eight jobs of one pass on a satellite so weak that every surface word
-             stays within 11 bits, so each fit has block exponent 0 and reads the
-             surface words down to their least significant bit. The signal lies in
-             bin 0 or 1.
-``rounding`` an echo in antiphase 0.4 chip behind the direct path, which gives
-             fitted amplitudes larger than the surface. Channel 5's ``a1_re`` lies
-             between 2047.5 and 2048 before rounding and saturates to 2047 only
-             because it rounds up. Channel 6's ``a2_re`` lies between -2048.5 and
-             -2048 and rounds up onto -2048 without saturating.
-============ ======================================================================
+- Channels 0 to 7 follow a satellite so weak that every surface word stays within
+  11 bits, so each of their fits has block exponent 0 and reads the surface words
+  down to their least significant bit. The signal lies in bin 0 or 1.
+- Channels 8 and 9 follow a satellite with an echo in antiphase 0.4 chip behind
+  the direct path, which gives fitted amplitudes larger than the surface.
+  Channel 8's ``a1_re`` lies between 2047.5 and 2048 before rounding and
+  saturates to 2047 only because it rounds up. Channel 9's ``a2_re`` lies between
+  -2048.5 and -2048 and rounds up onto -2048 without saturating.
 
-No locked case reaches either corner. Every fitted pass of the locked cases has
-an exponent of 1 or more, and none of their amplitudes saturates or rounds onto
-a limit. The carrier phase and the command errors of ``rounding`` were tuned on
-the model, and a small change of the model can move the amplitudes off their
-corners. The generator therefore checks on the model that every fit of ``weak``
-has exponent 0 and that both amplitudes of ``rounding`` still reach their
-corners, and fails otherwise. Both cases stream their block at pace 220 while
-the shape tables load, as the locked cases do, and together they take about
-170,000 ``clk`` cycles, or about 3 s in Verilator.
+No other run reaches either corner. Every fitted pass of the other runs has an
+exponent of 1 or more, and none of their amplitudes saturates or rounds onto a
+limit. The command errors of channels 8 and 9 were chosen on the model, and a
+small change of the model or the signal can move the amplitudes off their
+corners. ``python3 -m model.cases`` therefore checks on the model, when it writes
+the case and with ``--check``, that every fit of channels 0 to 7 has exponent 0
+and that both amplitudes still reach their corners, and fails otherwise
+(``fit_limits_corners()``).
 
-In the mutant check, ``weak`` catches bit 0 of a surface read register stuck
-at 1, and ``rounding`` catches the inverted rounding term of the 12-bit overflow
-test in ``fitter_rounder.sv``. Three survivors of the same draw stay.
-``ring_out_valid`` never reset stays 1 from the assertion of ``ring_rst_n`` to the
-next ``ring_clk`` edge, but the ring monitor reads ``ring_out`` only while
-``ring_rst_n`` is high, so no case can show it. The other two change no port and
-are listed below (``enable_sync.stage_first`` never reset, and bit 0 of
-``correction_q`` stuck at 0).
+The run streams its block at pace 220 while the shape tables load, as the other
+runs do, and takes about 90,000 ``clk`` cycles.
+
+The locked testbench passes ``fit_limits`` on the RTL of commit aa2e2db, the
+sources of release 1.1 with its patch folded in (``make bench-reference``, which
+runs ``scripts/reference_bench.sh``), so the run tests release 1.1's function
+and not only the present implementation.
+
+Survivors of the top's mutant check
+-----------------------------------
+
+With ``fit_limits`` the sign-off's mutant check of the top (its own draw of 30
+mutants over all modules and 20 in control logic) leaves four survivors.
+``fit_limits`` catches two mutants that the other 11 runs miss: bit 0 of a surface
+read register stuck at 1 (channels 0 to 7) and the inverted rounding term of the
+12-bit overflow test in ``fitter_rounder.sv`` (channels 8 and 9).
+
+- All, 0: ``surface_control.sv`` line 248, bit 0 of ``correction_q`` stuck at 0
+  (``u_correlator_3``). Every sample level and every wiped-off product is odd, so
+  each window sum of 512 of them is even and the bit is always 0. This rests on an
+  argument, not a proof.
+- All, 22: ``sync_bit.sv`` line 13, ``enable_sync.stage_first`` never reset
+  (``u_correlator_3``). The first stage follows the bin enable in reset too, so it
+  differs only in the first cycle after the reset, 8 cycles before any first beat.
+  This rests on an argument and on a scratch probe that saw no port change, not on
+  a proof.
+- All, 23: ``refiner.sv`` line 590, ``ring_out_valid`` never reset. It stays 1 from
+  the assertion of ``ring_rst_n`` to the next ``ring_clk`` edge, but the ring
+  monitor reads ``ring_out`` only while ``ring_rst_n`` is high, so no case can show
+  it. This is a weakness of the testbench: the port does change.
+- Control, 102: ``correlator.sv`` line 204, ``nibble == 5'(2 + k)`` stuck at 1 for
+  nibble 3 (``u_correlator_0``). The carrier bits 7:4 then take the nibble of frame
+  cycle 991, which is 0 like the right value. This rests on an argument, not a
+  proof.
+
+Survivor 23 is a real difference at a port that the locked testbench does not
+read: its ring monitor should also check ``ring_out_valid`` while ``ring_rst_n``
+is low. It is kept for the next change of the testbench.
 
 Mutants that no port test can catch
 -----------------------------------

@@ -9,15 +9,6 @@ synth = "build/refiner/synth.v"
 def = "build/refiner/final.def"
 gds = "build/refiner/final.gds"
 
-# EXTRA BENCH
-# The locked testbench on cases that tests/cases/ cannot take in release 2.0: a surface
-# with block exponent 0, and fitted amplitudes that round onto a limit of their 12 bits.
-# It counts for the mutants and coverage, and not at a release.
-[[extra_bench]]
-top = "refiner_tb"
-files = ["tb/refiner_tb.sv"]
-plusargs = ["+cases=tests/extra/cases/ +test=weak", "+cases=tests/extra/cases/ +test=rounding"]
-
 # MODES
 [[mode]]
 name = "func"
