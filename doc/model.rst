@@ -53,8 +53,8 @@ enables, CONTROL, PIVOT and shape tables in force at that moment. Its update is
 used by the decision for the job's next pass.
 
 The exact cycle of many steps is the design's choice, so the model only
-estimates them. We therefore run every case under four timing variants and
-require identical expected files from all of them:
+estimates them. Every case therefore runs under four timing variants, and
+the expected files of all of them must be identical:
 
 ======================== ============================================= ===================================
 quantity                 range                                         why it varies
@@ -176,7 +176,7 @@ The model treats the other entries as unknown. Each variant starts with its own
 random word in every entry of both tables, and the load then writes entries 64
 to 192 through the model's ring. A fit that read any other entry would see
 different words under different variants, and the case would fail as
-depending on timing. We left entry 64, and then entry 192, out of the load, and
+depending on timing. With entry 64, and then entry 192, left out of the load,
 every run with a fit failed in this way.
 
 The fitter's passes also read entries outside 64 to 192 and mask those taps.

@@ -1,5 +1,130 @@
-Release 2.0: power recovery, run run5
-=====================================
+Release 2.0: power recovery, runs run5 and run6
+===============================================
+
+Release 2.0 is signed off at commit 46a6327, by the whole run run6 and the
+release runs on its databases. Run5 (commit e40ffbc) built the same layouts
+and failed only the top's release mutant check; commit 46a6327 adds the
+twelfth testbench run ``fit_limits`` and changes nothing in the RTL,
+constraints or flow.
+
+Run6
+----
+
+``make signoff`` ran in a fresh clone of commit 46a6327 with an empty build
+folder, in 1,800 s of steps (``build/signoff_steps.txt``). The bench's figures did not move, so the run had no
+``--record`` and the record check ran against ``runs/signoff.csv`` of run5.
+The verdict lines::
+
+    SIGNOFF PASS correlator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS refiner: 31 passed; not applicable: frozen, rebuilt, faults
+    0 sign-off steps failed
+
+The release runs took the same databases, each with its own folder::
+
+    signoff run signoff/correlator.toml --release --out build/signoff/release-correlator
+    PASS  mutants      2 of 2 items passed, 254 s
+    SIGNOFF PASS correlator: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    signoff run signoff/refiner.toml --release --out build/signoff/release-refiner
+    PASS  mutants      2 of 2 items passed, 422 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS refiner: 31 passed; not applicable: frozen, rebuilt, faults
+
+Mutant scores at the release runs:
+
+========== ===================================== ===================================
+level      all modules (bar 85%)                 control logic (bar 70%)
+========== ===================================== ===================================
+correlator 26 of 30, 86.7% (1 set aside)         20 of 20, 100% (1 set aside)
+top        27 of 30, 90.0% (3 proved equivalent, 19 of 20, 95.0%
+           1 set aside)
+========== ===================================== ===================================
+
+The top's score was 25 of 30 in run5. ``fit_limits`` catches the inverted
+rounding term of the 12-bit overflow test in ``fitter_rounder.sv`` (mutant
+11) and bit 0 of a surface read register stuck at 1 (mutant 28). The
+survivors, with where each survives and on what basis, are listed in the
+Yakima-CORR testbench document, section "Survivors of the top's mutant
+check": bit 0 of ``correction_q`` stuck at 0 (0, argument),
+``enable_sync.stage_first`` never reset (22, argument and a probe),
+``ring_out_valid`` never reset (23, a weakness of the locked testbench, which
+does not read the ring port while ``ring_rst_n`` is low) and a carrier nibble
+select stuck at 1 (control 102, argument). The RTL was not changed.
+
+``signoff run --release --only mutants`` is refused by the command ("a
+release runs every check: drop --only"), so the score was first read with
+``signoff run signoff/refiner.toml --only mutants`` on the working tree
+without the extra bench (27 of 30 and 19 of 20, the same draw), and then by
+the whole release run above.
+
+Run6's checks of its own, in the same run: the scan shift test, the
+four-state reset check and the latency probes (``make units`` and the first
+sign-off step), flat timing with the partition budgets at all four
+positions (8 of 8, runs/flat-3.rst), the capture flops, and the summed IR
+drop (0.165% against 3%). ``make handoff check-handoff`` on run6's databases
+passed 64 checks and failed none; every view equals run5's
+(runs/handoff-3.rst), Liberty, LEF, netlists, SPEF and SDC byte for byte and
+the GDS by KLayout's layout comparison, since only their time stamps differ.
+
+The new run is release 1.1's function
+-------------------------------------
+
+``make bench-reference`` runs the locked testbench on the RTL of commit
+aa2e2db (release 1.1's sources with its patch folded in) with every case of
+this commit::
+
+    pass workload (1.8 s)
+    ...
+    pass fit_off (0.6 s)
+    pass fit_limits (0.6 s)
+    reference bench: 12 passed, 0 failed
+
+With one result word of ``fit_limits`` changed, in a copy of the case read
+through ``+cases=``, the same script failed (``BENCH FAIL result word 4 is
+19d92e472af26e11, expected f9d92e472af26e11``; ``0 passed, 1 failed``).
+``make lockstep-top`` (the top beside aa2e2db's RTL, every port compared in
+every cycle) passed on the 12 cases and four random runs::
+
+    top match: 107065 compares, 0 mismatches      (fit_limits)
+    16 passed, 0 failed
+
+Worst func paths of run6's flat timing
+--------------------------------------
+
+Run4's flat misses were never read. Run6's flat timing (runs/flat-3.rst)
+passes, and its worst func paths are these.
+
+Setup, slow corner, +0.301 ns: inside ``u_correlator_1``, from the
+first-window flag ``surface.dump_first`` through the 24-bit window adder to
+``surface.macro_wdata[23]``::
+
+                                2.169    2.169   clock network delay (propagated)
+         2    0.009    0.086    0.352    2.521 ^ u_correlator_1/surface.dump_first$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+       ...  (the adder's cells)
+         1    0.003    0.065    0.161    8.691 v u_correlator_1/_15627_/Y (sg13g2_xnor2_1)
+                                1.925    9.425   clock network delay (propagated)
+                               -0.225    9.200   clock uncertainty
+                                0.136    9.336   clock reconvergence pessimism
+                               -0.343    8.992   library setup time
+                                         0.301   slack (MET)
+
+Hold, fast corner, +0.052 ns: at the top, from
+``u_sample_writer.even_beat[1]`` through a delay cell to ``A_DIN[1]`` of the
+first sample SRAM::
+
+       0.864    0.864   clock network delay (propagated)
+       0.188    1.052 ^ u_sample_writer.even_beat[1]$_DFFE_PP_/Q (sg13g2_sdfrbpq_1)
+       0.162    1.215 ^ rebuffer7850/X (sg13g2_dlygate4sd1_1)
+       0.074    1.289 ^ hold13489/X (sg13g2_buf_1)
+       0.000    1.289 ^ g_sample_sram[0].u_sram.macro/A_DIN[1] (RM_IHPSG13_1P_256x64_c2_bm_bist)
+       0.857    0.857   clock network delay (propagated)
+       0.050    0.907   clock uncertainty
+      -0.058    0.849   clock reconvergence pessimism
+       0.388    1.237   library hold time
+                0.052   slack (MET)
+
+Run5
+----
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit
 e40ffbc with an empty build folder. The verdict lines::
@@ -18,9 +143,9 @@ The release runs took the same databases, each with its own folder::
             fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
     SIGNOFF FAIL refiner (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
 
-Release 2.0 is therefore not signed off, and the release stays 1.1 at commit
-3bb562e. Every other check of the top's release run passed, the record of
-figures included.
+Every other check of the top's release run passed, the record of figures
+included. Run6 built the same DEF at both levels (equal SHA-256), so the
+figures below, taken from run5, are run6's too.
 
 Before and after
 ----------------
@@ -135,19 +260,21 @@ What was tried
 What failed or went unchecked
 -----------------------------
 
-- The top's release run fails on its mutant check, and on nothing else. At
-  a release the sign-off command counts no extra bench, and the testbench
-  and its cases are locked for release 2.0, so the score is the locked
-  testbench's 25 of 30 (bar 26). The survivors are bit 0 of
-  ``correction_q`` stuck at 0 (survivor 0), the inverted rounding term of
-  ``fitter_rounder.sv`` line 51 (11), ``enable_sync``'s first stage never
-  reset (22), ``ring_out_valid`` never reset (23) and bit 0 of a surface read
-  register stuck at 1 (28). The extra bench catches 11 and 28. Survivor 0
-  changes no output, since every window sum of odd products is even.
-  Survivor 22 changed no port in a scratch probe, which is not a proof.
-  Survivor 23 differs only while ``ring_rst_n`` is low, when the testbench's
-  ring monitor does not read the port, so only a change of the locked
-  testbench could catch it.
+- Run5's top release run failed on its mutant check, and on nothing else:
+  the locked testbench's 11 runs caught 25 of 30 (bar 26), and the sign-off
+  command counts no extra bench at a release. Commit 46a6327 moved the two
+  extra cases into one run of the design's own bench, ``fit_limits``, which
+  the locked testbench passes on release 1.1's sources, and removed the
+  extra bench. Run6's release run then caught 27 of 30.
+- Four of the top's mutants survive (Yakima-CORR testbench, section
+  "Survivors of the top's mutant check"). Three rest on an argument, one of
+  them also on a scratch probe, and none on a proof. Survivor 23,
+  ``ring_out_valid`` never reset, changes the port while ``ring_rst_n`` is
+  low, where the locked testbench's ring monitor does not read it; it stays
+  listed for the next change of the testbench.
+- The correlator's four survivors (sign-off's notes: ``enable_sync`` and
+  ``clk_reset`` first stages, a read gate's ``test_mode``, and
+  ``carrier_written``) are those of run5; its score, 26 of 30, is unchanged.
 - Both equivalence checks pass, but some compare points rest on 20,000
   random cycles rather than a proof, as the sign-off command notes: 6 of
   8,044 in the correlator (``taps.sum_i``) and 8 of 19,802 at the top
@@ -156,7 +283,13 @@ What failed or went unchecked
   density is not checked.
 - Candidate H of the power note (smaller leaf drivers in the clock tree) was
   not tried: the tree is the flow's, and its power fell with the gates.
-- The cause of run4's flat timing misses was not read (see above).
-- CI (``.ci/run`` in a fresh clone of commit 92710a3, which adds this
-  record to e40ffbc, with an empty HOME) passed 14 of 14 steps in 336 s of
-  steps. ``make lockstep-top`` passed at the same commit.
+- The cause of run4's flat timing misses was not read before its build was
+  lost. Run5 and run6 pass the same check on other layouts; their worst
+  func paths are above.
+- ``fit_limits`` was not run with the memories filled with ones or random
+  words, as the first 11 runs were when the model was written. The
+  sign-off's gate-level check passed it on the synthesised and final
+  netlists from three random starts and from all ones, as every other run.
+- CI (``.ci/run`` in a fresh clone of commit 46a6327, with an empty HOME)
+  passed 14 of 14 steps in 7 min 22 s. ``make lockstep-top`` and ``make
+  bench-reference`` passed on the working tree of that commit.

@@ -63,7 +63,9 @@ for release 2.0, at commits a4c8664 and e40ffbc; their figures are
 sign-off's. Runs run3 and run4 between them are described in
 runs/release-2.0.rst, with folded-1's cells and utilization, which were
 counted there by sign-off rather than by the floorplan check. Their overflow
-was not read.
+was not read. Run6, the whole run that signed release 2.0 off at commit
+46a6327, built the same DEF as run5 at both levels, so it has no rows of
+its own.
 
 Sign-off runs are recorded in ``signoff-correlator-1`` to ``-3``,
 ``signoff-refiner-1``, the whole run ``signoff-2`` and ``release-1.0``, flat
