@@ -94,8 +94,12 @@ $(BUILD)/correlator/placed.v: $(BUILD)/synth/placed-correlator.inputs
 equiv-placed-correlator: $(BUILD)/correlator/placed.v
 	$(MAKE) --no-print-directory equiv-correlator EQUIV_NETLIST=$< SCAN_PORTS=scan_next
 
+# The placed layout against the floorplan, and the routed one against the
+# instance's utilization goal of 56% as well
+ROUTED_UTILIZATION = 55.5 56.5
 floorplan-correlator:
 	python3 scripts/check_floorplan.py correlator
+	python3 scripts/check_floorplan.py correlator --def $(BUILD)/correlator/final.def --utilization $(ROUTED_UTILIZATION)
 
 # Every RTL file must be read by the top, so that a new module is never left
 # out of synthesis, the testbench and the equivalence check.
@@ -208,7 +212,7 @@ include mk/activity.mk
 # CI
 # Each step runs on its own, so one failure leaves the others to report.
 CI_STEPS = design-lists review-table check-cases xcheck latency bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
-           floorplan-correlator equiv-placed-correlator early-correlator early-refiner
+           final-correlator floorplan-correlator equiv-placed-correlator early-correlator early-refiner
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci

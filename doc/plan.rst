@@ -324,8 +324,12 @@ data feedthrough, west edge to east edge        1.20      bound, about 0.8 expec
 forwarded clock, ``clk`` to ``clk_out``         0 to 0.50 never slower than the data
 =============================================== ========= ==================================
 
-The feedthrough crosses about 850 um on Metal3 and Metal5 with repeaters in
-the corridor. The forwarded clock is buffered more strongly along the same
+The feedthrough crosses the instance in about 880 um of wire, mostly on
+Metal5, with repeaters in the corridor (Yakima-CORR bus plan, section "Layers
+and repeaters"). That is 60 um less than in the 779.52 um instance of releases
+1.0 to 2.0. The fastest data feedthrough, a return bit behind one buffer,
+went from 0.328 to 0.297 ns at the slow corner with it. Every budget below holds for either width, because each bounds the whole
+hop and the instance's own repair meets it. The forwarded clock is buffered more strongly along the same
 corridor, so it crosses faster than the data. That order matters for hold:
 the clock of instance ``k`` lags the top by ``k`` clock hops, and the data
 must lag it by at least as much.
@@ -495,40 +499,46 @@ that grid.
 Correlator outline
 ~~~~~~~~~~~~~~~~~~
 
-Synthesis at TAPS = 24 gives 18,600 cells (2,758 flops) with 286,500 um2 of
-standard cells (276,800 um2 of logic, the rest buffers) and two
-RM_IHPSG13_1P_256x48 macros of 596.48 x 118.78 um, 141,700 um2 together. We
-measured the growth of the cell area on a first run in the older, wider outline:
+Release 2.0's netlist at TAPS = 24 has 17,759 cells (2,432 flops) with
+263,700 um2 of standard cells, and two RM_IHPSG13_1P_256x48 macros of
+596.48 x 118.78 um, 141,700 um2 together. From release 3.0 on, the core is sized
+on the cell area of release 2.0's routed instance (run6), which has scan, the
+tree, repair and the antenna cells in it:
 
 ========================= =========== ================
 stage                     cells, um2  over synthesis
 ========================= =========== ================
-synthesis                 286,500     1.00
-placement                 339,700     1.19
-after the tree            348,400     1.22
+synthesis                 263,700     1.00
+routed, release 2.0       327,623     1.24
 ========================= =========== ================
 
-Scan flops account for most of the step to placement (40,000 um2), and the tree
-and its repair for the rest. Allowing a little more for routing, we sized the
-core for 353,000 um2 of cells. At the planned 56% utilization,
-(cells + macros) / core with fill excluded, the core needs 883,400 um2.
+At 56% utilization, (cells + macros) / core with fill excluded, the core needs
+(327,623 + 141,701) / 0.56 = 838,079 um2.
 
 The height is fixed by the top's strip, which is the same height, and by the
 macro rows along the north and south edges. Each macro takes 118.78 um plus a
 10 um back halo and a 40 um halo on its pin edge, so the two rows use 337.6 um
-and leave about 800 um of height for the logic and the pin band. The width
-follows from the area:
+and leave about 800 um of height for the logic and the pin band. We keep that
+height, so the width follows from the area, 838,079 / 1,141.56 = 734.15 um,
+rounded up to whole sites:
 
 ============ ===================== ==========================================
 item         size                  note
 ============ ===================== ==========================================
-core         773.76 x 1,141.56 um  1,612 sites by 302 rows, 883,293 um2
-die          779.52 x 1,149.12 um  core plus 2.88 um (x) and 3.78 um (y)
+core         734.40 x 1,141.56 um  1,530 sites by 302 rows, 838,362 um2
+die          740.16 x 1,149.12 um  core plus 2.88 um (x) and 3.78 um (y),
+                                   850,533 um2
 ============ ===================== ==========================================
 
-With scan stitched, the routed instance came to 350,600 um2 of cells and 55.7%
-utilization. The floorplan snaps the core's lower edge to a whole row, so the
-die margin in y is one row (3.78 um).
+The routed instance must come to 55.5% to 56.5%, which is 323,600 to
+332,000 um2 of cells. The floorplan check measures it on the routed DEF. The
+floorplan snaps the core's lower edge to a whole row, so the die margin in y
+is one row (3.78 um).
+
+Releases 1.0 to 2.0 used a core of 1,612 sites (773.76 um, a die 779.52 um
+wide), sized from the first synthesis with 353,000 um2 of cells expected.
+Release 1.0's routed instance came to 350,600 um2 and 55.7%. Release 2.0's
+power changes took 23,000 um2 of cells out of it, which left 53.1%.
 
 Synthesis buffers don't survive into the layout. Timing-driven global
 placement removes all of them (1,143 in the correlator) and repair rebuilds
@@ -549,6 +559,11 @@ for the address and data wiring that leaves 264 Metal2 pins along 596 um. The
 macro placer's own halo (MACRO_PLACE_HALO) is 10 um, so its soft blockages never
 widen the back keep-out.
 
+Both macros stand at x = 71.70 um, so the core leaves a column of 68.8 um west
+and 69.1 um east of each, of which the side keep-out takes 10 um. In release
+2.0's wider core these columns were 88.5 um, and they held mostly fill, since
+placement gathers the logic around the pin band in the middle.
+
 Pins and corridor
 ~~~~~~~~~~~~~~~~~
 
@@ -557,7 +572,9 @@ macros' keep-outs. An east pin is at exactly the y and on the layer of the west
 pin that it continues (``clk`` and ``clk_out``, ``broadcast_in[i]`` and
 ``broadcast_out[i]``, ``return_out`` slot j + 1 and ``return_in`` slot j, and so
 on), so the feedthroughs are straight east-west wires. ``return_out`` slot 0 and
-``position[1:0]`` have no east partner.
+``position[1:0]`` have no east partner. The pin positions depend only on the
+instance's height, so the 740.16 um instance keeps those of releases 1.0 to
+2.0, and each partner pair is now 740.16 um apart.
 
 A row holds nine tracks of 0.42 um. Pins use tracks 2 to 6 only, alternating
 Metal3, Metal5, Metal3, Metal5, Metal3. Tracks 0, 1, 7 and 8 next to the rails
@@ -633,6 +650,12 @@ VDDARRAY! on the upper two thirds and VSS! over the full height. The Metal5
 straps cross all three and join TopMetal1. The Metal1 rails reach TopMetal1 by
 via stacks. No TopMetal2 is used in the instance.
 
+The TopMetal1 straps alternate between VSS and VDD every 37.8 um and run the
+full core height. In the 740.16 um die their centres are at 16.48 um (VSS)
+to 734.68 um (VDD), 20 straps with ten of each supply, and the last one ends
+4.38 um inside the east edge. The 779.52 um die of releases 1.0 to 2.0 had
+21, the eleventh a VSS strap at 772.48 um. Each strap is a pin of the block.
+
 Signals route on Metal2 to Metal5. Global routing derates Metal2 by 0.65,
 Metal3 by 0.5 and Metal4 and Metal5 by 0.15. Tracks are made at 0.48 um in x and
 0.42 um in y on Metal1 to Metal5, on the cells' own grid.
@@ -649,37 +672,41 @@ clock port is folded into the arcs.
 Top outline
 ~~~~~~~~~~~
 
-The top's strip is at the west end. Its width was derived from the top's
-netlist each time the floorplan ran, and from release 2.0 on it is frozen at
-release 1.0's 1,560.48 um, so that the outline and the pins stay those that
-chip integration has. The floorplan still derives the width that the netlist
-needs, as below, and fails when that is more than the frozen strip. The cells' area in the netlist is grown
+The top's strip is at the west end. Its width is derived from the top's
+netlist each time the floorplan runs, and it is never wider than release 1.0's
+1,560.48 um, the widest that chip integration has been given. The floorplan
+fails when the netlist needs more. The cells' area in the netlist is grown
 by the top's measured factor (1.31, from synthesis to the routed layout, with
 scan, the tree, repair and the antenna cells), the six macros are added, and
 the sum is divided by 56%, which gives the area of the strip, the channels and
-the end strip together. The instances count as neither cells nor core. The
-strip never gets narrower than 1,010.4 um, which holds a 784.48 um sample
-macro with its west halo and about 215 um for the broadcast launch and fitter
-input registers.
+the end strip together. The instances count as neither cells nor core, so the
+strip does not depend on the instance's width. The strip never gets narrower
+than 1,010.4 um, which holds a 784.48 um sample macro with its west halo and
+about 215 um for the broadcast launch and fitter input registers.
 
-The present netlist, 27,349 cells with the reworked fitter, has 485,700 um2 of
-cells and 471,700 um2 of macros, and gives:
+Release 2.0's top netlist (26,904 cells, 481,100 um2 of cells, 471,700 um2 of
+macros) needs 1,555.68 um. The netlist synthesized against the views of the
+740.16 um instance has 27,079 cells and 483,100 um2, because synthesis times
+the broadcast launch against the new views, and needs 1,560.48 um. That is the
+strip from release 3.0 on:
 
 =================== ========= ===============================
 item                width um  note
 =================== ========= ===============================
 margin              4.80      10 sites
-strip               1,565.28  3,261 sites
+strip               1,560.48  3,251 sites
 channel             30.24     63 sites, one before each instance
-correlator          779.52    four times, all R0
+correlator          740.16    four times, all R0
 end strip           20.16     ties and loop-backs
 margin              4.80
-total               4,834.08
+total               4,671.84
 =================== ========= ===============================
 
 The instance is 1,149.12 um high, so the top's core is 305 rows (1,152.90 um)
-and its die 1,160.46 um. The routed top came to 635,700 um2 of cells and 56.0%.
-Release 1.0's netlist needed 1,560.48 um, which is the frozen strip.
+and its die 1,160.46 um, 5,421,483 um2. The instances' lower left corners are
+at x = 1,595.52, 2,365.92, 3,136.32 and 3,906.72 um and y = 3.78 um, each
+770.40 um from the next. Releases 1.0 to 2.0 had a die of 4,829.28 um with the
+779.52 um instance, at 1,595.52, 2,405.28, 3,215.04 and 4,024.80 um.
 
 Strip rows
 ~~~~~~~~~~
@@ -703,16 +730,23 @@ The top has its own Metal1 rails, TopMetal1 straps as in the instance, and
 Metal5 straps over its six macros. TopMetal2 straps (5 um wide, 75.6 um pitch)
 run along the whole outline and are the top's supply pins. Over the instances
 the top adds no straps of its own. The instances' TopMetal1 straps are joined to
-TopMetal2 by vias only.
+TopMetal2 by vias only. TopMetal1 runs north-south and TopMetal2 east-west, so
+each of an instance's ten straps of a supply crosses all 15 TopMetal2 straps of
+that supply wherever the instance stands, which gives 150 via arrays a supply
+in every instance (165 on VSS with the 21 straps of releases 1.0 to 2.0). The
+floorplan check fails an instance that has none on either supply.
 
 The top's signals route on Metal2 to Metal5 in the strip, the channels and the
 end strip. Routing blockages on Metal1 to Metal5 cover each instance, so no top
 wire crosses one.
 
-Which TopMetal1 straps fall into the end strip depends on the strip's width,
-and so on the netlist. The grid adds a strap of each supply at the core's east
-edge where the pitch leaves none, and the floorplan check fails any stretch of
-Metal1 rail that has no via stack up to the straps. The uncovered Metal1 VSS
+Which TopMetal1 straps fall into the channels and the end strip depends on the
+strip's width, and so on the netlist. The grid adds a strap of each supply at
+the core's east edge where the pitch leaves none. At the 4,671.84 um die the
+first channel holds a VDD strap, each of the other three channels a pair of
+both supplies 13 to 18 um from the next instance's west edge, and the end
+strip a pair at 4,657.22 um (VDD) and 4,661.78 um (VSS). The floorplan check
+fails any stretch of Metal1 rail that has no via stack up to the straps. The uncovered Metal1 VSS
 channel at the east end, reported once with the views from the tree, has not
 come back with the routed views, neither at the present strip width nor at
 the 1,650.24 um of that run.

@@ -44,6 +44,7 @@ def read_lef(paths):
     for path in paths:
         name = None
         pin = None
+        layer = None
         for line in Path(path).read_text(errors="replace").splitlines():
             words = line.split()
             if not words:
@@ -59,13 +60,16 @@ def read_lef(paths):
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = words[1]
-                masters[name]["pins"][pin] = {"use": "SIGNAL", "direction": "INPUT", "rects": []}
+                masters[name]["pins"][pin] = {"use": "SIGNAL", "direction": "INPUT", "rects": [], "layers": []}
             elif words[0] == "USE" and pin is not None:
                 masters[name]["pins"][pin]["use"] = words[1]
             elif words[0] == "DIRECTION" and pin is not None:
                 masters[name]["pins"][pin]["direction"] = words[1]
             elif words[0] == "RECT" and pin is not None:
                 masters[name]["pins"][pin]["rects"].append(tuple(float(v) for v in words[1:5]))
+                masters[name]["pins"][pin]["layers"].append(layer)
+            elif words[0] == "LAYER" and pin is not None:
+                layer = words[1]
             elif words[0] == "END" and len(words) > 1:
                 if words[1] == pin:
                     pin = None
@@ -132,6 +136,8 @@ def read_def(path):
             ends = sorted((int(x1), int(x1 if x2 == "*" else x2)))
             rails.append((ends[0], ends[1], int(y)))
         design["rails"][body.split()[0]] = rails
+        design.setdefault("top_straps", {})[body.split()[0]] = sorted({int(y) for y in re.findall(
+            r"(?:ROUTED|NEW) TopMetal2 \d+ \+ SHAPE STRIPE \( -?\d+ (-?\d+) \) \( \S+ \1 \)", body)})
     return design
 
 
@@ -476,6 +482,9 @@ def check_rails(design, report):
                  f"{count} rail stretches, {len(open_rails)} without a via stack {open_rails[:3]}")
 
 
+WIDEST_CHANNEL = 40.0
+
+
 def check_refiner(design, masters, settings, blocks, report):
     units = design["units"]
     instances = sorted((n, c) for n, c in blocks.items() if c["master"] == "correlator")
@@ -490,7 +499,8 @@ def check_refiner(design, masters, settings, blocks, report):
     report.check("instance order", order, "u_correlator_0 nearest the strip, then eastwards")
     channel = float(settings.get("INSTANCE_CHANNEL", "30"))
     gaps = [(boxes[i + 1][0] - boxes[i][2]) / units for i in range(3)]
-    report.check("channels", all(abs(g - channel) < 0.5 for g in gaps), f"{gaps} um, planned {channel:g}")
+    report.check("channels", all(abs(g - channel) < 0.5 and g <= WIDEST_CHANNEL for g in gaps),
+                 f"{gaps} um, planned {channel:g}, at most {WIDEST_CHANNEL:g}")
     rows = {box[1] for box in boxes}
     report.check("one row", len(rows) == 1, f"bottom edges {sorted(r / units for r in rows)}")
 
@@ -502,15 +512,24 @@ def check_refiner(design, masters, settings, blocks, report):
                 uncovered.append(f"{name} {layer}")
     report.check("routing blockages over instances", not uncovered, f"{len(uncovered)} uncovered {uncovered[:3]}")
 
-    # TopMetal1 to TopMetal2 vias (the grid's via6_7 arrays) over each instance, on both supplies.
+    # TopMetal1 to TopMetal2 vias (the grid's via6_7 arrays) over each instance, on both supplies:
+    # one at every crossing of an instance strap with a top strap of the same supply.
     unjoined = []
+    counts = []
+    master = masters[instances[0][1]["master"]]
     for (name, _), box in zip(instances, boxes):
         for net in ("VDD", "VSS"):
-            vias = [v for v in design["special_vias"].get(net, []) if v[2].startswith("via6_7")
-                    and box[0] <= v[0] <= box[2] and box[1] <= v[1] <= box[3]]
-            if not vias:
-                unjoined.append(f"{name} {net}")
-    report.check("instance supplies joined", not unjoined, f"{len(unjoined)} without TopMetal2 vias {unjoined[:3]}")
+            pin = master["pins"].get(net, {"rects": [], "layers": []})
+            straps = sum(1 for layer in pin["layers"] if layer == "TopMetal1")
+            rows = [y for y in design.get("top_straps", {}).get(net, []) if box[1] <= y <= box[3]]
+            vias = {(v[0], v[1]) for v in design["special_vias"].get(net, []) if v[2].startswith("via6_7")
+                    and box[0] <= v[0] <= box[2] and box[1] <= v[1] <= box[3]}
+            counts.append(len(vias))
+            if not vias or len(vias) != straps * len(rows):
+                unjoined.append(f"{name} {net}: {len(vias)} of {straps} x {len(rows)}")
+    report.check("instance supplies joined", not unjoined,
+                 f"{min(counts, default=0)} to {max(counts, default=0)} TopMetal2 vias a supply, "
+                 f"{len(unjoined)} short of a via at every crossing {unjoined[:3]}")
 
     die = design["die"]
     stray = [n for n, p in design["pins"].items() if p["use"] not in ("POWER", "GROUND") and
@@ -549,8 +568,9 @@ def read_chains(path):
 
 
 def clock_tracer(design, masters):
-    # Clock roots by DEF connectivity, through buffers and clock gates to a
-    # port. An inverter or any other driver gives no root.
+    # Clock roots by DEF connectivity, through buffers, inverters and clock
+    # gates to a port. The routed tree is built of inverter pairs, so a root
+    # reached through an odd count of inverters is named as inverted.
     nets_of_pin = {}
     for name, net in design["nets"].items():
         for connection in net["connections"]:
@@ -559,25 +579,31 @@ def clock_tracer(design, masters):
 
     def root(net):
         seen = []
+        inversions = 0
         while net not in roots:
-            seen.append(net)
+            seen.append((net, inversions))
             connections = design["nets"][net]["connections"]
             ports = [c[1] for c in connections if c[0] == "PIN"]
             if ports:
-                roots[net] = ports[0]
+                roots[net] = (ports[0], 0)
                 break
             drivers = [c for c in connections if c[0] != "PIN" and
                        masters[design["components"][c[0]]["master"]]["pins"].get(c[1], {}).get("direction") == "OUTPUT"]
             master = design["components"][drivers[0][0]]["master"] if len(drivers) == 1 else ""
-            if re.match(r"sg13g2_(s?lgcp|buf)_", master) and len(seen) < 64:
+            if re.match(r"sg13g2_(s?lgcp|buf|inv)_", master) and len(seen) < 64:
                 pin = "CLK" if "lgcp" in master else "A"
-                net = nets_of_pin.get((drivers[0][0], pin))
-                if net is not None:
+                following = nets_of_pin.get((drivers[0][0], pin))
+                if following is not None:
+                    net = following
+                    inversions += 1 if "_inv_" in master else 0
                     continue
-            roots[net] = f"no port ({master or 'no single driver'})"
-        for visited in seen:
-            roots[visited] = roots[net]
-        return roots[net]
+            roots[net] = (f"no port ({master or 'no single driver'})", 0)
+            break
+        port, beyond = roots[net]
+        total = inversions + beyond
+        for visited, count in seen:
+            roots[visited] = (port, total - count)
+        return port if port.startswith("no port") or total % 2 == 0 else f"{port} inverted"
 
     def clock_of(instance):
         master = design["components"][instance]["master"]

@@ -31,8 +31,8 @@ uncertainty_ns = [0.05, 0.225]
 
 # OUTLINE
 [[goal]]
-figure = "die_area_um2"            # frozen at RTL freeze: 779.52 x 1,149.12 um at 56% utilization
-max = 900000                       # 895,763 um2 and 0.5% for the grid
+figure = "die_area_um2"            # release 3.0: 56% utilization at release 2.0's routed cell area, 740.16 x 1,149.12 um (release 1.0 to 2.0: 779.52 um wide)
+max = 855000                       # 850,533 um2 and 0.5% for the grid
 
 # POWER
 [[goal]]

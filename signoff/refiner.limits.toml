@@ -80,8 +80,8 @@ max = 133333                       # 1 ms at 7.5 ns
 
 # OUTLINE
 [[goal]]
-figure = "die_area_um2"            # frozen at RTL freeze: strip, channels and four instances at 56% in the instance
-max = 5630000                      # 5,601,960 um2 and 0.5% for the grid
+figure = "die_area_um2"            # release 3.0: release 1.0's strip and channels with four 740.16 um instances, 4,671.84 x 1,160.46 um
+max = 5450000                      # 5,421,483 um2 and 0.5% for the grid
 
 # POWER
 [[goal]]

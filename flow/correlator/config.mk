@@ -8,9 +8,9 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_HOME)/build/correlator/synth.v
 export SDC_FILE ?= $(PROJECT_HOME)/constraints/correlator.sdc
 
 # FLOORPLAN
-# 302 rows of 3.78 um by 1,612 sites of 0.48 um, with a margin of 6 sites and one row.
-export DIE_AREA = 0 0 779.52 1149.12
-export CORE_AREA = 2.88 3.78 776.64 1145.34
+# 302 rows of 3.78 um by 1,530 sites of 0.48 um, with a margin of 6 sites and one row.
+export DIE_AREA = 0 0 740.16 1149.12
+export CORE_AREA = 2.88 3.78 737.28 1145.34
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/correlator_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/correlator_macros.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/correlator_pdn.tcl

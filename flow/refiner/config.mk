@@ -27,9 +27,9 @@ export INSTANCE_CHANNEL = 30.24
 export END_STRIP = 20.16
 export CORE_MARGIN_X = 4.80
 
-# The outline is release 1.0's from release 2.0 on, so the strip keeps its
-# width and the netlist must fit it at the same utilization.
-export FROZEN_STRIP = 1560.48
+# The strip is never wider than release 1.0's, whose outline chip
+# integration was given first.
+export WIDEST_STRIP = 1560.48
 -include $(PROJECT_HOME)/build/refiner/outline.mk
 export SHARED_BAND = 120
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/refiner_pins.tcl

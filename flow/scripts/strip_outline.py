@@ -52,7 +52,7 @@ def main():
         end_strip = float(settings["END_STRIP"])
         margin = float(settings["CORE_MARGIN_X"])
         least_strip = float(settings["LEAST_STRIP"])
-        frozen_strip = float(settings["FROZEN_STRIP"]) if settings.get("FROZEN_STRIP") else None
+        widest_strip = float(settings["WIDEST_STRIP"])
     except (KeyError, ValueError) as error:
         print(f"strip_outline: setting {error} missing or not a number in {args.settings}", file=sys.stderr)
         return 1
@@ -97,20 +97,18 @@ def main():
     strip = math.ceil(round(strip / SITE, 6)) * SITE
     needed = strip
 
-    # A frozen outline keeps its strip, and the netlist must still fit it at the set utilization.
-    if frozen_strip is not None:
-        if needed > frozen_strip + 1e-6:
-            print(f"strip_outline: the netlist needs a strip of {needed:.2f} um, over the frozen {frozen_strip:.2f} um",
-                  file=sys.stderr)
-            return 1
-        strip = frozen_strip
+    # The strip never grows past the widest that chip integration has been given.
+    if needed > widest_strip + 1e-6:
+        print(f"strip_outline: the netlist needs a strip of {needed:.2f} um, over the widest {widest_strip:.2f} um",
+              file=sys.stderr)
+        return 1
     core_width = strip + blocks * (channel + block_width) + end_strip
     die_width = core_width + 2 * margin
     die_height = core_height + 2 * ROW
 
     print(f"# Written by flow/scripts/strip_outline.py from {args.netlist}: cells {cells:,.0f} um2, "
           f"macros {macros:,.0f} um2, {block_width} um instances, growth {growth}, utilization {utilization}")
-    print(f"# strip needed {needed:.2f} um" + (f", frozen at {strip:.2f} um" if frozen_strip is not None else ""))
+    print(f"# strip needed {needed:.2f} um, at most {widest_strip:.2f} um")
     print(f"export STRIP_WIDTH = {strip:.2f}")
     print(f"export DIE_AREA = 0 0 {die_width:.2f} {die_height:.2f}")
     print(f"export CORE_AREA = {margin:.2f} {ROW:.2f} {die_width - margin:.2f} {die_height - ROW:.2f}")
