@@ -100,8 +100,8 @@ set setup_uncertainty 0.225
 set hold_uncertainty 0.05
 set periods [dict create clk $period ring_clk 40.0]
 
-# The timer reads a feedthrough's output pin at the next instance's first
-# cell, so a feedthrough's figure holds the channel after it (1.20 + 0.05 ns).
+# A feedthrough's figure holds the channel after it (1.20 + 0.05 ns), so its
+# output is read at the loads outside the instance (see load_times).
 set feedthrough_and_channel 1.25
 
 # group kind clock max min pins
@@ -156,6 +156,23 @@ proc pin_times {name} {
     }
   }
   list [extreme max $late] [extreme min $early] [extreme min $late_required] [extreme max $early_required]
+}
+
+# The timer reads an instance's output pin at its driver, before the wire.
+# The loads of the net outside, the next instance's input or a register of
+# the top, give the arrival after the channel. Antenna diodes are no loads.
+proc load_times {name} {
+  set late {}
+  set early {}
+  foreach net [get_nets -of_objects [get_pins $name]] {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[string match block_antenna* [get_full_name $load]]} continue
+      lassign [pin_times [get_full_name $load]] load_late load_early
+      if {$load_late ne ""} { lappend late $load_late }
+      if {$load_early ne ""} { lappend early $load_early }
+    }
+  }
+  list [extreme max $late] [extreme min $early]
 }
 
 proc extreme {which values} {
@@ -294,7 +311,7 @@ foreach budget $budgets {
           }
           foreach {input output} $pairs {
             lassign [pin_times $input] in_late in_early
-            lassign [pin_times $output] out_late out_early
+            lassign [load_times $output] out_late out_early
             if {$in_late ne "" && $out_late ne ""} { lappend late [expr {$out_late - $in_late}] }
             if {$in_early ne "" && $out_early ne ""} { lappend early [expr {$out_early - $in_early}] }
           }
