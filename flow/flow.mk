@@ -257,6 +257,18 @@ picture-correlator picture-refiner: picture-%:
 	  $(PICTURE_EXE) -no_init -exit $(FLOW_DIR)/scripts/picture.tcl > $(call level_dir,$*)/picture.log 2>&1
 	convert $(call level_dir,$*)/layout_full.png -colors 32 $(call level_dir,$*)/layout.png
 
+# MAPS
+# Cell density of the placed layout, and the global route's demand against
+# the tracks, from its guides, for each level.
+MAP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+.PHONY: maps-correlator maps-refiner
+maps-correlator maps-refiner: maps-%:
+	mkdir -p $(call level_dir,$*)/maps
+	python3 $(PROJECT_DIR)/scripts/layout_maps.py $(call level_results,$*)/3_place.def \
+	  $(addprefix --lef ,$(MAP_LEFS) $(if $(filter refiner,$*),$(call level_dir,correlator)/correlator.lef)) \
+	  --guide $(call level_results,$*)/route.guide --out $(call level_dir,$*)/maps/$*
+	head -8 $(call level_dir,$*)/maps/$*_maps.txt
+
 # STAGE TIMING
 # Slack of one stage's database at the slow and fast corners, with the
 # feedthrough delays and clock arrivals, for the run records.
