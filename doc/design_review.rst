@@ -4,7 +4,9 @@ Yakima-CORR design review
 The plan was reviewed twice against the requirements by readers who had no part
 in it, and the power changes of release 2.0 twice more, first as four proposals
 on the memory schedules, slots and clock gates, then as the pipeline and clock
-gate changes that sign-off's power report called for. Each reader worked concrete cases through the plan and reported only
+gate changes that sign-off's power report called for. Release 3.0's narrower
+outline was reviewed once, on the re-derived floorplan, port budget and grid
+sections alone. Each reader worked concrete cases through the plan and reported only
 faults with a failing case. The tables keep each finding, its severity, the fix
 now in the plan or the specification, the tests that cover it and what they
 show. Where a test covers only part of a finding, the row says what is not
@@ -429,3 +431,112 @@ the correlator (F) and of the top (G).
      - ``bins``
      - The bins run disables and enables bins between passes and compares
        every result word.
+
+Release 3.0 review
+------------------
+
+The reader had the requirements and the changed sections of the plan (port
+budgets, correlator and top outlines, macros, pins, both grids) with the bus
+tables of a trial layout at the new outline, and worked the area, the
+feedthroughs at all four positions, the supply joins and the drop. Two
+findings rested on rules that the sections did not state, and the layouts
+answer them (O1, O2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 9 20 15 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - tests
+     - covered by
+   * - O1
+     - The strip rule as written gives (483,100 x 1.31 + 471,700) / 0.56 /
+       1,152.90 - 141.12 = 1,569.7 um for release 3.0's netlist, 20 sites over
+       the 1,560.48 um cap, where the plan states 1,560.48 um.
+     - documentation
+     - The plan now says that the free area also holds the row of core above
+       each instance, which is one row taller than the instance (9.71 um of
+       strip for four instances). The rule and the flow agree: 1,555.68 um
+       for release 2.0's netlist and 1,560.48 um for release 3.0's.
+     - ``refiner:placement``, ``scripts/check_floorplan.py``
+     - The flow writes the needed width beside the outline and fails a
+       netlist that needs more than 1,560.48 um. The floorplan check measures
+       the strip's utilization on the placed top.
+   * - O2
+     - The top's TopMetal1 pitch puts no strap or a single one into channels
+       1 to 3, so their Metal1 rails, cut off by the instances, would have no
+       way up on one or both supplies.
+     - documentation
+     - The grid's channel repair adds a pair of both supplies to each of
+       those channels, 13 to 18 um from the next instance. The plan now
+       states it.
+     - ``scripts/check_floorplan.py``, ``refiner:grid``, ``refiner:ir``
+     - The floorplan check finds a via stack on every Metal1 rail stretch of
+       the top (1,728), and sign-off's grid and drop checks pass.
+   * - O3
+     - The minimum bound on the broadcast feedthrough seemed to start from
+       the 4.5 ns input delay, and the forwarded clock's 0.50 ns bound stands
+       above the data's 0.3 ns floor, so the order of data behind the clock
+       is not implied by the budgets.
+     - claim wrong
+     - The minimum input delay is 0, so the bound binds the feedthrough. The
+       plan now says that the 0.50 ns is a skew budget, that the order rests
+       on the measured clock hop (0.24 ns slow, 0.08 ns fast), and where it is
+       checked. The flat check of the feedthrough now reads its output after
+       the channel, as the budget is defined.
+     - ``make flat-timing``, ``correlator:slack``
+     - Flat timing checks hold at every instance's input registers at the
+       fast corner and the feedthrough's 0.3 ns floor at every position, and
+       the correlator's sign-off checks the minimum bound.
+   * - O4
+     - With the channel that each clock hop crosses, the return budget is
+       3.75 + 0.20 + 0.15 + 3 x 0.55 = 5.75 ns against the 5.7 ns output
+       delay.
+     - margin
+     - The plan states the 0.05 ns and that the measured hop (0.24 ns) gives
+       4.97 ns. The output delay is unchanged.
+     - ``make flat-timing``
+     - Flat timing judges ``return_out`` at every position against the
+       5.7 ns from the real clock arrivals.
+   * - O5
+     - The 55.5% to 56.5% window is about 1.3% of cell area either way, and
+       the cell area after layout may move by more at a new density.
+     - margin
+     - The plan gives the answer to a miss: whole site columns, eight of
+       which the die-area limit leaves.
+     - ``make floorplan-correlator``, ``correlator:placement``
+     - The floorplan check judges the routed instance against the window in
+       CI and in every whole run.
+   * - O6
+     - The plan gave no drop figure or split for the narrower instance, which
+       has one VSS strap fewer and 150 TopMetal2 joins on VSS against 165,
+       and the floorplan check failed an instance only with no join at all.
+     - margin
+     - The plan gives the split and the measured drops. The floorplan check
+       now requires a via at every crossing of an instance strap with a top
+       strap of its supply.
+     - ``correlator:ir``, ``refiner:ir``, ``make ir-total``,
+       ``scripts/check_floorplan.py``
+     - Sign-off's drop check at both levels and the summed drop run in every
+       whole run, and the floorplan check counts the joins.
+   * - O7
+     - The macros stand at 71.70 um, off the site grid and off the centre,
+       which the plan's rule for every edge contradicts.
+     - documentation
+     - The plan now says that the floorplan asks for 71.52 um and the macro
+       placer moves both 0.18 um east, as in every earlier release.
+     - ``make floorplan-correlator``
+     - The floorplan check judges the keep-outs, orientation and facing of
+       both macros.
+   * - O8
+     - The wire figure said 60 um shorter for an instance 39.36 um narrower,
+       and the broadcast's input registers are 575 um of wire from the pin,
+       not at the west edge.
+     - documentation
+     - Both are stated with their causes in the plan.
+     - ``make bus-layers``, ``correlator:slack``
+     - The bus tables give the wire of every piece, and the correlator's
+       sign-off times the pin to register paths.

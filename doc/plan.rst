@@ -326,13 +326,15 @@ forwarded clock, ``clk`` to ``clk_out``         0 to 0.50 never slower than the 
 
 The feedthrough crosses the instance in about 880 um of wire, mostly on
 Metal5, with repeaters in the corridor (Yakima-CORR bus plan, section "Layers
-and repeaters"). That is 60 um less than in the 779.52 um instance of releases
-1.0 to 2.0. The fastest data feedthrough, a return bit behind one buffer,
-went from 0.328 to 0.297 ns at the slow corner with it. Every budget below holds for either width, because each bounds the whole
-hop and the instance's own repair meets it. The forwarded clock is buffered more strongly along the same
-corridor, so it crosses faster than the data. That order matters for hold:
-the clock of instance ``k`` lags the top by ``k`` clock hops, and the data
-must lag it by at least as much.
+and repeaters"). The instance is 39.36 um narrower than the 779.52 um of
+releases 1.0 to 2.0, and the measured wire is 60 um shorter, the rest from
+shorter detours to the repeaters. The fastest data feedthrough, a return bit
+behind one buffer, went from 0.328 to 0.297 ns at the slow corner. Every
+budget below holds for either width, because each bounds the whole hop and
+the instance's own repair meets it. The forwarded clock is buffered more
+strongly along the same corridor, so it crosses faster than the data. That
+order matters for hold: the clock of instance ``k`` lags the top by ``k``
+clock hops, and the data must lag it by at least as much.
 
 Broadcast
 ~~~~~~~~~
@@ -347,13 +349,22 @@ the latest arrival:
 
 Every instance therefore gets an input delay of 4.5 ns on ``broadcast_in``.
 That leaves 7.5 - 0.225 - 4.5 = 2.78 ns for the path to the input register,
-which needs about 0.45 ns. The feedthrough ``broadcast_in`` to
+which needs about 0.45 ns. The input registers are not all at the west edge:
+the broadcast takes about 575 um of wire per bit from the pin to its register
+in the 740.16 um instance (401 um in release 1.0's), and the instance's
+sign-off times that path against the 2.78 ns. The feedthrough ``broadcast_in`` to
 ``broadcast_out`` is bounded by ``set_max_delay`` at 4.5 + 1.2 = 5.7 ns plus
 the registers' mean clock arrival, because the timer counts the input delay
 into a path that starts at a port, and the input delay counts from that
 arrival once the tree is built. A minimum delay of the mean arrival plus
-0.3 ns keeps every broadcast bit behind the forwarded clock, whose
-feedthrough takes about 0.22 ns.
+0.3 ns keeps every broadcast bit behind the forwarded clock,
+whose feedthrough takes about 0.24 ns at the slow corner and 0.08 ns at the
+fast one. The minimum input delay is 0 (section "Summary"), so that bound
+binds the feedthrough itself. The 0.50 ns in the table above bounds the
+forwarded clock's skew budget, not the order: the order holds because the
+data's 0.3 ns floor stands above the clock's measured hop, and flat timing
+checks it where it matters, as hold at every instance's input register at the
+fast corner.
 
 Return slots
 ~~~~~~~~~~~~
@@ -371,6 +382,12 @@ setup                                          0.15
 three clock hops lost against the top          1.50
 total outside ``return_out``                   5.60
 ============================================== =========
+
+The clock hops above leave out the channel that each hop also crosses. With
+it, three hops at the 0.50 ns bound take 1.65 ns and the total comes to
+5.75 ns, 0.05 ns over the output delay below. The hop measures 0.24 ns at the
+slow corner, which gives 4.97 ns, and flat timing judges the real total at
+every position (``return_out`` at ``u_correlator_3``).
 
 Every instance gets an output delay of 5.7 ns on ``return_out``, which leaves
 1.58 ns for clock to output and the path to the west edge. The feedthrough
@@ -531,7 +548,11 @@ die          740.16 x 1,149.12 um  core plus 2.88 um (x) and 3.78 um (y),
 ============ ===================== ==========================================
 
 The routed instance must come to 55.5% to 56.5%, which is 323,600 to
-332,000 um2 of cells. The floorplan check measures it on the routed DEF. The
+332,000 um2 of cells, about 1.3% either way of the area it was sized on. The
+floorplan check measures it on the routed DEF. A site column moves the figure
+by 0.04%, and the die-area limit leaves room for eight more, so a layout that
+misses the window is answered by whole site columns, not by a change of the
+netlist. The
 floorplan snaps the core's lower edge to a whole row, so the die margin in y
 is one row (3.78 um).
 
@@ -559,8 +580,10 @@ for the address and data wiring that leaves 264 Metal2 pins along 596 um. The
 macro placer's own halo (MACRO_PLACE_HALO) is 10 um, so its soft blockages never
 widen the back keep-out.
 
-Both macros stand at x = 71.70 um, so the core leaves a column of 68.8 um west
-and 69.1 um east of each, of which the side keep-out takes 10 um. In release
+The floorplan asks for x = 71.52 um, the centre on the site grid, and the macro
+placer puts both macros at 71.70 um, 0.18 um east of it, as it put them at
+91.38 um in the wider core. The core leaves a column of 68.8 um west and
+69.1 um east of each, of which the side keep-out takes 10 um. In release
 2.0's wider core these columns were 88.5 um, and they held mostly fill, since
 placement gathers the logic around the pin band in the middle.
 
@@ -678,9 +701,12 @@ netlist each time the floorplan runs, and it is never wider than release 1.0's
 fails when the netlist needs more. The cells' area in the netlist is grown
 by the top's measured factor (1.31, from synthesis to the routed layout, with
 scan, the tree, repair and the antenna cells), the six macros are added, and
-the sum is divided by 56%, which gives the area of the strip, the channels and
-the end strip together. The instances count as neither cells nor core, so the
-strip does not depend on the instance's width. The strip never gets narrower
+the sum is divided by 56%, which gives the free area of the core: the strip,
+the channels, the end strip, and the row of core above each instance, since
+the core is one row taller than the instance. The instances count as neither
+cells nor core. That row is 740.16 x 3.78 um an instance, so four of them
+take 9.71 um off the strip, and the strip depends on the instance's width
+only through them. The strip never gets narrower
 than 1,010.4 um, which holds a 784.48 um sample macro with its west halo and
 about 215 um for the broadcast launch and fitter input registers.
 
@@ -742,9 +768,11 @@ wire crosses one.
 
 Which TopMetal1 straps fall into the channels and the end strip depends on the
 strip's width, and so on the netlist. The grid adds a strap of each supply at
-the core's east edge where the pitch leaves none. At the 4,671.84 um die the
-first channel holds a VDD strap, each of the other three channels a pair of
-both supplies 13 to 18 um from the next instance's west edge, and the end
+the core's east edge where the pitch leaves none, and its channel repair adds
+straps to a channel between two blocks whose rails its pitch leaves without a
+supply. At the 4,671.84 um die the first channel holds a VDD strap of the
+pitch, each of the other three channels a repaired pair of both supplies 13 to
+18 um from the next instance's west edge, and the end
 strip a pair at 4,657.22 um (VDD) and 4,661.78 um (VSS). The floorplan check
 fails any stretch of Metal1 rail that has no via stack up to the straps. The uncovered Metal1 VSS
 channel at the east end, reported once with the views from the tree, has not
