@@ -154,7 +154,11 @@ Before is run folded-1 (``make signoff`` at commit a4c8664, release 1.1's
 function rebuilt from the folded sources); after is run5. Setup is at the
 slow corner, hold at the fast corner, power on the workload at the typical
 corner. The top's power includes its four correlators, and the top's cells
-and utilization are its own.
+are its own. The top's first utilization row is the sign-off command's, which
+counts the four instances as blocks in the core, so it is not the strip's.
+The strip's own, from the project's floorplan check on the routed DEF (cells
+and the six SRAMs over the core less the instances), follows it. Folded-1's
+routed DEF was not kept, so its strip figure is not known.
 
 ============================== ============= ============= ============== ==============
 figure                         correlator    correlator    top            top
@@ -172,7 +176,8 @@ hold, ns                       +0.010        +0.014        +0.085         +0.052
 broadcast feedthrough, ns      +0.086 /      +0.112 /      --             --
 (setup / hold)                 +0.010        +0.017
 logic cells                    17,442        16,958        25,687         25,273
-utilization                    56.0%         53.1%         84.5%          84.3%
+utilization, sign-off           56.0%         53.1%         84.5%          84.3%
+utilization, floorplan check   --            53.1%         --             55.8%
 wire length, mm                1,110         1,096         2,487          2,565
 static IR drop                 0.098%        0.100%        0.101%         0.065%
 epoch, cycles                  132,826       132,826       132,826        132,826
