@@ -360,6 +360,32 @@ def check_outline(level, folder, reference):
            f"{len(missing)} lines of {expected_path.name} differ: {sample(missing)}; new: {sample(extra)}")
 
 
+# Each signal pin's layer, direction and rows must match a release's, wherever
+# the outline puts it in x.
+def pin_rows(lines):
+    rows = set()
+    for line in lines:
+        words = line.split()
+        if words[0] == "PIN":
+            rows.add(" ".join(words[1:4] + [words[5], words[7]]))
+    return rows
+
+
+def check_rows(level, folder, reference):
+    expected_path = reference / f"{level}_geometry.txt"
+    if not expected_path.is_file():
+        report(False, level, "pin rows", f"no reference {expected_path}")
+        return
+    expected = pin_rows(set(expected_path.read_text().split("\n")) - {""})
+    found = pin_rows(lef_geometry(folder / f"{level}.lef", level))
+    if expected and expected == found:
+        report(True, level, "pin rows", f"{len(found)} pins at the layers and rows of {expected_path}")
+        return
+    missing, extra = expected - found, found - expected
+    report(False, level, "pin rows",
+           f"{len(missing)} pins of {expected_path.name} differ: {sample(missing)}; new: {sample(extra)}")
+
+
 # TIMER
 def run_timer(args, level, kind, corner, settings):
     log = args.work / f"{level}_{kind.replace(' ', '_')}_{corner}.log"
@@ -472,6 +498,8 @@ def main():
                         help="check a port group against another delay or feedthrough bound")
     parser.add_argument("--reference", type=Path,
                         help="folder of LEVEL_geometry.txt tables that each LEF's outline and pins must match")
+    parser.add_argument("--rows-reference", type=Path,
+                        help="folder of LEVEL_geometry.txt tables whose pin layers and rows each LEF must keep")
     args = parser.parse_args()
     args.work = args.handoff / "check"
     args.work.mkdir(parents=True, exist_ok=True)
@@ -493,6 +521,8 @@ def main():
         check_pins(level, folder)
         if args.reference:
             check_outline(level, folder, args.reference)
+        if args.rows_reference:
+            check_rows(level, folder, args.rows_reference)
         runs = sessions(args, level)
         with ThreadPoolExecutor(max_workers=3) as pool:
             outcomes = list(pool.map(lambda run: run_timer(args, level, *run), runs))
