@@ -70,8 +70,8 @@ Layers and repeaters
 
 We read the wiring back from the routed databases of both levels, the
 correlator's and the top's final databases of the ECO variant. The figures
-below come from the databases of the whole sign-off run at commit 8c5c89a
-(runs/signoff-2.rst). ``make bus-layers`` runs ``flow/scripts/bus_layers.tcl``
+below come from the databases of the whole sign-off run run7 at commit 1d1c95c
+(runs/release-3.0.rst), with the 740.16 um instance. ``make bus-layers`` runs ``flow/scripts/bus_layers.tcl``
 in the router on each level. From every bus pin the script follows the nets
 through buffers and inverters, which count as repeaters, to the first other
 cell or port, and decodes each net's routed wire into segments. A segment's
@@ -101,54 +101,54 @@ register.
 ================ ==== ==== === ==== === ==== ===== ===============
 bus              pos. bits M2  M3   M4  M5   total repeaters
 ================ ==== ==== === ==== === ==== ===== ===============
-broadcast        0    47   38  208  46  214  507   1 to 4 (1.6)
-broadcast        1    47   70  330  99  973  1476  4 to 8 (5.4)
-broadcast        2    47   103 452  151 1732 2445  7 to 12 (9.2)
-broadcast        3    47   135 575  204 2491 3414  10 to 17 (13.0)
-return slot      0    56   20  85   35  114  255   1
-return slot      1    49   42  315  137 668  1164  2
-return slot      2    49   56  558  85  1273 1977  3
-return slot      3    49   71  727  265 1879 2948  4 to 5 (4.0)
-ring             0    9    29  138  26  194  388   1
-ring             1    9    34  177  36  613  863   2
-ring             2    9    34  177  36  613  863   2
-ring             3    9    34  177  36  613  863   2
-ring return lane 0    9    10  411  35  777  1236  1 to 3 (2.3)
-ring return lane 1    9    4   308  13  508  834   1
-ring return lane 2    9    4   308  13  508  834   1
-ring return lane 3    9    15  410  38  1098 1564  2
-scan lanes       0    16   33  169  488 1454 2147  4 to 6 (4.3)
-scan lanes       1    16   97  60   337 17   513   2 to 4 (2.9)
-scan lanes       2    16   97  60   337 17   513   2 to 4 (2.9)
-scan lanes       3    16   97  60   337 17   513   2 to 4 (2.9)
-scan return lane 0    16   12  930  265 1445 2656  3 to 4 (3.6)
-scan return lane 1    16   3   222  4   590  822   1
-scan return lane 2    16   3   222  4   590  822   1
-scan return lane 3    16   93  234  159 581  1070  2
-clk              0    1    0   9    193 1603 1811  4
-clk              1    1    0   9    212 2441 2672  5
-clk              2    1    0   10   231 3280 3534  6
-clk              3    1    0   11   251 4119 4396  7
-ring_clk         0    1    2   2    454 1757 2222  4
-ring_clk         1    1    2   2    469 2589 3072  5
-ring_clk         2    1    2   2    483 3421 3923  6
-ring_clk         3    1    2   3    498 4253 4773  7
-rst_n            0    1    48  477  143 1143 1816  14
-rst_n            1    1    52  582  163 1871 2675  15
-rst_n            2    1    57  687  182 2599 3533  16
-rst_n            3    1    61  792  202 3328 4391  17
-ring_rst_n       0    1    49  539  212 1090 1894  10
-ring_rst_n       1    1    57  716  227 1735 2740  11
-ring_rst_n       2    1    65  893  241 2380 3587  12
-ring_rst_n       3    1    74  1071 256 3024 4434  13
-scan_en          0    1    21  66   275 1549 1915  3
-scan_en          1    1    36  232  283 2184 2740  6
-scan_en          2    1    51  397  290 2819 3565  9
-scan_en          3    1    67  562  298 3454 4390  12
-test_mode        0    1    20  263  497 1340 2122  2
-test_mode        1    1    29  584  515 1832 2963  3
-test_mode        2    1    38  905  533 2323 3803  4
-test_mode        3    1    47  1226 550 2815 4644  5
+broadcast        0    47   28  146  118 409  703   1 to 4 (1.5)
+broadcast        1    47   55  260  165 1127 1613  4 to 8 (5.2)
+broadcast        2    47   83  374  212 1845 2522  7 to 12 (8.9)
+broadcast        3    47   110 489  260 2563 3432  10 to 17 (12.6)
+return slot      0    56   31  108  20  43   202   2 to 4 (3.1)
+return slot      1    49   45  325  89  542  1004  2
+return slot      2    49   60  565  128 1134 1892  3
+return slot      3    49   73  844  238 1569 2730  4
+ring             0    9    38  172  36  37   284   1
+ring             1    9    42  176  57  596  873   2
+ring             2    9    42  176  57  596  873   2
+ring             3    9    42  176  57  596  873   2
+ring return lane 0    9    18  403  25  556  1004  1 to 3 (1.6)
+ring return lane 1    9    3   296  12  482  795   1
+ring return lane 2    9    3   296  12  482  795   1
+ring return lane 3    9    16  403  43  1052 1517  2
+scan lanes       0    16   53  537  470 1102 2164  3 to 5 (4.2)
+scan lanes       1    16   54  74   353 20   504   2 to 4 (2.9)
+scan lanes       2    16   54  74   353 20   504   2 to 4 (2.9)
+scan lanes       3    16   54  74   353 20   504   2 to 4 (2.9)
+scan return lane 0    16   13  918  283 1416 2634  2 to 3 (2.9)
+scan return lane 1    16   2   288  10  487  790   1
+scan return lane 2    16   2   288  10  487  790   1
+scan return lane 3    16   47  303  193 477  1023  2
+clk              0    1    11  7    80  1586 1685  4
+clk              1    1    11  7    111 2378 2512  5
+clk              2    1    11  7    142 3170 3339  6
+clk              3    1    11  7    173 3962 4166  7
+ring_clk         0    1    1   3    230 1693 1933  4
+ring_clk         1    1    1   3    248 2488 2749  5
+ring_clk         2    1    1   3    266 3283 3564  6
+ring_clk         3    1    1   3    283 4078 4380  7
+rst_n            0    1    67  437  172 1238 1921  13
+rst_n            1    1    68  516  177 1934 2703  14
+rst_n            2    1    70  596  182 2629 3485  15
+rst_n            3    1    71  676  186 3324 4267  16
+ring_rst_n       0    1    73  957  220 678  1935  16
+ring_rst_n       1    1    78  1175 244 1237 2741  17
+ring_rst_n       2    1    84  1393 268 1795 3547  18
+ring_rst_n       3    1    89  1610 292 2354 4354  19
+scan_en          0    1    103 1150 221 748  2224  4
+scan_en          1    1    110 1512 291 1211 3128  7
+scan_en          2    1    117 1874 361 1674 4033  10
+scan_en          3    1    123 2237 431 2137 4938  13
+test_mode        0    1    211 1056 625 609  2503  4
+test_mode        1    1    220 1400 643 1056 3323  5
+test_mode        2    1    229 1745 662 1502 4144  6
+test_mode        3    1    239 2089 680 1949 4964  7
 ================ ==== ==== === ==== === ==== ===== ===============
 
 Repeater counts are given as the range over the bits with the mean in
@@ -157,65 +157,65 @@ of its rows. The paths are made of the pieces below. The channels between
 instances are averaged over all hops, and the bits column counts each hop
 apart:
 
-================ ============================================ ==== == === === ==== ===== ============ ====================================================================================================
-bus              piece                                        bits M2 M3  M4  M5   total repeaters    cells, all bits
-================ ============================================ ==== == === === ==== ===== ============ ====================================================================================================
-broadcast        top, launch register to u_correlator_0       48   19 23  8   54   105   0 to 2 (0.1) inv_2 2, inv_1 1, inv_4 1
-broadcast        correlator, pin to input register            47   18 185 38  159  401   1 to 4 (1.5) buf_1 54, dlygate4sd2_1 9, dlygate4sd1_1 4, buf_16 2, buf_2 1, buf_4 1
-broadcast        correlator, feedthrough                      48   33 102 52  747  937   3 to 5 (3.8) buf_16 68, dlygate4sd2_1 49, buf_4 19, buf_1 16, dlygate4sd1_1 15, buf_8 9, buf_2 4, dlygate4sd3_1 2
-broadcast        top, channel between instances               144  0  19  --  12   31    0            --
-return slot      correlator, return register to pin           56   13 49  8   68   139   1            buf_1 56
-return slot      top, u_correlator_0 to fitter input register 203  6  32  65  27   130   0 to 1 (0.0) buf_1 1
-return slot      top, channel between instances               294  16 24  30  8    78    0            --
-return slot      correlator, feedthrough                      147  3  193 8   589  793   1            buf_2 138, buf_1 9
-ring             top, node 0 to u_correlator_0                9    6  94  10  193  303   0            --
-ring             correlator, pin to node                      9    22 44  17  1    85    1            buf_1 5, buf_2 4
-ring             correlator, node register to pin             9    12 113 19  602  747   1            buf_1 9
-ring             top, channel between instances               27   0  21  0   10   31    0            --
-ring return lane top, channel between instances               27   2  19  1   14   36    0            --
-ring return lane correlator, feedthrough                      9    2  289 12  494  799   1            buf_1 9
-ring return lane top, u_correlator_0 to ring_out register     9    6  103 22  269  402   0 to 2 (1.3) buf_1 12
-ring return lane correlator, node register to pin             9    12 113 19  602  747   1            buf_1 9
-ring return lane top, loop at u_correlator_3                  9    1  8   6   2    18    0            --
-scan lanes       top, scan_in port to u_correlator_0          16   23 149 298 1450 1921  2 to 5 (2.4) buf_2 15, buf_1 11, inv_8 6, buf_8 3, inv_16 2, buf_16 1
-scan lanes       correlator, pin to first flop                16   11 19  191 4    226   1 to 3 (1.9) buf_2 16, buf_1 12, dlygate4sd1_1 3
-scan lanes       correlator, end latch to pin                 16   86 21  147 1    256   1            buf_4 16
-scan lanes       top, channel between instances               48   0  19  --  12   31    0            --
-scan return lane top, channel between instances               48   1  19  0   13   34    0            --
-scan return lane correlator, feedthrough                      16   2  203 4   578  788   1            buf_1 16
-scan return lane top, u_correlator_0 to capture flop          16   9  708 260 855  1834  2 to 3 (2.6) buf_1 26, buf_2 16
-scan return lane correlator, end latch to pin                 16   86 21  147 1    256   1            buf_4 16
-scan return lane top, loop at u_correlator_3                  16   5  10  8   2    26    0            --
-clk              top, port to u_correlator_0                  1    0  9   193 1603 1811  4            buf_16 2, inv_16 1, inv_8 1
-clk              correlator, feedthrough                      1    -- 0   19  808  830   1            buf_16 1
-clk              top, channel between instances               3    -- 0   --  31   32    0            --
-ring_clk         top, port to u_correlator_0                  1    2  2   454 1757 2222  4            inv_8 3, inv_16 1
-ring_clk         correlator, feedthrough                      1    -- --  15  801  819   1            buf_16 1
-ring_clk         top, channel between instances               3    -- 0   --  31   32    0            --
-rst_n            top, port to u_correlator_0                  1    27 424 143 1143 1743  13           buf_8 6, buf_1 4, inv_1 2, buf_4 1
-rst_n            correlator, pin to synchronizer              1    21 53  --  --   74    1            buf_1 1
-rst_n            correlator, feedthrough                      1    4  74  20  728  827   1            buf_1 1
-rst_n            top, channel between instances               3    0  31  --  --   31    0            --
-ring_rst_n       top, port to u_correlator_0                  1    33 495 113 1070 1715  9            buf_8 7, inv_8 1, inv_4 1
-ring_rst_n       correlator, pin to synchronizer              1    15 43  99  21   179   1            buf_1 1
-ring_rst_n       correlator, feedthrough                      1    8  147 15  645  815   1            buf_1 1
-ring_rst_n       top, channel between instances               3    0  31  --  --   31    0            --
-scan_en          top, port to u_correlator_0                  1    21 66  275 1549 1915  3            buf_2 1, inv_2 1, inv_1 1
-scan_en          correlator, feedthrough                      1    15 134 8   635  794   3            buf_8 3
-scan_en          top, channel between instances               3    -- 31  --  --   31    0            --
-test_mode        top, port to u_correlator_0                  1    20 263 497 1340 2122  2            inv_2 1, inv_4 1
-test_mode        correlator, feedthrough                      1    9  290 18  492  809   1            buf_4 1
-test_mode        top, channel between instances               3    0  31  --  --   31    0            --
-================ ============================================ ==== == === === ==== ===== ============ ====================================================================================================
+================ ============================================ ==== === ==== === ==== ===== ============ ====================================================================================
+bus              piece                                        bits M2  M3   M4  M5   total repeaters    cells, all bits
+================ ============================================ ==== === ==== === ==== ===== ============ ====================================================================================
+broadcast        top, launch register to u_correlator_0       48   10  32   11  72   126   0 to 2 (0.1) inv_8 3, inv_4 2, inv_2 1
+broadcast        correlator, pin to input register            47   18  114  107 335  575   1 to 2 (1.4) buf_1 63, buf_4 1, buf_2 1
+broadcast        correlator, feedthrough                      48   28  96   47  704  877   3 to 5 (3.7) dlygate4sd2_1 58, buf_16 56, buf_1 18, dlygate4sd1_1 18, buf_4 16, buf_2 11, buf_8 2
+broadcast        top, channel between instances               144  0   19   --  12   31    0            --
+return slot      correlator, return register to pin           56   18  41   12  9    81    1            buf_1 56
+return slot      top, u_correlator_0 to fitter input register 203  8   39   38  29   115   0 to 3 (0.6) buf_1 112, dlygate4sd1_1 5, buf_2 2
+return slot      top, channel between instances               294  16  24   29  7    78    0            --
+return slot      correlator, feedthrough                      147  2   234  17  510  764   1            buf_2 113, buf_4 25, buf_1 9
+ring             top, node 0 to u_correlator_0                9    10  134  5   33   183   0            --
+ring             correlator, pin to node                      9    28  38   31  4    101   1            buf_1 9
+ring             correlator, node register to pin             9    13  118  26  582  740   1            buf_1 9
+ring             top, channel between instances               27   0   21   0   10   31    0            --
+ring return lane top, channel between instances               27   2   19   0   14   36    0            --
+ring return lane correlator, feedthrough                      9    1   277  12  468  759   1            buf_1 9
+ring return lane top, u_correlator_0 to ring_out register     9    14  107  13  75   209   0 to 2 (0.6) inv_1 4, buf_1 1
+ring return lane correlator, node register to pin             9    13  118  26  582  740   1            buf_1 9
+ring return lane top, loop at u_correlator_3                  9    2   8    6   2    18    0            --
+scan lanes       top, scan_in port to u_correlator_0          16   40  506  291 1094 1932  2 to 4 (2.4) buf_2 25, inv_8 12, buf_1 1
+scan lanes       correlator, pin to first flop                16   13  31   179 8    232   1 to 3 (1.9) buf_2 16, buf_1 9, dlygate4sd1_1 5
+scan lanes       correlator, end latch to pin                 16   41  23   174 0    240   1            buf_4 16
+scan lanes       top, channel between instances               48   0   19   --  12   31    0            --
+scan return lane top, channel between instances               48   1   19   0   13   34    0            --
+scan return lane correlator, feedthrough                      16   1   269  10  474  756   1            buf_1 16
+scan return lane top, u_correlator_0 to capture flop          16   11  629  272 929  1844  1 to 2 (1.9) buf_2 16, buf_1 14
+scan return lane correlator, end latch to pin                 16   41  23   174 0    240   1            buf_4 16
+scan return lane top, loop at u_correlator_3                  16   5   11   8   3    27    0            --
+clk              top, port to u_correlator_0                  1    11  7    80  1586 1685  4            inv_8 3, inv_16 1
+clk              correlator, feedthrough                      1    --  --   31  761  795   1            buf_16 1
+clk              top, channel between instances               3    --  0    --  31   32    0            --
+ring_clk         top, port to u_correlator_0                  1    1   3    230 1693 1933  4            inv_16 2, inv_8 2
+ring_clk         correlator, feedthrough                      1    --  --   18  764  784   1            buf_16 1
+ring_clk         top, channel between instances               3    --  0    --  31   32    0            --
+rst_n            top, port to u_correlator_0                  1    63  418  133 1171 1789  12           buf_2 3, buf_4 3, buf_1 2, buf_16 2, inv_2 1, inv_1 1
+rst_n            correlator, pin to synchronizer              1    4   18   39  68   132   1            buf_1 1
+rst_n            correlator, feedthrough                      1    1   49   5   695  751   1            buf_1 1
+rst_n            top, channel between instances               3    0   31   --  --   31    0            --
+ring_rst_n       top, port to u_correlator_0                  1    61  914  112 678  1770  15           buf_8 7, buf_2 6, buf_4 1, buf_1 1
+ring_rst_n       correlator, pin to synchronizer              1    12  43   108 --   165   1            buf_2 1
+ring_rst_n       correlator, feedthrough                      1    5   187  24  559  775   1            buf_1 1
+ring_rst_n       top, channel between instances               3    0   31   --  --   31    0            --
+scan_en          top, port to u_correlator_0                  1    103 1150 221 748  2224  4            inv_4 2, buf_2 1, buf_4 1
+scan_en          correlator, feedthrough                      1    7   331  70  463  873   3            buf_8 3
+scan_en          top, channel between instances               3    --  31   --  --   31    0            --
+test_mode        top, port to u_correlator_0                  1    211 1056 625 609  2503  4            buf_1 1, buf_2 1, inv_2 1, inv_4 1
+test_mode        correlator, feedthrough                      1    9   314  18  447  789   1            buf_4 1
+test_mode        top, channel between instances               3    0   31   --  --   31    0            --
+================ ============================================ ==== === ==== === ==== ===== ============ ====================================================================================
 
 Cell names are given without the ``sg13g2_`` prefix, each with its count over
 all bits of the piece. What the tables show:
 
-- The feedthroughs cross the instance's 780 um mostly on Metal5, with part
-  of the way on Metal3 (289 of 799 um for the ring's return lane). The
-  forwarded clocks run on Metal5 across the instance but for about 20 um on
+- The feedthroughs cross the instance's 740 um mostly on Metal5, with part
+  of the way on Metal3 (277 of 759 um for the ring's return lane). The
+  forwarded clocks run on Metal5 across the instance but for 18 to 31 um on
   Metal4.
-- A broadcast feedthrough carries 3 to 5 repeaters, mean 3.8: the
+- A broadcast feedthrough carries 3 to 5 repeaters, mean 3.7: the
   sg13g2_buf_16 that drives ``broadcast_out``, and the delay cells and buffers
   of hold repair, which keep the data behind the forwarded clock. Every other
   data feedthrough has one buffer, ``scan_en`` its chain of three
@@ -225,16 +225,21 @@ all bits of the piece. What the tables show:
   point moves up one slot at each hop: ``return_in[i]`` of the instance to
   the west lies 42 to 48 um north of ``return_out[i]``, so every return net
   jogs north in the channel.
-- The launch registers sit 22 to 688 um west of ``u_correlator_0`` (median
-  49 um), so the top's part of the broadcast is 105 um per bit. The fitter
-  input registers sit 22 to 230 um from the instance (median 60 um). Both are
+- The launch registers sit 24 to 477 um west of ``u_correlator_0`` (median
+  73 um), so the top's part of the broadcast is 126 um per bit. The fitter
+  input registers sit 24 to 232 um from the instance (median 66 um). Both are
   measured in the final DEF from each register's placed origin to the
   instance's west edge.
 - The top's paths from its ports (clocks, resets, test controls and the scan
   inputs) cross the strip, about 1,600 um. Before ``u_correlator_0``,
-  ``clk`` passes four cells of the top's tree (two sg13g2_buf_16 and two
-  inverters) and ``ring_clk`` four inverters, and ``rst_n`` runs through a
-  chain of 13 buffers and inverters that repair built.
+  ``clk`` passes four inverters of the top's tree and ``ring_clk`` four more,
+  and ``rst_n`` runs through a chain of 12 buffers and inverters that repair
+  built.
+- Against release 1.0's layouts (commit 8c5c89a), a broadcast feedthrough
+  is 877 um of wire against 937 um, and a path to ``u_correlator_3`` is
+  3,432 um against 3,414 um, since the longer pin-to-register wire inside the
+  instance (575 um against 401 um) takes back what the narrower instance
+  saves.
 
 Latency
 -------

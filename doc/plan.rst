@@ -554,7 +554,8 @@ by 0.04%, and the die-area limit leaves room for eight more, so a layout that
 misses the window is answered by whole site columns, not by a change of the
 netlist. The
 floorplan snaps the core's lower edge to a whole row, so the die margin in y
-is one row (3.78 um).
+is one row (3.78 um). In run7 the routed instance came to 327,055 um2 of
+cells and 55.9%.
 
 Releases 1.0 to 2.0 used a core of 1,612 sites (773.76 um, a die 779.52 um
 wide), sized from the first synthesis with 353,000 um2 of cells expected.
@@ -679,6 +680,13 @@ to 734.68 um (VDD), 20 straps with ten of each supply, and the last one ends
 4.38 um inside the east edge. The 779.52 um die of releases 1.0 to 2.0 had
 21, the eleventh a VSS strap at 772.48 um. Each strap is a pin of the block.
 
+Each rail may lose 3% of the supply, 2% of it in the instance and 1% at the
+top, since the drops of the two levels add. The VSS rails at the east edge
+now run 40.4 um past the last VSS strap, against 4.2 um before, and the
+instance has one VSS strap fewer, but the drop fell: sign-off reads 0.066% in
+the instance and 0.071% at the top in run7, 0.137% summed, against 0.100%,
+0.065% and 0.165% in release 2.0's run6.
+
 Signals route on Metal2 to Metal5. Global routing derates Metal2 by 0.65,
 Metal3 by 0.5 and Metal4 and Metal5 by 0.15. Tracks are made at 0.48 um in x and
 0.42 um in y on Metal1 to Metal5, on the cells' own grid.
@@ -710,9 +718,9 @@ only through them. The strip never gets narrower
 than 1,010.4 um, which holds a 784.48 um sample macro with its west halo and
 about 215 um for the broadcast launch and fitter input registers.
 
-Release 2.0's top netlist (26,904 cells, 481,100 um2 of cells, 471,700 um2 of
+Release 2.0's top netlist (26,894 cells, 481,100 um2 of cells, 471,700 um2 of
 macros) needs 1,555.68 um. The netlist synthesized against the views of the
-740.16 um instance has 27,079 cells and 483,100 um2, because synthesis times
+740.16 um instance has 27,069 cells and 483,100 um2, because synthesis times
 the broadcast launch against the new views, and needs 1,560.48 um. That is the
 strip from release 3.0 on:
 
@@ -729,7 +737,8 @@ total               4,671.84
 =================== ========= ===============================
 
 The instance is 1,149.12 um high, so the top's core is 305 rows (1,152.90 um)
-and its die 1,160.46 um, 5,421,483 um2. The instances' lower left corners are
+and its die 1,160.46 um, 5,421,483 um2. In run7 the routed top came to
+633,422 um2 of cells and 56.0%. The instances' lower left corners are
 at x = 1,595.52, 2,365.92, 3,136.32 and 3,906.72 um and y = 3.78 um, each
 770.40 um from the next. Releases 1.0 to 2.0 had a die of 4,829.28 um with the
 779.52 um instance, at 1,595.52, 2,405.28, 3,215.04 and 4,024.80 um.

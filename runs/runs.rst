@@ -35,6 +35,8 @@ folded-1        correlator   --      --      --     +0.086    0.00      +0.010  
 folded-1        refiner      --      --      --     +0.210    0.00      +0.085    --        --      release 2.0: 1.1 folded, rebuilt
 run5-corr       correlator   20,422  327,623 51.7%  +0.099    0.00      +0.014    --        0       release 2.0: gates, ECO window aim
 run5-top        refiner      35,194  630,139 54.1%  +0.405    0.00      +0.052    --        0       release 2.0: port buffers first
+run7-corr       correlator   20,439  327,055 54.1%  +0.100    0.00      +0.010    0         0       release 3.0: 740.16 um, 55.9% routed
+run7-top        refiner      35,613  633,422 54.2%  +0.130    0.00      +0.086    0         0       release 3.0: 4,671.84 um outline
 =============== ============ ======= ======= ====== ========= ========= ========= ========= ======= ======================================
 
 Utilization is (cells + macros) / core as the floorplan check computes it,
@@ -66,6 +68,12 @@ counted there by sign-off rather than by the floorplan check. Their overflow
 was not read. Run6, the whole run that signed release 2.0 off at commit
 46a6327, built the same DEF as run5 at both levels, so it has no rows of
 its own.
+
+Run7 is the whole run of release 3.0 at commit 1d1c95c, in the narrower
+outlines; its figures are sign-off's, its utilization the floorplan check's
+at placement (55.9% for the routed correlator), and its record
+runs/release-3.0.rst. A trial at the same settings before the commit built
+the same layouts.
 
 Sign-off runs are recorded in ``signoff-correlator-1`` to ``-3``,
 ``signoff-refiner-1``, the whole run ``signoff-2`` and ``release-1.0``, flat
