@@ -128,6 +128,46 @@ stay nearly empty as before, and the hot gcells are the tap adders' in the
 middle, as in run6 (Metal2 over 1.0 in 0.8% of gcells, 1.0% in run6). Both
 maps were read before the first detailed route.
 
+Worst flat paths
+----------------
+
+Setup, slow corner, +0.130 ns: at the top, from the broadcast launch's
+select register through the select logic of the launch multiplexers::
+
+                            2.027    2.027   clock network delay (propagated)
+     5    0.114    0.723    0.837    2.865 ^ u_broadcast_launch.select_valid[2]$_DFF_PP0_/Q (sg13g2_sdfrbpq_1)
+     4    0.023    0.167    0.428    3.293 ^ _24231_/X (sg13g2_and2_1)
+     3    0.060    0.829    0.759    4.052 v _24257_/Y (sg13g2_nand3_1)
+     6    0.150    1.019    1.174    5.226 ^ rebuffer6485/Y (sg13g2_inv_1)
+     8    0.039    0.261    0.552    5.778 ^ rebuffer12985/X (sg13g2_buf_1)
+     8    0.034    0.223    0.338    6.116 ^ rebuffer13061/X (sg13g2_buf_1)
+     1    0.092    0.881    0.831    6.947 v _24430_/Y (sg13g2_a22oi_1)
+     1    0.003    0.194    0.302    7.250 ^ _24431_/Y (sg13g2_nand4_1)
+     1    0.192    1.211    0.983    8.233 ^ rebuffer11661/X (sg13g2_buf_1)
+                   1.220    0.089    8.321 ^ u_broadcast_launch.launch_samples[27]$_DFF_P_/D (sg13g2_sdfrbpq_2)
+                            1.689    9.189   clock network delay (propagated)
+                           -0.225    8.964   clock uncertainty
+                            0.074    9.038   clock reconvergence pessimism
+                           -0.586    8.452   library setup time
+                                     0.130   slack (MET)
+
+Hold, fast corner, +0.067 ns: inside ``u_correlator_1`` (and
+``u_correlator_2`` alike), from a surface write-data register to ``A_DIN``
+of the second surface SRAM::
+
+   0.834    0.834   clock network delay (propagated)
+   0.148    0.982 ^ u_correlator_1/surface.macro_wdata[51]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+   0.048    1.030 ^ u_correlator_1/rebuffer3701/X (sg13g2_buf_1)
+   0.085    1.115 ^ u_correlator_1/hold6152/X (sg13g2_dlygate4sd1_1)
+   0.000    1.116 ^ u_correlator_1/surface.macros[1].surface.macro/A_DIN[3] (RM_IHPSG13_1P_256x48_c2_bm_bist)
+   0.659    0.659   clock network delay (propagated)
+   0.050    0.709   clock uncertainty
+  -0.057    0.652   clock reconvergence pessimism
+   0.397    1.049   library hold time
+            0.067   slack (MET)
+
+Run7's flat timing is recorded here, not in a flat record of its own.
+
 Causes
 ------
 
@@ -168,7 +208,14 @@ What was tried
   hold aim of its own, 20 ps over the minimum bound, was tried on it: the
   padding took the feedthrough's setup from +0.096 to +0.026 ns at the ECO,
   so it was dropped, and the reading was mended instead (above).
-- No other outline or setting was tried: the first outline closed.
+- Two ways to win back the top's setup margin were tried on the trial's
+  layouts after run7. Repair after the tree with a setup margin of 0.3 ns
+  (``SETUP_SLACK_MARGIN``) on the top stopped at +0.118 ns, bound by the
+  broadcast from the launch registers into ``u_correlator_0``, and the ECO
+  then read +0.115 ns. The ECO's sizing with an aim of 0.3 ns at the top
+  resized six buffers and gained nothing, since the worst path's inverter and
+  gates are outside its list of cells. Both were dropped.
+- No other outline was tried: the first outline closed.
 
 What failed or went unchecked
 -----------------------------
