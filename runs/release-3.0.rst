@@ -220,8 +220,8 @@ What was tried
 What failed or went unchecked
 -----------------------------
 
-- The top's setup margin is 275 ps thinner than run6's; it is met, and no
-  repair was aimed at it.
+- The top's setup margin is 275 ps thinner than run6's. It is met, and the
+  two tries above to widen it gained nothing.
 - The survivors of both mutant checks stand as in release 2.0, none proved.
 - The kit's extra DRC rules and density are not run at the top, some
   equivalence compare points rest on random cycles, and no capture mode is
