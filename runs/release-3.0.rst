@@ -125,8 +125,10 @@ In run6's wider outline the same maps read a mean of 41.8% and 30.9% and
 32.0% in the west and east fifths. The narrower core takes mostly empty
 columns out: the cells spread to both edges, the columns beside the macros
 stay nearly empty as before, and the hot gcells are the tap adders' in the
-middle, as in run6 (Metal2 over 1.0 in 0.8% of gcells, 1.0% in run6). Both
-maps were read before the first detailed route.
+middle, as in run6 (Metal2 over 1.0 in 0.8% of gcells, 1.0% in run6). The
+trial's flow ran through detailed routing in one call of about a minute and a
+half, so its maps and pictures were read after that route, and before run7,
+which built the same placement and global route.
 
 Worst flat paths
 ----------------
