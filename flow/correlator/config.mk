@@ -21,5 +21,7 @@ export MACRO_HALO_BACK = 10
 # PLACE
 export PLACE_DENSITY = 0.62
 export SCAN_LANES = 16
+export SPARE_PITCH = 184 200
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/feedthroughs.tcl
+export FEEDTHROUGH_REPEATER = sg13g2_buf_4
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl

@@ -42,6 +42,8 @@ export MACRO_HALO_BACK = 10
 # PLACE
 export PLACE_DENSITY = 0.55
 export SCAN_LANES = 4
+export SPARE_PITCH = 150 150
+export SPARE_WIDTH = $(STRIP_WIDTH)
 export SCAN_BLOCK_CHAINS = $(PROJECT_HOME)/build/correlator/scan_chains.txt
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 

@@ -113,6 +113,7 @@ set east [expr {double([$core xMax]) / $dbu - 12.0}]
 # sg13g2_buf_8 spread across the block instead, which repair may not resize.
 set strong_outputs {scan_en_out}
 set strong_stages 3
+set repeater $::env(FEEDTHROUGH_REPEATER)
 
 set isolated 0
 foreach {input output} $data_pairs {
@@ -163,10 +164,19 @@ foreach {input output} $data_pairs {
   # The net takes a name of its own: a net and a cell of one name clash in
   # the written Verilog, and the extracted parasitics then miss the net.
   set through [new_net "feedthrough_[plain_name $output]_net"]
-  set buffer [new_cell sg13g2_buf_4 "feedthrough_[plain_name $output]" $near $y]
+  set buffer [new_cell $repeater "feedthrough_[plain_name $output]" $near $y]
   [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $through
   $out_port connect $through
+
+  # Repair shrank the lone repeaters of bits with only a maximum bound down
+  # to sg13g2_buf_1, whose edge across the instance took 0.9 ns. The
+  # broadcast keeps its freedom, since hold repair pads it behind the clock.
+  if {![string match broadcast_out* $output]} {
+    $buffer setDoNotTouch 1
+    $through setDoNotTouch 1
+  }
+
 }
 puts "feedthroughs: [expr {[llength $data_pairs] / 2}] data, $isolated inputs moved behind a buffer"
 
