@@ -163,13 +163,16 @@ $(call level_dir,$(1))/final.def: $(call eco_results,$(1))/6_final.odb
 $(call level_dir,$(1))/final.gds: $(call eco_results,$(1))/6_final.odb
 	cp $(call eco_results,$(1))/6_final.gds $$@
 
+# The top keeps release 2.0's setup margin of about 0.4 ns.
+eco_setup_aim_refiner = 0.45
+
 # ECO
 # The routed database gets a last round of sizing for the few ends that the
 # extracted wires leave late. It is written as the fill database of the flow
 # variant eco, which the open flow's report and GDS steps then finish. The
 # ECO extracts with sign-off's rules and corner factors, before and after.
 $(call level_stamps,$(1))/eco: $(call level_results,$(1))/6_final.odb FORCE
-	@python3 $(FLOW_DIR)/scripts/stamp.py $$@ \
+	@python3 $(FLOW_DIR)/scripts/stamp.py $$@ --command "echo $(eco_setup_aim_$(1))" \
 	  --files $$< $(call constraints,$(1)) $(call slow_libs,$(1)) $(call fast_libs,$(1)) $(EXTRACTION_RULES) \
 	    $(FLOW_DIR)/scripts/eco_timing.tcl $(FLOW_DIR)/scripts/extract_corners.tcl $(FLOW_DIR)/scripts/scan_exceptions.tcl \
 	    $(FLOW_DIR)/scripts/port_buffers.tcl \
@@ -177,7 +180,7 @@ $(call level_stamps,$(1))/eco: $(call level_results,$(1))/6_final.odb FORCE
 
 $(call eco_results,$(1))/6_final.odb: $(call level_stamps,$(1))/eco
 	mkdir -p $(call eco_results,$(1)) $(call level_dir,$(1))/reports/ihp-sg13g2/$(1)/eco
-	ODB_FILE=$(call level_results,$(1))/6_final.odb EXTRACTION_RULES=$(EXTRACTION_RULES) TECH_LEF=$(TECH_LEF) \
+	ODB_FILE=$(call level_results,$(1))/6_final.odb EXTRACTION_RULES=$(EXTRACTION_RULES) TECH_LEF=$(TECH_LEF) ECO_SETUP_AIM=$(eco_setup_aim_$(1)) \
 	  SDC=$(call constraints,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(FLOW_DIR)/scripts \
 	  SLOW_LIBS="$(call slow_libs,$(1))" FAST_LIBS="$(call fast_libs,$(1))" \
 	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \

@@ -22,13 +22,14 @@ export SDC_FILE ?= $(PROJECT_HOME)/constraints/refiner.sdc
 # end strip.
 export STRIP_GROWTH = 1.31
 export STRIP_UTILIZATION = 0.56
-export LEAST_STRIP = 1010.40
+export LEAST_STRIP = 1560.48
 export INSTANCE_CHANNEL = 30.24
 export END_STRIP = 20.16
 export CORE_MARGIN_X = 4.80
 
 # The strip is never wider than release 1.0's, whose outline chip
-# integration was given first.
+# integration was given first. From release 4.0 the outline is frozen at
+# release 3.0's, which is that width too.
 export WIDEST_STRIP = 1560.48
 -include $(PROJECT_HOME)/build/refiner/outline.mk
 export SHARED_BAND = 120
@@ -50,6 +51,11 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 # Sign-off reads 12% more capacitance at the slow corner than the router's
 # estimates, and an SRAM output allows only 64 fF, so repair keeps a fifth in hand.
 export CAP_MARGIN = 20
+
+# Long nets across the strip were left on single-strength cells with 0.7 to
+# 1.2 ns edges, since the placement's estimate gave their paths 1.2 ns of
+# slack and the routed layout 0.13 ns. Repair holds edges to 0.75 ns.
+export SLEW_MARGIN = 70
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/block_antennas.tcl

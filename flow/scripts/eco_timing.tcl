@@ -15,11 +15,11 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_SCRIPTS)/scan_exceptions.tcl
 
 # The broadcast feedthrough keeps at least release 1.0's setup margin of
-# 86 ps, so its ends get an aim of their own, 30 ps past the 90 ps wanted, as
+# 86 ps, so its ends get an aim of their own, 30 ps past the 100 ps wanted, as
 # for the other ends below.
 set feedthrough_ends [get_ports -quiet broadcast_out*]
-set feedthrough_aim 0.09
-set feedthrough_sizing_aim 0.12
+set feedthrough_aim 0.10
+set feedthrough_sizing_aim 0.13
 
 proc ends_slack {ends delay corner} {
   if {[llength $ends] == 0} {
@@ -56,6 +56,26 @@ set setup_aim 0.06
 set sizing_aim 0.09
 set hold_floor 0.01
 
+# A level may ask for more setup in hand at its registers, which every cell
+# of their late paths is then sized for, not only the buffers. The flow's
+# budgets to the instances' pins stay at the plain aim, since a launch flop's
+# own delay leaves them 0.15 ns.
+set hold_setup_aim $setup_aim
+set cell_sizing 0
+if {[info exists ::env(ECO_SETUP_AIM)] && $::env(ECO_SETUP_AIM) ne ""} {
+  set setup_aim $::env(ECO_SETUP_AIM)
+  set sizing_aim [expr {$setup_aim + 0.03}]
+  set cell_sizing 1
+}
+
+proc register_setup {} {
+  set path [find_timing_paths -path_delay max -corner slow -path_group clk]
+  if {[llength $path] == 0} {
+    return 1e3
+  }
+  return [get_property $path slack]
+}
+
 set faster {
   sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
   sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
@@ -70,20 +90,44 @@ proc end_slack {end delay corner} {
 }
 
 proc faster_cell {inst} {
-  set step [lsearch -exact $::faster [[$inst getMaster] getName]]
-  if {$step < 0} {
+  set name [[$inst getMaster] getName]
+  set step [lsearch -exact $::faster $name]
+  if {$step >= 0} {
+    return [lindex $::faster [expr {$step + 1}]]
+  }
+  if {!$::cell_sizing || ![regexp {^(sg13g2_\w+)_(\d+)$} $name -> function strength]} {
     return ""
   }
-  return [lindex $::faster [expr {$step + 1}]]
+  foreach stronger {2 4 8 16} {
+    if {$stronger > $strength && [[ord::get_db] findMaster ${function}_$stronger] ne "NULL"} {
+      return ${function}_$stronger
+    }
+  }
+  return ""
 }
 
 proc size_late_ends {} {
   set block [ord::get_db_block]
   set resized 0
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::feedthrough_sizing_aim -group_path_count 200 -endpoint_path_count 1] {
-    set end [get_property $path endpoint]
-    set aim [expr {[string match broadcast_out* [get_full_name $end]] ? $::feedthrough_sizing_aim : $::sizing_aim}]
-    if {[get_property $path slack] >= $aim} {
+  # Paths go stale once a cell is replaced, so the ends are taken by name
+  # first and each path is found again.
+  set late {}
+  if {$::cell_sizing} {
+    set paths [find_timing_paths -path_delay max -corner slow -path_group clk -slack_max $::sizing_aim -group_path_count 200 -endpoint_path_count 1]
+  } else {
+    set paths [find_timing_paths -path_delay max -corner slow -slack_max $::feedthrough_sizing_aim -group_path_count 200 -endpoint_path_count 1]
+  }
+  foreach path $paths {
+    lappend late [get_full_name [get_property $path endpoint]]
+  }
+  foreach name $late {
+    set end [get_pins -quiet $name]
+    if {$end eq ""} {
+      set end [get_ports $name]
+    }
+    set aim [expr {[string match broadcast_out* $name] ? $::feedthrough_sizing_aim : $::sizing_aim}]
+    set path [find_timing_paths -to $end -path_delay max -corner slow]
+    if {[llength $path] == 0 || [get_property $path slack] >= $aim} {
       continue
     }
     set cells {}
@@ -101,6 +145,9 @@ proc size_late_ends {} {
           continue
         }
         lappend moves [list $inst $next]
+        if {$::cell_sizing} {
+          continue
+        }
         foreach other $cells {
           if {$other eq $inst || [lsearch -exact $::faster [[$other getMaster] getName]] < 0} {
             continue
@@ -183,7 +230,7 @@ proc touched_nets {before} {
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 set buffered_ports [ports_on_buffers]
 
-set kept_setup [expr {[llength $feedthrough_ends] ? $feedthrough_aim : $setup_aim}]
+set kept_setup [expr {[llength $feedthrough_ends] ? $feedthrough_aim : $hold_setup_aim}]
 remove_fillers
 for {set round 1} {$round <= 4} {incr round} {
   set before [cell_states]
@@ -230,7 +277,12 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   report_slack "round $round routed"
   set hold_kept [expr {[worst_slack -min -corner slow] >= $hold_floor && [worst_slack -min -corner fast] >= $hold_floor}]
-  set setup_kept [expr {[worst_slack -max -corner slow] >= $setup_aim && [ends_slack $feedthrough_ends max slow] >= $feedthrough_aim}]
+  if {$cell_sizing} {
+    puts [format "eco round %d routed: register setup %.3f ns at slow" $round [register_setup]]
+    set setup_kept [expr {[register_setup] >= $setup_aim && [worst_slack -max -corner slow] >= $hold_setup_aim}]
+  } else {
+    set setup_kept [expr {[worst_slack -max -corner slow] >= $setup_aim && [ends_slack $feedthrough_ends max slow] >= $feedthrough_aim}]
+  }
   if {[llength $touched] == 0 || ($hold_kept && $setup_kept)} {
     break
   }
