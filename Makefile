@@ -94,6 +94,21 @@ $(BUILD)/correlator/placed.v: $(BUILD)/synth/placed-correlator.inputs
 equiv-placed-correlator: $(BUILD)/correlator/placed.v
 	$(MAKE) --no-print-directory equiv-correlator EQUIV_NETLIST=$< SCAN_PORTS=scan_next
 
+# The top's placed netlist carries its spares and chains, with the
+# correlator as a box.
+PLACED_TOP_ODB = $(BUILD)/refiner/results/ihp-sg13g2/refiner/base/3_place.odb
+
+$(BUILD)/synth/placed-refiner.inputs: FORCE
+	@$(call stamp,$@,$(PLACED_TOP_ODB),$(OPENROAD_EXE) --version)
+
+$(BUILD)/refiner/placed.v: $(BUILD)/synth/placed-refiner.inputs
+	printf 'read_db %s\nwrite_verilog %s\n' $(PLACED_TOP_ODB) $@ > $(BUILD)/synth/write_placed_refiner.tcl
+	$(OPENROAD_EXE) -no_init -exit $(BUILD)/synth/write_placed_refiner.tcl > $(BUILD)/synth/write_placed_refiner.log 2>&1
+
+.PHONY: equiv-placed-refiner
+equiv-placed-refiner: $(BUILD)/refiner/placed.v
+	$(MAKE) --no-print-directory equiv-refiner EQUIV_NETLIST=$< SCAN_PORTS=scan_out
+
 # The placed layout against the floorplan, and the routed one against the
 # instance's utilization goal of 56% as well
 ROUTED_UTILIZATION = 55.5 56.5
@@ -118,6 +133,13 @@ CHECKS_BUILD ?= $(BUILD)/checks
 XCHECK_NETLIST ?=
 
 checks: xcheck latency
+
+# The reset check on both levels' routed netlists, spares included
+ROUTED_NETLISTS = $(BUILD)/refiner/results/ihp-sg13g2/refiner/eco/6_final.v \
+                  $(BUILD)/correlator/results/ihp-sg13g2/correlator/eco/6_final.v
+.PHONY: xcheck-routed
+xcheck-routed:
+	$(MAKE) --no-print-directory xcheck XCHECK_NETLIST="$(ROUTED_NETLISTS)" CHECKS_BUILD=$(BUILD)/checks_routed
 
 xcheck:
 	SIM_COMMAND='$(if $(XCHECK_NETLIST),$(SIM_NETLIST_COMMAND),$(SIM_RTL_COMMAND))' CHECKS_BUILD=$(CHECKS_BUILD) \
@@ -235,7 +257,7 @@ SIGNOFF_STEPS = "$(MAKE) check-cases design-lists review-table xcheck latency un
   "$(MAKE) synth-correlator equiv-correlator final-correlator abstract-correlator" \
   "$(MAKE) place-correlator floorplan-correlator equiv-placed-correlator early-correlator scan-correlator" \
   "$(SIGNOFF) run signoff/correlator.toml $(SIGNOFF_ARGS)" \
-  "$(MAKE) synth-refiner equiv-refiner final-refiner place-refiner early-refiner scan-refiner" \
+  "$(MAKE) synth-refiner equiv-refiner final-refiner place-refiner equiv-placed-refiner early-refiner scan-refiner xcheck-routed" \
   "python3 scripts/check_floorplan.py refiner --lef $(BUILD)/correlator/correlator.lef" \
   "$(SIGNOFF) run signoff/refiner.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) flat-timing" \
