@@ -1,0 +1,368 @@
+Release notes
+=============
+
+Release 3.0
+-----------
+
+Release 3.0 is commit 1d1c95c. It keeps release 2.0's RTL, testbench, cases
+and constraints, and recovers area at both levels. The correlator is
+740.16 x 1,149.12 um (779.52 um wide before) and the top 4,671.84 x
+1,160.46 um (4,829.28 um). The specification's limits carry the outline
+goals of release 3.0, which are 855,000 um2 for the correlator and
+5,450,000 um2 for the top. The Yakima-CORR plan (sections "Correlator
+outline" and "Top outline") derives the outlines from release 2.0's
+netlists and routed cell area, and its outline review is in the design
+review (section "Release 3.0 review").
+
+The whole run run7 (``make signoff SIGNOFF_ARGS=--record`` in a fresh clone
+of 1d1c95c with an empty build folder) and the release runs on the same
+databases gave these results (runs/release-3.0.rst):
+
+- The correlator ended on SIGNOFF PASS (29 checks) and its release run on
+  SIGNOFF PASS (30 checks). Its die is 850,533 um2 against the limit of
+  855,000 um2, at 55.9% utilization on the routed DEF (53.1% in release
+  2.0).
+- The top ended on SIGNOFF PASS (30 checks) and its release run on SIGNOFF
+  PASS (31 checks). Its die is 5,421,483 um2 against the limit of
+  5,450,000 um2, with setup at +0.130 ns and hold at +0.086 ns (+0.405 and
+  +0.052 ns in release 2.0).
+- The release runs caught 27 of 30 and 19 of 20 mutants at the top, and 26
+  of 30 and 20 of 20 in the correlator, as in release 2.0.
+- The broadcast feedthrough has +0.100 ns of setup and +0.016 ns of hold
+  (+0.112 and +0.017 ns). The flat broadcast minimum at ``u_correlator_0``
+  is +0.052 ns (+0.055 ns on release 2.0's layouts, read after the channel
+  as the mended check reads it).
+- Flat timing with every partition budget at all four positions, the scan
+  shift test, the four-state reset check, the latency probes, the capture
+  flops and the summed IR drop (0.137%) pass in the same run.
+- The hand-off views were rebuilt and read back (66 checks), with every pin
+  at release 1.0's layer and rows (runs/handoff-4.rst).
+
+The pictures in ``runs/`` show run7's layouts. ``runs/refiner_routed.png``
+is the top with its four correlators, the top's strip with its six SRAMs on
+the west, the four correlator instances to the east, and the TopMetal2
+supply straps running from edge to edge. ``runs/correlator_routed.png`` is
+one correlator with its two surface SRAMs, and ``runs/correlator_density.png``
+and ``runs/correlator_guides.png`` its placed cell density and its global
+route's demand. The correlator's maps and pictures were drawn from the trial
+at run7's settings before run7, which built the same placement and global
+route (runs/release-3.0.rst).
+
+CI (``make ci`` through ``.ci/run``, in a fresh clone with an empty HOME)
+passed 15 of 15 steps at commit 6bb060d in 8 min 31 s, and at f08ea0e in
+7 min 6 s. ``signoff/pending`` is empty. The figures of this section and of
+its table come from run7 at commit 1d1c95c. Later commits add the hand-off
+check's release 3.0 tables and its comparison of pin rows with release 1.0,
+and change records and documents only.
+
+Limits that this table leaves out are release 1.0's or 2.0's, as in their
+tables below.
+
+=================================== ======================== ======================================= ======================
+target                              limit                    measured, release 3.0                   run
+=================================== ======================== ======================================= ======================
+die area, correlator                855,000 um2 at most      850,533 um2 (740.16 x 1,149.12 um)      run7
+die area, top                       5,450,000 um2 at most    5,421,483 um2 (4,671.84 x 1,160.46 um)  run7
+utilization of the instance         56% (55.5 to 56.5%)      55.9% routed                            run7
+channels between instances          40 um at most            30.24 um                                run7
+power on the workload, typical      20.5 mW correlator,      correlator 14.72 mW, top 73.77 mW       run7
+                                    110.0 mW top
+setup, main clock, slow with OCV    7.5 ns, 225 ps, 5%       correlator +0.100 ns, top +0.130 ns,    run7
+                                                             flat +0.130 ns
+hold, fast corner                   50 ps uncertainty        correlator +0.010 ns, top +0.086 ns,    run7
+                                                             flat +0.067 ns
+broadcast feedthrough window        +0.112 / +0.017 ns       +0.100 / +0.016 ns                      run7
+                                    (release 2.0)
+flat broadcast minimum at           +0.055 ns (release 2.0,  +0.052 ns                               run7
+``u_correlator_0``                  read after the channel)
+partition budgets at 4 positions    Yakima-CORR plan         all met in func and shift, slow and     run7
+                                                             fast
+static IR drop per rail             3% (1% top, 2% instance) correlator 0.066%, top 0.071%,          run7
+                                                             sum 0.137%
+epoch, 16 channels x 8 passes       133,333 cycles           132,826 cycles                          bench ``workload``
+cells                               16,000 correlator,       16,958 and 25,401 logic cells           run7
+                                    26,000 top's own
+mutants, top                        26 of 30, 14 of 20       27 of 30, 19 of 20                      run7 release run
+mutants, correlator                 26 of 30, 14 of 20       26 of 30, 20 of 20                      run7 release run
+DRC, LVS                            clean                    clean at both levels                    run7
+=================================== ======================== ======================================= ======================
+
+Closed for release 3.0 (run7):
+
+- The instance is at 55.9% utilization in the narrower outline, within 55.5%
+  to 56.5%, as the floorplan check measures it on the routed DEF in CI and in
+  the whole run. The channels are 30.24 um (40 um at most), east and west
+  pins are at the same y and layer, every feedthrough is traced, and a
+  TopMetal2 via is placed at every crossing of an instance strap with a top
+  strap.
+- Both die-area goals, SIGNOFF PASS and the release runs at both levels,
+  flat timing, the project's own checks and the hand-off check.
+- The flat check's feedthrough rows now read the output after the channel,
+  as their budgets are defined. They read it at the driver before.
+
+Open for release 3.0:
+
+- The top's setup margin is +0.130 ns, against +0.405 ns in release 2.0, on
+  single-strength cells of the broadcast launch's select logic. It is met,
+  and two tries to widen it gained nothing (runs/release-3.0.rst).
+- The correlator's return feedthrough keeps +0.28 ns against its bound,
+  against +0.76 ns before, behind a single sg13g2_buf_1 on nine bits.
+- The mutant survivors of both levels stand, none proved.
+- The items open for release 2.0 below stand, except the utilization, which
+  release 3.0 closes.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 46a6327. It keeps release 1.1's function at every port
+and recovers power at both levels. The sources carry release 1.1's change
+as their own. The patch is folded into ``rtl/``, ``tb/``, ``model/``,
+``tests/cases/`` and ``doc/``, and the ECO, its configuration and its targets
+are removed. Both levels are built again from changed RTL, so the function
+at the top's ports is release 1.1's. The specification's limits carry the
+power goals of release 2.0, which are 20.5 mW for the correlator and
+110.0 mW for the top with its four correlators, on the workload at the
+typical corner. The Yakima-CORR power note (``doc/power.rst``) gives where
+the power went and each change.
+
+The whole run run6 (``make signoff`` in a fresh clone of 46a6327 with an
+empty build folder) and the release runs on the same databases gave these
+results (runs/release-2.0.rst):
+
+- The correlator ended on SIGNOFF PASS (30 checks) and its release run on
+  SIGNOFF PASS (30 checks). It draws 14.68 mW against the goal of 20.5 mW
+  (22.81 before), and the broadcast feedthrough has +0.112 ns of setup and
+  +0.017 ns of hold.
+- The top ended on SIGNOFF PASS (31 checks) and its release run on SIGNOFF
+  PASS (31 checks). It draws 73.66 mW with its four correlators against the
+  goal of 110.0 mW (128.33 before), with setup at +0.405 ns and hold at
+  +0.052 ns.
+- The release runs caught 27 of 30 and 19 of 20 mutants at the top, and 26
+  of 30 and 20 of 20 in the correlator.
+- Flat timing gave func setup +0.301 ns and hold +0.052 ns, with every
+  partition budget met at all four positions (runs/flat-3.rst).
+- The scan shift test, the four-state reset check, the latency probes, the
+  capture flops and the summed IR drop (0.165%) pass in the same run.
+- The hand-off views were rebuilt and read back (64 checks), equal to run5's,
+  with the top's outline and pins equal to release 1.0's
+  (runs/handoff-3.rst).
+
+CI (``make ci`` through ``.ci/run``, in a fresh clone with an empty HOME)
+passed 14 of 14 steps at commit 46a6327 in 7 min 22 s. ``signoff/pending``
+was empty. The figures of this section and of its table come from run6 at
+commit 46a6327.
+
+Run6 built the same layouts as run5 (commit e40ffbc, with
+``SIGNOFF_ARGS=--record``), whose figures it repeats. Run5 failed only the
+top's release mutant check. Every other limit is release 1.0's, as in its
+table below.
+
+=================================== ======================== ======================================= ======================
+target                              limit                    measured, release 2.0                   run
+=================================== ======================== ======================================= ======================
+power on the workload, typical      20.5 mW correlator,      correlator 14.68 mW, top 73.66 mW       run6
+                                    110.0 mW top
+setup, main clock, slow with OCV    7.5 ns, 225 ps, 5%       correlator +0.099 ns, top +0.405 ns,    run6, flat-3
+                                                             flat +0.301 ns
+hold, fast corner                   50 ps uncertainty        correlator +0.014 ns, top +0.052 ns,    run6, flat-3
+                                                             flat +0.052 ns
+broadcast feedthrough window        +0.086 / +0.010 ns       +0.112 / +0.017 ns                      run6
+                                    (release 1.0)
+flat broadcast minimum at           +0.002 ns (release 1.0)  +0.006 ns                               flat-3
+``u_correlator_0``
+partition budgets at 4 positions    Yakima-CORR plan         all met in func and shift, slow and     flat-3
+                                                             fast
+static IR drop per rail             3% (1% top, 2% instance) correlator 0.100%, top 0.065%,          run6
+                                                             sum 0.165%
+utilization of the instance         56%                      53.1%, under the goal (open for 2.0)    run6
+epoch, 16 channels x 8 passes       133,333 cycles           132,826 cycles                          bench ``workload``
+cells                               16,000 correlator,       16,958 and 25,273 logic cells           run6
+                                    26,000 top's own
+mutants, top                        26 of 30, 14 of 20       27 of 30, 19 of 20                      run6 release run
+mutants, correlator                 26 of 30, 14 of 20       26 of 30, 20 of 20                      run6 release run
+DRC, LVS                            clean                    clean at both levels                    run6
+=================================== ======================== ======================================= ======================
+
+Closed for release 2.0 (runs run5 and run6):
+
+- Clock gates on every rarely loaded register at both levels, one NCO
+  accumulator in place of eight lanes, and no registered masked-sum stage in
+  the taps. The testbench's 12 runs and the unit benches pass in run6, and
+  ``make lockstep-top`` against release 1.1's RTL passes at commit 46a6327
+  (16 checks).
+- The twelfth run ``fit_limits`` (fits with block exponent 0, amplitudes
+  that round onto their 12-bit limits), written and corner-checked by the
+  model's case writer. The locked testbench passes it on release 1.1's
+  sources (``make bench-reference``).
+- The release runs at both levels, with the top's mutant score at 27 of 30
+  (25 of 30 in run5, bar 26).
+- Both power goals, at both levels' sign-off.
+- SIGNOFF PASS at both levels, flat timing with every partition budget at
+  all four positions, the scan shift test, the four-state reset check, the
+  latency probes, the summed IR drop and the hand-off check.
+- The margins of release 1.0 are kept or widened. The broadcast
+  feedthrough has +0.112 / +0.017 ns against +0.086 / +0.010 ns, and the
+  flat broadcast minimum at ``u_correlator_0`` is +0.006 ns against
+  +0.002 ns.
+- The hand-off views, with the top's LEF compared with release 1.0's.
+
+Open for release 2.0:
+
+- The routed instance is at 53.1% utilization against the specification's
+  56% for die cost, because the power changes took cells out of an outline
+  sized for release 1.0. The top's strip, measured by the floorplan check on
+  the routed DEF, is at 55.8%. Release 3.0 narrows the outline to close it.
+- Four of the top's mutants survive the release run, each on an argument
+  and one also on a probe, none on a proof (Yakima-CORR testbench, section
+  "Survivors of the top's mutant check"). One of them, ``ring_out_valid``
+  never reset, changes the port while ``ring_rst_n`` is low, which the
+  locked testbench's ring monitor does not read. It waits for the next
+  change of the testbench.
+- The cause of run4's flat timing misses was not read before its build was
+  lost. Run5 and run6 pass the same check, and run6's worst func paths are
+  in its record.
+- As in releases 1.0 and 1.1, some equivalence compare points rest on
+  20,000 random cycles (6 of 8,044 in the correlator, 8 of 19,802 at the
+  top), the kit's extra DRC rules are not run at the top and density is not
+  checked, no capture mode is constrained for scan, and the latency probe on
+  the netlists times part of the RTL's points.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 3bb562e, where the patch, the ECO and their make
+targets stand, and both releases build from that checkout. It adds the
+block exponent of a job's last fit to result word 0, bits 57:54. It was made
+as a functional ECO on release 1.0's final top. The RTL, model, cases,
+testbench and interface change was a patch applied to a copy of the frozen
+sources, and the ECO brought the changed logic into the routed top, under a
+sign-off configuration of its own with a ``[frozen]`` table against release
+1.0's top. Its whole run exponent-2 (commit 33ba8a9) ended on SIGNOFF PASS,
+and ``signoff run --release`` passed on the same database
+(runs/release-1.1.rst).
+
+Release 1.1 keeps the correlator and every limit of release 1.0 (below). Its
+top's figures come from the whole run exponent-2, made by the ECO's own
+sign-off target with ``SIGNOFF_ARGS=--record`` in a fresh clone of commit
+33ba8a9 (runs/release-1.1.rst).
+
+=================================== ======================== ======================================= ======================
+target                              limit                    measured, release 1.1                   run
+=================================== ======================== ======================================= ======================
+setup, main clock, slow with OCV    7.5 ns, 225 ps, 5%       top +0.414 ns, flat +0.244 ns           exponent-2
+hold, fast corner                   50 ps uncertainty        top +0.067 ns, flat +0.067 ns           exponent-2
+partition budgets at 4 positions    Yakima-CORR plan         all met in func and shift, slow and     exponent-2
+                                                             fast
+static IR drop per rail             3% (1% top, 2% instance) top 0.126%, sum 0.223%                  exponent-2
+power on the workload               none                     128.68 mW (128.65 in release 1.0)       exponent-2
+epoch, 16 channels x 8 passes       133,333 cycles           132,826 cycles                          bench ``workload``
+ECO: cells added, removed           450, 400 at most         133, 16                                 exponent-2, frozen
+ECO: cells resized, moved           0                        0, 0                                    exponent-2, frozen
+ECO: nets rerouted                  500 at most              319                                     exponent-2, frozen
+longest scan chain                  1,000 flops              851 flops                               exponent-2, scan
+DRC, LVS                            clean                    clean                                   exponent-2
+=================================== ======================== ======================================= ======================
+
+Closed for release 1.1:
+
+- The field in the specification of release 1.1 (the patched interface and
+  fitter documents), the model and all 11 testbench runs, on the patched RTL
+  and on the ECO's netlist. The 19 mutants of the new logic are caught, but
+  for one that the range of the exponent makes equivalent.
+- The ECO on release 1.0's routed top, within its frozen table and targets,
+  with the new registers in the chains (shift test through all 20 chains).
+- The ECO's flat timing with every partition budget, the four-state reset
+  check and the latency probe on its netlists, the summed IR drop, and its
+  hand-off views read back (62 passed).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 9269397. It passed the sign-off command's whole run
+from a clean checkout. The correlator partition and the top with its four
+correlators ended on SIGNOFF PASS (run signoff-2, commit 8c5c89a), with
+``signoff/pending`` empty and the project's own checks passing in the same
+run (scan shift through all 20 chains, four-state reset, bus latency, flat
+timing and partition budgets at all four positions, summed IR drop,
+floorplan, capture flops). ``signoff run --release`` passed at both levels
+on the databases of signoff-2 (runs/release-1.0.rst). The hand-off views
+were built from the same databases by ``make handoff`` (runs/handoff-2.rst).
+
+The figures come from the whole sign-off run signoff-2 at commit 8c5c89a,
+made by ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with an
+empty build folder. ``runs/runs.rst`` lists the runs, and the
+``signoff-*``, ``flat-*`` and ``release-1.0`` records hold the command's
+lines.
+
+=================================== ======================== ======================================= ======================
+target                              limit                    measured                                run
+=================================== ======================== ======================================= ======================
+setup, main clock, slow with OCV    7.5 ns, 225 ps, 5%       correlator +0.086 ns, top +0.413 ns,    signoff-2, flat-2
+                                                             flat +0.244 ns
+hold, fast corner                   50 ps uncertainty        correlator +0.010 ns, top +0.067 ns,    signoff-2, flat-2
+                                                             flat +0.067 ns
+ring clock and scan shift           40 ns                    met at both levels and flat             signoff-2, flat-2
+port budgets (samples, commands,    3.0 / 3.4 / 3.75 /       sdc and slack checks pass, and the      signoff-2, handoff-2
+results, ring)                      16 ns                    top's views meet them
+partition budgets at 4 positions    Yakima-CORR plan,        all met in func and shift, slow and     flat-2
+                                    "Port budgets"           fast
+utilization of the instance         56%                      56.0%                                   signoff-2
+die area, correlator                900,000 um2 at most      895,762 um2 (779.52 x 1,149.12 um)      signoff-2
+die area, top                       5,630,000 um2 at most    5,604,186 um2 (4,829.28 x 1,160.46 um)  signoff-2
+channels between instances          40 um at most            30.24 um                                signoff-2
+static IR drop per rail             3% (1% top, 2% instance) correlator 0.098%, top 0.126%,          signoff-2
+                                                             sum 0.223%
+broadcast latency, all four         equal, 7 cycles at most  3 cycles, even and odd beats            ``make latency``
+surface read to fitter input        7 cycles at most         3 cycles at all four                    ``make latency``
+epoch, 16 channels x 8 passes       133,333 cycles           132,826 cycles                          bench ``workload``
+cells, correlator                   16,000 planned           17,442 logic cells (TAPS = 24)          signoff-2
+cells, top's own                    13,000 estimated,        25,714 logic cells (5,713 flops)        signoff-2
+                                    26,000 planned
+SRAMs                               14                       14                                      both levels
+DRC, LVS                            clean                    clean at both levels                    signoff-2
+=================================== ======================== ======================================= ======================
+
+Status of releases 1.0 and 1.1
+------------------------------
+
+Closed for releases 1.0 and 1.1 (at their commits):
+
+- RTL of both levels, bit-exact to the reference model in all 11 testbench
+  runs, with the fitter, correlator, ring and top unit benches.
+- Both levels routed to GDS, the top merged with its four correlators, each
+  passing timing in func and shift at all corners, DRC and LVS (the
+  correlator taken as a black box in the top's decks, after its own pass).
+- Flat timing of both levels in func and shift at the slow and fast corners,
+  with every correlator port budget met at every position (run flat-2).
+- Hand-off views of both levels (``make handoff``), checked as a user would
+  read them (``make check-handoff``, runs/handoff-2.rst).
+
+Open for releases 1.0 and 1.1:
+
+- Release 1.1's frozen targets for cells added and removed assumed that the
+  check counts fill, so they are loose (runs/release-1.1.rst).
+- Bit 57 of the exponent is never 1 in operation, by a bound that is argued
+  rather than proved, so one mutant of the new logic stands as equivalent.
+- The ECO's cones duplicate some logic that release 1.0's top already has.
+- ``make signoff`` with the ECO's steps ran from a clean checkout only at
+  commit 7c53b98 (exponent-1), where release 1.0's steps passed and the ECO's
+  sign-off failed on its frozen exception list. With the list fixed, the
+  ECO's steps passed in their own target (exponent-2).
+- The top's own logic is 25,714 cells against the first estimate of 13,000.
+  The plan was corrected to 26,000, since the fitter takes 16,216
+  (Yakima-CORR plan, section "Size of the top level"). The whole design is
+  95,482 logic cells against the estimate of about 77,000.
+- The hold margin of the correlator's broadcast feedthrough is 10 ps at the
+  fast corner, and its setup margin 86 ps (runs/signoff-2.rst gives the ten
+  worst paths of every level, mode and corner). In place its minimum meets
+  the budget at ``u_correlator_0`` by 2 ps (runs/flat-2.rst).
+- The latency probe on the signed-off netlists times 48 of the RTL's 72
+  points, since the four-state netlist never requests the Doppler sweep
+  (Yakima-CORR bus plan).
+- No capture mode is constrained for scan, and there is no test pattern set.
+- Both equivalence checks pass, but some compare points rest on 20,000
+  random cycles rather than a proof, as the sign-off command notes. These
+  are 8 of 9,077 in the correlator (``surface.correction_i`` and ``_q``) and
+  16 of 19,697 at the top (``u_fitter.u_front.metric``).
+- The kit's extra DRC rules are not run at the top (over 10,000 cells, as at
+  a release), and density is not checked.
