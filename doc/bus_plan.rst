@@ -241,6 +241,30 @@ all bits of the piece. What the tables show:
   instance (575 um against 401 um) takes back what the narrower instance
   saves.
 
+Feedthrough repeaters
+---------------------
+
+The tables above describe release 3.0's layouts. From release 4.0 every data
+feedthrough of the correlator follows one rule, which the floorplan check
+holds at every bit:
+
+==================================== ================= ============================= ==========
+feedthrough                          repeaters         cell and place                 kept by
+==================================== ================= ============================= ==========
+return slots, ring and scan return   exactly 1         sg13g2_buf_4, within 20 um of dont_touch
+lanes, ``rst_n``, ``ring_rst_n``,                      the input pin, driving the
+``test_mode``                                          whole width (740 um)
+``scan_en``                          3                 sg13g2_buf_8, a third of the  dont_touch
+                                                       width apart
+broadcast                            1 driver and the  sg13g2_buf_16 at the input    repair
+                                     hold cells        pin, delay cells ahead of it
+==================================== ================= ============================= ==========
+
+No wire of a feedthrough runs more than the instance's width without a
+repeater, and the channels between instances hold none. With sg13g2_buf_4 the
+slowest return arc is 0.43 ns at the slow corner (trial t4), against 0.91 ns
+behind the sg13g2_buf_1 that repair had left on nine bits in release 3.0.
+
 Latency
 -------
 

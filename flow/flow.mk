@@ -260,6 +260,19 @@ picture-correlator picture-refiner: picture-%:
 	  $(PICTURE_EXE) -no_init -exit $(FLOW_DIR)/scripts/picture.tcl > $(call level_dir,$*)/picture.log 2>&1
 	convert $(call level_dir,$*)/layout_full.png -colors 32 $(call level_dir,$*)/layout.png
 
+# The spares in red over the layout, from two more pictures: one with the
+# spares alone and one with no cells, whose difference marks them.
+.PHONY: picture-spares-correlator picture-spares-refiner
+picture-spares-correlator picture-spares-refiner: picture-spares-%: picture-%
+	cd $(call level_dir,$*) && for keep in spare_ no_cell_; do \
+	  QT_QPA_PLATFORM=offscreen DEF_FILE=$(call picture_def,$*) PICTURE_KEEP="$${keep}*" \
+	  IMAGE_FILE=$(call level_dir,$*)/layout_$${keep}.png PICTURE_RESOLUTION=$(picture_resolution_$*) \
+	  LEF_FILES="$(PLATFORM_LEFS) $(SRAM_LEFS) $(wildcard $(call level_dir,correlator)/correlator.lef)" \
+	  $(PICTURE_EXE) -no_init -exit $(FLOW_DIR)/scripts/picture.tcl >> $(call level_dir,$*)/picture.log 2>&1 || exit 1; done
+	cd $(call level_dir,$*) && convert layout_full.png \( +clone -fill red -colorize 100 \) \
+	  \( layout_spare_.png layout_no_cell_.png -compose difference -composite -colorspace gray -threshold 5% \
+	     -morphology Dilate Disk:3 \) -compose over -composite -colors 32 layout_spares.png
+
 # MAPS
 # Cell density of the placed layout, and the global route's demand against
 # the tracks, from its guides, for each level.

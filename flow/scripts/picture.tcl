@@ -14,4 +14,12 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbWire_destroy $wire
   }
 }
+# For the spares' picture only the cells named by PICTURE_KEEP are left.
+if {[info exists ::env(PICTURE_KEEP)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && ![string match $::env(PICTURE_KEEP) [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(IMAGE_FILE)
