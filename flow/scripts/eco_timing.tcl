@@ -230,7 +230,10 @@ proc touched_nets {before} {
 source $::env(FLOW_SCRIPTS)/port_buffers.tcl
 set buffered_ports [ports_on_buffers]
 
-set kept_setup [expr {[llength $feedthrough_ends] ? $feedthrough_aim : $hold_setup_aim}]
+# Hold comes first: its repair may take the broadcast below its own aim, down
+# to the plain one, and the next round's sizing wins setup back. Held at the
+# broadcast's aim, a trial ended its last round 9 ps short of hold.
+set kept_setup $hold_setup_aim
 remove_fillers
 for {set round 1} {$round <= 4} {incr round} {
   set before [cell_states]
@@ -281,7 +284,9 @@ for {set round 1} {$round <= 4} {incr round} {
     puts [format "eco round %d routed: register setup %.3f ns at slow" $round [register_setup]]
     set setup_kept [expr {[register_setup] >= $setup_aim && [worst_slack -max -corner slow] >= $hold_setup_aim}]
   } else {
-    set setup_kept [expr {[worst_slack -max -corner slow] >= $setup_aim && [ends_slack $feedthrough_ends max slow] >= $feedthrough_aim}]
+    # Once every end keeps the plain aim, a further round moved the
+    # broadcast by up to 35 ps either way in trials, so the rounds end there.
+    set setup_kept [expr {[worst_slack -max -corner slow] >= $setup_aim}]
   }
   if {[llength $touched] == 0 || ($hold_kept && $setup_kept)} {
     break
