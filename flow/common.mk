@@ -37,7 +37,7 @@ export PLACE_DENSITY ?= 0.62
 # The spare cells follow, outside the chains.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
 export SPARE_PREFIX = spare_
-export SPARE_GATES = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_buf_2
+export SPARE_GATES = sg13g2_tiehi sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_buf_2 sg13g2_antennanp sg13g2_a21oi_1 sg13g2_xnor2_1 sg13g2_mux2_1
 export SPARE_FLOP = sg13g2_sdfrbpq_1
 export SPARE_TIE = sg13g2_tielo
 export SPARE_TIE_FANOUT = 8

@@ -177,6 +177,14 @@ foreach {input output} $data_pairs {
     $through setDoNotTouch 1
   }
 
+  # Hold repair padded some broadcast bits ahead of the split, for the
+  # feedthrough's 0.3 ns minimum. The inner register then took that delay
+  # too, the view's setup time at the pin grew to 0.31 ns, and the top's
+  # 0.70 ns hop missed by 36 ps. The port's own net is left as built, so
+  # each branch is padded for its own bound.
+  if {[string match broadcast_out* $output]} {
+    $source setDoNotTouch 1
+  }
 }
 puts "feedthroughs: [expr {[llength $data_pairs] / 2}] data, $isolated inputs moved behind a buffer"
 

@@ -71,7 +71,8 @@ proc free_span {x0 y0 x1 y1} {
 }
 
 # GROUP CONTENTS
-# Every group takes the gates, and every other group a flop, in a
+# Every group takes the gates, a tie-high for inputs that a change needs at 1
+# and an antenna diode for a rerouted net, and every other group a flop, in a
 # checkerboard. The groups nearest the ring_clk registers always take one.
 # Every input is tied low, the flops' clocks and resets too: on the tree,
 # a trial's 18 spare flops took 41 more clock buffers (1,700 um2), which the
