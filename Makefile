@@ -116,6 +116,18 @@ floorplan-correlator:
 	python3 scripts/check_floorplan.py correlator
 	python3 scripts/check_floorplan.py correlator --def $(BUILD)/correlator/final.def --utilization $(ROUTED_UTILIZATION)
 
+# The top, placed and routed, against its floorplan with the correlator's outline
+.PHONY: floorplan-refiner
+floorplan-refiner:
+	python3 scripts/check_floorplan.py refiner --lef $(BUILD)/correlator/correlator.lef
+	python3 scripts/check_floorplan.py refiner --lef $(BUILD)/correlator/correlator.lef --def $(BUILD)/refiner/final.def
+
+# Each spare and repeater row seen to fail on a faulty copy of the routed layout
+.PHONY: floorplan-faults-correlator floorplan-faults-refiner
+floorplan-faults-correlator floorplan-faults-refiner: floorplan-faults-%:
+	bash tests/floorplan/run.sh $* $(BUILD)/$*/final.def $(BUILD)/$*/spares.txt $(BUILD)/$*/scan_chains.txt \
+	  $(if $(filter refiner,$*),--lef $(BUILD)/correlator/correlator.lef)
+
 # Every RTL file must be read by the top, so that a new module is never left
 # out of synthesis, the testbench and the equivalence check.
 design-lists:
@@ -234,7 +246,7 @@ include mk/activity.mk
 # CI
 # Each step runs on its own, so one failure leaves the others to report.
 CI_STEPS = design-lists review-table check-cases xcheck latency bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
-           final-correlator floorplan-correlator equiv-placed-correlator early-correlator early-refiner
+           final-correlator floorplan-correlator floorplan-faults-correlator equiv-placed-correlator early-correlator early-refiner
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
@@ -255,10 +267,10 @@ ci:
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS = "$(MAKE) check-cases design-lists review-table xcheck latency units" \
   "$(MAKE) synth-correlator equiv-correlator final-correlator abstract-correlator" \
-  "$(MAKE) place-correlator floorplan-correlator equiv-placed-correlator early-correlator scan-correlator" \
+  "$(MAKE) place-correlator floorplan-correlator floorplan-faults-correlator equiv-placed-correlator early-correlator scan-correlator" \
   "$(SIGNOFF) run signoff/correlator.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) synth-refiner equiv-refiner final-refiner place-refiner equiv-placed-refiner early-refiner scan-refiner xcheck-routed" \
-  "python3 scripts/check_floorplan.py refiner --lef $(BUILD)/correlator/correlator.lef" \
+  "$(MAKE) floorplan-refiner floorplan-faults-refiner" \
   "$(SIGNOFF) run signoff/refiner.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) flat-timing" \
   "$(MAKE) worst-paths capture-flops" \

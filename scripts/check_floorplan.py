@@ -3,7 +3,10 @@ import argparse
 import fnmatch
 import re
 import sys
+from collections import Counter
 from pathlib import Path
+
+import numpy
 
 PROJECT = Path(__file__).resolve().parent.parent
 LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
@@ -20,7 +23,7 @@ def read_settings(config):
     settings = {}
     pattern = re.compile(r"^\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$")
     include = re.compile(r"^\s*-?include\s+\$\(PROJECT_HOME\)/(\S+)\s*$")
-    paths = [config.parent.parent / "common.mk", config]
+    paths = [config.parent.parent / "common.mk", config, config.parent / "checks.mk"]
     while paths:
         path = paths.pop(0)
         if not path.exists():
@@ -35,6 +38,13 @@ def read_settings(config):
             if included:
                 paths.insert(0, PROJECT / included.group(1))
     return settings
+
+
+def needed(settings, report, row, *names):
+    missing = [name for name in names if not settings.get(name, "").strip()]
+    if missing:
+        report.check(row, False, f"no setting {', '.join(missing)}")
+    return not missing
 
 
 # LEF
@@ -123,7 +133,14 @@ def read_def(path):
         name = body.split()[0]
         connections = re.findall(r"\( (\S+) (\S+) \)", body.split("+", 1)[0])
         layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", body))
-        design["nets"][name] = {"connections": connections, "layers": layers}
+        points = []
+        for segment in re.findall(r"(?:ROUTED|NEW) \w+(?: \d+)?((?: \( [-\d*]+ [-\d*]+(?: -?\d+)? \))+)", body):
+            x = y = None
+            for px, py in re.findall(r"\( ([-\d*]+) ([-\d*]+)", segment):
+                x = x if px == "*" else int(px)
+                y = y if py == "*" else int(py)
+                points.append((x, y))
+        design["nets"][name] = {"connections": connections, "layers": layers, "points": points}
 
     design["special_vias"] = {}
     design["rails"] = {}
@@ -139,6 +156,19 @@ def read_def(path):
         design.setdefault("top_straps", {})[body.split()[0]] = sorted({int(y) for y in re.findall(
             r"(?:ROUTED|NEW) TopMetal2 \d+ \+ SHAPE STRIPE \( -?\d+ (-?\d+) \) \( \S+ \1 \)", body)})
     return design
+
+
+def pin_nets(design):
+    nets_of_pin = {}
+    for name, net in design["nets"].items():
+        for connection in net["connections"]:
+            nets_of_pin[connection] = name
+    return nets_of_pin
+
+
+def signal_pins(master, direction):
+    return [pin for pin, shape in master["pins"].items()
+            if shape["direction"] == direction and shape["use"] not in ("POWER", "GROUND")]
 
 
 def section(text, name):
@@ -407,6 +437,55 @@ def check_feedthroughs(design, masters, report):
     report.check("feedthroughs", not faults, f"{len(FEEDTHROUGHS) - len(faults)} of {len(FEEDTHROUGHS)} straight from their input {faults[:3]}")
 
 
+def check_feedthrough_repeaters(design, masters, settings, report):
+    # The broadcast bits are left out because hold repair pads them, and
+    # scan_en_out keeps its chain of three strong buffers.
+    if not needed(settings, report, "feedthrough repeaters", "FEEDTHROUGH_REPEATER", "FEEDTHROUGH_REACH"):
+        return
+    repeater = settings["FEEDTHROUGH_REPEATER"]
+    reach = float(settings["FEEDTHROUGH_REACH"])
+    units = design["units"]
+    nets_of_pin = pin_nets(design)
+    pairs = [(source, target) for source, target in FEEDTHROUGHS
+             if source not in CLOCK_PORTS and source != "scan_en" and not source.startswith("broadcast_")]
+    faults = []
+    distances = []
+    for source, target in pairs:
+        net = nets_of_pin.get(("PIN", target))
+        connections = design["nets"][net]["connections"] if net else []
+        drivers = [c for c in connections if c[0] != "PIN" and
+                   masters[design["components"][c[0]]["master"]]["pins"].get(c[1], {}).get("direction") == "OUTPUT"]
+        if len(drivers) != 1:
+            faults.append(f"{target}: {len(drivers)} drivers")
+            continue
+        instance = drivers[0][0]
+        component = design["components"][instance]
+        master = masters[component["master"]]
+        inputs = signal_pins(master, "INPUT")
+        source_net = nets_of_pin.get((instance, inputs[0])) if len(inputs) == 1 else None
+        if source_net is None or ("PIN", source) not in design["nets"][source_net]["connections"]:
+            faults.append(f"{target}: {instance} ({component['master']}) not fed by {source}")
+            continue
+        if component["master"] != repeater:
+            faults.append(f"{target}: {instance} is {component['master']}")
+        pin = design["pins"].get(source, {"location": None})
+        if pin["location"] is None or component["location"] is None:
+            faults.append(f"{target}: {source} or {instance} unplaced")
+            continue
+        box = placed_box(component, master, units)
+        rect = pin["rect"] or (0, 0, 0, 0)
+        pin_x = pin["location"][0] + (rect[0] + rect[2]) / 2
+        pin_y = pin["location"][1] + (rect[1] + rect[3]) / 2
+        distance = (abs((box[0] + box[2]) / 2 - pin_x) + abs((box[1] + box[3]) / 2 - pin_y)) / units
+        distances.append((distance, instance))
+        if distance > reach:
+            faults.append(f"{target}: {instance} {distance:.1f} um from {source}")
+    farthest = max(distances, default=(0.0, "none"))
+    report.check("feedthrough repeaters", not faults and len(distances) == len(pairs),
+                 f"{len(pairs)} data feedthroughs, one {repeater} each within {reach:g} um of the input pin, "
+                 f"farthest {farthest[0]:.1f} um ({farthest[1]}), {len(faults)} faults {faults[:3]}")
+
+
 # PORT BUFFERS
 
 BUFFER_CELL = re.compile(r"sg13g2_(buf|inv|dlygate)")
@@ -510,7 +589,22 @@ def check_refiner(design, masters, settings, blocks, report):
             if not any(b["kind"] == "routing" and b["layer"] == layer and b["rect"][0] <= box[0] and b["rect"][1] <= box[1]
                        and b["rect"][2] >= box[2] and b["rect"][3] >= box[3] for b in design["blockages"]):
                 uncovered.append(f"{name} {layer}")
-    report.check("routing blockages over instances", not uncovered, f"{len(uncovered)} uncovered {uncovered[:3]}")
+    # The routed database keeps no blockages, so there the wires themselves
+    # are held off the instances, 5 um inside their edges for the pins.
+    if any(b["kind"] == "routing" for b in design["blockages"]):
+        report.check("routing blockages over instances", not uncovered, f"{len(uncovered)} uncovered {uncovered[:3]}")
+    else:
+        inset = 5 * units
+        crossing = []
+        points = 0
+        for net_name, net in design["nets"].items():
+            points += len(net["points"])
+            for x, y in net["points"]:
+                if any(box[0] + inset < x < box[2] - inset and box[1] + inset < y < box[3] - inset for box in boxes):
+                    crossing.append(net_name)
+                    break
+        report.check("no top wire over instances", points > 0 and not crossing,
+                     f"no routing blockages in this layout; {points} wire points, {len(crossing)} nets inside an instance {crossing[:3]}")
 
     # TopMetal1 to TopMetal2 vias (the grid's via6_7 arrays) over each instance, on both supplies:
     # one at every crossing of an instance strap with a top strap of the same supply.
@@ -614,7 +708,7 @@ def clock_tracer(design, masters):
     return clock_of
 
 
-def check_chains(design, masters, settings, chains, level, report):
+def check_chains(design, masters, settings, chains, level, report, spare_flops=frozenset()):
     own = int(settings.get("SCAN_LANES", "0"))
     limit = int(settings.get("SCAN_MAX_LENGTH", "1000"))
     lanes = [c for c in chains if c["name"].startswith("lane_")]
@@ -648,7 +742,7 @@ def check_chains(design, masters, settings, chains, level, report):
 
     components = {name.replace("\\", ""): name for name in design["components"]}
     scan_flops = {name.replace("\\", "") for name, c in design["components"].items()
-                  if "SCD" in masters[c["master"]]["pins"] and "SCE" in masters[c["master"]]["pins"]}
+                  if "SCD" in masters[c["master"]]["pins"] and "SCE" in masters[c["master"]]["pins"]} - spare_flops
     clock_of = clock_tracer(design, masters)
     missing = []
     faults = []
@@ -695,7 +789,310 @@ def check_chains(design, masters, settings, chains, level, report):
     unlisted = sorted(scan_flops - set(listed))
     repeated = sorted(n for n, count in listed.items() if count > 1)
     report.check("every scan flop in one chain", not unlisted and not repeated,
-                 f"{len(scan_flops)} scan flops, {len(unlisted)} in no chain {unlisted[:3]}, {len(repeated)} repeated {repeated[:3]}")
+                 f"{len(scan_flops)} scan flops besides {len(spare_flops)} spares, {len(unlisted)} in no chain {unlisted[:3]}, "
+                 f"{len(repeated)} repeated {repeated[:3]}")
+
+
+# SPARE CELLS
+
+ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
+NOT_LOGIC = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
+CHUNK = 20000
+
+
+def find_spares(design, prefix):
+    groups = {}
+    strays = []
+    pattern = re.compile(rf"({re.escape(prefix)}g\d+_\d+)_(c|tie)(\d+)")
+    for name in design["components"]:
+        if not prefix or not name.startswith(prefix):
+            continue
+        match = pattern.fullmatch(name)
+        if not match:
+            strays.append(name)
+            continue
+        group = groups.setdefault(match.group(1), {"c": [], "tie": []})
+        group[match.group(2)].append((int(match.group(3)), name))
+    return {group: {"cells": [n for _, n in sorted(members["c"])], "ties": [n for _, n in sorted(members["tie"])]}
+            for group, members in groups.items()}, strays
+
+
+def ties_needed(masters, cells, fanout):
+    # Ties as the insertion lays them out: a cell's inputs never share out
+    # over two ties, so a group can need more than its inputs over the fanout.
+    ties = 0
+    held = fanout
+    for cell in cells:
+        inputs = len(signal_pins(masters[cell], "INPUT"))
+        if held + inputs > fanout:
+            ties += 1
+            held = 0
+        held += inputs
+    return ties
+
+
+def check_spare_kinds(design, masters, settings, groups, strays, clock_of, report):
+    row = "spare kinds"
+    if not needed(settings, report, row, "SPARE_PREFIX", "SPARE_GATES", "SPARE_FLOP", "SPARE_TIE", "SPARE_TIE_FANOUT",
+                  "SPARE_RING_GROUPS", "SPARE_MIN_GROUPS"):
+        return
+    units = design["units"]
+    gates = settings["SPARE_GATES"].split()
+    flop = settings["SPARE_FLOP"]
+    tie = settings["SPARE_TIE"]
+    fanout = int(settings["SPARE_TIE_FANOUT"])
+    ring_groups = int(settings["SPARE_RING_GROUPS"])
+    least = int(settings["SPARE_MIN_GROUPS"])
+    unknown = sorted({m for m in [*gates, flop, tie] if m not in masters})
+    if unknown:
+        report.check(row, False, f"no LEF for {', '.join(unknown)}")
+        return
+
+    def centre(names):
+        boxes = [placed_box(design["components"][n], masters[design["components"][n]["master"]], units) for n in names]
+        return (sum(b[0] + b[2] for b in boxes) / 2 / len(boxes), sum(b[1] + b[3] for b in boxes) / 2 / len(boxes))
+
+    # Flops in a checkerboard by window column and row, and in the groups
+    # nearest the ring_clk registers.
+    sinks = [name for name, c in design["components"].items() if not name.startswith(settings["SPARE_PREFIX"])
+             and "CLK" in masters[c["master"]]["pins"] and c["location"] and clock_of(name) == "ring_clk"]
+    planned = {group for group in groups if sum(map(int, re.search(r"g(\d+)_(\d+)$", group).groups())) % 2 == 0}
+    if sinks:
+        x, y = centre(sinks)
+        distance = {}
+        for group, members in groups.items():
+            spot = centre(members["cells"] + members["ties"])
+            distance[group] = abs(spot[0] - x) + abs(spot[1] - y)
+        planned |= set(sorted(distance, key=distance.get)[:ring_groups])
+
+    faults = [f"{name} outside the group names" for name in strays]
+    if not sinks:
+        faults.append("no ring_clk registers")
+    counts = Counter()
+    for group, members in sorted(groups.items()):
+        held = Counter(design["components"][name]["master"] for name in members["cells"])
+        ties = Counter(design["components"][name]["master"] for name in members["ties"])
+        counts.update(held)
+        counts.update(ties)
+        flops = held.pop(flop, 0)
+        if held != Counter(gates):
+            extra = list((held - Counter(gates)).elements())
+            lacking = list((Counter(gates) - held).elements())
+            faults.append(f"{group} has {extra} beyond and lacks {lacking}")
+        if flops != (group in planned):
+            faults.append(f"{group} holds {flops} {flop}, planned {int(group in planned)}")
+        expected = ties_needed(masters, [*gates, *[flop] * flops], fanout)
+        if ties != Counter({tie: expected}):
+            faults.append(f"{group} ties {dict(ties)}, needs {expected} {tie}")
+    report.check(row, not faults and len(groups) >= least,
+                 f"{len(groups)} groups of at least {least}, {', '.join(f'{m} {c}' for m, c in sorted(counts.items()))}, "
+                 f"flops in {len(planned)} groups as planned, {len(faults)} faults {faults[:3]}")
+
+
+def read_spare_record(path):
+    record = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 6 or words[0] != "cell" or not all(re.fullmatch(r"-?\d+", w) for w in words[3:5]):
+            raise CheckError(f"{path}:{number}: unparsed record line")
+        if words[1] in record:
+            raise CheckError(f"{path}:{number}: {words[1]} recorded twice")
+        record[words[1]] = {"master": words[2], "location": (int(words[3]), int(words[4])),
+                            "orient": ORIENTS.get(words[5], words[5])}
+    return record
+
+
+def check_spare_record(design, settings, path, report):
+    row = "spare record"
+    if not needed(settings, report, row, "SPARE_PREFIX"):
+        return
+    if not Path(path).exists():
+        report.check(row, False, f"missing {path}")
+        return
+    try:
+        record = read_spare_record(path)
+    except (CheckError, OSError, UnicodeDecodeError) as error:
+        report.check(row, False, str(error))
+        return
+
+    units = design["units"]
+    faults = []
+    for name, entry in record.items():
+        component = design["components"].get(name)
+        if component is None:
+            faults.append(f"{name} removed")
+            continue
+        if component["master"] != entry["master"]:
+            faults.append(f"{name} is {component['master']}, recorded {entry['master']}")
+        if component["location"] != entry["location"] or component["orient"] != entry["orient"]:
+            place = [v / units for v in component["location"] or ()]
+            faults.append(f"{name} at {place} {component['orient']}, recorded "
+                          f"{[v / units for v in entry['location']]} {entry['orient']}")
+        if component["status"] != "FIXED":
+            faults.append(f"{name} {component['status']}")
+    prefix = settings["SPARE_PREFIX"]
+    faults += [f"{name} not recorded" for name in sorted(design["components"]) if name.startswith(prefix) and name not in record]
+    report.check(row, bool(record) and not faults,
+                 f"{len(record)} recorded cells, {len(faults)} resized, moved, removed, added or not fixed {faults[:3]}")
+
+
+def check_spare_spread(design, masters, settings, groups, level, report):
+    # SPARE_MAX_DISTANCE holds one bound for every kind, or one for the
+    # gates and one for the flop.
+    row = "spare spread"
+    strip = ["CORE_AREA", "STRIP_WIDTH"] if level == "refiner" else []
+    if not needed(settings, report, row, "SPARE_PREFIX", "SPARE_GATES", "SPARE_FLOP", "SPARE_MAX_DISTANCE", *strip):
+        return
+    units = design["units"]
+    prefix = settings["SPARE_PREFIX"]
+    flop = settings["SPARE_FLOP"]
+    bounds = [float(v) for v in settings["SPARE_MAX_DISTANCE"].split()]
+    if len(bounds) not in (1, 2):
+        report.check(row, False, f"SPARE_MAX_DISTANCE {settings['SPARE_MAX_DISTANCE']} is neither one bound nor two")
+        return
+    edge = None
+    if strip:
+        edge = (float(settings["CORE_AREA"].split()[0]) + float(settings["STRIP_WIDTH"])) * units
+
+    def centre(component):
+        box = placed_box(component, masters[component["master"]], units)
+        return ((box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units)
+
+    # LOGIC CELLS
+    logic_names = []
+    logic = []
+    for name, component in design["components"].items():
+        if masters[component["master"]]["class"] != "CORE" or name.startswith(prefix) or \
+                component["master"].startswith(NOT_LOGIC) or component["location"] is None:
+            continue
+        point = centre(component)
+        if edge is None or point[0] * units < edge:
+            logic_names.append(name)
+            logic.append(point)
+    if not logic:
+        report.check(row, False, "no logic cells")
+        return
+    points = numpy.array(logic)
+
+    # SPARES BY KIND
+    kinds = {master: [] for master in [*settings["SPARE_GATES"].split(), flop]}
+    for members in groups.values():
+        for name in members["cells"]:
+            master = design["components"][name]["master"]
+            if master in kinds:
+                kinds[master].append(name)
+
+    # LONGEST DISTANCE
+    faults = []
+    results = []
+    for kind, names in kinds.items():
+        limit = bounds[-1] if kind == flop else bounds[0]
+        if not names:
+            faults.append(f"no {kind}")
+            continue
+        spots = numpy.array([centre(design["components"][name]) for name in names])
+        nearest = numpy.empty(len(points))
+        for start in range(0, len(points), CHUNK):
+            chunk = points[start:start + CHUNK]
+            nearest[start:start + CHUNK] = numpy.abs(chunk[:, None, :] - spots[None, :, :]).sum(axis=2).min(axis=1)
+        worst = int(nearest.argmax())
+        spare = names[int(numpy.abs(spots - points[worst]).sum(axis=1).argmin())]
+        results.append(f"{kind} {nearest[worst]:.1f} um ({logic_names[worst]} to {spare})")
+        if nearest[worst] > limit:
+            faults.append(f"{kind} over {limit:g} um")
+    report.check(row, not faults,
+                 f"{len(points)} logic cells{' in the strip' if strip else ''}, longest to the nearest spare of each kind "
+                 f"within {' and '.join(f'{b:g}' for b in bounds)} um: {', '.join(results)}, {len(faults)} faults {faults}")
+
+
+def check_spare_ties(design, masters, settings, groups, nets_of_pin, report):
+    row = "spare ties"
+    if not needed(settings, report, row, "SPARE_PREFIX", "SPARE_TIE", "SPARE_TIE_FANOUT"):
+        return
+    tie = settings["SPARE_TIE"]
+    fanout = int(settings["SPARE_TIE_FANOUT"])
+
+    def is_output(connection):
+        if connection[0] == "PIN":
+            return False
+        master = masters[design["components"][connection[0]]["master"]]
+        return master["pins"].get(connection[1], {}).get("direction") == "OUTPUT"
+
+    # INPUTS
+    faults = []
+    tied = set()
+    for group, members in sorted(groups.items()):
+        for name in members["cells"]:
+            for pin in signal_pins(masters[design["components"][name]["master"]], "INPUT"):
+                net = nets_of_pin.get((name, pin))
+                if net is None:
+                    faults.append(f"{name}/{pin} untied")
+                    continue
+                drivers = [c for c in design["nets"][net]["connections"] if is_output(c)]
+                if len(drivers) != 1 or drivers[0][0] not in members["ties"] or \
+                        design["components"][drivers[0][0]]["master"] != tie:
+                    faults.append(f"{name}/{pin} on {net}, not on a {tie} of {group}")
+                    continue
+                tied.add((name, pin))
+
+    # TIE LOADS
+    most = 0
+    for members in groups.values():
+        for name in members["ties"]:
+            outputs = signal_pins(masters[design["components"][name]["master"]], "OUTPUT")
+            net = nets_of_pin.get((name, outputs[0])) if outputs else None
+            if net is None:
+                faults.append(f"{name} drives nothing")
+                continue
+            loads = [c for c in design["nets"][net]["connections"] if c != (name, outputs[0])]
+            most = max(most, len(loads))
+            strangers = [f"{c[0]}/{c[1]}" for c in loads if c not in tied]
+            if strangers:
+                faults.append(f"{net} reaches {strangers[0]}")
+            if len(loads) > fanout:
+                faults.append(f"{net} drives {len(loads)}")
+    report.check(row, bool(tied) and not faults,
+                 f"{len(tied)} inputs, clocks and resets included, tied in their own group, at most {most} of {fanout} "
+                 f"a tie, {len(faults)} faults {faults[:3]}")
+
+
+def check_spare_outputs(design, masters, settings, groups, nets_of_pin, report):
+    row = "spare outputs open"
+    if not needed(settings, report, row, "SPARE_PREFIX"):
+        return
+    faults = []
+    count = 0
+    for members in groups.values():
+        for name in members["cells"]:
+            for pin in signal_pins(masters[design["components"][name]["master"]], "OUTPUT"):
+                count += 1
+                net = nets_of_pin.get((name, pin))
+                others = [c for c in design["nets"][net]["connections"] if c != (name, pin)] if net else []
+                if others:
+                    faults.append(f"{name}/{pin} joins {others[0][0]}/{others[0][1]}")
+    report.check(row, count > 0 and not faults, f"{count} spare outputs, {len(faults)} connected {faults[:3]}")
+
+
+def check_spare_chains(settings, chains, report):
+    row = "spares out of chains"
+    if not needed(settings, report, row, "SPARE_PREFIX"):
+        return
+    elements = [e for c in chains for e in c["elements"]]
+    listed = [e for e in elements if e.rsplit("/", 1)[-1].split(":")[-1].startswith(settings["SPARE_PREFIX"])]
+    report.check(row, bool(elements) and not listed, f"{len(elements)} chain elements, {len(listed)} spares {listed[:3]}")
+
+
+def check_spares(design, masters, settings, groups, strays, chains, record, level, report):
+    nets_of_pin = pin_nets(design)
+    clock_of = clock_tracer(design, masters)
+    check_spare_kinds(design, masters, settings, groups, strays, clock_of, report)
+    check_spare_record(design, settings, record, report)
+    check_spare_spread(design, masters, settings, groups, level, report)
+    check_spare_ties(design, masters, settings, groups, nets_of_pin, report)
+    check_spare_outputs(design, masters, settings, groups, nets_of_pin, report)
+    check_spare_chains(settings, chains, report)
 
 
 def main():
@@ -705,14 +1102,23 @@ def main():
     parser.add_argument("--lef", type=Path, action="append", default=[], help="further LEF, such as the correlator's abstract")
     parser.add_argument("--utilization", type=float, nargs=2, default=[40.0, 70.0], metavar=("LOW", "HIGH"))
     parser.add_argument("--chains", type=Path, help="scan chain list (default: the level's scan_chains.txt)")
+    parser.add_argument("--spares", type=Path, help="spare cell record (default: the level's spares.txt)")
+    parser.add_argument("--set", dest="overrides", action="append", default=[], metavar="NAME=VALUE",
+                        help="setting in place of the level's, such as SPARE_MAX_DISTANCE=150")
     args = parser.parse_args()
 
     config = PROJECT / "flow" / args.level / "config.mk"
     def_file = args.def_file or PROJECT / "build" / args.level / "results" / "ihp-sg13g2" / args.level / "base" / "3_place.def"
     chain_file = args.chains or PROJECT / "build" / args.level / "scan_chains.txt"
+    spare_file = args.spares or PROJECT / "build" / args.level / "spares.txt"
     report = Report()
     try:
         settings = read_settings(config)
+        for override in args.overrides:
+            name, equals, value = override.partition("=")
+            if not equals or not re.fullmatch(r"[A-Z_][A-Z0-9_]*", name):
+                raise CheckError(f"unparsed setting {override}")
+            settings[name] = value
         platform = Path("/opt/orfs/flow/platforms/ihp-sg13g2/lef")
         sram = Path("/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lef")
         lefs = [platform / "sg13g2_stdcell.lef", *sorted(sram.glob("RM_IHPSG13_1P_256x*_c2_bm_bist.lef")), *args.lef]
@@ -729,12 +1135,18 @@ def main():
             check_correlator_pins(design, masters, blocks, report)
             check_correlator_macros(design, masters, blocks, report)
             check_feedthroughs(design, masters, report)
+            check_feedthrough_repeaters(design, masters, settings, report)
         else:
             check_layers(design, settings, report, None)
             check_refiner(design, masters, settings, blocks, report)
         check_rails(design, report)
         check_port_buffers(design, masters, args.level, report)
-        check_chains(design, masters, settings, read_chains(chain_file), args.level, report)
+        chains = read_chains(chain_file)
+        groups, strays = find_spares(design, settings.get("SPARE_PREFIX", ""))
+        spare_flops = {name for members in groups.values() for name in members["cells"]
+                       if design["components"][name]["master"] == settings.get("SPARE_FLOP")}
+        check_chains(design, masters, settings, chains, args.level, report, spare_flops)
+        check_spares(design, masters, settings, groups, strays, chains, spare_file, args.level, report)
     except (CheckError, OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         print(f"FAIL check could not run: {type(error).__name__}: {error}")
         report.failures += 1
