@@ -251,7 +251,7 @@ holds at every bit:
 ==================================== ================= ============================= ==========
 feedthrough                          repeaters         cell and place                 kept by
 ==================================== ================= ============================= ==========
-return slots, ring and scan return   exactly 1         sg13g2_buf_4, within 20 um of dont_touch
+return slots, ring and scan return   exactly 1         sg13g2_buf_4, within 60 um of dont_touch
 lanes, ``rst_n``, ``ring_rst_n``,                      the input pin, driving the
 ``test_mode``                                          whole width (740 um)
 ``scan_en``                          3                 sg13g2_buf_8, a third of the  dont_touch

@@ -540,3 +540,109 @@ answer them (O1, O2).
      - ``make bus-layers``, ``correlator:slack``
      - The bus tables give the wire of every piece, and the correlator's
        sign-off times the pin to register paths.
+
+Release 4.0 review
+------------------
+
+The reader had the requirements and the plan's new section "Spare cells",
+with trial t4's layouts, spare lists, chains and route guides at both
+levels, and worked the utilization and die area, a change inside the tap
+adders' densest gcells, changes in the fitter's control logic and in the
+ring domain, the ties and chains, the equivalence and reset checks with the
+spares, and the timing near the groups. Eight findings follow. The tap
+adders' densest spots had a spare gate 14 to 151 um away and at least seven
+free Metal2 and eight free Metal3 tracks on every gcell of the way to it, and
+the fitter's and ring domain's changes had spares within 143 um; those cases
+showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 9 20 15 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - tests
+     - covered by
+   * - T1
+     - With the gates in the order first given, a gate group needed three
+       tie cells, not two, so the plan's group area (90.7 um2) and length
+       were wrong.
+     - documentation
+     - The gates are ordered so that two ties hold their 16 inputs and a
+       third the flop's five. The plan gives the areas and lengths of the
+       present groups (103.4 and 174.2 um2).
+     - ``scripts/check_floorplan.py``, ``make floorplan-correlator``
+     - The floorplan check's spare kinds row counts each group's ties
+       against the fanout packing, at both levels, placed and routed.
+   * - T2
+     - Four figures of the section did not match the trial: the group area
+       of 16 flop groups, the count of sg13g2_sdfrbpq_1 flops, the top's
+       share and its 99% distance.
+     - documentation
+     - The figures are recomputed from trial t5 at the release's settings
+       and from the whole run's records.
+     - ``make floorplan-correlator``, ``make floorplan-refiner``
+     - Both checks print the spare counts and the longest distances of
+       every kind.
+   * - T3
+     - The plan gave a used spare flop the domain's synchronized reset, but
+       2,317 of the correlator's 2,432 register bits and 4,949 of the top's
+       5,748 have no reset and hold RESET_B high. A group had no tie-high to
+       give.
+     - error
+     - Every group holds an sg13g2_tiehi. A used flop takes the domain's
+       reset only where the RTL register has one, else the group's tie-high.
+     - ``scripts/check_floorplan.py``, ``make xcheck-routed``
+     - The spare kinds row requires the tie-high in every group. The reset
+       check passes on both levels' routed netlists with the spares.
+   * - T4
+     - "The nearest leaf net" can break the eight-sink limit: at the top 385
+       of 835 ``clk`` leaves drive eight sinks, and for 17 of 32 spare flops
+       the nearest leaf is one of them.
+     - documentation
+     - The plan names the nearest leaf net that drives fewer than eight
+       sinks, which lies within 89 um of every spare flop at the top.
+     - ``refiner:electrical``
+     - Sign-off's fanout limit fails a change that breaks it.
+   * - T5
+     - The plan said a change mends antenna faults by layer changes alone,
+       but the top's own route in trial t4 needed 46 diodes beyond its 82
+       jumpers, and a metal-only change may add no cell.
+     - error
+     - Every group holds an sg13g2_antennanp, tied low until a change
+       needs it.
+     - ``scripts/check_floorplan.py``, ``refiner:antenna``
+     - The spare kinds row requires the diode in every group. Sign-off's
+       antenna check judges any change.
+   * - T6
+     - The metal-only method named only the routed database, not the RTL
+       patch nor the resynthesized reference, so a functional fix signed
+       off against this release's netlist would fail equivalence.
+     - error
+     - The plan states the patch in ``eco/``, its synthesis as
+       ``files.synth``, the mapping of the changed cones onto spares and
+       the test change.
+     - ``refiner:equiv``, ``correlator:equiv``
+     - Sign-off's equivalence check compares a changed layout with the
+       netlist that ``files.synth`` names.
+   * - T7
+     - The spares and the edge repair grow the top's cells 1.345 times from
+       the netlist, against the strip rule's 1.31, so the routed strip is at
+       56.7% and the rule, at the measured growth, would ask 1,583 um.
+     - documentation
+     - The plan states that the frozen outline replaces the rule for this
+       release, with the figures.
+     - ``make floorplan-refiner``
+     - The floorplan check measures the top's utilization on the placed
+       and routed layouts.
+   * - T8
+     - A full adder's sum takes two XOR or XNOR gates, and a group holds one,
+       so a sum bit needs a second group 170 to 185 um away.
+     - documentation
+     - The plan says that a sum bit takes the XNOR2s of two groups. A
+       second XNOR2 in every group would cost the correlator 232 um2 more,
+       which its utilization window has no room for.
+     - ``scripts/check_floorplan.py``
+     - The spread row bounds the distance to the nearest spare of each kind.

@@ -620,11 +620,33 @@ Feedthroughs
 Every feedthrough output is driven by a buffer of its own whose input sits on
 the input port's net, so that no output hangs behind the inner fan-out's buffer
 tree. The buffer is placed next to the input pin (west for the eastbound
-buses, east for ``return_in`` and the return lanes), and repair adds repeaters
-along the way. Where the input also has inner loads, they move behind a second
-buffer at the pin, so the port net carries two loads. The 247 pairs are built
-after global placement, before repair, and the floorplan check traces each
-output back to its input through single-load buffers.
+buses, east for ``return_in`` and the return lanes). Where the input also has
+inner loads, they move behind a second buffer at the pin, so the port net
+carries two loads. The 247 pairs are built after global placement, before
+repair, and the floorplan check traces each output back to its input through
+single-load buffers.
+
+Every data feedthrough but the broadcast (the 168 return slots, the ring and
+scan return lanes, both resets and ``test_mode``) has exactly one repeater,
+an sg13g2_buf_4 placed at its input pin, which drives the whole 740 um width.
+Legalization moves it up to about 50 um along the row, so the floorplan check
+allows 60 um (``FEEDTHROUGH_REACH``). The repeater and its net are dont_touch. Repair had shrunk the
+repeaters of bits that carry only a maximum bound: in release 3.0 nine return
+bits crossed behind an sg13g2_buf_1 that drove 173 fF with a 1.09 ns edge, and
+their arc took 0.91 ns. With sg13g2_buf_4 the slowest return arc is 0.43 ns at
+the slow corner in trial t4 (0.44 ns in release 2.0), and the lanes take 0.35
+to 0.41 ns of their 3.0 ns. The floorplan check holds every such bit to one
+repeater of that cell at that distance. The broadcast keeps its sg13g2_buf_16
+driver and the delay cells of hold repair, which keep it behind the forwarded
+clock.
+
+The broadcast input's own net, from the pin to the feedthrough's driver and
+the inner loads' buffer, is dont_touch. Hold repair had padded two bits there,
+ahead of the split, for the feedthrough's 0.3 ns minimum at the fast corner.
+The inner register then took the same padding, the view's setup time at the
+pin grew to 0.31 ns, and the top's 0.70 ns hop from the launch registers
+missed by 36 ps. Each branch is now padded for its own bound, which costs
+about 1,100 um2 of delay cells more.
 
 ``scan_en_out`` has only the static 7.5 ns bound, against which repair had
 shrunk its single driver to sg13g2_buf_1 and left a 0.94 ns edge at the port.
@@ -705,7 +727,9 @@ Top outline
 
 The top's strip is at the west end. Its width is derived from the top's
 netlist each time the floorplan runs, and it is never wider than release 1.0's
-1,560.48 um, the widest that chip integration has been given. The floorplan
+1,560.48 um, the widest that chip integration has been given. From release
+4.0 the outline is frozen at release 3.0's, so the strip is also never
+narrower than that (section Spare cells). The floorplan
 fails when the netlist needs more. The cells' area in the netlist is grown
 by the top's measured factor (1.31, from synthesis to the routed layout, with
 scan, the tree, repair and the antenna cells), the six macros are added, and
@@ -810,9 +834,195 @@ cells of each late path to faster ones while the end gains setup at the slow
 corner and keeps at least 10 ps of hold at the fast one, and routes the
 touched nets again, for up to three rounds. It aims 60 ps past zero, because
 the first sign-off of the correlator read 12 ps less slack than the flow's
-own extraction had. The result is written as the fill database of the flow variant ``eco``, whose
+own extraction had. The broadcast feedthrough's ends aim at 100 ps (130 ps
+while sizing), and the rounds stop once both aims are met with hold kept.
+
+The top aims higher. In release 3.0 it kept +0.130 ns at the broadcast
+launch's select logic, single-strength cells whose 0.7 to 1.2 ns edges the
+placement's estimate gave 1.2 ns of slack, so no repair touched them: repair
+aims at zero slack on the estimate, the edge target was the library's
+2.5 ns, and the ECO sized only buffers and delay cells, up to its 60 ps aim.
+The top's repair now holds edges to 0.75 ns (``SLEW_MARGIN`` of 70%), and its
+ECO sizes every cell of the register paths (the ``clk`` group) to the next
+strength until they keep 0.45 ns, release 2.0's margin. The flow's own
+budget from the launch registers to the first instance is left at the plain
+aim, since a launch flop's clock-to-output leaves it 0.15 ns. In trial t4 the
+registers came to +0.49 ns. Paths are found again by their end's name after
+every resize, since a path found before a resize goes stale. The result is written as the fill database of the flow variant ``eco``, whose
 report and GDS steps then write the final database, DEF and GDS. The views and
 ``final.def`` come from that variant.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells from release 4.0, so that a fault found after
+tape-out can be mended by a change to the metal layers alone, on the same
+base. The change that will need them is not known, so the spares are spread
+evenly over the logic, in every correlator instance and in the top's strip.
+
+Kinds
+^^^^^
+
+The mix follows the kinds of change that a metal-only fix makes, weighted by
+what the netlists are built of. In the synthesized netlists of release 3.0's
+RTL, and-or-invert gates are 30% of the cells in both levels, NAND and NOR
+gates 26% and 21% (correlator and top), flops 14% and 21%, XOR and XNOR gates
+12% and 7%, and inverters 9% and 11%. Multiplexers are almost absent, since
+synthesis maps them to and-or-invert gates.
+
+=========================== ========================================= ===================
+change                      cells it takes                            kind
+=========================== ========================================= ===================
+inverted condition          an inverter                               sg13g2_inv_1
+one more term in a gate     a NAND2 or NOR2, often with an inverter   sg13g2_nand2_1,
+                                                                      sg13g2_nor2_1
+term added to a sum of      an and-or-invert                          sg13g2_a21oi_1
+products
+changed multiplexer select  a 2:1 multiplexer                         sg13g2_mux2_1
+datapath bit                an XNOR2 and an and-or-invert; a sum bit  sg13g2_xnor2_1
+                            takes the XNOR2s of two groups
+register bit                a reset scan flop, with a multiplexer     sg13g2_sdfrbpq_1
+                            for its enable
+long or loaded new net      a buffer                                  sg13g2_buf_2
+input held at 1             a tie-high (a register's RESET_B where    sg13g2_tiehi
+                            the RTL has no reset)
+rerouted net over the       an antenna diode                          sg13g2_antennanp
+antenna ratio
+=========================== ========================================= ===================
+
+A group holds two inverters and one each of the other gates, and every other
+group a flop. The flop is the kind that the design uses for its registers
+(sg13g2_sdfrbpq_1, 2,426 of the correlator's flops in trial t5). Two
+inverters are taken because an inverted condition is the commonest fix and
+many others need one beside their gate. Two sg13g2_tielo hold the gates'
+16 inputs, eight each (the library's fanout limit), and a third the flop's
+five. A gate group is 103.4 um2 and 27.4 um long, and a group with a flop
+174.2 um2 and 46.1 um long, in one row.
+
+Count and spread
+^^^^^^^^^^^^^^^^
+
+The groups sit at the centres of a regular grid of windows over each level's
+rows, each moved to the nearest stretch of row within its window that is
+free of macros, halos, blockages and fixed cells. Legalization then moves the
+cells that global placement had put there. A window that holds less than a
+quarter of the level's mean logic per window takes no group, so the spares
+follow the logic and keep off the macros. The flops form a checkerboard over
+the groups, and the two groups nearest the ``ring_clk`` registers always
+carry one.
+
+=============================== ================ ===================
+figure                          correlator       top
+=============================== ================ ===================
+grid (``SPARE_PITCH``)          184 x 200 um     150 x 150 um
+windows                         4 x 6 of 183.6   11 x 8 of 141.9
+                                x 190.3 um       x 144.1 um, strip only
+groups, flops                   16, 9            61, 30
+spare area                      2,292 um2        8,432 um2
+share of the level's cells      0.70%            1.33%
+longest distance to a gate      215 um           453 um
+of each kind (99% of cells)     (182 um)         (385 um)
+longest distance to a flop      367 um (262 um)  548 um (429 um)
+floorplan check's bound         240 / 400 um     480 / 600 um
+(gates / flop)
+=============================== ================ ===================
+
+Distances are Manhattan, from each logic cell's centre to the nearest spare
+of the kind, in trial t5's routed layouts at this release's settings, with
+ties and antenna cells counted as logic. At the top only the strip's cells
+count. Its farthest cells stand in the channels between the sample macros,
+whose windows hold a few hundred um2 of logic and take no group, and two
+windows beside the macros have no free stretch long enough. The top is
+denser than the instance, because its control logic (command queue,
+scheduler, fitter control, ring bridge) is where a functional fault is
+likeliest, and because its strip has room. The instance's share is set by its
+utilization window, below.
+
+Budget
+^^^^^^
+
+The outlines stay release 3.0's. The floorplan check holds the routed
+instance to 55.5% to 56.5% of its core, spares counted as cells. At 56.5% the
+core of 838,362 um2 holds 331,975 um2 of cells beside the 141,700 um2 of
+macros, 4,920 um2 over run7's 327,055 um2. The feedthrough repeaters take
+about 930 um2 of it (below), the broadcast's separate hold padding about
+1,100 um2 (section Feedthroughs), and the cells that repair and the tree add
+varied by up to 1,300 um2 between trials of one flow. Spares in every group
+with a flop would take 2,787 um2 and leave no margin, so every other group
+takes one. Trial t5 came to 330,526 um2, 56.3%. The flow repeats exactly at
+a fixed thread count, so the whole run gives the trial's figure.
+
+The top's strip keeps its sizing rule, which asks 1,557.12 to 1,560.48 um
+of the netlists synthesized so far, and from release 4.0 the strip is frozen
+at release 3.0's 1,560.48 um (``LEAST_STRIP`` equals ``WIDEST_STRIP``). The
+die stays 5,421,483 um2, within the goal of 5,450,000 um2. The spares and the
+repair for 0.75 ns edges (section ECO) take the top's cells from 633,422 to
+648,463 um2 in trial t5, 1.345 times the netlist's cells against the rule's
+1.31, and 56.8% of the strip, channels and end strip against its 56%. At
+that growth the rule would ask 1,583 um. The frozen outline takes its place
+for this release, and the floorplan check measures the top's utilization.
+
+Connections
+^^^^^^^^^^^
+
+- Every input is tied low, through the group's sg13g2_tielo cells, each
+  holding at most eight inputs. A tie stands next to the cells that it
+  holds. The group's sg13g2_tiehi has no load.
+- Outputs are left open.
+- A group is named ``spare_gCC_RR`` after its window's column and row, its
+  cells ``spare_gCC_RR_cN``, its ties ``spare_gCC_RR_tieK`` and their nets
+  ``spare_gCC_RR_lowK``. A change finds the spares with ``get_cells spare_*``
+  and their kind by master. The insertion writes the list to
+  ``build/LEVEL/spares.txt`` with each cell's master, place and orientation.
+- Spares and ties are placed fixed and marked dont_touch, so repair,
+  resizing, legalization and fill leave them. The tie nets are dont_touch
+  too, so repair never buffers them.
+- The flops' clock, reset, data and scan pins are tied low as well. The flop
+  is held in reset, so its output is known from power-up, and off the clock
+  tree. With their clocks on the tree, a trial's 18 spare flops took 41 more
+  clock buffers (1,700 um2), which the instance has no room for, and the
+  clock builder stops on a dont_touch flop (``signoff help closing``). Spare
+  flops are inserted after the chains are stitched and are never in a chain.
+- ``flow/scripts/spares.tcl`` inserts them right after global placement,
+  before repair, in the hook that first stitches the chains. Repair and
+  legalization then work around them.
+
+Metal-only change
+^^^^^^^^^^^^^^^^^
+
+A functional fix starts as for release 1.1's ECO: the RTL and test change is
+a patch in ``eco/``, which make applies to a copy of the sources. The patched
+RTL is synthesized, and that netlist is the ``files.synth`` against which
+sign-off's equivalence check compares the changed layout. The changed
+registers' fan-in cones are mapped by hand onto the nearest spares of each
+kind, and the locked testbench and the patch's own cases run on the result.
+
+The layout change may alter Metal1 to Metal5 and Via1 to Via4, which hold the
+signal wiring and the pin access. Every layer below Metal1 (NWell, Activ,
+GatPoly, the implants, Cont) and the grid's TopVia1, TopMetal1, TopVia2 and
+TopMetal2 stay as built. The change is made on the level's final routed
+database:
+
+- The spare's inputs leave their tie nets and join the new nets, and its
+  output joins its loads.
+- A used flop takes its clock from the nearest leaf net of its domain that
+  drives fewer than eight sinks. Its reset comes from that domain's
+  synchronized reset where the RTL register has one, and from the group's
+  tie-high where it has none.
+- The wires of every touched net are removed and the touched nets are
+  routed again incrementally on Metal2 to Metal5, global then detailed.
+- No cell may be added. A rerouted net that breaks an antenna rule takes
+  the router's layer changes, and where they are not enough the antenna
+  diode of the nearest group, whose input leaves its tie for that net. The
+  top's own route needed 46 diodes beyond its layer changes in trial t4, so
+  a change with long new nets will need some.
+
+The result is a new flow variant with its own GDS and sign-off. Its
+``[frozen]`` table starts from this release's final DEF of the level, keeps
+``base_layers``, ``pins``, ``pin_order`` and ``outline``, and names the grid's
+TopMetal layers and vias under ``layers``. Its ``except`` list is empty: a
+spare that a change uses is already placed, and so is a tie left without
+loads, so nothing in the base differs.
 
 Scan
 ----
