@@ -84,10 +84,10 @@ $(eval $(call refiner_view_rule,fast,$(REFINER_HANDOFF)/refiner_fast.lib,))
 # The views are read back as the integrator reads them and compared with the
 # netlists, the GDS labels and the port budgets. Each LEF's outline and pins
 # must also equal release 3.0's, and its pins keep release 1.0's layers and
-# rows.
+# rows. Each netlist must carry every spare that its level's insertion listed.
 HANDOFF_REFERENCE ?= $(PROJECT_DIR)/tests/fixtures/release-3.0
 HANDOFF_ROWS_REFERENCE ?= $(PROJECT_DIR)/tests/fixtures/release-1.0
 check-handoff:
 	$(PYTHON_KLAYOUT) $(PROJECT_DIR)/scripts/check_handoff.py $(HANDOFF_DIR) --timer $(OPENROAD_EXE) \
-	  --reference $(HANDOFF_REFERENCE) --rows-reference $(HANDOFF_ROWS_REFERENCE) \
+	  --reference $(HANDOFF_REFERENCE) --rows-reference $(HANDOFF_ROWS_REFERENCE) --spares $(PROJECT_DIR)/build \
 	  --platform $(PLATFORM_DIR) --sram $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram --signoff-home $(SIGNOFF_HOME)

@@ -486,6 +486,28 @@ def check_files(level, folder):
     return not missing
 
 
+def check_spares(level, folder, record):
+    # Every spare that the insertion recorded must reach chip integration in the netlist.
+    if not record.is_file():
+        report(False, level, "spares", f"missing {record}")
+        return
+    recorded = {}
+    for number, line in enumerate(record.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 6 or words[0] != "cell":
+            report(False, level, "spares", f"{record}:{number}: unparsed line")
+            return
+        recorded[words[1]] = words[2]
+    netlist = (folder / f"{level}.v").read_text()
+    found = dict((name, master) for master, name in re.findall(r"^\s*(sg13g2_\w+)\s+(spare_\S+)\s*\(", netlist, re.M))
+    missing = sorted(name for name in recorded if found.get(name) != recorded[name])
+    report(bool(recorded) and not missing, level, "spares",
+           f"{len(recorded)} recorded, {len(found)} in the netlist, {len(missing)} missing or of another master"
+           + (f" ({sample(missing)})" if missing else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Read the hand-off views as chip integration does and check them.")
     parser.add_argument("handoff", type=Path)
@@ -500,6 +522,8 @@ def main():
                         help="folder of LEVEL_geometry.txt tables that each LEF's outline and pins must match")
     parser.add_argument("--rows-reference", type=Path,
                         help="folder of LEVEL_geometry.txt tables whose pin layers and rows each LEF must keep")
+    parser.add_argument("--spares", type=Path,
+                        help="build folder whose LEVEL/spares.txt lists the spares that each netlist must carry")
     args = parser.parse_args()
     args.work = args.handoff / "check"
     args.work.mkdir(parents=True, exist_ok=True)
@@ -519,6 +543,8 @@ def main():
         if not check_files(level, folder):
             continue
         check_pins(level, folder)
+        if args.spares:
+            check_spares(level, folder, args.spares / level / "spares.txt")
         if args.reference:
             check_outline(level, folder, args.reference)
         if args.rows_reference:
