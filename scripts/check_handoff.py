@@ -487,7 +487,9 @@ def check_files(level, folder):
 
 
 def check_spares(level, folder, record):
-    # Every spare that the insertion recorded must reach chip integration in the netlist.
+    # Every spare that the insertion recorded must reach chip integration in
+    # the netlist. The netlist leaves out antenna diodes, spare ones too, which
+    # the GDS carries.
     if not record.is_file():
         report(False, level, "spares", f"missing {record}")
         return
@@ -499,7 +501,8 @@ def check_spares(level, folder, record):
         if len(words) != 6 or words[0] != "cell":
             report(False, level, "spares", f"{record}:{number}: unparsed line")
             return
-        recorded[words[1]] = words[2]
+        if not words[2].startswith("sg13g2_antenna"):
+            recorded[words[1]] = words[2]
     netlist = (folder / f"{level}.v").read_text()
     found = dict((name, master) for master, name in re.findall(r"^\s*(sg13g2_\w+)\s+(spare_\S+)\s*\(", netlist, re.M))
     missing = sorted(name for name in recorded if found.get(name) != recorded[name])
