@@ -61,6 +61,7 @@ set hold_floor 0.01
 # budgets to the instances' pins stay at the plain aim, since a launch flop's
 # own delay leaves them 0.15 ns.
 set hold_setup_aim $setup_aim
+set plain_sizing_aim $sizing_aim
 set cell_sizing 0
 if {[info exists ::env(ECO_SETUP_AIM)] && $::env(ECO_SETUP_AIM) ne ""} {
   set setup_aim $::env(ECO_SETUP_AIM)
@@ -112,20 +113,22 @@ proc size_late_ends {} {
   # Paths go stale once a cell is replaced, so the ends are taken by name
   # first and each path is found again.
   set late {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $::feedthrough_sizing_aim -group_path_count 200 -endpoint_path_count 1] {
+    lappend late [get_full_name [get_property $path endpoint]] $::plain_sizing_aim
+  }
   if {$::cell_sizing} {
-    set paths [find_timing_paths -path_delay max -corner slow -path_group clk -slack_max $::sizing_aim -group_path_count 200 -endpoint_path_count 1]
-  } else {
-    set paths [find_timing_paths -path_delay max -corner slow -slack_max $::feedthrough_sizing_aim -group_path_count 200 -endpoint_path_count 1]
+    foreach path [find_timing_paths -path_delay max -corner slow -path_group clk -slack_max $::sizing_aim -group_path_count 200 -endpoint_path_count 1] {
+      lappend late [get_full_name [get_property $path endpoint]] $::sizing_aim
+    }
   }
-  foreach path $paths {
-    lappend late [get_full_name [get_property $path endpoint]]
-  }
-  foreach name $late {
+  foreach {name aim} $late {
     set end [get_pins -quiet $name]
     if {$end eq ""} {
       set end [get_ports $name]
     }
-    set aim [expr {[string match broadcast_out* $name] ? $::feedthrough_sizing_aim : $::sizing_aim}]
+    if {[string match broadcast_out* $name]} {
+      set aim $::feedthrough_sizing_aim
+    }
     set path [find_timing_paths -to $end -path_delay max -corner slow]
     if {[llength $path] == 0 || [get_property $path slack] >= $aim} {
       continue
