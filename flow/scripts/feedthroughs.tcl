@@ -164,26 +164,35 @@ foreach {input output} $data_pairs {
   # The net takes a name of its own: a net and a cell of one name clash in
   # the written Verilog, and the extracted parasitics then miss the net.
   set through [new_net "feedthrough_[plain_name $output]_net"]
-  set buffer [new_cell $repeater "feedthrough_[plain_name $output]" $near $y]
-  [$buffer findITerm A] connect $source
+  set broadcast [string match broadcast_out* $output]
+  set buffer [new_cell [expr {$broadcast ? "sg13g2_buf_16" : $repeater}] "feedthrough_[plain_name $output]" $near $y]
   [$buffer findITerm X] connect $through
   $out_port connect $through
 
   # Repair shrank the lone repeaters of bits with only a maximum bound down
-  # to sg13g2_buf_1, whose edge across the instance took 0.9 ns. The
-  # broadcast keeps its freedom, since hold repair pads it behind the clock.
-  if {![string match broadcast_out* $output]} {
+  # to sg13g2_buf_1, whose edge across the instance took 0.9 ns.
+  if {!$broadcast} {
+    [$buffer findITerm A] connect $source
     $buffer setDoNotTouch 1
     $through setDoNotTouch 1
+    continue
   }
 
-  # Hold repair padded some broadcast bits ahead of the split, for the
-  # feedthrough's 0.3 ns minimum. The inner register then took that delay
-  # too, the view's setup time at the pin grew to 0.31 ns, and the top's
-  # 0.70 ns hop missed by 36 ps. The port's own net is left as built, so
-  # each branch is padded for its own bound.
-  if {[string match broadcast_out* $output]} {
-    $source setDoNotTouch 1
+  # BROADCAST
+  # Hold repair pads the broadcast behind the forwarded clock. Ahead of the
+  # split it once padded the inner register too, whose larger setup time at
+  # the pin cost the top's 0.70 ns hop 36 ps, and behind the driver it left
+  # the width to a single-strength delay cell, which made the feedthrough
+  # 1.37 ns in place. The padding therefore goes between an input stage at
+  # the pin and an sg13g2_buf_16 that drives the width, and the nets on
+  # either side are held.
+  set padded [new_net "feedthrough_[plain_name $output]_pad"]
+  set stage [new_cell sg13g2_buf_2 "feedthrough_[plain_name $output]_in" $near $y]
+  [$stage findITerm A] connect $source
+  [$stage findITerm X] connect $padded
+  [$buffer findITerm A] connect $padded
+  foreach held [list $source $buffer $through] {
+    $held setDoNotTouch 1
   }
 }
 puts "feedthroughs: [expr {[llength $data_pairs] / 2}] data, $isolated inputs moved behind a buffer"
