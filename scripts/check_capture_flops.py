@@ -37,6 +37,9 @@ def read_netlist(path):
     for cell, name, pins in INSTANCE.findall(body):
         if cell in ('input', 'output', 'wire', 'inout', 'assign'):
             continue
+        # A spare tie-high drives nothing, so it is written with no pins at all.
+        if not pins.strip():
+            continue
         pairs = [(pin, net.strip()) for pin, net in PIN.findall(pins)]
         connections = dict(pairs)
         if not connections:
