@@ -248,17 +248,19 @@ The tables above describe release 3.0's layouts. From release 4.0 every data
 feedthrough of the correlator follows one rule, which the floorplan check
 holds at every bit:
 
-==================================== ================= ============================= ==========
+==================================== ================= ============================== ================
 feedthrough                          repeaters         cell and place                 kept by
-==================================== ================= ============================= ==========
-return slots, ring and scan return   exactly 1         sg13g2_buf_4, within 60 um of dont_touch
-lanes, ``rst_n``, ``ring_rst_n``,                      the input pin, driving the
+==================================== ================= ============================== ================
+return slots, ring and scan return   exactly 1         sg13g2_buf_4 at the input pin  dont_touch
+lanes, ``rst_n``, ``ring_rst_n``,                      (within 60 um), driving the
 ``test_mode``                                          whole width (740 um)
-``scan_en``                          3                 sg13g2_buf_8, a third of the  dont_touch
+``scan_en``                          3                 sg13g2_buf_8, a third of the   dont_touch
                                                        width apart
-broadcast                            1 driver and the  sg13g2_buf_16 at the input    repair
-                                     hold cells        pin, delay cells ahead of it
-==================================== ================= ============================= ==========
+broadcast                            an input stage,   sg13g2_buf_2 at the input pin, dont_touch but
+                                     the hold cells    the hold cells, and an         the hold cells,
+                                     and a driver      sg13g2_buf_16 driving the      which repair
+                                                       width                          places
+==================================== ================= ============================== ================
 
 No wire of a feedthrough runs more than the instance's width without a
 repeater, and the channels between instances hold none. With sg13g2_buf_4 the
