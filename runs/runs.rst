@@ -37,6 +37,10 @@ run5-corr       correlator   20,422  327,623 51.7%  +0.099    0.00      +0.014  
 run5-top        refiner      35,194  630,139 54.1%  +0.405    0.00      +0.052    --        0       release 2.0: port buffers first
 run7-corr       correlator   20,439  327,055 54.1%  +0.100    0.00      +0.010    0         0       release 3.0: 740.16 um, 55.9% routed
 run7-top        refiner      35,613  633,422 54.2%  +0.130    0.00      +0.086    0         0       release 3.0: 4,671.84 um outline
+run8-corr       correlator   20,690  330,526 54.6%  +0.079    0.00      +0.011    0         0       release 4.0: spares; flat 1.37 ns
+run8-top        refiner      37,039  648,463 54.9%  +0.542    0.00      +0.079    0         0       release 4.0: edges 0.75 ns, ECO 0.45
+run9-corr       correlator   20,693  331,288 54.8%  +0.066    0.00      +0.017    0         0       release 4.0: broadcast width driver
+run9-top        refiner      36,789  647,463 55.0%  +0.545    0.00      +0.071    0         0       release 4.0: signed off
 =============== ============ ======= ======= ====== ========= ========= ========= ========= ======= ======================================
 
 Utilization is (cells + macros) / core as the floorplan check computes it,
@@ -82,3 +86,9 @@ and ``handoff-2``. Their figures come from the sign-off command's own
 extraction. Overflow counts gcell edges over the
 real tracks after global route, and DRC the router's violations, except in
 the sign-off records, where it is the kit's deck.
+
+Run8 and run9 are the whole runs of release 4.0, with spare cells at both
+levels (runs/release-4.0.rst). Run8 passed both sign-offs but its broadcast
+feedthroughs took 1.310 and 1.368 ns in place, and run9 is the release. The
+trials between them, in scratch clones, are listed in that record with their
+utilization and broadcast figures.

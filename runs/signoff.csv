@@ -1,32 +1,32 @@
 name,figure,value
 correlator,bench_epoch_cycles,132826
-correlator,cell_area_um2,327055
+correlator,cell_area_um2,331288
 correlator,core_area_um2,838362
 correlator,die_area_um2,850533
-correlator,excepted_endpoints,946
+correlator,excepted_endpoints,950
 correlator,exceptions,20
-correlator,hold_slack_ns,0.009876
-correlator,max_delays_ns,100.16
+correlator,hold_slack_ns,0.017405
+correlator,max_delays_ns,99.982
 correlator,period_ns,7.5
-correlator,power_mw,14.7198
-correlator,setup_slack_ns,0.099827
+correlator,power_mw,14.6874
+correlator,setup_slack_ns,0.066278
 correlator,synth_cells,17757
-correlator,timed_endpoints,10862
-correlator,wire_length_um,1.06593e+06
+correlator,timed_endpoints,10864
+correlator,wire_length_um,1.06772e+06
 refiner,bench_epoch_cycles,132826
-refiner,cell_area_um2,633422
+refiner,cell_area_um2,647463
 refiner,core_area_um2,5.3751e+06
 refiner,die_area_um2,5.42148e+06
-refiner,excepted_endpoints,2191
+refiner,excepted_endpoints,2189
 refiner,exceptions,19
-refiner,hold_slack_ns,0.086246
+refiner,hold_slack_ns,0.07136
 refiner,max_delays_ns,47.5
 refiner,period_ns,7.5
-refiner,power_mw,73.7695
-refiner,setup_slack_ns,0.130205
-refiner,synth_cells,27069
-refiner,timed_endpoints,26280
-refiner,wire_length_um,2.58361e+06
+refiner,power_mw,74.265
+refiner,setup_slack_ns,0.544672
+refiner,synth_cells,27108
+refiner,timed_endpoints,26282
+refiner,wire_length_um,2.66469e+06
 refiner_exponent,bench_epoch_cycles,132826
 refiner_exponent,cell_area_um2,638455
 refiner_exponent,core_area_um2,5.55661e+06
