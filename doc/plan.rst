@@ -633,9 +633,9 @@ Legalization moves it up to about 50 um along the row, so the floorplan check
 allows 60 um (``FEEDTHROUGH_REACH``). The repeater and its net are dont_touch. Repair had shrunk the
 repeaters of bits that carry only a maximum bound: in release 3.0 nine return
 bits crossed behind an sg13g2_buf_1 that drove 173 fF with a 1.09 ns edge, and
-their arc took 0.91 ns. With sg13g2_buf_4 the slowest return arc is 0.43 ns at
-the slow corner in trial t4 (0.44 ns in release 2.0), and the lanes take 0.35
-to 0.41 ns of their 3.0 ns. The floorplan check holds every such bit to one
+their arc took 0.91 ns. With sg13g2_buf_4 the slowest return arc is 0.42 ns at
+the slow corner in run9 (0.44 ns in release 2.0), and the lanes take 0.33
+to 0.42 ns of their 3.0 ns. The floorplan check holds every such bit to one
 repeater of that cell at that distance. The broadcast keeps its sg13g2_buf_16
 driver and the delay cells of hold repair, which keep it behind the forwarded
 clock.
@@ -834,8 +834,11 @@ cells of each late path to faster ones while the end gains setup at the slow
 corner and keeps at least 10 ps of hold at the fast one, and routes the
 touched nets again, for up to three rounds. It aims 60 ps past zero, because
 the first sign-off of the correlator read 12 ps less slack than the flow's
-own extraction had. The broadcast feedthrough's ends aim at 100 ps (130 ps
-while sizing), and the rounds stop once both aims are met with hold kept.
+own extraction had. The broadcast feedthrough's ends are sized toward 100 ps
+(130 ps while sizing). Hold comes first: hold repair may take the broadcast
+down to the plain 60 ps aim, and the rounds end once every end keeps the
+plain aim with hold kept, since a further round moved the broadcast by up to
+35 ps either way in trials.
 
 The top aims higher. In release 3.0 it kept +0.130 ns at the broadcast
 launch's select logic, single-strength cells whose 0.7 to 1.2 ns edges the
@@ -846,9 +849,11 @@ The top's repair now holds edges to 0.75 ns (``SLEW_MARGIN`` of 70%), and its
 ECO sizes every cell of the register paths (the ``clk`` group) to the next
 strength until they keep 0.45 ns, release 2.0's margin. The flow's own
 budget from the launch registers to the first instance is left at the plain
-aim, since a launch flop's clock-to-output leaves it 0.15 ns. In trial t4 the
-registers came to +0.49 ns. Paths are found again by their end's name after
-every resize, since a path found before a resize goes stale. The result is written as the fill database of the flow variant ``eco``, whose
+aim, since a launch flop's clock-to-output leaves it 0.15 ns. In run9 sign-off
+gives the top +0.545 ns. Paths are found again by their end's name after
+every resize, since a path found before a resize goes stale.
+
+The result is written as the fill database of the flow variant ``eco``, whose
 report and GDS steps then write the final database, DEF and GDS. The views and
 ``final.def`` come from that variant.
 
@@ -892,7 +897,7 @@ antenna ratio
 
 A group holds two inverters and one each of the other gates, and every other
 group a flop. The flop is the kind that the design uses for its registers
-(sg13g2_sdfrbpq_1, 2,426 of the correlator's flops in trial t5). Two
+(sg13g2_sdfrbpq_1, 2,426 of the correlator's flops in run9). Two
 inverters are taken because an inverted condition is the commonest fix and
 many others need one beside their gate. Two sg13g2_tielo hold the gates'
 16 inputs, eight each (the library's fanout limit), and a third the flop's
@@ -919,17 +924,17 @@ windows                         4 x 6 of 183.6   11 x 8 of 141.9
                                 x 190.3 um       x 144.1 um, strip only
 groups, flops                   16, 9            61, 30
 spare area                      2,292 um2        8,432 um2
-share of the level's cells      0.70%            1.33%
-longest distance to a gate      215 um           453 um
-of each kind (99% of cells)     (182 um)         (385 um)
-longest distance to a flop      367 um (262 um)  548 um (429 um)
+share of the level's cells      0.69%            1.30%
+longest distance to a gate      220 um           459 um
+of each kind (99% of cells)     (183 um)         (381 um)
+longest distance to a flop      365 um (263 um)  561 um (419 um)
 floorplan check's bound         240 / 400 um     480 / 600 um
 (gates / flop)
 =============================== ================ ===================
 
 Distances are Manhattan, from each logic cell's centre to the nearest spare
-of the kind, in trial t5's routed layouts at this release's settings, with
-ties and antenna cells counted as logic. At the top only the strip's cells
+of the kind, in run9's routed layouts, as the floorplan check measures them
+(the 99% figures count ties and antenna cells as logic too). At the top only the strip's cells
 count. Its farthest cells stand in the channels between the sample macros,
 whose windows hold a few hundred um2 of logic and take no group, and two
 windows beside the macros have no free stretch long enough. The top is
@@ -949,17 +954,17 @@ about 930 um2 of it (below), the broadcast's separate hold padding about
 1,100 um2 (section Feedthroughs), and the cells that repair and the tree add
 varied by up to 1,300 um2 between trials of one flow. Spares in every group
 with a flop would take 2,787 um2 and leave no margin, so every other group
-takes one. Trial t5 came to 330,526 um2, 56.3%. The flow repeats exactly at
-a fixed thread count, so the whole run gives the trial's figure.
+takes one. Run9 came to 331,288 um2, 56.4%. The flow repeats exactly at a
+fixed thread count, so a whole run gives its trial's figure.
 
 The top's strip keeps its sizing rule, which asks 1,557.12 to 1,560.48 um
 of the netlists synthesized so far, and from release 4.0 the strip is frozen
 at release 3.0's 1,560.48 um (``LEAST_STRIP`` equals ``WIDEST_STRIP``). The
 die stays 5,421,483 um2, within the goal of 5,450,000 um2. The spares and the
 repair for 0.75 ns edges (section ECO) take the top's cells from 633,422 to
-648,463 um2 in trial t5, 1.345 times the netlist's cells against the rule's
-1.31, and 56.8% of the strip, channels and end strip against its 56%. At
-that growth the rule would ask 1,583 um. The frozen outline takes its place
+647,463 um2 in run9, 1.34 times the netlist's cells against the rule's 1.31,
+and 56.7% of the strip, channels and end strip against its 56%. At that
+growth the rule would ask 1,583 um. The frozen outline takes its place
 for this release, and the floorplan check measures the top's utilization.
 
 Connections
@@ -1014,7 +1019,7 @@ database:
 - No cell may be added. A rerouted net that breaks an antenna rule takes
   the router's layer changes, and where they are not enough the antenna
   diode of the nearest group, whose input leaves its tie for that net. The
-  top's own route needed 46 diodes beyond its layer changes in trial t4, so
+  top's own route needed 43 diodes beyond its 161 layer changes in run9, so
   a change with long new nets will need some.
 
 The result is a new flow variant with its own GDS and sign-off. Its

@@ -1,6 +1,13 @@
 Release notes
 =============
 
+Release 4.0
+-----------
+
+Release 4.0 is commit 812c0eb, a new base of both levels with spare cells
+for metal-only changes. The README gives its targets against run9 and what
+it closes and leaves open, and runs/release-4.0.rst its record.
+
 Release 3.0
 -----------
 
@@ -75,15 +82,18 @@ broadcast feedthrough window        +0.112 / +0.017 ns       +0.100 / +0.016 ns 
                                     (release 2.0)
 flat broadcast minimum at           +0.055 ns (release 2.0,  +0.052 ns                               run7
 ``u_correlator_0``                  read after the channel)
-partition budgets at 4 positions    Yakima-CORR plan         all met in func and shift, slow and     run7
-                                                             fast
+partition budgets at 4 positions    Yakima-CORR plan         21 of 21 rows met in func and shift,    run7
+                                                             slow and fast
 static IR drop per rail             3% (1% top, 2% instance) correlator 0.066%, top 0.071%,          run7
                                                              sum 0.137%
 epoch, 16 channels x 8 passes       133,333 cycles           132,826 cycles                          bench ``workload``
 cells                               16,000 correlator,       16,958 and 25,401 logic cells           run7
                                     26,000 top's own
+sign-off, correlator                SIGNOFF PASS             29 checks, release run 30               run7, release run
+sign-off, top                       SIGNOFF PASS             30 checks, release run 31               run7, release run
 mutants, top                        26 of 30, 14 of 20       27 of 30, 19 of 20                      run7 release run
 mutants, correlator                 26 of 30, 14 of 20       26 of 30, 20 of 20                      run7 release run
+hand-off views read back            every check passes       66 passed, 0 failed                     run7 (handoff-4)
 DRC, LVS                            clean                    clean at both levels                    run7
 =================================== ======================== ======================================= ======================
 
