@@ -207,6 +207,12 @@ input stage, padding, width driver (run9)     331,288 (56.4%)  +0.066 / +0.017
   run7 (820 against 738); it was dropped.
 - Six ECO rounds instead of four changed nothing after the fourth, where
   no single resize gained setup and kept the broadcast's hold.
+- After run9, a last ECO pass sized only the broadcast bits below their aim,
+  since the bits that set run9's setup (+0.063 ns at the ECO) kept 53 to
+  64 ps of hold. It resized 49 cells and routed 154 nets again, and ended at
+  +0.072 / +0.020 ns: bit 40 gained 64 ps, but bit 39 took its place at
+  +0.069 ns once its nets were routed again. The gain did not justify a new
+  base, and the pass was not kept.
 - A second XNOR2 in every group, for a full adder's sum bit, would cost the
   instance 232 um2 that its window can't spare; a sum bit takes the XNOR2s
   of two groups.
@@ -223,9 +229,12 @@ Open and unchecked
 - The broadcast feedthrough's setup window is +0.066 ns against release
   3.0's +0.100 ns, while its hold is +0.021 ns against +0.016 ns. The window
   is set by the 1.2 ns maximum at the slow corner and the 0.3 ns minimum at
-  the fast one, which the delay cells fill only in coarse steps; three tries
-  (held inputs, raised ECO aims, hold first) moved it between +0.028 and
-  +0.102 ns of setup, and run9's figure is the released one. The flat
+  the fast one, which the delay cells fill only in coarse steps, and each
+  ECO round's new routes move a bit by up to 35 ps either way. The bits that
+  set the setup keep 53 to 64 ps of hold, so the window is not used up, but
+  four tries (held inputs, raised ECO aims, hold first, a last pass on the
+  broadcast alone) moved the setup between +0.028 and +0.102 ns without
+  holding a gain, and run9's figure is the released one. The flat
   minimum at ``u_correlator_0`` widened to +0.066 ns.
 - The top's strip rule at the measured growth (1.34 from the netlist, with
   the spares and the edge repair) would ask 1,583 um; the strip stays at
