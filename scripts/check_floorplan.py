@@ -1007,7 +1007,7 @@ def check_spare_spread(design, masters, settings, groups, level, report):
                  f"within {' and '.join(f'{b:g}' for b in bounds)} um: {', '.join(results)}, {len(faults)} faults {faults}")
 
 
-def check_spare_ties(design, masters, settings, groups, nets_of_pin, report):
+def check_spare_ties(design, masters, settings, groups, nets_of_pin, used, report):
     row = "spare ties"
     if not needed(settings, report, row, "SPARE_PREFIX", "SPARE_TIE", "SPARE_TIE_FANOUT"):
         return
@@ -1025,6 +1025,8 @@ def check_spare_ties(design, masters, settings, groups, nets_of_pin, report):
     tied = set()
     for group, members in sorted(groups.items()):
         for name in members["cells"]:
+            if name in used:
+                continue
             for pin in signal_pins(masters[design["components"][name]["master"]], "INPUT"):
                 net = nets_of_pin.get((name, pin))
                 if net is None:
@@ -1044,7 +1046,9 @@ def check_spare_ties(design, masters, settings, groups, nets_of_pin, report):
             outputs = signal_pins(masters[design["components"][name]["master"]], "OUTPUT")
             net = nets_of_pin.get((name, outputs[0])) if outputs else None
             if net is None:
-                faults.append(f"{name} drives nothing")
+                # A change may take every load off a tie, but only in a group whose spares it uses.
+                if not used & set(members["cells"]):
+                    faults.append(f"{name} drives nothing")
                 continue
             loads = [c for c in design["nets"][net]["connections"] if c != (name, outputs[0])]
             most = max(most, len(loads))
@@ -1053,12 +1057,13 @@ def check_spare_ties(design, masters, settings, groups, nets_of_pin, report):
                 faults.append(f"{net} reaches {strangers[0]}")
             if len(loads) > fanout:
                 faults.append(f"{net} drives {len(loads)}")
+    besides = f", besides the inputs of {len(used)} used spares" if used else ""
     report.check(row, bool(tied) and not faults,
-                 f"{len(tied)} inputs, clocks and resets included, tied in their own group, at most {most} of {fanout} "
+                 f"{len(tied)} inputs, clocks and resets included, tied in their own group{besides}, at most {most} of {fanout} "
                  f"a tie, {len(faults)} faults {faults[:3]}")
 
 
-def check_spare_outputs(design, masters, settings, groups, nets_of_pin, report):
+def check_spare_outputs(design, masters, settings, groups, nets_of_pin, used, report):
     row = "spare outputs open"
     if not needed(settings, report, row, "SPARE_PREFIX"):
         return
@@ -1066,13 +1071,16 @@ def check_spare_outputs(design, masters, settings, groups, nets_of_pin, report):
     count = 0
     for members in groups.values():
         for name in members["cells"]:
+            if name in used:
+                continue
             for pin in signal_pins(masters[design["components"][name]["master"]], "OUTPUT"):
                 count += 1
                 net = nets_of_pin.get((name, pin))
                 others = [c for c in design["nets"][net]["connections"] if c != (name, pin)] if net else []
                 if others:
                     faults.append(f"{name}/{pin} joins {others[0][0]}/{others[0][1]}")
-    report.check(row, count > 0 and not faults, f"{count} spare outputs, {len(faults)} connected {faults[:3]}")
+    besides = f" besides those of {len(used)} used spares" if used else ""
+    report.check(row, count > 0 and not faults, f"{count} spare outputs{besides}, {len(faults)} connected {faults[:3]}")
 
 
 def check_spare_chains(settings, chains, report):
@@ -1084,14 +1092,139 @@ def check_spare_chains(settings, chains, report):
     report.check(row, bool(elements) and not listed, f"{len(elements)} chain elements, {len(listed)} spares {listed[:3]}")
 
 
-def check_spares(design, masters, settings, groups, strays, chains, record, level, report):
+# USED SPARES
+
+USED_FIELDS = ["kind", "name", "master", "x", "y", "orient", "output", "loads", "inputs", "function"]
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_used_spares(path):
+    # Lines that cannot be read are kept as faults for the used row, so that
+    # the spares they name still count as unlisted in the other rows.
+    used = {}
+    faults = []
+    if not Path(path).exists():
+        return used, [f"missing {path}"]
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        where = f"{Path(path).name}:{number}"
+        fields = [field.strip() for field in line.split("\t", len(USED_FIELDS) - 1)]
+        if len(fields) != len(USED_FIELDS) or fields[0] != "used" or not all(fields):
+            faults.append(f"{where}: not {len(USED_FIELDS)} tab-separated fields")
+            continue
+        entry = dict(zip(USED_FIELDS, fields))
+        if not all(re.fullmatch(r"-?\d+", entry[axis]) for axis in ("x", "y")):
+            faults.append(f"{where}: place {entry['x']} {entry['y']} not in DEF units")
+            continue
+        if entry["orient"] not in ORIENTS and entry["orient"] not in ORIENTS.values():
+            faults.append(f"{where}: orientation {entry['orient']}")
+            continue
+        loads = [] if entry["loads"] == "-" else [load.strip().rpartition("/") for load in entry["loads"].split(",")]
+        inputs = [] if entry["inputs"] == "-" else [item.strip().partition("=") for item in entry["inputs"].split(",")]
+        if not all(instance and pin for instance, _, pin in loads) or \
+                not all(pin and equals and net for pin, equals, net in inputs):
+            faults.append(f"{where}: loads or inputs not INSTANCE/PIN and PIN=NET")
+            continue
+        if entry["name"] in used:
+            faults.append(f"{where}: {entry['name']} listed twice")
+            continue
+        used[entry["name"]] = {
+            "master": entry["master"],
+            "location": (int(entry["x"]), int(entry["y"])),
+            "orient": ORIENTS.get(entry["orient"], entry["orient"]),
+            "output": None if entry["output"] == "-" else plain(entry["output"]),
+            "loads": sorted((plain(instance), pin) for instance, _, pin in loads),
+            "inputs": {pin: plain(net) for pin, _, net in inputs},
+        }
+    return used, faults
+
+
+def check_used_spares(design, masters, groups, nets_of_pin, record_file, path, used, listing, report):
+    row = "used spares"
+    faults = list(listing)
+    try:
+        record = read_spare_record(record_file)
+    except (CheckError, OSError, UnicodeDecodeError) as error:
+        report.check(row, False, f"no spare record to compare with: {error}")
+        return
+    cells = {name for members in groups.values() for name in members["cells"]}
+    tie_nets = set()
+    for members in groups.values():
+        for tie in members["ties"]:
+            outputs = signal_pins(masters[design["components"][tie]["master"]], "OUTPUT")
+            if outputs and (tie, outputs[0]) in nets_of_pin:
+                tie_nets.add(nets_of_pin[(tie, outputs[0])])
+
+    units = design["units"]
+    for name, entry in sorted(used.items()):
+        if name not in cells:
+            faults.append(f"{name} is not a spare")
+            continue
+        if name not in record:
+            faults.append(f"{name} not recorded")
+            continue
+        component = design["components"][name]
+        recorded = record[name]
+        if not entry["master"] == component["master"] == recorded["master"]:
+            faults.append(f"{name} is {component['master']}, listed {entry['master']}, recorded {recorded['master']}")
+            continue
+        if (entry["location"], entry["orient"]) != (recorded["location"], recorded["orient"]):
+            faults.append(f"{name} listed at {[v / units for v in entry['location']]} {entry['orient']}, recorded "
+                          f"{[v / units for v in recorded['location']]} {recorded['orient']}")
+        if (component["location"], component["orient"]) != (recorded["location"], recorded["orient"]):
+            faults.append(f"{name} moved to {[v / units for v in component['location'] or ()]} {component['orient']}")
+
+        # OUTPUT AND LOADS
+        master = masters[component["master"]]
+        outputs = signal_pins(master, "OUTPUT")
+        net = nets_of_pin.get((name, outputs[0])) if outputs else None
+        sinks = []
+        if net is not None:
+            sinks = sorted((plain(instance), pin) for instance, pin in design["nets"][net]["connections"]
+                           if (instance, pin) != (name, outputs[0]))
+        if entry["output"] is not None and (net is None or plain(net) != entry["output"]):
+            faults.append(f"{name} drives {net}, listed {entry['output']}")
+        elif sinks != entry["loads"]:
+            unlisted = [f"{i}/{p}" for i, p in sinks if (i, p) not in entry["loads"]]
+            absent = [f"{i}/{p}" for i, p in entry["loads"] if (i, p) not in sinks]
+            faults.append(f"{name} drives {net} with unlisted loads {unlisted} and without listed loads {absent}")
+
+        # INPUTS
+        pins = signal_pins(master, "INPUT")
+        for pin in sorted(set(entry["inputs"]) - set(pins)):
+            faults.append(f"{name} has no input {pin}")
+        for pin in pins:
+            net = nets_of_pin.get((name, pin))
+            if pin not in entry["inputs"]:
+                faults.append(f"{name}/{pin} not listed")
+            elif net is None or plain(net) != entry["inputs"][pin]:
+                faults.append(f"{name}/{pin} on {net}, listed {entry['inputs'][pin]}")
+            elif net in tie_nets:
+                faults.append(f"{name}/{pin} still on tie net {net}")
+    report.check(row, bool(used) and not faults,
+                 f"{len(used)} listed in {Path(path).name}, each a spare in its recorded place with the listed loads "
+                 f"and inputs, none on a tie, {len(faults)} faults {faults[:3]}")
+
+
+def check_spares(design, masters, settings, groups, strays, chains, record, used_file, level, report):
     nets_of_pin = pin_nets(design)
     clock_of = clock_tracer(design, masters)
+    used = {}
+    listing = []
+    if used_file is not None:
+        used, listing = read_used_spares(used_file)
+    used_cells = set(used) & {name for members in groups.values() for name in members["cells"]}
     check_spare_kinds(design, masters, settings, groups, strays, clock_of, report)
     check_spare_record(design, settings, record, report)
     check_spare_spread(design, masters, settings, groups, level, report)
-    check_spare_ties(design, masters, settings, groups, nets_of_pin, report)
-    check_spare_outputs(design, masters, settings, groups, nets_of_pin, report)
+    check_spare_ties(design, masters, settings, groups, nets_of_pin, used_cells, report)
+    check_spare_outputs(design, masters, settings, groups, nets_of_pin, used_cells, report)
+    if used_file is not None:
+        check_used_spares(design, masters, groups, nets_of_pin, record, used_file, used, listing, report)
     check_spare_chains(settings, chains, report)
 
 
@@ -1103,6 +1236,7 @@ def main():
     parser.add_argument("--utilization", type=float, nargs=2, default=[40.0, 70.0], metavar=("LOW", "HIGH"))
     parser.add_argument("--chains", type=Path, help="scan chain list (default: the level's scan_chains.txt)")
     parser.add_argument("--spares", type=Path, help="spare cell record (default: the level's spares.txt)")
+    parser.add_argument("--used", type=Path, help="spares that a metal-only change connects, judged on the changed --def")
     parser.add_argument("--set", dest="overrides", action="append", default=[], metavar="NAME=VALUE",
                         help="setting in place of the level's, such as SPARE_MAX_DISTANCE=150")
     args = parser.parse_args()
@@ -1146,7 +1280,7 @@ def main():
         spare_flops = {name for members in groups.values() for name in members["cells"]
                        if design["components"][name]["master"] == settings.get("SPARE_FLOP")}
         check_chains(design, masters, settings, chains, args.level, report, spare_flops)
-        check_spares(design, masters, settings, groups, strays, chains, spare_file, args.level, report)
+        check_spares(design, masters, settings, groups, strays, chains, spare_file, args.used, args.level, report)
     except (CheckError, OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         print(f"FAIL check could not run: {type(error).__name__}: {error}")
         report.failures += 1

@@ -17,7 +17,7 @@ SMALLER_REPEATER = "sg13g2_buf_1"
 
 
 class Layout:
-    def __init__(self, def_file, record_file, chain_file):
+    def __init__(self, def_file, record_file, chain_file, used_file=None):
         self.text = Path(def_file).read_text()
         self.design = floorplan.read_def(def_file)
         self.masters = floorplan.read_lef([PLATFORM / "lef" / "sg13g2_stdcell.lef"])
@@ -26,9 +26,15 @@ class Layout:
         self.record = [line.split() for line in self.record_lines if line.startswith("cell ")]
         self.spares = [words[1] for words in self.record]
         self.nets_of_pin = floorplan.pin_nets(self.design)
+        self.used_lines = Path(used_file).read_text().splitlines() if used_file else []
+        self.used, faults = floorplan.read_used_spares(used_file) if used_file else ({}, [])
+        if faults:
+            sys.exit(f"used spares: {faults[0]}")
 
     def cells(self):
-        return [words for words in self.record if SPARE_NAME.fullmatch(words[1]).group(2) != "tie"]
+        # Spares that the list names are left to the used cases.
+        return [words for words in self.record if SPARE_NAME.fullmatch(words[1]).group(2) != "tie"
+                and words[1] not in self.used]
 
     def centre(self, name):
         component = self.design["components"][name]
@@ -123,12 +129,15 @@ def group_removed(layout):
     return {"def": text, "record": "\n".join(record) + "\n", "note": group}
 
 
+def shifted(layout, spare):
+    step = int(re.search(r"^ROW .* STEP (\d+) ", layout.text, re.M).group(1))
+    return one_component(layout.text, spare, lambda part: re.sub(
+        r"\( (-?\d+) (-?\d+) \)", lambda m: f"( {int(m.group(1)) + SHIFT_SITES * step} {m.group(2)} )", part, count=1))
+
+
 def moved(layout):
     spare = layout.cells()[2][1]
-    step = int(re.search(r"^ROW .* STEP (\d+) ", layout.text, re.M).group(1))
-    return {"def": one_component(layout.text, spare, lambda part: re.sub(
-        r"\( (-?\d+) (-?\d+) \)", lambda m: f"( {int(m.group(1)) + SHIFT_SITES * step} {m.group(2)} )", part, count=1)),
-        "note": spare}
+    return {"def": shifted(layout, spare), "note": spare}
 
 
 def resized(layout):
@@ -165,9 +174,10 @@ def tie_fanout(layout):
 
 
 def untied_input(layout):
-    net = next(iter(tie_nets(layout).values()))[0]
-    instance, pin = next(c for c in layout.design["nets"][net]["connections"]
+    instance, pin = next(c for nets in tie_nets(layout).values() for net in nets
+                         for c in layout.design["nets"][net]["connections"]
                          if layout.masters[layout.design["components"][c[0]]["master"]]["pins"][c[1]]["direction"] == "INPUT")
+    net = layout.nets_of_pin[(instance, pin)]
     return {"def": one_net(layout.text, net, lambda part: disconnect(part, instance, pin)), "note": f"{instance}/{pin}"}
 
 
@@ -199,6 +209,21 @@ def record_missing(layout):
     return {"record": None}
 
 
+def used_unlisted(layout):
+    spare = next((name for name, entry in layout.used.items() if entry["loads"]), None)
+    if spare is None:
+        return None
+    lines = [line for line in layout.used_lines if line.split("\t")[1:2] != [spare]]
+    return {"used": "\n".join(lines) + "\n", "note": spare}
+
+
+def used_moved(layout):
+    if not layout.used:
+        return None
+    spare = next(iter(layout.used))
+    return {"def": shifted(layout, spare), "note": spare}
+
+
 def chained(layout):
     flop = next(words[1] for words in layout.cells() if "SCD" in layout.masters[words[2]]["pins"])
     lines = list(layout.chain_lines)
@@ -211,7 +236,7 @@ def chained(layout):
 
 CASES = {case.__name__: case for case in (output_load, group_removed, moved, resized, tie_fanout, untied_input,
                                            repeater_resized, wire_over_instance, record_garbled, record_missing,
-                                           chained)}
+                                           chained, used_unlisted, used_moved)}
 
 
 def main():
@@ -221,11 +246,15 @@ def main():
     parser.add_argument("chains", type=Path)
     parser.add_argument("folder", type=Path)
     parser.add_argument("cases", nargs="+", choices=sorted(CASES))
+    parser.add_argument("--used", type=Path, help="list of the spares that a metal-only change connects")
     args = parser.parse_args()
 
-    layout = Layout(args.def_file, args.record, args.chains)
+    layout = Layout(args.def_file, args.record, args.chains, args.used)
     originals = {"def": args.def_file, "record": args.record, "chains": args.chains}
     files = {"def": "layout.def", "record": "spares.txt", "chains": "scan_chains.txt"}
+    if args.used:
+        originals["used"] = args.used
+        files["used"] = "used_spares.txt"
     for case in args.cases:
         changes = CASES[case](layout)
         if changes is None:

@@ -5,7 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 
 if [[ $# -lt 4 ]]; then
-  echo "usage: $0 LEVEL DEF SPARES CHAINS [CHECK_OPTION...]" >&2
+  echo "usage: $0 LEVEL DEF SPARES CHAINS [--used LIST] [CHECK_OPTION...]" >&2
   exit 1
 fi
 level=$1
@@ -13,7 +13,21 @@ def=$2
 record=$3
 chains=$4
 shift 4
-for file in "$def" "$record" "$chains"; do
+
+# OPTIONS
+used=
+options=()
+while [[ $# -gt 0 ]]; do
+  if [[ $1 == --used ]]; then
+    [[ $# -ge 2 ]] || { echo "--used needs a file" >&2; exit 1; }
+    used=$2
+    shift 2
+  else
+    options+=("$1")
+    shift
+  fi
+done
+for file in "$def" "$record" "$chains" ${used:+"$used"}; do
   [[ -f $file ]] || { echo "missing input: $file" >&2; exit 1; }
 done
 
@@ -35,6 +49,11 @@ if [[ $level == correlator ]]; then
   rows+=("feedthrough repeaters")
   expected[repeater_resized]="feedthrough repeaters"
 fi
+if [[ -n $used ]]; then
+  rows+=("used spares")
+  expected[used_unlisted]="spare outputs open"
+  expected[used_moved]="used spares"
+fi
 # A routed top keeps no blockages, and its wires are held off the instances instead.
 if [[ $level == refiner ]] && ! sed -n '/^BLOCKAGES/,/^END BLOCKAGES/p' "$def" | grep -q "LAYER"; then
   rows+=("no top wire over instances")
@@ -47,9 +66,10 @@ trap 'rm -rf "$work"' EXIT
 
 check() {
   local folder=$1
-  shift
+  local list=()
+  [[ -z $used ]] || list=(--used "$folder/used_spares.txt")
   python3 "$root/scripts/check_floorplan.py" "$level" --def "$folder/layout.def" --spares "$folder/spares.txt" \
-    --chains "$folder/scan_chains.txt" "$@" >"$folder/check.log" || true
+    --chains "$folder/scan_chains.txt" "${list[@]}" "${options[@]}" >"$folder/check.log" || true
 }
 
 # GOOD INPUT
@@ -57,7 +77,8 @@ mkdir -p "$work/good"
 ln -s "$(realpath "$def")" "$work/good/layout.def"
 ln -s "$(realpath "$record")" "$work/good/spares.txt"
 ln -s "$(realpath "$chains")" "$work/good/scan_chains.txt"
-check "$work/good" "$@"
+[[ -z $used ]] || ln -s "$(realpath "$used")" "$work/good/used_spares.txt"
+check "$work/good"
 faults=0
 for row in "${rows[@]}"; do
   if ! grep -q "^PASS $row:" "$work/good/check.log"; then
@@ -71,9 +92,9 @@ fi
 [[ $faults -gt 0 ]] || echo "passed good: ${#rows[@]} rows"
 
 # MUTANTS
-python3 "$here/mutate.py" "$def" "$record" "$chains" "$work" "${cases[@]}"
+python3 "$here/mutate.py" "$def" "$record" "$chains" "$work" "${cases[@]}" ${used:+--used "$used"}
 for name in $(printf '%s\n' "${cases[@]}" | sort); do
-  check "$work/$name" "$@"
+  check "$work/$name"
   if grep -q "^FAIL ${expected[$name]}:" "$work/$name/check.log"; then
     echo "caught $name: ${expected[$name]}"
   else
