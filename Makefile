@@ -242,11 +242,14 @@ bench-reference:
 
 include mk/review.mk
 include mk/activity.mk
+include mk/masks.mk
+include eco/multipath_off/eco.mk
 
 # CI
 # Each step runs on its own, so one failure leaves the others to report.
 CI_STEPS = design-lists review-table check-cases xcheck latency bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
-           final-correlator floorplan-correlator floorplan-faults-correlator equiv-placed-correlator early-correlator early-refiner
+           final-correlator floorplan-correlator floorplan-faults-correlator equiv-placed-correlator early-correlator early-refiner \
+           multipath-off-source multipath-off-cases multipath-off-bench multipath-off-case-fails
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
@@ -260,7 +263,7 @@ ci:
 
 # SIGN-OFF
 # The whole chain, level by level: the correlator first, since the top
-# reads its views.
+# reads its views, and then release 4.1's change on release 4.0's top.
 # Each step goes on after a failure, so that one run lists every miss; the
 # target fails at the end if any step did. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the main figures.
@@ -274,7 +277,8 @@ SIGNOFF_STEPS = "$(MAKE) check-cases design-lists review-table xcheck latency un
   "$(SIGNOFF) run signoff/refiner.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) flat-timing" \
   "$(MAKE) worst-paths capture-flops" \
-  "$(MAKE) ir-total power-breakdown"
+  "$(MAKE) ir-total power-breakdown" \
+  $(MULTIPATH_OFF_STEPS)
 
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff_steps.txt; failed=0; for step in $(SIGNOFF_STEPS); do \

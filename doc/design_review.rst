@@ -646,3 +646,151 @@ showed no fault.
        which its utilization window has no room for.
      - ``scripts/check_floorplan.py``
      - The spread row bounds the distance to the nearest spare of each kind.
+
+Release 4.1 review
+------------------
+
+The reader had the requirements, the release 4.1 rule in the plan's section
+Fitter, the whole section Spare cells with its subsection Release 4.1, the
+interface, the patch in ``eco/multipath_off`` and the change's trial: release
+4.0's routed top, the used-spare list, the touched nets, the spliced DEF, the
+finish log with its antenna report, and the patched RTL's synthesis. No step
+of the flow was run for the review. The figures come from those files, from an
+evaluation of the flag's fan-in cone in both netlists over every input value,
+and from a four-state simulation of the change's gates with the kit's cell
+models. Five findings follow, two of them errors. The trial used a mux for
+the gating, which U2 replaced by an inverter and an a21oi. The figures below
+are the trial's where they concern the mux, and the built change's
+(``make multipath-off-eco``) elsewhere.
+
+Five cases showed no fault, and neither did the net count. A CONTROL write
+during a fit changes only ``mp_threshold``, and both the RTL and the spares
+read ``threshold_held``, which loads at ``fit_start`` alone. In the new case
+the write back to 0 lands during the third fit, which keeps 0x40 and returns
+its flag set (word 0 ending in 0xa4), and the fourth fit returns it clear
+(0x85). A ``clk`` reset in mid-fit leaves ``threshold_held`` (0x40, say) and
+the flag as they were, since neither has a reset, and returns CONTROL to 0. No
+word leaves before the next ``fit_start``, which clears the flag in the RTL
+and in the gates (hold term 0, and set term 0 with ``running`` low) and loads
+CONTROL's value, so no result carries a flag set under the old threshold.
+
+Over all 4,194,304 values of the flag's 22 inputs (``pc``, ``running``,
+``fit_start``, ``test_flag``, ``direct``, ``echo_weak``, the flag itself and
+``threshold_held``) the changed netlist gives exactly the patched RTL's next
+state, ``fit_start`` together with the MULTIPATH step included, and so does
+the patched synthesis, whose 5,748 register names are release 4.0's. The
+changed netlist differs from release 4.0's in the four values where the step
+would set the flag at threshold 0. No cell but the a21o (its B1) and the eight
+spares changes a pin, so no other register's next state changes.
+
+The flag's D keeps 2.966 ns of setup at the slow corner on its unchanged hold
+term and 3.380 ns through the mux, and 0.283 ns of hold at the fast corner
+(0.478 ns from ``threshold_held[6]``). The top's worst slacks (0.025 ns of
+setup, 0.317 and 0.072 ns of hold) are release 4.0's. The ``threshold_held``
+nets gain 5.5 to 12.9 fF of wire at the slow corner and reach six sinks,
+seven on bits 4 and 5, within the library's eight. The longest new net
+(``multipath_off_any_0_1_3_5``, 287.6 um and 34.7 fF) gives its NAND2 an edge
+of about 0.27 ns, and the set term's net keeps one sink and 15 fF.
+
+The longest new net holds 57.5 um2 of metal, 238 times the NOR2 input that it
+drives, but its driver's diffusion joins it at Metal5. The largest piece cut
+off from its driver at any layer is 60.9 um of Metal4 on
+``multipath_off_set``, 58 times the a21o's input against the kit's 200, and
+the trial's antenna check found no violation. The spliced DEF and
+``build/multipath_off/final.def`` differ from release 4.0's final DEF in
+exactly 23 nets, the eight new ones and 15 whose connections change. No other
+net's wires, no component and no special net differ, and every tie keeps four
+to six loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 9 20 15 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - tests
+     - covered by
+   * - U1
+     - The patch adds the run ``multipath_off`` to the design's list, which
+       then holds 13 runs. Sign-off allows a bench at most twelve, so the
+       changed top's design check fails in every run (``fail bench/runs: 13
+       runs (at most 12)``) although all 17 bench items pass.
+     - error
+     - The patched design keeps the locked bench's twelve runs. The new
+       case runs in a bench of its own: as an ``[[extra_bench]]`` of the
+       changed top's configuration, which counts for coverage and mutants
+       outside a release, and in the simulator on both releases' RTL.
+     - ``make multipath-off-bench``, ``make multipath-off-case-fails``
+     - The bench target runs sign-off's design and bench checks on the
+       patched sources with the twelve locked runs. The case target runs
+       the new case on both releases' RTL. Not covered: sign-off's bench
+       and gate simulation do not run the new case, so it has no run on
+       the changed netlist.
+   * - U2
+     - ``threshold_held`` has no reset, so in four-state simulation it is
+       unknown from power-up to the first ``fit_start``. At that edge the set
+       term is a known 0, but the mux selects on the unknown zero flag
+       between it and the unknown OR of bits 2, 4, 6 and 7. The flag loads X
+       where the RTL and release 4.0's netlist load 0, and with the fitter
+       disabled at the first fit the result leaves with word 0 bit 5
+       unknown. In silicon the OR is 0 whenever it is selected, so only
+       four-state checks see this.
+     - error
+     - The gating is an inverter of the set term and an a21oi with both A
+       inputs on it and B1 on the zero flag, which gives 0 for a zero set
+       term whatever the threshold holds. The change takes no tie, uses
+       nine spares and touches 24 nets. The plan states the reason.
+     - ``make multipath-off-xcheck``, ``make multipath-off-floorplan``,
+       ``make multipath-off-floorplan-faults``
+     - The floorplan check compares the used spares with their list. Not
+       covered: the four-state check sends one beat and starts no fit,
+       every testbench run enables the fitter before its first fit, and
+       sign-off's gate simulation starts from random values and all ones,
+       so no run shows the flag's value at a first fit with an unknown
+       threshold.
+   * - U3
+     - The interface still gives word 0 bit 5 as an echo stronger than the
+       threshold, and the fitter document as ``256 (Q2 >> s) > mp_threshold
+       (Q1 >> s)``. Both hold for a strong echo at threshold 0. The
+       testbench and model documents list twelve runs and no
+       ``multipath_off``, and the patch changes no document.
+     - documentation
+     - The interface (below the word 0 table) and the fitter document's
+       multipath rule state that a threshold of 0 clears the flag in every
+       fit that starts with it, from release 4.1. The testbench document
+       lists the new case.
+     - ``make multipath-off-case-fails``
+     - The new case must fail on release 4.0's RTL in word 0 bit 5 alone and
+       pass on the patched RTL, which is the behaviour that the documents
+       must state. No test reads the documents.
+   * - U4
+     - The plan says that the flag's new paths start at ``threshold_held``
+       and ``test_flag``, with figures in ``runs/release-4.1.rst``, which
+       does not exist. The mux carries the whole set term, so every path
+       through the NOR3 (from ``pc``, ``running``, ``direct``,
+       ``echo_weak`` and ``test_flag``) is new. The worst starts at
+       ``u_fitter.pc[3]`` with 3.380 ns at the slow corner, and the finish
+       log gives no slow-corner figure from ``threshold_held``.
+     - documentation
+     - The plan names every path into the new gates, from the MULTIPATH
+       decode, ``test_flag``, ``dropped`` and ``threshold_held``, and the
+       run record gives their slack at both corners.
+     - ``refiner_multipath_off:slack``, ``make multipath-off-flat``
+     - Sign-off times every path of the changed top at both corners, and
+       flat timing repeats it across both levels.
+   * - U5
+     - Three statements of the section do not match the trial.
+       ``threshold_held[4]`` and ``[5]`` each drive both A inputs of an
+       a21oi, so the eight nets gain ten pins, not one each. The frozen
+       table also keeps ``clock_tree``, which the plan's list leaves out.
+       Every group's tie-high is named as a cell (``spare_g07_02_c0``), not
+       ``tieK``.
+     - documentation
+     - The plan states the ten pins, the five kept items and the tie-high's
+       name (``c0``).
+     - ``make multipath-off-floorplan``, ``refiner_multipath_off:frozen``
+     - The floorplan check compares every used spare's inputs and loads with
+       the list, and the frozen check judges the kept items against release
+       4.0's final DEF.

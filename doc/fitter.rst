@@ -208,7 +208,8 @@ output              rule
                     saturated to 12 bits, so one LSB is 32 units of ``z``
 ``fit_delay``       ``T2 - T1`` saturated to 8 bits, 0 when the echo is dropped
 ``fit_echo``        the echo was kept
-``fit_multipath``   echo kept and ``256 (Q2 >> s) > mp_threshold (Q1 >> s)``
+``fit_multipath``   echo kept, ``mp_threshold`` not 0 (from release 4.1), and
+                    ``256 (Q2 >> s) > mp_threshold (Q1 >> s)``
 ``fit_direct``      the echo was dropped
 ``fit_fitted``      1
 ``fit_exponent``    the block exponent ``E`` of the peak sweep

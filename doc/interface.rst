@@ -126,6 +126,12 @@ bits        field      meaning
 63:58       --         0
 =========== ========== ==============================================================
 
+From release 4.1 a multipath threshold of 0 turns the flag off: ``multipath``
+is 0 in every result whose last fit ran with CONTROL[15:8] at 0, whatever the
+echo's strength. The fitter reads CONTROL at the start of each fit, so a write
+during a fit takes effect at the next one. Up to release 4.0 a threshold of 0
+set the flag for every echo that the pivot rule kept.
+
 Word 1:
 
 =========== ========== ==============================================================

@@ -260,6 +260,11 @@ the direct path's three unknowns are solved alone within the same schedule;
 the multipath flag is then clear. The Doppler update comes from the four bins'
 power at the direct path.
 
+From release 4.1 the flag is also clear when the fit's multipath threshold is
+0. The threshold is CONTROL[15:8], taken into ``threshold_held`` at the start
+of each fit, and ``fit_multipath`` loads ``!dropped && !test_flag &&
+threshold_held != 0`` at the fit's MULTIPATH step.
+
 The next pass's code phase is ``c' = p - round(tau1 x 8,184)`` in units of
 2^-16 chip, so ``tau1`` moves the code by at most 11.5 taps (about 1.4 chips) a
 pass.
@@ -975,8 +980,8 @@ Connections
   holds. The group's sg13g2_tiehi has no load.
 - Outputs are left open.
 - A group is named ``spare_gCC_RR`` after its window's column and row, its
-  cells ``spare_gCC_RR_cN``, its ties ``spare_gCC_RR_tieK`` and their nets
-  ``spare_gCC_RR_lowK``. A change finds the spares with ``get_cells spare_*``
+  cells ``spare_gCC_RR_cN`` (the tie-high among them, as ``c0``), its
+  tie-lows ``spare_gCC_RR_tieK`` and their nets ``spare_gCC_RR_lowK``. A change finds the spares with ``get_cells spare_*``
   and their kind by master. The insertion writes the list to
   ``build/LEVEL/spares.txt`` with each cell's master, place and orientation.
 - Spares and ties are placed fixed and marked dont_touch, so repair,
@@ -1015,7 +1020,12 @@ database:
   synchronized reset where the RTL register has one, and from the group's
   tie-high where it has none.
 - The wires of every touched net are removed and the touched nets are
-  routed again incrementally on Metal2 to Metal5, global then detailed.
+  routed again on Metal2 to Metal5, global then detailed, with pin access on
+  Metal1. The router moves the wires of neighbouring nets and clock trunks
+  even in an incremental route, so the route runs in a session of its own,
+  read from the patched DEF, where every other net near the change is a
+  special net whose wires are fixed shapes. The routed touched nets are then
+  spliced into the patched DEF, and nothing else of it changes.
 - No cell may be added. A rerouted net that breaks an antenna rule takes
   the router's layer changes, and where they are not enough the antenna
   diode of the nearest group, whose input leaves its tie for that net. The
@@ -1024,10 +1034,105 @@ database:
 
 The result is a new flow variant with its own GDS and sign-off. Its
 ``[frozen]`` table starts from this release's final DEF of the level, keeps
-``base_layers``, ``pins``, ``pin_order`` and ``outline``, and names the grid's
-TopMetal layers and vias under ``layers``. Its ``except`` list is empty: a
+``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, and
+names the grid's TopMetal layers and vias under ``layers``. Its ``except`` list is empty: a
 spare that a change uses is already placed, and so is a tie left without
 loads, so nothing in the base differs.
+
+The change's stage lists the spares that it uses in ``used_spares.txt`` in
+its build folder (``build/multipath_off/`` for release 4.1). A line that
+starts with ``#`` is a comment, and every other line holds ten fields
+separated by tabs:
+
+=============== ==========================================================
+field           content
+=============== ==========================================================
+kind            ``used``
+name            the spare's instance
+master          its master
+x, y            its lower left corner in DEF units
+orientation     in DEF (``FS``) or record (``MX``) form
+output net      the net on its output, ``-`` for a cell without one
+loads           the sinks of the output net as ``INSTANCE/PIN``, or ``-``
+inputs          every input as ``PIN=NET``
+function        free text to the end of the line
+=============== ==========================================================
+
+Loads and inputs are separated by commas. Names are written as in the DEF
+and compared with the backslash escapes removed.
+
+The floorplan check reads the list with ``--used`` on the changed DEF and
+compares it with the base release's spare record. Its row ``used spares``
+fails a listed name that is not a spare, a spare whose master, place or
+orientation differs from the record, an output net whose sinks are not the
+listed loads, and an input that is unlisted, on another net or still on a
+spare tie net. An empty list or a line that cannot be read fails the row as
+well. The rows ``spare ties`` and ``spare outputs open`` leave out the
+listed spares and judge all others as before, so a spare that is connected
+but not listed fails there. A tie may be left without loads in a group
+whose spares are used. The rows ``spare kinds`` and ``spare spread`` still
+count the used spares, because a metal-only change cannot move or add a
+cell. For release 4.1::
+
+   python3 scripts/check_floorplan.py refiner --lef build/correlator/correlator.lef \
+     --def build/multipath_off/final.def --spares build/refiner/spares.txt \
+     --chains build/refiner/scan_chains.txt --used build/multipath_off/used_spares.txt
+
+Given the list after the chain list (``--used LIST``),
+``tests/floorplan/run.sh`` adds two faulty copies: one with a used spare's
+line dropped from the list, caught by ``spare outputs open``, and one with a
+used spare moved by three sites, caught by ``used spares``.
+
+Release 4.1
+^^^^^^^^^^^
+
+Release 4.1 makes a multipath threshold of 0 turn the flag off (section
+Fitter). Only ``u_fitter.fit_multipath`` changes its next state. In release
+4.0's netlist that register takes an a21o of a hold term (A1 and A2, with
+A2 its own output) and a set term (B1). The set term is a NOR3 of
+``test_flag``, ``dropped`` and the decode of the MULTIPATH step, so it is 1
+only at that step. The change gates the set term with the threshold's OR:
+
+    D = hold | (set & (threshold_held != 0))
+
+so the hold term and every other register keep their logic. The eight
+threshold bits are reduced in two spare groups next to their registers, and
+the gating sits in the group next to the a21o. An a21oi with both A inputs
+on one net is a NOR2, which gives each group a second NOR. The gating is an
+inverter and such an a21oi rather than a mux, so that a set term of 0 gives
+0 whatever ``threshold_held`` holds. That register has no reset, and the
+flag must load a known 0 at the first fit after power-up in four-state
+simulation, as the RTL's does. The change takes no tie.
+
+=================== ================ ============ ========================================
+spare               kind             group        function
+=================== ================ ============ ========================================
+c4                  sg13g2_nor2_1    g07_02       zero of threshold bits 7 and 6
+c7                  sg13g2_a21oi_1   g07_02       zero of bits 4 and 2
+c3                  sg13g2_nand2_1   g07_02       bits 2, 4, 6 and 7 not all zero
+c4                  sg13g2_nor2_1    g08_02       zero of bits 3 and 0
+c7                  sg13g2_a21oi_1   g08_02       zero of bits 5 and 1
+c3                  sg13g2_nand2_1   g08_02       bits 0, 1, 3 and 5 not all zero
+c4                  sg13g2_nor2_1    g07_03       threshold is zero
+c1                  sg13g2_inv_1     g07_03       set term inverted
+c7                  sg13g2_a21oi_1   g07_03       set term while the threshold is not zero
+=================== ================ ============ ========================================
+
+The change stage finds the groups by distance and the cells by master, and
+writes the table it used to ``build/multipath_off/used_spares.txt``. It
+touches 24 nets, which the frozen table's ``nets_rerouted`` bounds:
+
+- the eight nets ``u_fitter.threshold_held[7:0]``, which gain ten pins, since
+  bits 4 and 5 drive both A inputs of an a21oi;
+- the set term's net, which moves from the a21o to the inverter;
+- nine new nets between the spares and to the a21o;
+- the six tie nets of the three groups, which lose the used spares' inputs.
+
+The used gates keep their place and master, and every other spare keeps its
+ties and open output. The new gates sit on every path into the flag's B1,
+from the MULTIPATH decode (``u_fitter.pc``), ``test_flag``, ``dropped`` and
+``threshold_held``. The record of release 4.1 (runs/release-4.1.rst) gives
+their slack at both corners.
 
 Scan
 ----

@@ -81,6 +81,18 @@ run              covers
                  of their 12 bits (see below)
 ================ ======================================================================
 
+Release 4.1 adds the case ``multipath_off`` in its patch (``eco/multipath_off``):
+four one-pass jobs on a strong echo, fitted at multipath thresholds of 0, 1/4,
+1/4 and 0. The second write of 0 lands during the third fit, so that fit keeps
+1/4. The flags expected are 0, 1, 1 and 0, where release 4.0 gives 1 in every
+fit. The locked testbench already has the twelve runs that sign-off allows a
+bench, so the case is not a thirteenth run. ``make multipath-off-case-fails``
+runs it on both releases' RTL in the simulator and passes only if release
+4.0's run stops on word 0 bit 5 alone and the patched run passes. The changed
+top's sign-off configuration also gives it as a bench of its own
+(``[[extra_bench]]``), which counts for coverage and mutants outside a
+release.
+
 At 7.5 ns the real sample rate (8.192 MS/s, one beat in 976.6 ns) is one beat every
 130.2 cycles, so ``pace 130`` is the nearest pace.
 

@@ -182,7 +182,10 @@ def steps(variables):
             raise CheckError(f"the Makefile has no {name}")
     targets = set(variables["CI_STEPS"].split())
     commands = []
-    for step in re.findall(r'"([^"]*)"', variables["SIGNOFF_STEPS"]):
+    # Steps of a release's own make include join SIGNOFF_STEPS by reference.
+    listed = re.sub(r"\$\((\w+_STEPS)\)", lambda match: variables.get(match.group(1), match.group(0)),
+                    variables["SIGNOFF_STEPS"])
+    for step in re.findall(r'"([^"]*)"', listed):
         words = step.split()
         if words and words[0] == "$(MAKE)":
             targets.update(word for word in words[1:] if "=" not in word and not word.startswith("-"))
