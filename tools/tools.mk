@@ -71,6 +71,28 @@ equiv_run = rm -rf $(BUILD)/equiv/$(1) && mkdir -p $(BUILD)/equiv/$(1)/in && \
   status=$$?; tail -3 $$job/equiv.log; \
   if [ $$status -ne 0 ]; then echo "equivalence of $(1) failed with exit $$status"; exit 1; fi
 
+# The same job on the netlist of a patched copy, against that copy's RTL.
+# $(1) job folder, $(2) top, $(3) RTL files, $(4) netlist, $(5) kit macros,
+# $(6) black boxes, $(7) ports that scan rewires, $(8) synthesis stages
+equiv_copy_run = rm -rf $(1) && mkdir -p $(1)/in && \
+  job=$$(cd $(1) && pwd -P) && \
+  $(SYNTH_EXE) ref --top $(2) --lib $(STDCELL_SLOW_LIB) \
+    $(foreach macro,$(5),--lib $(SRAM_HOME)/lib/$(macro)_slow_1p08V_125C.lib) \
+    $(foreach block,$(6),--blackbox $(block)) $(foreach port,$(7),--remove-port $(port)) \
+    --findings $$job/in/findings.txt -o $$job/in/ref.v $(3) \
+    > $$job/ref.log 2>&1 || { tail -20 $$job/ref.log; exit 1; } ; \
+  python3 $(TOOLS_DIR)/equiv_netlist.py $(4) $$job/in/net.v $(2) $(7) && \
+  cp -r $(8) $$job/in/stages && \
+  golden_x=free; if grep -q '^x ' $$job/in/findings.txt; then golden_x=dont_care; fi && \
+  sed -e 's|@TOP@|$(2)|g' -e "s|@GOLDEN_X@|$$golden_x|" \
+      -e 's|@LIBS@|$(STDCELL_SLOW_LIB)$(foreach macro,$(5),$(comma) $(SRAM_HOME)/lib/$(macro)_slow_1p08V_125C.lib)|' \
+      -e 's|@CONSTANTS@|$(if $(7),{scan_en: 0},{})|' \
+      -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+      $(TOOLS_DIR)/equiv.yaml.in > $$job/job.yaml && \
+  cd $$job && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
+  status=$$?; tail -3 $$job/equiv.log; \
+  if [ $$status -ne 0 ]; then echo "equivalence of $(2) in $(1) failed with exit $$status"; exit 1; fi
+
 comma := ,
 
 .PHONY: tool-versions
