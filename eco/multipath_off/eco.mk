@@ -12,7 +12,7 @@ MULTIPATH_OFF_START = $(call eco_results,refiner)/6_final.odb
 MULTIPATH_OFF_DESIGN = $(MULTIPATH_OFF_DIR)/refiner.json
 multipath_off_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MULTIPATH_OFF_DESIGN))
 
-.PHONY: multipath-off-synth multipath-off-eco multipath-off-floorplan multipath-off-floorplan-faults \
+.PHONY: multipath-off-synth multipath-off-eco multipath-off-equiv multipath-off-floorplan multipath-off-floorplan-faults \
         multipath-off-flat multipath-off-scan multipath-off-xcheck multipath-off-latency multipath-off-capture \
         multipath-off-ir multipath-off-handoff multipath-off-check-handoff multipath-off-picture signoff-multipath-off
 
@@ -88,6 +88,12 @@ $(MULTIPATH_OFF_DIR)/final.gds: $(MULTIPATH_OFF_RESULTS)/6_final.odb
 	cp $(MULTIPATH_OFF_RESULTS)/6_final.gds $@
 
 multipath-off-eco: $(MULTIPATH_OFF_DIR)/final.def $(MULTIPATH_OFF_DIR)/final.gds
+
+# EQUIVALENCE
+# The changed top's routed netlist, with its chains and spares, against the
+# patched RTL, beside sign-off's own checks.
+multipath-off-equiv: $(MULTIPATH_OFF_DIR)/synth.v $(MULTIPATH_OFF_RESULTS)/6_final.odb
+	$(call equiv_copy_run,$(MULTIPATH_OFF_DIR)/equiv,refiner,$(multipath_off_files),$(MULTIPATH_OFF_RESULTS)/6_final.v,$(REFINER_MACROS),correlator,scan_out,$(MULTIPATH_OFF_DIR)/synth/stages)
 
 # FLOORPLAN
 # The changed top against the floorplan, with its used spares, and the two
@@ -198,7 +204,7 @@ multipath-off-check-handoff:
 # WHOLE RUN
 # The steps of release 4.1, which make signoff runs after release 4.0's own.
 MULTIPATH_OFF_STEPS = "$(MAKE) multipath-off-source multipath-off-cases multipath-off-case-fails multipath-off-fitter-unit" \
-  "$(MAKE) multipath-off-synth multipath-off-eco" \
+  "$(MAKE) multipath-off-synth multipath-off-eco multipath-off-equiv" \
   "$(MAKE) multipath-off-floorplan multipath-off-floorplan-faults masks masks-faults" \
   "$(SIGNOFF) run signoff/refiner_multipath_off.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) multipath-off-flat" \
