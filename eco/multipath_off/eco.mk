@@ -201,6 +201,10 @@ $(foreach corner,slow typ fast,$(eval $(call multipath_off_view_rule,$(corner)))
 multipath-off-check-handoff:
 	$(MAKE) --no-print-directory check-handoff HANDOFF_DIR=$(MULTIPATH_OFF_HANDOFF)
 
+# The release's own targets hand over the changed top as well, and check it.
+handoff: multipath-off-handoff
+check-handoff: $(if $(filter $(MULTIPATH_OFF_HANDOFF),$(HANDOFF_DIR)),,multipath-off-check-handoff)
+
 # WHOLE RUN
 # The steps of release 4.1, which make signoff runs after release 4.0's own.
 MULTIPATH_OFF_STEPS = "$(MAKE) multipath-off-source multipath-off-cases multipath-off-case-fails multipath-off-fitter-unit" \
