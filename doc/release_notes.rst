@@ -1,12 +1,88 @@
 Release notes
 =============
 
+Release 4.1
+-----------
+
+Release 4.1 is a metal-only change on release 4.0's top: a multipath
+threshold of 0 turns the multipath flag off. The README gives its targets
+and what it closes and leaves open, and runs/release-4.1.rst its record.
+
 Release 4.0
 -----------
 
 Release 4.0 is commit 812c0eb, a new base of both levels with spare cells
-for metal-only changes. The README gives its targets against run9 and what
-it closes and leaves open, and runs/release-4.0.rst its record.
+for metal-only changes, in every correlator instance and in the top's strip.
+It wins back the top's setup margin and the correlator's return feedthrough.
+The RTL, testbench, cases, limits and outlines are release 3.0's.
+
+============================================ =============================================== ===================================================== ========================
+target                                       limit                                           measured                                              run
+============================================ =============================================== ===================================================== ========================
+die area, correlator                         855,000 um2 at most                             850,533 um2 (740.16 x 1,149.12 um)                    run9
+die area, top                                5,450,000 um2 at most                           5,421,483 um2 (4,671.84 x 1,160.46 um)                run9
+utilization of the instance                  56% (55.5 to 56.5%), spares counted             56.4% routed                                          run9
+spare cells, correlator                      Yakima-CORR plan, section "Spare cells"         16 groups, 9 flops, 2,292 um2 (0.69%), every cell     run9
+                                                                                             within 221 um of a spare gate of each kind
+spare cells, top's strip                     Yakima-CORR plan, section "Spare cells"         61 groups, 30 flops, 8,432 um2 (1.30%), every cell    run9
+                                                                                             within 459 um of a spare gate of each kind
+channels between instances                   40 um at most                                   30.24 um                                              run9
+power on the workload, typical               20.5 mW correlator, 110.0 mW top                correlator 14.69 mW, top 74.27 mW                     run9
+setup, main clock, slow with OCV             7.5 ns, 225 ps, 5%; top at least +0.405 ns      correlator +0.066 ns, top +0.545 ns, flat +0.422 ns   run9
+                                             (release 2.0)
+hold, fast corner                            50 ps uncertainty                               correlator +0.017 ns, top +0.071 ns, flat +0.071 ns   run9
+return feedthrough, slowest arc              0.44 ns (release 2.0), 1.2 ns bound             0.423 ns                                              run9
+broadcast feedthrough window                 +0.100 / +0.016 ns (release 3.0)                +0.066 / +0.021 ns                                    run9
+flat broadcast minimum at ``u_correlator_0`` +0.052 ns (release 3.0)                         +0.066 ns                                             run9
+partition budgets at 4 positions             Yakima-CORR plan                                21 of 21 rows met in func and shift, slow and fast    run9
+static IR drop per rail                      3% (1% top, 2% instance)                        correlator 0.069%, top 0.067%, sum 0.136%             run9
+epoch, 16 channels x 8 passes                133,333 cycles                                  132,826 cycles                                        run9, bench ``workload``
+cells                                        16,000 correlator, 26,000 top's own             16,958 and 25,434 logic cells                         run9
+sign-off, correlator                         SIGNOFF PASS                                    29 checks, release run 30                             run9 and its release run
+sign-off, top                                SIGNOFF PASS                                    30 checks, release run 31                             run9 and its release run
+mutants, top                                 26 of 30, 14 of 20                              27 of 30, 19 of 20                                    run9 release run
+mutants, correlator                          26 of 30, 14 of 20                              26 of 30, 20 of 20                                    run9 release run
+hand-off views read back                     every check passes                              68 passed, 0 failed                                   run9
+DRC, LVS                                     clean                                           clean at both levels                                  run9
+============================================ =============================================== ===================================================== ========================
+
+The figures come from commit 812c0eb, through the whole run run9 (``make
+signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder),
+the release runs on its databases and ``make handoff check-handoff``
+(runs/release-4.0.rst). Later commits change records and documents only. CI
+passed 16 of 16 steps at commit 812c0eb in 477 s and at 44f81e5 in 461 s,
+and ``signoff/pending`` is empty.
+
+Closed for release 4.0:
+
+- Spare cells in both levels, from the plan's section "Spare cells" and its
+  review (doc/design_review.rst, T1 to T8): fixed in place, tied, kept out of
+  the chains and the clock tree, carried by the hand-off netlists, and held
+  by the floorplan check on the placed and routed layouts of both levels,
+  which was seen to fail on faulty copies.
+- The top's setup margin, at +0.545 ns against the goal of +0.405 ns, by an
+  edge target of 0.75 ns and an ECO that sizes every cell of the register
+  paths.
+- The return feedthrough, at 0.423 ns against the goal of 0.44 ns, with one
+  sg13g2_buf_4 at every bit's input pin.
+- The flat broadcast minimum at ``u_correlator_0``, widened to +0.066 ns.
+- Equivalence of both placed netlists and the four-state reset check on both
+  routed netlists, with the spares in them.
+
+Open for release 4.0:
+
+- The broadcast feedthrough's setup is +0.066 ns against release 3.0's
+  +0.100 ns, while its hold widened from +0.016 to +0.021 ns. Four tries
+  moved it but did not hold a gain, since each ECO round's new routes move a
+  bit by up to 35 ps (runs/release-4.0.rst).
+- The top's strip rule at the measured growth would ask 1,583 um, and the
+  frozen strip of 1,560.48 um runs at 56.7% rather than 56%.
+- No metal-only change had been made on this base at the release, so the
+  method was untried. Release 4.1 is the first.
+- The mutant survivors stand, none proved, some equivalence compare points
+  rest on random cycles, the kit's extra DRC rules and density are not run
+  at the top, no capture mode is constrained for scan, and the latency probe
+  on the netlists times part of the RTL's points.
 
 Release 3.0
 -----------

@@ -41,3 +41,17 @@ refiner_exponent,setup_slack_ns,0.413521
 refiner_exponent,synth_cells,27425
 refiner_exponent,timed_endpoints,26100
 refiner_exponent,wire_length_um,2.50974e+06
+refiner_multipath_off,bench_epoch_cycles,132826
+refiner_multipath_off,cell_area_um2,647463
+refiner_multipath_off,core_area_um2,5.3751e+06
+refiner_multipath_off,die_area_um2,5.42148e+06
+refiner_multipath_off,excepted_endpoints,2189
+refiner_multipath_off,exceptions,19
+refiner_multipath_off,hold_slack_ns,0.071365
+refiner_multipath_off,max_delays_ns,47.5
+refiner_multipath_off,period_ns,7.5
+refiner_multipath_off,power_mw,74.2655
+refiner_multipath_off,setup_slack_ns,0.544654
+refiner_multipath_off,synth_cells,26900
+refiner_multipath_off,timed_endpoints,26282
+refiner_multipath_off,wire_length_um,2.66583e+06
