@@ -139,6 +139,14 @@ fit_limits      a weak satellite on channels 0 to 7, whose fits all have block e
                 both corners on the model (``fit_limits_corners``)
 =============== ============================================================================
 
+Release 4.1's patch (``eco/multipath_off``) adds ``multipath_off`` to the
+writer: four one-pass jobs on the ``multipath`` case's strong echo, fitted at
+multipath thresholds of 0, 1/4, 1/4 and 0, with the second write of 0
+landing 322 to 425 cycles into the third fit. The writer checks on the model
+that the thresholds and the write fall as planned and that 1/4 would flag
+every fit's echo. The patched model gives the flags 0, 1, 1 and 0, and the
+twelve locked cases and the fitter's vectors come out of it unchanged.
+
 The second round of ``backpressure`` needs all 16 queue entries, so its commands wait
 until every earlier job has started. Block 2 streams at pace 4 from the release of
 block 0, and a wait and ``pace 1`` at beat 2,748 make it complete at cycle 150 of a

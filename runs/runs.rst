@@ -41,6 +41,7 @@ run8-corr       correlator   20,690  330,526 54.6%  +0.079    0.00      +0.011  
 run8-top        refiner      37,039  648,463 54.9%  +0.542    0.00      +0.079    0         0       release 4.0: edges 0.75 ns, ECO 0.45
 run9-corr       correlator   20,693  331,288 54.8%  +0.066    0.00      +0.017    0         0       release 4.0: broadcast width driver
 run9-top        refiner      36,789  647,463 55.0%  +0.545    0.00      +0.071    0         0       release 4.0: signed off
+run10-top       refiner      36,789  647,463 --     +0.545    0.00      +0.071    0         0       release 4.1: metal-only change
 =============== ============ ======= ======= ====== ========= ========= ========= ========= ======= ======================================
 
 Utilization is (cells + macros) / core as the floorplan check computes it,
@@ -92,3 +93,9 @@ levels (runs/release-4.0.rst). Run8 passed both sign-offs but its broadcast
 feedthroughs took 1.310 and 1.368 ns in place, and run9 is the release. The
 trials between them, in scratch clones, are listed in that record with their
 utilization and broadcast figures.
+
+Run10 is the whole run of release 4.1 at commit 0be183b (runs/release-4.1.rst).
+It built release 4.0's two levels again, with the same DEF as run9 at both,
+and then the metal-only change on the top, whose row it has. The change adds
+no cell and reroutes 24 nets. Its utilization was not measured again, since
+no cell moved.
