@@ -685,7 +685,8 @@ spares changes a pin, so no other register's next state changes.
 
 The flag's D keeps 2.966 ns of setup at the slow corner on its unchanged hold
 term and 3.380 ns through the mux, and 0.283 ns of hold at the fast corner
-(0.478 ns from ``threshold_held[6]``). The top's worst slacks (0.025 ns of
+(0.478 ns from ``threshold_held[6]``). Through the built change's inverter
+and a21oi the figures are 3.106 ns and 0.481 ns. The top's worst slacks (0.025 ns of
 setup, 0.317 and 0.072 ns of hold) are release 4.0's. The ``threshold_held``
 nets gain 5.5 to 12.9 fF of wire at the slow corner and reach six sinks,
 seven on bits 4 and 5, within the library's eight. The longest new net
@@ -698,7 +699,8 @@ off from its driver at any layer is 60.9 um of Metal4 on
 ``multipath_off_set``, 58 times the a21o's input against the kit's 200, and
 the trial's antenna check found no violation. The spliced DEF and
 ``build/multipath_off/final.def`` differ from release 4.0's final DEF in
-exactly 23 nets, the eight new ones and 15 whose connections change. No other
+exactly 23 nets, the eight new ones and 15 whose connections change (24
+in the built change, with nine new nets). No other
 net's wires, no component and no special net differ, and every tie keeps four
 to six loads.
 

@@ -81,13 +81,17 @@ The change's own checks passed in the same run:
   sg13g2_inv_1 moved on Activ fails it, a Metal3 shape passes with Metal3
   listed, and unreadable or mismatched files fail it.
 
-``make handoff check-handoff`` on run10's databases writes and checks both
-release 4.0's views and the changed top's (``build/multipath_off/handoff``):
-68 checks passed and none failed for the changed top. Its LEF is release
+``make handoff check-handoff`` at commit b882cee, on run10's databases,
+writes and checks both release 4.0's views and the changed top's
+(``build/multipath_off/handoff``): 68 checks passed and none failed for
+each. Its LEF is release
 4.0's, and the check compares its outline and pins with release 3.0's tables
 and the GDS labels and netlist ports of the changed top.
 
-CI (``.ci/run`` with an empty HOME in a fresh clone) passed CI_LINE.
+CI (``.ci/run`` with an empty HOME in a fresh clone) passed 20 of 20 steps
+at commit ca99b50 in 496 s, and 20 of 20 at 0be183b in 525 s. Its release 4.1
+steps apply the patch, check the patched cases, run the changed top's lock,
+design and bench checks and the new case on both RTLs.
 
 The change
 ----------
