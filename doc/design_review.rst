@@ -724,12 +724,14 @@ to six loads.
        case runs in a bench of its own: as an ``[[extra_bench]]`` of the
        changed top's configuration, which counts for coverage and mutants
        outside a release, and in the simulator on both releases' RTL.
-     - ``make multipath-off-bench``, ``make multipath-off-case-fails``
+     - ``make multipath-off-bench``, ``make multipath-off-case-fails``,
+       ``make multipath-off-case-gates``
      - The bench target runs sign-off's design and bench checks on the
        patched sources with the twelve locked runs. The case target runs
-       the new case on both releases' RTL. Not covered: sign-off's bench
-       and gate simulation do not run the new case, so it has no run on
-       the changed netlist.
+       the new case on both releases' RTL. The gates target runs it in
+       sign-off's gate simulation, on the patched synthesis and the changed
+       netlist, with a design whose bench holds the new case alone, and
+       shows a copy that expects release 4.0's flag failing there.
    * - U2
      - ``threshold_held`` has no reset, so in four-state simulation it is
        unknown from power-up to the first ``fit_start``. At that edge the set
@@ -744,14 +746,15 @@ to six loads.
        inputs on it and B1 on the zero flag, which gives 0 for a zero set
        term whatever the threshold holds. The change takes no tie, uses
        nine spares and touches 24 nets. The plan states the reason.
-     - ``make multipath-off-xcheck``, ``make multipath-off-floorplan``,
+     - ``make multipath-off-cone``, ``make multipath-off-floorplan``,
        ``make multipath-off-floorplan-faults``
-     - The floorplan check compares the used spares with their list. Not
-       covered: the four-state check sends one beat and starts no fit,
-       every testbench run enables the fitter before its first fit, and
-       sign-off's gate simulation starts from random values and all ones,
-       so no run shows the flag's value at a first fit with an unknown
-       threshold.
+     - The cone target cuts the flag's cone from the changed netlist and
+       runs it in four-state simulation: a known 0 from an unknown
+       threshold at the first fit, and the patched RTL's next state for
+       every known input. A copy with the a21oi's A2 on the zero flag fails
+       it. The floorplan check compares the used spares with their list.
+       Not covered: no run of the whole top starts a fit from an unknown
+       threshold, since the four-state check starts no fit.
    * - U3
      - The interface still gives word 0 bit 5 as an echo stronger than the
        threshold, and the fitter document as ``256 (Q2 >> s) > mp_threshold

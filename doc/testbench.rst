@@ -88,7 +88,11 @@ four one-pass jobs on a strong echo, fitted at multipath thresholds of 0, 1/4,
 fit. The locked testbench already has the twelve runs that sign-off allows a
 bench, so the case is not a thirteenth run. ``make multipath-off-case-fails``
 runs it on both releases' RTL in the simulator and passes only if release
-4.0's run stops on word 0 bit 5 alone and the patched run passes. The changed
+4.0's run stops on word 0 bit 5 alone and the patched run passes. ``make
+multipath-off-case-gates`` runs it in sign-off's gate simulation on the
+patched synthesis and the changed netlist, through a design whose bench
+holds the new case alone (``design_variant=_case``), and shows a copy that
+expects release 4.0's flag in the first result failing there. The changed
 top's sign-off configuration also gives it as a bench of its own
 (``[[extra_bench]]``), which counts for coverage and mutants outside a
 release.

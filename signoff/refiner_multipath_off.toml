@@ -1,8 +1,10 @@
 include = "signoff/refiner.limits.toml"
-design = "build/multipath_off/refiner.json"
+design = "build/multipath_off/refiner$design_variant.json"
 
 [vars]
 correlator_views = "build/correlator"
+# "_case" names a design whose bench has only the new case, for gate simulation
+design_variant = ""
 
 # The top of release 4.1: release 4.0's top with the metal-only change of
 # eco/multipath_off, judged on the same limits. Every setting below but

@@ -12,7 +12,7 @@ MULTIPATH_OFF_START = $(call eco_results,refiner)/6_final.odb
 MULTIPATH_OFF_DESIGN = $(MULTIPATH_OFF_DIR)/refiner.json
 multipath_off_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MULTIPATH_OFF_DESIGN))
 
-.PHONY: multipath-off-synth multipath-off-eco multipath-off-equiv multipath-off-floorplan multipath-off-floorplan-faults \
+.PHONY: multipath-off-synth multipath-off-eco multipath-off-equiv multipath-off-case-gates multipath-off-cone multipath-off-floorplan multipath-off-floorplan-faults \
         multipath-off-flat multipath-off-scan multipath-off-xcheck multipath-off-latency multipath-off-capture \
         multipath-off-ir multipath-off-handoff multipath-off-check-handoff multipath-off-picture signoff-multipath-off
 
@@ -94,6 +94,72 @@ multipath-off-eco: $(MULTIPATH_OFF_DIR)/final.def $(MULTIPATH_OFF_DIR)/final.gds
 # patched RTL, beside sign-off's own checks.
 multipath-off-equiv: $(MULTIPATH_OFF_DIR)/synth.v $(MULTIPATH_OFF_RESULTS)/6_final.odb
 	$(call equiv_copy_run,$(MULTIPATH_OFF_DIR)/equiv,refiner,$(multipath_off_files),$(MULTIPATH_OFF_RESULTS)/6_final.v,$(REFINER_MACROS),correlator,scan_out,$(MULTIPATH_OFF_DIR)/synth/stages)
+
+# NEW CASE IN GATE SIMULATION
+# Sign-off's gate simulation runs the bench's own runs, and the locked bench
+# already has the twelve that it allows. A design whose bench holds the new
+# case alone lets sign-off run it on the patched synthesis and on the
+# changed netlist, from three random starts and from all ones.
+MULTIPATH_OFF_CASE_DESIGN = $(MULTIPATH_OFF_DIR)/refiner_case.json
+
+$(MULTIPATH_OFF_CASE_DESIGN): $(MULTIPATH_OFF_DESIGN)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  cases = design["bench"]["plusargs"][0].split("+cases=")[1]; \
+	  design["bench"]["plusargs"] = ["+test=multipath_off +cases=" + cases]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+
+# A copy of the case that expects release 4.0's flag in its first result
+# must fail there, so the runs are seen to judge the flag.
+MULTIPATH_OFF_BAD_CASES = $(MULTIPATH_OFF_DIR)/bad_cases
+
+$(MULTIPATH_OFF_DIR)/refiner_bad.json: $(MULTIPATH_OFF_CASE_DESIGN)
+	rm -rf $(MULTIPATH_OFF_BAD_CASES) && mkdir -p $(MULTIPATH_OFF_BAD_CASES)
+	cp -r $(MULTIPATH_OFF_DIR)/source/tests/cases/multipath_off $(MULTIPATH_OFF_BAD_CASES)/
+	python3 -c 'import sys; path = sys.argv[1]; lines = open(path).read().split("\n"); \
+	  first = next(index for index, line in enumerate(lines) if line and not line.startswith("#")); \
+	  lines[first] = format(int(lines[first], 16) ^ 0x20, "016x"); open(path, "w").write("\n".join(lines))' \
+	  $(MULTIPATH_OFF_BAD_CASES)/multipath_off/results.txt
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["bench"]["plusargs"] = ["+test=multipath_off +cases=" + sys.argv[3] + "/"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@ $(patsubst $(CURDIR)/%,%,$(MULTIPATH_OFF_BAD_CASES))
+
+multipath-off-case-gates: $(MULTIPATH_OFF_CASE_DESIGN) $(MULTIPATH_OFF_DIR)/refiner_bad.json
+	$(SIGNOFF) run signoff/refiner_multipath_off.toml -D design_variant=_case --only gatesim \
+	  --out $(BUILD)/signoff/gates-refiner_multipath_off > $(MULTIPATH_OFF_DIR)/case_gates.log 2>&1; \
+	  tail -4 $(MULTIPATH_OFF_DIR)/case_gates.log
+	@grep -q '^PASS  gatesim' $(MULTIPATH_OFF_DIR)/case_gates.log
+	$(SIGNOFF) run signoff/refiner_multipath_off.toml -D design_variant=_bad --only gatesim -v \
+	  --out $(BUILD)/signoff/gates-bad-refiner_multipath_off > $(MULTIPATH_OFF_DIR)/case_gates_bad.log 2>&1; \
+	  grep -E '^FAIL|fail (synth|final)/' $(MULTIPATH_OFF_DIR)/case_gates_bad.log | cut -c1-160
+	@grep -q 'fail final/test=multipath_off.*BENCH FAIL result word 1 is' $(MULTIPATH_OFF_DIR)/case_gates_bad.log || \
+	  { echo "the copy with release 4.0's flag was not caught on the changed netlist"; exit 1; }
+
+# FLAG CONE FROM X
+# The flag's cone, cut from the changed netlist with its used spares, runs
+# in four-state simulation with the kit's cell models: from an unknown
+# threshold at the first fit, and over every known input against the
+# patched RTL's next state. A faulty copy, with the gating a21oi's A2 on the
+# zero flag, must fail.
+MULTIPATH_OFF_CONE = $(MULTIPATH_OFF_DIR)/cone
+MULTIPATH_OFF_CELL_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+
+# $(1) folder, $(2) options of the bench writer
+multipath_off_cone = mkdir -p $(MULTIPATH_OFF_CONE)/$(1) && \
+  python3 $(MULTIPATH_OFF_ECO)/flag_cone.py $(MULTIPATH_OFF_RESULTS)/6_final.v $(MULTIPATH_OFF_DIR)/used_spares.txt \
+    $(MULTIPATH_OFF_CONE)/$(1)/flag_cone_tb.sv --flag '$(MULTIPATH_OFF_FLAG)' --threshold u_fitter.threshold_held $(2) && \
+  printf '%s\n' $(MULTIPATH_OFF_CELL_MODELS) $(MULTIPATH_OFF_CONE)/$(1)/flag_cone_tb.sv > $(MULTIPATH_OFF_CONE)/$(1)/files.f && \
+  (cd $(MULTIPATH_OFF_CONE)/$(1) && timeout 300 \
+    $(subst @FILES@,files.f,$(subst @TOP@,flag_cone_tb,$(SIM_NETLIST_COMMAND)))) > $(MULTIPATH_OFF_CONE)/$(1)/run.log 2>&1; \
+  grep -E '^(flag cone|FAIL|[0-9]+ passed)' $(MULTIPATH_OFF_CONE)/$(1)/run.log | head -5
+
+multipath-off-cone: $(MULTIPATH_OFF_RESULTS)/6_final.odb
+	rm -rf $(MULTIPATH_OFF_CONE)
+	$(call multipath_off_cone,changed,)
+	@grep -qE '^[0-9]+ passed, 0 failed$$' $(MULTIPATH_OFF_CONE)/changed/run.log || { echo "the changed cone fails"; exit 1; }
+	$(call multipath_off_cone,fault,--fault)
+	@grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$$' $(MULTIPATH_OFF_CONE)/fault/run.log || \
+	  { echo "the faulty cone was not caught"; exit 1; }
+	@echo "the changed cone passes and its faulty copy fails"
 
 # FLOORPLAN
 # The changed top against the floorplan, with its used spares, and the two
@@ -208,9 +274,10 @@ check-handoff: $(if $(filter $(MULTIPATH_OFF_HANDOFF),$(HANDOFF_DIR)),,multipath
 # WHOLE RUN
 # The steps of release 4.1, which make signoff runs after release 4.0's own.
 MULTIPATH_OFF_STEPS = "$(MAKE) multipath-off-source multipath-off-cases multipath-off-case-fails multipath-off-fitter-unit" \
-  "$(MAKE) multipath-off-synth multipath-off-eco multipath-off-equiv" \
+  "$(MAKE) multipath-off-synth multipath-off-eco multipath-off-equiv multipath-off-cone" \
   "$(MAKE) multipath-off-floorplan multipath-off-floorplan-faults masks masks-faults" \
   "$(SIGNOFF) run signoff/refiner_multipath_off.toml $(SIGNOFF_ARGS)" \
+  "$(MAKE) multipath-off-case-gates" \
   "$(MAKE) multipath-off-flat" \
   "$(MAKE) multipath-off-capture multipath-off-ir" \
   "$(MAKE) multipath-off-scan multipath-off-xcheck multipath-off-latency"
