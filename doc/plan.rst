@@ -981,8 +981,9 @@ Connections
 - Outputs are left open.
 - A group is named ``spare_gCC_RR`` after its window's column and row, its
   cells ``spare_gCC_RR_cN`` (the tie-high among them, as ``c0``), its
-  tie-lows ``spare_gCC_RR_tieK`` and their nets ``spare_gCC_RR_lowK``. A change finds the spares with ``get_cells spare_*``
-  and their kind by master. The insertion writes the list to
+  tie-lows ``spare_gCC_RR_tieK`` and their nets ``spare_gCC_RR_lowK``. A
+  change finds the spares with ``get_cells spare_*`` and their kind by
+  master. The insertion writes the list to
   ``build/LEVEL/spares.txt`` with each cell's master, place and orientation.
 - Spares and ties are placed fixed and marked dont_touch, so repair,
   resizing, legalization and fill leave them. The tie nets are dont_touch
@@ -1035,9 +1036,9 @@ database:
 The result is a new flow variant with its own GDS and sign-off. Its
 ``[frozen]`` table starts from this release's final DEF of the level, keeps
 ``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, and
-names the grid's TopMetal layers and vias under ``layers``. Its ``except`` list is empty: a
-spare that a change uses is already placed, and so is a tie left without
-loads, so nothing in the base differs.
+names the grid's TopMetal layers and vias under ``layers``. Its ``except``
+list is empty: a spare that a change uses is already placed, and so is a
+tie left without loads, so nothing in the base differs.
 
 The change's stage lists the spares that it uses in ``used_spares.txt`` in
 its build folder (``build/multipath_off/`` for release 4.1). A line that
@@ -1102,7 +1103,8 @@ on one net is a NOR2, which gives each group a second NOR. The gating is an
 inverter and such an a21oi rather than a mux, so that a set term of 0 gives
 0 whatever ``threshold_held`` holds. That register has no reset, and the
 flag must load a known 0 at the first fit after power-up in four-state
-simulation, as the RTL's does. The change takes no tie.
+simulation, as the RTL's does (``make multipath-off-cone``). The change
+takes no tie.
 
 =================== ================ ============ ========================================
 spare               kind             group        function

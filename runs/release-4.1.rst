@@ -1,4 +1,4 @@
-Release 4.1: a zero multipath threshold turns the flag off, run run10
+Release 4.1: a zero multipath threshold turns the flag off, run run11
 ====================================================================
 
 Release 4.1 is a metal-only change on release 4.0's top. A CONTROL
@@ -8,13 +8,13 @@ every result whose last fit ran with it. The RTL change is one line of
 ``multipath_off`` as a patch in ``eco/multipath_off``. The layout change
 reconnects nine spare gates of the top's strip on release 4.0's final
 routed database and reroutes the 24 nets that it touches. The whole run
-run10 was made at commit 0be183b.
+run11 was made at commit b6ef6eb.
 
-Run10
+Run11
 -----
 
-``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 0be183b
-with an empty build folder, in 3,303 s. It built release 4.0's two levels
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit b6ef6eb
+with an empty build folder, in 3,041 s. It built release 4.0's two levels
 with their sign-off, then the change with its own sign-off and checks. The
 verdict lines::
 
@@ -24,11 +24,14 @@ verdict lines::
     0 sign-off steps failed
 
 Release 4.0's final DEF of both levels and its sign-off figures came out
-byte for byte as in run9. The release run took the changed top's databases
+byte for byte as in run9. Run10, the first whole run of release 4.1 at
+commit 0be183b, built the same DEF, GDS comparison and used-spare list and
+passed every step (3,303 s), before the new case's gate simulation and the
+flag's cone from X joined the steps. The release run took the changed top's databases
 in a folder of its own::
 
     signoff run signoff/refiner_multipath_off.toml --release --out build/signoff/release-refiner_multipath_off
-    PASS  mutants      2 of 2 items passed, 490 s
+    PASS  mutants      2 of 2 items passed, 474 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS refiner_multipath_off: 32 passed; not applicable: rebuilt, faults
 
@@ -38,19 +41,21 @@ Mutants were drawn from the patched RTL. The release run caught 27 of 30
 22, 23 and control 102, doc/testbench.rst), and no mutant fell on the
 changed line.
 
-The change's steps of run10, with their times:
+The change's steps of run11, with their times:
 
 ============================================================================ =======
 step                                                                          time
 ============================================================================ =======
-patched copy, cases against the patched model, new case on both RTLs,         38 s
+patched copy, cases against the patched model, new case on both RTLs,         40 s
 fitter unit bench on the patched RTL
-synthesis of the patched RTL, the change, equivalence with the patched RTL    56 s
-used spares, their faulty copies, masks and the masks' faulty copies          222 s
-sign-off of the changed top                                                   851 s
-flat timing                                                                   34 s
+synthesis of the patched RTL, the change, equivalence with the patched RTL,   53 s
+the flag's cone from X
+used spares, their faulty copies, masks and the masks' faulty copies          200 s
+sign-off of the changed top                                                   762 s
+the new case in gate simulation, and its copy with release 4.0's flag         90 s
+flat timing                                                                   28 s
 capture flops, summed IR drop                                                 1 s
-scan shift, four-state reset check, latency probes                            11 s
+scan shift, four-state reset check, latency probes                            6 s
 ============================================================================ =======
 
 The change's own checks passed in the same run:
@@ -61,6 +66,17 @@ The change's own checks passed in the same run:
   patched cases, and the 13 locked cases, the fitter's vectors included,
   come out byte for byte unchanged. The fitter unit bench passes 28 of 28
   on the patched RTL.
+- In sign-off's gate simulation (``make multipath-off-case-gates``), the new
+  case passes on the patched synthesis and on the changed netlist from
+  three random starts and from all ones. A copy that expects release 4.0's
+  flag in the first result fails on both (``BENCH FAIL result word 1 is
+  00ffd92e009b2982, expected 00ffd92e009b29a2``).
+- The flag's cone, cut from the changed netlist (nine spares and the a21o),
+  loads a known 0 in four-state simulation from an unknown threshold with
+  the set term at 0, and gives the patched RTL's next state for all 2,048
+  known inputs (``make multipath-off-cone``: 2049 passed, 0 failed). A copy
+  with the gating a21oi's A2 on the zero flag fails, with X at the first
+  fit.
 - The changed routed netlist, chains and spares included, is proved equal
   to the patched RTL by the equivalence checker (``make
   multipath-off-equiv``: EQUIVALENT, exit 0). Sign-off's own equivalence
@@ -81,15 +97,15 @@ The change's own checks passed in the same run:
   sg13g2_inv_1 moved on Activ fails it, a Metal3 shape passes with Metal3
   listed, and unreadable or mismatched files fail it.
 
-``make handoff check-handoff`` at commit b882cee, on run10's databases,
+``make handoff check-handoff`` at commit b6ef6eb, on run11's databases,
 writes and checks both release 4.0's views and the changed top's
 (``build/multipath_off/handoff``): 68 checks passed and none failed for
-each. Its LEF is release
-4.0's, and the check compares its outline and pins with release 3.0's tables
-and the GDS labels and netlist ports of the changed top.
+each. Its LEF is release 4.0's, and the check compares its outline and pins
+with release 3.0's tables and the GDS labels and netlist ports of the
+changed top.
 
 CI (``.ci/run`` with an empty HOME in a fresh clone) passed 20 of 20 steps
-at commit ca99b50 in 496 s, and 20 of 20 at 0be183b in 525 s. Its release 4.1
+at commit b6ef6eb in 522 s (and at 0be183b and ca99b50 before it). Its release 4.1
 steps apply the patch, check the patched cases, run the changed top's lock,
 design and bench checks and the new case on both RTLs.
 
@@ -178,7 +194,7 @@ Before and after
 ----------------
 
 =============================== ================ ================
-figure                          run9 (4.0)       run10 (4.1)
+figure                          run9 (4.0)       run11 (4.1)
 =============================== ================ ================
 top setup, slow                 +0.545 ns        +0.545 ns
 top hold, fast                  +0.071 ns        +0.071 ns
@@ -215,13 +231,14 @@ trial that gated the set term with a mux. Two findings were errors:
 What failed or went unchecked
 -----------------------------
 
-- The new case is no run of sign-off's bench or gate simulation, so it never
-  runs on the changed netlist. It runs on both releases' RTL in the
-  simulator and, outside a release, as an extra bench for coverage and
-  mutants. The locked fitter case runs on the patched RTL only, since its
-  bench is a unit bench.
-- No simulation starts a fit with ``threshold_held`` unknown. The gating's
-  known 0 rests on reasoning and the review's gate simulation.
+- The new case is no run of the changed top's sign-off bench, which allows
+  twelve runs and the locked bench has twelve. Its gate simulation runs in
+  a sign-off run of its own (``--only gatesim``, verdict PARTIAL), and its
+  release run counts it neither for coverage nor for mutants. The locked
+  fitter case runs on the patched RTL only, since its bench is a unit bench.
+- The first fit from an unknown threshold is simulated on the flag's cone
+  alone. No run of the whole top starts a fit from X, since the four-state
+  check starts none.
 - Shown once by hand and not in make: the equivalence checker on release
   4.0's routed netlist against the patched RTL ended without an answer
   after 849 s (exit 2), which fails but gives no trace.

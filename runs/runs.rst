@@ -42,6 +42,7 @@ run8-top        refiner      37,039  648,463 54.9%  +0.542    0.00      +0.079  
 run9-corr       correlator   20,693  331,288 54.8%  +0.066    0.00      +0.017    0         0       release 4.0: broadcast width driver
 run9-top        refiner      36,789  647,463 55.0%  +0.545    0.00      +0.071    0         0       release 4.0: signed off
 run10-top       refiner      36,789  647,463 --     +0.545    0.00      +0.071    0         0       release 4.1: metal-only change
+run11-top       refiner      36,789  647,463 --     +0.545    0.00      +0.071    0         0       release 4.1: signed off
 =============== ============ ======= ======= ====== ========= ========= ========= ========= ======= ======================================
 
 Utilization is (cells + macros) / core as the floorplan check computes it,
@@ -94,8 +95,10 @@ feedthroughs took 1.310 and 1.368 ns in place, and run9 is the release. The
 trials between them, in scratch clones, are listed in that record with their
 utilization and broadcast figures.
 
-Run10 is the whole run of release 4.1 at commit 0be183b (runs/release-4.1.rst).
-It built release 4.0's two levels again, with the same DEF as run9 at both,
-and then the metal-only change on the top, whose row it has. The change adds
-no cell and reroutes 24 nets. Its utilization was not measured again, since
-no cell moved.
+Run10 and run11 are the whole runs of release 4.1, at commits 0be183b and
+b6ef6eb (runs/release-4.1.rst), and run11 is the release. Each built release
+4.0's two levels again, with the same DEF as run9 at both, and then the
+metal-only change on the top, whose row each has. Both built the same
+changed DEF, and run11 adds the new case's gate simulation and the flag's
+cone from X to the steps. The change adds no cell and reroutes 24 nets,
+and its utilization was not measured again, since no cell moved.
