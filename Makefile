@@ -68,7 +68,7 @@ check-cases:
 
 bench: $(addprefix bench-,$(LEVELS))
 
-$(addprefix bench-,$(LEVELS)): bench-%:
+$(addprefix bench-,$(LEVELS)): bench-%: designs
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench-$*
 
 # EARLY CHECKS
@@ -77,7 +77,7 @@ early_database = $(firstword $(wildcard $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/ba
 
 early: $(addprefix early-,$(LEVELS))
 
-$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth.v
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth.v designs
 	$(SIGNOFF) run signoff/$*.toml --early $(call early_database,$*)
 
 # PLACED NETLIST
@@ -243,13 +243,12 @@ bench-reference:
 include mk/review.mk
 include mk/activity.mk
 include mk/masks.mk
-include eco/multipath_off/eco.mk
+include mk/designs.mk
 
 # CI
 # Each step runs on its own, so one failure leaves the others to report.
 CI_STEPS = design-lists review-table check-cases xcheck latency bench-correlator bench-refiner synth-correlator synth-refiner place-correlator \
-           final-correlator floorplan-correlator floorplan-faults-correlator equiv-placed-correlator early-correlator early-refiner \
-           multipath-off-source multipath-off-cases multipath-off-bench multipath-off-case-fails
+           final-correlator floorplan-correlator floorplan-faults-correlator equiv-placed-correlator early-correlator early-refiner
 
 ci:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci
@@ -263,22 +262,22 @@ ci:
 
 # SIGN-OFF
 # The whole chain, level by level: the correlator first, since the top
-# reads its views, and then release 4.1's change on release 4.0's top.
+# reads its views.
 # Each step goes on after a failure, so that one run lists every miss; the
 # target fails at the end if any step did. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
-SIGNOFF_STEPS = "$(MAKE) check-cases design-lists review-table xcheck latency units" \
+SIGNOFF_STEPS = "$(MAKE) designs check-cases design-lists review-table xcheck latency units" \
   "$(MAKE) synth-correlator equiv-correlator final-correlator abstract-correlator" \
   "$(MAKE) place-correlator floorplan-correlator floorplan-faults-correlator equiv-placed-correlator early-correlator scan-correlator" \
   "$(SIGNOFF) run signoff/correlator.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) synth-refiner equiv-refiner final-refiner place-refiner equiv-placed-refiner early-refiner scan-refiner xcheck-routed" \
   "$(MAKE) floorplan-refiner floorplan-faults-refiner" \
   "$(SIGNOFF) run signoff/refiner.toml $(SIGNOFF_ARGS)" \
+  "$(MAKE) case-gates" \
   "$(MAKE) flat-timing" \
   "$(MAKE) worst-paths capture-flops" \
-  "$(MAKE) ir-total power-breakdown" \
-  $(MULTIPATH_OFF_STEPS)
+  "$(MAKE) ir-total power-breakdown"
 
 signoff:
 	@mkdir -p $(BUILD) && rm -f $(BUILD)/signoff_steps.txt; failed=0; for step in $(SIGNOFF_STEPS); do \

@@ -12,14 +12,34 @@ if {$mode ni {func shift flow}} {
     error "correlator.sdc: unknown mode $mode"
 }
 
+# PERIODS AND BUDGETS
+# The flow reads a copy of this file from its results folder, so the shared
+# file is also looked for in the project's folder.
+set budget_files [list [file join [file dirname [file normalize [info script]]] budgets.tcl] \
+    [file join [pwd] constraints budgets.tcl]]
+if {[info exists ::env(PROJECT_HOME)]} {
+    lappend budget_files [file join $::env(PROJECT_HOME) constraints budgets.tcl]
+}
+set budget_file ""
+foreach candidate $budget_files {
+    if {[file exists $candidate]} {
+        set budget_file $candidate
+        break
+    }
+}
+if {$budget_file eq ""} {
+    error "correlator.sdc: no constraints/budgets.tcl beside it or in [pwd]"
+}
+source $budget_file
+
 # CLOCKS
 if {$mode eq "shift"} {
-    set clk_period 40.0
+    set clk_period $shift_period
 } else {
-    set clk_period 7.5
+    set clk_period $func_clk_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
-create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
 
 # Forwarded clocks for the next instance
 create_generated_clock -name clk_out -source [get_ports clk] -divide_by 1 [get_ports clk_out]
@@ -75,12 +95,9 @@ if {$mode eq "shift"} {
     set scan_input 22.0
     set scan_output 16.0
 } else {
-    set broadcast_arrival 4.5
-    set return_required 5.7
-    set scan_input 5.5
+    set scan_input $scan_lane_input
     set scan_output 3.75
 }
-set feedthrough 1.2
 
 # BROADCAST
 # The bus reaches u_correlator_3 after three feedthroughs, so every
@@ -113,7 +130,7 @@ proc mean_arrivals {clock} {
 # fastest broadcast bit behind the clock feedthrough (0.22 ns when routed).
 # Both bounds follow the tree, so an ECO that moves it calls this again.
 # The mode's arrival and feedthrough are kept as the procedure's defaults.
-proc broadcast_bounds [list [list arrival $broadcast_arrival] [list feedthrough $feedthrough]] {
+proc broadcast_bounds [list [list arrival $broadcast_arrival] [list feedthrough $broadcast_feedthrough]] {
     set clk_arrivals [mean_arrivals clk]
     set_max_delay -ignore_clock_latency [expr {$arrival + $feedthrough + [tcl::mathfunc::max 0.0 {*}$clk_arrivals]}] \
         -from [get_ports broadcast_in*] -to [get_ports broadcast_out*]
@@ -129,8 +146,8 @@ set_output_delay {*}$on_clk -max $return_required [get_ports return_out*]
 set_output_delay {*}$on_clk -min 0.0 [get_ports return_out*]
 
 # Slots 1 to 3 pass straight through. The output delay above is taken off
-# this bound, so the feedthrough itself keeps the same 1.2 ns as the broadcast.
-set_max_delay -ignore_clock_latency [expr {$return_required + $feedthrough}] \
+# this bound, so the feedthrough itself keeps its own bound.
+set_max_delay -ignore_clock_latency [expr {$return_required + $return_feedthrough}] \
     -from [get_ports return_in*] -to [get_ports return_out*]
 
 # RING
@@ -161,9 +178,13 @@ if {$mode eq "func"} {
 }
 
 # A lane may begin on a ring_clk flop, so scan_in also crosses into the ring
-# domain. Like every crossing it gets one clk period as a bound.
+# domain. Like every crossing it gets one clk period as a bound. The input
+# delay counts from the registers' mean clock arrival, so the bound adds that
+# arrival, as the feedthrough bounds do. At 7.5 ns the bound left it out and
+# still met, and at 6.667 ns the input delay alone passed it.
 if {$mode eq "func"} {
-    set_max_delay -ignore_clock_latency 7.5 -from [get_ports scan_in*] -to [get_clocks ring_clk]
+    set_max_delay -ignore_clock_latency [expr {$func_clk_period + [tcl::mathfunc::max 0.0 {*}[mean_arrivals clk]]}] \
+        -from [get_ports scan_in*] -to [get_clocks ring_clk]
 }
 
 # The return lane of the chains, as for the ring.
@@ -200,7 +221,7 @@ if {$mode eq "flow"} {
 # asynchronous clocks. In shift both clocks come from the tester in phase,
 # so the chains' lockup latches between them are timed as usual.
 if {$mode ne "shift"} {
-    set_max_delay -ignore_clock_latency 7.5 -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_max_delay -ignore_clock_latency $func_clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 }
 

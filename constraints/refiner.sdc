@@ -12,16 +12,36 @@ if {$mode ni {func shift flow}} {
     error "refiner.sdc: unknown mode $mode"
 }
 
+# PERIODS
+# The flow reads a copy of this file from its results folder, so the shared
+# file is also looked for in the project's folder.
+set budget_files [list [file join [file dirname [file normalize [info script]]] budgets.tcl] \
+    [file join [pwd] constraints budgets.tcl]]
+if {[info exists ::env(PROJECT_HOME)]} {
+    lappend budget_files [file join $::env(PROJECT_HOME) constraints budgets.tcl]
+}
+set budget_file ""
+foreach candidate $budget_files {
+    if {[file exists $candidate]} {
+        set budget_file $candidate
+        break
+    }
+}
+if {$budget_file eq ""} {
+    error "refiner.sdc: no constraints/budgets.tcl beside it or in [pwd]"
+}
+source $budget_file
+
 # CLOCKS
 # The correlators forward both clocks through their own feedthroughs, which
 # their timing views carry, so no clock is created inside them here.
 if {$mode eq "shift"} {
-    set clk_period 40.0
+    set clk_period $shift_period
 } else {
-    set clk_period 7.5
+    set clk_period $func_clk_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
-create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
 
 set_clock_uncertainty -setup 0.225 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -161,8 +181,8 @@ if {$mode eq "flow"} {
 # asynchronous clocks. In shift both clocks come from the tester in phase,
 # so the chains' lockup latches between them are timed as usual.
 if {$mode ne "shift"} {
-    set_max_delay -ignore_clock_latency 7.5 -from [get_clocks ring_clk] -to [get_clocks clk]
-    set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_max_delay -ignore_clock_latency $func_clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_max_delay -ignore_clock_latency $func_clk_period -from [get_clocks clk] -to [get_clocks ring_clk]
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 }

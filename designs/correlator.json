@@ -15,8 +15,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {"port": "clk", "period_ns": "func_clk_period", "target_ns": "func_clk_period"},
+    {"port": "ring_clk", "period_ns": "ring_clk_period", "target_ns": "ring_clk_period"}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],

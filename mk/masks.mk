@@ -2,8 +2,8 @@
 # A metal-only change may alter Metal1 to Metal5 and Via1 to Via4. Every
 # other layer of the top GDS must match the release it builds on.
 MASKS_BEFORE ?= $(BUILD)/refiner/final.gds
-MASKS_AFTER ?= $(BUILD)/multipath_off/final.gds
-MASKS_REPORT ?= $(BUILD)/multipath_off/masks.txt
+MASKS_AFTER ?= $(BUILD)/change/final.gds
+MASKS_REPORT ?= $(BUILD)/change/masks.txt
 MASKS_ALLOWED := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
 
 .PHONY: masks masks-faults

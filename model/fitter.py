@@ -421,7 +421,8 @@ def fit(points, job, control, values, slopes):
     power1 = a[0][0] ** 2 + a[0][1] ** 2
     power2 = a[1][0] ** 2 + a[1][1] ** 2
     shift = normalize(power1)
-    multipath = (not direct) and 256 * (power2 >> shift) > control['mp_threshold'] * (power1 >> shift)
+    multipath = (not direct and control['mp_threshold'] != 0
+                 and 256 * (power2 >> shift) > control['mp_threshold'] * (power1 >> shift))
     return dict(code=code, dopp=dopp,
                 a1_re=out[0][0], a1_im=out[0][1], a2_re=out[1][0], a2_im=out[1][1],
                 delay=0 if direct else saturate(tau[1] - tau[0], 8),

@@ -1429,7 +1429,7 @@ module fitter (
       fit_dopp[19:10] <= job_dopp[19:10] + {10{doppler_sign}} + 10'(doppler_carry);
     end
     if (running && instruction.kind == MULTIPATH) begin
-      fit_multipath <= !dropped && !test_flag;
+      fit_multipath <= !dropped && !test_flag && threshold_held != 8'd0;
       fit_direct <= dropped;
       fit_echo <= !dropped;
       fit_delay <= dropped ? 8'd0 : saturate_delay(11'($signed({1'b0, tau2})) - 11'($signed({1'b0, tau1})));

@@ -9,6 +9,7 @@ from pathlib import Path
 
 import klayout.db as db
 
+from budgets import read_budgets
 from lef_geometry import lef_geometry
 
 CORNERS = ("slow", "typ", "fast")
@@ -21,7 +22,11 @@ LEVELS = {
     "correlator": Level(["RM_IHPSG13_1P_256x48_c2_bm_bist"], []),
     "refiner": Level(["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"], ["correlator"]),
 }
-CLOCKS = {"clk": 7.5, "ring_clk": 40.0}
+PERIODS = read_budgets()
+CLK = PERIODS["func_clk_period"]
+RING = PERIODS["ring_clk_period"]
+SHIFT = PERIODS["shift_period"]
+CLOCKS = {"clk": CLK, "ring_clk": RING}
 
 # BUDGETS
 # Input and output delays count from the mean clock arrival at the level's
@@ -41,29 +46,29 @@ Port = namedtuple("Port", "group ports kind clock period delay")
 Through = namedtuple("Through", "group sources targets most least")
 BUDGETS = {
     "correlator": [
-        Port("broadcast_in", ["broadcast_in"], "input", "clk", 7.5, 4.5),
-        Port("return_out", ["return_out"], "output", "clk", 7.5, 5.7),
-        Port("ring_in", ["ring_in_valid", "ring_in_data"], "input", "ring_clk", 40.0, 16.0),
-        Port("ring_next", ["ring_next_valid", "ring_next_data"], "output", "ring_clk", 40.0, 16.0),
-        Port("scan_in", ["scan_in"], "input", "clk", 7.5, 5.5),
-        Port("scan_in_ring", ["scan_in"], "input", "ring_clk", 40.0, 16.0),
-        Port("scan_next", ["scan_next"], "output", "clk", 40.0, 16.0),
-        Through("broadcast", ["broadcast_in"], ["broadcast_out"], 1.2, 0.3),
-        Through("return", ["return_in"], ["return_out"], 1.2, None),
+        Port("broadcast_in", ["broadcast_in"], "input", "clk", CLK, PERIODS["broadcast_arrival"]),
+        Port("return_out", ["return_out"], "output", "clk", CLK, PERIODS["return_required"]),
+        Port("ring_in", ["ring_in_valid", "ring_in_data"], "input", "ring_clk", RING, 16.0),
+        Port("ring_next", ["ring_next_valid", "ring_next_data"], "output", "ring_clk", RING, 16.0),
+        Port("scan_in", ["scan_in"], "input", "clk", CLK, PERIODS["scan_lane_input"]),
+        Port("scan_in_ring", ["scan_in"], "input", "ring_clk", RING, 16.0),
+        Port("scan_next", ["scan_next"], "output", "clk", SHIFT, 16.0),
+        Through("broadcast", ["broadcast_in"], ["broadcast_out"], PERIODS["broadcast_feedthrough"], 0.3),
+        Through("return", ["return_in"], ["return_out"], PERIODS["return_feedthrough"], None),
         Through("ring_back", ["ring_back_in_valid", "ring_back_in_data"], ["ring_back_out_valid", "ring_back_out_data"], 3.0, None),
         Through("scan_back", ["scan_back_in"], ["scan_back_out"], 3.0, None),
         Through("clk_out", ["clk"], ["clk_out"], 0.5, None),
     ],
     "refiner": [
-        Port("samples", ["sample_valid", "sample_data"], "input", "clk", 7.5, 3.0),
-        Port("commands", ["command_valid", "command_data"], "input", "clk", 7.5, 3.4),
-        Port("result_ready", ["result_ready"], "input", "clk", 7.5, 3.4),
-        Port("outputs", ["sample_ready", "command_ready", "result_valid", "result_data"], "output", "clk", 7.5, 3.75),
-        Port("ring_in", ["ring_in_valid", "ring_in_data"], "input", "ring_clk", 40.0, 16.0),
-        Port("ring_out", ["ring_in_ready", "ring_out_valid", "ring_out_data"], "output", "ring_clk", 40.0, 16.0),
-        Port("scan_in", ["scan_in"], "input", "clk", 7.5, 3.4),
-        Port("scan_in_ring", ["scan_in"], "input", "ring_clk", 40.0, 16.0),
-        Port("scan_out", ["scan_out"], "output", "clk", 7.5, 3.75),
+        Port("samples", ["sample_valid", "sample_data"], "input", "clk", CLK, 3.0),
+        Port("commands", ["command_valid", "command_data"], "input", "clk", CLK, 3.4),
+        Port("result_ready", ["result_ready"], "input", "clk", CLK, 3.4),
+        Port("outputs", ["sample_ready", "command_ready", "result_valid", "result_data"], "output", "clk", CLK, 3.75),
+        Port("ring_in", ["ring_in_valid", "ring_in_data"], "input", "ring_clk", RING, 16.0),
+        Port("ring_out", ["ring_in_ready", "ring_out_valid", "ring_out_data"], "output", "ring_clk", RING, 16.0),
+        Port("scan_in", ["scan_in"], "input", "clk", CLK, 3.4),
+        Port("scan_in_ring", ["scan_in"], "input", "ring_clk", RING, 16.0),
+        Port("scan_out", ["scan_out"], "output", "clk", CLK, 3.75),
     ],
 }
 

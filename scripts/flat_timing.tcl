@@ -83,33 +83,34 @@ close $out
 # count from the mean clock arrival at the instance's registers, as
 # at_mean_arrival sets them. An output's outside delay is what the flat
 # required time leaves of the period after setup uncertainty.
+source [file join [file dirname [file normalize [info script]]] .. constraints budgets.tcl]
 if {$mode eq "shift"} {
-  set period 40.0
+  set period $shift_period
   set broadcast_arrival 16.0
   set return_required 16.0
   set scan_input 22.0
   set scan_output 16.0
 } else {
-  set period 7.5
-  set broadcast_arrival 4.5
-  set return_required 5.7
-  set scan_input 5.5
+  set period $func_clk_period
+  set scan_input $scan_lane_input
   set scan_output 3.75
 }
 set setup_uncertainty 0.225
 set hold_uncertainty 0.05
-set periods [dict create clk $period ring_clk 40.0]
+set periods [dict create clk $period ring_clk $ring_clk_period]
 
-# A feedthrough's figure holds the channel after it (1.20 + 0.05 ns), so its
-# output is read at the loads outside the instance (see load_times).
-set feedthrough_and_channel 1.25
+# A feedthrough's figure holds the channel after it (0.05 ns), so its output
+# is read at the loads outside the instance (see load_times).
+set channel 0.05
+set broadcast_through [expr {$broadcast_feedthrough + $channel}]
+set return_through [expr {$return_feedthrough + $channel}]
 
 # group kind clock max min pins
 set budgets [list \
   [list broadcast_in input clk $broadcast_arrival 0.0 {broadcast_in[*]}] \
-  [list broadcast_through feedthrough {} $feedthrough_and_channel 0.3 {broadcast_in broadcast_out 0 48}] \
+  [list broadcast_through feedthrough {} $broadcast_through 0.3 {broadcast_in broadcast_out 0 48}] \
   [list return_out output clk $return_required 0.0 {return_out[*]} {0 55}] \
-  [list return_through feedthrough {} $feedthrough_and_channel {} {return_in return_out 56 168}] \
+  [list return_through feedthrough {} $return_through {} {return_in return_out 56 168}] \
   [list ring_in input ring_clk 16.0 0.0 {ring_in_valid ring_in_data[*]}] \
   [list ring_next output ring_clk 16.0 0.0 {ring_next_valid ring_next_data[*]}] \
   [list ring_back_through feedthrough {} 3.0 {} {ring_back_in_valid ring_back_out_valid 0 0 ring_back_in_data ring_back_out_data 0 8}] \

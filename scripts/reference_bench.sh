@@ -45,7 +45,7 @@ for plusargs in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
     print(plusargs.removeprefix("+test="))' "$root/designs/refiner.json")
 fi
 
-period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$root/designs/refiner.json")
+period=$(cd "$root/scripts" && python3 -c 'from budgets import read_budgets; print(read_budgets()["func_clk_period"])')
 passed=0
 failed=0
 for name in "${runs[@]}"; do

@@ -1,5 +1,5 @@
 include = "signoff/correlator.limits.toml"
-design = "designs/correlator.json"
+design = "build/designs/correlator.json"
 
 [files]
 synth = "build/correlator/synth.v"

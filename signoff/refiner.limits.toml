@@ -12,9 +12,9 @@ top_supply_layer = "TopMetal2"
 
 # CLOCKS
 [[timing.clock]]
-name = ["clk*"]
+name = ["clk*"]                    # release 5.0, the 150 MHz grade; releases 1.0 to 4.1: 7.5 ns
 modes = ["func"]
-period_ns = 7.5
+period_ns = 6.667
 uncertainty_ns = [0.05, 0.225]
 
 [[timing.clock]]
@@ -30,6 +30,7 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
 
 # PORTS IN FUNCTIONAL MODE
+# The neighbours' delays are absolute, so release 5.0 keeps them in ns.
 [[timing.port]]
 name = ["sample_*"]
 modes = ["func"]
@@ -76,14 +77,14 @@ load_ff = 20.0
 # THROUGHPUT
 [[goal]]
 figure = "bench_epoch_cycles"      # FIGURE epoch_cycles: 16 channels x 8 passes on one block
-max = 133333                       # 1 ms at 7.5 ns
+max = 133333                       # 1 ms at 7.5 ns, so that the 150 MHz grade still serves a 133 MHz clock (1 ms at 6.667 ns is 150,000)
 
 # OUTLINE
 [[goal]]
-figure = "die_area_um2"            # release 3.0: release 1.0's strip and channels with four 740.16 um instances, 4,671.84 x 1,160.46 um
+figure = "die_area_um2"            # release 3.0: release 1.0's strip and channels with four 740.16 um instances, 4,671.84 x 1,160.46 um; release 5.0 keeps this outline
 max = 5450000                      # 5,421,483 um2 and 0.5% for the grid
 
 # POWER
 [[goal]]
-figure = "power_mw"                # release 2.0: on the workload at the typical corner, the four correlators included, 15% below release 1.0's 128.7 mW
+figure = "power_mw"                # release 2.0: on the workload at the typical corner, the four correlators included, 15% below release 1.0's 128.7 mW; release 5.0 meets it at 6.667 ns
 max = 110.0

@@ -1,13 +1,23 @@
 include = "signoff/refiner.limits.toml"
-design = "designs/refiner.json"
+design = "build/designs/refiner$design_variant.json"
 
 [vars]
 correlator_views = "build/correlator"
+# "_case" names a design whose bench has only the multipath_off case, for
+# gate simulation
+design_variant = ""
 
 [files]
 synth = "build/refiner/synth.v"
 def = "build/refiner/final.def"
 gds = "build/refiner/final.gds"
+
+# The multipath_off case runs as a bench of its own, since the locked bench
+# already has the twelve runs that sign-off allows a bench.
+[[extra_bench]]
+top = "refiner_tb"
+files = ["tb/refiner_tb.sv"]
+plusargs = ["+test=multipath_off"]
 
 # MODES
 [[mode]]

@@ -108,7 +108,7 @@ proc row_y {y} {
 set west [expr {double([$core xMin]) / $dbu + 2.0}]
 set east [expr {double([$core xMax]) / $dbu - 12.0}]
 
-# scan_en_out has only the static 7.5 ns bound, so repair shrinks a single
+# scan_en_out has only the static one-period bound, so repair shrinks a single
 # driver to sg13g2_buf_1 and the edge leaves at 0.9 ns. It gets a chain of
 # sg13g2_buf_8 spread across the block instead, which repair may not resize.
 set strong_outputs {scan_en_out}

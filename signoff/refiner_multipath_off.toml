@@ -1,173 +1,0 @@
-include = "signoff/refiner.limits.toml"
-design = "build/multipath_off/refiner$design_variant.json"
-
-[vars]
-correlator_views = "build/correlator"
-# "_case" names a design whose bench has only the new case, for gate simulation
-design_variant = ""
-
-# The top of release 4.1: release 4.0's top with the metal-only change of
-# eco/multipath_off, judged on the same limits. Every setting below but
-# [files], [frozen] and the goals repeats signoff/refiner.toml.
-[files]
-synth = "build/multipath_off/synth.v"
-def = "build/multipath_off/final.def"
-gds = "build/multipath_off/final.gds"
-
-# The new case runs as a bench of its own, since the locked bench already has
-# the twelve runs that sign-off allows a bench.
-[[extra_bench]]
-top = "refiner_tb"
-files = ["tb/refiner_tb.sv"]
-plusargs = ["+test=multipath_off +cases=build/multipath_off/source/tests/cases/"]
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/refiner.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/refiner.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "correlator"
-lef = "$correlator_views/correlator.lef"
-gds = "build/correlator/final.gds"
-# The correlator's own passing run judged drc and lvs on this GDS, so the top
-# takes the instance as a black box in both.
-report = "build/signoff/correlator/report.json"
-lib = { slow = "$correlator_views/correlator_slow.lib", typical = "$correlator_views/correlator_typ.lib", fast = "$correlator_views/correlator_fast.lib" }
-
-# CROSSINGS
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-to = ["u_correlator_*.rst_n", "u_correlator_*.ring_rst_n"]
-modes = ["func"]
-reason = "each correlator synchronizes the raw resets with its own reset_sync, which its own sign-off judges"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously, released through each domain's reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_bridge.request", "u_ring_bridge.acknowledge"]
-reason = "four-phase request and acknowledge between node 0's ring side and its clk side"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_bridge.clk_awake"]
-reason = "the clk domain's reset state, read by node 0 in the ring domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_bridge.frame"]
-reason = "the held frame is stable while the request is high, and taken in clk only after request_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_bridge.response", "u_ring_bridge.refused"]
-reason = "held stable while the acknowledge is high, and taken in the ring domain only after acknowledge_sync"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring_bridge.stopped_clk"]
-reason = "the fitter's stopped flag, registered in clk and read by node 0's STATUS register"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring_bridge.request_pointer", "u_ring_bridge.request_low"]
-reason = "the shape entry, table select and low half are held in the ring domain while the request is high, and the clk side writes the table only in the cycle that the synchronized request is taken"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in", "u_correlator_*.scan_next"]
-to = ["u_correlator_*.scan_in"]
-modes = ["func"]
-reason = "scan lanes that begin on a ring_clk flop; in func mode scan_en is 0, so those flops take their D and never their scan input"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches between scan segments and at every change of clock, transparent while the clock of the flop before them is low"
-
-# DECKS
-# The top is a merged die of about 5.6 mm2 with the four correlators; the
-# extra rules run on one core and would take hours there. They run on the
-# correlator, which is drawn once, and a release leaves them out at this
-# size too.
-[decks]
-extra_rules = false
-
-[[allow]]
-what = "unread_input"
-names = ["command_data[13]", "command_data[14]", "command_data[15]", "command_data[62]", "command_data[63]"]
-reason = "reserved bits of a command, ignored as the interface states"
-
-# FROZEN
-# A metal-only change on release 4.0's final top: the cells, their places, the
-# pins, the outline and the clock tree stay, and so do the grid's top layers.
-[frozen]
-start = "build/refiner/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the change reconnects spare cells placed in release 4.0 and reroutes only the nets that it touches, on Metal1 to Metal5"
-
-# CHANGE TARGETS
-# No cell is added, removed, moved or resized. The touched nets are counted in
-# the plan's section Spare cells.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 24
-
-# Release 4.0's margins
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.405
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.0
