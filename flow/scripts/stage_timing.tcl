@@ -77,3 +77,55 @@ if {[llength [get_ports -quiet clk_out]]} {
   }
 }
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
+
+# PATH CLASSES
+# The worst setup path at the slow corner of each class that the plan reads
+# for the 150 MHz grade, by its start or end.
+proc register_pins {pattern pin} {
+  set pins {}
+  foreach register [all_registers -edge_triggered] {
+    if {[regexp $pattern [get_full_name $register]]} {
+      lappend pins [get_pins [get_full_name $register]/$pin]
+    }
+  }
+  return $pins
+}
+
+proc class_slack {label args} {
+  if {[lsearch -exact $args {}] >= 0} {
+    puts "class $label: no pins"
+    return
+  }
+  set paths [find_timing_paths -path_delay max -corner slow {*}$args]
+  if {[llength $paths] == 0} {
+    puts "class $label: no path"
+    return
+  }
+  set path [lindex [lsort -real -command {apply {{a b} {
+    expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] 0]
+  puts [format "class %s: setup %.3f ns, %s to %s" $label [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+set macro_outputs [get_pins -quiet -hierarchical */A_DOUT*]
+set macro_inputs [concat [get_pins -quiet -hierarchical */A_ADDR*] [get_pins -quiet -hierarchical */A_DIN*] \
+  [get_pins -quiet -hierarchical */A_WEN] [get_pins -quiet -hierarchical */A_MEN]]
+class_slack sram_read -from $macro_outputs
+class_slack sram_write -to $macro_inputs
+if {[llength [get_ports -quiet broadcast_out*]]} {
+  class_slack surface_write -to [register_pins {^surface\.macro_wdata} D]
+  class_slack surface -to [register_pins {^surface\.} D]
+  class_slack window_sums -to [register_pins {^taps\.} D]
+  class_slack carrier -to [register_pins {^(nco|wipe)} D]
+  class_slack broadcast_input -from [get_ports broadcast_in*] -to [all_registers -edge_triggered]
+  class_slack return_output -to [get_ports return_out*] -from [all_registers -edge_triggered]
+  class_slack broadcast_feedthrough -to [get_ports broadcast_out*]
+  class_slack return_feedthrough -from [get_ports return_in*]
+} else {
+  class_slack sample_read -to [register_pins {^u_broadcast_launch\.} D]
+  class_slack fitter -to [register_pins {^u_fitter\.} D]
+  class_slack result_ready -from [get_ports result_ready]
+  class_slack outputs -to [get_ports {sample_ready command_ready result_valid result_data*}]
+  class_slack broadcast_hop -to [get_pins u_correlator_0/broadcast_in*]
+  class_slack return_hop -from [get_pins u_correlator_*/return_out*]
+}
