@@ -724,9 +724,11 @@ to six loads.
        case runs in a bench of its own: as an ``[[extra_bench]]`` of the
        changed top's configuration, which counts for coverage and mutants
        outside a release, and in the simulator on both releases' RTL.
-     - ``make multipath-off-bench``, ``make multipath-off-case-fails``,
-       ``make multipath-off-case-gates``
-     - The bench target runs sign-off's design and bench checks on the
+     - ``release-4.1``, ``refiner:bench``, ``make case-gates``
+     - From release 5.0 the change is in the RTL, and the case runs as an
+       extra bench of the top and in gate simulation through ``make
+       case-gates``, which also shows a copy that expects the flag set
+       failing there. At release 4.1 (commit b6ef6eb) the bench target ran sign-off's design and bench checks on the
        patched sources with the twelve locked runs. The case target runs
        the new case on both releases' RTL. The gates target runs it in
        sign-off's gate simulation, on the patched synthesis and the changed
@@ -746,9 +748,10 @@ to six loads.
        inputs on it and B1 on the zero flag, which gives 0 for a zero set
        term whatever the threshold holds. The change takes no tie, uses
        nine spares and touches 24 nets. The plan states the reason.
-     - ``make multipath-off-cone``, ``make multipath-off-floorplan``,
-       ``make multipath-off-floorplan-faults``
-     - The cone target cuts the flag's cone from the changed netlist and
+     - ``release-4.1``, ``refiner:gatesim``, ``make case-gates``
+     - From release 5.0 synthesis maps the rule from the RTL, and gate
+       simulation runs every bench run and the new case from random starts
+       and from all ones. At release 4.1 (commit b6ef6eb) the cone target cut the flag's cone from the changed netlist and
        runs it in four-state simulation: a known 0 from an unknown
        threshold at the first fit, and the patched RTL's next state for
        every known input. A copy with the a21oi's A2 on the zero flag fails
@@ -766,8 +769,9 @@ to six loads.
        multipath rule state that a threshold of 0 clears the flag in every
        fit that starts with it, from release 4.1. The testbench document
        lists the new case.
-     - ``make multipath-off-case-fails``
-     - The new case must fail on release 4.0's RTL in word 0 bit 5 alone and
+     - ``release-4.1``, ``refiner:bench``
+     - The bench's extra run of the new case checks the rule from release
+       5.0. At release 4.1 the new case had to fail on release 4.0's RTL in word 0 bit 5 alone and
        pass on the patched RTL, which is the behaviour that the documents
        must state. No test reads the documents.
    * - U4
@@ -782,8 +786,8 @@ to six loads.
      - The plan names every path into the new gates, from the MULTIPATH
        decode, ``test_flag``, ``dropped`` and ``threshold_held``, and the
        run record gives their slack at both corners.
-     - ``refiner_multipath_off:slack``, ``make multipath-off-flat``
-     - Sign-off times every path of the changed top at both corners, and
+     - ``release-4.1``, ``refiner:slack``, ``make flat-timing``
+     - At release 4.1 sign-off timed every path of the changed top at both corners, and
        flat timing repeats it across both levels.
    * - U5
      - Three statements of the section do not match the trial.
@@ -795,7 +799,7 @@ to six loads.
      - documentation
      - The plan states the ten pins, the five kept items and the tie-high's
        name (``c0``).
-     - ``make multipath-off-floorplan``, ``refiner_multipath_off:frozen``
-     - The floorplan check compares every used spare's inputs and loads with
-       the list, and the frozen check judges the kept items against release
-       4.0's final DEF.
+     - ``release-4.1``, ``make floorplan-refiner``
+     - At release 4.1 the floorplan check compared every used spare's
+       inputs and loads with the list, and the frozen check judged the kept
+       items against release 4.0's final DEF.
