@@ -31,6 +31,11 @@ export CORE_MARGIN_X = 4.80
 # integration was given first. From release 4.0 the outline is frozen at
 # release 3.0's, which is that width too.
 export WIDEST_STRIP = 1560.48
+
+# Release 5.0 keeps the outline and sets the strip at that width. The
+# rule's limit stood only 229 um2 of cells above release 4.0's netlist, so
+# its figure is now only written to outline.mk.
+export SET_STRIP = 1560.48
 -include $(PROJECT_HOME)/build/refiner/outline.mk
 export SHARED_BAND = 120
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/refiner_pins.tcl

@@ -53,6 +53,7 @@ def main():
         margin = float(settings["CORE_MARGIN_X"])
         least_strip = float(settings["LEAST_STRIP"])
         widest_strip = float(settings["WIDEST_STRIP"])
+        set_strip = float(settings["SET_STRIP"]) if settings.get("SET_STRIP") else None
     except (KeyError, ValueError) as error:
         print(f"strip_outline: setting {error} missing or not a number in {args.settings}", file=sys.stderr)
         return 1
@@ -92,23 +93,30 @@ def main():
     core_height = rows * ROW
     free = (cells * growth + macros) / utilization
     core_width = (free + blocks * block_width * block_height) / core_height
-    strip = core_width - blocks * (channel + block_width) - end_strip
-    strip = max(strip, least_strip)
+    rule = core_width - blocks * (channel + block_width) - end_strip
+    strip = max(rule, least_strip)
     strip = math.ceil(round(strip / SITE, 6)) * SITE
     needed = strip
 
-    # The strip never grows past the widest that chip integration has been given.
-    if needed > widest_strip + 1e-6:
+    # The strip never grows past the widest that chip integration has been
+    # given, unless a release sets it outright, when the rule is only reported.
+    if set_strip is not None:
+        strip = set_strip
+    elif needed > widest_strip + 1e-6:
         print(f"strip_outline: the netlist needs a strip of {needed:.2f} um, over the widest {widest_strip:.2f} um",
               file=sys.stderr)
         return 1
+    strip_area = strip * core_height
+    strip_use = (cells * growth + macros) / strip_area
     core_width = strip + blocks * (channel + block_width) + end_strip
     die_width = core_width + 2 * margin
     die_height = core_height + 2 * ROW
 
     print(f"# Written by flow/scripts/strip_outline.py from {args.netlist}: cells {cells:,.0f} um2, "
           f"macros {macros:,.0f} um2, {block_width} um instances, growth {growth}, utilization {utilization}")
-    print(f"# strip needed {needed:.2f} um, at most {widest_strip:.2f} um")
+    print(f"# strip needed {needed:.2f} um (the rule gives {rule:.2f} um), at most {widest_strip:.2f} um")
+    if set_strip is not None:
+        print(f"# strip set at {strip:.2f} um, where the grown cells and the macros take {strip_use:.1%} of it")
     print(f"export STRIP_WIDTH = {strip:.2f}")
     print(f"export DIE_AREA = 0 0 {die_width:.2f} {die_height:.2f}")
     print(f"export CORE_AREA = {margin:.2f} {ROW:.2f} {die_width - margin:.2f} {die_height - ROW:.2f}")
