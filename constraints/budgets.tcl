@@ -9,9 +9,10 @@ set shift_period 40.0
 # Derived in the plan's section "Port budgets". The broadcast's input delay
 # and feedthrough bound are in ns and did not move with the period. The
 # return slots' feedthrough bound comes from the measured hop, so that the
-# output delay leaves the instance more than 2 ns.
+# output delay, which also holds three clock hops with their channels,
+# leaves the instance more than 2 ns.
 set broadcast_arrival 4.5
 set broadcast_feedthrough 1.2
-set return_required 4.2
+set return_required 4.3
 set return_feedthrough 0.7
 set scan_lane_input 5.5

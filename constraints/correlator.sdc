@@ -31,6 +31,7 @@ if {$budget_file eq ""} {
     error "correlator.sdc: no constraints/budgets.tcl beside it or in [pwd]"
 }
 source $budget_file
+source [file join [file dirname $budget_file] mean_arrivals.tcl]
 
 # CLOCKS
 if {$mode eq "shift"} {
@@ -110,21 +111,6 @@ set_input_delay {*}$on_clk -min 0.0 [get_ports broadcast_in*]
 # mean clock arrival that the input delay is measured from once the tree is
 # built. With several corners loaded the maximum bound takes the latest
 # corner and the minimum the earliest.
-proc mean_arrivals {clock} {
-    if {![catch {mean_clock_arrival $clock} value]} {
-        return [list $value]
-    }
-    set values {}
-    foreach scene [sta::scenes] {
-        if {![catch {mean_clock_arrival $clock [$scene name]} value]} {
-            lappend values $value
-        }
-    }
-    if {![llength $values]} {
-        error "correlator.sdc: no mean arrival of $clock"
-    }
-    return $values
-}
 # The forwarded clock must cross faster than the data, so that each hop adds
 # hold margin at the next instance's input register. The minimum keeps the
 # fastest broadcast bit behind the clock feedthrough (0.22 ns when routed).

@@ -31,6 +31,7 @@ if {$budget_file eq ""} {
     error "refiner.sdc: no constraints/budgets.tcl beside it or in [pwd]"
 }
 source $budget_file
+source [file join [file dirname $budget_file] mean_arrivals.tcl]
 
 # CLOCKS
 # The correlators forward both clocks through their own feedthroughs, which
@@ -157,12 +158,12 @@ if {$mode eq "flow"} {
     set_false_path -hold -from [get_ports scan_en]
     set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en] -to [get_pins u_correlator_*/scan_en]
 
-    # The lanes reach ring_clk flops in the first correlator under the
-    # crossing bound, which ignores clock latency, while the correlator's view
-    # takes that flop's own clock insertion off the setup. Flat timing read
-    # 0.41 ns less slack than the view, so the flow bounds the lanes 0.5 ns
-    # shorter.
-    set_max_delay -ignore_clock_latency [expr {$clk_period - 0.5}] -from [get_ports scan_in*] -to [get_pins u_correlator_*/scan_in*]
+    # The lanes must reach the first correlator within its scan_in budget,
+    # which counts from the top's mean clock arrival as the input delay does.
+    # Release 4.1 bounded them at the period less 0.5 ns, a margin for the
+    # crossing bound that ignored that arrival at both levels.
+    set_max_delay -ignore_clock_latency [expr {$scan_lane_input + [tcl::mathfunc::max 0.0 {*}[mean_arrivals clk]]}] \
+        -from [get_ports scan_in*] -to [get_pins u_correlator_*/scan_in*]
 
     # The correlators' views meet the broadcast with a cycle to spare, so the
     # top's repair left the launch registers and their first buffer weak, and
@@ -185,6 +186,15 @@ if {$mode ne "shift"} {
     set_max_delay -ignore_clock_latency $func_clk_period -from [get_clocks clk] -to [get_clocks ring_clk]
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+}
+
+# A chain may begin on a ring_clk register, here or in the first correlator,
+# so scan_in also crosses into the ring domain. Its bound adds the mean clock
+# arrival that the input delay counts from, as the correlator's does, so that
+# neither level allows the lane more than the other.
+if {$mode eq "func"} {
+    set_max_delay -ignore_clock_latency [expr {$func_clk_period + [tcl::mathfunc::max 0.0 {*}[mean_arrivals clk]]}] \
+        -from [get_ports scan_in*] -to [get_clocks ring_clk]
 }
 
 # In shift every flop takes its scan input, so the D of a clk register that

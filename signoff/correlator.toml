@@ -35,7 +35,7 @@ input_ns = [0.0, 4.5]
 [[timing.port]]
 name = ["return_out*"]
 modes = ["func"]
-output_ns = [0.0, 4.2]
+output_ns = [0.0, 4.3]
 
 [[timing.port]]
 name = ["ring_in_*", "ring_next_*"]

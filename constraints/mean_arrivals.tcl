@@ -1,0 +1,19 @@
+# MEAN CLOCK ARRIVAL
+# Input and output delays count from the registers' mean clock arrival
+# (at_mean_arrival), so a bound that ignores clock latency adds it. With
+# several corners loaded the caller takes the latest or the earliest.
+proc mean_arrivals {clock} {
+    if {![catch {mean_clock_arrival $clock} value]} {
+        return [list $value]
+    }
+    set values {}
+    foreach scene [sta::scenes] {
+        if {![catch {mean_clock_arrival $clock [$scene name]} value]} {
+            lappend values $value
+        }
+    }
+    if {![llength $values]} {
+        error "no mean arrival of $clock"
+    }
+    return $values
+}
