@@ -167,15 +167,16 @@ $(call level_dir,$(1))/final.gds: $(call eco_results,$(1))/6_final.odb
 eco_setup_aim_refiner = 0.45
 
 # ECO
-# The routed database gets a last round of sizing for the few ends that the
-# extracted wires leave late. It is written as the fill database of the flow
-# variant eco, which the open flow's report and GDS steps then finish. The
-# ECO extracts with sign-off's rules and corner factors, before and after.
+# The routed database gets up to four rounds of sizing for the few ends that
+# the extracted wires leave late. The best routed round is filled in a second
+# session and written as the fill database of the flow variant eco, which the
+# open flow's report and GDS steps then finish. The ECO extracts with
+# sign-off's rules and corner factors, before and after every round.
 $(call level_stamps,$(1))/eco: $(call level_results,$(1))/6_final.odb FORCE
 	@python3 $(FLOW_DIR)/scripts/stamp.py $$@ --command "echo $(eco_setup_aim_$(1))" \
 	  --files $$< $(call constraints,$(1)) $(call slow_libs,$(1)) $(call fast_libs,$(1)) $(EXTRACTION_RULES) \
-	    $(FLOW_DIR)/scripts/eco_timing.tcl $(FLOW_DIR)/scripts/extract_corners.tcl $(FLOW_DIR)/scripts/scan_exceptions.tcl \
-	    $(FLOW_DIR)/scripts/port_buffers.tcl \
+	    $(FLOW_DIR)/scripts/eco_timing.tcl $(FLOW_DIR)/scripts/eco_finish.tcl $(FLOW_DIR)/scripts/extract_corners.tcl \
+	    $(FLOW_DIR)/scripts/scan_exceptions.tcl $(FLOW_DIR)/scripts/port_buffers.tcl \
 	  --results $(call eco_results,$(1)) --clean 6_ --outputs $(call level_dir,$(1))/final.def $(call level_dir,$(1))/final.gds
 
 $(call eco_results,$(1))/6_final.odb: $(call level_stamps,$(1))/eco
@@ -188,6 +189,12 @@ $(call eco_results,$(1))/6_final.odb: $(call level_stamps,$(1))/eco
 	  $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/scripts/eco_timing.tcl > $(call level_dir,$(1))/flow_eco.log 2>&1 || \
 	  { tail -30 $(call level_dir,$(1))/flow_eco.log; exit 1; }
 	@grep -E '^eco ' $(call level_dir,$(1))/flow_eco.log
+	SDC=$(call constraints,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(FLOW_DIR)/scripts \
+	  SLOW_LIBS="$(call slow_libs,$(1))" FAST_LIBS="$(call fast_libs,$(1))" FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  ECO_RESULTS=$(call eco_results,$(1)) \
+	  $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/scripts/eco_finish.tcl > $(call level_dir,$(1))/flow_eco_fill.log 2>&1 || \
+	  { tail -30 $(call level_dir,$(1))/flow_eco_fill.log; exit 1; }
+	@grep -E '^eco ' $(call level_dir,$(1))/flow_eco_fill.log
 	$(call level_make,$(1)) FLOW_VARIANT=eco do-6_report do-gds > $(call level_dir,$(1))/flow_eco_finish.log 2>&1 || \
 	  { tail -30 $(call level_dir,$(1))/flow_eco_finish.log; exit 1; }
 	@test -f $$@ || { echo "eco of $(1) wrote no 6_final.odb"; exit 1; }

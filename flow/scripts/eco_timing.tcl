@@ -274,14 +274,25 @@ for {set round 1} {$round <= 4} {incr round} {
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(ECO_REPORT_DIR)/eco_drc.rpt -verbose 1
 
-  # The corner files of the last round are kept for the views and the stage timing.
-  extract_corners $::env(ECO_RESULTS)/6_final
+  extract_corners $::env(ECO_RESULTS)/6_round$round
 
   # Bounds that the constraints take from the clock tree follow it after the round.
   if {[info procs broadcast_bounds] ne ""} {
     broadcast_bounds
   }
   report_slack "round $round routed"
+
+  # A round's new routes can take back more than its sizing gained: at
+  # 6.667 ns the correlator's fourth round took its worst end from +0.024
+  # to -0.009 ns. Every routed round is kept, and the finish takes the one
+  # whose worst setup or hold end is best.
+  set score [tcl::mathfunc::min [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+  write_db $::env(ECO_RESULTS)/6_round$round.odb
+  set rounds $round
+  if {![info exists best_score] || $score > $best_score} {
+    set best_score $score
+    set best_round $round
+  }
   set hold_kept [expr {[worst_slack -min -corner slow] >= $hold_floor && [worst_slack -min -corner fast] >= $hold_floor}]
   if {$cell_sizing} {
     puts [format "eco round %d routed: register setup %.3f ns at slow" $round [register_setup]]
@@ -295,10 +306,11 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
-check_antennas
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-write_db $::env(ECO_RESULTS)/6_1_fill.odb
-write_sdc -no_timestamp $::env(ECO_RESULTS)/6_1_fill.sdc
+# BEST ROUND
+# Its database and corner files go on to the finish, in a session of its own.
+foreach suffix {nominal slow typ fast} {
+  file copy -force $::env(ECO_RESULTS)/6_round${best_round}_$suffix.spef $::env(ECO_RESULTS)/6_final_$suffix.spef
+}
+file copy -force $::env(ECO_RESULTS)/6_round$best_round.odb $::env(ECO_RESULTS)/6_0_best.odb
+puts [format "eco best: round %d of %d, worst setup or hold end %.3f ns" $best_round $rounds $best_score]
