@@ -803,3 +803,167 @@ to six loads.
      - At release 4.1 the floorplan check compared every used spare's
        inputs and loads with the list, and the frozen check judged the kept
        items against release 4.0's final DEF.
+
+Release 5.0 review
+------------------
+
+Release 5.0 runs ``clk`` at 6.667 ns. The plan's own review of the grade
+reported five findings (S1 to S5), and a fresh reader then worked the
+release's changes with the requirements. That reader had the commits of the
+grade, ``constraints/budgets.tcl`` with the re-derived budgets, both SDCs, and
+the trial's sign-off reports (run12, before the fixes below): the
+correlator's and the top's timing, flat timing across both levels and the
+hand-off check of the new views. No RTL changed for the grade, because every
+path class that the plan reads at 6.667 ns met on the trial's layouts, so
+the cases on new stations and new registers had nothing new to work. The
+reader ran seven testbench runs at 6.667 ns in the testbench's simulator
+(``backpressure``, ``reset_clk``, ``reset_ring``, ``single``, ``workload``,
+``scheduler``, ``multipath_off``), which passed, and the latency probe.
+
+Cases that held, with the trial's figures:
+
+- Latency: broadcast 3 cycles for even and odd beats and surface return 3
+  cycles at all four positions. In flat timing at the slow corner
+  ``broadcast_in`` reached ``u_correlator_3`` at 3.350 ns against 4.5 ns and
+  ``return_out`` left it at 3.230 ns against its output delay.
+- Schedule: frames, deadlines and the epoch are counted in cycles. The
+  workload's epoch was 132,823 cycles at 6.667 ns and 132,826 at 7.5 ns, within
+  133,333. The testbench paces samples in ``clk`` cycles, so at 6.667 ns it
+  feeds them faster in real time than 8.192 MS/s.
+- Resets: ``reset_clk`` and ``reset_ring`` pass at 6.667 ns. Recovery kept
+  +1.607 ns at the top and +3.231 ns in the correlator, removal at least
+  +0.241 ns.
+- Scan: flat shift timing kept +13.432 ns of setup and +0.042 ns of hold,
+  and no path was left untimed.
+- SRAMs: clock to DOUT at the slow corner is 5.126 to 5.568 ns over the three
+  macros and their edges. The worst read at the top kept +0.378 ns with its
+  register at the pins, and write setup (at most 0.97 ns) left about 4.4 ns
+  against the early macro clock. Data-input hold kept +0.069 ns at the fast
+  corner.
+- Result port: ``result_queue`` loads word 1 only when word 0 is taken and
+  pops a job only when word 1 is taken, so no word is lost or repeated under
+  ``backpressure``. ``result_ready`` kept +0.669 ns against its 3.4 ns budget
+  in the top's view, so no decoupling register is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 9 20 15 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - tests
+     - covered by
+   * - S1
+     - The return slot's budget by the 7.5 ns method keeps 5.7 ns outside
+       ``return_out`` (three feedthroughs at 1.2 ns, channels and clock
+       hops), which leaves 6.667 - 0.225 - 5.7 = 0.742 ns inside against
+       about 0.75 ns needed.
+     - blocks closure
+     - The budgets come from the measured hop: a return feedthrough bound of
+       0.70 ns (slowest arc 0.423 ns in release 4.1's view) and an output
+       delay re-derived in the plan's section "Port budgets" (see V2).
+     - ``correlator:sdc``, ``make flat-timing``, ``make check-handoff``,
+       ``release-5.0``
+     - Sign-off holds the SDC to the partition's budgets, flat timing judges
+       every budget row at all four positions, and the hand-off check reads
+       the return arcs against the 0.70 ns bound.
+   * - S2
+     - The strip's sizing rule stops the top's floorplan once its netlist
+       grows 229 um2 of cells past release 4.0's, with the strip fixed at
+       1,560.48 um.
+     - blocks the trial
+     - The strip is set at 1,560.48 um for the grade (``SET_STRIP``), and
+       the rule's figure and the strip's share go to ``outline.mk`` and the
+       release record (see V3).
+     - ``make floorplan-refiner``, ``refiner:placement``, ``release-5.0``
+     - The floorplan check holds the outline, macros and pins, and sign-off
+       judges placement and routing in the set strip.
+   * - S3
+     - The bench's period, the power run, the hand-off check's clocks and
+       budgets, the crossings' bounds and the scan exceptions all said
+       7.5 ns, so the hand-off check would pass release 4.1's views.
+     - checks pass the wrong thing
+     - ``constraints/budgets.tcl`` is the one source of the period and the
+       correlator's budgets. The design files are written from it into
+       ``build/designs``, and the SDCs, scan exceptions, flat timing and
+       hand-off check read it.
+     - ``handoff-6``, ``make check-handoff``, ``refiner:sdc``
+     - The hand-off check failed on release 4.1's views with minimum periods
+       of 7.17 and 7.03 ns against 6.67 ns (``handoff-6``), and passes on
+       the views of the grade.
+   * - S4
+     - The fitter has 22 cycles of slack in its frame (``fit_done`` by cycle
+       874 against 896) and a lane stage costs about 26, so a stage added
+       for speed breaks the schedule.
+     - breaks the schedule
+     - No fitter change was needed: the fitter's paths met at 6.667 ns
+       (plan, section "RTL freeze"). A fix that needs a cycle re-derives the
+       frame schedule first.
+     - ``refiner:slack``, ``workload``, ``make units``
+     - Sign-off times the fitter at 6.667 ns, the workload measures the
+       epoch, and the fitter's unit bench runs its schedule.
+   * - S5
+     - The top's registered outputs, at +0.581 and +0.762 ns at 7.5 ns, would
+       miss 3.75 ns out by 0.25 and 0.07 ns at 6.667 ns.
+     - blocks closure
+     - None needed: the routed top kept +0.847 ns on its outputs in its
+       view, since repair at 6.667 ns drove them harder.
+     - ``refiner:slack``, ``make check-handoff``
+     - Sign-off times every output against 3.75 ns, and the hand-off check
+       reads the view's output arcs against the same budget.
+   * - V1
+     - The lane from ``scan_in`` to a ring_clk register of
+       ``u_correlator_0``: the correlator's crossing bound (6.667 ns plus its
+       1.298 ns mean arrival) leaves 1.167 ns inside after the 5.5 ns input
+       delay, while the top's crossing bound (6.667 ns, no arrival) left the
+       correlator 0.649 ns. A correlator whose lane takes 0.9 ns inside
+       passes its own sign-off and fails the top's and flat timing.
+     - checks pass the wrong thing
+     - The top's bound for ``scan_in`` into ring_clk registers adds the top's
+       mean clock arrival too, and the flow's bound on the lanes to the first
+       correlator is its 5.5 ns budget from that arrival, so both levels
+       count one period from the same launch.
+     - ``refiner:exceptions``, ``make flat-timing``
+     - Sign-off times the lane at each level against its bound, and flat
+       timing judges the ``scan_in`` row at every position.
+   * - V2
+     - At its bounds the return slot's outside part is 3 x (0.70 + 0.05) +
+       0.20 + 0.15 + 3 x (0.50 + 0.05) = 4.25 ns, over the 4.2 ns output
+       delay first derived, which left out the clock hops' channels.
+     - minor
+     - The output delay is 4.3 ns, which leaves 2.14 ns inside, and the
+       return feedthrough's bound is 4.3 + 0.7 = 5.0 ns in the SDC.
+     - ``correlator:sdc``, ``make flat-timing``
+     - Sign-off holds the SDC to 4.3 ns, and flat timing judges the real
+       total at ``u_correlator_3``.
+   * - V3
+     - With the strip set, ``strip_outline.py`` no longer stops a netlist
+       that the rule would give a wider strip (a netlist that needs
+       1,600 um gets 1,560.48 um and exit 0).
+     - checks pass the wrong thing
+     - None in the script, because the grade sets the strip on purpose
+       (S2). The rule's figure is printed in ``outline.mk`` and the release
+       record. A strip that its netlist overfills shows as placement density,
+       routing overflow and timing, which the flow and sign-off fail.
+     - ``refiner:placement``, ``refiner:routing``, ``release-5.0``
+     - Not covered: nothing fails on the rule's figure alone.
+   * - V4
+     - ``runs/handoff-6.rst`` said that ``result_ready`` is decoupled by a
+       register stage in a plan section that does not exist; no stage was
+       added.
+     - documentation
+     - The record now says that the grade's layouts met ``result_ready``
+       without a stage and cites the plan's section "RTL freeze".
+     - ``make check-handoff``
+     - The hand-off check reads ``result_ready``'s arc against its budget.
+
+The reader also found that the testbench fails ``single`` and ``backpressure``
+in the four-state simulator, with bits 7 to 4 of a result word unknown while
+``result_valid`` is high, at 7.5 ns and on release 4.1's RTL as well. Those
+bits come from a fit that reads shape table entries which the cases never
+write and multiplies them by zero, which four-state arithmetic makes unknown
+(release 4.1 cleared both tables before its four-state run of the new case
+for that reason). Sign-off's testbench and gate simulation run in two states
+and pass. It is listed as open in the README.

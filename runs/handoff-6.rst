@@ -12,9 +12,11 @@ The check must reject views that were closed at the old period, and it did:
     FAIL refiner view read (slow): linked; 1 period checks, worst u_refiner/clk 7.03 ns against 6.67 ns
     FAIL refiner budget result_ready setup (slow): 1 arcs against 3.40 ns, worst margin -0.063 ns at result_ready (arc 1.159 ns)
 
-The two minimum periods are those of the views' slowest register paths, and
-``result_ready`` is the path that the plan's section "Release 5.0: the
-150 MHz grade" decouples by a register stage. The return feedthrough's
-slowest arc, 0.423 ns, passed its new bound of 0.70 ns, and the broadcast's
-kept its 1.20 ns bound. Outlines, pins and spares were unchanged, so those
-rows passed.
+The two minimum periods are those of the views' slowest register paths at
+7.5 ns. ``result_ready`` was one of the classes that the plan read at the
+first placement at 6.667 ns. The layouts built at 6.667 ns met it without a
+register stage: the trial's top view gave it an arc of 0.556 ns and a margin
+of +0.669 ns (Yakima-CORR plan, section "RTL freeze"). The return
+feedthrough's slowest arc, 0.423 ns, passed its new bound of 0.70 ns, and the
+broadcast's kept its 1.20 ns bound. Outlines, pins and spares were
+unchanged, so those rows passed.
