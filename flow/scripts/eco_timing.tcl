@@ -285,11 +285,11 @@ for {set round 1} {$round <= 4} {incr round} {
   # A round's new routes can take back more than its sizing gained: at
   # 6.667 ns the correlator's fourth round took its worst end from +0.024
   # to -0.009 ns. Every routed round is kept, and the finish takes the one
-  # whose worst setup or hold end is best.
+  # whose worst setup or hold end is best, the later one of equals.
   set score [tcl::mathfunc::min [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
   write_db $::env(ECO_RESULTS)/6_round$round.odb
   set rounds $round
-  if {![info exists best_score] || $score > $best_score} {
+  if {![info exists best_score] || $score >= $best_score} {
     set best_score $score
     set best_round $round
   }
