@@ -808,7 +808,7 @@ Release 5.0 review
 ------------------
 
 Release 5.0 runs ``clk`` at 6.667 ns. The plan's own review of the grade
-reported five findings (S1 to S5), and a fresh reader then worked the
+reported five findings, G1 to G5 below, and a fresh reader then worked the
 release's changes with the requirements. That reader had the commits of the
 grade, ``constraints/budgets.tcl`` with the re-derived budgets, both SDCs, and
 the trial's sign-off reports (run12, before the fixes below): the
@@ -855,7 +855,7 @@ Cases that held, with the trial's figures:
      - fix
      - tests
      - covered by
-   * - S1
+   * - G1
      - The return slot's budget by the 7.5 ns method keeps 5.7 ns outside
        ``return_out`` (three feedthroughs at 1.2 ns, channels and clock
        hops), which leaves 6.667 - 0.225 - 5.7 = 0.742 ns inside against
@@ -869,7 +869,7 @@ Cases that held, with the trial's figures:
      - Sign-off holds the SDC to the partition's budgets, flat timing judges
        every budget row at all four positions, and the hand-off check reads
        the return arcs against the 0.70 ns bound.
-   * - S2
+   * - G2
      - The strip's sizing rule stops the top's floorplan once its netlist
        grows 229 um2 of cells past release 4.0's, with the strip fixed at
        1,560.48 um.
@@ -880,7 +880,7 @@ Cases that held, with the trial's figures:
      - ``make floorplan-refiner``, ``refiner:placement``, ``release-5.0``
      - The floorplan check holds the outline, macros and pins, and sign-off
        judges placement and routing in the set strip.
-   * - S3
+   * - G3
      - The bench's period, the power run, the hand-off check's clocks and
        budgets, the crossings' bounds and the scan exceptions all said
        7.5 ns, so the hand-off check would pass release 4.1's views.
@@ -893,7 +893,7 @@ Cases that held, with the trial's figures:
      - The hand-off check failed on release 4.1's views with minimum periods
        of 7.17 and 7.03 ns against 6.67 ns (``handoff-6``), and passes on
        the views of the grade.
-   * - S4
+   * - G4
      - The fitter has 22 cycles of slack in its frame (``fit_done`` by cycle
        874 against 896) and a lane stage costs about 26, so a stage added
        for speed breaks the schedule.
@@ -904,7 +904,7 @@ Cases that held, with the trial's figures:
      - ``refiner:slack``, ``workload``, ``make units``
      - Sign-off times the fitter at 6.667 ns, the workload measures the
        epoch, and the fitter's unit bench runs its schedule.
-   * - S5
+   * - G5
      - The top's registered outputs, at +0.581 and +0.762 ns at 7.5 ns, would
        miss 3.75 ns out by 0.25 and 0.07 ns at 6.667 ns.
      - blocks closure
@@ -944,7 +944,7 @@ Cases that held, with the trial's figures:
        1,600 um gets 1,560.48 um and exit 0).
      - checks pass the wrong thing
      - None in the script, because the grade sets the strip on purpose
-       (S2). The rule's figure is printed in ``outline.mk`` and the release
+       (G2). The rule's figure is printed in ``outline.mk`` and the release
        record. A strip that its netlist overfills shows as placement density,
        routing overflow and timing, which the flow and sign-off fail.
      - ``refiner:placement``, ``refiner:routing``, ``release-5.0``
