@@ -9,6 +9,21 @@ latency that holds at one position holds at all of them. The budgets for each
 hop are derived in the Yakima-CORR plan, section "Port budgets", and the pin
 order of the corridor in section "Pins and corridor".
 
+From release 5.0 ``clk`` runs at 6.667 ns, and the hop budgets of the two
+``clk`` buses are these:
+
+=============== ============================== ======================================
+bus             at the correlator's ports      feedthrough
+=============== ============================== ======================================
+broadcast       input delay 4.5 ns             1.2 ns
+return slots    output delay 4.3 ns            0.70 ns, 0.75 ns with its channel
+=============== ============================== ======================================
+
+The broadcast's budgets are in ns and are those of releases 1.0 to 4.1. At
+7.5 ns the return slots had an output delay of 5.7 ns and the broadcast's
+1.2 ns feedthrough bound, which at 6.667 ns would leave the instance too
+little of the cycle, so they were derived again from the measured hop.
+
 Buses
 -----
 
@@ -71,7 +86,7 @@ Layers and repeaters
 We read the wiring back from the routed databases of both levels, the
 correlator's and the top's final databases of the ECO variant. The figures
 below come from the databases of the whole sign-off run run7 at commit 1d1c95c
-(runs/release-3.0.rst), with the 740.16 um instance. ``make bus-layers`` runs ``flow/scripts/bus_layers.tcl``
+(runs/release-3.0.rst), with the 740.16 um instance, built at 7.5 ns. ``make bus-layers`` runs ``flow/scripts/bus_layers.tcl``
 in the router on each level. From every bus pin the script follows the nets
 through buffers and inverters, which count as repeaters, to the first other
 cell or port, and decodes each net's routed wire into segments. A segment's
@@ -248,24 +263,32 @@ The tables above describe release 3.0's layouts. From release 4.0 every data
 feedthrough of the correlator follows one rule, which the floorplan check
 holds at every bit:
 
-==================================== ================= ============================== ================
+==================================== ================= ============================== =========================
 feedthrough                          repeaters         cell and place                 kept by
-==================================== ================= ============================== ================
-return slots, ring and scan return   exactly 1         sg13g2_buf_4 at the input pin  dont_touch
-lanes, ``rst_n``, ``ring_rst_n``,                      (within 60 um), driving the
-``test_mode``                                          whole width (740 um)
+==================================== ================= ============================== =========================
+return slots, ring and scan return   exactly 1         sg13g2_buf_4 at the input pin  dont_touch, and fixed in
+lanes, ``rst_n``, ``ring_rst_n``,                      (within 60 um), driving the    place before the tree
+``test_mode``                                          whole width (740 um)           from release 5.0
 ``scan_en``                          3                 sg13g2_buf_8, a third of the   dont_touch
                                                        width apart
-broadcast                            an input stage,   sg13g2_buf_2 at the input pin, dont_touch but
-                                     the hold cells    the hold cells, and an         the hold cells,
-                                     and a driver      sg13g2_buf_16 driving the      which repair
-                                                       width                          places
-==================================== ================= ============================== ================
+broadcast                            an input stage,   sg13g2_buf_2 at the input pin, dont_touch but the hold
+                                     the hold cells    the hold cells, and an         cells, which repair
+                                     and a driver      sg13g2_buf_16 driving the      places
+                                                       width
+==================================== ================= ============================== =========================
 
 No wire of a feedthrough runs more than the instance's width without a
 repeater, and the channels between instances hold none. With sg13g2_buf_4 the
 slowest return arc is 0.43 ns at the slow corner (trial t4), against 0.91 ns
-behind the sg13g2_buf_1 that repair had left on nine bits in release 3.0.
+behind the sg13g2_buf_1 that repair had left on nine bits in release 3.0. It
+is 0.423 ns in release 4.1's view and 0.408 ns in the release 5.0 trial
+(run12), against the 0.70 ns bound of release 5.0. In that trial flat timing
+read the return feedthrough row at 0.60 to 0.65 ns at the slow corner,
+against 0.75 ns for the hop with its channel.
+
+The repeaters are fixed in place once legalized, before the clock tree is
+built. At 6.667 ns the tree step had moved 128 return repeaters up to 201 um
+towards their output pins, which the floorplan check failed.
 
 Latency
 -------
@@ -276,7 +299,9 @@ correlator's input register. Surface latency counts from the edge at which a
 surface macro takes the read address of a sweep point to the edge at which the
 point is in the fitter input register at the top. The Yakima-CORR plan,
 section "Buses and latencies", sets both to 3, equal at all four positions
-and at most 7.
+and at most 7. Latencies count cycles, so the faster grade of release 5.0
+keeps them: 3 and 3 at every position, for even and odd beats alike, since
+its RTL adds no station to either bus.
 
 The probe testbench (``tests/latency``) writes one block of 1,024 known beats
 for a one-pass job with the fitter enabled, and times every beat at every
@@ -355,8 +380,10 @@ Open points
 -----------
 
 - The farthest launch register sits 688 um west of the instance, although
-  the median is 49 um. Flat timing meets, with an outside delay of 0.855 ns
-  against 4.5 ns on ``broadcast_in`` of ``u_correlator_0`` at the slow corner.
+  the median is 49 um. Flat timing met at 7.5 ns, with an outside delay of
+  0.855 ns against 4.5 ns on ``broadcast_in`` of ``u_correlator_0`` at the
+  slow corner. In the release 5.0 trial (run12) flat timing met every
+  partition budget at all four positions at 6.667 ns.
 - The netlist probe covers the Doppler sweep only from a random start, which
   the make target does not run, and which has not been run on the netlists
   of the whole run.

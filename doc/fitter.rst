@@ -328,8 +328,11 @@ normal path.
 Size
 ----
 
-The synthesis estimate at 7.5 ns is 16,216 cells for the whole fitter (2,569 of
-them flops), with 0.18 ns of slack. Synthesized alone, the blocks take:
+The synthesis estimate at 7.5 ns, at the RTL freeze, is 16,216 cells for the
+whole fitter (2,569 of them flops), with 0.18 ns of slack. At release 5.0's
+6.667 ns the lanes and the divider met without a change in the release 5.0
+trial (run12), so the schedule above stands (Yakima-CORR plan, section "RTL
+freeze"). Synthesized alone, the blocks take:
 
 =================================== ========== ==========
 block                               cells      flops

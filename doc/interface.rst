@@ -17,7 +17,7 @@ registers on the rising edge of their clock.
 ============================ ===== ========== ===============================================
 port                         dir   clock      meaning
 ============================ ===== ========== ===============================================
-``clk``                      in               main clock, 7.5 ns
+``clk``                      in               main clock, 6.667 ns (7.5 ns up to release 4.1)
 ``rst_n``                    in    async      reset of the ``clk`` domain, active low
 ``sample_valid``             in    ``clk``    a beat of eight samples is offered
 ``sample_ready``             out   ``clk``    the beat is taken when valid and ready are 1

@@ -137,15 +137,26 @@ fit_limits      a weak satellite on channels 0 to 7, whose fits all have block e
                 and a satellite with an antiphase echo on channels 8 and 9, whose fitted
                 amplitudes round onto the limits of their 12 bits; the writer checks
                 both corners on the model (``fit_limits_corners``)
+multipath_off   four one-pass jobs on the ``multipath`` case's echo at multipath
+                thresholds of 0, 1/4, 1/4 and 0; the writer checks the thresholds and
+                the write on the model (``multipath_off_corners``)
 =============== ============================================================================
 
-Release 4.1's patch (``eco/multipath_off``) adds ``multipath_off`` to the
-writer: four one-pass jobs on the ``multipath`` case's strong echo, fitted at
-multipath thresholds of 0, 1/4, 1/4 and 0, with the second write of 0
-landing 322 to 425 cycles into the third fit. The writer checks on the model
-that the thresholds and the write fall as planned and that 1/4 would flag
-every fit's echo. The patched model gives the flags 0, 1, 1 and 0, and the
-twelve locked cases and the fitter's vectors come out of it unchanged.
+``multipath_off`` came with release 4.1's patch, and from release 5.0 the
+model and the writer hold it with the other runs. Its four one-pass jobs
+take the ``multipath`` case's strong echo and are fitted at multipath
+thresholds of 0, 1/4, 1/4 and 0, with the second write of 0 landing 322 to
+425 cycles into the third fit. The writer checks on the model that the
+thresholds and the write fall as planned and that 1/4 would flag every fit's
+echo. The model gives the flags 0, 1, 1 and 0. Under release 4.1's patch the
+twelve other cases and the fitter's vectors came out of the model unchanged.
+
+The model counts ``clk`` cycles and names no period, so the cases of
+release 5.0 are those of release 4.1 with ``multipath_off`` added. At
+6.667 ns a ring cycle takes 6 ``clk`` cycles against about 5.3 at 7.5 ns, so
+the ring's steps take more cycles than before. The cases are written so that
+their expected files do not depend on such counts (section "Scheduler and
+timing").
 
 The second round of ``backpressure`` needs all 16 queue entries, so its commands wait
 until every earlier job has started. Block 2 streams at pace 4 from the release of

@@ -5,16 +5,17 @@ Yakima-CORR refines the code delay and Doppler of up to 16 GNSS tracking
 channels once a millisecond. The refiner stores each 1-ms block of samples,
 replays it once per pass to four copies of a correlator partition that sit at
 four Doppler offsets, and fits a direct path and one delayed echo to the
-delay-Doppler surface that they return. It is built in IHP SG13G2 at 7.5 ns in
-two levels:
+delay-Doppler surface that they return. It is built in IHP SG13G2 in two
+levels. From release 5.0 ``clk`` runs at 6.667 ns (150 MHz) at the slow corner,
+and releases 1.0 to 4.1 ran it at 7.5 ns (133 MHz):
 
-========== ============== ========= =================== ==============================================
-level      module         instances planned cells       macros
-========== ============== ========= =================== ==============================================
-top        ``refiner``    1         13,000 own          4 x RM_IHPSG13_1P_256x64 (samples),
+========== ============== ========= =================== ============================================== ==============
+level      module         instances planned cells       macros                                         ``clk`` (func)
+========== ============== ========= =================== ============================================== ==============
+top        ``refiner``    1         13,000 own          4 x RM_IHPSG13_1P_256x64 (samples),            6.667 ns
                                                         2 x RM_IHPSG13_1P_256x32 (shapes)
-partition  ``correlator`` 4         16,000 each         2 x RM_IHPSG13_1P_256x48 (surface)
-========== ============== ========= =================== ==============================================
+partition  ``correlator`` 4         16,000 each         2 x RM_IHPSG13_1P_256x48 (surface)             6.667 ns
+========== ============== ========= =================== ============================================== ==============
 
 The instances are ``u_correlator_0`` to ``u_correlator_3``, nearest to the top
 first. One netlist, abstract and GDS serve all four. The ports and the
@@ -47,8 +48,10 @@ frame cycles    activity
 =============== ==============================================================
 
 A 1-ms block of 16 jobs with eight passes each takes 128 frames, 131,072
-cycles, and its last fit ends 896 cycles later, within the 133,333 cycles of a
-millisecond at 7.5 ns.
+cycles, and its last fit ends 896 cycles later, within 133,333 cycles. That
+bound is a millisecond at 7.5 ns, and we keep it at 6.667 ns, so the 150 MHz
+grade still serves a 133 MHz clock. The bench's workload run measured 132,826
+cycles (run9).
 
 Sample buffer
 -------------
@@ -237,9 +240,49 @@ RTL freeze
 
 The RTL is frozen at the commit that cut the fitter to 16,216 cells. From
 then on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit. The routed correlator holds 350,600 um2 of
-standard cells and 141,700 um2 of macros in a core of 883,293 um2
-(773.76 x 1,141.56 um), which is 55.7% utilization.
+test, named in its commit. At the freeze (release 1.0, 7.5 ns) the routed
+correlator held 350,600 um2 of standard cells and 141,700 um2 of macros in a
+core of 883,293 um2 (773.76 x 1,141.56 um), which is 55.7% utilization.
+
+Release 5.0: path classes read at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the faster grade we listed the path classes that could miss at
+6.667 ns, and read each of them in the release 5.0 trial (run12), which
+synthesized, placed and routed both levels from the frozen RTL. Every class
+met at placement and after routing, so the grade needs no RTL change.
+
+A change in any of these classes that costs a cycle would first re-derive
+the fitter's frame schedule in this plan, the Yakima-CORR fitter document and
+the model. The fitter has 22 cycles of slack in its frame (``fit_done`` by
+frame cycle 874 against the deadline at 896), and a lane stage costs about 26
+cycles a fit, because the fitter's program waits on the lane pipeline 26
+times. A register station on a bus would be added at all four positions,
+within the limit of 7 cycles.
+
+=============================================== ====== ==================================================
+path class                                      RTL    reason
+                                                change
+=============================================== ====== ==================================================
+SRAM outputs, captured at the macros' pins,     none   met at placement and after routing. The macros'
+with the macros' early clock                           clock pins lead the registers by 0.55 ns in the
+                                                       correlator and 0.43 ns at the top.
+the correlator's surface path                   none   met. The correlator's worst functional setup is
+(``surface.dump_first`` to                             +0.243 ns at placement (estimate) and +0.029 ns
+``surface.macro_wdata``) and its window sums           at sign-off.
+the sample SRAMs' read data at the top          none   met. The read registers are the top's worst
+(``u_broadcast_launch.g_read[*].read_word``),          register paths, +0.37 ns in the flow's routed
+the fitter's lanes and divider                         timing, and the top's sign-off setup is +0.378 ns.
+``result_ready`` (3.4 ns in) to the result      none   met. The hand-off check gives +0.669 ns against
+queue                                                  the 3.4 ns budget (arc 0.556 ns). Release 4.1's
+                                                       view gave -0.063 ns at 6.667 ns (arc 1.159 ns).
+the top's registered outputs against 3.75 ns    none   met. The hand-off check gives +0.847 ns.
+out
+the broadcast and return hops                   none   met. Flat timing meets the partition budgets at
+                                                       all four positions (21 of 21 rows), and the
+                                                       return feedthrough row reads 0.60 to 0.65 ns at
+                                                       the slow corner against 0.75 ns.
+=============================================== ====== ==================================================
 
 Fitter
 ------
@@ -309,10 +352,19 @@ single ``clk`` cycle. We split that cycle into a part outside the instance,
 which becomes an input or output delay, a part inside the instance, which its
 own layout must meet, and a bound on each feedthrough.
 
-The top and the instances run from ``clk`` at 7.5 ns with 0.225 ns of setup
+The top and the instances run from ``clk`` at 6.667 ns with 0.225 ns of setup
 uncertainty and 5% derates. Every delay below is for the slow corner and
 counts from the mean clock arrival at the registers of the level that
-constrains it.
+constrains it. The periods and the correlator's budgets are set once, in
+``constraints/budgets.tcl``. Both levels' constraints, the flow's scan
+exceptions, the flat timing script, the hand-off check and the design files
+that sign-off reads (written to ``build/designs`` by
+``scripts/design_file.py`` from ``designs/*.json``, which name the setting)
+all take them from there.
+
+Releases 1.0 to 4.1 derived these budgets at 7.5 ns. The broadcast's input
+delay and feedthrough bound are in ns and hold at 6.667 ns as they were. The
+return slots' budgets are derived again below from the measured hop.
 
 Figures we assume
 ~~~~~~~~~~~~~~~~~
@@ -325,7 +377,9 @@ launch register to the instance's west edge     0.20      top strip and the firs
 channel between two instances (30 um)           0.05
 setup of a capturing register                   0.15
 port to input register, register to port        0.30      registers stand at the west edge
-data feedthrough, west edge to east edge        1.20      bound, about 0.8 expected
+broadcast feedthrough, west edge to east edge   1.20      bound, about 0.8 expected
+return feedthrough, east edge to west edge      0.70      bound, 0.423 in release 4.1
+return hop with its channel                     0.75      bound, 0.647 in release 4.1
 forwarded clock, ``clk`` to ``clk_out``         0 to 0.50 never slower than the data
 =============================================== ========= ==================================
 
@@ -350,19 +404,19 @@ each feedthrough passes the bus on. Instance ``k`` sees the bus at
 ``k`` clock hops. We take no credit for that lag, so ``u_correlator_3`` sees
 the latest arrival:
 
-    0.65 + 3 x 1.25 = 4.40 ns, rounded up to 4.5 ns
+    0.65 + 3 x (1.20 + 0.05) = 4.40 ns, rounded up to 4.5 ns
 
 Every instance therefore gets an input delay of 4.5 ns on ``broadcast_in``.
-That leaves 7.5 - 0.225 - 4.5 = 2.78 ns for the path to the input register,
-which needs about 0.45 ns. The input registers are not all at the west edge:
-the broadcast takes about 575 um of wire per bit from the pin to its register
-in the 740.16 um instance (401 um in release 1.0's), and the instance's
-sign-off times that path against the 2.78 ns. The feedthrough ``broadcast_in`` to
-``broadcast_out`` is bounded by ``set_max_delay`` at 4.5 + 1.2 = 5.7 ns plus
-the registers' mean clock arrival, because the timer counts the input delay
-into a path that starts at a port, and the input delay counts from that
-arrival once the tree is built. A minimum delay of the mean arrival plus
-0.3 ns keeps every broadcast bit behind the forwarded clock,
+That leaves 6.667 - 0.225 - 4.5 = 1.94 ns for the path to the input register,
+which needs about 0.45 ns plus the wire. The input registers are not all at
+the west edge: the broadcast takes about 575 um of wire per bit from the pin
+to its register in the 740.16 um instance (401 um in release 1.0's), and the
+instance's sign-off times that path against the 1.94 ns. The feedthrough
+``broadcast_in`` to ``broadcast_out`` is bounded by ``set_max_delay`` at
+4.5 + 1.2 = 5.7 ns plus the registers' mean clock arrival, because the timer
+counts the input delay into a path that starts at a port, and the input delay
+counts from that arrival once the tree is built. A minimum delay of the mean
+arrival plus 0.3 ns keeps every broadcast bit behind the forwarded clock,
 whose feedthrough takes about 0.24 ns at the slow corner and 0.08 ns at the
 fast one. The minimum input delay is 0 (section "Summary"), so that bound
 binds the feedthrough itself. The 0.50 ns in the table above bounds the
@@ -376,28 +430,37 @@ Return slots
 
 The return register of ``u_correlator_3`` launches its own slot with a clock
 that lags the top by three hops, and the slot then crosses three
-feedthroughs westward to the fitter input register at the top's strip:
+feedthroughs westward to the fitter input register at the top's strip.
+
+Up to release 4.1 each return feedthrough had the broadcast's 1.2 ns bound,
+and the output delay was 5.7 ns. That bound is in ns, so at 6.667 ns it would
+keep 5.7 ns outside and leave 6.667 - 0.225 - 5.7 = 0.742 ns inside, against
+the 0.75 ns or so that clock to output and the path to the west edge need. We
+therefore take the budget from the measured hop. The slowest return arc is
+0.423 ns in release 4.1's view (0.408 ns in the release 5.0 trial, run12),
+and 0.647 ns with its channel. Each feedthrough is bounded at 0.70 ns and each
+hop with its channel at 0.75 ns:
 
 ============================================== =========
 item                                           ns
 ============================================== =========
-three channels and three feedthroughs          3.75
+three channels and three feedthroughs          2.25
 first channel and the strip to the register    0.20
 setup                                          0.15
-three clock hops lost against the top          1.50
-total outside ``return_out``                   5.60
+three clock hops with their channels           1.65
+total outside ``return_out``                   4.25
 ============================================== =========
 
-The clock hops above leave out the channel that each hop also crosses. With
-it, three hops at the 0.50 ns bound take 1.65 ns and the total comes to
-5.75 ns, 0.05 ns over the output delay below. The hop measures 0.24 ns at the
-slow corner, which gives 4.97 ns, and flat timing judges the real total at
-every position (``return_out`` at ``u_correlator_3``).
-
-Every instance gets an output delay of 5.7 ns on ``return_out``, which leaves
-1.58 ns for clock to output and the path to the west edge. The feedthrough
-``return_in`` to ``return_out`` is bounded at 5.7 + 1.2 = 6.9 ns, because the
-output delay is taken off the bound.
+Every instance gets an output delay of 4.3 ns on ``return_out``, which leaves
+6.667 - 0.225 - 4.3 = 2.14 ns for clock to output and the path to the west
+edge. The first derivation left the clock hops' channels out and came to
+4.2 ns, which the review of the grade found short (Yakima-CORR design
+review, finding V2). The hop measures about 0.24 ns at the slow corner, and
+flat timing judges the real total at every position (``return_out`` at
+``u_correlator_3``). The feedthrough ``return_in`` to ``return_out`` is
+bounded at 4.3 + 0.7 = 5.0 ns, because the output delay is taken off the
+bound. In the release 5.0 trial (run12) flat timing read the return
+feedthrough row at 0.60 to 0.65 ns at the slow corner, against 0.75 ns.
 
 If flat timing shows that the far hop can't close in a cycle, the plan's
 fallback of one register station per feedthrough applies, and these budgets
@@ -423,43 +486,60 @@ In shift every port of the instance gets 16 ns, as at the top, except
 ``scan_in``. A lane enters an instance from the previous segment's end
 latch, which opens on the falling edge, so it arrives half a period plus the
 latch and the lane after the instance's clock: flat timing measured 21.1 ns
-in shift and 4.9 ns in functional mode at the slow corner. The first
-instance's lanes come 1.5 mm from the top's own ``scan_in`` ports, whose
-3.4 ns count from the top's later clock, and reached it at 5.4 ns in
+in shift and 4.9 ns in functional mode at the slow corner, at 7.5 ns. The
+first instance's lanes come 1.5 mm from the top's own ``scan_in`` ports,
+whose 3.4 ns count from the top's later clock, and reached it at 5.4 ns in
 functional mode. ``scan_in`` therefore gets 22 ns in shift and 5.5 ns in
-functional mode. ``scan_next`` keeps the top's tightest output
-budget (3.75 ns) in functional mode, although ``scan_en`` at 0 blocks the
-path.
+functional mode. Both are physical arrivals, so they stay at 6.667 ns.
+``scan_next`` keeps the top's tightest output budget (3.75 ns) in functional
+mode, although ``scan_en`` at 0 blocks the path.
+
+A lane may begin on a ``ring_clk`` flop, so in functional mode ``scan_in``
+also crosses into the ring domain. That crossing is bounded at one ``clk``
+period plus the registers' mean clock arrival, because the input delay counts
+from that arrival, as it does for the feedthrough bounds. At 7.5 ns the bound
+left the arrival out and still met. At 6.667 ns the 5.5 ns input delay and
+the mean arrival (1.37 ns in the trial) alone came to more than the period,
+so the arrival is now added. The top bounds ``scan_in`` into its own and the
+first correlator's ``ring_clk`` registers the same way, from its own mean
+arrival, so that neither level allows a lane more than the other (design
+review, finding V1), and the flow bounds the lanes to the first correlator
+by their 5.5 ns budget from that arrival. The flow's scan exceptions follow
+the same rule.
 
 Resets and static inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously, reach only the reset
 synchronizers and their own feedthroughs, and are bounded by one ``clk``
-period (7.5 ns, 40 ns in shift) with no hold check. ``position`` is tied by
-the top and gets the same bound. The crossing from ``ring_clk`` to ``clk``
-(the bin enable) is bounded at 7.5 ns.
+period (6.667 ns, 40 ns in shift) with no hold check. ``position`` is tied by
+the top and gets the same bound. The crossings between ``ring_clk`` and
+``clk`` (the bin enable) are bounded at one ``clk`` period, 6.667 ns.
 
 Summary
 ~~~~~~~
 
-======================================= ============ ================= =============
-port or path                            clock        delay, ns         kind
-======================================= ============ ================= =============
-``broadcast_in``                        ``clk``      0 to 4.5          input delay
-``broadcast_in`` to ``broadcast_out``                5.7               maximum delay
-``return_out``                          ``clk``      0 to 5.7          output delay
-``return_in`` to ``return_out``                      6.9               maximum delay
-``ring_in_valid``, ``ring_in_data``     ``ring_clk`` 0 to 16           input delay
-``ring_next_valid``, ``ring_next_data`` ``ring_clk`` 0 to 16           output delay
-``ring_back_in`` to ``ring_back_out``                3.0               maximum delay
-``scan_in`` (func, shift)               ``clk``      5.5, 22           input delay
-``scan_next`` (func, shift)             ``clk``      3.75, 16          output delay
-``scan_back_in`` to ``scan_back_out``                3.0               maximum delay
-``rst_n``, ``ring_rst_n``, ``position``              7.5 (40 in shift) maximum delay
-======================================= ============ ================= =============
+============================================ ============ ==================== =============
+port or path                                 clock        delay, ns            kind
+============================================ ============ ==================== =============
+``broadcast_in``                             ``clk``      0 to 4.5             input delay
+``broadcast_in`` to ``broadcast_out``                     5.7 + mean arrival   maximum delay
+``return_out``                               ``clk``      0 to 4.3             output delay
+``return_in`` to ``return_out``                           5.0                  maximum delay
+``ring_in_valid``, ``ring_in_data``          ``ring_clk`` 0 to 16              input delay
+``ring_next_valid``, ``ring_next_data``      ``ring_clk`` 0 to 16              output delay
+``ring_back_in`` to ``ring_back_out``                     3.0                  maximum delay
+``scan_in`` (func, shift)                    ``clk``      5.5, 22              input delay
+``scan_in`` to ``ring_clk`` registers (func)              6.667 + mean arrival maximum delay
+``scan_next`` (func, shift)                  ``clk``      3.75, 16             output delay
+``scan_back_in`` to ``scan_back_out``                     3.0                  maximum delay
+``rst_n``, ``ring_rst_n``, ``position``                   6.667 (40 in shift)  maximum delay
+``ring_clk`` to ``clk`` crossings                         6.667                maximum delay
+============================================ ============ ==================== =============
 
-Every input is driven by sg13g2_buf_4 and every output drives 20 fF.
+Every input is driven by sg13g2_buf_4 and every output drives 20 fF. Up to
+release 4.1, at 7.5 ns, ``return_out`` had 0 to 5.7 ns, the return
+feedthrough 6.9 ns, and the period bounds 7.5 ns.
 
 Clocks, resets and modes
 ------------------------
@@ -467,7 +547,7 @@ Clocks, resets and modes
 =============== =================== ============================== ==============================
 clock           period              source                         domain
 =============== =================== ============================== ==============================
-``clk``         7.5 ns (func),      port                           everything but the ring
+``clk``         6.667 ns (func),    port                           everything but the ring
                 40 ns (shift)
 ``ring_clk``    40 ns               port, asynchronous to ``clk``  ring nodes
 =============== =================== ============================== ==============================
@@ -504,10 +584,20 @@ macro       count level  word                                    access
 =========== ===== ====== ======================================= =================================================
 
 Every macro sits behind a wrapper (``sram_256x64``, ``sram_256x32``,
-``sram_256x48``) that ties the BIST pins off and A_DLY to 1. The kit gives a
-clock-to-DOUT of up to 5.4 ns at the slow corner, so DOUT goes straight into a
-register placed at the macro's pins, and the macro's clock is scheduled about
-0.5 ns early.
+``sram_256x48``) that ties the BIST pins off and A_DLY to 1.
+
+The macros set the speed grade. The kit gives a clock-to-DOUT of 5.13 to
+5.40 ns at the slow corner (256x32 to 256x48), 5.4 to 5.7 ns with the late
+derate, which leaves about 0.7 ns of the 6.667 ns cycle for the capturing
+register's setup, the uncertainty and the skew. DOUT therefore goes straight
+into a register placed at the macro's pins, with no logic between, and the
+macros are clocked early. The flow gives their clock pins a latency of
+-0.5 ns before the tree is built (section "Clock tree"). In the release 5.0
+trial (run12) the macros' clock pins lead the mean register by 0.55 ns in the
+correlator and 0.43 ns at the top. The lead must stay within what the write
+side allows, since address and data setup is negative but write and memory
+enable setup is up to 0.85 ns. At 160 MHz only about 0.3 ns would be left,
+and we do not attempt it.
 
 Floorplan
 ---------
@@ -560,7 +650,10 @@ misses the window is answered by whole site columns, not by a change of the
 netlist. The
 floorplan snaps the core's lower edge to a whole row, so the die margin in y
 is one row (3.78 um). In run7 the routed instance came to 327,055 um2 of
-cells and 55.9%.
+cells and 55.9%. In the release 5.0 trial (run12) at 6.667 ns it came to
+331,837 um2 of cells beside the 141,700 um2 of macros in the 838,362 um2
+core, which is 56.5% and inside the window, so the window stays for the
+faster grade.
 
 Releases 1.0 to 2.0 used a core of 1,612 sites (773.76 um, a die 779.52 um
 wide), sized from the first synthesis with 353,000 um2 of cells expected.
@@ -640,10 +733,16 @@ repeaters of bits that carry only a maximum bound: in release 3.0 nine return
 bits crossed behind an sg13g2_buf_1 that drove 173 fF with a 1.09 ns edge, and
 their arc took 0.91 ns. With sg13g2_buf_4 the slowest return arc is 0.42 ns at
 the slow corner in run9 (0.44 ns in release 2.0), and the lanes take 0.33
-to 0.42 ns of their 3.0 ns. The floorplan check holds every such bit to one
+to 0.42 ns of their 3.0 ns. In the release 5.0 trial (run12) the slowest
+return arc is 0.408 ns. The floorplan check holds every such bit to one
 repeater of that cell at that distance. The broadcast keeps its sg13g2_buf_16
 driver and the delay cells of hold repair, which keep it behind the forwarded
 clock.
+
+From release 5.0 these repeaters are fixed in place once legalized, before
+the clock tree is built (``flow/scripts/pre_cts.tcl``). At 6.667 ns, with the
+return slots bounded at 0.70 ns, the tree step had moved 128 return repeaters
+up to 201 um towards their output pins, and the floorplan check failed them.
 
 The broadcast input's own net, from the pin to the feedthrough's driver and
 the inner loads' buffer, is dont_touch. Hold repair had padded two bits there,
@@ -653,8 +752,9 @@ pin grew to 0.31 ns, and the top's 0.70 ns hop from the launch registers
 missed by 36 ps. Each branch is now padded for its own bound, which costs
 about 1,100 um2 of delay cells more.
 
-``scan_en_out`` has only the static 7.5 ns bound, against which repair had
-shrunk its single driver to sg13g2_buf_1 and left a 0.94 ns edge at the port.
+``scan_en_out`` has only the static bound of one ``clk`` period. Against
+that bound at 7.5 ns, repair had shrunk its single driver to sg13g2_buf_1 and
+left a 0.94 ns edge at the port.
 It is driven instead by a chain of three sg13g2_buf_8, a third of the width
 apart and marked dont_touch, so that repair keeps them. The routed chain takes
 0.48 ns at the slow corner and leaves with a 0.07 ns edge.
@@ -681,8 +781,9 @@ delay is the view's clock tree path (1.10 ns at the slow corner, lightest
 load), so that the instance's registers are clocked with the top's own. The
 router's own tree options, which bound the skew to 0.3 ns and build pin
 latencies as skew, are set in the tool layer (see ``tools/``). With them the
-routed instance clocks the macros 0.51 ns before the mean register. Without
-them the same placement got 0.80 ns of skew and a lead of 0.78 ns.
+routed instance clocked the macros 0.51 ns before the mean register at
+7.5 ns, and 0.55 ns in the release 5.0 trial (run12). Without them the same
+placement got 0.80 ns of skew and a lead of 0.78 ns.
 
 Power grid
 ~~~~~~~~~~
@@ -855,7 +956,8 @@ ECO sizes every cell of the register paths (the ``clk`` group) to the next
 strength until they keep 0.45 ns, release 2.0's margin. The flow's own
 budget from the launch registers to the first instance is left at the plain
 aim, since a launch flop's clock-to-output leaves it 0.15 ns. In run9 sign-off
-gives the top +0.545 ns. Paths are found again by their end's name after
+gave the top +0.545 ns at 7.5 ns, and in the release 5.0 trial (run12) it
+gave +0.378 ns at 6.667 ns. Paths are found again by their end's name after
 every resize, since a path found before a resize goes stale.
 
 The result is written as the fill database of the flow variant ``eco``, whose
@@ -971,6 +1073,11 @@ repair for 0.75 ns edges (section ECO) take the top's cells from 633,422 to
 and 56.7% of the strip, channels and end strip against its 56%. At that
 growth the rule would ask 1,583 um. The frozen outline takes its place
 for this release, and the floorplan check measures the top's utilization.
+
+For release 5.0 the strip stays 1,560.48 um wide. It is set for this grade
+rather than sized by the rule, which would stop the floorplan about
+229 um2 over release 4.0's netlist. The rule's figure and the strip's
+utilization are reported in the release record runs/release-5.0.rst.
 
 Connections
 ^^^^^^^^^^^
@@ -1135,6 +1242,70 @@ ties and open output. The new gates sit on every path into the flag's B1,
 from the MULTIPATH decode (``u_fitter.pc``), ``test_flag``, ``dropped`` and
 ``threshold_held``. The record of release 4.1 (runs/release-4.1.rst) gives
 their slack at both corners.
+
+Release 5.0
+-----------
+
+Release 5.0 is a faster speed grade of release 4.1. ``clk`` runs at 6.667 ns
+(150 MHz) in the functional mode, timed at the slow corner (1.08 V, 125 C)
+with 5% derates and 0.225 ns of setup uncertainty, and hold is timed at the
+fast corner with 0.05 ns. Releases 1.0 to 4.1 ran at 7.5 ns, and every figure
+of a run up to run11 in this plan was taken there. The changes:
+
+- The clock periods and the correlator's port budgets are set once, in
+  ``constraints/budgets.tcl`` (section "Port budgets").
+- The return slots' budgets are derived again from the measured hop, with an
+  output delay of 4.3 ns and a feedthrough bound of 0.70 ns. The broadcast's
+  budgets stay, since they are in ns.
+- The crossing bound from ``scan_in`` to the ``ring_clk`` registers adds the
+  registers' mean clock arrival, in the constraints and in the flow's scan
+  exceptions.
+- The correlator's data feedthrough repeaters are fixed in place before the
+  clock tree (section "Feedthroughs").
+- The RTL is unchanged for the grade. Every path class that we listed for
+  6.667 ns met (section "RTL freeze").
+- Release 4.1's change (a multipath threshold of 0 turns the flag off) is
+  folded into ``rtl/fitter.sv``, ``model/`` and ``tests/cases/`` (case
+  ``multipath_off``), so release 5.0 has no patch and no metal-only stage.
+  Release 4.1 still builds from its release commit (``git checkout b6ef6eb``
+  and ``make signoff``), and ``eco/metal_only`` keeps the route, splice and
+  finish scripts of its change for a later one.
+- The top's strip is set at 1,560.48 um for the grade (section "Budget").
+
+Everything else that the SoC sees stays as in release 4.1: ``ring_clk`` and
+the scan shift at 40 ns, the interface delays in ns (samples 3.0 ns,
+commands and ``result_ready`` 3.4 ns, outputs 3.75 ns, ring 16 ns), both
+outlines (correlator 740.16 x 1,149.12 um, top 4,671.84 x 1,160.46 um), the
+top's pins and their order, the 14 SRAMs, TAPS = 24 and every RTL unit. Both
+latencies stay 3 cycles at every position, within the limit of 7. The epoch
+stays within 133,333 cycles, and the power goals of 20.5 mW (correlator) and
+110.0 mW (top) now apply to the workload at 6.667 ns.
+
+The release 5.0 trial (run12) synthesized, placed and routed both levels at
+6.667 ns with the RTL unchanged:
+
+=============================================== ==================================
+figure                                          run12
+=============================================== ==================================
+correlator, worst functional setup at placement +0.243 ns (estimate)
+correlator sign-off, setup and hold             +0.029 ns, +0.007 ns
+top sign-off, setup and hold                    +0.378 ns, +0.041 ns
+flat timing, func setup (slow), hold (fast)     +0.172 ns, +0.042 ns
+partition budgets in flat timing                21 of 21 rows met in func and
+                                                shift, slow and fast
+Liberty minimum period at slow, top             6.29 ns
+Liberty minimum period at slow, correlator      6.55 ns
+hand-off check, ``result_ready`` (3.4 ns)       +0.669 ns (arc 0.556 ns)
+hand-off check, outputs (3.75 ns)               +0.847 ns
+correlator utilization, routed                  56.5%
+=============================================== ==================================
+
+At placement the top's estimate showed only scan-lane shift paths at
+-1.26 ns, from ``scan_next`` to the next instance's ``scan_in``. They leave a
+lockup latch, so the flow leaves their setup to the shift mode at 40 ns once
+the tree is built (section "Shift paths in the flow"). Sign-off and flat
+timing above are after routing and the scripted ECO stage, with extracted
+parasitics.
 
 Scan
 ----
@@ -1336,8 +1507,8 @@ in about 3 s and the top in 10 s.
 Shift paths in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow times the shift paths at the functional 7.5 ns, so that repair sees
-them, and mends their hold. Three kinds of path can't be judged at that clock
+The flow times the shift paths at the functional period (6.667 ns), so that
+repair sees them, and mends their hold. Three kinds of path can't be judged at that clock
 and have no setup check in the flow (``flow/scripts/scan_exceptions.tcl``):
 
 - paths through a lockup latch, because a segment's end latch opens half a
@@ -1357,5 +1528,5 @@ Open points
   into the capture flops in shift at both corners, and every top chain ends
   on its ``clk`` flops.
 - In the functional mode the constraints still give ``scan_next`` an output
-  delay of 3.75 ns, which the end latch misses by 0.8 ns because it opens on
-  the falling edge.
+  delay of 3.75 ns, which the end latch missed by 0.8 ns at 7.5 ns because it
+  opens on the falling edge.

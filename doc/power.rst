@@ -204,3 +204,14 @@ flops, since their accumulators load on every valid beat, and the top's
 own clock tree keeps 4.26 mW, which was not broken down further. Neither the SRAM schedule (A, B) nor the return bus (D) was changed,
 so the macros draw what they drew before.
 
+
+Release 5.0
+-----------
+
+Every figure in this note was taken at 7.5 ns. The last ones at that period
+are release 4.1's (run11): 74.27 mW for the whole refiner, with release
+4.0's correlator at 14.69 mW (run9). From release 5.0 ``clk`` runs at
+6.667 ns, and the goals of 20.5 mW for one correlator and 110.0 mW for the
+whole refiner apply to the workload at that period. The workload keeps its
+pace in cycles, so it does the same work in 11% less time. This note gives
+no figure at 6.667 ns.

@@ -5,8 +5,91 @@ Release 4.1
 -----------
 
 Release 4.1 is a metal-only change on release 4.0's top: a multipath
-threshold of 0 turns the multipath flag off. The README gives its targets
-and what it closes and leaves open, and runs/release-4.1.rst its record.
+threshold of 0 turns the multipath flag off, so that receiver software can
+drop the flag without turning the fitter off (doc/interface.rst, word 0).
+The change reconnects nine of the top's spare gates and reroutes the 24
+nets that it touches. Cells, places, pins, outline, clock tree, chains and
+the correlator are release 4.0's, and the frozen sources (``rtl/``, ``tb/``,
+``tests/cases/``, ``constraints/``, the flow) still build release 4.0. At
+commit b6ef6eb the change stood as a patch and a layout stage in
+``eco/multipath_off``, and the changed top had its own sign-off
+configuration, ``signoff/refiner_multipath_off.toml``, with the locked
+limits. Release 5.0 folds the change into the sources, and
+``eco/metal_only`` keeps the stage's route, splice and finish scripts.
+
+============================================ =============================================== ===================================================== ========================
+target                                       limit                                           measured                                              run
+============================================ =============================================== ===================================================== ========================
+cells added, removed, moved, resized         0                                               0, 0, 0, 0                                            run11, frozen
+nets rerouted                                24 (the plan's count of touched nets)           24                                                    run11, frozen
+base layers, pins, pin order, outline,       unchanged                                       0 changes each                                        run11, frozen
+clock tree, TopVia1 to TopMetal2
+masks that differ from release 4.0           Metal1 to Metal5, Via1 to Via4 at most          Metal1 to Metal5, Via1 to Via4                        run11, ``make masks``
+setup, main clock, slow with OCV             top at least +0.405 ns (release 4.0)            top +0.545 ns, flat +0.422 ns                         run11
+hold, fast corner                            0 or more                                       top +0.071 ns, flat +0.071 ns                         run11
+flag's new paths                             no exception                                    setup +3.106 ns at slow, hold +0.481 ns at fast       run11, ECO stage
+flat broadcast minimum at ``u_correlator_0`` +0.066 ns (release 4.0)                         +0.066 ns                                             run11
+partition budgets at 4 positions             Yakima-CORR plan                                21 of 21 rows met in func and shift, slow and fast    run11
+power on the workload, typical               110.0 mW top                                    74.27 mW (release 4.0: 74.27 mW)                      run11
+static IR drop per rail                      3% (1% top, 2% instance)                        top 0.067%, sum 0.136%                                run11
+DRC, LVS, antenna                            clean                                           clean                                                 run11
+new case ``multipath_off``                   fails on release 4.0's RTL, passes on 4.1's     fails on word 0 bit 5 alone, passes                   run11
+locked bench, 12 runs                        pass on the patched RTL and changed netlist     pass, in the bench and in gate simulation             run11
+sign-off, changed top                        SIGNOFF PASS                                    31 checks, release run 32                             run11 and its release run
+mutants, changed top                         26 of 30, 14 of 20                              27 of 30, 19 of 20 (release 4.0: the same)            run11 release run
+hand-off views read back                     every check passes                              68 passed, 0 failed                                   run11
+============================================ =============================================== ===================================================== ========================
+
+The figures come from commit b6ef6eb, through the whole run run11
+(``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build
+folder), which built release 4.0's two levels with their sign-off and then
+the change with its own, the release run on the changed top and ``make
+handoff check-handoff`` (runs/release-4.1.rst). Release 4.0's layouts and
+figures at both levels came out as in run9. Later commits change records
+and documents only. CI (``.ci/run`` with an empty HOME in a fresh clone)
+passed 20 of 20 steps at commit b6ef6eb in 522 s. ``signoff/pending`` is
+empty.
+
+Closed for release 4.1:
+
+- The change from the RTL line to the layout: a patch with the model's
+  change and a new case, written by the model's case writer, and the gated
+  set term of ``u_fitter.fit_multipath`` on spares found by query, with the
+  list of used spares written by the stage (doc/plan.rst, "Release 4.1").
+- A route that holds every wire but the touched nets', so that the changed
+  DEF differs from release 4.0's in those 24 nets alone, and a GDS that
+  differs only on Metal1 to Metal5 and Via1 to Via4.
+- A review of the change, U1 to U5 in doc/design_review.rst, which led to a
+  bench of its own for the new case (sign-off allows twelve runs), a gating
+  that loads a known 0 before the threshold is first written, and
+  corrected documents.
+- The floorplan check on the used spares, the mask comparison, the new
+  case in gate simulation and the flag's cone from X, each seen to fail on
+  faulty copies. Equivalence of the changed routed netlist with the patched
+  RTL, the scan shift test through all 20 chains, the four-state reset
+  check, the latency probes, flat timing, the capture flops and the summed
+  IR drop, all on the changed top.
+
+Open for release 4.1:
+
+- The new case is not a run of the changed top's sign-off bench, which
+  allows twelve runs and the locked bench has twelve. It runs on both
+  releases' RTL in the simulator, in sign-off's gate simulation through a
+  design of its own (``make multipath-off-case-gates``), and as an extra
+  bench for coverage and mutants outside a release. The locked fitter case
+  runs on the patched RTL only, since its bench is a unit bench.
+- The first fit from an unknown threshold is simulated on the flag's cone
+  alone (``make multipath-off-cone``), not on the whole top.
+- The testbench writes only thresholds of 0 and 0x40, so a fault on another
+  threshold bit would pass it. Equivalence covers the netlist bit by bit.
+- As in release 4.0: the broadcast feedthrough's setup window (+0.066 ns
+  against +0.100 ns), the strip at 56.7%, the mutant survivors, compare
+  points on random cycles, the extra DRC rules and density not run at the
+  top, and no capture mode for scan.
+
+Release 4.1 builds from its release commit: ``git checkout b6ef6eb`` and
+``make signoff``, which builds release 4.0 and then the metal-only change.
+The whole run run11 is its record (runs/release-4.1.rst).
 
 Release 4.0
 -----------

@@ -22,10 +22,14 @@ overrides no parameter.
 Clocks and start-up
 -------------------
 
-``clk`` runs at the period given by ``+period_ns`` (7.5 ns unless given).
-``ring_clk`` runs at 40 ns, with its first rising edge at 20.6 ns. Its edges then
-lie 0.6, 1.85 or 3.1 ns after an edge of ``clk`` at 7.5 ns, so the two clocks never
-switch together.
+``clk`` runs at the period given by ``+period_ns``. Sign-off passes the
+design's period, which is 6.667 ns from release 5.0, and without the plusarg
+the bench runs at 7.5 ns. ``ring_clk`` runs at 40 ns, with its first rising
+edge at 20.6 ns. At 7.5 ns its edges then lie 0.6, 1.85 or 3.1 ns after an
+edge of ``clk``, so the two clocks never switch together. At 6.667 ns that no
+longer holds: the half period of 3.3335 ns is rounded to the bench's 1 ps
+precision, and the ``ring_clk`` edges drift against those of ``clk`` by a
+few ps a ring cycle, so from time to time they meet.
 
 Both resets start high, so that the first assertion is a real edge. ``rst_n`` is
 driven low at the first ``clk`` edge for 8 cycles, and ``ring_rst_n`` low at the
@@ -81,24 +85,23 @@ run              covers
                  of their 12 bits (see below)
 ================ ======================================================================
 
-Release 4.1 adds the case ``multipath_off`` in its patch (``eco/multipath_off``):
-four one-pass jobs on a strong echo, fitted at multipath thresholds of 0, 1/4,
-1/4 and 0. The second write of 0 lands during the third fit, so that fit keeps
-1/4. The flags expected are 0, 1, 1 and 0, where release 4.0 gives 1 in every
-fit. The locked testbench already has the twelve runs that sign-off allows a
-bench, so the case is not a thirteenth run. ``make multipath-off-case-fails``
-runs it on both releases' RTL in the simulator and passes only if release
-4.0's run stops on word 0 bit 5 alone and the patched run passes. ``make
-multipath-off-case-gates`` runs it in sign-off's gate simulation on the
-patched synthesis and the changed netlist, through a design whose bench
-holds the new case alone (``design_variant=_case``), and shows a copy that
-expects release 4.0's flag in the first result failing there. The changed
-top's sign-off configuration also gives it as a bench of its own
-(``[[extra_bench]]``), which counts for coverage and mutants outside a
-release.
+The case ``multipath_off`` came with release 4.1's patch and is in
+``tests/cases/`` from release 5.0: four one-pass jobs on a strong echo,
+fitted at multipath thresholds of 0, 1/4, 1/4 and 0. The second write of 0
+lands during the third fit, so that fit keeps 1/4. The flags expected are 0,
+1, 1 and 0, where release 4.0 gives 1 in every fit. The locked testbench
+already has the twelve runs that sign-off allows a bench, so the case is not
+a thirteenth run. The top's sign-off configuration runs it as an extra bench
+of the top (``[[extra_bench]]``). ``make case-gates`` runs it in sign-off's
+gate simulation on the synthesized and the final netlist, through a design
+whose bench holds the case alone (``design_variant=_case``), and shows a copy
+that expects the flag set in the first result failing on the final netlist.
 
 At 7.5 ns the real sample rate (8.192 MS/s, one beat in 976.6 ns) is one beat every
-130.2 cycles, so ``pace 130`` is the nearest pace.
+130.2 cycles, so ``pace 130`` is the nearest pace. The workload keeps that pace
+at 6.667 ns, where the real rate would be one beat every 146.5 cycles, so the
+workload streams about 13% faster than real time and its epoch shows the grade
+serving a 133 MHz clock.
 
 The 12 runs take about 1,080,000 ``clk`` cycles together, from 32,000 for ``single`` to
 219,000 for ``workload``. In the sign-off's bench check they took 20.5 s of
@@ -196,8 +199,9 @@ Throughput figure
 The workload run prints ``FIGURE epoch_cycles <N>``, where N is the ``clk`` cycle in
 which result word ``end_word`` (counted from 1) is taken minus the cycle in which
 beat ``start_beat`` (counted from 1) is taken. The sign-off takes it as
-``bench_epoch_cycles``, whose limit is 133,333 cycles (1 ms at 7.5 ns). Any other
-run that has a ``figure.txt`` prints the figure too.
+``bench_epoch_cycles``, whose limit is 133,333 cycles. That is 1 ms at 7.5 ns, and
+the limit stays at 6.667 ns so that the 150 MHz grade still serves a 133 MHz
+clock. Any other run that has a ``figure.txt`` prints the figure too.
 
 Checks at the ports
 -------------------
@@ -267,9 +271,10 @@ each ``ring`` frame             64 ring cycles
 each ``ring_reset`` n           n + 4 ring cycles
 =============================== ==============================================
 
-A ring cycle counts as ceil(40 ns / clk period) ``clk`` cycles. A job's passes
-take two frames each, because the slots A and B take alternate frames, and a
-stall can hold a job in idle passes for up to two frames after it ends. On expiry
+A ring cycle counts as ceil(40 ns / clk period) ``clk`` cycles, which is 6 at
+both 7.5 and 6.667 ns. A job's passes take two frames each, because the slots
+A and B take alternate frames, and a stall can hold a job in idle passes for
+up to two frames after it ends. On expiry
 the run prints the event it was in, the beats taken and the words and frames
 received.
 
