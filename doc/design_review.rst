@@ -922,9 +922,11 @@ Cases that held, with the trial's figures:
        passes its own sign-off and fails the top's and flat timing.
      - checks pass the wrong thing
      - The top's bound for ``scan_in`` into ring_clk registers adds the top's
-       mean clock arrival too, and the flow's bound on the lanes to the first
-       correlator is its 5.5 ns budget from that arrival, so both levels
-       count one period from the same launch.
+       mean clock arrival too, so both levels count one period from the
+       same launch. The flow keeps its bound on the lanes to the first
+       correlator at the period less 0.5 ns: a bound of the 5.5 ns budget
+       from the top's arrival let the lane reach 5.560 ns in run13, and
+       flat timing failed it.
      - ``refiner:exceptions``, ``make flat-timing``
      - Sign-off times the lane at each level against its bound, and flat
        timing judges the ``scan_in`` row at every position.

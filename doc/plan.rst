@@ -503,9 +503,13 @@ the mean arrival (1.37 ns in the trial) alone came to more than the period,
 so the arrival is now added. The top bounds ``scan_in`` into its own and the
 first correlator's ``ring_clk`` registers the same way, from its own mean
 arrival, so that neither level allows a lane more than the other (design
-review, finding V1), and the flow bounds the lanes to the first correlator
-by their 5.5 ns budget from that arrival. The flow's scan exceptions follow
-the same rule.
+review, finding V1). The flow bounds the lanes to the first correlator at
+the period less 0.5 ns, ignoring clock latency, as release 4.1 did: flat
+timing judges them against their 5.5 ns budget from the correlator's own
+mean arrival, and that bound kept them at 4.72 ns in the trial run12. A
+bound of the budget from the top's mean arrival, tried in run13, let repair
+leave the lane into ``u_correlator_0`` at 5.560 ns, and flat timing failed
+it. The flow's scan exceptions follow the same rule.
 
 Resets and static inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
