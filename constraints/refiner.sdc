@@ -173,6 +173,15 @@ if {$mode eq "flow"} {
     # 0.65 ns, and the launch registers stand up to 1.1 mm west of it, so the
     # flow holds the hop to 0.70 ns.
     set_max_delay -ignore_clock_latency 0.70 -to [get_pins u_correlator_0/broadcast_in*]
+
+    # Flat timing reads these constraints with the correlators' registers in
+    # the layout, so the mean clock arrival that the port delays count from
+    # lies later there than at the top alone: 1.099 ns against 0.830 ns at
+    # the fast corner in run14, whose outputs kept +0.201 ns of hold in
+    # sign-off and -0.046 ns in flat timing. The flow holds the registered
+    # outputs 0.25 ns beyond their minimum, so that they meet hold from
+    # either arrival.
+    set_output_delay {*}$on_clk -min -0.25 [get_ports {sample_ready command_ready result_valid result_data* scan_out*}]
 }
 
 # CLOCK CROSSINGS
