@@ -83,7 +83,7 @@ clock and reset hops up to this instance            0      1      2      3
 Layers and repeaters
 --------------------
 
-We read the wiring back from the routed databases of both levels, the
+The wiring is read back from the routed databases of both levels, the
 correlator's and the top's final databases of the ECO variant. The figures
 below come from the databases of the whole sign-off run run7 at commit 1d1c95c
 (runs/release-3.0.rst), with the 740.16 um instance, built at 7.5 ns. ``make bus-layers`` runs ``flow/scripts/bus_layers.tcl``
@@ -311,7 +311,7 @@ release of both synchronized resets against the top's own. The run fails if
 a latency varies, differs between positions or exceeds 7, or if a
 correlator sees fewer than 512 beats of each kind or 24 points.
 
-We ran it in the four-state simulator (seed 1) on the RTL and on the
+It runs in the four-state simulator (seed 1) on the RTL and on the
 netlists that the sign-off command wrote from the layouts:
 
 - ``make latency`` on the RTL.

@@ -1,6 +1,94 @@
 Release notes
 =============
 
+Release 5.0
+-----------
+
+Release 5.0 is the 150 MHz speed grade of the same block: ``clk`` at
+6.667 ns at the slow corner, with every figure that the SoC sees unchanged
+(``ring_clk`` and scan shift at 40 ns, the port delays in ns, both outlines,
+the pins and their order, the 14 SRAMs, TAPS = 24, the latencies, and the
+epoch within 133,333 cycles so that the grade still serves a 133 MHz clock).
+Release 4.1's change, a multipath threshold of 0 turning the flag off, is
+folded into the RTL, the model and the cases. The period and the
+correlator's port budgets come from one source, ``constraints/budgets.tcl``.
+No RTL changed for the grade: every path class met at placement and after
+routing (doc/plan.rst, "Release 5.0: path classes read at 6.667 ns").
+
+============================================ =============================================== ===================================================== ========================
+target                                       limit                                           measured                                              run
+============================================ =============================================== ===================================================== ========================
+setup, ``clk`` at 6.667 ns, slow with OCV    225 ps uncertainty, 5% derates                  correlator +0.052 ns, top +0.404 ns                   run15
+hold, fast corner                            50 ps uncertainty                               correlator +0.011 ns, top +0.079 ns                   run15
+flat timing, extracted, both levels          setup and hold met                              func +0.095 ns at slow, +0.074 ns at fast             run15
+partition budgets at 4 positions             Yakima-CORR plan, re-derived at 6.667 ns        21 of 21 rows met in func and shift, slow and fast    run15
+return feedthrough, slowest arc              0.70 ns bound                                   0.426 ns                                              run15 hand-off views
+broadcast feedthrough window                 +0.100 / +0.016 ns (release 3.0)                +0.075 / +0.018 ns                                    run15
+latencies, broadcast and surface             at most 7 cycles, equal at 4 positions          3 and 3 cycles at every position                      run15, ``make latency``
+epoch, 16 channels x 8 passes                133,333 cycles                                  132,823 cycles                                        run15, bench ``workload``
+power on the workload at 6.667 ns, typical   20.5 mW correlator, 110.0 mW top                correlator 17.16 mW, top 85.97 mW                     run15
+static IR drop per rail                      3% (1% top, 2% instance)                        correlator 0.093%, top 0.065%, sum 0.158%             run15
+die area                                     855,000 and 5,450,000 um2                       850,533 and 5,421,483 um2, both outlines unchanged    run15
+utilization of the instance                  55.5 to 57.0% for the grade, spares counted     56.6% routed                                          run15
+top's strip                                  1,560.48 um, set for the grade                  rule's figure 1,555.73 um, 61.2% of the strip used    run15
+cells after synthesis                        16,000 correlator, 26,000 top's own             17,620 and 26,901                                     run15
+new case ``multipath_off``                   passes in gate simulation                       2 of 2, and a corrupted copy fails both               run15, ``make case-gates``
+sign-off, correlator                         SIGNOFF PASS                                    29 checks, release run 30                             run15 and its release run
+sign-off, top                                SIGNOFF PASS                                    30 checks, release run 31                             run15 and its release run
+mutants                                      85% and 70%                                     correlator 26/30 and 20/20, top 27/30 and 19/20       release runs
+hand-off views read back at 6.667 ns         every check passes                              68 passed, 0 failed                                   run15
+DRC, LVS                                     clean                                           clean at both levels                                  run15
+============================================ =============================================== ===================================================== ========================
+
+The figures come from commit 53ce710, through the whole run run15 (``make
+signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build
+folder), the release runs on its databases, each with its own ``--out``,
+and ``make handoff check-handoff`` (runs/release-5.0.rst). Later commits
+change records and documents only. ``signoff/pending`` is empty.
+
+Closed for release 5.0:
+
+- The grade from one source: ``constraints/budgets.tcl`` gives the period and
+  the correlator's budgets to both SDCs, the design files (the bench's period
+  and the power run), the hand-off check, the crossings' bounds and the scan
+  exceptions. The hand-off check was seen to fail on release 4.1's 7.5 ns
+  views (runs/handoff-6.rst).
+- Both levels signed off at 6.667 ns with the RTL unchanged, with release
+  4.1's change folded in and its case in gate simulation within the whole
+  run; release 4.1's metal-only stage left ``make signoff`` and CI, and its
+  scripts stay in ``eco/metal_only``.
+- The return budget re-derived from the measured hops: ``return_out`` 4.3 ns
+  out, 0.70 ns for the feedthrough, with flat timing at all four positions.
+- The plan's review findings S1 to S5 (G1 to G5) and the review's findings V1
+  to V4, each with the test or run that covers it (doc/design_review.rst,
+  "Release 5.0 review").
+- The correlator's utilization window restated as 55.5% to 57.0% for the
+  grade, with its cause as cell area by class (clock tree +1,669 um2, logic
+  sizing +1,425 um2, inverters -898 um2, no flop added).
+
+Open for release 5.0:
+
+- Flat timing judges the top's ports from the mean clock arrival of every
+  register of the flat layout, 0.27 ns later at the fast corner than the
+  top's own mean that sign-off uses. The flow holds the outputs 0.25 ns
+  beyond their minimum for it; inputs are read later in flat timing than in
+  sign-off.
+- The testbench fails ``single`` and ``backpressure`` in the four-state
+  simulator, with result bits 7 to 4 unknown from shape table entries that
+  the cases never write, as on release 4.1's RTL; sign-off's two-state runs
+  pass.
+- At 6.667 ns the locked testbench's ``clk`` and ``ring_clk`` edges drift and
+  from time to time meet (doc/testbench.rst).
+- The broadcast feedthrough of ``u_correlator_0`` takes 1.228 ns of its
+  1.25 ns flat bound at the slow corner, and the correlator's Liberty view
+  has a minimum period of 6.65 ns at the slow corner, 17 ps inside the
+  period.
+- The strip script no longer stops a netlist that the rule would give a wider
+  strip (finding V3); the rule's figure is reported instead.
+- As in release 4.0: the mutant survivors, compare points on random cycles,
+  the kit's extra DRC rules and density not run at the top, and no capture
+  mode for scan.
+
 Release 4.1
 -----------
 

@@ -2,7 +2,7 @@ Hand-off check at 6.667 ns on release 4.1's views
 =================================================
 
 Once the clock period and the correlator's port budgets came from
-``constraints/budgets.tcl``, we ran ``scripts/check_handoff.py`` on the
+``constraints/budgets.tcl``, ``scripts/check_handoff.py`` ran on the
 views that the whole run run11 wrote for release 4.1 at 7.5 ns, with the
 outline, pin-row and spare references as ``make check-handoff`` gives them.
 The check must reject views that were closed at the old period, and it did:

@@ -43,6 +43,13 @@ run9-corr       correlator   20,693  331,288 54.8%  +0.066    0.00      +0.017  
 run9-top        refiner      36,789  647,463 55.0%  +0.545    0.00      +0.071    0         0       release 4.0: signed off
 run10-top       refiner      36,789  647,463 --     +0.545    0.00      +0.071    0         0       release 4.1: metal-only change
 run11-top       refiner      36,789  647,463 --     +0.545    0.00      +0.071    0         0       release 4.1: signed off
+run12-corr      correlator   --      331,837 --     +0.029    0.00      +0.007    --        --      release 5.0 trial, 6.667 ns
+run12-top       refiner      --      --      --     +0.378    0.00      +0.041    --        --      release 5.0 trial, 6.667 ns
+run13-corr      correlator   20,524  333,209 54.9%  +0.052    0.00      +0.011    0         0       release 5.0: signed off, as run15
+run13-top       refiner      --      648,579 --     --        --        --        --        0       signed off, flat lane 5.560 ns
+run14-top       refiner      --      648,907 --     +0.225    0.00      +0.082    --        0       signed off, flat hold -0.046 ns
+run15-corr      correlator   20,524  333,209 54.9%  +0.052    0.00      +0.011    0         0       release 5.0: signed off
+run15-top       refiner      36,907  650,354 55.0%  +0.404    0.00      +0.079    433       0       release 5.0: signed off
 =============== ============ ======= ======= ====== ========= ========= ========= ========= ======= ======================================
 
 Utilization is (cells + macros) / core as the floorplan check computes it,
@@ -94,6 +101,17 @@ levels (runs/release-4.0.rst). Run8 passed both sign-offs but its broadcast
 feedthroughs took 1.310 and 1.368 ns in place, and run9 is the release. The
 trials between them, in scratch clones, are listed in that record with their
 utilization and broadcast figures.
+
+Run12 is the trial of release 5.0 at 6.667 ns, in the working tree, and
+run13 to run15 its whole runs in fresh clones at commits f564e26, 7772a6f
+and 53ce710 (runs/release-5.0.rst); run15 is the release. The correlator
+came out the same in run13, run14 and run15, so run14 has a top row only.
+Run13's top figures other than its cell area were not kept, and the trial's
+correlator row is its first routed layout after the repeater fix. From
+run15 the overflow column gives the global router's gcell edges short of
+tracks. Rebuilt at commit b6ef6eb, run11's layouts give 0 (correlator) and
+3,265 (top) on that measure, where the rows above read 0 by the measure of
+their own records.
 
 Run10 and run11 are the whole runs of release 4.1, at commits 0be183b and
 b6ef6eb (runs/release-4.1.rst), and run11 is the release. Each built release

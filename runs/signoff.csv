@@ -1,32 +1,32 @@
 name,figure,value
-correlator,bench_epoch_cycles,132826
-correlator,cell_area_um2,331288
+correlator,bench_epoch_cycles,132823
+correlator,cell_area_um2,333209
 correlator,core_area_um2,838362
 correlator,die_area_um2,850533
-correlator,excepted_endpoints,950
+correlator,excepted_endpoints,943
 correlator,exceptions,20
-correlator,hold_slack_ns,0.017405
-correlator,max_delays_ns,99.982
-correlator,period_ns,7.5
-correlator,power_mw,14.6874
-correlator,setup_slack_ns,0.066278
-correlator,synth_cells,17757
-correlator,timed_endpoints,10864
-correlator,wire_length_um,1.06772e+06
-refiner,bench_epoch_cycles,132826
-refiner,cell_area_um2,647463
+correlator,hold_slack_ns,0.011142
+correlator,max_delays_ns,104.984
+correlator,period_ns,6.667
+correlator,power_mw,17.157
+correlator,setup_slack_ns,0.051919
+correlator,synth_cells,17620
+correlator,timed_endpoints,10860
+correlator,wire_length_um,1.13653e+06
+refiner,bench_epoch_cycles,132823
+refiner,cell_area_um2,650354
 refiner,core_area_um2,5.3751e+06
 refiner,die_area_um2,5.42148e+06
-refiner,excepted_endpoints,2189
-refiner,exceptions,19
-refiner,hold_slack_ns,0.07136
-refiner,max_delays_ns,47.5
-refiner,period_ns,7.5
-refiner,power_mw,74.265
-refiner,setup_slack_ns,0.544672
-refiner,synth_cells,27108
-refiner,timed_endpoints,26282
-refiner,wire_length_um,2.66469e+06
+refiner,excepted_endpoints,2187
+refiner,exceptions,20
+refiner,hold_slack_ns,0.078674
+refiner,max_delays_ns,55.1335
+refiner,period_ns,6.667
+refiner,power_mw,85.9682
+refiner,setup_slack_ns,0.404018
+refiner,synth_cells,26901
+refiner,timed_endpoints,26280
+refiner,wire_length_um,2.59505e+06
 refiner_exponent,bench_epoch_cycles,132826
 refiner_exponent,cell_area_um2,638455
 refiner_exponent,core_area_um2,5.55661e+06
