@@ -969,3 +969,16 @@ write and multiplies them by zero, which four-state arithmetic makes unknown
 (release 4.1 cleared both tables before its four-state run of the new case
 for that reason). Sign-off's testbench and gate simulation run in two states
 and pass. It is listed as open in the README.
+
+The whole runs found two more faults of the flow's constraints, each closed
+by a run (runs/release-5.0.rst, "Fixes after the trial"). Run13 failed flat
+timing on the lane from ``scan_in`` into ``u_correlator_0`` (5.560 ns
+against 5.5 ns), after V1's fix had also changed the top's flow bound on the
+lanes; commit 7772a6f restored that bound, and ``make flat-timing`` passed
+in run15. Run14 failed flat hold on the top's registered outputs
+(-0.046 ns), because flat timing counts the top's port delays from the mean
+clock arrival of every register of the flat layout, 0.27 ns later at the
+fast corner than the top's own mean that sign-off uses; commit 53ce710 holds
+the outputs 0.25 ns beyond their minimum in the flow, and run15 met flat
+hold by +0.074 ns. The difference of references stays open: inputs are read
+0.27 ns later in flat timing than in sign-off.

@@ -44,7 +44,9 @@ The figures come from commit 53ce710, through the whole run run15 (``make
 signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build
 folder), the release runs on its databases, each with its own ``--out``,
 and ``make handoff check-handoff`` (runs/release-5.0.rst). Later commits
-change records and documents only. ``signoff/pending`` is empty.
+change records and documents only. CI (``.ci/run`` with an empty HOME in a
+fresh clone) passed 16 of 16 steps at commit d95dc62 in 444 s.
+``signoff/pending`` is empty.
 
 Closed for release 5.0:
 

@@ -159,6 +159,10 @@ and +0.160 ns of hold at the fast corner, the outputs +0.610 ns against
 3.75 ns, and the slowest return arc is 0.426 ns against its 0.70 ns bound
 (``return_in[108]`` to ``return_out[164]``).
 
+CI, ``.ci/run`` with an empty HOME in a fresh clone at commit d95dc62 (the
+record's first commit after run15, documents only), passed 16 of 16 steps
+in 444 s.
+
 Before and after
 ----------------
 
