@@ -87,9 +87,11 @@ Open for release 5.0:
   period.
 - The strip script no longer stops a netlist that the rule would give a wider
   strip (finding V3); the rule's figure is reported instead.
-- As in release 4.0: the mutant survivors, compare points on random cycles,
-  the kit's extra DRC rules and density not run at the top, and no capture
-  mode for scan.
+- As in release 4.0: the broadcast feedthrough's setup window (+0.075 ns
+  against release 3.0's +0.100 ns; release 4.0's four tries are in
+  runs/release-4.0.rst), the mutant survivors, compare points on random
+  cycles, the kit's extra DRC rules and density not run at the top, and no
+  capture mode for scan.
 
 Release 4.1
 -----------

@@ -317,7 +317,9 @@ What failed or went unchecked
   against each other and from time to time meet (doc/testbench.rst,
   "Clocks and start-up"); the bench is locked and was not changed.
 - Finding V3 has no fix in the strip script, on purpose (G2).
-- As in release 4.0: the mutant survivors stand, none proved; some
+- As in release 4.0: the broadcast feedthrough's setup window, +0.075 ns
+  in run15, stays under release 3.0's +0.100 ns; the mutant survivors
+  stand, none proved; some
   equivalence compare points rest on random cycles; the kit's extra DRC
   rules and density are not run at the top; no capture mode is constrained
   for scan.
