@@ -31,7 +31,7 @@ static IR drop per rail                      3% (1% top, 2% instance)           
 die area                                     855,000 and 5,450,000 um2                       850,533 and 5,421,483 um2, both outlines unchanged    run15
 utilization of the instance                  55.5 to 57.0% for the grade, spares counted     56.6% routed                                          run15
 top's strip                                  1,560.48 um, set for the grade                  rule's figure 1,555.73 um, 61.2% of the strip used    run15
-cells after synthesis                        16,000 correlator, 26,000 top's own             17,620 and 26,901                                     run15
+cells after synthesis                        size settings 32,000 and 26,000, bar 1.5 times  17,620 correlator, 26,901 top's own                   run15
 new case ``multipath_off``                   passes in gate simulation                       2 of 2, and a corrupted copy fails both               run15, ``make case-gates``
 sign-off, correlator                         SIGNOFF PASS                                    29 checks, release run 30                             run15 and its release run
 sign-off, top                                SIGNOFF PASS                                    30 checks, release run 31                             run15 and its release run
