@@ -1,14 +1,17 @@
 # MODE
-# Sign-off names the mode. The flow and synthesis read this file with no mode
-# and get "flow": functional clocks with scan_en left free, so that placement
-# and repair also see the shift paths into the scan flops.
+# Sign-off names the mode: func, shift, or capture (stuck-at capture, with
+# test_mode 1, scan_en 0 and both clocks from the tester at 40 ns). The flow
+# and synthesis read this file with no mode and get "flow": functional clocks
+# with scan_en left free, so that placement and repair also see the shift
+# paths into the scan flops. Capture times the functional paths on the same
+# trees as func, so the flow's hold repair already covers it.
 set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift capture flow}} {
     error "correlator.sdc: unknown mode $mode"
 }
 
@@ -34,7 +37,7 @@ source $budget_file
 source [file join [file dirname $budget_file] mean_arrivals.tcl]
 
 # CLOCKS
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
     set clk_period $shift_period
 } else {
     set clk_period $func_clk_period
@@ -60,6 +63,9 @@ set_timing_derate -late -net_delay 1.05
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "capture"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
@@ -85,12 +91,12 @@ source /opt/signoff/sdc.tcl
 set on_clk [at_mean_arrival clk]
 set on_ring_clk [at_mean_arrival ring_clk]
 
-# Every interface port gets 16 ns in shift. A lane leaves the previous
-# segment through its end latch, which opens on the falling edge, so scan_in
-# counts from half a period: 22 ns in shift. In func the first instance's
-# lanes come 1.5 mm from the top's own scan_in ports, which have 3.4 ns, and
-# take 5.5 ns.
-if {$mode eq "shift"} {
+# Every interface port gets 16 ns in shift and capture. A lane leaves the
+# previous segment through its end latch, which opens on the falling edge, so
+# scan_in counts from half a period: 22 ns at 40 ns. In func the first
+# instance's lanes come 1.5 mm from the top's own scan_in ports, which have
+# 3.4 ns, and take 5.5 ns.
+if {$mode in {shift capture}} {
     set broadcast_arrival 16.0
     set return_required 16.0
     set scan_input 22.0
@@ -167,9 +173,16 @@ if {$mode eq "func"} {
 # domain. Like every crossing it gets one clk period as a bound. The input
 # delay counts from the registers' mean clock arrival, so the bound adds that
 # arrival, as the feedthrough bounds do. At 7.5 ns the bound left it out and
-# still met, and at 6.667 ns the input delay alone passed it.
-if {$mode eq "func"} {
-    set_max_delay -ignore_clock_latency [expr {$func_clk_period + [tcl::mathfunc::max 0.0 {*}[mean_arrivals clk]]}] \
+# still met, and at 6.667 ns the input delay alone passed it. A capture
+# pattern pulses one clock alone, so capture takes the tester cycle, here and
+# for the crossings below.
+if {$mode eq "capture"} {
+    set crossing_bound $shift_period
+} else {
+    set crossing_bound $func_clk_period
+}
+if {$mode in {func capture}} {
+    set_max_delay -ignore_clock_latency [expr {$crossing_bound + [tcl::mathfunc::max 0.0 {*}[mean_arrivals clk]]}] \
         -from [get_ports scan_in*] -to [get_clocks ring_clk]
 }
 
@@ -180,7 +193,9 @@ set_max_delay -ignore_clock_latency $lane_feedthrough \
 # RESETS AND STATIC INPUTS
 # Both resets are asserted asynchronously and reach only their reset
 # synchronizers, and the next instance through the feedthrough. They get
-# one period of clk as a bound and no hold check.
+# one period of clk as a bound and no hold check. In shift and capture
+# test_mode passes the raw resets to the registers, and the tester changes
+# them only with both clocks stopped, so the same bound holds there.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -207,7 +222,7 @@ if {$mode eq "flow"} {
 # asynchronous clocks. In shift both clocks come from the tester in phase,
 # so the chains' lockup latches between them are timed as usual.
 if {$mode ne "shift"} {
-    set_max_delay -ignore_clock_latency $func_clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 }
 

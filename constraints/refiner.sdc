@@ -1,14 +1,17 @@
 # MODE
-# Sign-off names the mode. The flow and synthesis read this file with no mode
-# and get "flow": functional clocks with scan_en left free, so that placement
-# and repair also see the shift paths into the scan flops.
+# Sign-off names the mode: func, shift, or capture (stuck-at capture, with
+# test_mode 1, scan_en 0 and both clocks from the tester at 40 ns). The flow
+# and synthesis read this file with no mode and get "flow": functional clocks
+# with scan_en left free, so that placement and repair also see the shift
+# paths into the scan flops. Capture times the functional paths on the same
+# trees as func, so the flow's hold repair already covers it.
 set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift flow}} {
+if {$mode ni {func shift capture flow}} {
     error "refiner.sdc: unknown mode $mode"
 }
 
@@ -36,7 +39,7 @@ source [file join [file dirname $budget_file] mean_arrivals.tcl]
 # CLOCKS
 # The correlators forward both clocks through their own feedthroughs, which
 # their timing views carry, so no clock is created inside them here.
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
     set clk_period $shift_period
 } else {
     set clk_period $func_clk_period
@@ -62,6 +65,11 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_pins u_correlator_*/test_mode]
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_pins u_correlator_*/scan_en]
+} elseif {$mode eq "capture"} {
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_pins u_correlator_*/test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_pins u_correlator_*/scan_en]
 } elseif {$mode eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_pins u_correlator_*/test_mode]
@@ -77,11 +85,21 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set on_clk [at_mean_arrival clk]
-set on_ring_clk [at_mean_arrival ring_clk]
 
-# Every interface port gets 16 ns in shift.
-if {$mode eq "shift"} {
+# Flat timing reads this file with the correlators' registers in the
+# netlist, and at_mean_arrival would count them into the mean. It names the
+# top's own register nearest the top's own mean in ::top_port_reference, so
+# that the ports are judged from the arrival that sign-off uses here.
+if {[info exists ::top_port_reference]} {
+    set on_clk [list -clock clk -reference_pin [get_pins [dict get $::top_port_reference clk pin]]]
+    set on_ring_clk [list -clock ring_clk -reference_pin [get_pins [dict get $::top_port_reference ring_clk pin]]]
+} else {
+    set on_clk [at_mean_arrival clk]
+    set on_ring_clk [at_mean_arrival ring_clk]
+}
+
+# Every interface port gets 16 ns in shift and capture.
+if {$mode in {shift capture}} {
     set sample_input 16.0
     set command_input 16.0
     set result_input 16.0
@@ -142,7 +160,9 @@ if {$mode eq "func" && [llength $capture_inputs] > 0} {
 # RESETS AND STATIC INPUTS
 # Both resets are asserted asynchronously and reach only the reset
 # synchronizers of each level, through the correlators' feedthroughs. They
-# get one period of clk as a bound and no hold check.
+# get one period of clk as a bound and no hold check. In shift and capture
+# test_mode passes the raw resets to the registers, and the tester changes
+# them only with both clocks stopped, so the same bound holds there.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
@@ -191,9 +211,18 @@ if {$mode eq "flow"} {
 # crossing within one clk period, and there is no hold relation between
 # asynchronous clocks. In shift both clocks come from the tester in phase,
 # so the chains' lockup latches between them are timed as usual.
+# A capture pattern pulses one clock alone, so a crossing has a whole tester
+# cycle to settle before the other clock's next pulse, and no capture edge of
+# one clock meets a pulse of the other. Capture keeps the crossings' bound at
+# that cycle and their hold left out.
+if {$mode eq "capture"} {
+    set crossing_bound $shift_period
+} else {
+    set crossing_bound $func_clk_period
+}
 if {$mode ne "shift"} {
-    set_max_delay -ignore_clock_latency $func_clk_period -from [get_clocks ring_clk] -to [get_clocks clk]
-    set_max_delay -ignore_clock_latency $func_clk_period -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks clk]
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks ring_clk]
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 }
@@ -202,8 +231,8 @@ if {$mode ne "shift"} {
 # so scan_in also crosses into the ring domain. Its bound adds the mean clock
 # arrival that the input delay counts from, as the correlator's does, so that
 # neither level allows the lane more than the other.
-if {$mode eq "func"} {
-    set_max_delay -ignore_clock_latency [expr {$func_clk_period + [tcl::mathfunc::max 0.0 {*}[mean_arrivals clk]]}] \
+if {$mode in {func capture}} {
+    set_max_delay -ignore_clock_latency [expr {$crossing_bound + [tcl::mathfunc::max 0.0 {*}[mean_arrivals clk]]}] \
         -from [get_ports scan_in*] -to [get_clocks ring_clk]
 }
 

@@ -24,8 +24,8 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
 
 [[timing.clock]]
-name = ["*"]
-modes = ["shift"]
+name = ["*"]                       # scan shift, and from release 5.1 stuck-at capture, both clocks from the tester
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
 

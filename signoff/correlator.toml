@@ -15,6 +15,11 @@ sdc = ["constraints/correlator.sdc"]
 name = "shift"
 sdc = ["constraints/correlator.sdc"]
 
+# Stuck-at capture: test_mode 1, scan_en 0, both clocks from the tester
+[[mode]]
+name = "capture"
+sdc = ["constraints/correlator.sdc"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -49,10 +54,10 @@ modes = ["func"]
 input_ns = [0.0, 3.4]
 output_ns = [0.0, 3.75]
 
-# PORT BUDGETS IN SCAN SHIFT
+# PORT BUDGETS IN SCAN SHIFT AND CAPTURE
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
@@ -72,8 +77,8 @@ reason = "asserted asynchronously, released through each domain's reset_sync"
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets"
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets, changing them only with both clocks stopped"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -24,8 +24,8 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
 
 [[timing.clock]]
-name = ["*"]
-modes = ["shift"]
+name = ["*"]                       # scan shift, and from release 5.1 stuck-at capture, both clocks from the tester
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
 
@@ -61,10 +61,10 @@ modes = ["func"]
 input_ns = [0.0, 3.4]
 output_ns = [0.0, 3.75]
 
-# PORTS IN SCAN SHIFT
+# PORTS IN SCAN SHIFT AND CAPTURE
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 

@@ -28,6 +28,11 @@ sdc = ["constraints/refiner.sdc"]
 name = "shift"
 sdc = ["constraints/refiner.sdc"]
 
+# Stuck-at capture: test_mode 1, scan_en 0, both clocks from the tester
+[[mode]]
+name = "capture"
+sdc = ["constraints/refiner.sdc"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -64,8 +69,8 @@ reason = "asserted asynchronously, released through each domain's reset_sync"
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets"
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives both resets, changing them only with both clocks stopped"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -101,8 +106,8 @@ reason = "the shape entry, table select and low half are held in the ring domain
 scheme = "other"
 from = ["scan_in", "u_correlator_*.scan_next"]
 to = ["u_correlator_*.scan_in"]
-modes = ["func"]
-reason = "scan lanes that begin on a ring_clk flop; in func mode scan_en is 0, so those flops take their D and never their scan input"
+modes = ["func", "capture"]
+reason = "scan lanes that begin on a ring_clk flop; in func and capture scan_en is 0, so those flops take their D and never their scan input"
 
 # SCAN
 [[inserted]]
