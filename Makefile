@@ -177,19 +177,30 @@ latency:
 # FLAT_TOP and FLAT_DIR name another top's sign-off run and its own folder.
 FLAT_TOP ?= $(BUILD)/signoff/refiner
 FLAT_BLOCK ?= $(BUILD)/signoff/correlator
+# The top's ports count from the top's own registers' mean clock arrival,
+# as in its sign-off; FLAT_PORT_REFERENCE=all counts them from every
+# register of the flat netlist, as releases up to 5.0 did.
 FLAT_DIR ?= $(BUILD)/flat
-FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_DIR)/$(mode)_$(corner).rpt))
+FLAT_PORT_REFERENCE ?= top
+FLAT_MODES = func shift capture
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,$(FLAT_DIR)/$(mode)_$(corner).rpt))
 
 flat-timing: $(FLAT_RUNS)
 	python3 scripts/flat_summary.py $(FLAT_RUNS)
 
+flat_session = FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_BLOCK_NETLIST=$(FLAT_BLOCK)/layout/final.v \
+	FLAT_TOP_SPEF=$(firstword $(wildcard $(FLAT_TOP)/parasitics/$(word 2,$(subst _, ,$(1)))*.spef) missing-top-spef) \
+	FLAT_BLOCK_SPEF=$(firstword $(wildcard $(FLAT_BLOCK)/parasitics/$(word 2,$(subst _, ,$(1)))*.spef) missing-block-spef) \
+	FLAT_PORT_REFERENCE=$(FLAT_PORT_REFERENCE) FLAT_REFERENCE_FILE=$(FLAT_DIR)/$(1).ref FLAT_REPORT=$(FLAT_DIR)/$(1).rpt \
+	$(OPENROAD_EXE) -no_init -exit scripts/flat_timing.tcl
+
 $(FLAT_DIR)/%.rpt: FORCE
 	@mkdir -p $(FLAT_DIR)
-	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_BLOCK_NETLIST=$(FLAT_BLOCK)/layout/final.v \
-	FLAT_TOP_SPEF=$(firstword $(wildcard $(FLAT_TOP)/parasitics/$(word 2,$(subst _, ,$*))*.spef) missing-top-spef) \
-	FLAT_BLOCK_SPEF=$(firstword $(wildcard $(FLAT_BLOCK)/parasitics/$(word 2,$(subst _, ,$*))*.spef) missing-block-spef) \
-	FLAT_REPORT=$@ $(OPENROAD_EXE) -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || \
+	@rm -f $(FLAT_DIR)/$*.ref
+	$(if $(filter top,$(FLAT_PORT_REFERENCE)),FLAT_STEP=reference $(call flat_session,$*) > $(FLAT_DIR)/$*_reference.log 2>&1 || \
+	  { tail -5 $(FLAT_DIR)/$*_reference.log; exit 1; })
+	$(call flat_session,$*) > $(FLAT_DIR)/$*.log 2>&1 || \
 	  { tail -5 $(FLAT_DIR)/$*.log; exit 1; }
 
 # The ten worst paths of each level, mode and corner with their classes, from

@@ -60,9 +60,11 @@ def read_budgets(path, lines, mode, corner):
     return rows
 
 
-expected = {(mode, corner) for mode in ('func', 'shift') for corner in ('slow', 'fast')}
+expected = {(mode, corner) for mode in ('func', 'shift', 'capture') for corner in ('slow', 'fast')}
 found = {}
 budgets = {}
+references = {}
+port_slacks = {}
 for path in sys.argv[1:]:
     lines = pathlib.Path(path).read_text().splitlines()
     match = re.fullmatch(r'mode (\S+) corner (\S+) setup_wns (\S+) setup_tns (\S+) hold_wns (\S+) hold_tns (\S+)',
@@ -71,11 +73,32 @@ for path in sys.argv[1:]:
         sys.exit('flat timing: unreadable report %s' % path)
     mode, corner, *figures = match.groups()
     found[(mode, corner)] = [float(value) for value in figures]
+    reference = re.fullmatch(r'port_reference (top|all) clk top (\S+) all (\S+) ring_clk top (\S+) all (\S+)',
+                             lines[1] if len(lines) > 1 else '')
+    if not reference:
+        sys.exit('flat timing: %s has no port reference line' % path)
+    references[(mode, corner)] = reference.groups()
+    ports = re.fullmatch(r'port_slack inputs setup (\S+) hold (\S+) outputs setup (\S+) hold (\S+)',
+                         lines[2] if len(lines) > 2 else '')
+    if not ports:
+        sys.exit('flat timing: %s has no port slack line' % path)
+    port_slacks[(mode, corner)] = ports.groups()
     budgets[(mode, corner)] = read_budgets(path, lines, mode, corner)
 
 missing = expected - set(found)
 if missing:
     sys.exit('flat timing: no report for %s' % ', '.join('%s/%s' % key for key in sorted(missing)))
+
+# The top's ports count from one of two mean arrivals: the top's own
+# registers (top) or every register of the flat netlist (all).
+print('port reference, mean clock arrival in ns: top own / all registers')
+for (mode, corner), (kind, clk_top, clk_all, ring_top, ring_all) in sorted(references.items()):
+    print('%s %s: %s; clk %s / %s, ring_clk %s / %s' % (mode, corner, kind, clk_top, clk_all, ring_top, ring_all))
+print()
+print("worst slack of the top's ports in ns: inputs setup, hold; outputs setup, hold")
+for (mode, corner), slacks in sorted(port_slacks.items()):
+    print('%s %s: %s' % (mode, corner, ' '.join(slacks)))
+print()
 
 failed = 0
 for (mode, corner), (setup, setup_tns, hold, hold_tns) in sorted(found.items()):

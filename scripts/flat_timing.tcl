@@ -10,6 +10,46 @@ foreach name {FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_BLOCK_NETLIST FLAT_TOP
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set report $::env(FLAT_REPORT)
+
+# PORT REFERENCE
+# The top's port delays count from the mean clock arrival at the top's own
+# registers, as in its sign-off, where the correlators are macros. A first
+# session (FLAT_STEP=reference) finds that mean and the register nearest it
+# and writes them to FLAT_REFERENCE_FILE; the timing session reads them
+# before the SDC. FLAT_PORT_REFERENCE=all keeps the SDC's own mean over every
+# register of the flat netlist, the correlators' included, for comparison.
+set step timing
+if {[info exists ::env(FLAT_STEP)]} {
+  set step $::env(FLAT_STEP)
+}
+set reference_kind top
+if {[info exists ::env(FLAT_PORT_REFERENCE)]} {
+  set reference_kind $::env(FLAT_PORT_REFERENCE)
+}
+if {$step ni {reference timing} || $reference_kind ni {top all}} {
+  error "flat timing: unknown step $step or reference $reference_kind"
+}
+if {$reference_kind eq "top" && ![info exists ::env(FLAT_REFERENCE_FILE)]} {
+  error "flat timing: FLAT_REFERENCE_FILE is not set"
+}
+if {$step eq "timing" && $reference_kind eq "top"} {
+  set reference_file [open $::env(FLAT_REFERENCE_FILE)]
+  foreach line [split [read $reference_file] \n] {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 3 || ![string is double -strict [lindex $line 2]]} {
+      error "flat timing: unreadable reference line '$line'"
+    }
+    lassign $line clock pin mean
+    dict set ::top_port_reference $clock pin $pin
+    dict set ::top_port_reference $clock mean $mean
+  }
+  close $reference_file
+  foreach clock {clk ring_clk} {
+    if {![dict exists $::top_port_reference $clock]} {
+      error "flat timing: no reference for $clock in $::env(FLAT_REFERENCE_FILE)"
+    }
+  }
+}
 foreach path [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_BLOCK_NETLIST) $::env(FLAT_TOP_SPEF) $::env(FLAT_BLOCK_SPEF)] {
   if {![file exists $path]} {
     error "flat timing: missing $path"
@@ -54,6 +94,60 @@ foreach position {0 1 2 3} {
   read_spef -path u_correlator_$position $::env(FLAT_BLOCK_SPEF)
 }
 
+# CLOCK ARRIVALS
+# The timer gives INF for what no path reaches, which Tcl takes for a number.
+proc finite {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
+}
+
+# Clock pins of the rising-edge registers with their arrival, midway between
+# early and late. Macros and clock gates are no sinks of the tree and are
+# left out. The pattern picks the registers by name.
+proc clock_sinks {clock pattern {exclude ""}} {
+  set sinks {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match $pattern $name]} continue
+    if {$exclude ne "" && [string match $exclude $name]} continue
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![finite $early] || ![finite $late]} continue
+    lappend sinks [list $name [expr {($early + $late) / 2.0}]]
+  }
+  return $sinks
+}
+
+proc sinks_mean {sinks what} {
+  if {![llength $sinks]} {
+    error "flat timing: no register with a clock arrival in $what"
+  }
+  expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}
+}
+
+# The top's own registers, and the one nearest their mean
+proc top_reference {clock} {
+  set sinks [clock_sinks $clock * u_correlator_*]
+  set mean [sinks_mean $sinks "the top's own $clock registers"]
+  set nearest [lindex [lsort -real -index 1 [lmap sink $sinks {
+    list [lindex $sink 0] [expr {abs([lindex $sink 1] - $mean)}] }]] 0 0]
+  list $nearest $mean
+}
+
+if {$step eq "reference"} {
+  with_output_to_variable timed {report_worst_slack -max}
+  set out [open $::env(FLAT_REFERENCE_FILE) w]
+  foreach clock {clk ring_clk} {
+    lassign [top_reference $clock] pin mean
+    puts $out [list $clock $pin [format %.6f $mean]]
+  }
+  close $out
+  puts "flat timing $mode $corner: port reference written to $::env(FLAT_REFERENCE_FILE)"
+  exit
+}
+
 # RESULTS
 proc figure {command} {
   with_output_to_variable text $command
@@ -70,6 +164,30 @@ set hold_tns [figure {report_tns -min -digits 4}]
 set out [open $report w]
 puts $out [format "mode %s corner %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+set reference_line "port_reference $reference_kind"
+foreach clock {clk ring_clk} {
+  lassign [top_reference $clock] pin top_mean
+  set all_mean [sinks_mean [clock_sinks $clock *] "the flat netlist"]
+  append reference_line [format " %s top %.3f all %.3f" $clock $top_mean $all_mean]
+}
+puts $out $reference_line
+
+# Worst slack of the top's own ports, which the reference moves
+proc port_slack {check direction} {
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] { get_full_name $port }] {^(clk|ring_clk)$}]
+  if {$direction eq "from"} {
+    set ends [list -from [get_ports $inputs]]
+  } else {
+    set ends [list -to [all_outputs]]
+  }
+  with_output_to_variable text {report_checks -path_delay $check {*}$ends -group_path_count 1 -digits 4}
+  if {![regexp {(-?[0-9]+\.[0-9]+)\s+slack} $text -> value]} {
+    error "flat timing: no $check slack $direction the ports"
+  }
+  return $value
+}
+puts $out [format "port_slack inputs setup %.3f hold %.3f outputs setup %.3f hold %.3f" \
+  [port_slack max from] [port_slack min from] [port_slack max to] [port_slack min to]]
 close $out
 with_output_to_variable paths {report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3}
 with_output_to_variable hold_paths {report_checks -path_delay min -group_path_count 10 -digits 3}
@@ -84,7 +202,7 @@ close $out
 # at_mean_arrival sets them. An output's outside delay is what the flat
 # required time leaves of the period after setup uncertainty.
 source [file join [file dirname [file normalize [info script]]] .. constraints budgets.tcl]
-if {$mode eq "shift"} {
+if {$mode in {shift capture}} {
   set period $shift_period
   set broadcast_arrival 16.0
   set return_required 16.0
@@ -121,11 +239,6 @@ set budgets [list \
   [list ring_clk_out clock {} {} {} {ring_clk ring_clk_out}] \
   [list rst_n reset {} $period {} {rst_n}] \
   [list ring_rst_n reset {} $period {} {ring_rst_n}]]
-
-# The timer gives INF for what no path reaches, which Tcl takes for a number.
-proc finite {value} {
-  expr {[string is double -strict $value] && abs($value) < 1e20}
-}
 
 # Worst late and early arrival, and worst late and early required time;
 # empty where nothing is timed.
@@ -202,26 +315,9 @@ proc clock_rise {name check} {
   return $value
 }
 
-# Mean clock arrival at an instance's registers, midway between early and
-# late. Macros and clock gates are no sinks of the tree and are left out.
+# Mean clock arrival at an instance's registers
 proc mean_arrival {instance clock} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {![string match $instance/* [get_full_name $pin]]} continue
-    set cell [$pin instance]
-    if {[get_property $cell is_macro]} continue
-    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![finite $early] || ![finite $late]} continue
-    set sum [expr {$sum + ($early + $late) / 2.0}]
-    incr count
-  }
-  if {!$count} {
-    error "flat timing: no $clock register with a clock arrival in $instance"
-  }
-  expr {$sum / $count}
+  sinks_mean [clock_sinks $clock $instance/*] "$clock registers of $instance"
 }
 
 proc bus_pins {instance pattern} {
