@@ -192,7 +192,7 @@ flat_session = FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subs
 	FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_BLOCK_NETLIST=$(FLAT_BLOCK)/layout/final.v \
 	FLAT_TOP_SPEF=$(firstword $(wildcard $(FLAT_TOP)/parasitics/$(word 2,$(subst _, ,$(1)))*.spef) missing-top-spef) \
 	FLAT_BLOCK_SPEF=$(firstword $(wildcard $(FLAT_BLOCK)/parasitics/$(word 2,$(subst _, ,$(1)))*.spef) missing-block-spef) \
-	FLAT_PORT_REFERENCE=$(FLAT_PORT_REFERENCE) FLAT_REFERENCE_FILE=$(FLAT_DIR)/$(1).ref FLAT_REPORT=$(FLAT_DIR)/$(1).rpt \
+	$(if $(FLAT_SDC),FLAT_SDC=$(FLAT_SDC)) FLAT_PORT_REFERENCE=$(FLAT_PORT_REFERENCE) FLAT_REFERENCE_FILE=$(FLAT_DIR)/$(1).ref FLAT_REPORT=$(FLAT_DIR)/$(1).rpt \
 	$(OPENROAD_EXE) -no_init -exit scripts/flat_timing.tcl
 
 $(FLAT_DIR)/%.rpt: FORCE
@@ -202,6 +202,25 @@ $(FLAT_DIR)/%.rpt: FORCE
 	  { tail -5 $(FLAT_DIR)/$*_reference.log; exit 1; })
 	$(call flat_session,$*) > $(FLAT_DIR)/$*.log 2>&1 || \
 	  { tail -5 $(FLAT_DIR)/$*.log; exit 1; }
+
+# The check seen to fail: a copy of the top's SDC that holds the result port
+# 0.5 ns beyond its minimum output delay, more than the hold that the top's
+# registered outputs keep, must fail flat hold at the fast corner on the
+# result port.
+FLAT_FAULT_DIR = $(FLAT_DIR)/fault
+.PHONY: flat-faults
+flat-faults:
+	@mkdir -p $(FLAT_FAULT_DIR)
+	sed -e 's/-min 0\.0 \[get_ports {result_valid result_data\*}\]/-min -0.5 [get_ports {result_valid result_data*}]/' \
+	  constraints/refiner.sdc > $(FLAT_FAULT_DIR)/refiner.sdc
+	@grep -q -- '-min -0.5 \[get_ports {result_valid' $(FLAT_FAULT_DIR)/refiner.sdc || \
+	  { echo "flat fault: the result port's minimum output delay was not found"; exit 1; }
+	@$(MAKE) --no-print-directory $(FLAT_FAULT_DIR)/func_fast.rpt FLAT_DIR=$(FLAT_FAULT_DIR) FLAT_SDC=$(abspath $(FLAT_FAULT_DIR)/refiner.sdc)
+	@awk 'NR == 1 && $$10 < 0 { setup_hold = 1 } NR == 3 && $$11 < 0 { port_hold = 1 } \
+	  /^Startpoint:/ { at_result = 0; early = 0 } /^Endpoint: result_(valid|data)/ { at_result = 1 } \
+	  /^Path Type: min/ { early = 1 } /slack \(VIOLATED\)/ && at_result && early { result = 1 } \
+	  END { if (setup_hold && port_hold && result) { print "flat fault caught: hold missed at the result port"; exit 0 } \
+	        print "flat fault not caught"; exit 1 }' $(FLAT_FAULT_DIR)/func_fast.rpt
 
 # The ten worst paths of each level, mode and corner with their classes, from
 # the sign-off reports in WORST_SIGNOFF and the flat reports.
@@ -297,7 +316,7 @@ SIGNOFF_STEPS = "$(MAKE) designs check-cases design-lists review-table xcheck la
   "$(MAKE) floorplan-refiner floorplan-faults-refiner" \
   "$(SIGNOFF) run signoff/refiner.toml $(SIGNOFF_ARGS)" \
   "$(MAKE) case-gates" \
-  "$(MAKE) flat-timing" \
+  "$(MAKE) flat-timing flat-faults" \
   "$(MAKE) worst-paths capture-flops" \
   "$(MAKE) ir-total power-breakdown"
 

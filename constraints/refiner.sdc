@@ -194,13 +194,15 @@ if {$mode eq "flow"} {
     # flow holds the hop to 0.70 ns.
     set_max_delay -ignore_clock_latency 0.70 -to [get_pins u_correlator_0/broadcast_in*]
 
-    # Flat timing reads these constraints with the correlators' registers in
-    # the layout, so the mean clock arrival that the port delays count from
-    # lies later there than at the top alone: 1.099 ns against 0.830 ns at
-    # the fast corner in run14, whose outputs kept +0.201 ns of hold in
-    # sign-off and -0.046 ns in flat timing. The flow holds the registered
-    # outputs 0.25 ns beyond their minimum, so that they meet hold from
-    # either arrival.
+    # The flow holds the registered outputs 0.25 ns beyond their minimum.
+    # It was added when flat timing counted the ports from the mean arrival
+    # of every flat register, later than the top's own, and run14's outputs
+    # missed flat hold by 0.046 ns. Flat timing now counts from the top's own
+    # mean, as sign-off does, and reads their hold at +0.148 ns without the
+    # margin (run14) and +0.385 ns with it (run15), so it is no longer needed
+    # there. It is kept for the SoC, whose capturing registers see these
+    # outputs through a clock tree that this block doesn't know, and so that
+    # the routed top stays release 5.0's.
     set_output_delay {*}$on_clk -min -0.25 [get_ports {sample_ready command_ready result_valid result_data* scan_out*}]
 }
 

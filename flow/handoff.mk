@@ -5,7 +5,7 @@
 HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
 HANDOFF_LEVELS = correlator refiner
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_MODES = func shift
+HANDOFF_MODES = func shift capture
 
 handoff_dir = $(HANDOFF_DIR)/$(1)
 handoff_views = $(addprefix $(call handoff_dir,$(1))/$(1),.gds .lef .v \

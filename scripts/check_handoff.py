@@ -13,7 +13,7 @@ from budgets import read_budgets
 from lef_geometry import lef_geometry
 
 CORNERS = ("slow", "typ", "fast")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 STDCELL_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 SRAM_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
 
@@ -432,7 +432,7 @@ def sessions(args, level):
             "CHECK_CLOCKS": " ".join(f"{clock} {period}" for clock, period in CLOCKS.items()),
         }))
         for mode in MODES:
-            if mode == "shift" and corner == "typ":
+            if mode in ("shift", "capture") and corner == "typ":
                 continue
             found.append((f"{mode} netlist", corner, {
                 "CHECK_LEFS": " ".join(map(str, kit_lefs + block_lefs)),

@@ -84,7 +84,11 @@ link_design refiner
 
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-read_sdc constraints/refiner.sdc
+set sdc constraints/refiner.sdc
+if {[info exists ::env(FLAT_SDC)]} {
+  set sdc $::env(FLAT_SDC)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 read_spef $::env(FLAT_TOP_SPEF)

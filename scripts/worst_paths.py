@@ -6,7 +6,7 @@ import re
 import sys
 
 LEVELS = ('correlator', 'refiner')
-MODES = ('func', 'shift')
+MODES = ('func', 'shift', 'capture')
 CORNERS = {'slow': 'slow_1p08V_125C', 'fast': 'fast_1p32V_m40C'}
 CHECKS = {'setup': 'max', 'hold': 'min'}
 CLASSES = ('feedthrough', 'macro', 'port', 'crossing', 'shift', 'internal')
