@@ -554,15 +554,18 @@ Clocks, resets and modes
 clock           period              source                         domain
 =============== =================== ============================== ==============================
 ``clk``         6.667 ns (func),    port                           everything but the ring
-                40 ns (shift)
+                40 ns (shift,
+                capture)
 ``ring_clk``    40 ns               port, asynchronous to ``clk``  ring nodes
 =============== =================== ============================== ==============================
 
 Each level synchronizes ``rst_n`` and ``ring_rst_n`` with its own ``reset_sync``,
 so the raw resets are forwarded through the correlators like the clocks. In
 ``shift`` mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 40 ns, and the
-reset synchronizers and clock gates are bypassed. Clock gates use the
-``clock_gate`` wrapper around sg13g2_slgcp_1.
+reset synchronizers and clock gates are bypassed. From release 5.1 the
+``capture`` mode (stuck-at capture) has ``test_mode`` at 1 and ``scan_en`` at
+0, with both clocks from the tester at 40 ns (section "Stuck-at capture").
+Clock gates use the ``clock_gate`` wrapper around sg13g2_slgcp_1.
 
 From release 2.0 on, every register group of eight flops or more whose load
 condition is rarely true sits behind a clock gate enabled by that condition,
@@ -1329,6 +1332,35 @@ the tree is built (section "Shift paths in the flow"). Sign-off and flat
 timing above are after routing and the scripted ECO stage, with extracted
 parasitics.
 
+Release 5.1
+-----------
+
+Release 5.1 keeps release 5.0's RTL, grade, outlines, pins, budgets and
+layouts, and completes what chip integration receives:
+
+- Stuck-at capture is a third mode at both levels, in both SDCs, both
+  sign-off configurations, flat timing and the hand-off SDC. One clock is
+  pulsed at a time, so the crossings keep their bound (section "Stuck-at
+  capture").
+- Flat timing counts the top's port delays from the mean clock arrival at
+  the top's own registers, corner by corner and in every mode, as the top's
+  sign-off does. Up to release 5.0 it counted them from the mean of every
+  register of the flat netlist, the correlators' included, which lies later
+  (run14: 0.951 against 0.873 ns at the fast corner by the flat script's own
+  count). The top's mean in flat timing equals the sign-off figure to the
+  picosecond at every corner of run14 and run15.
+- The flow's minimum output delay of -0.25 ns on the top's registered
+  outputs, added for the old reference, stays. On the new reference flat
+  timing reads their hold at +0.148 ns without it (run14) and +0.385 ns with
+  it (run15), so flat timing no longer needs it. It is kept for the SoC's
+  capturing registers, and so that the routed top stays release 5.0's.
+- The kit's extra DRC rules, which a sign-off run of the top leaves out at
+  this size, are run once on the release's routed top with the correlators
+  as black boxes, as in sign-off (``signoff/refiner_extra_rules.toml``).
+- Both levels are delivered without metal fill. Density is checked and
+  filled at chip level.
+- The testbench gains checks and a run (doc/testbench.rst).
+
 Scan
 ----
 
@@ -1542,6 +1574,60 @@ and have no setup check in the flow (``flow/scripts/scan_exceptions.tcl``):
 
 Their setup is for sign-off's shift mode, where both clocks run at 40 ns in
 phase.
+
+Stuck-at capture
+~~~~~~~~~~~~~~~~
+
+From release 5.1 both levels are signed off in a third mode, ``capture``,
+the stuck-at capture cycle between a scan load and the unload. ``test_mode``
+is 1 and ``scan_en`` 0, and the tester gives ``clk`` and ``ring_clk`` at
+40 ns in phase, as in shift. Every port has 16 ns, and a correlator's
+``scan_in`` 22 ns as in shift. At-speed capture is not supported.
+
+``test_mode`` reaches only two kinds of cell. The reset synchronizers then
+pass the raw resets, and the clock gates' SCE pins hold every gate open.
+Capture therefore times the functional paths of both domains on the same
+clock trees as func, and its hold equals func's (run15's databases:
++0.011 ns in the correlator and +0.079 ns at the top, at the fast corner).
+The flow's own mode already repairs those paths, so the flow needs no
+capture mode.
+
+We pulse one clock at a time. A capture pulses either ``clk`` or
+``ring_clk`` once, between the last shift edge of the load and the first of
+the unload, and holds the other clock low. A crossing's data is then
+launched by the last shift edge, a whole tester cycle before the other
+clock's capture pulse, and no capture edge of one clock meets an edge of the
+other. So a crossing has no hold relation in capture, and the constraints
+keep the crossings asynchronous there, bounded by the tester cycle (40 ns)
+with their hold left out, as sign-off requires of a crossing. One pattern
+that pulses both clocks would make every synchronizer's first stage and the
+ring bridge's held data timed paths, whose hold the flow has never
+repaired, and it would change both layouts. It would shorten the pattern set, since
+both domains would capture at once, but test no more stuck-at faults,
+because a crossing's launch is loaded by shift in either case.
+
+The test procedure for both levels follows from this:
+
+- ``test_mode`` is 1 throughout the test, and ``scan_en`` changes only with
+  both clocks low.
+- A load and an unload pulse both clocks together at 40 ns, as in the shift
+  test.
+- Each capture sets ``scan_en`` to 0 and pulses exactly one of ``clk`` and
+  ``ring_clk``, once. The other clock stays low.
+- ``rst_n`` and ``ring_rst_n`` are high during every clock pulse. A pattern
+  that tests a reset asserts and releases it with both clocks low, because
+  the synchronizers are bypassed and the reset reaches the registers
+  directly.
+
+The resets keep the static bound of func and shift in capture (one period
+from the port, no hold or removal check), which the last rule makes true.
+With the gates held open, a fault that reaches only a gate's enable is not
+seen in capture.
+
+Sign-off judges capture at the slow and fast corners at both levels, flat
+timing reports it with the partition budgets, and the hand-off SDC has a
+file for it (``<level>_capture.sdc``). The capture-flop check and the scan
+shift simulation are unchanged.
 
 Open points
 ~~~~~~~~~~~
