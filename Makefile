@@ -284,6 +284,7 @@ bench-reference:
 include mk/review.mk
 include mk/activity.mk
 include mk/masks.mk
+include mk/four_state.mk
 include mk/designs.mk
 
 # CI

@@ -219,6 +219,10 @@ across, and the acknowledge says whether the write was done:
 
 SHAPE_ADDR and SHAPE_LO lie in the ring domain. A read of SHAPE_HI returns 0.
 
+A fit takes the shapes from entries 64 to 192 of each table and multiplies any
+other entry that it reads as a shape by zero, so an entry outside that range
+that was never written does not change a result.
+
 Correlator nodes 1 to 4:
 
 ======= ============== ====== ======= ==========================================================
@@ -256,7 +260,8 @@ synchronously by a two-stage synchronizer in each level.
 ``ring_rst_n`` alone (passes keep running):
 
 - A frame in flight is lost, bytes up to ``ring_out`` included; a partial frame
-  can appear at ``ring_out``. SHAPE_ADDR, SHAPE_LO and the correlators' CONTROL
+  can appear at ``ring_out``. ``ring_out_valid`` is 0 while ``ring_rst_n`` is
+  low. SHAPE_ADDR, SHAPE_LO and the correlators' CONTROL
   return to their reset values, so all four bins are enabled again from the next
   pass on.
 - A ``clk`` domain write that node 0 had started is either done or not, and the

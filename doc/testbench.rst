@@ -24,12 +24,44 @@ Clocks and start-up
 
 ``clk`` runs at the period given by ``+period_ns``. Sign-off passes the
 design's period, which is 6.667 ns from release 5.0, and without the plusarg
-the bench runs at 7.5 ns. ``ring_clk`` runs at 40 ns, with its first rising
-edge at 20.6 ns. At 7.5 ns its edges then lie 0.6, 1.85 or 3.1 ns after an
-edge of ``clk``, so the two clocks never switch together. At 6.667 ns that no
-longer holds: the half period of 3.3335 ns is rounded to the bench's 1 ps
-precision, and the ``ring_clk`` edges drift against those of ``clk`` by a
-few ps a ring cycle, so from time to time they meet.
+the bench runs at 7.5 ns. The bench rounds the period to whole picoseconds,
+its time precision, and fails the run if that moves it by more than 1%.
+``clk`` is then low for half the period rounded down and high for the rest,
+so at 6.667 ns it is low for 3.333 ns and high for 3.334 ns, and every period
+is exact. Up to release 5.0 each half was rounded on its own to 3.334 ns, and
+the period was 6.668 ns.
+
+``ring_clk`` runs at 40 ns, with its first rising edge at 20.6 ns. At 7.5 ns
+its edges lie 0.6, 1.85 or 3.1 ns after an edge of ``clk``, so the two clocks
+never switch together. At 6.667 ns they do. Six ``clk`` periods are
+40.002 ns, so each rising edge of ``ring_clk`` comes 2 ps earlier against the
+edges of ``clk`` than the one before, and one falls exactly on a rising edge
+of ``clk`` every 6,667 ring cycles (40,000 ``clk`` cycles, 266.68 us). The
+first is at 212.0206 us, so every run longer than about 31,800 ``clk`` cycles
+meets at least one, and ``workload`` meets five. No phase of ``ring_clk``
+avoids them, because 6,667 and 40,000 have no common factor.
+
+Edges that meet are race-free:
+
+- The bench drives every input with a nonblocking assignment at a rising edge
+  of the input's own clock, and reads every output at an edge of the output's
+  own clock, before any register of the design has changed.
+- The two clock threads of the bench hand their requests and answers to each
+  other (frames and ring resets posted, frames sent, ring resets done, the
+  ring's start and its last expected frame) with nonblocking assignments too.
+  At a shared edge each thread therefore reads the other's values from before
+  the edge, whichever of the two runs first.
+- The RTL writes its registers with nonblocking assignments (Verilator's lint
+  finds no blocking assignment in a clocked process), and every crossing
+  between the two domains passes a two-stage synchronizer or carries data that
+  is held while a synchronized request or acknowledge is high. At a shared edge
+  the simulated synchronizer takes the old value, as if the change had come
+  just after the edge.
+
+In silicon such a crossing can resolve either way, which moves it by one
+cycle. The model's timing variants differ by far more than that in their ring
+and bin enable delays, and ``model/cases.py`` writes a case only when all of
+them give the same words and frames, so the expected files hold either way.
 
 Both resets start high, so that the first assertion is a real edge. ``rst_n`` is
 driven low at the first ``clk`` edge for 8 cycles, and ``ring_rst_n`` low at the
@@ -96,6 +128,25 @@ of the top (``[[extra_bench]]``). ``make case-gates`` runs it in sign-off's
 gate simulation on the synthesized and the final netlist, through a design
 whose bench holds the case alone (``design_variant=_case``), and shows a copy
 that expects the flag set in the first result failing on the final netlist.
+
+Release 5.1 adds two cases, which the extra bench runs after ``multipath_off``:
+
+- ``full_tables`` loads both shape tables in every entry, 0 to 255, before its
+  first command, where the other runs load entries 64 to 192 only. It then
+  fits three jobs on one block: a BPSK satellite, a BPSK satellite with an
+  echo 0.45 chip behind its direct path (two passes), and a BOC(1,1)
+  satellite. It takes about 133,000 ``clk`` cycles, and is meant for the
+  four-state simulator (see "Four-state runs"). ``model/cases.py`` checks on the
+  model that every entry of both tables is written before the first command
+  and that a fit runs (``full_tables_corners()``).
+- ``reset_ring_out`` streams no samples. It sends three reads of node 4, and
+  asserts ``ring_rst_n`` for one ring cycle 40, 52 and 64 ``clk`` cycles after
+  each read has been taken, while the read's bytes come out on ``ring_out``.
+  At 6.667 ns the three resets hide the first, third and fifth byte of their
+  frame. At 7.5 ns the first two hide the second and fourth byte, and the third
+  comes after its frame has passed. Two more reads end the run, which takes
+  about 1,700 ``clk`` cycles. No other run asserts ``ring_rst_n`` while a byte
+  is on ``ring_out``.
 
 At 7.5 ns the real sample rate (8.192 MS/s, one beat in 976.6 ns) is one beat every
 130.2 cycles, so ``pace 130`` is the nearest pace. The workload keeps that pace
@@ -223,7 +274,8 @@ job pairing         word 1 carries the channel of the word 0 before it
 reserved bits       bits 63:58 of word 0 and bits 7:5 of word 1 are 0
 result flags        multipath or direct only with fitted, and never both
 block exponent      0 unless fitted, and never above 12
-ring reset          at every ``ring_clk`` edge where ``ring_rst_n`` is low, ``ring_in_ready`` is 0
+ring reset          at every ``ring_clk`` edge where ``ring_rst_n`` is low, ``ring_in_ready`` and
+                    ``ring_out_valid`` are 0
 ring release        with R0 the last ``ring_clk`` edge at which ``ring_rst_n`` is low, ``ring_in_ready`` is 0
                     at edges R1, R2 and R3, and 1 at R4
 node 0 holding      ``ring_in_ready`` is 0 at the edge after the one that took the fifth byte of a frame
@@ -249,6 +301,33 @@ because node 0 holds no frame after a ring reset.
 
 The X and Z checks only act in the four-state simulator, because Verilator has
 two states.
+
+Four-state runs
+---------------
+
+``make bench-four-state`` runs the bench on the RTL in the four-state
+simulator, from X, for the runs in ``FOUR_STATE_RUNS`` (by default
+``full_tables``, ``single`` and ``backpressure``), with its output in
+``build/four_state``. It prints one line for each run and fails if a run fails
+that should pass.
+
+The shape tables start unknown, and a fit multiplies the entries outside 64 to
+192 that it reads by zero. In four states the product of zero and an unknown
+word stays unknown, so a run that loads only entries 64 to 192 fails with
+result bits 7:4 unknown. ``single`` and ``backpressure`` are listed as known
+misses of this kind. The target reports each as an expected failure, and fails
+if one of them passes or fails in another way. ``full_tables`` loads both
+tables in full and passes with no unknown result bit, which shows that no other
+unknown value reaches the result port. A copy of it that loads entries 64 to
+192 only, and expects the same words, fails with bits 7:4 unknown.
+
+The other ten runs of the bench and ``multipath_off`` fail in the four-state
+simulator too, all but ``fit_off`` with bits 7:4 unknown. ``fit_off`` fails on
+a wrong code phase in its first word, so an unknown table word can also turn
+into a wrong known value. Copies of these runs and of ``backpressure`` that
+load both tables in full pass, apart from ``multipath`` and ``two_jobs``, which
+the model can't write that way (the longer load brings their commands too close
+to the end of the block, as for ``single``). ``reset_ring_out`` passes.
 
 Watchdog
 --------
@@ -329,17 +408,25 @@ read register stuck at 1 (channels 0 to 7) and the inverted rounding term of the
   This rests on an argument and on a scratch probe that saw no port change, not on
   a proof.
 - All, 23: ``refiner.sv`` line 590, ``ring_out_valid`` never reset. It stays 1 from
-  the assertion of ``ring_rst_n`` to the next ``ring_clk`` edge, but the ring
-  monitor reads ``ring_out`` only while ``ring_rst_n`` is high, so no case can show
-  it. This is a weakness of the testbench: the port does change.
+  the assertion of ``ring_rst_n`` to the next ``ring_clk`` edge. The release 5.0
+  ring monitor read ``ring_out`` only while ``ring_rst_n`` was high, so no case
+  could show it. From release 5.1 it is caught (see below).
 - Control, 102: ``correlator.sv`` line 204, ``nibble == 5'(2 + k)`` stuck at 1 for
   nibble 3 (``u_correlator_0``). The carrier bits 7:4 then take the nibble of frame
   cycle 991, which is 0 like the right value. This rests on an argument, not a
   proof.
 
-Survivor 23 is a real difference at a port that the locked testbench does not
-read: its ring monitor should also check ``ring_out_valid`` while ``ring_rst_n``
-is low. It is kept for the next change of the testbench.
+From release 5.1 the ring monitor also checks that ``ring_out_valid`` is 0 at
+every ``ring_clk`` edge where ``ring_rst_n`` is low. In the twelve runs no ring
+reset is asserted while a byte is on ``ring_out``, so survivor 23 still passes
+them from a start at 0. ``reset_ring_out`` asserts it in the middle of frames,
+and a copy of the RTL without the reset of ``ring_out_valid`` fails it at
+6.667 and 7.5 ns with ``ring_out_valid 1 while ring_rst_n is low``, as does a
+copy that holds ``ring_out_valid`` through the reset. From a start at 1 the
+copy already fails every run at the first ring reset.
+
+The mutant check counts the extra bench, except in a release run. At a release
+survivor 23 is therefore caught only if the check starts the registers at 1.
 
 Mutants that no port test can catch
 -----------------------------------

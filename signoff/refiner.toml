@@ -12,12 +12,13 @@ synth = "build/refiner/synth.v"
 def = "build/refiner/final.def"
 gds = "build/refiner/final.gds"
 
-# The multipath_off case runs as a bench of its own, since the locked bench
-# already has the twelve runs that sign-off allows a bench.
+# The multipath_off, full_tables and reset_ring_out cases run as a bench of
+# their own, since the bench already has the twelve runs that sign-off allows
+# a bench.
 [[extra_bench]]
 top = "refiner_tb"
 files = ["tb/refiner_tb.sv"]
-plusargs = ["+test=multipath_off"]
+plusargs = ["+test=multipath_off", "+test=full_tables", "+test=reset_ring_out"]
 
 # MODES
 [[mode]]

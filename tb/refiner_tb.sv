@@ -471,12 +471,23 @@ module refiner_tb;
   // CLOCKS
 
   initial begin
+    longint period_ps;
     if (!$value$plusargs("period_ns=%f", clock_period_ns))
       clock_period_ns = 7.5;
     if (clock_period_ns <= 0.0)
       fail("+period_ns must be positive");
     load_case();
-    forever #(clock_period_ns / 2.0) clk = ~clk;
+
+    // The period is rounded to whole picoseconds, the bench's precision, and split into a low half rounded
+    // down and a high half that takes the rest. Rounding each half of 6.667 ns on its own would add 1 ps to
+    // every period and let clk drift against ring_clk.
+    period_ps = longint'(clock_period_ns * 1000.0);
+    if (period_ps < 2 || real'(period_ps) < 990.0 * clock_period_ns || real'(period_ps) > 1010.0 * clock_period_ns)
+      fail($sformatf("+period_ns=%f is not within 1%% of a whole number of picoseconds", clock_period_ns));
+    while (!failed) begin
+      #(real'(period_ps / 2) / 1000.0) clk = 1'b1;
+      #(real'(period_ps - period_ps / 2) / 1000.0) clk = 1'b0;
+    end
   end
 
   initial begin
@@ -526,6 +537,9 @@ module refiner_tb;
   longint figure_end_cycle = -1;
 
   // ring requests from the event thread
+  // These and the ring thread's answers (ring_running, ring_frames_sent, ring_resets_done, frames_complete) are
+  // written with nonblocking assignments. Where edges of clk and ring_clk meet, each thread then reads the
+  // other's values from before the edge, whichever of the two runs first.
   logic [39:0] posted_frame = '0;
   int ring_frames_posted = 0;
   int ring_resets_posted = 0;
@@ -558,6 +572,7 @@ module refiner_tb;
   int bytes_in = 0;
   int ring_section = 0;
   int ring_next = 0;
+  bit frames_complete = 1'b0;
 
   // RESULT CHECKS
 
@@ -592,8 +607,7 @@ module refiner_tb;
   endtask
 
   function automatic bit results_complete();
-    return result_section == word_sections - 1 && result_next == word_section_start[word_sections]
-           && ring_section == frame_sections - 1 && ring_next == frame_section_start[frame_sections];
+    return result_section == word_sections - 1 && result_next == word_section_start[word_sections] && frames_complete;
   endfunction
 
   task automatic finish_run();
@@ -630,8 +644,8 @@ module refiner_tb;
         event_busy = wait_left != 0;
       end
       KIND_RING: begin
-        posted_frame = argument[39:0];
-        ring_frames_posted++;
+        posted_frame <= argument[39:0];
+        ring_frames_posted <= ring_frames_posted + 1;
       end
       KIND_RESET: begin
         rst_n_next = 1'b0;
@@ -641,8 +655,8 @@ module refiner_tb;
         word_parity = 1'b0;
       end
       KIND_RING_RESET: begin
-        ring_reset_length = int'(argument);
-        ring_resets_posted++;
+        ring_reset_length <= int'(argument);
+        ring_resets_posted <= ring_resets_posted + 1;
       end
       KIND_STOP: begin
         stopped = 1'b1;
@@ -833,6 +847,8 @@ module refiner_tb;
       ring_cycles_since_release = 0;
       if (ring_in_ready !== 1'b0)
         fail($sformatf("ring_in_ready %b while ring_rst_n is low", ring_in_ready));
+      if (ring_out_valid !== 1'b0)
+        fail($sformatf("ring_out_valid %b while ring_rst_n is low", ring_out_valid));
     end
     else if (ring_reset_seen && ring_cycles_since_release < 4) begin
       ring_cycles_since_release++;
@@ -858,7 +874,7 @@ module refiner_tb;
         sent_tail++;
         sending = 1'b0;
         frame_just_taken = 1'b1;
-        ring_frames_sent++;
+        ring_frames_sent <= ring_frames_sent + 1;
       end
     end
 
@@ -883,8 +899,8 @@ module refiner_tb;
       ring_reset_left--;
       if (ring_reset_left == 0) begin
         ring_rst_n_next = 1'b1;
-        ring_running = 1'b1;
-        ring_resets_done = ring_resets_served;
+        ring_running <= 1'b1;
+        ring_resets_done <= ring_resets_served;
       end
     end
     else if (ring_resets_served != ring_resets_posted) begin
@@ -908,6 +924,7 @@ module refiner_tb;
     if (sending)
       ring_in_data <= frame_out[39 - 8 * byte_index -: 8];
     ring_rst_n <= ring_rst_n_next;
+    frames_complete <= ring_section == frame_sections - 1 && ring_next == frame_section_start[frame_sections];
   end
 
 endmodule
