@@ -306,25 +306,31 @@ Four-state runs
 ---------------
 
 ``make bench-four-state`` runs the bench on the RTL in the four-state
-simulator, from X, for the runs in ``FOUR_STATE_RUNS`` (by default
-``full_tables``, ``single`` and ``backpressure``), with its output in
+simulator, from X, for the runs in ``FOUR_STATE_RUNS`` (by default all 15
+runs of the bench and the extra bench), with its output in
 ``build/four_state``. It prints one line for each run and fails if a run fails
-that should pass.
+that should pass. The 15 runs take about 22 s.
 
 The shape tables start unknown, and a fit multiplies the entries outside 64 to
 192 that it reads by zero. In four states the product of zero and an unknown
 word stays unknown, so a run that loads only entries 64 to 192 fails with
 result bits 7:4 unknown. ``single`` and ``backpressure`` are listed as known
-misses of this kind. The target reports each as an expected failure, and fails
-if one of them passes or fails in another way. ``full_tables`` loads both
+misses of this kind, and from release 5.1 the other runs that fit too (see
+below). The target reports each as an expected failure, and fails if one of
+them passes or fails in another way. ``full_tables`` loads both
 tables in full and passes with no unknown result bit, which shows that no other
 unknown value reaches the result port. A copy of it that loads entries 64 to
 192 only, and expects the same words, fails with bits 7:4 unknown.
 
 The other ten runs of the bench and ``multipath_off`` fail in the four-state
-simulator too, all but ``fit_off`` with bits 7:4 unknown. ``fit_off`` fails on
-a wrong code phase in its first word, so an unknown table word can also turn
-into a wrong known value. Copies of these runs and of ``backpressure`` that
+simulator too, all but ``fit_off`` with bits 7:4 unknown, and are listed as
+known misses with ``single`` and ``backpressure``. ``fit_off`` fails on a
+wrong code phase in its first result word 1 (``...8a4401`` for ``...9a4001``),
+so an unknown table word can also turn into a wrong known value in four
+states, where a branch on an unknown condition takes one arm. Sign-off's gate
+simulation, which starts the memories from three random fills and from all
+ones, passes every run on both netlists, so no definite content of the
+unwritten entries changes a result. Copies of these runs and of ``backpressure`` that
 load both tables in full pass, apart from ``multipath`` and ``two_jobs``, which
 the model can't write that way (the longer load brings their commands too close
 to the end of the block, as for ``single``). ``reset_ring_out`` passes.
