@@ -982,3 +982,101 @@ fast corner than the top's own mean that sign-off uses; commit 53ce710 holds
 the outputs 0.25 ns beyond their minimum in the flow, and run15 met flat
 hold by +0.074 ns. The difference of references stays open: inputs are read
 0.27 ns later in flat timing than in sign-off.
+
+Release 5.1 review
+------------------
+
+Release 5.1 adds the stuck-at capture mode, counts flat timing's top ports
+from the top's own mean clock arrival, and gives the testbench new checks
+and two cases. A fresh reader took the requirements, the capture mode's
+constraints at both levels, the crossing decision and the test procedure
+(doc/plan.rst, "Stuck-at capture"), the flat reference change and the
+testbench's diff, and worked five cases on the whole run run16 (commit
+cd4faf5, the layouts of release 5.0) with timing sessions of its own and
+Verilator runs of the bench at the later commit dcb1009. To time the edges
+that both clocks share, it removed the capture mode's hold exceptions
+between the clocks in a scratch copy of each SDC.
+
+Cases that held:
+
+- Crossings: at an edge that both clocks share, hold from ``clk`` to
+  ``ring_clk`` keeps at least +0.42 ns at the top and +0.44 ns in the
+  correlator. The misses from ``ring_clk`` to ``clk`` end on scan flops' D
+  pins, which take their scan input at those edges, such as -0.12 ns at
+  ``u_ring_bridge.request_sync.stage_first``. The ``ring_clk`` lockup
+  latches feed only scan inputs, and every segment's end latch is on
+  ``clk``, so the top's capture flops see one clock. Capture hold equals
+  func's (+0.0787 ns top, +0.0111 ns correlator).
+- Resets: in capture ``rst_n`` reaches 748 ``clk`` recovery checks and four
+  correlator pins and ``ring_rst_n`` 51 ``ring_clk`` checks at the top (106
+  and 9 in the correlator, with 5 gate enables that the open gates make
+  moot), no D pin, and ``reset_sync`` passes the raw reset in test mode.
+- Clock gates: SCE is 1 in capture on all 70 gates of the top and all 15 of
+  the correlator, and ``test_mode`` reaches only those pins, the two reset
+  muxes and the forwarded pin.
+- Lanes into ``u_correlator_0``: in flat capture timing ``scan_in`` arrives
+  at 16.451 ns (fast) and 17.152 ns (slow) against 22 ns, and at 0.164 and
+  0.428 ns at the earliest against 0. Lanes 3 and 4, which start on
+  ``ring_clk`` flops, keep 22.92 ns against their bound in flat timing and
+  23.26 ns in sign-off. The flat reference means match sign-off's within
+  0.15 ps.
+- New checks: the ``ring_out_valid`` check is what doc/interface.rst states,
+  the RTL passes all 15 runs at 6.667 and 7.5 ns, and a copy without the
+  register's reset fails ``reset_ring_out`` at both periods and passes
+  ``reset_ring`` and ``ring``. The period is exactly 6,667 ps, and at the
+  first shared edge (212.0206 us) the simulator gives the values from before
+  the edge. Every value that one clock thread hands to the other is written
+  with a nonblocking assignment, apart from ``ring_next``, which only the
+  watchdog message prints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 9 20 15 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - tests
+     - covered by
+   * - W1
+     - The last load edge pulses both clocks, and the two shape SRAMs, which
+       are not on a chain and run on ``clk``, sample address, data and
+       enables that ``ring_clk`` registers launch on that edge:
+       ``u_fitter.u_values.macro/A_DIN[23]`` from
+       ``u_ring_bridge.frame[3][7]`` misses hold by 0.15 ns at the fast
+       corner (30 pins of both macros miss). The next ``clk`` capture loads
+       ``value_read`` and ``slope_read`` from their outputs. Shift mode
+       leaves those ends out as holding nothing that shifting uses, and
+       capture leaves out every crossing's hold, so no mode times them.
+     - checks pass the wrong thing
+     - The test procedure treats both shape SRAMs as unknown sources and
+       masks ``value_read`` and ``slope_read`` after a ``clk`` capture
+       (doc/plan.rst, "Stuck-at capture", and the integration notes,
+       section Scan). The layout is unchanged. Blocking the macros' access
+       in test mode, or timing and repairing these ends in shift, is left
+       to a release that changes the layout.
+     - ``release-5.1``
+     - The record lists it as open. No pattern set is delivered, so no test
+       applies the mask.
+   * - W2
+     - The procedure let a reset change at any time with both clocks low,
+       but the bound assumes a whole tester cycle before the next pulse:
+       recovery from ``rst_n`` to ``u_result_queue.word_one`` keeps
+       33.704 ns of 40 ns at the slow corner, so a release 37 ns into a
+       cycle misses recovery at the next pulse.
+     - documentation
+     - A reset changes at least one tester cycle (40 ns) before the next
+       pulse of either clock, in the plan and the integration notes.
+     - ``refiner:slack``, ``release-5.1``
+     - Sign-off's capture mode times recovery against that cycle at both
+       levels.
+
+The testbench's writer also found, and doc/testbench.rst lists, that the
+edges of ``clk`` and ``ring_clk`` still meet at 6.667 ns with the exact
+period (every 6,667 ring cycles, first at 212.0206 us), which the bench makes
+race-free rather than avoids, and that in the four-state simulator every run
+that fits with tables partly written fails, not only ``single`` and
+``backpressure``: eleven with result bits 7:4 unknown and ``fit_off`` with a
+wrong known code phase. ``make bench-four-state`` lists all thirteen as
+known misses, and ``full_tables`` and ``reset_ring_out`` pass.

@@ -1615,12 +1615,22 @@ The test procedure for both levels follows from this:
 - Each capture sets ``scan_en`` to 0 and pulses exactly one of ``clk`` and
   ``ring_clk``, once. The other clock stays low.
 - ``rst_n`` and ``ring_rst_n`` are high during every clock pulse. A pattern
-  that tests a reset asserts and releases it with both clocks low, because
-  the synchronizers are bypassed and the reset reaches the registers
-  directly.
+  that tests a reset asserts and releases it with both clocks low, at least
+  one tester cycle (40 ns) before the next pulse of either clock, because the
+  synchronizers are bypassed and the reset reaches the registers directly.
+  Recovery keeps 33.7 ns of that cycle at the slow corner.
+- The two shape SRAMs are unknown sources. Their address, data and enables
+  come from ``ring_clk`` registers of the ring bridge and the fitter's
+  ``clk`` registers, and they are clocked by ``clk``, so at the last load
+  edge, which pulses both clocks, they sample inputs that change with the
+  same edge (hold -0.15 ns at the fast corner on ``A_DIN`` in shift timing,
+  with the shift mode's exception taken off). A pattern masks the registers
+  that take their read data (``value_read`` and ``slope_read`` of the
+  fitter) after a ``clk`` capture. The sample and surface SRAMs see ``clk``
+  registers only.
 
 The resets keep the static bound of func and shift in capture (one period
-from the port, no hold or removal check), which the last rule makes true.
+from the port, no hold or removal check), which the reset rule makes true.
 With the gates held open, a fault that reaches only a gate's enable is not
 seen in capture.
 

@@ -50,6 +50,10 @@ run13-top       refiner      --      648,579 --     --        --        --      
 run14-top       refiner      --      648,907 --     +0.225    0.00      +0.082    --        0       signed off, flat hold -0.046 ns
 run15-corr      correlator   20,524  333,209 54.9%  +0.052    0.00      +0.011    0         0       release 5.0: signed off
 run15-top       refiner      36,907  650,354 55.0%  +0.404    0.00      +0.079    433       0       release 5.0: signed off
+run16-corr      correlator   20,524  333,209 54.9%  +0.052    0.00      +0.011    0         0       release 5.1 trial: capture, as run15
+run16-top       refiner      36,907  650,354 55.0%  +0.404    0.00      +0.079    433       0       release 5.1 trial: capture, as run15
+run17-corr      correlator   20,524  333,209 54.9%  +0.052    0.00      +0.011    0         0       release 5.1: signed off, as run15
+run17-top       refiner      36,907  650,354 55.0%  +0.404    0.00      +0.079    433       0       release 5.1: signed off, as run15
 =============== ============ ======= ======= ====== ========= ========= ========= ========= ======= ======================================
 
 Utilization is (cells + macros) / core as the floorplan check computes it,
@@ -112,6 +116,11 @@ run15 the overflow column gives the global router's gcell edges short of
 tracks. Rebuilt at commit b6ef6eb, run11's layouts give 0 (correlator) and
 3,265 (top) on that measure, where the rows above read 0 by the measure of
 their own records.
+
+Run16 and run17 are the whole runs of release 5.1 in fresh clones at commits
+cd4faf5 and dcb1009 (runs/release-5.1.rst); run17 is the release. Neither
+changed a flow setting, and both built run15's DEF at both levels, so their
+layout figures are run15's.
 
 Run10 and run11 are the whole runs of release 4.1, at commits 0be183b and
 b6ef6eb (runs/release-4.1.rst), and run11 is the release. Each built release
