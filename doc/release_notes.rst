@@ -1,6 +1,99 @@
 Release notes
 =============
 
+Release 5.1
+-----------
+
+Release 5.1 completes what chip integration receives, with release 5.0's
+RTL, grade (``clk`` at 6.667 ns), outlines, pins, budgets and layouts
+unchanged. Stuck-at capture is a third mode at both levels, with one clock
+pulsed a capture, so the crossings keep their bound. Flat timing counts the
+top's ports from the top's own mean clock arrival, as sign-off does. The
+kit's extra DRC rules were run on the routed top, and the testbench gained
+checks and two cases.
+
+============================================ =============================================== ===================================================== ========================
+target                                       limit                                           measured                                              run
+============================================ =============================================== ===================================================== ========================
+setup, ``clk`` at 6.667 ns, slow with OCV    225 ps uncertainty, 5% derates                  correlator +0.052 ns, top +0.404 ns                   run17
+hold, fast corner                            50 ps uncertainty                               correlator +0.011 ns, top +0.079 ns                   run17
+capture, both clocks at 40 ns                setup and hold met, slow and fast               hold correlator +0.011 ns, top +0.079 ns              run17
+flat timing, extracted, both levels          setup and hold met in func, shift, capture      func +0.095 ns at slow, +0.074 ns at fast             run17
+flat reference for the top's ports           the top's own mean, as sign-off                 0.799 ns fast, 1.800 ns slow, equal to sign-off's     run17
+partition budgets at 4 positions             Yakima-CORR plan, re-derived at 6.667 ns        21 of 21 rows met in every mode and corner            run17
+return feedthrough, slowest arc              0.70 ns bound                                   0.426 ns                                              run17 hand-off views
+broadcast feedthrough window                 +0.100 / +0.016 ns (release 3.0)                +0.075 / +0.018 ns                                    run17
+latencies, broadcast and surface             at most 7 cycles, equal at 4 positions          3 and 3 cycles at every position                      run17, ``make latency``
+epoch, 16 channels x 8 passes                133,333 cycles                                  132,823 cycles                                        run17, bench ``workload``
+power on the workload at 6.667 ns, typical   20.5 mW correlator, 110.0 mW top                correlator 17.16 mW, top 85.98 mW                     run17
+static IR drop per rail                      3% (1% top, 2% instance)                        correlator 0.093%, top 0.065%, sum 0.158%             run17
+die area                                     855,000 and 5,450,000 um2                       850,533 and 5,421,483 um2, both outlines unchanged    run17
+utilization of the instance                  55.5 to 57.0% for the grade, spares counted     56.6% routed                                          run17
+cells after synthesis                        size settings 32,000 and 26,000, bar 1.5 times  17,620 correlator, 26,901 top's own                   run17
+sign-off, correlator                         SIGNOFF PASS                                    29 checks, release run 30                             run17 and its release run
+sign-off, top                                SIGNOFF PASS                                    30 checks, release run 31                             run17 and its release run
+mutants                                      85% and 70%                                     correlator 26/30 and 20/20, top 28/30 and 19/20       release runs
+four-state bench, ``full_tables``            no unknown result bit                           passes; 13 runs with partly written tables fail       ``make bench-four-state``
+hand-off views read back, capture SDC added  every check passes                              72 passed, 0 failed                                   run17
+DRC, LVS                                     clean                                           clean at both levels                                  run17
+kit's extra DRC rules on the routed top      clean                                           0 markers, 1,906 s                                    run15's top, run17's layout
+============================================ =============================================== ===================================================== ========================
+
+The figures come from commit dcb1009, through the whole run run17 (``make
+signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build
+folder), the release runs on its databases, each with its own ``--out``,
+and ``make handoff check-handoff`` (runs/release-5.1.rst). Run17 built the
+same layouts as release 5.0's run15, line for line, so the pictures are
+run15's and the extra DRC rules, run once on run15's top, judged the
+release's layout. Later commits change documents, records and the
+four-state target only. CI (``.ci/run`` with an empty HOME in a fresh
+clone) passed 16 of 16 steps at commit 76798c1 in 665 s.
+``signoff/pending`` is empty.
+
+Closed for release 5.1:
+
+- Stuck-at capture at both levels (``capture``: ``test_mode`` 1, ``scan_en``
+  0, both clocks at 40 ns) in both SDCs, both sign-off configurations, flat
+  timing with the budgets and the hand-off SDC. One clock is pulsed a
+  capture, and the test procedure is in the plan's section "Stuck-at
+  capture" and the integration notes. Capture times the functional paths on
+  the functional trees, so its hold equals func's and the flow needs no mode
+  of its own.
+- One reference for the top's ports: flat timing takes the top's own mean
+  arrival at every corner and mode, and ``make flat-faults`` shows it failing
+  on a faulty SDC. Run14's layout, which failed flat hold by 0.046 ns on the
+  old reference, keeps +0.148 ns on the new one. The flow's 0.25 ns output
+  margin stays, with its reason in the SDC.
+- The kit's extra DRC rules on the routed top, clean, and both levels stated
+  as delivered without metal fill (doc/integration.rst, "Fill and density").
+- Testbench: ``ring_out_valid`` is checked in a ring reset and the new case
+  ``reset_ring_out`` catches survivor 23, also in the release run; ``clk``'s
+  period is exact at 1 ps and meeting edges are shown race-free; the case
+  ``full_tables`` passes in four states with no unknown result bit.
+- The review of the release, W1 and W2 with what covers them
+  (doc/design_review.rst, "Release 5.1 review").
+
+Open for release 5.1:
+
+- Both shape SRAMs sample ``ring_clk`` data on the last load edge, which
+  pulses both clocks (review finding W1), so the capture procedure masks
+  their read registers. No layout change blocks it, and there is no pattern
+  set that applies the procedure. At-speed capture is not supported.
+- In the four-state simulator every run that fits with partly written shape
+  tables fails: ``single``, ``backpressure`` and eleven more with result
+  bits 7:4 unknown, and ``fit_off`` with a wrong known code phase. Sign-off's
+  two-state runs pass, and so does gate simulation from random memory fills.
+- The edges of ``clk`` and ``ring_clk`` still meet at 6.667 ns, every 6,667
+  ring cycles; the bench makes them race-free rather than avoids them.
+- Survivor 23 is caught only by a run of the extra bench, or from a start at
+  1; no run of the main bench shows it from a start at 0.
+- As in release 5.0: the broadcast feedthrough takes 1.228 ns of its 1.25 ns
+  flat bound at ``u_correlator_0``, the correlator's Liberty view has a
+  minimum period of 6.65 ns at the slow corner, the broadcast setup window is
+  +0.075 ns against release 3.0's +0.100 ns, the strip script reports rather
+  than stops an overfilled netlist (V3), the other mutant survivors, compare
+  points on random cycles, and density at the top not run.
+
 Release 5.0
 -----------
 
