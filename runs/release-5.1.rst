@@ -142,6 +142,39 @@ rows met::
     pass flat shift fast: setup 17.414 ns (TNS 0.000), hold 0.074 ns (TNS 0.000)
     pass flat shift slow: setup 14.074 ns (TNS 0.000), hold 0.230 ns (TNS 0.000)
 
+Testbench diff
+--------------
+
+``tb/refiner_tb.sv`` changed in six places (commit dcb1009), and no check
+was removed or loosened:
+
+1. The ring monitor fails a run if ``ring_out_valid`` is not 0 at a
+   ``ring_clk`` edge where ``ring_rst_n`` is low (``ring_out_valid %b while
+   ring_rst_n is low``), as doc/interface.rst, section "Resets", now states.
+2. The clock rounds the period to whole picoseconds and splits it into a low
+   half rounded down and a high half with the rest: 3.333 + 3.334 ns at
+   6.667 ns, where both halves were 3.334 ns (6.668 ns) before.
+3. A run fails if that rounding moves the period by more than 1% or leaves
+   it under 2 ps.
+4. The clock loop runs while the run has not failed, in place of
+   ``forever``.
+5. The values that the ``clk`` and ``ring_clk`` threads hand to each other
+   (``posted_frame``, ``ring_frames_posted``, ``ring_reset_length``,
+   ``ring_resets_posted``, ``ring_frames_sent``, ``ring_running``,
+   ``ring_resets_done``) are written with nonblocking assignments, so at a
+   shared edge each thread reads the other's values from before the edge.
+6. ``frames_complete``, set by the ring thread, replaces the end test's
+   direct read of the ring thread's counters.
+
+The extra bench gains the cases ``full_tables`` (both shape tables written
+in every entry, three jobs fitted) and ``reset_ring_out`` (ring resets while
+a frame leaves ``ring_out``), written by ``model/cases.py``. Each new check
+was seen to fail on a bad input: a copy of the RTL without
+``ring_out_valid``'s reset fails ``reset_ring_out``, a copy of
+``full_tables`` with one expected bit flipped fails in Verilator, a copy
+that loads entries 64 to 192 only fails in four states with bits 7:4
+unknown, and periods of 0.0015 and 0.0004 ns fail the period check.
+
 Extra DRC rules on the top
 --------------------------
 
