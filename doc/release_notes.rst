@@ -47,7 +47,7 @@ same layouts as release 5.0's run15, line for line, so the pictures are
 run15's and the extra DRC rules, run once on run15's top, judged the
 release's layout. Later commits change documents, records and the
 four-state target only. CI (``.ci/run`` with an empty HOME in a fresh
-clone) passed 16 of 16 steps at commit 76798c1 in 665 s.
+clone) passed 16 of 16 steps at commit 0cedc44 in 558 s.
 ``signoff/pending`` is empty.
 
 Closed for release 5.1:

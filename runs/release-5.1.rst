@@ -62,8 +62,9 @@ netlist and parasitics at the slow and fast corners::
 ``make bench-four-state`` (22 s): ``full_tables`` and ``reset_ring_out``
 pass, the 13 runs that fit with partly written tables fail as listed.
 
-CI, ``.ci/run`` with an empty HOME in a fresh clone at commit 76798c1,
-passed 16 of 16 steps in 665 s, while the release runs shared the machine.
+CI, ``.ci/run`` with an empty HOME in a fresh clone, passed 16 of 16 steps
+at commit 76798c1 in 665 s, while the release runs shared the machine, and
+at commit 0cedc44 in 558 s.
 
 Layouts
 -------
