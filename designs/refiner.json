@@ -4,6 +4,7 @@
     "rtl/refiner_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sync_clocked.sv",
     "rtl/sync_bit.sv",
     "rtl/sram_256x48.sv",
     "rtl/ring_node.sv",

@@ -1469,6 +1469,6 @@ module fitter (
     return 8'(delay);
   endfunction
 
-  assign stopped = ~enable & ~running & ~fit_start & ~finish & (finish_late == 2'b00);
+  assign stopped = ~enable & ~running;
 
 endmodule

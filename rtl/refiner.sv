@@ -44,6 +44,18 @@ module refiner (
     .rst_n_sync (ring_domain_rst_n)
   );
 
+  // The fitter and node 0's shape store take a copy of the clk reset that is asserted on a clk
+  // edge too. The shape SRAMs' pins then change only on clk edges, so that an assertion of
+  // rst_n can never cut or redirect a write into the tables, which the reset must keep.
+  logic table_rst_n;
+
+  reset_sync_clocked u_table_reset_sync (
+    .clk           (clk),
+    .rst_n_sync    (clk_rst_n),
+    .test_mode     (test_mode),
+    .rst_n_clocked (table_rst_n)
+  );
+
   // SAMPLE BUFFER
   logic        jobs_waiting;
   logic        complete;
@@ -299,6 +311,7 @@ module refiner (
     .ring_rst_n      (ring_domain_rst_n),
     .clk             (clk),
     .rst_n           (clk_rst_n),
+    .table_rst_n     (table_rst_n),
     .ring_in_valid   (ring_in_valid),
     .ring_in_ready   (ring_in_ready),
     .ring_in_data    (ring_in_data),
@@ -364,7 +377,7 @@ module refiner (
 
   fitter u_fitter (
     .clk           (clk),
-    .rst_n         (clk_rst_n),
+    .rst_n         (table_rst_n),
     .test_mode     (test_mode),
     .frame_cycle   (frame_cycle),
     .fit_start     (fit_start),

@@ -86,12 +86,12 @@ reason = "the clk domain's reset state, read by node 0 in the ring domain"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_bridge.frame"]
-reason = "the held frame is stable while the request is high, and taken in clk only after request_sync"
+reason = "the held frame does not move from the request's rise until node 0 has seen the acknowledge, or has seen the clk side asleep under the request, and the clk side decodes it only in the cycle that it takes the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_bridge.response", "u_ring_bridge.refused"]
-reason = "held stable while the acknowledge is high, and taken in the ring domain only after acknowledge_sync"
+reason = "no reset; written only in the cycle that the clk side takes a request and raises the acknowledge, and the next take needs the request to fall and rise again, so they are stable when node 0 reads them after acknowledge_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -99,9 +99,14 @@ from = ["u_ring_bridge.stopped_clk"]
 reason = "the fitter's stopped flag, registered in clk and read by node 0's STATUS register"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.store", "u_ring_bridge.stored"]
+reason = "level handshake that stores a done shape word in clk and reports it back to node 0"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_ring_bridge.request_pointer", "u_ring_bridge.request_low"]
-reason = "the shape entry, table select and low half are held in the ring domain while the request is high, and the clk side writes the table only in the cycle that the synchronized request is taken"
+from = ["u_ring_bridge.request_pointer", "u_ring_bridge.request_low", "u_ring_bridge.request_high"]
+reason = "the shape entry, table select and word are held in the ring domain while store is high, and the clk side writes the table only in the cycle after the synchronized store rises"
 
 [[crossing]]
 scheme = "other"

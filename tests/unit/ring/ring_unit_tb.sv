@@ -43,6 +43,15 @@ module ring_unit_tb;
     .rst_n_sync (ring_rst_n)
   );
 
+  logic table_rst_n;
+
+  reset_sync_clocked table_reset (
+    .clk           (clk),
+    .rst_n_sync    (rst_n),
+    .test_mode     (1'b0),
+    .rst_n_clocked (table_rst_n)
+  );
+
   // RING
   logic            ring_in_valid = 1'b0;
   logic            ring_in_ready;
@@ -64,6 +73,7 @@ module ring_unit_tb;
     .ring_rst_n      (ring_rst_n),
     .clk             (clk),
     .rst_n           (rst_n),
+    .table_rst_n     (table_rst_n),
     .ring_in_valid   (ring_in_valid),
     .ring_in_ready   (ring_in_ready),
     .ring_in_data    (ring_in_data),

@@ -18,13 +18,14 @@ done
 
 ring_rtl=(
   "$root/rtl/reset_sync.sv"
+  "$root/rtl/reset_sync_clocked.sv"
   "$root/rtl/sync_bit.sv"
   "$root/rtl/ring_node.sv"
   "$root/rtl/ring_bridge.sv"
 )
 
 # LINT
-for top in reset_sync sync_bit ring_node ring_bridge; do
+for top in reset_sync reset_sync_clocked sync_bit ring_node ring_bridge; do
   verilator --lint-only -Wall --top-module "$top" "${ring_rtl[@]}"
 done
 verilator --lint-only -Wall -Wno-SPECIFYIGN -Wno-DECLFILENAME -Wno-BLKSEQ -Wno-UNDRIVEN \
