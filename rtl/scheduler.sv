@@ -63,6 +63,9 @@ module scheduler (
   import refiner_pkg::*;
 
   localparam int DECIDE_CYCLE = FIT_DEADLINE + 48;
+  localparam int LOOKUP_CYCLES = 10;          // block pick to the second slot's seek target
+  localparam int SEEK_CYCLES = 32;            // seek target to positioned, 4 + 28 steps at most
+  localparam int SETTLE_CYCLES = LOOKUP_CYCLES + SEEK_CYCLES;
   localparam int START_BEFORE_PRELOAD = START_OFFSET - 8 * PRELOAD_BEATS * CODE_STEP;
   localparam int unsigned CODE_MODULUS = CODE_CHIPS * 65536;
 
@@ -96,6 +99,9 @@ module scheduler (
   logic        next_slot;
   logic        block_valid;
   logic        block;
+  logic        block_pick;
+  logic [5:0]  settle_count;
+  logic        block_settled;
   logic        pass_last;
   logic        next_last;
   logic        next_free_valid;
@@ -243,7 +249,7 @@ module scheduler (
 
   assign run_ready = job_state[next_slot] == JOB_RUN && !fit_pending[next_slot]
                      && positioned[next_slot] && !phase_busy;
-  assign first_ready = job_state[next_slot] == JOB_WAIT && positioned[next_slot]
+  assign first_ready = job_state[next_slot] == JOB_WAIT && block_settled && positioned[next_slot]
                        && !phase_busy && can_reserve && !channel_sweeping;
 
   logic lookup_wanted [2];
@@ -260,6 +266,23 @@ module scheduler (
   assign release_now = block_valid && !release_valid && engine_state == ENGINE_IDLE
                        && job_state[0] == JOB_NONE && job_state[1] == JOB_NONE
                        && entry_valid == 2'b00 && exhausted == 2'b11;
+  assign block_pick = !block_valid && !release_valid && list_valid != 2'b00;
+
+  // NEW BLOCK
+  // A new block's first jobs may start only when SETTLE_CYCLES have passed since its pick.
+  // By then both slots have looked up their first job and ended its seek, however far it
+  // went, so the frame of the block's first pass depends only on the cycle of the pick.
+  assign block_settled = settle_count == 6'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (block_pick) begin
+      settle_count <= 6'(SETTLE_CYCLES);
+    end else if (!block_settled) begin
+      settle_count <= settle_count - 6'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -355,7 +378,7 @@ module scheduler (
         release_valid <= 1'b1;
         release_block <= block;
         block_valid <= 1'b0;
-      end else if (!block_valid && !release_valid && list_valid != 2'b00) begin
+      end else if (block_pick) begin
         block_valid <= 1'b1;
         block <= (list_valid == 2'b11) ? list_oldest : list_valid[1];
         position[0] <= 5'd0;
