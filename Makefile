@@ -171,6 +171,37 @@ xcheck:
 latency:
 	SIM_COMMAND='$(SIM_RTL_COMMAND)' CHECKS_BUILD=$(CHECKS_BUILD) tests/latency/run.sh $(CHECKS_RTL)
 
+# SHAPE SRAM PINS AND THE CLK RESET
+# No path may run from rst_n through the reset pin of any register to the
+# shape SRAMs' pins in functional mode, so that an assertion of rst_n can
+# never change them between clk edges. The check runs on the synthesized
+# and on the routed netlist. table-reset-faults shows it failing on release
+# 5.1's RTL, whose fitter and node 0 drove those pins from registers on the
+# asynchronously asserted reset.
+TABLE_NETLISTS ?= $(BUILD)/refiner/synth.v $(BUILD)/signoff/refiner/layout/final.v
+TABLE_FAULT_RELEASE = 2d02cc7
+TABLE_FAULT_DIR = $(BUILD)/table_fault
+.PHONY: table-reset-paths table-reset-faults
+table-reset-paths:
+	@mkdir -p $(BUILD)/table_reset
+	@for netlist in $(TABLE_NETLISTS); do \
+	  TABLE_NETLIST=$$netlist TABLE_REPORT=$(BUILD)/table_reset/$$(basename $$(dirname $$netlist))_$$(basename $$netlist .v).rpt \
+	    $(OPENROAD_EXE) -no_init -exit scripts/table_reset_paths.tcl > $(BUILD)/table_reset/check.log 2>&1 || \
+	    { tail -3 $(BUILD)/table_reset/check.log; exit 1; }; \
+	  grep 'table reset paths' $(BUILD)/table_reset/check.log; \
+	done
+
+table-reset-faults:
+	rm -rf $(TABLE_FAULT_DIR) && mkdir -p $(TABLE_FAULT_DIR)/tree
+	git archive $(TABLE_FAULT_RELEASE) rtl designs/refiner.json | tar -x -C $(TABLE_FAULT_DIR)/tree
+	$(call synth_copy_run,$(TABLE_FAULT_DIR),refiner,$(addprefix $(TABLE_FAULT_DIR)/tree/,$(shell python3 -c 'import json, subprocess, sys; print(" ".join(json.loads(subprocess.run(["git", "show", "$(TABLE_FAULT_RELEASE):designs/refiner.json"], capture_output=True, text=True, check=True).stdout)["files"]))')),$(REFINER_MACROS),correlator,,) > /dev/null
+	@if TABLE_NETLIST=$(TABLE_FAULT_DIR)/synth.v TABLE_REPORT=$(TABLE_FAULT_DIR)/paths.rpt \
+	    $(OPENROAD_EXE) -no_init -exit scripts/table_reset_paths.tcl > $(TABLE_FAULT_DIR)/check.log 2>&1; then \
+	  echo "table reset fault not caught"; exit 1; \
+	fi
+	@grep -q 'paths from rst_n [1-9]' $(TABLE_FAULT_DIR)/paths.rpt || { echo "table reset fault: the check did not run"; tail -3 $(TABLE_FAULT_DIR)/check.log; exit 1; }
+	@echo "table reset fault caught: $$(sed -n 2p $(TABLE_FAULT_DIR)/paths.rpt)"
+
 # FLAT TIMING
 # Both levels' final netlists and extracted parasitics from their sign-off
 # runs, each mode and corner in a session of its own.
@@ -257,9 +288,10 @@ power-breakdown:
 	done
 
 # UNIT BENCHES
-UNIT_BENCHES = fitter correlator ring top
+# top_rules runs one of its benches in the four-state simulator, through SIM_COMMAND.
+UNIT_BENCHES = fitter correlator ring top top_rules
 units:
-	@for unit in $(UNIT_BENCHES); do echo "== unit $$unit"; bash tests/unit/$$unit/run.sh > $(BUILD)/unit_$$unit.log 2>&1 || { tail -20 $(BUILD)/unit_$$unit.log; exit 1; }; grep -E "[0-9]+ passed" $(BUILD)/unit_$$unit.log | tail -1; done
+	@for unit in $(UNIT_BENCHES); do echo "== unit $$unit"; SIM_COMMAND='$(SIM_RTL_COMMAND)' bash tests/unit/$$unit/run.sh > $(BUILD)/unit_$$unit.log 2>&1 || { tail -20 $(BUILD)/unit_$$unit.log; exit 1; }; grep -E "[0-9]+ passed" $(BUILD)/unit_$$unit.log | tail -1; done
 
 # LOCKSTEP AGAINST RELEASE 1.1
 # The top runs beside release 1.1's function, the RTL of the commit that folded
@@ -316,6 +348,7 @@ SIGNOFF_STEPS = "$(MAKE) designs check-cases design-lists review-table xcheck la
   "$(MAKE) synth-refiner equiv-refiner final-refiner place-refiner equiv-placed-refiner early-refiner scan-refiner xcheck-routed" \
   "$(MAKE) floorplan-refiner floorplan-faults-refiner" \
   "$(SIGNOFF) run signoff/refiner.toml $(SIGNOFF_ARGS)" \
+  "$(MAKE) table-reset-paths table-reset-faults" \
   "$(MAKE) case-gates" \
   "$(MAKE) flat-timing flat-faults" \
   "$(MAKE) worst-paths capture-flops" \
