@@ -36,8 +36,8 @@ With the correlations ``b = <u, z>, <v, z>`` and ``c = <u', z>, <v', z>``:
 - ``beta = G^-1 b`` is the amplitude solve with the delays fixed.
 - ``sigma = c - H^T beta`` and ``B = S^-1 sigma``.
 - ``A = beta - F B``.
-- ``delta_k = -Re(B_k conj(a_k)) / |a_k|^2`` with ``a_k`` the amplitudes that the
-  iteration started from.
+- ``delta_k = -Re(B_k conj(a_k)) / |a_k|^2``, where ``a_k`` is ``beta_k`` in the
+  first iteration and the first iteration's ``A_k`` in the second.
 
 For one path this is exactly the Gauss-Newton step. With two paths we solve
 ``B_k`` as a complex number and keep only its component along ``a_k``, which
@@ -161,7 +161,7 @@ quantity                    format       definition
 ``u_ij``                    Q10          ``W(adj(G) H, 15)``
 ``f_ij``                    Q13          ``W(u_ij m_g, 2 - n_g)``
 ``s11 s12 s22``             Q14          ``W(k << 12 - (H^T F), 12)``
-``i11 i12 i22``             Q11          ``W(adj(S) m_s, 4 - n_s)``
+``i11 i12 i22``             Q11          ``W(adj(S) m_s, 4 - n_s)``, ``i12 = W(-s12 m_s, 4 - n_s)``
 ``t1 t2``                   z / 32       ``W(adj(G) b, 14)``
 ``beta``                    z / 2        ``W(t m_g, 1 - n_g)``
 ``sigma``                   z / 8        ``W(c << 15 - H^T beta, 15)``
@@ -177,8 +177,10 @@ table entry of tap ``t`` is ``8t - T + 128``.
 Determinants stay exact (``det G`` in Q24, ``det S`` in Q28). Their reciprocal is
 normalized: with ``L`` the bit length of ``d`` and ``n = 15 - L``, the mantissa is
 ``m = floor((2^29 - 1) / (d 2^n))``, so ``1/d = m 2^(n - 29)`` and ``m`` lies in
-[2^14, 2^15). A determinant that is not positive gives ``m = n = 0``. The shape
-pivot test is exact: ``g11 g22 - g12^2 - W(PIVOT[15:1] g11, 15) g11 <= 0``.
+[2^14, 2^15). For ``n < 0``, ``d 2^n`` is ``d >> -n`` (floor), so
+``m = floor((2^29 - 1) / (d >> -n))``. A determinant that is not positive gives
+``m = n = 0``. The shape pivot test is exact:
+``g11 g22 - g12^2 - W(PIVOT[15:1] g11, 15) g11 <= 0``.
 
 The delay pivot is formed from words, so that every product is 16 x 16:
 
@@ -204,8 +206,9 @@ output              rule
 =================== ==================================================================
 ``fit_code``        ``(job_start - 1023 T1) mod (1023 x 2^16)``, ``T1`` in 1/8 tap
 ``fit_dopp``        ``job_dopp + d``, wrapping in 20 bits
-``fit_a1``, ``a2``  ``a (cos + j sin)`` of the reference bin's class, ``round(x, 4)``,
-                    saturated to 12 bits, so one LSB is 32 units of ``z``
+``fit_a1``, ``a2``  the last iteration's ``A`` times ``(cos + j sin)`` of the
+                    reference bin's class, ``round(x, 4)``, saturated to 12 bits, so
+                    one LSB is 32 units of ``z``
 ``fit_delay``       ``T2 - T1`` saturated to 8 bits, 0 when the echo is dropped
 ``fit_echo``        the echo was kept
 ``fit_multipath``   echo kept, ``mp_threshold`` not 0 (from release 4.1), and
@@ -215,8 +218,8 @@ output              rule
 ``fit_exponent``    the block exponent ``E`` of the peak sweep
 =================== ==================================================================
 
-In the multipath rule ``Q_k = |a_k|^2`` in the integer units of ``A`` and
-``s = max(0, bitlen(Q1) - 15)``.
+In the multipath rule ``Q_k = |A_k|^2`` of the last iteration, in the integer
+units of ``A``, and ``s = max(0, bitlen(Q1) - 15)``.
 
 The Doppler step ``d`` uses the four bins at the tap ``min(TAPS - 1, (T1 + 4) >> 3)`` of the
 delays after the first iteration. With ``P_j = (I >> E)^2 + (Q >> E)^2`` for an enabled

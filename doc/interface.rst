@@ -3,7 +3,7 @@ Yakima-CORR interface
 
 The refiner (``refiner``) receives 4-bit complex samples and tracking commands
 on valid/ready ports of the main clock ``clk``, and returns one result for every
-accepted command on a third valid/ready port. A register ring on its own clock
+accepted command that a later one does not replace, on a third valid/ready port. A register ring on its own clock
 ``ring_clk`` configures it and loads the correlation shapes. Everything that a
 testbench needs to check the ports is given here. The processing itself is
 described in the plan (Yakima-CORR plan, sections "Data flow" and "Fitter").
@@ -92,16 +92,21 @@ supported.
 
 A command becomes a job for the next block that completes after the command is
 taken. A command that is taken while a job of the same channel waits for that
-same future block replaces it, keeping its place in the order. A job that
-belongs to a block that has already completed is never replaced or removed by a
-later command, so each accepted command gives exactly one result, except where
-a reset discards it.
+same future block replaces it, keeping its place in the order. A command taken
+on the edge that takes a block's 1,024th beat joins the next block, and a
+waiting job of its channel stays with the block that completes. Both give a
+result. A job that belongs to a block that has already completed is never
+replaced or removed by a later command, so each accepted command gives exactly
+one result, except where a later command replaces it or a reset discards it.
 
 The queue holds 16 jobs, waiting and not yet started, of at most two blocks.
 ``command_ready`` is 0 while the ``clk`` domain is in reset, in the first cycle
 after the reset ends, and while all 16 entries are in use (a job leaves its
 entry when its first pass starts). A command that would replace a waiting job
-must therefore also wait for a free entry while the queue is full.
+must therefore also wait for a free entry while the queue is full. A command
+holds an entry for the two cycles after it is taken, also when it replaces a
+waiting job, so with 15 entries in use ``command_ready`` is 0 in those two
+cycles.
 
 Results
 -------
@@ -165,6 +170,13 @@ runs idle passes, the block stays in the buffer, and the back-pressure reaches
 ``sample_ready`` once both blocks are held. A result word stays on the port until
 it is taken. ``result_valid`` is 0 while the ``clk`` domain is in reset.
 
+Frames are counted in cycles from the rising ``clk`` edge at which a frame
+begins, which starts cycle 0. When no earlier block is replaying, a block whose
+1,024th beat is taken on the edge that ends cycle 898 of a frame or earlier has
+its first pass in the next frame, whatever the code phases, and one taken later
+has it a frame after that. Word 0 of a job is offered on a free result port 2
+cycles after its last fit ends (``fit_done``), and word 1 in the cycle after.
+
 Ring
 ----
 
@@ -176,7 +188,8 @@ the whole frame and then sends its five bytes on consecutive cycles.
 ====== ======== ==============================================================
 byte   field    meaning
 ====== ======== ==============================================================
-0      header   bit 7: write (1) or read (0); bits 2:0: node 0 to 4; bits 6:3 reserved
+0      header   bit 7: write (1) or read (0); bits 2:0: node 0 to 4; bits 6:3 reserved,
+                ignored and returned as sent
 1      address  register address
 2      data     data bits 15:8; a read returns the register here
 3      data     data bits 7:0
@@ -188,7 +201,8 @@ byte   field    meaning
 Bytes are counted from the ring reset, in groups of five, by every node. A
 refused frame returns with bit 0 clear and its data bytes as sent.
 ``ring_in_ready`` is 0 while the ring domain is in reset, and while node 0 holds
-a frame (from the fifth byte until its frame has been sent on).
+a frame (from the fifth byte until its frame has been sent on and, after a done
+shape write, its word has been stored).
 
 Node 0 registers:
 
@@ -205,17 +219,29 @@ address name           access reset   meaning
 ======= ============== ====== ======= ==========================================================
 
 CONTROL, PIVOT and the shape tables lie in the ``clk`` domain. A frame that writes
-them is held by node 0 while a request and acknowledge handshake carries it
-across, and the acknowledge says whether the write was done:
+them, or reads CONTROL or PIVOT, is held by node 0 while a request and
+acknowledge handshake carries it across:
 
-- A write while the ``clk`` domain is in reset is refused with status bit 2.
+- A write, or a read of CONTROL or PIVOT, while the ``clk`` domain is in reset
+  is refused with status bit 2. The read's data bytes then return as sent.
+- Node 0 fixes the status of a write as it sends the status byte on, five
+  ``ring_clk`` cycles before that byte leaves on ``ring_out``. A ``clk`` reset that
+  starts after node 0 has taken the fifth byte and at least two ``ring_clk``
+  cycles before the status byte is sent refuses the write with status bit 2,
+  however short the reset is. One that starts later gives either status bit 2
+  or the status that the write has without the reset, and a write done in that
+  way was done before the reset. A write refused with bit 2 leaves nothing
+  behind, so after the reset CONTROL and PIVOT read their reset values.
 - A shape write is done only while the fitter is disabled and stopped, and is
-  otherwise refused with status bit 1. While a shape write is in progress the
-  fitter can't start. A done shape write increments SHAPE_ADDR bits 7:0.
+  otherwise refused with status bit 1. A done shape write increments SHAPE_ADDR
+  bits 7:0 as its status is sent, and its word is stored in the table after
+  that. Node 0 takes no new frame until the word is stored, which waits for a
+  ``clk`` reset to end, and the fitter can't start before then.
 - CONTROL and PIVOT writes are always done outside reset. The fitter reads them
   at the start of each fit, so a change takes effect at the next fit.
-- The fitter is stopped when it is disabled and no fit is running. Clearing the
-  enable lets a running fit finish.
+- The fitter is stopped when it is disabled and no fit is running. A fit that
+  starts with the enable low does not run, so it never counts as running.
+  Clearing the enable lets a running fit finish.
 
 SHAPE_ADDR and SHAPE_LO lie in the ring domain. A read of SHAPE_HI returns 0.
 
@@ -238,6 +264,12 @@ returns its points with the enable flag clear, and the fitter leaves it out.
 Writes are done in every state. A frame addressed to a node that does not
 exist passes unchanged.
 
+A write to the ID of any node or to STATUS is taken with status bit 0 and
+changes nothing. Bits that the register tables do not define read as 0, and
+writes to them are ignored. These are CONTROL bits 7:1 and SHAPE_ADDR bits
+15:9 of node 0, and CONTROL bits 15:1 of nodes 1 to 4. PIVOT keeps all 16
+bits, and the fitter ignores bit 0.
+
 Resets
 ------
 
@@ -252,10 +284,13 @@ synchronously by a two-stage synchronizer in each level.
 - The shape tables keep their contents. CONTROL returns to 0 and PIVOT to
   0x0100.
 - A ring frame that writes a ``clk`` domain register is refused with status
-  bit 2, also when the reset starts while node 0 holds it.
+  bit 2, also when the reset starts while node 0 holds it, up to two
+  ``ring_clk`` cycles before node 0 sends its status byte on (see "Ring").
+- A ring read of CONTROL or PIVOT while the ``clk`` domain is in reset is
+  refused with status bit 2, and its data bytes return as sent.
 - After the reset ends, ``sample_ready`` and ``command_ready`` rise in the second
-  cycle, and the first pass starts no earlier than 8 cycles after the reset
-  ends.
+  cycle. Frame 0 begins at the tenth rising ``clk`` edge after ``rst_n`` rises,
+  and frames of 1,024 cycles follow, each carrying one pass.
 
 ``ring_rst_n`` alone (passes keep running):
 
@@ -265,7 +300,8 @@ synchronously by a two-stage synchronizer in each level.
   return to their reset values, so all four bins are enabled again from the next
   pass on.
 - A ``clk`` domain write that node 0 had started is either done or not, and the
-  frame that carried it is lost. The ``clk`` side takes no new request until it has
+  frame that carried it is lost. A done shape word that still waits for a ``clk``
+  reset to end is not stored. The ``clk`` side takes no new request until it has
   seen the request low once.
 - The ``clk`` domain registers keep their values.
 - After the reset ends, ``ring_in_ready`` rises in the second ``ring_clk`` cycle.

@@ -47,11 +47,27 @@ frame cycles    activity
 960 to 979      configuration nibbles of the next pass on the side field
 =============== ==============================================================
 
+When no earlier block is replaying, a new block's first pass can run in the
+frame after the first decision that comes at least 46 cycles after the block
+completes (its 1,024th beat is taken). The scheduler picks the block 4 cycles
+after completion. It looks up the first job of each slot and loads the second
+slot's seek target 10 cycles after the pick, and a seek ends within 32 cycles
+of its target load (see "Code generator"). The block's first pass may start
+only once these 42 cycles after the pick have passed, whatever the seeks, so
+its frame depends on the completion cycle alone. A block that completes by
+frame cycle 898 (944 - 46) can start in the next frame, and one that completes
+later in the frame after.
+
 A 1-ms block of 16 jobs with eight passes each takes 128 frames, 131,072
-cycles, and its last fit ends 896 cycles later, within 133,333 cycles. That
-bound is a millisecond at 7.5 ns, and we keep it at 6.667 ns, so the 150 MHz
-grade still serves a 133 MHz clock. The bench's workload run measured 132,826
-cycles (run9).
+cycles. At the sample rate the block before has been released when it
+completes, so it waits at most 2,048 - 899 = 1,149 cycles for its first frame.
+Its last fit ends by frame cycle 896 of the frame after its last pass, and the
+result's word 0 is on a free port 2 cycles after ``fit_done``, with word 1 in
+the next cycle. The last result word is therefore taken at most
+1,149 + 131,072 + 896 + 3 = 133,120 cycles after the block's last beat, within
+133,333 cycles. That bound is a millisecond at 7.5 ns, and we keep it at
+6.667 ns, so the 150 MHz grade still serves a 133 MHz clock. The bench's
+workload run measured 132,826 cycles (run9).
 
 Sample buffer
 -------------
@@ -78,12 +94,15 @@ place, and otherwise takes a free entry. Bound entries are never replaced. An
 entry becomes free when its job's first pass starts.
 
 Jobs of a block are given to the slots alternately in list order: the first to
-A, the second to B, the third to A and so on. A block therefore starts in a frame
-of slot A. A new job starts with no echo (delay 0). A slot starts its next job when
-the previous one has run all its passes, so neither slot runs more than 8 x 8 =
-64 passes of a block. A slot with no job runs idle passes until the other slot
-has finished too; the block is then released and the next complete block
-starts at the next frame.
+A, the second to B, the third to A and so on. The block's first pass runs in the
+first frame whose slot has one of its jobs ready at the decision before it. That
+can be a frame of B, and the second job can then finish before the first. A new
+job starts with no echo (delay 0). A slot starts its next job when the previous
+one has run all its passes, so neither slot runs more than 8 x 8 = 64 passes of
+a block. A slot with no job runs idle passes until the other slot has finished
+too. The block is released at the end of the frame of its last pass, after that
+frame's decision, so the next frame is idle. A next block that is already
+complete has its jobs loaded during that idle frame.
 
 A job starts only when ``result_queue`` can reserve room for its result (two
 words, four jobs). Otherwise its slot runs an idle pass and tries again at the
@@ -121,6 +140,13 @@ start, which lies 12.5 to 35.5 samples (1.6 to 4.4 chips) behind for ``tau1``
 from 0 to 23 taps. It then steps through the three preload beats, one a cycle,
 right after the decision at frame cycle 944, and so sits at the new start. The
 oldest of the 24 bits is not sent.
+
+A target fewer than 16 chips behind is reached by stepping back one chip a
+cycle. Any other target is reached forward in steps of 64, 8 and 1 chips, the
+largest first, which takes at most 28 steps (for a target 959 chips ahead). A
+seek therefore ends within 32 cycles of its target load. The target of a fit's
+update is loaded 3 cycles after ``fit_done``, so even a fit that ends at the
+deadline has its seek done by frame cycle 931, before the decision.
 
 Carrier and Doppler
 -------------------
