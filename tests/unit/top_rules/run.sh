@@ -9,7 +9,7 @@ kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 # TOP_RULES_RTL names another RTL folder, such as an earlier release's. Its file list is
 # the designs/refiner.json beside it, or the working tree's.
 rtl=$(realpath -ms "${TOP_RULES_RTL:-$root/rtl}")
-benches=${TOP_RULES_BENCHES:-"reset_hold shape_hold first_frame stopped_shapes"}
+benches=${TOP_RULES_BENCHES:-"reset_hold shape_hold first_frame stopped_shapes epoch"}
 threads=4
 
 passed=0
@@ -122,6 +122,7 @@ for bench in $benches; do
     shape_hold) four_state_bench shape_hold shape_hold_tb 240 ;;
     first_frame) verilator_bench first_frame first_frame_tb 240 ;;
     stopped_shapes) verilator_bench stopped_shapes stopped_shapes_tb 240 ;;
+    epoch) verilator_bench epoch epoch_tb 300 ;;
     *) bench_failed "$bench" "no such bench" ;;
   esac
 done
