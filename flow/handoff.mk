@@ -53,8 +53,9 @@ $(addprefix $(call handoff_dir,correlator)/,$(notdir $(ABSTRACT_VIEWS))): $(call
 # Each corner reads the kit's SRAM views and the correlator's view of that
 # corner, with the top's parasitics of the same corner. The views are timed
 # in the functional mode. The flow's own mode also times the shift paths at
-# 7.5 ns, and a timing model can't keep their exceptions, which end in -to or
-# -through, so a view in that mode gave a minimum period of 10.6 ns.
+# the functional period, 6.667 ns, and a timing model can't keep their
+# exceptions, which end in -to or -through, so a view in that mode would give
+# a minimum period far above it.
 sram_corner_slow = slow_1p08V_125C
 sram_corner_typ = typ_1p20V_25C
 sram_corner_fast = fast_1p32V_m55C
