@@ -593,6 +593,19 @@ reset synchronizers and clock gates are bypassed. From release 5.1 the
 0, with both clocks from the tester at 40 ns (section "Stuck-at capture").
 Clock gates use the ``clock_gate`` wrapper around sg13g2_slgcp_1.
 
+The fitter and node 0's shape store take a copy of the synchronized ``clk``
+reset that is asserted on a ``clk`` edge as well (``reset_sync_clocked``, two
+more stages without a reset, bypassed in test mode). Every register that
+drives the shape SRAMs' enables, address and data is on it, so an assertion of
+``rst_n`` changes those pins only after a ``clk`` edge and can never cut or
+redirect a write into the tables, which a ``clk`` reset must keep. That reset
+asserts two ``clk`` cycles after the others and is released two cycles after
+them, long before the first fit. In its first cycle a register on it can
+capture an input that an asynchronously cleared register has just changed.
+Such a register resolves within the cycle, and none of them decides a table
+write: a z store comes from the fitter's own pipeline, and the shape store
+from the store handshake, whose registers are all on the clocked copy.
+
 From release 2.0 on, every register group of eight flops or more whose load
 condition is rarely true sits behind a clock gate enabled by that condition,
 so that an idle register costs no clock power (Yakima-CORR power). A gate's
@@ -600,10 +613,14 @@ enable comes from registers of its own clock that are known after reset, and
 a gate over registers with a reset also opens during reset. The gates pass the
 clock in ``shift`` mode, so every gated register stays on its chain.
 
-Ring writes reach the ``clk`` domain by a four-phase request and acknowledge
-handshake whose data is held stable while the request is high. The fitter's
-stopped flag and the ``clk`` domain's reset state reach the ring domain through
-synchronizers. The correlators' bin enables reach the ``clk`` domain through
+Ring accesses reach the ``clk`` domain by a four-phase request and acknowledge
+handshake. Node 0 raises the request on the edge that takes a frame's fifth
+byte and drops it when the status byte is sent, so a ``clk`` reset during the
+hold leaves the ``clk`` side asleep until then and the status, read from the
+synchronized awake flag as the byte is sent, refuses the write. A done shape
+word is then stored by a second, level handshake (``store`` and ``stored``),
+repeated after a ``clk`` reset. The fitter's stopped flag and the ``clk``
+domain's reset state reach the ring domain through synchronizers. The correlators' bin enables reach the ``clk`` domain through
 synchronizers and are sampled at the first beat of a pass.
 
 Memories

@@ -395,6 +395,37 @@ sources of release 1.1 with its patch folded in (``make bench-reference``, which
 runs ``scripts/reference_bench.sh``), so the run tests release 1.1's function
 and not only the present implementation.
 
+Benches of the top's rules
+--------------------------
+
+Five benches in ``tests/unit/top_rules`` check rules that the locked bench
+can't reach at the ports in its twelve runs. ``make units`` runs them, and each
+fails on release 5.1's RTL (``TOP_RULES_RTL`` names another RTL folder).
+
+================ ======================================================================
+bench            what it checks
+================ ======================================================================
+reset_hold       ``clk`` resets of 1 to 300 cycles swept from the fifth byte of a held
+                 CONTROL, PIVOT or SHAPE_HI write to past its status byte, fitter enabled
+                 and disabled: status bit 2 for a reset that starts at least two
+                 ``ring_clk`` cycles before node 0 sends the status byte, and an effect
+                 that agrees with the status (registers read back, SHAPE_ADDR, every
+                 table entry)
+shape_hold       the kit's 256x32 model with its timing checks in the four-state
+                 simulator and a 1.5 ns delay on its inputs: ``rst_n`` falls at several
+                 times inside z stores and a shape write, no check fires and no entry
+                 outside 0 to 23 changes
+first_frame      one-pass jobs 0, 8, 200, 500 and 511 chips from the slot's last phase,
+                 on blocks complete at frame cycles 0 to 1,000: the next frame up to
+                 cycle 898, one frame later after it, whatever the distance
+stopped_shapes   shape writes and STATUS reads with the fifth byte at every cycle from
+                 40 before to 16 after a frame start, with unfitted passes running
+epoch            16 blocks at 8.192 MS/s with the fitter on, completions spread over the
+                 frame and at 897 to 905: every block's last result word within 133,333
+                 cycles of its last beat, and its first pass in the frame that cycle 898
+                 gives
+================ ======================================================================
+
 Survivors of the top's mutant check
 -----------------------------------
 
