@@ -289,7 +289,7 @@ power-breakdown:
 
 # UNIT BENCHES
 # top_rules runs one of its benches in the four-state simulator, through SIM_COMMAND.
-UNIT_BENCHES = fitter correlator ring top top_rules
+UNIT_BENCHES = fitter correlator ring top top_rules code_generator
 units:
 	@for unit in $(UNIT_BENCHES); do echo "== unit $$unit"; SIM_COMMAND='$(SIM_RTL_COMMAND)' bash tests/unit/$$unit/run.sh > $(BUILD)/unit_$$unit.log 2>&1 || { tail -20 $(BUILD)/unit_$$unit.log; exit 1; }; grep -E "[0-9]+ passed" $(BUILD)/unit_$$unit.log | tail -1; done
 

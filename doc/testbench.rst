@@ -426,6 +426,12 @@ epoch            16 blocks at 8.192 MS/s with the fitter on, completions spread 
                  gives
 ================ ======================================================================
 
+A sixth bench, ``tests/unit/code_generator``, drives the code generator as the
+scheduler does through 188 seeks in both directions (0 to 16 chips back, 1 to
+1,022 ahead, across the wrap), and compares every preload bit and every beat of
+80 passes with the reference model's codes. Each seek must end within 32 cycles.
+Release 5.1's generator fails the bound (515 cycles for 511 chips).
+
 Survivors of the top's mutant check
 -----------------------------------
 

@@ -3,7 +3,7 @@ set -uo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$(realpath -ms "${UNIT_BUILD:-$root/build/h_tests/top_rules}")
+build=$(realpath -ms "${UNIT_BUILD:-$root/build/top_rules_unit}")
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
 # TOP_RULES_RTL names another RTL folder, such as an earlier release's. Its file list is
