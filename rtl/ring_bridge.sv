@@ -412,13 +412,15 @@ module ring_bridge (
   // A shape write checked as allowed is stored only after its status has left as done. The
   // fitter stays disabled and stopped until then, because only node 0 writes CONTROL and a
   // clk reset clears the enable. A store cut by a clk reset is repeated after it.
+  // stored rises on the edge at which the macro takes the word, so that a reset asserted on
+  // an earlier edge can't show node 0 a stored word that was never written.
   always_ff @(posedge clk or negedge table_rst_n) begin
     if (!table_rst_n) begin
       stored <= 1'b0;
       shape_write <= 1'b0;
     end else begin
-      stored <= store_seen;
-      shape_write <= store_seen && !stored;
+      stored <= store_seen && (stored || shape_write);
+      shape_write <= store_seen && !stored && !shape_write;
     end
   end
 

@@ -86,7 +86,7 @@ reason = "the clk domain's reset state, read by node 0 in the ring domain"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_bridge.frame"]
-reason = "the held frame does not move from the request's rise until node 0 has seen the acknowledge, or has seen the clk side asleep under the request, and the clk side decodes it only in the cycle that it takes the synchronized request"
+reason = "the held frame does not move from the request's rise until node 0 has seen the acknowledge, or has seen the clk side asleep under the request, and the clk side decodes it only in the cycle that it takes the synchronized request; a ring reset drops the request while the clk side may still take it for two cycles, and the frame buffer has no reset and does not move for at least six ring cycles after the reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -106,7 +106,7 @@ reason = "level handshake that stores a done shape word in clk and reports it ba
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_bridge.request_pointer", "u_ring_bridge.request_low", "u_ring_bridge.request_high"]
-reason = "the shape entry, table select and word are held in the ring domain while store is high, and the clk side writes the table only in the cycle after the synchronized store rises"
+reason = "the shape entry, table select and word are held in the ring domain while store is high, and the clk side writes the table only in the cycle after the synchronized store rises; a ring reset drops store while the clk side may still write for two cycles, and these copies have no reset and change only at the next frame's fifth byte or later"
 
 [[crossing]]
 scheme = "other"
