@@ -172,9 +172,12 @@ it is taken. ``result_valid`` is 0 while the ``clk`` domain is in reset.
 
 Frames are counted in cycles from the rising ``clk`` edge at which a frame
 begins, which starts cycle 0. When no earlier block is replaying, a block whose
-1,024th beat is taken on the edge that ends cycle 898 of a frame or earlier has
-its first pass in the next frame, whatever the code phases, and one taken later
-has it a frame after that. Word 0 of a job is offered on a free result port 2
+1,024th beat is taken on the edge that ends cycle 898 of a frame or earlier can
+have its first pass in the next frame, and one taken later a frame after that,
+whatever the code phases. The pass runs there if that frame's slot has one of
+the block's jobs (slot A takes the first, third and later odd jobs of the list,
+slot B the even ones, so a block of one job runs only in slot A's frames) and
+the result queue has room. Word 0 of a job is offered on a free result port 2
 cycles after its last fit ends (``fit_done``), and word 1 in the cycle after.
 
 Ring
@@ -226,7 +229,7 @@ acknowledge handshake carries it across:
   is refused with status bit 2. The read's data bytes then return as sent.
 - Node 0 fixes the status of a write as it sends the status byte on, five
   ``ring_clk`` cycles before that byte leaves on ``ring_out``. A ``clk`` reset that
-  starts after node 0 has taken the fifth byte and at least two ``ring_clk``
+  starts after node 0 has taken the fifth byte and more than two ``ring_clk``
   cycles before the status byte is sent refuses the write with status bit 2,
   however short the reset is. One that starts later gives either status bit 2
   or the status that the write has without the reset, and a write done in that
@@ -284,8 +287,11 @@ synchronously by a two-stage synchronizer in each level.
 - The shape tables keep their contents. CONTROL returns to 0 and PIVOT to
   0x0100.
 - A ring frame that writes a ``clk`` domain register is refused with status
-  bit 2, also when the reset starts while node 0 holds it, up to two
+  bit 2, also when the reset starts while node 0 holds it and more than two
   ``ring_clk`` cycles before node 0 sends its status byte on (see "Ring").
+  The ``clk`` side counts as in reset until one ``clk`` cycle after its
+  synchronized reset ends, so a write whose fifth byte node 0 takes by then is
+  refused with bit 2 and leaves nothing behind.
 - A ring read of CONTROL or PIVOT while the ``clk`` domain is in reset is
   refused with status bit 2, and its data bytes return as sent.
 - After the reset ends, ``sample_ready`` and ``command_ready`` rise in the second

@@ -60,11 +60,12 @@ later in the frame after.
 
 A 1-ms block of 16 jobs with eight passes each takes 128 frames, 131,072
 cycles. At the sample rate the block before has been released when it
-completes, so it waits at most 2,048 - 899 = 1,149 cycles for its first frame.
-Its last fit ends by frame cycle 896 of the frame after its last pass, and the
+completes, so from the edge that takes its last beat in cycle 899 it waits at
+most 124 + 1,024 = 1,148 cycles for its first frame. Its last fit raises
+``fit_done`` by frame cycle 897 of the frame after its last pass, and the
 result's word 0 is on a free port 2 cycles after ``fit_done``, with word 1 in
 the next cycle. The last result word is therefore taken at most
-1,149 + 131,072 + 896 + 3 = 133,120 cycles after the block's last beat, within
+1,148 + 131,072 + 897 + 3 = 133,120 cycles after the block's last beat, within
 133,333 cycles. That bound is a millisecond at 7.5 ns, and we keep it at
 6.667 ns, so the 150 MHz grade still serves a 133 MHz clock. The bench's
 workload run measured 132,826 cycles (run9).

@@ -407,8 +407,9 @@ bench            what it checks
 ================ ======================================================================
 reset_hold       ``clk`` resets of 1 to 300 cycles swept from the fifth byte of a held
                  CONTROL, PIVOT or SHAPE_HI write to past its status byte, fitter enabled
-                 and disabled: status bit 2 for a reset that starts at least two
-                 ``ring_clk`` cycles before node 0 sends the status byte, and an effect
+                 and disabled: status bit 2 for a reset that starts two ``ring_clk``
+                 cycles or more before node 0 sends the status byte (the interface
+                 promises it only for more than two), and an effect
                  that agrees with the status (registers read back, SHAPE_ADDR, every
                  table entry)
 shape_hold       the kit's 256x32 model with its timing checks in the four-state
