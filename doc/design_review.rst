@@ -1080,3 +1080,110 @@ that fits with tables partly written fails, not only ``single`` and
 ``backpressure``: eleven with result bits 7:4 unknown and ``fit_off`` with a
 wrong known code phase. ``make bench-four-state`` lists all thirteen as
 known misses, and ``full_tables`` and ``reset_ring_out`` pass.
+
+Release 5.2 review
+------------------
+
+Release 5.2 mends four faults of the top at the ports: node 0's status and
+effect under a ``clk`` reset, the shape SRAMs' pins under an assertion of
+``rst_n``, the frame of a block's first pass, and the stopped flag. A fresh
+reader took the interface, the plan's sections on frames, jobs, the code
+generator and resets, and the changed RTL (``ring_bridge``, ``fitter``,
+``reset_sync_clocked``, ``replica_generator``, ``scheduler``), worked the
+cases below cycle by cycle and confirmed them with Verilator runs of its own.
+
+Cases that held:
+
+- Ring reset alone at every phase of a held write and of the store: the
+  write is done or not and the frame is lost, the ``clk`` side never takes a
+  stale request or a moved frame, nothing is stored twice with different
+  data, and the ring never deadlocks.
+- ``clk`` reset alone from the fifth byte to the end of the store, from one
+  cycle to many ring cycles: a reset three ring cycles or more before the
+  status byte gives 0x04 and leaves nothing behind, a later one 0x01 with
+  the write done before it, and a shape word is stored once the reset ends.
+  ``clk_awake`` can't rise more than about 20 ns after the request rises,
+  against the 40 ns that node 0 waits before it trusts an asleep flag.
+- A SHAPE_HI followed at once by a CONTROL write that enables the fitter: the
+  CONTROL frame is collected only after the word is stored, so no fit and no
+  z store meets the store.
+- Crossings: every point where one domain samples the other is synchronized
+  or qualified, and none is unlisted.
+- Shape SRAM pins: no path runs from an asynchronously asserted reset to
+  them, and a register on the clocked reset that captures an input changed
+  by the assertion can't make a write outside entries 0 to 23 before the
+  clocked reset clears it (the point flags are three registers from
+  ``z_write``).
+- Seek: every distance 0 to 1,022 from 28 start chips, 57,288 seeks, exact,
+  positioned at most 31 edges after the target; the preload bit order and the
+  fraction are right; the settle count covers the second slot's seek.
+- The latest completion cycle 898 for blocks of two jobs in frames of either
+  slot (48 of 48 cases), and the epoch bound of 133,120 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 9 20 15 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - tests
+     - covered by
+   * - X1
+     - A write whose fifth byte node 0 takes within one ``clk`` cycle after
+       the synchronized ``clk`` reset ends is refused with status bit 2 and
+       not done (22 of 22 trials with ``clk_rst_n`` rising 0.03 to 5.23 ns
+       before that ring edge), while the interface said that writes outside
+       reset are always done.
+     - documentation
+     - The interface says that the ``clk`` side counts as in reset until one
+       ``clk`` cycle after its synchronized reset ends, and that such a write
+       is refused and leaves nothing behind. The RTL keeps the request
+       synchronizer's reset value of 1, which keeps a stale request from
+       being taken.
+     - ``tests/unit/ring``, ``reset_clk``
+     - The ring unit bench accepts either outcome across the release and
+       checks that a refused write leaves the reset value.
+   * - X2
+     - A reset that starts exactly on the ring edge two cycles before the
+       status byte is sent reaches ``clk_awake`` after that edge, so the
+       write returns 0x01 while the reset clears CONTROL, where the text
+       said "at least two" cycles.
+     - documentation
+     - The interface and the integration notes say "more than two" cycles.
+     - ``tests/unit/top_rules``
+     - ``reset_hold`` requires status bit 2 from two cycles on, on a grid of
+       7.9 ns that does not hit the edge itself.
+   * - X3
+     - ``stored`` and ``shape_write`` rose on the same edge. A clocked reset
+       asserted on that edge cleared both a few hundred picoseconds later, so
+       the macro took no write, while node 0 could sample the pulse on
+       ``stored``, end the store and never repeat it: 0x01 and SHAPE_ADDR
+       advanced with the entry unwritten.
+     - breaks a stated rule
+     - ``stored`` rises one edge after ``shape_write``, on the edge at which
+       the macro takes the word, so a ``stored`` that node 0 can see always
+       follows the write.
+     - ``tests/unit/ring``, ``release-5.2``
+     - Zero-delay simulation can't show the pulse, so the fix rests on the
+       timeline, and the ring unit bench and ``reset_hold`` show that stores
+       still complete.
+   * - X4
+     - The interface promised the next frame to any block complete by cycle
+       898, but a block of one job has it only in slot A, so when the next
+       frame is slot B's the first pass comes a frame later, and a full result
+       queue delays it too.
+     - documentation
+     - The interface names both conditions and which slot takes which jobs.
+     - ``tests/unit/top_rules``
+     - ``first_frame`` and ``epoch`` measure the frames that the rule gives.
+   * - X5
+     - The crossing reasons of the held frame and of the store's copies left
+       out the ring reset, which drops the request or ``store`` while the
+       ``clk`` side can still act on it for two or three cycles.
+     - documentation
+     - Both reasons state that the copies have no reset and don't change for
+       at least six ring cycles after a ring reset.
+     - ``refiner:crossings``
+     - Sign-off's crossing check reads the reasons with the waivers.

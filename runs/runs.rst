@@ -54,6 +54,10 @@ run16-corr      correlator   20,524  333,209 54.9%  +0.052    0.00      +0.011  
 run16-top       refiner      36,907  650,354 55.0%  +0.404    0.00      +0.079    433       0       release 5.1 trial: capture, as run15
 run17-corr      correlator   20,524  333,209 54.9%  +0.052    0.00      +0.011    0         0       release 5.1: signed off, as run15
 run17-top       refiner      36,907  650,354 55.0%  +0.404    0.00      +0.079    433       0       release 5.1: signed off, as run15
+run18-corr      correlator   20,524  333,209 54.9%  +0.052    0.00      +0.011    0         0       release 5.1 rebuilt, as run15
+run18-top       refiner      36,907  650,354 55.0%  +0.404    0.00      +0.079    433       0       release 5.1 rebuilt, as run15
+run19-corr      correlator   20,524  333,209 54.9%  +0.052    0.00      +0.011    0         0       release 5.2: signed off, as run15
+run19-top       refiner      37,418  657,718 55.2%  +0.233    0.00      +0.069    420       0       release 5.2: signed off, top rebuilt
 =============== ============ ======= ======= ====== ========= ========= ========= ========= ======= ======================================
 
 Utilization is (cells + macros) / core as the floorplan check computes it,
@@ -121,6 +125,11 @@ Run16 and run17 are the whole runs of release 5.1 in fresh clones at commits
 cd4faf5 and dcb1009 (runs/release-5.1.rst); run17 is the release. Neither
 changed a flow setting, and both built run15's DEF at both levels, so their
 layout figures are run15's.
+
+Run18 and run19 are whole runs in fresh clones at commits 373303d and b57e104
+(runs/release-5.2.rst); run19 is release 5.2. Run18 rebuilt release 5.1 and
+gave run15's DEF at both levels. Run19 changed the top's RTL and no flow
+setting, so its correlator is run15's again and its top was laid out anew.
 
 Run10 and run11 are the whole runs of release 4.1, at commits 0be183b and
 b6ef6eb (runs/release-4.1.rst), and run11 is the release. Each built release

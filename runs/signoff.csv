@@ -8,25 +8,25 @@ correlator,exceptions,22
 correlator,hold_slack_ns,0.011142
 correlator,max_delays_ns,146.334
 correlator,period_ns,6.667
-correlator,power_mw,17.1596
+correlator,power_mw,17.1595
 correlator,setup_slack_ns,0.051919
 correlator,synth_cells,17620
 correlator,timed_endpoints,16297
 correlator,wire_length_um,1.13653e+06
 refiner,bench_epoch_cycles,132823
-refiner,cell_area_um2,650354
+refiner,cell_area_um2,657718
 refiner,core_area_um2,5.3751e+06
 refiner,die_area_um2,5.42148e+06
-refiner,excepted_endpoints,4173
+refiner,excepted_endpoints,4252
 refiner,exceptions,24
-refiner,hold_slack_ns,0.078674
-refiner,max_delays_ns,96.933
+refiner,hold_slack_ns,0.069033
+refiner,max_delays_ns,97.5594
 refiner,period_ns,6.667
-refiner,power_mw,85.9809
-refiner,setup_slack_ns,0.404018
-refiner,synth_cells,26901
-refiner,timed_endpoints,39427
-refiner,wire_length_um,2.59505e+06
+refiner,power_mw,85.198
+refiner,setup_slack_ns,0.232545
+refiner,synth_cells,27288
+refiner,timed_endpoints,39695
+refiner,wire_length_um,2.63135e+06
 refiner_exponent,bench_epoch_cycles,132826
 refiner_exponent,cell_area_um2,638455
 refiner_exponent,core_area_um2,5.55661e+06
