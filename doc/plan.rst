@@ -68,7 +68,9 @@ the next cycle. The last result word is therefore taken at most
 1,148 + 131,072 + 897 + 3 = 133,120 cycles after the block's last beat, within
 133,333 cycles. That bound is a millisecond at 7.5 ns, and we keep it at
 6.667 ns, so the 150 MHz grade still serves a 133 MHz clock. The bench's
-workload run measured 132,826 cycles (run9).
+workload run, whose block completes near frame cycle 150, measured 132,823
+cycles in run19, and the sustained ``epoch`` bench (``tests/unit/top_rules``)
+133,098 at worst, for a block complete at cycle 899.
 
 Sample buffer
 -------------
