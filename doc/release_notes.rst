@@ -1,6 +1,106 @@
 Release notes
 =============
 
+Release 5.2
+-----------
+
+Release 5.2 mends four faults of the top that release 5.1 showed at its
+ports, with the grade (``clk`` at 6.667 ns), outlines, pins, budgets and the
+correlator unchanged. Node 0 refuses a ``clk``-domain write with status bit 2
+whenever a ``clk`` reset starts during its hold, and a refused write leaves
+nothing behind. The shape SRAMs' pins change only on ``clk`` edges, so an
+assertion of ``rst_n`` can't write into the tables. A block's first pass no
+longer waits a frame for a long seek, and a fit that starts with the fitter
+disabled no longer refuses shape writes.
+
+============================================ =============================================== ===================================================== ========================
+target                                       limit                                           measured                                              run
+============================================ =============================================== ===================================================== ========================
+setup, ``clk`` at 6.667 ns, slow with OCV    225 ps uncertainty, 5% derates                  correlator +0.052 ns, top +0.233 ns                   run19
+hold, fast corner                            50 ps uncertainty                               correlator +0.011 ns, top +0.069 ns                   run19
+capture, both clocks at 40 ns                setup and hold met, slow and fast               hold correlator +0.011 ns, top +0.069 ns              run19
+flat timing, extracted, both levels          setup and hold met in func, shift, capture      func +0.095 ns at slow, +0.069 ns at fast             run19
+partition budgets at 4 positions             Yakima-CORR plan, re-derived at 6.667 ns        21 of 21 rows met in every mode and corner            run19
+return feedthrough, slowest arc              0.70 ns bound                                   0.426 ns                                              run19 hand-off views
+broadcast feedthrough window                 +0.100 / +0.016 ns (release 3.0)                +0.075 / +0.018 ns                                    run19
+latencies, broadcast and surface             at most 7 cycles, equal at 4 positions          3 and 3 cycles at every position                      run19, ``make latency``
+epoch, 16 channels x 8 passes                133,333 cycles                                  132,823 (locked bench), worst 133,098 sustained       run19, ``workload``, ``epoch``
+first pass of a block                        independent of the code phase                   next frame up to completion cycle 898, at 0 to 511    run19, ``first_frame``
+                                                                                             chips
+``clk`` reset during node 0's hold           status bit 2, nothing left behind               10,372 checks, 0 failed                               run19, ``reset_hold``
+paths from ``rst_n`` to the shape SRAM pins  none                                            0 of 86 pins (release 5.1: 86)                        run19, ``make table-reset-paths``
+power on the workload at 6.667 ns, typical   20.5 mW correlator, 110.0 mW top                correlator 17.16 mW, top 85.20 mW                     run19
+static IR drop per rail                      3% (1% top, 2% instance)                        correlator 0.093%, top 0.070%, sum 0.162%             run19
+die area                                     855,000 and 5,450,000 um2                       850,533 and 5,421,483 um2, both outlines unchanged    run19
+utilization of the instance                  55.5 to 57.0% for the grade, spares counted     56.6% routed                                          run19
+cells after synthesis                        size settings 32,000 and 26,000, bar 1.5 times  17,620 correlator, 27,288 top's own                   run19
+sign-off, correlator                         SIGNOFF PASS                                    29 checks, release run 30                             run19 and its release run
+sign-off, top                                SIGNOFF PASS                                    30 checks, release run 31                             run19 and its release run
+mutants                                      85% and 70%                                     correlator 26/30 and 20/20, top 29/30 and 18/20       release runs
+hand-off views read back                     every check passes                              72 passed, 0 failed                                   run19
+DRC, LVS                                     clean                                           clean at both levels                                  run19
+kit's extra DRC rules on the routed top      clean                                           0 markers, 1,789 s                                           run19's top
+============================================ =============================================== ===================================================== ========================
+
+The figures come from commit b57e104, through the whole run run19 (``make
+signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build
+folder), the release runs on its databases, each with its own ``--out``,
+and ``make handoff check-handoff`` (runs/release-5.2.rst). The correlator
+came out line for line as release 5.1's layout. Later commits change
+documents, records and test scripts only. CI (``.ci/run`` with an empty HOME
+in a fresh clone) passed 16 of 16 steps at commit 0d2ebd0, 427 s of steps.
+``signoff/pending`` is empty.
+
+Closed for release 5.2:
+
+- Node 0: the request rises with the fifth byte and stays high until the
+  status byte is sent, the status is fixed then, a done shape word is stored
+  afterwards and again after a ``clk`` reset, and SHAPE_ADDR advances exactly
+  with status 0x01. A ``clk`` reset that starts more than two ring cycles
+  before the status byte is sent refuses the write (Yakima-CORR interface,
+  section "Ring").
+- The fitter and the shape store run on a copy of the ``clk`` reset asserted
+  on a clock edge, and no path runs from ``rst_n`` to the shape SRAMs' pins.
+- The code generator seeks within 32 cycles, and a block complete by frame
+  cycle 898 has its first pass in the next frame at any code phase.
+- The fitter's stopped flag is ``~enable & ~running``.
+- Benches for each fault (``tests/unit/top_rules``) and for the seek
+  (``tests/unit/code_generator``), each failing on release 5.1's RTL.
+- The specification's corrections: ``command_ready``'s two-cycle hold,
+  replaced commands, a command on the completing edge, frame timing at the
+  ports, read-only and undefined bits, reserved header bits, reads in a
+  ``clk`` reset, the start and release of a block, and the fitter's
+  amplitudes, signs and reciprocal.
+- The review of the change, X1 to X5 (doc/design_review.rst, "Release 5.2
+  review"), with X3 mended in the RTL.
+
+Open for release 5.2:
+
+- A write whose status byte node 0 sends within two ring cycles of a
+  ``clk`` reset's start may return status 0x01, done before the reset, as the
+  interface states; the synchronizer can't see it sooner.
+- A done shape word that waits for a long ``clk`` reset holds
+  ``ring_in_ready`` low until the reset ends, and a ring reset in that time
+  drops it.
+- The fix of review finding X3 rests on a timeline, since zero-delay
+  simulation can't show the pulse.
+- The top's worst setup path is a sample SRAM's read register placed away
+  from the macro's pins (+0.233 ns, against +0.404 ns in release 5.1).
+- Sign-off's mutant check leaves a survivor in the new seek logic
+  (``step_eight``), which ``tests/unit/code_generator`` catches but no bench
+  of sign-off reaches.
+- The reference model's nominal timing puts the latest completion at 876 and
+  the result 4 cycles after a fit, where the design gives 898 and 2. Both lie
+  in its variants' ranges.
+- As in release 5.1: W1 (both shape SRAMs sample ``ring_clk`` data on the
+  last capture edge, masked by the procedure, no pattern set), the thirteen
+  four-state misses with partly written tables, the meeting edges of ``clk``
+  and ``ring_clk``, survivor 23 caught only by the extra bench, the broadcast
+  feedthrough at 1.228 of 1.25 ns flat, the correlator view's minimum period
+  of 6.65 ns, the broadcast setup window +0.075 ns against +0.100 ns, V3,
+  the other mutant survivors, compare points on random cycles, and density
+  at the top not run.
+
 Release 5.1
 -----------
 

@@ -164,6 +164,17 @@ mutant) outside sign-off's count.
     pass correlator budget return max (slow): 168 arcs against 0.70 ns, worst margin +0.274 ns at return_in[108] to return_out[164] (arc 0.426 ns)
     pass refiner capture netlist read (slow): linked with parasitics; setup +14.237 ns, hold +0.308 ns, clk period_min 11.53 ns, ring_clk period_min 5.53 ns
 
+The kit's extra DRC rules on run19's routed top, alone with its own output
+folder (``signoff run signoff/refiner_extra_rules.toml --only drc --out
+build/signoff/extra-rules``), with the correlators as the black boxes that
+their own passing run judged::
+
+    PASS  drc          3 of 3 items passed, 1789 s
+            note: density was not checked
+
+CI (``.ci/run`` with an empty HOME in a fresh clone) passed 16 of 16 steps
+at commit 0d2ebd0, 427 s of steps.
+
 Flat timing of run19::
 
     pass flat capture fast: setup 17.543 ns (TNS 0.000), hold 0.069 ns (TNS 0.000)
