@@ -76,7 +76,7 @@ bench          fault                                    release 5.1           ru
 reset_hold     node 0 under a clk reset                 9,762 passed, 610     10,372 passed, 0
                                                         failed                failed
 shape_hold     shape SRAM pins under rst_n              52 passed, 15 failed  55 passed, 0 failed
-first_frame    first pass of a block                    132 passed, 21 failed 173 passed, 0 failed
+first_frame    first pass of a block                    148 passed, 25 failed 173 passed, 0 failed
 stopped_shapes stopped flag                             442 passed, 16 failed 458 passed, 0 failed
 epoch          sustained epoch, 16 blocks at 8.192 MS/s 570 passed, 8 failed  578 passed, 0 failed
 ============== ======================================== ===================== =====================
@@ -90,7 +90,9 @@ cycle 600: first pass 3 frames after that frame, expected 1`` and
 ``SHAPE_HI write with the fifth byte taken -8 clk cycles from the start of
 frame 35: status 02, expected 01``. ``first_frame``'s latest cycle was set to
 898 after the plan gave it, with completions at 898 and 899 (next frame, and
-one frame later, at every distance). ``tests/unit/code_generator`` (731
+one frame later, at every distance). The five benches share the top's port
+declarations and instance (``refiner_ports.svh``); the counts above are from
+that form, on both RTLs. ``tests/unit/code_generator`` (731
 checks, 188 seeks against the model's codes) also fails release 5.1's
 generator (515 cycles for a 511-chip seek) and a copy with ``step_eight``
 forced on, which sign-off's mutant check leaves as survivor 98 (below).

@@ -19,45 +19,7 @@ module reset_hold_tb;
   localparam int  REPORT_LIMIT = 3;        // failures printed of each register, fitter state and reset length
 
   // DESIGN
-  logic        clk = 1'b0;
-  logic        rst_n = 1'b1;
-  logic        ring_clk = 1'b0;
-  logic        ring_rst_n = 1'b1;
-  logic        ring_in_valid = 1'b0;
-  logic        ring_in_ready;
-  logic [7:0]  ring_in_data = '0;
-  logic        ring_out_valid;
-  logic [7:0]  ring_out_data;
-  logic        sample_ready;
-  logic        command_ready;
-  logic        result_valid;
-  logic [63:0] result_data;
-  logic [19:0] scan_out;
-
-  refiner dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .sample_valid   (1'b0),
-    .sample_ready   (sample_ready),
-    .sample_data    (32'd0),
-    .command_valid  (1'b0),
-    .command_ready  (command_ready),
-    .command_data   (64'd0),
-    .result_valid   (result_valid),
-    .result_ready   (1'b1),
-    .result_data    (result_data),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_ready  (ring_in_ready),
-    .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
-    .ring_out_data  (ring_out_data),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
-    .scan_in        (20'd0),
-    .scan_out       (scan_out)
-  );
+  `include "refiner_ports.svh"
 
   `define VALUE_TABLE dut.u_fitter.u_values.macro.i_SRAM_1P_behavioral_bm_bist.memory
   `define SLOPE_TABLE dut.u_fitter.u_slopes.macro.i_SRAM_1P_behavioral_bm_bist.memory

@@ -75,7 +75,7 @@ verilator_bench() {
     return
   fi
   if ! verilator --binary --timing -j "$threads" -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint \
-      -Wno-style -Wno-SPECIFYIGN --top-module "$top" --Mdir "$build/$bench" -o "$top" \
+      -Wno-style -Wno-SPECIFYIGN -I"$here" --top-module "$top" --Mdir "$build/$bench" -o "$top" \
       "${design[@]}" "${kit_models[@]}" "$shape_model" "$here/$top.sv" > "$build/$bench.build.log" 2>&1; then
     tail -n 20 "$build/$bench.build.log" >&2
     bench_failed "$bench" "build failed, see $build/$bench.build.log"
@@ -102,7 +102,7 @@ four_state_bench() {
     bench_failed "$bench" "the kit's 256x32 model was not renamed"
     return
   fi
-  printf '%s\n' "${design[@]}" "${kit_models[@]}" "$timed" "$here/shape_pins.sv" "$here/$top.sv" \
+  printf '%s\n' "+incdir+$here" "${design[@]}" "${kit_models[@]}" "$timed" "$here/shape_pins.sv" "$here/$top.sv" \
     > "$build/$bench/files.f"
   command=${SIM_COMMAND:-$(make -s --no-print-directory -C "$root" -f tools/tools.mk -f tools/sim.mk \
     --eval 'sim-command: ; @echo '"'"'$(SIM_RTL_COMMAND)'"'" sim-command 2> /dev/null)}
