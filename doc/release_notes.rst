@@ -47,8 +47,9 @@ signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build
 folder), the release runs on its databases, each with its own ``--out``,
 and ``make handoff check-handoff`` (runs/release-5.2.rst). The correlator
 came out line for line as release 5.1's layout. Later commits change
-documents, records and the form of the top's rule benches only. CI (``.ci/run`` with an empty HOME
-in a fresh clone) passed 16 of 16 steps at commit 0d2ebd0, 427 s of steps.
+documents, records and the form of the top's rule benches only. CI
+(``.ci/run`` with an empty HOME in a fresh clone) passed 16 of 16 steps at
+commit 0d2ebd0 (427 s of steps) and again at ab40dcc (466 s).
 ``signoff/pending`` is empty.
 
 Closed for release 5.2:

@@ -175,7 +175,7 @@ their own passing run judged::
             note: density was not checked
 
 CI (``.ci/run`` with an empty HOME in a fresh clone) passed 16 of 16 steps
-at commit 0d2ebd0, 427 s of steps.
+at commit 0d2ebd0 (427 s of steps) and again at ab40dcc (466 s).
 
 Flat timing of run19::
 
