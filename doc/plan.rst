@@ -620,7 +620,9 @@ Ring accesses reach the ``clk`` domain by a four-phase request and acknowledge
 handshake. Node 0 raises the request on the edge that takes a frame's fifth
 byte and drops it when the status byte is sent, so a ``clk`` reset during the
 hold leaves the ``clk`` side asleep until then and the status, read from the
-synchronized awake flag as the byte is sent, refuses the write. A done shape
+synchronized awake flag as the byte is sent, refuses the write if the reset
+started more than two ring cycles before the byte is sent (Yakima-CORR
+interface, section "Ring"). A done shape
 word is then stored by a second, level handshake (``store`` and ``stored``),
 repeated after a ``clk`` reset. The fitter's stopped flag and the ``clk``
 domain's reset state reach the ring domain through synchronizers. The correlators' bin enables reach the ``clk`` domain through

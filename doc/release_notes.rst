@@ -4,14 +4,15 @@ Release notes
 Release 5.2
 -----------
 
-Release 5.2 mends four faults of the top that release 5.1 showed at its
-ports, with the grade (``clk`` at 6.667 ns), outlines, pins, budgets and the
+Release 5.2 mends four faults of the top that release 5.1 showed at its ports,
+with the grade (``clk`` at 6.667 ns), outlines, pins, budgets and the
 correlator unchanged. Node 0 refuses a ``clk``-domain write with status bit 2
-whenever a ``clk`` reset starts during its hold, and a refused write leaves
-nothing behind. The shape SRAMs' pins change only on ``clk`` edges, so an
-assertion of ``rst_n`` can't write into the tables. A block's first pass no
-longer waits a frame for a long seek, and a fit that starts with the fitter
-disabled no longer refuses shape writes.
+when a ``clk`` reset starts during its hold, more than two ring cycles before
+the status byte is sent, and a refused write leaves nothing behind. The shape
+SRAMs' pins change only on ``clk`` edges, so an assertion of ``rst_n`` can't
+write into the tables. A block's first pass no longer waits a frame for a long
+seek, and a fit that starts with the fitter disabled no longer refuses shape
+writes.
 
 ============================================ =============================================== ===================================================== ========================
 target                                       limit                                           measured                                              run
@@ -27,7 +28,9 @@ latencies, broadcast and surface             at most 7 cycles, equal at 4 positi
 epoch, 16 channels x 8 passes                133,333 cycles                                  132,823 (locked bench), worst 133,098 sustained       run19, ``workload``, ``epoch``
 first pass of a block                        independent of the code phase                   next frame up to completion cycle 898, at 0 to 511    run19, ``first_frame``
                                                                                              chips
-``clk`` reset during node 0's hold           status bit 2, nothing left behind               10,372 checks, 0 failed                               run19, ``reset_hold``
+``clk`` reset during node 0's hold           status bit 2 for a start more than two ring     10,372 checks, 0 failed                               run19, ``reset_hold``
+                                             cycles before the status byte, nothing left
+                                             behind
 paths from ``rst_n`` to the shape SRAM pins  none                                            0 of 86 pins (release 5.1: 86)                        run19, ``make table-reset-paths``
 power on the workload at 6.667 ns, typical   20.5 mW correlator, 110.0 mW top                correlator 17.16 mW, top 85.20 mW                     run19
 static IR drop per rail                      3% (1% top, 2% instance)                        correlator 0.093%, top 0.070%, sum 0.162%             run19
