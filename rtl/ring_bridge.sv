@@ -218,8 +218,9 @@ module ring_bridge (
   end
 
   // STATUS OF A CLK-DOMAIN WRITE
-  // It is fixed as the status byte leaves, so that a clk reset at any time of the hold refuses
-  // the write. refused has no reset and is written only by a take, so it is stable here.
+  // It is fixed as the status byte leaves, so that a clk reset that starts more than two
+  // ring_clk cycles before then refuses the write (clk_awake reaches this side through two
+  // synchronizer stages). refused has no reset and is written only by a take, so it is stable here.
   assign status_byte = phase == SEND && byte_index == 3'd4;
   assign store_word = status_byte && shape_out && write_status == STATUS_DONE;
 
