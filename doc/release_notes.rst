@@ -50,9 +50,12 @@ signoff SIGNOFF_ARGS=--record`` in a fresh clone with an empty build
 folder), the release runs on its databases, each with its own ``--out``,
 and ``make handoff check-handoff`` (runs/release-5.2.rst). The correlator
 came out line for line as release 5.1's layout. Later commits change
-documents, records and the form of the top's rule benches only. CI
+documents, records, the form of the top's rule benches and one RTL comment
+only. Run20, ``make signoff`` in a fresh clone at commit b3db6da, built
+run19's DEF at both levels and passed every step, with SIGNOFF PASS
+correlator (30 checks) and refiner (31), the record check included. CI
 (``.ci/run`` with an empty HOME in a fresh clone) passed 16 of 16 steps at
-commit 0d2ebd0 (427 s of steps) and again at ab40dcc (466 s).
+commit 0d2ebd0 (427 s of steps), at ab40dcc (466 s) and at b3db6da (606 s).
 ``signoff/pending`` is empty.
 
 Closed for release 5.2:

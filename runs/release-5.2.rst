@@ -239,3 +239,26 @@ What failed or went unchecked
   not 898, and the result 4 cycles after a fit at 896, where the design gives
   2 after ``fit_done`` near 874. Both lie inside the ranges that its variants
   cover, and ``make check-cases`` passes; the model was not changed.
+
+Corrections after the release
+-----------------------------
+
+The README, the release notes and the plan's section "Clocks, resets and
+modes" promised status bit 2 for a ``clk`` reset that starts at any time of
+node 0's hold, and so did the comment on the write status in
+``rtl/ring_bridge.sv``. Node 0 reads the status from the awake flag after
+its two synchronizer stages, so a reset that starts in the last two ring
+cycles before the status byte may still return 0x01. The Yakima-CORR
+interface, section "Ring", and the integration notes state the rule as the
+design meets it (review item X2), and the three passages and the comment
+now name the same window: commits 8f5e5b6 and b3db6da. No logic, test or
+setting changed.
+
+Since the comment is in an RTL file, run20 was a whole ``make signoff`` in
+a fresh clone at b3db6da with an empty build folder (2,417 s, 8 threads).
+Every step passed: SIGNOFF PASS correlator, 30 passed, and SIGNOFF PASS
+refiner, 31 passed, each with the ``record`` check against run19's figures.
+The top's synthesized netlist and the final DEF at both levels are byte for
+byte run19's. CI (``.ci/run``, empty HOME, fresh clone) passed 16 of 16
+steps at b3db6da (606 s of steps). The release runs, hand-off and the kit's
+extra DRC rules were not run again, since the layouts are run19's.

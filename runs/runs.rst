@@ -130,6 +130,8 @@ Run18 and run19 are whole runs in fresh clones at commits 373303d and b57e104
 (runs/release-5.2.rst); run19 is release 5.2. Run18 rebuilt release 5.1 and
 gave run15's DEF at both levels. Run19 changed the top's RTL and no flow
 setting, so its correlator is run15's again and its top was laid out anew.
+Run20, a whole run at b3db6da after a change to an RTL comment, built
+run19's DEF at both levels and has no row.
 
 Run10 and run11 are the whole runs of release 4.1, at commits 0be183b and
 b6ef6eb (runs/release-4.1.rst), and run11 is the release. Each built release
